@@ -1,0 +1,58 @@
+=====================
+Design review results
+=====================
+
+1 Method
+========
+
+The plan was read against the requirements by reviewers who had no part
+in writing it, each working concrete cases through it. Every finding
+below is a case that fails on the plan as first written, its severity,
+the fix now in the specification, and the test or run that covers it.
+A second reading of the plan added the cases N1 to N4.
+
+2 Findings
+==========
+
+The findings of the first reading are listed below.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+R1   Events at (10,100), (11,100), empty row 12, then          Serious  Each row buffer has a tag (valid bit, frame parity, row). The  Cases rows and random against the model
+     (13,100): the stale list of row 11 is read as row 12                previous list is read only for row r-1 of the same frame      (bench runs stress, random)
+     and two groups merge. Across frames, a new frame reads
+     the old frame's last list.
+R2   Ending groups, U-shape unions and row changes cost an     Serious  One event per cycle within a run, pointer look-ahead from the Case stress; FIGURE cycles_per_event in the
+     80-event frame 171 cycles, 2.1 cycles per event                     ingress, bypassed write register between rows                 workload and stress runs (limit 2.0)
+R3   Four one-pixel streaks interleave labels, so every event  Moderate Label-tagged accumulator cache of at least four entries ahead   Case stress (streaks in columns 100 to 400)
+     writes the sums macros and the finalizer starves                    of the sums macros; the finalizer's wait is bounded
+R4   TDO on the falling edge cannot meet 25 ns of a 50 ns      Serious  TDO and tdo_en launch on the rising edge and are captured on  Bench run tap; slack of the TAP ports in all
+     period (about -1.0 ns; -5.7 ns in shift mode)                       the next rising edge; the chip's pad stage retimes            four modes
+R5   BIST started mid-frame truncates the frame and never      Serious  BIST waits for the frame end, closes open flashes with reason  Case bist_mid; bench run bist with tready low
+     closes 37 open flashes; with tready low it never starts             3, keeps the configuration, sends one restart record
+R6   A BIST start written during rst_n is lost, and a level    Moderate Request held until done returns; the core answers only out   Bench runs bist and resets
+     start reruns BIST after every later rst_n                           of reset
+R7   One corrupted frame-end time (17,384 after 1,000) drops   Moderate A jump of more than one frame is taken only when the next    Case jump (bench run errors)
+     16,383 frames                                                       beat confirms it
+R8   An early SRAM clock adds 0.5 ns to the skew; data and     Serious  Macro clock pins balanced within 0.15 ns; input hold met with  Clock and hold-share scripts of the layout (open)
+     mask hold at the slow corner is up to 1.06 ns                       delay cells; masks tied high; background bit from one flop
+R9   The cells limit of 62,000 admits 93,000 cells and no      None     The limit is a ceiling at twice the estimate on purpose; the  Cell count in the README; own clock script
+     limit bounds insertion or skew                                      count is held near 31,000 by LANES; own script for skew       (open)
+R10  A 60 um channel holds two lanes at 80% density            Moderate Channels sized at 60% local density, about 110 um            Floorplan check in CI; placed density
+==== ========================================================= ======== ============================================================= =====================================================
+
+The cases of the second reading are listed below.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+N1   Frame 1 is empty, so frame 2's first event at row 6 reads Serious  The row-buffer tag has a valid bit, cleared at every frame    Case rows (empty-frame parity case)
+     frame 0's list of row 5, which carries the same parity             end, reset and restart
+N2   A stuck functional address bit of a macro passes March    Moderate Each wrapper captures the XOR of the macro's functional       Scan patterns (open until scan is stitched)
+     C- (BIST port) and scan (no flop captures the pins)                 inputs in a kept observation register for scan capture
+N3   A second BIST run waits for ever when the output is not   Moderate BIST waits for closed flashes to enter the egress, not for it  Bench run bist (two runs with tready low)
+     read, because the restart record never leaves                       to drain; the restart record is one pending flag
+N4   rst_n after the acknowledge loses an accepted request;   Serious  The request is held until done returns, done until the        Bench runs bist and resets
+     the tester polls for done for ever                                  request falls; a run cut by rst_n starts again
+==== ========================================================= ======== ============================================================= =====================================================

@@ -1,0 +1,125 @@
+===================================
+Newent-FLC ports and registers
+===================================
+
+1 Overview
+==========
+
+This document gives what is seen at the ports and registers of
+Newent-FLC, and the outcome wherever two requests meet on one address or
+resource. Beat and record formats, error codes and the BIST_STATUS
+layout are those of the datasheet (Newent-FLC lightning clusterer:
+datasheet, sections 3, 4 and 7).
+
+2 Stream ports
+==============
+
+2.1 Handshake
+-------------
+
+Both streams follow AXI4-Stream. A beat moves in a cycle where tvalid
+and tready are both high at the rising edge of ``clk``. The rules below
+hold at the ports.
+
+============================ ============================================================
+Rule                         Behaviour
+============================ ============================================================
+Input acceptance             ``s_axis_tready`` may fall at any cycle. It does not depend
+                             combinationally on ``s_axis_tvalid``.
+Output stability             Once ``m_axis_tvalid`` is high, ``m_axis_tdata`` and
+                             ``m_axis_tlast`` hold until the beat moves.
+Output records               The beats of a two-beat record leave in consecutive moves;
+                             no other record enters between them.
+Port registers               Both data paths start and end in flip-flops at the ports.
+============================ ============================================================
+
+2.2 Rates
+---------
+
+With the output always ready, the rates below hold.
+
+======================== ==========================================================
+Quantity                 Rate
+======================== ==========================================================
+Events                   One per cycle within a run of one label; at most two
+                         cycles per event sustained on the workload
+Groups                   One per 70 cycles sustained, whatever the number of lanes
+Output                   One beat per cycle
+======================== ==========================================================
+
+The testbench's workload run measures both sustained figures.
+
+3 Requests that meet
+====================
+
+The outcome of every pair of requests that can meet on one address or
+resource is given below.
+
+=================================== ====================================================================
+Requests                            Outcome
+=================================== ====================================================================
+A union and a finalizer read on the The former writes only the half of the label space of the frame it
+parent table                        labels, and the finalizer reads only the other half. The former
+                                    waits at the start of a frame until the finalizer has released that
+                                    half, so the two never meet on one word.
+The former and the finalizer on the The former has priority. The finalizer is granted a cycle within a
+sums macros                         bounded wait, so a frame is always finalized.
+A close and a join on one flash     The sweep of frame f is part of its first scan, and a flash that
+slot                                expires in it is no candidate for any group of f. Its slot is free
+                                    for the groups of f, and the flash record leaves before every group
+                                    record of f.
+Two groups of one frame on one      Groups are matched one after another. The second sees the first's
+flash or free slot                  change, so it may join the flash that the first opened.
+Two candidates of equal age         The lower flash identifier wins.
+A configuration beat and records of The configuration takes effect at the next frame. Every record of an
+earlier frames                      earlier frame is formed with the old values, and the answer leaves
+                                    after them.
+A configuration beat inside a frame Rejected with error 4, and the configuration is unchanged.
+BIST and traffic                    BIST waits for the open frame's end, then stops the input, closes
+                                    every flash with reason 3 and runs. The stream resumes after one
+                                    restart record. Records already in the egress leave in order.
+BIST and a stalled output           BIST does not wait for the egress to drain. Runs that end while the
+                                    restart record waits give one restart record.
+TAP access during rst_n             The TAP works. BIST_STATUS shows core in reset. A start written then
+                                    is held and served once the reset ends.
+rst_n during a BIST run             The run stops. It starts again from the beginning once the reset
+                                    ends, since the request is still held, and done follows once.
+trst_n during a BIST run            The run completes and the stream resumes, but its results are lost
+                                    to the TAP, which shows idle.
+=================================== ====================================================================
+
+4 TAP
+=====
+
+4.1 Timing at the pins
+----------------------
+
+The TAP pins are sampled and launched on the rising edge of ``tck``.
+``tms`` and ``tdi`` are sampled at the rising edge. ``tdo`` and ``tdo_en``
+change just after the rising edge and are meant to be captured by the
+chip's TAP chain at the next rising edge. The chip's TDO pad stage
+retimes ``tdo`` to the falling edge for IEEE 1149.1 at the package pins.
+Each pin has 25 ns of the 50 ns TCK period outside the block.
+
+4.2 Register access
+-------------------
+
+The sequences below use the standard controller states. A read of
+IDCODE after Test-Logic-Reset needs no instruction: Run-Test/Idle,
+Select-DR-Scan, Capture-DR, then 32 cycles in Shift-DR shift out
+0x10F1C001, bit 0 first.
+
+A BIST run is started and read as listed below.
+
+===== ===================================================================
+Step  Action
+===== ===================================================================
+1     Shift 1000 into IR and pass Update-IR
+2     Shift 1 into BIST_CTRL and pass Update-DR
+3     Shift 1001 into IR and pass Update-IR
+4     Read BIST_STATUS until its state reads 3 (done)
+5     Bits 18:4 give the fail bit of each macro
+===== ===================================================================
+
+BIST_CTRL captures the request that is held, so a read of it shows
+whether a run is still pending.

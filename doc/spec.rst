@@ -1,0 +1,470 @@
+==========================================
+Newent-FLC lightning clusterer: datasheet
+==========================================
+
+1 Design
+========
+
+Newent-FLC takes the lightning events of one geostationary imager and
+clusters them into groups and flashes. Events arrive on a 64-bit
+AXI4-Stream input, sorted by frame time and in raster order within a
+frame. The events of each frame are labelled by 8-neighbour adjacency
+with union-find, and each group's intensity-weighted centroid is computed
+at the frame end. Every group is then matched against a table of open
+flashes, which it joins or extends. Group records and records of closed
+flashes leave on a 64-bit AXI4-Stream output.
+
+The block is a hard macro in IHP SG13G2 with one clock of 120 MHz
+(8.333 ns) and an IEEE 1149.1 TAP for memory BIST. Its top module is
+``newent_flc``. It holds about 31,000 standard cells and 15 SRAM macros.
+The chip carries two instances, one per imager.
+
+The sustained rates are one event every two cycles and one group every
+70 cycles.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Every stream port is
+synchronous to ``clk``. ``tms``, ``tdi``, ``tdo`` and ``tdo_en`` are
+synchronous to ``tck`` in the functional and BIST modes and to ``clk``
+in the test modes.
+
+================= ===== ===== ========================================================
+Port              Width Dir   Description
+================= ===== ===== ========================================================
+clk               1     in    Core clock, 120 MHz; 25 MHz in scan shift and capture
+rst_n             1     in    Core reset, asserted low, asynchronous
+s_axis_tdata      64    in    Input beat (section 3)
+s_axis_tvalid     1     in    Input beat valid
+s_axis_tready     1     out   Input beat accepted when high with tvalid
+m_axis_tdata      64    out   Output beat (section 4)
+m_axis_tvalid     1     out   Output beat valid
+m_axis_tlast      1     out   Last beat of a record
+m_axis_tready     1     in    Output beat taken when high with tvalid
+tck               1     in    TAP clock, up to 20 MHz, asynchronous to clk
+trst_n            1     in    TAP reset, asserted low, asynchronous
+tms               1     in    TAP mode select
+tdi               1     in    TAP data in
+tdo               1     out   TAP data out, launched on the rising edge of tck
+tdo_en            1     out   High while tdo carries data (Shift-IR, Shift-DR)
+scan_mode         1     in    Test mode; 0 in functional and BIST operation
+scan_en           1     in    Scan shift enable
+scan_in           16    in    Scan chain inputs
+scan_out          16    out   Scan chain outputs; 0 while scan_mode is 0
+================= ===== ===== ========================================================
+
+3 Input stream
+==============
+
+3.1 Beat kinds
+--------------
+
+Bits 63:62 of every input beat give its kind, as the table below shows.
+Bits 61:48 are reserved and ignored.
+
+====== ============= ====================================================
+63:62  Kind          Use
+====== ============= ====================================================
+00     Event         One event of the current frame
+01     Frame end     Closes the frame whose time it carries
+10     Configuration New windows and limits, accepted between frames
+11     Reserved      Dropped and reported (error 5)
+====== ============= ====================================================
+
+The fields of each kind are given below.
+
+============= ======= ===============================================
+Kind          Bits    Field
+============= ======= ===============================================
+Event         47:32   Frame time
+Event         31:22   Row, 0 to 1023
+Event         21:12   Column, 0 to 1023
+Event         11:0    Intensity
+Frame end     47:32   Frame time
+Frame end     31:0    Ignored
+Configuration 47:32   Maximum flash duration, frames
+Configuration 31:24   Flash timeout, frames
+Configuration 23:16   Time window, frames
+Configuration 15:10   Ignored
+Configuration 9:0     Space window, pixels
+============= ======= ===============================================
+
+3.2 Configuration
+-----------------
+
+The configuration and its values after ``rst_n`` are listed below. BIST
+keeps the configuration.
+
+================ ===== ======== =================================================
+Field            Bits  Reset    Meaning
+================ ===== ======== =================================================
+Space window     10    16       Largest centroid distance, in pixels, per axis
+Time window      8     2        Largest number of frames since the flash's last group
+Flash timeout    8     3        A flash is closed once more frames than this pass
+                                without a group
+Maximum duration 16    1000     A flash is closed once it has lasted this many frames
+================ ===== ======== =================================================
+
+A configuration beat is accepted only between frames. It takes effect at
+the next frame, and every record of earlier frames is formed with the old
+values. Each configuration beat is answered by exactly one record, which
+is an answer record (section 4.3) when the beat is applied and an error
+record with code 4 when it arrives inside a frame and is rejected.
+
+3.3 Frame times
+---------------
+
+Frame times are 16-bit counts compared modulo 2\ :sup:`16`. A difference
+``d = t - u`` is taken as ``t`` being ahead of ``u`` when
+``1 <= d < 2^15`` and as behind otherwise, a difference of exactly
+2\ :sup:`15` included. Every frame, empty or not, is closed by exactly
+one frame-end beat.
+
+The ingress keeps the time ``C`` of the last closed frame and, inside a
+frame, the time ``F`` of the open frame. After ``rst_n`` neither is
+known, and the first event or frame-end beat is taken with its own time.
+BIST keeps both.
+
+Between frames, an event or frame-end beat with time ``t`` is handled as
+follows:
+
+* ``t = C + 1``: accepted. An event opens frame ``t``; a frame end closes
+  the empty frame ``t``.
+* ``t`` ahead of ``C + 1``: held. If the next beat is an event or frame
+  end of the same time, the held beat is accepted and the next beat is
+  taken in turn. Otherwise the held beat is dropped with error 3, and the
+  next beat is taken as if the held one had never come.
+* otherwise (``t`` equal to or behind ``C``): dropped with error 2.
+
+Inside frame ``F``, beats are handled as follows:
+
+* an event of time ``F`` is accepted when its (row, column) lies after
+  the previous event of the frame in raster order (row first, then
+  column), and is otherwise dropped with error 1. A dropped event leaves
+  the previous position unchanged, while one dropped later with error 7
+  has passed this check and moves it;
+* a frame end of time ``F`` closes the frame;
+* an event or frame end with a time ahead of ``F`` is held. If the next
+  beat is an event or frame end of the same time, frame ``F`` is closed
+  as if its frame end had come, error 6 is reported for it, and the held
+  beat is then taken between frames and accepted. Otherwise the held beat
+  is dropped with error 3 and the next beat is taken inside frame ``F``;
+* an event or frame end with a time behind ``F`` is dropped with error 2;
+* a configuration beat is rejected with error 4.
+
+A beat of kind 11 is dropped with error 5 wherever it comes. When it
+follows a held beat, the held beat is dropped with error 3 first. A
+configuration beat that follows a held beat also leaves it unconfirmed.
+
+3.4 Labels
+----------
+
+Events of one frame are labelled in arrival order. An event takes a new
+label when none of its four earlier neighbours, at (r-1, c-1),
+(r-1, c), (r-1, c+1) and (r, c-1), holds an accepted event of the frame.
+Each frame has 256 labels. An event that needs a new label when all 256
+are taken is dropped with error 7, and is no neighbour of later events.
+Events that have a labelled neighbour are still accepted.
+
+4 Output stream
+===============
+
+4.1 Records
+-----------
+
+An output record is one or two beats, and ``m_axis_tlast`` is high on
+its last beat. Bits 63:60 of the first beat give the type. Reserved bits
+are 0.
+
+==== ============== ===== ===================================================
+Type Record         Beats Sent for
+==== ============== ===== ===================================================
+1    Group          2     Each group of each frame
+2    Flash          2     Each flash when it is closed
+3    Answer         1     Each applied configuration beat
+4    Error          1     Each dropped or rejected beat, and each lost frame end
+5    Restart        1     The end of a BIST run
+==== ============== ===== ===================================================
+
+4.2 Group and flash records
+---------------------------
+
+The group record is laid out as below.
+
+===== ======= =================================================================
+Beat  Bits    Field
+===== ======= =================================================================
+0     63:60   Type, 1
+0     59      S: a sum of the group saturated
+0     58      Z: the group's intensity sum is 0, and its centroid reads 0
+0     57      O: the group opened a new flash
+0     56      U: the flash table was full, and the group joined no flash
+0     47:32   Frame time
+0     31:0    Event count
+1     57:48   Flash identifier; 1023 when U is set
+1     47:32   First frame of the flash; 0 when U is set
+1     27:14   Centroid row, 10.4 fixed point
+1     13:0    Centroid column, 10.4 fixed point
+===== ======= =================================================================
+
+The flash record is laid out as below.
+
+===== ======= =================================================================
+Beat  Bits    Field
+===== ======= =================================================================
+0     63:60   Type, 2
+0     59:58   Close reason: 1 timeout, 2 maximum duration, 3 closed for test
+0     55:48   Group count, saturating at 255
+0     47:32   First frame
+0     31:16   Last frame
+0     9:0     Flash identifier
+1     23:12   Centroid row of the latest group, 10.2 fixed point
+1     11:0    Centroid column of the latest group, 10.2 fixed point
+===== ======= =================================================================
+
+4.3 Answer, error and restart records
+-------------------------------------
+
+The one-beat records are laid out as below.
+
+======== ======= =================================================================
+Record   Bits    Field
+======== ======= =================================================================
+Answer   63:60   Type, 3
+Answer   47:0    The configuration as applied, ignored fields 0
+Error    63:60   Type, 4
+Error    59:56   Error code
+Error    49:48   Kind of the beat
+Error    47:0    Bits 47:0 of the beat; for error 6, the lost frame end
+                 (kind 01, time F, other bits 0)
+Restart  63:60   Type, 5
+Restart  15      Some macro failed
+Restart  14:0    Fail bit of each macro, in the order of section 7.3
+======== ======= =================================================================
+
+The error codes are listed below.
+
+==== ========== ===========================================================
+Code Name       Cause
+==== ========== ===========================================================
+1    Order      Event not after the previous one in raster order
+2    Late       Time equal to or behind the last closed frame, or behind
+                the open frame
+3    Jump       Held beat not confirmed by the next beat
+4    Config     Configuration beat inside a frame
+5    Kind       Beat of kind 11
+6    End lost   Frame closed by a confirmed beat of a later frame
+7    Labels     Event needing a label when all 256 are taken
+==== ========== ===========================================================
+
+4.4 Order on the output
+-----------------------
+
+Records leave in the order of the beats that caused them. The records of
+a frame leave at the position of its frame end: first the flash records
+closed by the frame's sweep, in increasing flash identifier, then one
+group record for each group. An error or answer record leaves at the
+position of its beat; for a held beat that is dropped, this is just
+before the records of the beat that failed to confirm it. When a frame
+is closed by a confirmed beat of a later frame, its error 6 record comes
+first, then the records of the closed frame, then those of the held beat
+and of the beat that confirmed it.
+
+Groups of one frame leave in decreasing raster order of each group's
+first event. The first event of a group is its root label, and the
+finalizer walks labels downward.
+
+5 Groups and flashes
+====================
+
+5.1 Group sums and centroid
+---------------------------
+
+For each group the block sums the event count ``N``, the intensity
+``I``, and the products ``I * row`` and ``I * column``. Each sum is 32
+bits and saturates at 2\ :sup:`32` - 1, which sets flag S. The centroid
+is ``floor(16 * sum(I * row) / sum(I))`` and likewise for the column,
+limited to 16,383. When ``sum(I)`` is 0 both centroid fields are 0 and
+flag Z is set.
+
+5.2 Flash table
+---------------
+
+The flash table holds ``64 * LANES`` open flashes, 512 at the default
+``LANES = 8``. A flash is held in slot ``s`` of lane ``l`` and has the
+identifier ``s * LANES + l``. It keeps its first frame, its last frame,
+the latest group's centroid truncated to 10.2 fixed point, and a group
+count that saturates at 255.
+
+5.3 Sweep
+---------
+
+At each frame end of frame ``f`` the table is swept before any group of
+``f`` is matched. A flash is closed by the sweep when
+``f - last > timeout`` (reason 1) or else when
+``f - first >= maximum duration`` (reason 2), with differences taken
+modulo 2\ :sup:`16`. Its slot is free for the groups of ``f``.
+
+5.4 Matching
+------------
+
+Each group of frame ``f`` is matched in turn, and sees every change made
+by the groups before it. Let ``g`` be its centroid truncated to 10.2
+fixed point. An open flash is a candidate when
+
+* ``f - last <= time window``, and
+* ``|g.row - flash.row| <= 4 * space window`` and
+  ``|g.column - flash.column| <= 4 * space window``.
+
+The group joins the oldest candidate, the one with the largest
+``f - first``, and of equal ages the one with the lowest identifier. Its
+last frame becomes ``f``, its centroid becomes ``g``, and its count
+grows by one. With no candidate, the group opens a flash in the free
+slot with the lowest identifier, with first and last frame ``f``,
+centroid ``g`` and count 1, and the group record has flag O. With no
+free slot, the group record has flag U and the table is unchanged.
+
+6 Reset
+=======
+
+Each reset alone, its minimum length and its effect are listed below.
+Both resets are asserted asynchronously. In the test modes both come
+from ``rst_n``.
+
+======== ===================== =================================================
+Reset    Minimum length        Effect
+======== ===================== =================================================
+rst_n    4 periods of clk      Clears the core: stream state, frame times,
+                               labels, flash table, configuration (to its reset
+                               values), BIST sequencer and the egress. The TAP
+                               and a pending BIST request are kept.
+trst_n   2 periods of tck      Takes the TAP to Test-Logic-Reset with IDCODE
+                               selected, clears the BIST request and the
+                               results held in the TAP. The core is kept, and
+                               a BIST run in progress is completed.
+======== ===================== =================================================
+
+The state of the ports during and after each reset is given below.
+
+============== ====================================== =================================
+Port           During rst_n, and after it             During trst_n
+============== ====================================== =================================
+s_axis_tready  0; rises within 8 clk cycles after     unchanged
+               rst_n rises
+m_axis_tvalid  0; 0 until a record is formed          unchanged
+m_axis_tlast   0                                      unchanged
+m_axis_tdata   0                                      unchanged
+tdo, tdo_en    unchanged                              0
+============== ====================================== =================================
+
+No beat is accepted while ``rst_n`` is low or its release has not yet
+passed the synchronizer. A beat offered in the first cycle after the
+release is held and accepted once ``s_axis_tready`` rises.
+
+7 Memory BIST and TAP
+=====================
+
+7.1 TAP
+-------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
+Its instructions and data registers are listed below. Codes not listed
+select BYPASS. Capture-IR loads 0101.
+
+==== =========== ====== ====================================================
+IR   Instruction Length Register
+==== =========== ====== ====================================================
+0001 IDCODE      32     0x10F1C001, loaded on Test-Logic-Reset
+1000 BIST_CTRL   1      Update-DR with 1 starts a run; captures the request
+1001 BIST_STATUS 19     Read-only status below
+1111 BYPASS      1      Captures 0
+==== =========== ====== ====================================================
+
+TDO is launched on the rising edge of ``tck`` and is meant to be
+captured by the chip's TAP chain on the next rising edge. It shows bit 0
+of the selected register from the rising edge that enters Shift-IR or
+Shift-DR, and each rising edge in that state shifts the register by one
+bit. ``tdo_en`` is high exactly while the controller is in Shift-IR or
+Shift-DR. Outside these states ``tdo`` is 0.
+
+The BIST_STATUS register is laid out as below.
+
+====== ===========================================================
+Bits   Field
+====== ===========================================================
+1:0    State: 0 idle, 1 waiting, 2 running, 3 done
+2      Core in reset
+3      Some macro failed (valid in state done)
+18:4   Fail bit of each macro (valid in state done), section 7.3
+====== ===========================================================
+
+7.2 BIST sequence
+-----------------
+
+A write of 1 to BIST_CTRL raises a request in the TCK domain, which is
+held until the core's done returns through a synchronizer. The core
+answers only while it is out of reset, and holds done until the request
+falls, so a request is neither lost nor repeated by ``rst_n`` alone.
+A run cut short by ``rst_n`` is started again once the reset ends.
+
+After the request, the core reports waiting until
+
+* no frame is open and no beat is held by the ingress,
+* every earlier frame has been matched, and
+* every open flash has been closed and sent to the egress as a flash
+  record with reason 3.
+
+``s_axis_tready`` stays low from then until the run ends. BIST does not
+wait for the egress to be drained, since the egress uses no macro.
+
+The run tests all 15 macros at once with March C- through their BIST
+ports, with all-zero and all-one words: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0). The sequence runs twice. The two-port
+parent table is tested through port A in the first pass and port B in
+the second, and the single-port macros take part in both. The 64-word
+macros take part only in addresses 0 to 63 of each element. A run takes
+about 10,300 cycles.
+
+After the run, the flash table and the label state are empty, the
+configuration and the frame times are kept, and one restart record is
+queued for the output ahead of every later record. The restart record is
+held as a pending flag, so any number of runs that end while the output
+is stalled give one restart record, with the results of the last run.
+
+7.3 Macro order
+---------------
+
+The fail bits of the restart record and of BIST_STATUS follow the order
+below.
+
+===== ====================================================
+Bit   Macro
+===== ====================================================
+0     Label buffer, row A, even columns (512x16)
+1     Label buffer, row A, odd columns (512x16)
+2     Label buffer, row B, even columns (512x16)
+3     Label buffer, row B, odd columns (512x16)
+4     Parent table (two-port 512x16)
+5     Sums, count and intensity (512x64)
+6     Sums, weighted row and column (512x64)
+7+l   Flash bank of lane l (64x64)
+===== ====================================================
+
+8 Modes
+=======
+
+The block has four timing modes, listed below.
+
+======== =========== ============= ==========================================
+Mode     clk         tck           Setting
+======== =========== ============= ==========================================
+func     8.333 ns    50 ns         scan_mode 0, scan_en 0, BIST idle
+bist     8.333 ns    50 ns         scan_mode 0, scan_en 0, BIST running
+shift    40 ns       no sinks      scan_mode 1, scan_en 1
+capture  40 ns       no sinks      scan_mode 1, scan_en 0
+======== =========== ============= ==========================================
+
+In the test modes a clock multiplexer clocks the TCK domain from ``clk``
+and both resets come from ``rst_n``. Every ``scan_out`` is the AND of its
+chain's last flip-flop and ``scan_mode``.

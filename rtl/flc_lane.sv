@@ -1,0 +1,232 @@
+// ------------------------------------------------------------------
+// flc_lane.sv    One flash-table lane with its bank
+// ------------------------------------------------------------------
+
+module flc_lane
+  import flc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+
+  // scan control, broadcast
+  input  logic        read_en,
+  input  logic [5:0]  read_slot,
+  input  logic        hold,
+  input  logic        consume,
+  input  logic        consume_first,
+  input  logic [5:0]  consume_slot,
+
+  // scan parameters, broadcast
+  input  logic        scan_group,
+  input  logic        scan_sweep,
+  input  logic        scan_close_all,
+  input  logic [15:0] scan_frame,
+  input  logic [7:0]  time_window,
+  input  logic [7:0]  timeout,
+  input  logic [15:0] max_duration,
+  input  logic [13:0] row_low,
+  input  logic [13:0] row_high,
+  input  logic [13:0] column_low,
+  input  logic [13:0] column_high,
+
+  // lane result for the select
+  output logic        match_valid,
+  output logic [15:0] match_age,
+  output logic [5:0]  match_slot,
+  output logic [15:0] match_first,
+  output logic [7:0]  match_count,
+  output logic        free_valid,
+  output logic [5:0]  free_slot,
+
+  // select decision, one cycle before the write
+  input  logic        write_join,
+  input  logic        write_open,
+  input  logic [5:0]  write_slot,
+  input  logic [63:0] write_word,
+
+  // flash being closed
+  output logic        close,
+  output logic [1:0]  close_reason,
+  output logic [63:0] close_word,
+
+  input  bist_bus_t   bist,
+  output logic        bist_fail
+);
+
+  // ----------------------------------------------------------------
+  // Bank
+  // ----------------------------------------------------------------
+  logic        write_en;
+  logic [63:0] read_word;
+
+  flc_sram_1p #(
+    .WORDS (64),
+    .BITS  (64)
+  ) u_bank (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .men       (read_en | write_en),
+    .wen       (write_en),
+    .addr      (write_en ? write_slot : read_slot),
+    .din       (write_word),
+    .dout      (read_word),
+    .bist      (bist),
+    .bist_fail (bist_fail)
+  );
+
+  // ----------------------------------------------------------------
+  // Valid bits, sampled with the read
+  // ----------------------------------------------------------------
+  logic [63:0] valid;
+  logic        valid_a;
+  logic        valid_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      valid_d <= 1'b0;
+    end else begin
+      valid_a <= valid[read_slot];
+      valid_d <= valid_a;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Window and expiry tests on the word read
+  // ----------------------------------------------------------------
+  logic [15:0] word_first;
+  logic [15:0] word_last;
+  logic [11:0] word_row;
+  logic [11:0] word_column;
+  logic [15:0] age;
+  logic [15:0] since;
+  logic        in_time;
+  logic        in_row;
+  logic        in_column;
+  logic        timed_out;
+  logic        too_long;
+  logic        expired;
+  logic        candidate;
+
+  assign word_first  = read_word[63:48];
+  assign word_last   = read_word[47:32];
+  assign word_row    = read_word[23:12];
+  assign word_column = read_word[11:0];
+
+  assign age   = scan_frame - word_first;
+  assign since = scan_frame - word_last;
+
+  assign in_time   = since <= {8'd0, time_window};
+  assign in_row    = ($signed({2'b00, word_row}) >= $signed(row_low)) &
+                     ($signed({2'b00, word_row}) <= $signed(row_high));
+  assign in_column = ($signed({2'b00, word_column}) >= $signed(column_low)) &
+                     ($signed({2'b00, word_column}) <= $signed(column_high));
+  assign timed_out = since > {8'd0, timeout};
+  assign too_long  = age >= max_duration;
+
+  assign expired   = valid_d & (scan_close_all | (scan_sweep & (timed_out | too_long)));
+  assign candidate = valid_d & scan_group & ~expired & in_time & in_row & in_column;
+
+  // ----------------------------------------------------------------
+  // Compare stage
+  // ----------------------------------------------------------------
+  logic        stage_candidate;
+  logic        stage_free;
+  logic [15:0] stage_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close           <= 1'b0;
+      close_reason    <= '0;
+      stage_candidate <= 1'b0;
+      stage_free      <= 1'b0;
+    end else if (!hold) begin
+      close           <= expired;
+      stage_candidate <= candidate;
+      stage_free      <= ~valid_d | expired;
+      if (scan_close_all) begin
+        close_reason <= CLOSE_TEST;
+      end else if (timed_out) begin
+        close_reason <= CLOSE_TIMEOUT;
+      end else begin
+        close_reason <= CLOSE_DURATION;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      stage_age  <= age;
+      close_word <= read_word;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Lane reduction: oldest match, first free slot
+  // ----------------------------------------------------------------
+  // Slots arrive in increasing order, so a tie in age keeps the match
+  // already held, which has the lower slot.
+  logic       take_match;
+  logic       take_free;
+
+  assign take_match = stage_candidate & (consume_first | ~match_valid | (stage_age > match_age));
+  assign take_free  = stage_free & (consume_first | ~free_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      free_valid  <= 1'b0;
+    end else if (restart) begin
+      match_valid <= 1'b0;
+      free_valid  <= 1'b0;
+    end else if (consume) begin
+      match_valid <= take_match | (~consume_first & match_valid);
+      free_valid  <= take_free | (~consume_first & free_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume && take_match) begin
+      match_age   <= stage_age;
+      match_slot  <= consume_slot;
+      match_first <= close_word[63:48];
+      match_count <= close_word[31:24];
+    end
+    if (consume && take_free) begin
+      free_slot <= consume_slot;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Record update
+  // ----------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en <= 1'b0;
+    end else if (restart) begin
+      write_en <= 1'b0;
+    end else begin
+      write_en <= write_join | write_open;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Valid bit updates
+  // ----------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else if (restart) begin
+      valid <= '0;
+    end else begin
+      if (consume && close) begin
+        valid[consume_slot] <= 1'b0;
+      end
+      if (write_open) begin
+        valid[free_slot] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

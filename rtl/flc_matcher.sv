@@ -1,0 +1,577 @@
+// ------------------------------------------------------------------
+// flc_matcher.sv    Flash table scan, match and output records
+// ------------------------------------------------------------------
+
+module flc_matcher
+  import flc_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              restart,
+
+  input  logic              group_valid,
+  output logic              group_ready,
+  input  group_item_t       group_item,
+
+  output logic              beat_valid,
+  input  logic              beat_ready,
+  output logic [63:0]       beat_data,
+  output logic              beat_last,
+
+  input  logic              close_all_req,
+  output logic              close_all_done,
+  output logic              idle,
+
+  input  bist_bus_t         bist,
+  output logic [LANES-1:0]  bist_fail
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // ----------------------------------------------------------------
+  // Configuration
+  // ----------------------------------------------------------------
+  config_t config_q;
+
+  // ----------------------------------------------------------------
+  // Scan pipeline tags
+  // ----------------------------------------------------------------
+  logic       scan_busy;
+  logic       issue_on;
+  logic [5:0] issue_slot;
+  logic       read_en;
+  logic [5:0] read_slot;
+  logic       a_valid;
+  logic [5:0] a_slot;
+  logic       d_valid;
+  logic [5:0] d_slot;
+  logic       c_valid;
+  logic [5:0] c_slot;
+  logic       c_drained;
+  logic       s_valid;
+  logic       f_valid;
+  logic       w_valid;
+  logic       hold;
+  logic       consume;
+  logic       close_any;
+  logic       start_point;
+  logic       start_scan;
+  logic       start_close_all;
+  logic       take_item;
+  logic       take_record;
+  logic       closer_finish;
+
+  assign hold    = c_valid & close_any & ~c_drained;
+  assign consume = c_valid & ~hold;
+
+  // ----------------------------------------------------------------
+  // Scan parameters
+  // ----------------------------------------------------------------
+  logic        scan_group;
+  logic        scan_sweep;
+  logic        scan_close_all;
+  logic [15:0] scan_frame;
+  logic [31:0] scan_count;
+  logic [13:0] scan_row;
+  logic [13:0] scan_column;
+  logic        scan_saturated;
+  logic        scan_zero;
+  logic [13:0] row_low;
+  logic [13:0] row_high;
+  logic [13:0] column_low;
+  logic [13:0] column_high;
+  logic [13:0] reach;
+
+  assign reach = {2'd0, config_q.space_window, 2'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_group     <= 1'b0;
+      scan_sweep     <= 1'b0;
+      scan_close_all <= 1'b0;
+    end else if (restart) begin
+      scan_group     <= 1'b0;
+      scan_sweep     <= 1'b0;
+      scan_close_all <= 1'b0;
+    end else if (start_scan) begin
+      scan_group     <= group_item.kind == GROUP_ITEM;
+      scan_sweep     <= group_item.sweep | (group_item.kind == SWEEP_ITEM);
+      scan_close_all <= 1'b0;
+    end else if (start_close_all) begin
+      scan_group     <= 1'b0;
+      scan_sweep     <= 1'b0;
+      scan_close_all <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_scan) begin
+      scan_frame     <= group_item.frame;
+      scan_count     <= group_item.count;
+      scan_row       <= group_item.row;
+      scan_column    <= group_item.column;
+      scan_saturated <= group_item.saturated;
+      scan_zero      <= group_item.zero_weight;
+    end
+  end
+
+  // Bounds are formed one cycle after the start, well before the
+  // first word reaches the compare stage.
+  always_ff @(posedge clk) begin
+    row_low     <= {2'd0, scan_row[13:2]} - reach;
+    row_high    <= {2'd0, scan_row[13:2]} + reach;
+    column_low  <= {2'd0, scan_column[13:2]} - reach;
+    column_high <= {2'd0, scan_column[13:2]} + reach;
+  end
+
+  // ----------------------------------------------------------------
+  // Read issue
+  // ----------------------------------------------------------------
+  // A slot with flashes to close holds the compare stage while its
+  // records go out. The reads behind it are dropped and issued again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_on   <= 1'b0;
+      issue_slot <= '0;
+      read_en    <= 1'b0;
+      read_slot  <= '0;
+    end else if (restart) begin
+      issue_on   <= 1'b0;
+      issue_slot <= '0;
+      read_en    <= 1'b0;
+      read_slot  <= '0;
+    end else if (start_scan || start_close_all) begin
+      issue_on   <= 1'b1;
+      issue_slot <= 6'd1;
+      read_en    <= 1'b1;
+      read_slot  <= 6'd0;
+    end else if (hold) begin
+      issue_on   <= c_slot != 6'd63;
+      issue_slot <= c_slot + 6'd1;
+      read_en    <= 1'b0;
+    end else if (issue_on) begin
+      issue_on   <= issue_slot != 6'd63;
+      issue_slot <= issue_slot + 6'd1;
+      read_en    <= 1'b1;
+      read_slot  <= issue_slot;
+    end else begin
+      read_en <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid   <= 1'b0;
+      d_valid   <= 1'b0;
+      c_valid   <= 1'b0;
+      c_drained <= 1'b0;
+      s_valid   <= 1'b0;
+      f_valid   <= 1'b0;
+      w_valid   <= 1'b0;
+      scan_busy <= 1'b0;
+    end else if (restart) begin
+      a_valid   <= 1'b0;
+      d_valid   <= 1'b0;
+      c_valid   <= 1'b0;
+      c_drained <= 1'b0;
+      s_valid   <= 1'b0;
+      f_valid   <= 1'b0;
+      w_valid   <= 1'b0;
+      scan_busy <= 1'b0;
+    end else begin
+      a_valid <= read_en & ~hold;
+      d_valid <= a_valid & ~hold;
+      if (!hold) begin
+        c_valid   <= d_valid;
+        c_drained <= 1'b0;
+      end else if (closer_finish) begin
+        c_drained <= 1'b1;
+      end
+      s_valid <= consume & (c_slot == 6'd63);
+      f_valid <= s_valid;
+      w_valid <= f_valid;
+      if (start_scan || start_close_all) begin
+        scan_busy <= 1'b1;
+      end else if (w_valid) begin
+        scan_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_slot <= read_slot;
+    d_slot <= a_slot;
+    if (!hold) begin
+      c_slot <= d_slot;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Lanes
+  // ----------------------------------------------------------------
+  logic [LANES-1:0]       match_valid;
+  logic [LANES-1:0][15:0] match_age;
+  logic [LANES-1:0][5:0]  match_slot;
+  logic [LANES-1:0][15:0] match_first;
+  logic [LANES-1:0][7:0]  match_count;
+  logic [LANES-1:0]       free_valid;
+  logic [LANES-1:0][5:0]  free_slot;
+  logic [LANES-1:0]       write_join;
+  logic [LANES-1:0]       write_open;
+  logic [LANES-1:0]       close;
+  logic [LANES-1:0][1:0]  close_reason;
+  logic [LANES-1:0][63:0] close_word;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    flc_lane u_lane (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .restart        (restart),
+      .read_en        (read_en),
+      .read_slot      (read_slot),
+      .hold           (hold),
+      .consume        (consume),
+      .consume_first  (c_slot == 6'd0),
+      .consume_slot   (c_slot),
+      .scan_group     (scan_group),
+      .scan_sweep     (scan_sweep),
+      .scan_close_all (scan_close_all),
+      .scan_frame     (scan_frame),
+      .time_window    (config_q.time_window),
+      .timeout        (config_q.timeout),
+      .max_duration   (config_q.max_duration),
+      .row_low        (row_low),
+      .row_high       (row_high),
+      .column_low     (column_low),
+      .column_high    (column_high),
+      .match_valid    (match_valid[l]),
+      .match_age      (match_age[l]),
+      .match_slot     (match_slot[l]),
+      .match_first    (match_first[l]),
+      .match_count    (match_count[l]),
+      .free_valid     (free_valid[l]),
+      .free_slot      (free_slot[l]),
+      .write_join     (write_join[l]),
+      .write_open     (write_open[l]),
+      .write_slot     (write_slot),
+      .write_word     (write_word),
+      .close          (close[l]),
+      .close_reason   (close_reason[l]),
+      .close_word     (close_word[l]),
+      .bist           (bist),
+      .bist_fail      (bist_fail[l])
+    );
+  end
+
+  assign close_any = |close;
+
+  // ----------------------------------------------------------------
+  // Oldest-match select
+  // ----------------------------------------------------------------
+  // Every pair of lanes is compared at once to keep the select to one
+  // comparator and an AND in depth.
+  logic [LANES-1:0] match_wins;
+  logic [LANES-1:0] free_wins;
+  logic             any_match;
+  logic             any_free;
+  logic             joined;
+  logic             opened;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      match_wins[l] = match_valid[l];
+      free_wins[l]  = free_valid[l];
+      for (int k = 0; k < LANES; k++) begin
+        if (k < l) begin
+          if (match_valid[k] && (match_age[k] > match_age[l] ||
+              (match_age[k] == match_age[l] && match_slot[k] <= match_slot[l]))) begin
+            match_wins[l] = 1'b0;
+          end
+          if (free_valid[k] && free_slot[k] <= free_slot[l]) begin
+            free_wins[l] = 1'b0;
+          end
+        end else if (k > l) begin
+          if (match_valid[k] && (match_age[k] > match_age[l] ||
+              (match_age[k] == match_age[l] && match_slot[k] < match_slot[l]))) begin
+            match_wins[l] = 1'b0;
+          end
+          if (free_valid[k] && free_slot[k] < free_slot[l]) begin
+            free_wins[l] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign any_match = |match_valid;
+  assign any_free  = |free_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_join <= '0;
+      write_open <= '0;
+      joined     <= 1'b0;
+      opened     <= 1'b0;
+    end else if (restart) begin
+      write_join <= '0;
+      write_open <= '0;
+      joined     <= 1'b0;
+      opened     <= 1'b0;
+    end else begin
+      write_join <= (s_valid & scan_group) ? match_wins : '0;
+      write_open <= (s_valid & scan_group & ~any_match) ? free_wins : '0;
+      joined     <= any_match;
+      opened     <= ~any_match & any_free;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Group record
+  // ----------------------------------------------------------------
+  logic [5:0]   winner_slot;
+  logic [9:0]   winner_lane;
+  logic [15:0]  winner_first;
+  logic [7:0]   winner_count;
+  logic [7:0]   next_count;
+  logic [5:0]   write_slot;
+  logic [63:0]  write_word;
+  logic [9:0]   identifier;
+  logic [15:0]  flash_first;
+  logic         unmatched;
+  logic [127:0] group_record;
+  logic [1:0]   group_left;
+  logic [63:0]  group_beat;
+  logic [2:0]   fifo_count;
+  logic         fifo_room;
+
+  always_comb begin
+    winner_slot  = '0;
+    winner_lane  = '0;
+    winner_first = '0;
+    winner_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (write_join[l]) begin
+        winner_slot  = match_slot[l];
+        winner_lane  = 10'(l);
+        winner_first = match_first[l];
+        winner_count = match_count[l];
+      end
+      if (write_open[l]) begin
+        winner_slot = free_slot[l];
+        winner_lane = 10'(l);
+      end
+    end
+  end
+
+  assign next_count  = (winner_count == 8'hff) ? 8'hff : winner_count + 8'd1;
+  assign unmatched   = ~joined & ~opened;
+  assign identifier  = unmatched ? 10'd1023 : 10'(winner_slot) * 10'(LANES) + winner_lane;
+  assign flash_first = joined ? winner_first : (opened ? scan_frame : 16'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_left <= '0;
+    end else if (restart) begin
+      group_left <= '0;
+    end else if (f_valid && scan_group) begin
+      group_left <= 2'd2;
+    end else if (group_left != 2'd0 && fifo_room) begin
+      group_left <= group_left - 2'd1;
+    end
+  end
+
+  // One lane at most writes per group, so the slot and word are shared
+  always_ff @(posedge clk) begin
+    write_slot <= winner_slot;
+    if (joined) begin
+      write_word <= {winner_first, scan_frame, next_count, scan_row[13:2], scan_column[13:2]};
+    end else begin
+      write_word <= {scan_frame, scan_frame, 8'd1, scan_row[13:2], scan_column[13:2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f_valid && scan_group) begin
+      group_record[63:0]   <= {REC_GROUP, scan_saturated, scan_zero, opened, unmatched, 8'd0,
+                               scan_frame, scan_count};
+      group_record[127:64] <= {6'd0, identifier, flash_first, 4'd0, scan_row, scan_column};
+    end
+  end
+
+  assign group_beat = (group_left == 2'd2) ? group_record[63:0] : group_record[127:64];
+
+  // ----------------------------------------------------------------
+  // Closer
+  // ----------------------------------------------------------------
+  logic        closer_active;
+  logic        closer_valid;
+  logic        closer_ready;
+  logic [63:0] closer_data;
+  logic        closer_last;
+
+  flc_closer #(
+    .LANES (LANES)
+  ) u_closer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .restart      (restart),
+    .start        (hold & ~closer_active),
+    .slot         (c_slot),
+    .close        (close),
+    .close_reason (close_reason),
+    .close_word   (close_word),
+    .active       (closer_active),
+    .beat_valid   (closer_valid),
+    .beat_ready   (closer_ready),
+    .beat_data    (closer_data),
+    .beat_last    (closer_last),
+    .finish       (closer_finish)
+  );
+
+  // ----------------------------------------------------------------
+  // Output FIFO
+  // ----------------------------------------------------------------
+  logic        fifo_push;
+  logic        fifo_pop;
+  logic [63:0] fifo_data_in;
+  logic        fifo_last_in;
+  logic [63:0] fifo_data [FIFO_DEPTH];
+  logic        fifo_last [FIFO_DEPTH];
+  logic [1:0]  fifo_read;
+  logic [1:0]  fifo_write;
+
+  assign fifo_room    = fifo_count != 3'(FIFO_DEPTH);
+  assign closer_ready = fifo_room & (group_left == 2'd0);
+
+  always_comb begin
+    fifo_push    = 1'b0;
+    fifo_data_in = group_item.record;
+    fifo_last_in = 1'b1;
+    if (group_left != 2'd0) begin
+      fifo_push    = fifo_room;
+      fifo_data_in = group_beat;
+      fifo_last_in = group_left == 2'd1;
+    end else if (closer_valid) begin
+      fifo_push    = fifo_room;
+      fifo_data_in = closer_data;
+      fifo_last_in = closer_last;
+    end else if (take_record) begin
+      fifo_push = 1'b1;
+    end
+  end
+
+  assign beat_valid = fifo_count != 3'd0;
+  assign beat_data  = fifo_data[fifo_read];
+  assign beat_last  = fifo_last[fifo_read];
+  assign fifo_pop   = beat_valid & beat_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+      fifo_read  <= '0;
+      fifo_write <= '0;
+    end else if (restart) begin
+      fifo_count <= '0;
+      fifo_read  <= '0;
+      fifo_write <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_data[fifo_write] <= fifo_data_in;
+      fifo_last[fifo_write] <= fifo_last_in;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Item intake
+  // ----------------------------------------------------------------
+  // A scan starts in the cycle of the previous write, and only when the
+  // pending group beats are sure to fit, so the next closer finds them
+  // gone.
+  logic [2:0] fifo_free;
+  logic       group_fits;
+
+  assign fifo_free   = 3'(FIFO_DEPTH) - fifo_count;
+  assign group_fits  = {1'b0, group_left} <= fifo_free;
+  assign start_point = (~scan_busy | w_valid) & group_fits;
+  assign group_ready = start_point & ((group_item.kind != RECORD_ITEM) | ((group_left == 2'd0) & fifo_room));
+
+  assign take_item   = group_valid & group_ready;
+  assign start_scan  = take_item & (group_item.kind != RECORD_ITEM);
+  assign take_record = take_item & (group_item.kind == RECORD_ITEM);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_q.space_window <= RESET_SPACE_WINDOW;
+      config_q.time_window  <= RESET_TIME_WINDOW;
+      config_q.timeout      <= RESET_TIMEOUT;
+      config_q.max_duration <= RESET_MAX_DURATION;
+    end else if (take_record && group_item.record[63:60] == REC_ANSWER) begin
+      config_q.max_duration <= group_item.record[47:32];
+      config_q.timeout      <= group_item.record[31:24];
+      config_q.time_window  <= group_item.record[23:16];
+      config_q.space_window <= group_item.record[9:0];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Close all for test
+  // ----------------------------------------------------------------
+  localparam logic [1:0] CLOSE_ALL_IDLE  = 2'd0;
+  localparam logic [1:0] CLOSE_ALL_SCAN  = 2'd1;
+  localparam logic [1:0] CLOSE_ALL_DRAIN = 2'd2;
+  localparam logic [1:0] CLOSE_ALL_DONE  = 2'd3;
+
+  logic [1:0] close_all_state;
+
+  assign start_close_all = close_all_req & (close_all_state == CLOSE_ALL_IDLE) & start_point & ~group_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_all_state <= CLOSE_ALL_IDLE;
+    end else if (restart) begin
+      close_all_state <= CLOSE_ALL_IDLE;
+    end else begin
+      case (close_all_state)
+        CLOSE_ALL_IDLE: begin
+          if (start_close_all) begin
+            close_all_state <= CLOSE_ALL_SCAN;
+          end
+        end
+        CLOSE_ALL_SCAN: begin
+          if (w_valid) begin
+            close_all_state <= CLOSE_ALL_DRAIN;
+          end
+        end
+        CLOSE_ALL_DRAIN: begin
+          if (fifo_count == 3'd0) begin
+            close_all_state <= CLOSE_ALL_DONE;
+          end
+        end
+        default: begin
+          if (!close_all_req) begin
+            close_all_state <= CLOSE_ALL_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign close_all_done = close_all_state == CLOSE_ALL_DONE;
+
+  assign idle = ~scan_busy & (fifo_count == 3'd0) & (group_left == 2'd0) & ~closer_active &
+                ((close_all_state == CLOSE_ALL_IDLE) | (close_all_state == CLOSE_ALL_DONE));
+
+endmodule

@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------
+# settings.tcl    Layout settings of newent_flc by stage
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Design and inputs
+# ==================================================================
+set design        newent_flc
+set threads       8
+
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib      $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_corner   slow_1p08V_125C
+
+set sram_masters {
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+set dont_use {
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_slgcp_1
+  sg13g2_dfrbp_2
+}
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+set aspect            1.5
+set utilization       0.52
+set core_margin       10.0
+set site              CoreSite
+
+# Macros keep this much room free of cells on every side
+set macro_halo        10.0
+# Space between macros that meet at an edge without pins
+set macro_spacing     10.0
+# Cells per channel area, halos excluded
+set channel_density   0.60
+# Placement grew the cells by 8% (buffers, sizing, tie cells)
+set cell_growth       1.08
+set channel_min       40.0
+set lane_gap_min      100.0
+set finalizer_gap_min 60.0
+
+# Macro roles: master, instance pattern
+set label_master      RM_IHPSG13_1P_512x16_c2_bm_bist
+set parent_master     RM_IHPSG13_2P_512x16_c2_bm_bist
+set sums_master       RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_master       RM_IHPSG13_1P_64x64_c2_bm_bist
+
+set label_a_even      *u_label_a_even*
+set label_a_odd       *u_label_a_odd*
+set label_b_even      *u_label_b_even*
+set label_b_odd       *u_label_b_odd*
+set parent_pattern    *u_parent*
+set sums_low          *u_sums_low*
+set sums_high         *u_sums_high*
+set bank_pattern      *u_bank*
+set lanes             8
+
+# Cells that each channel holds, by instance pattern; the mid-height gap
+# takes the egress and what the matcher holds outside its lanes
+set label_cells       {*u_former.u_label_* *u_former.u_parent* *u_former.u_labeller* *u_former.u_union*}
+set sums_cells        {*u_former.u_sums_* *u_former.u_accum*}
+set finalizer_cells   {*u_finalizer.*}
+set select_cells      {*u_matcher.* *u_egress.*}
+set lane_regexp       {g_lane\\?\[(\d+)\\?\]}
+
+# ==================================================================
+# Pins
+# ==================================================================
+set pin_hor_layer     Metal3
+set pin_ver_layer     Metal2
+set input_span        240.0
+set clk_offset        20.0
+set south_pins        {tck trst_n tms tdi tdo tdo_en scan_mode scan_en scan_in* scan_out* rst_n}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+set rail_width        0.44
+set m4_width          1.2
+set m4_offset         21.4
+set m5_width          2.0
+set m5_pitch          60.48
+set m5_offset         20.0
+set tm1_width         4.0
+set tm1_pitch         60.0
+set tm1_offset        20.0
+set sram_m5_width     2.0
+set sram_m5_pitch     20.0
+set sram_m5_offset    8.0
+set taps_per_edge     3
+set tap_depth         6.0
+
+# ==================================================================
+# Scan
+# ==================================================================
+set scan_pairs {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_net   scan_en
+set tie_low_cell      sg13g2_tielo
+set tie_low_port      L_LO
+
+# ==================================================================
+# Placement
+# ==================================================================
+set signal_layers     Metal2-Metal5
+set place_density     0.60
+set slew_margin       50
+set cap_margin        20
+set worst_paths       10
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

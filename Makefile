@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------
+# Makefile    Build, check and sign-off rules of Newent-FLC
+# ------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DEFAULT_GOAL  := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+CONFIG         := signoff/newent_flc.toml
+SIGNOFF_CORES  ?= 8
+
+# ==================================================================
+# Model and cases
+# ==================================================================
+.PHONY: model-test cases
+
+model-test:
+	python3 -m unittest discover -s model
+
+# The cases are committed; this rebuilds them and fails when they differ.
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code -- tests/cases
+
+# ==================================================================
+# Sign-off command
+# ==================================================================
+.PHONY: bench early signoff
+
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: $(LAYOUT_DIR)/detail_place.def
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
+
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+# ==================================================================
+# Continuous integration
+# ==================================================================
+.PHONY: ci
+
+ci: model-test cases bench place equiv early
+
+help:
+	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"
+	@echo "                 equivalence, early sign-off and the floorplan check"
+	@echo "make synth       synthesis (LANES=N for another lane count)"
+	@echo "make place       floorplan, grid, scan flops and placement"
+	@echo "make equiv       placed netlist against the RTL"
+	@echo "make signoff     the whole sign-off run"

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# newent_flc.toml    Sign-off configuration of Newent-FLC
+# ------------------------------------------------------------------
+
+include = "signoff/newent_flc.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/newent_flc.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]

@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# tools.mk    Synthesis and equivalence rules for the root Makefile
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Settings
+# ==================================================================
+LANES           ?= 8
+TOOL_THREADS    ?= 8
+TOOL_CPUS       ?= 0-7
+SYNTH_DIR       ?= build/synth
+SYNTH_SDC       ?= constraints/func.sdc
+SYNTH_EFFORT    ?= medium
+RTL_FILES       ?= rtl/flc_pkg.sv $(filter-out rtl/flc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS     := $(wildcard constraints/*.sdc)
+
+KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS          := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+                   RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SLOW_LIBS       := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+PINNED          := taskset -c $(TOOL_CPUS)
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+.PHONY: synth synth-lanes-%
+
+synth: $(SYNTH_DIR)/newent_flc.v
+
+$(SYNTH_DIR)/newent_flc.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
+	mkdir -p $(SYNTH_DIR)
+	$(PINNED) gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
+	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/cells.txt
+	cat $(SYNTH_DIR)/cells.txt
+
+# Other lane counts go to folders of their own, for the size table.
+synth-lanes-%:
+	$(MAKE) synth LANES=$* SYNTH_DIR=build/synth_lanes$*
+
+# ==================================================================
+# Equivalence of the netlist against the RTL
+# ==================================================================
+# The checker refuses paths through links and inputs in its own
+# folder, so it runs in the resolved folder with its inputs in in/.
+# Scan outputs are taken off both sides; the layout rewires them.
+EQUIV_NETLIST   ?= $(SYNTH_DIR)/newent_flc.v
+EQUIV_HINTS     ?= $(SYNTH_DIR)/stages
+EQUIV_WALL_S    ?= 3600
+EQUIV_DIR        = $(SYNTH_DIR)/equiv
+comma           := ,
+space           := $(subst ,, )
+EQUIV_LIBERTY    = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
+
+.PHONY: equiv
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(PINNED) gatesyn ref --top newent_flc $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --later-errors \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v \
+	    --top newent_flc --port scan_out
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/hints'|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -n 15 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equiv: eqcheck exit $$status, not proved"; exit 1; fi

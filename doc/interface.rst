@@ -78,14 +78,14 @@ A configuration beat inside a frame Rejected with error 4, and the configuration
 BIST and traffic                    BIST waits for the open frame's end, then stops the input, closes
                                     every flash with reason 3 and runs. The stream resumes after one
                                     restart record. Records already in the egress leave in order.
-BIST and a stalled output           BIST does not wait for the egress to drain. Runs that end while the
-                                    restart record waits give one restart record.
+BIST and a stalled output           BIST does not wait for the egress to drain. A run that ends while the
+                                    previous restart record is still pending merges with it.
 TAP access during rst_n             The TAP works. BIST_STATUS shows core in reset. A start written then
                                     is held and served once the reset ends.
 rst_n during a BIST run             The run stops. It starts again from the beginning once the reset
                                     ends, since the request is still held, and done follows once.
-trst_n during a BIST run            The run completes and the stream resumes, but its results are lost
-                                    to the TAP, which shows idle.
+trst_n during a BIST run            The run completes and the stream resumes. BIST_STATUS shows it
+                                    running until it ends, then idle, since its results are lost.
 =================================== ====================================================================
 
 4 TAP

@@ -351,7 +351,8 @@ The state of the ports during and after each reset is given below.
 Port           During rst_n, and after it             During trst_n
 ============== ====================================== =================================
 s_axis_tready  0; rises within 8 clk cycles after     unchanged
-               rst_n rises
+               rst_n rises, or after the BIST run
+               when a request is pending
 m_axis_tvalid  0; 0 until a record is formed          unchanged
 m_axis_tlast   0                                      unchanged
 m_axis_tdata   0                                      unchanged
@@ -402,11 +403,20 @@ Bits   Field
 7.2 BIST sequence
 -----------------
 
-A write of 1 to BIST_CTRL raises a request in the TCK domain, which is
-held until the core's done returns through a synchronizer. The core
-answers only while it is out of reset, and holds done until the request
-falls, so a request is neither lost nor repeated by ``rst_n`` alone.
-A run cut short by ``rst_n`` is started again once the reset ends.
+A write of 1 to BIST_CTRL raises a request in the TCK domain on the
+rising edge of ``tck`` that leaves Update-DR. The request is held until
+the core's done returns through a synchronizer. The core answers only
+while it is out of reset, and holds done until the request falls. Done
+and the fail bits are cleared by ``trst_n`` and not by ``rst_n``, so a
+request is neither lost nor repeated by ``rst_n`` alone. A run cut short
+by ``rst_n`` is started again once the reset ends, before
+``s_axis_tready`` rises.
+
+``trst_n`` clears the request. When it comes before the fourth rising
+edge of ``clk`` after the request rose, no run takes place; later, the
+run takes place exactly once. A run in progress completes, and
+BIST_STATUS shows it as waiting or running until it ends and as idle
+after, since its results are not kept.
 
 After the request, the core reports waiting until
 
@@ -429,8 +439,10 @@ about 10,300 cycles.
 After the run, the flash table and the label state are empty, the
 configuration and the frame times are kept, and one restart record is
 queued for the output ahead of every later record. The restart record is
-held as a pending flag, so any number of runs that end while the output
-is stalled give one restart record, with the results of the last run.
+held as a pending flag until it enters the egress, so it needs no room
+there. A run that ends while the previous run's record is still pending
+merges with it, and the record carries the results of the last run. A
+record already offered on the output is never withdrawn.
 
 7.3 Macro order
 ---------------

@@ -7,6 +7,8 @@ module flc_bist #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               tap_rst_n,
+  input  logic               scan_mode,
   input  logic               scan_en,
 
   input  logic               request,
@@ -32,6 +34,21 @@ module flc_bist #(
 );
 
   // ----------------------------------------------------------------
+  // Handshake reset
+  // ----------------------------------------------------------------
+  // The request synchronizer, done and the fail bits belong to the
+  // handshake with the TAP, so they follow the TAP reset and are kept
+  // over rst_n. A run that has finished is then not repeated after it.
+  logic handshake_rst_n;
+
+  flc_reset_sync u_handshake_reset_sync (
+    .clk        (clk),
+    .rst_n      (tap_rst_n),
+    .scan_mode  (scan_mode),
+    .sync_rst_n (handshake_rst_n)
+  );
+
+  // ----------------------------------------------------------------
   // Request from the TCK domain
   // ----------------------------------------------------------------
   logic request_sync;
@@ -40,7 +57,7 @@ module flc_bist #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request),
     .q     (request_sync)
   );
@@ -53,12 +70,15 @@ module flc_bist #(
     STATE_WAIT,
     STATE_CLOSE,
     STATE_RUN,
-    STATE_FINISH,
-    STATE_DONE
+    STATE_FINISH
   } state_t;
 
   state_t state_q;
   state_t state_d;
+  logic   pending_q;
+  logic   orphan_q;
+  logic   hold_q;
+  logic   done_d;
   logic   sequence_end;
   logic   quiet;
 
@@ -68,7 +88,7 @@ module flc_bist #(
     state_d = state_q;
     unique case (state_q)
       STATE_IDLE: begin
-        if (request_sync) begin
+        if (pending_q) begin
           state_d = STATE_WAIT;
         end
       end
@@ -87,18 +107,23 @@ module flc_bist #(
           state_d = STATE_FINISH;
         end
       end
-      STATE_FINISH: begin
-        state_d = STATE_DONE;
-      end
-      STATE_DONE: begin
-        if (!request_sync) begin
-          state_d = STATE_IDLE;
-        end
-      end
       default: begin
         state_d = STATE_IDLE;
       end
     endcase
+  end
+
+  // A request that falls during a run was cleared by trst_n. The run
+  // completes without raising done, so a request written during it
+  // gets a run of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      orphan_q <= 1'b0;
+    end else if (state_q == STATE_IDLE) begin
+      orphan_q <= 1'b0;
+    end else if (!request_sync) begin
+      orphan_q <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,8 +131,7 @@ module flc_bist #(
       state_q        <= STATE_IDLE;
       waiting        <= 1'b0;
       running        <= 1'b0;
-      done           <= 1'b0;
-      bist_hold      <= 1'b0;
+      hold_q         <= 1'b0;
       close_all_req  <= 1'b0;
       restart        <= 1'b0;
       restart_record <= 1'b0;
@@ -115,17 +139,38 @@ module flc_bist #(
       state_q        <= state_d;
       waiting        <= (state_d == STATE_WAIT) | (state_d == STATE_CLOSE);
       running        <= (state_d == STATE_RUN) | (state_d == STATE_FINISH);
-      done           <= state_d == STATE_DONE;
-      bist_hold      <= (state_d != STATE_IDLE) & (state_d != STATE_DONE);
+      hold_q         <= state_d != STATE_IDLE;
       close_all_req  <= state_d == STATE_CLOSE;
       restart        <= state_d == STATE_FINISH;
       restart_record <= state_d == STATE_FINISH;
     end
   end
 
+  // A pending request stops the input at once, so a run due after
+  // rst_n comes before the first beat.
+  assign bist_hold = hold_q | pending_q;
+
+  // ----------------------------------------------------------------
+  // Done and results
+  // ----------------------------------------------------------------
+  // The controller reads this domain only through pending_q, a single
+  // flop, because trst_n clears the domain asynchronously. pending_q
+  // falls in the cycle done is set, so a finished run is not repeated.
+  assign done_d = ((state_q == STATE_FINISH) & ~orphan_q) | (done & request_sync);
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      done      <= 1'b0;
+      pending_q <= 1'b0;
+    end else begin
+      done      <= done_d;
+      pending_q <= request_sync & ~done_d;
+    end
+  end
+
   // The wrappers' compare pipeline has settled when the sequence ends
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       fails <= '0;
     end else if (state_q == STATE_RUN && sequence_end) begin
       fails <= macro_fail;

@@ -165,10 +165,11 @@ module flc_tap #(
   // ----------------------------------------------------------------
   // BIST request and results
   // ----------------------------------------------------------------
-  // A start written while the last run's done is still seen waits in
-  // start_q until done falls, so the old done cannot end the new run.
-  // The fails are stable while the core holds done, so they are
-  // sampled directly once the synchronized done is high.
+  // A start raises the request on the edge that leaves Update-DR. One
+  // written while the last run's done is still seen waits in start_q
+  // until done falls, so the old done cannot end the new run. The
+  // fails are stable while the core holds done, so they are sampled
+  // directly once the synchronized done is high.
   logic              start_q;
   logic              results_q;
   logic [MACROS-1:0] fails_q;
@@ -185,9 +186,10 @@ module flc_tap #(
       fails_q      <= '0;
     end else begin
       if (start_write) begin
-        start_q   <= 1'b1;
-        results_q <= 1'b0;
-        fails_q   <= '0;
+        start_q      <= done_sync;
+        bist_request <= ~done_sync;
+        results_q    <= 1'b0;
+        fails_q      <= '0;
       end else if (start_q && !done_sync) begin
         start_q      <= 1'b0;
         bist_request <= 1'b1;

@@ -239,6 +239,8 @@ module newent_flc #(
   ) u_bist (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .tap_rst_n      (tap_rst_n),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .request        (bist_request),
     .done           (bist_done),

@@ -266,6 +266,8 @@ def case_rows():
 
 
 def case_stress():
+    # Each frame is followed by a mark, at which the testbench lets the
+    # output drain, so the figure shows the former's own cost per event.
     beats = []
 
     # Groups ending while others continue
@@ -274,7 +276,7 @@ def case_stress():
     pixels += [(r, 400 + (r % 5)) for r in range(10, 30)]
     pixels += [(r, c) for r in range(15, 18) for c in range(600, 603)]
     pixels += [(r, c) for r in range(20, 21) for c in range(700, 720)]
-    beats += frame(1, pixels, lambda r, c: (r * 13 + c * 3) % 4096)
+    beats += frame(1, pixels, lambda r, c: (r * 13 + c * 3) % 4096) + [MARK]
 
     # U-shapes, a comb and a W
     pixels = [(r, 100) for r in range(50, 60)] + [(r, 110) for r in range(50, 60)]
@@ -285,16 +287,16 @@ def case_stress():
     pixels += [(300, c) for c in range(700, 760, 3)] + [(301, c) for c in range(701, 760, 3)]
     pixels += [(r, 900) for r in range(400, 420)] + [(r, 920) for r in range(405, 420)]
     pixels += [(r, 940) for r in range(410, 420)] + [(420, c) for c in range(900, 941)]
-    beats += frame(2, pixels, lambda r, c: (r + c) % 4096)
+    beats += frame(2, pixels, lambda r, c: (r + c) % 4096) + [MARK]
 
     # Many row changes, anti-diagonal and diagonal steps
     pixels = [(r, 1023 - r) for r in range(0, 200)] + [(r, r + 10) for r in range(300, 500)]
     pixels += [(r, (r * 37) % 1024) for r in range(600, 1000, 3)]
-    beats += frame(3, pixels, lambda r, c: (r * 5 + c) % 4096)
+    beats += frame(3, pixels, lambda r, c: (r * 5 + c) % 4096) + [MARK]
 
     # Interleaved thin groups
     pixels = [(r, c) for r in range(50) for c in (100, 200, 300, 400)]
-    beats += frame(4, pixels, lambda r, c: 1 + r + c)
+    beats += frame(4, pixels, lambda r, c: 1 + r + c) + [MARK]
 
     # Saturated sums and zero intensity
     pixels = [(r, c) for r in range(1013, 1024) for c in range(100)]

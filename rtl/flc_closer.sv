@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// flc_closer.sv    Flash records of the flashes closed in one slot
+// flc_closer.sv    Ordered output of flash and scan records
 // ------------------------------------------------------------------
 
 module flc_closer
@@ -7,98 +7,198 @@ module flc_closer
 #(
   parameter int LANES = 8
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        restart,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   restart,
 
-  input  logic        start,
-  input  logic [5:0]  slot,
-  input  logic [LANES-1:0]       close,
-  input  logic [LANES-1:0][1:0]  close_reason,
-  input  logic [LANES-1:0][63:0] close_word,
+  // lane queue heads
+  input  logic [LANES-1:0]       head_valid,
+  input  logic [LANES-1:0]       head_epoch,
+  input  logic [LANES-1:0][5:0]  head_slot,
+  output logic [LANES-1:0]       pick,
+  input  logic [65:0]            close_chain,
 
-  output logic        active,
-  output logic        beat_valid,
-  input  logic        beat_ready,
-  output logic [63:0] beat_data,
-  output logic        beat_last,
-  output logic        finish
+  // item ends, in item order
+  input  logic                   end_valid,
+  input  logic [1:0]             end_beats,
+  input  logic [127:0]           end_data,
+  output logic                   end_room,
+
+  output logic                   beat_valid,
+  input  logic                   beat_ready,
+  output logic [63:0]            beat_data,
+  output logic                   beat_last,
+  output logic                   idle
 );
 
   // ----------------------------------------------------------------
-  // Pending lanes, lowest first
+  // Item ends
   // ----------------------------------------------------------------
-  logic [LANES-1:0] pending;
-  logic [LANES-1:0] current;
-  logic [LANES-1:0] remaining;
-  logic             second;
-  logic             taken;
+  // Each item (scan, close-all or forwarded record) leaves one entry.
+  // An item may start only while one entry at most is held, so the
+  // lane queues never carry more than two epochs.
+  logic [1:0]   end_count;
+  logic [1:0]   end_entry_beats [2];
+  logic [127:0] end_entry_data  [2];
+  logic [1:0]   end_push_index;
+  logic         end_take;
 
-  always_comb begin
-    current = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (pending[l]) begin
-        current    = '0;
-        current[l] = 1'b1;
-      end
-    end
-  end
-
-  assign remaining = pending & ~current;
-  assign taken     = beat_valid & beat_ready;
-  assign finish    = taken & second & (remaining == '0);
+  assign end_room       = end_count <= 2'd1;
+  assign end_push_index = end_count - {1'b0, end_take};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active  <= 1'b0;
-      pending <= '0;
-      second  <= 1'b0;
+      end_count <= '0;
     end else if (restart) begin
-      active  <= 1'b0;
-      pending <= '0;
-      second  <= 1'b0;
-    end else if (start) begin
-      active  <= 1'b1;
-      pending <= close;
-      second  <= 1'b0;
-    end else if (taken) begin
-      second <= ~second;
-      if (second) begin
-        pending <= remaining;
-        active  <= remaining != '0;
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------
-  // Record beats
-  // ----------------------------------------------------------------
-  logic [63:0] word;
-  logic [1:0]  reason;
-  logic [9:0]  identifier;
-
-  always_comb begin
-    word       = '0;
-    reason     = '0;
-    identifier = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (current[l]) begin
-        word       = close_word[l];
-        reason     = close_reason[l];
-        identifier = 10'(slot) * 10'(LANES) + 10'(l);
-      end
-    end
-  end
-
-  assign beat_valid = active;
-  assign beat_last  = second;
-
-  always_comb begin
-    if (second) begin
-      beat_data = {40'd0, word[23:0]};
+      end_count <= '0;
     end else begin
-      beat_data = {REC_FLASH, reason, 2'd0, word[31:24], word[63:48], word[47:32], 6'd0, identifier};
+      end_count <= end_count + {1'b0, end_valid} - {1'b0, end_take};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (end_valid && end_push_index == 2'd0) begin
+      end_entry_beats[0] <= end_beats;
+      end_entry_data[0]  <= end_data;
+    end else if (end_take) begin
+      end_entry_beats[0] <= end_entry_beats[1];
+      end_entry_data[0]  <= end_entry_data[1];
+    end
+    if (end_valid && end_push_index == 2'd1) begin
+      end_entry_beats[1] <= end_beats;
+      end_entry_data[1]  <= end_data;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Lowest identifier among the heads of the output epoch
+  // ----------------------------------------------------------------
+  logic             out_epoch;
+  logic [LANES-1:0] eligible;
+  logic [LANES-1:0] wins;
+  logic [5:0]       win_slot;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      eligible[l] = head_valid[l] & (head_epoch[l] == out_epoch);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      wins[l] = eligible[l];
+      for (int k = 0; k < LANES; k++) begin
+        if (k < l && eligible[k] && head_slot[k] <= head_slot[l]) begin
+          wins[l] = 1'b0;
+        end
+        if (k > l && eligible[k] && head_slot[k] < head_slot[l]) begin
+          wins[l] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    win_slot = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (wins[l]) begin
+        win_slot = head_slot[l];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Pick, chain word, record register
+  // ----------------------------------------------------------------
+  // A picked lane drives its head onto the chain in the next cycle and
+  // drops it, so its head is stale for that cycle and no pick is made.
+  logic        picked;
+  logic        word_valid;
+  logic [65:0] word;
+  logic [9:0]  word_identifier;
+  logic [5:0]  pick_slot;
+  logic [9:0]  pick_lane;
+  logic [1:0]  beats_left;
+  logic [63:0] first_beat;
+  logic [63:0] last_beat;
+  logic        record_free;
+  logic        word_move;
+  logic        pick_enable;
+  logic        flash_pending;
+
+  assign record_free   = (beats_left == 2'd0) | ((beats_left == 2'd1) & beat_ready);
+  assign word_move     = word_valid & record_free;
+  assign pick_enable   = ~picked & (~word_valid | word_move);
+  assign flash_pending = (|eligible) | picked | word_valid;
+  assign end_take      = (end_count != 2'd0) & ~flash_pending &
+                         ((end_entry_beats[0] == 2'd0) | record_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick       <= '0;
+      picked     <= 1'b0;
+      word_valid <= 1'b0;
+      out_epoch  <= 1'b0;
+      beats_left <= '0;
+    end else if (restart) begin
+      pick       <= '0;
+      picked     <= 1'b0;
+      word_valid <= 1'b0;
+      out_epoch  <= 1'b0;
+      beats_left <= '0;
+    end else begin
+      pick   <= pick_enable ? wins : '0;
+      picked <= pick_enable & (|eligible);
+      if (picked) begin
+        word_valid <= 1'b1;
+      end else if (word_move) begin
+        word_valid <= 1'b0;
+      end
+      if (end_take) begin
+        out_epoch <= ~out_epoch;
+      end
+      if (word_move) begin
+        beats_left <= 2'd2;
+      end else if (end_take && end_entry_beats[0] != 2'd0) begin
+        beats_left <= end_entry_beats[0];
+      end else if (beat_valid && beat_ready) begin
+        beats_left <= beats_left - 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    pick_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (pick[l]) begin
+        pick_lane = 10'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_slot <= win_slot;
+    if (picked) begin
+      word            <= close_chain;
+      word_identifier <= 10'(pick_slot) * 10'(LANES) + pick_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_move) begin
+      first_beat <= {REC_FLASH, word[65:64], 2'd0, word[31:24], word[63:48], word[47:32],
+                     6'd0, word_identifier};
+      last_beat  <= {40'd0, word[23:0]};
+    end else if (end_take && end_entry_beats[0] != 2'd0) begin
+      first_beat <= end_entry_data[0][63:0];
+      last_beat  <= (end_entry_beats[0] == 2'd1) ? end_entry_data[0][63:0] : end_entry_data[0][127:64];
+    end
+  end
+
+  assign beat_valid = beats_left != 2'd0;
+  assign beat_last  = beats_left == 2'd1;
+  assign beat_data  = (beats_left == 2'd2) ? first_beat : last_beat;
+
+  assign idle = (end_count == 2'd0) & ~(|head_valid) & ~picked & ~word_valid & (beats_left == 2'd0);
 
 endmodule

@@ -4,7 +4,9 @@
 
 module flc_lane
   import flc_pkg::*;
-(
+#(
+  parameter int QUEUE_DEPTH = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
@@ -21,7 +23,10 @@ module flc_lane
   input  logic        scan_group,
   input  logic        scan_sweep,
   input  logic        scan_close_all,
+  input  logic        scan_epoch,
   input  logic [15:0] scan_frame,
+  input  logic [11:0] scan_row,
+  input  logic [11:0] scan_column,
   input  logic [7:0]  time_window,
   input  logic [7:0]  timeout,
   input  logic [15:0] max_duration,
@@ -34,21 +39,23 @@ module flc_lane
   output logic        match_valid,
   output logic [15:0] match_age,
   output logic [5:0]  match_slot,
-  output logic [15:0] match_first,
-  output logic [7:0]  match_count,
   output logic        free_valid,
   output logic [5:0]  free_slot,
 
   // select decision, one cycle before the write
   input  logic        write_join,
   input  logic        write_open,
-  input  logic [5:0]  write_slot,
-  input  logic [63:0] write_word,
+  input  logic [15:0] first_chain_in,
+  output logic [15:0] first_chain_out,
 
-  // flash being closed
-  output logic        close,
-  output logic [1:0]  close_reason,
-  output logic [63:0] close_word,
+  // close queue
+  output logic        close_blocked,
+  output logic        head_valid,
+  output logic        head_epoch,
+  output logic [5:0]  head_slot,
+  input  logic        pick,
+  input  logic [65:0] close_chain_in,
+  output logic [65:0] close_chain_out,
 
   input  bist_bus_t   bist,
   output logic        bist_fail
@@ -58,6 +65,9 @@ module flc_lane
   // Bank
   // ----------------------------------------------------------------
   logic        write_en;
+  logic [5:0]  write_slot;
+  logic [15:0] write_first;
+  logic [7:0]  write_count;
   logic [63:0] read_word;
 
   flc_sram_1p #(
@@ -69,7 +79,7 @@ module flc_lane
     .men       (read_en | write_en),
     .wen       (write_en),
     .addr      (write_en ? write_slot : read_slot),
-    .din       (write_word),
+    .din       ({write_first, scan_frame, write_count, scan_row, scan_column}),
     .dout      (read_word),
     .bist      (bist),
     .bist_fail (bist_fail)
@@ -131,26 +141,30 @@ module flc_lane
   // ----------------------------------------------------------------
   // Compare stage
   // ----------------------------------------------------------------
+  logic        stage_close;
+  logic [1:0]  stage_reason;
   logic        stage_candidate;
   logic        stage_free;
   logic [15:0] stage_age;
+  logic [63:0] stage_word;
+  logic        queue_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close           <= 1'b0;
-      close_reason    <= '0;
+      stage_close     <= 1'b0;
+      stage_reason    <= '0;
       stage_candidate <= 1'b0;
       stage_free      <= 1'b0;
     end else if (!hold) begin
-      close           <= expired;
+      stage_close     <= expired;
       stage_candidate <= candidate;
       stage_free      <= ~valid_d | expired;
       if (scan_close_all) begin
-        close_reason <= CLOSE_TEST;
+        stage_reason <= CLOSE_TEST;
       end else if (timed_out) begin
-        close_reason <= CLOSE_TIMEOUT;
+        stage_reason <= CLOSE_TIMEOUT;
       end else begin
-        close_reason <= CLOSE_DURATION;
+        stage_reason <= CLOSE_DURATION;
       end
     end
   end
@@ -158,9 +172,11 @@ module flc_lane
   always_ff @(posedge clk) begin
     if (!hold) begin
       stage_age  <= age;
-      close_word <= read_word;
+      stage_word <= read_word;
     end
   end
+
+  assign close_blocked = stage_close & queue_full;
 
   // ----------------------------------------------------------------
   // Lane reduction: oldest match, first free slot
@@ -169,6 +185,7 @@ module flc_lane
   // already held, which has the lower slot.
   logic       take_match;
   logic       take_free;
+  logic [7:0] match_count;
 
   assign take_match = stage_candidate & (consume_first | ~match_valid | (stage_age > match_age));
   assign take_free  = stage_free & (consume_first | ~free_valid);
@@ -186,21 +203,27 @@ module flc_lane
     end
   end
 
+  logic [15:0] match_first;
+
   always_ff @(posedge clk) begin
     if (consume && take_match) begin
       match_age   <= stage_age;
       match_slot  <= consume_slot;
-      match_first <= close_word[63:48];
-      match_count <= close_word[31:24];
+      match_first <= stage_word[63:48];
+      match_count <= stage_word[31:24];
     end
     if (consume && take_free) begin
       free_slot <= consume_slot;
     end
   end
 
+  assign first_chain_out = first_chain_in | (write_join ? match_first : 16'd0);
+
   // ----------------------------------------------------------------
   // Record update
   // ----------------------------------------------------------------
+  // Frame, row and column of the word come straight from the scan
+  // registers, which hold until the cycle after the write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= 1'b0;
@@ -208,6 +231,18 @@ module flc_lane
       write_en <= 1'b0;
     end else begin
       write_en <= write_join | write_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_join) begin
+      write_slot  <= match_slot;
+      write_first <= match_first;
+      write_count <= (match_count == 8'hff) ? 8'hff : match_count + 8'd1;
+    end else begin
+      write_slot  <= free_slot;
+      write_first <= scan_frame;
+      write_count <= 8'd1;
     end
   end
 
@@ -220,7 +255,7 @@ module flc_lane
     end else if (restart) begin
       valid <= '0;
     end else begin
-      if (consume && close) begin
+      if (consume && stage_close) begin
         valid[consume_slot] <= 1'b0;
       end
       if (write_open) begin
@@ -228,5 +263,64 @@ module flc_lane
       end
     end
   end
+
+  // ----------------------------------------------------------------
+  // Close queue
+  // ----------------------------------------------------------------
+  // Entries shift toward the head, so the head is read without a mux.
+  // The scan holds while this queue is full and another flash of this
+  // lane is due to close.
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] push_index;
+  logic                  push;
+  logic                  pop;
+  logic [63:0]           queue_word   [QUEUE_DEPTH];
+  logic [1:0]            queue_reason [QUEUE_DEPTH];
+  logic [5:0]            queue_slot   [QUEUE_DEPTH];
+  logic                  queue_epoch  [QUEUE_DEPTH];
+
+  function automatic int next_index(input int index);
+    return (index < QUEUE_DEPTH - 1) ? index + 1 : index;
+  endfunction
+
+  assign push       = consume & stage_close;
+  assign pop        = pick;
+  assign queue_full = queue_count == COUNT_BITS'(QUEUE_DEPTH);
+  assign push_index = queue_count - COUNT_BITS'(pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else if (restart) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push && push_index == COUNT_BITS'(i)) begin
+        queue_word[i]   <= stage_word;
+        queue_reason[i] <= stage_reason;
+        queue_slot[i]   <= consume_slot;
+        queue_epoch[i]  <= scan_epoch;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_word[i]   <= queue_word[next_index(i)];
+        queue_reason[i] <= queue_reason[next_index(i)];
+        queue_slot[i]   <= queue_slot[next_index(i)];
+        queue_epoch[i]  <= queue_epoch[next_index(i)];
+      end
+    end
+  end
+
+  assign head_valid = queue_count != '0;
+  assign head_epoch = queue_epoch[0];
+  assign head_slot  = queue_slot[0];
+
+  // Picked head onto the chain toward the closer
+  assign close_chain_out = close_chain_in | (pick ? {queue_reason[0], queue_word[0]} : 66'd0);
 
 endmodule

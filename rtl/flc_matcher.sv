@@ -28,7 +28,8 @@ module flc_matcher
   output logic [LANES-1:0]  bist_fail
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH  = 4;
+  localparam int QUEUE_DEPTH = 2;
 
   // ----------------------------------------------------------------
   // Configuration
@@ -49,21 +50,21 @@ module flc_matcher
   logic [5:0] d_slot;
   logic       c_valid;
   logic [5:0] c_slot;
-  logic       c_drained;
   logic       s_valid;
   logic       f_valid;
   logic       w_valid;
   logic       hold;
   logic       consume;
-  logic       close_any;
   logic       start_point;
   logic       start_scan;
   logic       start_close_all;
   logic       take_item;
   logic       take_record;
-  logic       closer_finish;
+  logic       take_any;
 
-  assign hold    = c_valid & close_any & ~c_drained;
+  logic [LANES-1:0] close_blocked;
+
+  assign hold    = c_valid & (|close_blocked);
   assign consume = c_valid & ~hold;
 
   // ----------------------------------------------------------------
@@ -72,6 +73,8 @@ module flc_matcher
   logic        scan_group;
   logic        scan_sweep;
   logic        scan_close_all;
+  logic        scan_epoch;
+  logic        next_epoch;
   logic [15:0] scan_frame;
   logic [31:0] scan_count;
   logic [13:0] scan_row;
@@ -106,6 +109,21 @@ module flc_matcher
     end
   end
 
+  // Every item taken gets the next epoch, and the closer steps its own
+  // epoch once per item end, so the two count alike.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_epoch <= 1'b0;
+      next_epoch <= 1'b0;
+    end else if (restart) begin
+      scan_epoch <= 1'b0;
+      next_epoch <= 1'b0;
+    end else if (take_any) begin
+      scan_epoch <= next_epoch;
+      next_epoch <= ~next_epoch;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_scan) begin
       scan_frame     <= group_item.frame;
@@ -129,8 +147,9 @@ module flc_matcher
   // ----------------------------------------------------------------
   // Read issue
   // ----------------------------------------------------------------
-  // A slot with flashes to close holds the compare stage while its
-  // records go out. The reads behind it are dropped and issued again.
+  // A slot with a flash to close in a lane whose close queue is full
+  // holds the compare stage. The reads behind it are dropped and issued
+  // again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_on   <= 1'b0;
@@ -166,7 +185,6 @@ module flc_matcher
       a_valid   <= 1'b0;
       d_valid   <= 1'b0;
       c_valid   <= 1'b0;
-      c_drained <= 1'b0;
       s_valid   <= 1'b0;
       f_valid   <= 1'b0;
       w_valid   <= 1'b0;
@@ -175,7 +193,6 @@ module flc_matcher
       a_valid   <= 1'b0;
       d_valid   <= 1'b0;
       c_valid   <= 1'b0;
-      c_drained <= 1'b0;
       s_valid   <= 1'b0;
       f_valid   <= 1'b0;
       w_valid   <= 1'b0;
@@ -184,10 +201,7 @@ module flc_matcher
       a_valid <= read_en & ~hold;
       d_valid <= a_valid & ~hold;
       if (!hold) begin
-        c_valid   <= d_valid;
-        c_drained <= 1'b0;
-      end else if (closer_finish) begin
-        c_drained <= 1'b1;
+        c_valid <= d_valid;
       end
       s_valid <= consume & (c_slot == 6'd63);
       f_valid <= s_valid;
@@ -211,61 +225,72 @@ module flc_matcher
   // ----------------------------------------------------------------
   // Lanes
   // ----------------------------------------------------------------
-  logic [LANES-1:0]       match_valid;
-  logic [LANES-1:0][15:0] match_age;
-  logic [LANES-1:0][5:0]  match_slot;
-  logic [LANES-1:0][15:0] match_first;
-  logic [LANES-1:0][7:0]  match_count;
-  logic [LANES-1:0]       free_valid;
-  logic [LANES-1:0][5:0]  free_slot;
-  logic [LANES-1:0]       write_join;
-  logic [LANES-1:0]       write_open;
-  logic [LANES-1:0]       close;
-  logic [LANES-1:0][1:0]  close_reason;
-  logic [LANES-1:0][63:0] close_word;
+  // Close words and the first frame of the joined flash pass from lane
+  // to lane as OR chains, so only one bus of each leaves the column.
+  logic [LANES-1:0]         match_valid;
+  logic [LANES-1:0][15:0]   match_age;
+  logic [LANES-1:0][5:0]    match_slot;
+  logic [LANES-1:0]         free_valid;
+  logic [LANES-1:0][5:0]    free_slot;
+  logic [LANES-1:0]         write_join;
+  logic [LANES-1:0]         write_open;
+  logic [LANES-1:0]         head_valid;
+  logic [LANES-1:0]         head_epoch;
+  logic [LANES-1:0][5:0]    head_slot;
+  logic [LANES-1:0]         pick;
+  logic [LANES:0][15:0]     first_chain;
+  logic [LANES:0][65:0]     close_chain;
+
+  assign first_chain[0] = '0;
+  assign close_chain[0] = '0;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    flc_lane u_lane (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .restart        (restart),
-      .read_en        (read_en),
-      .read_slot      (read_slot),
-      .hold           (hold),
-      .consume        (consume),
-      .consume_first  (c_slot == 6'd0),
-      .consume_slot   (c_slot),
-      .scan_group     (scan_group),
-      .scan_sweep     (scan_sweep),
-      .scan_close_all (scan_close_all),
-      .scan_frame     (scan_frame),
-      .time_window    (config_q.time_window),
-      .timeout        (config_q.timeout),
-      .max_duration   (config_q.max_duration),
-      .row_low        (row_low),
-      .row_high       (row_high),
-      .column_low     (column_low),
-      .column_high    (column_high),
-      .match_valid    (match_valid[l]),
-      .match_age      (match_age[l]),
-      .match_slot     (match_slot[l]),
-      .match_first    (match_first[l]),
-      .match_count    (match_count[l]),
-      .free_valid     (free_valid[l]),
-      .free_slot      (free_slot[l]),
-      .write_join     (write_join[l]),
-      .write_open     (write_open[l]),
-      .write_slot     (write_slot),
-      .write_word     (write_word),
-      .close          (close[l]),
-      .close_reason   (close_reason[l]),
-      .close_word     (close_word[l]),
-      .bist           (bist),
-      .bist_fail      (bist_fail[l])
+    flc_lane #(
+      .QUEUE_DEPTH (QUEUE_DEPTH)
+    ) u_lane (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .restart         (restart),
+      .read_en         (read_en),
+      .read_slot       (read_slot),
+      .hold            (hold),
+      .consume         (consume),
+      .consume_first   (c_slot == 6'd0),
+      .consume_slot    (c_slot),
+      .scan_group      (scan_group),
+      .scan_sweep      (scan_sweep),
+      .scan_close_all  (scan_close_all),
+      .scan_epoch      (scan_epoch),
+      .scan_frame      (scan_frame),
+      .scan_row        (scan_row[13:2]),
+      .scan_column     (scan_column[13:2]),
+      .time_window     (config_q.time_window),
+      .timeout         (config_q.timeout),
+      .max_duration    (config_q.max_duration),
+      .row_low         (row_low),
+      .row_high        (row_high),
+      .column_low      (column_low),
+      .column_high     (column_high),
+      .match_valid     (match_valid[l]),
+      .match_age       (match_age[l]),
+      .match_slot      (match_slot[l]),
+      .free_valid      (free_valid[l]),
+      .free_slot       (free_slot[l]),
+      .write_join      (write_join[l]),
+      .write_open      (write_open[l]),
+      .first_chain_in  (first_chain[l]),
+      .first_chain_out (first_chain[l+1]),
+      .close_blocked   (close_blocked[l]),
+      .head_valid      (head_valid[l]),
+      .head_epoch      (head_epoch[l]),
+      .head_slot       (head_slot[l]),
+      .pick            (pick[l]),
+      .close_chain_in  (close_chain[l]),
+      .close_chain_out (close_chain[l+1]),
+      .bist            (bist),
+      .bist_fail       (bist_fail[l])
     );
   end
-
-  assign close_any = |close;
 
   // ----------------------------------------------------------------
   // Oldest-match select
@@ -332,31 +357,18 @@ module flc_matcher
   // ----------------------------------------------------------------
   logic [5:0]   winner_slot;
   logic [9:0]   winner_lane;
-  logic [15:0]  winner_first;
-  logic [7:0]   winner_count;
-  logic [7:0]   next_count;
-  logic [5:0]   write_slot;
-  logic [63:0]  write_word;
   logic [9:0]   identifier;
   logic [15:0]  flash_first;
   logic         unmatched;
   logic [127:0] group_record;
-  logic [1:0]   group_left;
-  logic [63:0]  group_beat;
-  logic [2:0]   fifo_count;
-  logic         fifo_room;
 
   always_comb begin
-    winner_slot  = '0;
-    winner_lane  = '0;
-    winner_first = '0;
-    winner_count = '0;
+    winner_slot = '0;
+    winner_lane = '0;
     for (int l = 0; l < LANES; l++) begin
       if (write_join[l]) begin
-        winner_slot  = match_slot[l];
-        winner_lane  = 10'(l);
-        winner_first = match_first[l];
-        winner_count = match_count[l];
+        winner_slot = match_slot[l];
+        winner_lane = 10'(l);
       end
       if (write_open[l]) begin
         winner_slot = free_slot[l];
@@ -365,69 +377,63 @@ module flc_matcher
     end
   end
 
-  assign next_count  = (winner_count == 8'hff) ? 8'hff : winner_count + 8'd1;
   assign unmatched   = ~joined & ~opened;
   assign identifier  = unmatched ? 10'd1023 : 10'(winner_slot) * 10'(LANES) + winner_lane;
-  assign flash_first = joined ? winner_first : (opened ? scan_frame : 16'd0);
+  assign flash_first = joined ? first_chain[LANES] : (opened ? scan_frame : 16'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_left <= '0;
-    end else if (restart) begin
-      group_left <= '0;
-    end else if (f_valid && scan_group) begin
-      group_left <= 2'd2;
-    end else if (group_left != 2'd0 && fifo_room) begin
-      group_left <= group_left - 2'd1;
-    end
-  end
-
-  // One lane at most writes per group, so the slot and word are shared
-  always_ff @(posedge clk) begin
-    write_slot <= winner_slot;
-    if (joined) begin
-      write_word <= {winner_first, scan_frame, next_count, scan_row[13:2], scan_column[13:2]};
-    end else begin
-      write_word <= {scan_frame, scan_frame, 8'd1, scan_row[13:2], scan_column[13:2]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (f_valid && scan_group) begin
-      group_record[63:0]   <= {REC_GROUP, scan_saturated, scan_zero, opened, unmatched, 8'd0,
-                               scan_frame, scan_count};
-      group_record[127:64] <= {6'd0, identifier, flash_first, 4'd0, scan_row, scan_column};
-    end
-  end
-
-  assign group_beat = (group_left == 2'd2) ? group_record[63:0] : group_record[127:64];
+  assign group_record[63:0]   = {REC_GROUP, scan_saturated, scan_zero, opened, unmatched, 8'd0,
+                                 scan_frame, scan_count};
+  assign group_record[127:64] = {6'd0, identifier, flash_first, 4'd0, scan_row, scan_column};
 
   // ----------------------------------------------------------------
   // Closer
   // ----------------------------------------------------------------
-  logic        closer_active;
-  logic        closer_valid;
-  logic        closer_ready;
-  logic [63:0] closer_data;
-  logic        closer_last;
+  // Every scan ends with an entry, empty unless it matched a group, so
+  // the closer knows when the flash records of the scan are all out.
+  logic         end_valid;
+  logic [1:0]   end_beats;
+  logic [127:0] end_data;
+  logic         end_room;
+  logic         closer_valid;
+  logic         closer_ready;
+  logic [63:0]  closer_data;
+  logic         closer_last;
+  logic         closer_idle;
+
+  always_comb begin
+    end_valid = 1'b0;
+    end_beats = 2'd0;
+    end_data  = group_record;
+    if (f_valid) begin
+      end_valid = 1'b1;
+      end_beats = scan_group ? 2'd2 : 2'd0;
+    end else if (take_record) begin
+      end_valid = 1'b1;
+      end_beats = 2'd1;
+      end_data  = {64'd0, group_item.record};
+    end
+  end
 
   flc_closer #(
     .LANES (LANES)
   ) u_closer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .restart      (restart),
-    .start        (hold & ~closer_active),
-    .slot         (c_slot),
-    .close        (close),
-    .close_reason (close_reason),
-    .close_word   (close_word),
-    .active       (closer_active),
-    .beat_valid   (closer_valid),
-    .beat_ready   (closer_ready),
-    .beat_data    (closer_data),
-    .beat_last    (closer_last),
-    .finish       (closer_finish)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (restart),
+    .head_valid  (head_valid),
+    .head_epoch  (head_epoch),
+    .head_slot   (head_slot),
+    .pick        (pick),
+    .close_chain (close_chain[LANES]),
+    .end_valid   (end_valid),
+    .end_beats   (end_beats),
+    .end_data    (end_data),
+    .end_room    (end_room),
+    .beat_valid  (closer_valid),
+    .beat_ready  (closer_ready),
+    .beat_data   (closer_data),
+    .beat_last   (closer_last),
+    .idle        (closer_idle)
   );
 
   // ----------------------------------------------------------------
@@ -435,32 +441,14 @@ module flc_matcher
   // ----------------------------------------------------------------
   logic        fifo_push;
   logic        fifo_pop;
-  logic [63:0] fifo_data_in;
-  logic        fifo_last_in;
   logic [63:0] fifo_data [FIFO_DEPTH];
   logic        fifo_last [FIFO_DEPTH];
   logic [1:0]  fifo_read;
   logic [1:0]  fifo_write;
+  logic [2:0]  fifo_count;
 
-  assign fifo_room    = fifo_count != 3'(FIFO_DEPTH);
-  assign closer_ready = fifo_room & (group_left == 2'd0);
-
-  always_comb begin
-    fifo_push    = 1'b0;
-    fifo_data_in = group_item.record;
-    fifo_last_in = 1'b1;
-    if (group_left != 2'd0) begin
-      fifo_push    = fifo_room;
-      fifo_data_in = group_beat;
-      fifo_last_in = group_left == 2'd1;
-    end else if (closer_valid) begin
-      fifo_push    = fifo_room;
-      fifo_data_in = closer_data;
-      fifo_last_in = closer_last;
-    end else if (take_record) begin
-      fifo_push = 1'b1;
-    end
-  end
+  assign closer_ready = fifo_count != 3'(FIFO_DEPTH);
+  assign fifo_push    = closer_valid & closer_ready;
 
   assign beat_valid = fifo_count != 3'd0;
   assign beat_data  = fifo_data[fifo_read];
@@ -489,28 +477,23 @@ module flc_matcher
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_data[fifo_write] <= fifo_data_in;
-      fifo_last[fifo_write] <= fifo_last_in;
+      fifo_data[fifo_write] <= closer_data;
+      fifo_last[fifo_write] <= closer_last;
     end
   end
 
   // ----------------------------------------------------------------
   // Item intake
   // ----------------------------------------------------------------
-  // A scan starts in the cycle of the previous write, and only when the
-  // pending group beats are sure to fit, so the next closer finds them
-  // gone.
-  logic [2:0] fifo_free;
-  logic       group_fits;
-
-  assign fifo_free   = 3'(FIFO_DEPTH) - fifo_count;
-  assign group_fits  = {1'b0, group_left} <= fifo_free;
-  assign start_point = (~scan_busy | w_valid) & group_fits;
-  assign group_ready = start_point & ((group_item.kind != RECORD_ITEM) | ((group_left == 2'd0) & fifo_room));
+  // A scan starts in the cycle of the previous write. Records go to the
+  // closer at once and leave behind the scan before them.
+  assign start_point = (~scan_busy | w_valid) & end_room;
+  assign group_ready = start_point;
 
   assign take_item   = group_valid & group_ready;
   assign start_scan  = take_item & (group_item.kind != RECORD_ITEM);
   assign take_record = take_item & (group_item.kind == RECORD_ITEM);
+  assign take_any    = take_item | start_close_all;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -556,7 +539,7 @@ module flc_matcher
           end
         end
         CLOSE_ALL_DRAIN: begin
-          if (fifo_count == 3'd0) begin
+          if (closer_idle && fifo_count == 3'd0) begin
             close_all_state <= CLOSE_ALL_DONE;
           end
         end
@@ -571,7 +554,7 @@ module flc_matcher
 
   assign close_all_done = close_all_state == CLOSE_ALL_DONE;
 
-  assign idle = ~scan_busy & (fifo_count == 3'd0) & (group_left == 2'd0) & ~closer_active &
+  assign idle = ~scan_busy & closer_idle & (fifo_count == 3'd0) &
                 ((close_all_state == CLOSE_ALL_IDLE) | (close_all_state == CLOSE_ALL_DONE));
 
 endmodule

@@ -602,7 +602,9 @@ module newent_flc_tb;
     forever begin
       @(negedge trst_n);
       trst_count++;
-      #0.1;
+      // One nanosecond, the order of a cell delay, so that a reset that
+      // meets a tck edge in the same instant is not judged on event order
+      #1.0;
       while (!trst_n) begin
         if (tdo !== 1'b0 || tdo_en !== 1'b0)
           fail($sformatf("tdo %b tdo_en %b during trst_n", tdo, tdo_en));

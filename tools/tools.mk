@@ -29,10 +29,16 @@ PINNED          := taskset -c $(TOOL_CPUS)
 
 synth: $(SYNTH_DIR)/newent_flc.v
 
+# The RTL is copied first, so the netlist and the equivalence reference
+# are built from the same text even while the sources are edited.
+RTL_COPY         = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
 $(SYNTH_DIR)/newent_flc.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
-	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(PINNED) gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
-	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) $(RTL_COPY) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/cells.txt
 	cat $(SYNTH_DIR)/cells.txt
@@ -62,7 +68,7 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	$(PINNED) gatesyn ref --top newent_flc $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --later-errors \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
-	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_COPY) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v \
 	    --top newent_flc --port scan_out

@@ -36,7 +36,7 @@ module flc_closer
   // ----------------------------------------------------------------
   // Each item (scan, close-all or forwarded record) leaves one entry.
   // An item may start only while one entry at most is held, so the
-  // lane queues never carry more than two epochs.
+  // lane entries never carry more than two epochs.
   logic [1:0]   end_count;
   logic [1:0]   end_entry_beats [2];
   logic [127:0] end_entry_data  [2];

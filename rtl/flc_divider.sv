@@ -19,7 +19,6 @@ module flc_divider (
   // ----------------------------------------------------------------
   logic [31:0] remainder;
   logic [13:0] low_bits;
-  logic [31:0] divisor_q;
   logic [13:0] quotient_q;
   logic [3:0]  steps;
   logic        zero;
@@ -29,13 +28,14 @@ module flc_divider (
   // Restoring step
   // ----------------------------------------------------------------
   // Two chained 33-bit steps do not fit the cycle at the slow corner,
-  // so one quotient bit is formed per cycle.
+  // so one quotient bit is formed per cycle. The divisor is not copied,
+  // and the caller must hold it from the start until busy falls.
   logic [32:0] trial;
   logic [32:0] difference;
   logic        take;
 
   assign trial      = {remainder, low_bits[13]};
-  assign difference = trial - {1'b0, divisor_q};
+  assign difference = trial - {1'b0, divisor};
   assign take       = ~difference[32];
 
   // ----------------------------------------------------------------
@@ -63,7 +63,6 @@ module flc_divider (
     if (start) begin
       remainder  <= {10'd0, dividend[31:10]};
       low_bits   <= {dividend[9:0], 4'd0};
-      divisor_q  <= divisor;
       quotient_q <= '0;
       zero       <= divisor == 32'd0;
       limit      <= {10'd0, dividend[31:10]} >= divisor;

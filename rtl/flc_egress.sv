@@ -22,21 +22,21 @@ module flc_egress (
   output logic        empty
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
   // ----------------------------------------------------------------
   // Beat queue
   // ----------------------------------------------------------------
   logic [63:0] queue_data [DEPTH];
   logic        queue_last [DEPTH];
-  logic [2:0]  write_pointer_q;
-  logic [2:0]  read_pointer_q;
-  logic [3:0]  count_q;
-  logic [3:0]  count_d;
+  logic [1:0]  write_pointer_q;
+  logic [1:0]  read_pointer_q;
+  logic [2:0]  count_q;
+  logic [2:0]  count_d;
   logic        push;
   logic        pop;
 
-  assign beat_ready = count_q != 4'(DEPTH);
+  assign beat_ready = count_q != 3'(DEPTH);
   assign push       = beat_valid & beat_ready;
 
   always_ff @(posedge clk) begin
@@ -49,9 +49,9 @@ module flc_egress (
   always_comb begin
     count_d = count_q;
     if (push && !pop) begin
-      count_d = count_q + 4'd1;
+      count_d = count_q + 3'd1;
     end else if (pop && !push) begin
-      count_d = count_q - 4'd1;
+      count_d = count_q - 3'd1;
     end
   end
 
@@ -62,10 +62,10 @@ module flc_egress (
       count_q         <= '0;
     end else begin
       if (push) begin
-        write_pointer_q <= write_pointer_q + 3'd1;
+        write_pointer_q <= write_pointer_q + 2'd1;
       end
       if (pop) begin
-        read_pointer_q <= read_pointer_q + 3'd1;
+        read_pointer_q <= read_pointer_q + 2'd1;
       end
       count_q <= count_d;
     end
@@ -80,15 +80,15 @@ module flc_egress (
   // pulse in the cycle the record leaves starts a new count.
   logic        pending_q;
   logic [14:0] fails_q;
-  logic [3:0]  ahead_q;
+  logic [2:0]  ahead_q;
   logic        boundary_q;
   logic        output_free;
   logic        send_restart;
   logic [63:0] restart_data;
 
   assign output_free  = ~m_axis_tvalid | m_axis_tready;
-  assign send_restart = output_free & pending_q & boundary_q & (ahead_q == 4'd0);
-  assign pop          = output_free & ~send_restart & (count_q != 4'd0);
+  assign send_restart = output_free & pending_q & boundary_q & (ahead_q == 3'd0);
+  assign pop          = output_free & ~send_restart & (count_q != 3'd0);
 
   assign restart_data = {flc_pkg::REC_RESTART, 44'd0, |fails_q, fails_q};
 
@@ -107,8 +107,8 @@ module flc_egress (
 
       if (restart_record && (!pending_q || send_restart)) begin
         ahead_q <= count_d;
-      end else if (pop && ahead_q != 4'd0) begin
-        ahead_q <= ahead_q - 4'd1;
+      end else if (pop && ahead_q != 3'd0) begin
+        ahead_q <= ahead_q - 3'd1;
       end
     end
   end
@@ -135,6 +135,6 @@ module flc_egress (
     end
   end
 
-  assign empty = (count_q == 4'd0) & ~m_axis_tvalid & ~pending_q;
+  assign empty = (count_q == 3'd0) & ~m_axis_tvalid & ~pending_q;
 
 endmodule

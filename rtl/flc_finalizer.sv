@@ -146,6 +146,7 @@ module flc_finalizer
   logic         fold_busy;
   logic         write_pending;
   logic         fold_valid;
+  logic         fold_hit;
   logic [8:0]   fold_addr;
   logic [127:0] fold_data;
   logic [127:0] child_data;
@@ -203,6 +204,7 @@ module flc_finalizer
       fold_busy     <= 1'b0;
       write_pending <= 1'b0;
       fold_valid    <= 1'b0;
+      fold_hit      <= 1'b0;
       tag_1         <= TAG_NONE;
       tag_2         <= TAG_NONE;
     end else if (restart || accept) begin
@@ -210,11 +212,17 @@ module flc_finalizer
       fold_busy     <= 1'b0;
       write_pending <= 1'b0;
       fold_valid    <= 1'b0;
+      fold_hit      <= 1'b0;
       tag_1         <= TAG_NONE;
       tag_2         <= TAG_NONE;
     end else begin
       tag_1 <= read_granted ? issue_tag : TAG_NONE;
       tag_2 <= tag_1;
+      if (tag_2 == TAG_PARENT) begin
+        fold_hit <= tag_addr_2 == tag_addr_1;
+      end else begin
+        fold_hit <= fold_valid & (fold_addr == tag_addr_1);
+      end
       if (read_granted && issue_tag == TAG_CHILD) begin
         parent_phase <= 1'b1;
       end else if (read_granted && issue_tag == TAG_PARENT) begin
@@ -237,7 +245,9 @@ module flc_finalizer
   // ----------------------------------------------------------------
   // Returned data
   // ----------------------------------------------------------------
-  assign read_data       = (fold_valid && fold_addr == tag_addr_2) ? fold_data : sums_rdata;
+  // The address match with the fold register is formed a cycle ahead,
+  // against the fold address as it will be when the data returns.
+  assign read_data       = fold_hit ? fold_data : sums_rdata;
   assign queue_push_root = tag_2 == TAG_ROOT;
 
   always_ff @(posedge clk) begin
@@ -321,7 +331,7 @@ module flc_finalizer
   logic         frame_taken;
 
   assign frame_taken = frame_valid & frame_ready;
-  assign queue_space = queue_count == 2'd0;
+  assign queue_space = queue_count != 2'(QUEUE_DEPTH);
   assign queue_push  = queue_push_root | (frame_taken & ~accept);
 
   always_comb begin
@@ -371,6 +381,7 @@ module flc_finalizer
   // ----------------------------------------------------------------
   logic         divide_start;
   logic         divide_active;
+  logic         divide_done;
   logic         row_busy;
   logic         column_busy;
   logic [13:0]  row_quotient;
@@ -378,40 +389,28 @@ module flc_finalizer
   logic         out_push;
   logic [1:0]   out_count;
   logic         out_room;
-  group_item_t  head_item;
-  group_item_t  pending_item;
-  group_item_t  out_item_in;
+  logic [1:0]   head_kind;
   logic [127:0] head_data;
+  logic         head_saturated;
+  logic         head_zero;
+  logic [63:0]  out_payload_in;
 
+  assign head_kind = queue_kind[queue_read];
   assign head_data = queue_data[queue_read];
   assign out_room  = out_count < 2'(OUT_DEPTH);
 
-  always_comb begin
-    head_item             = '0;
-    head_item.kind        = queue_kind[queue_read];
-    head_item.sweep       = queue_sweep[queue_read];
-    head_item.frame       = queue_frame[queue_read];
-    head_item.record      = head_data[63:0];
-    head_item.count       = head_data[COUNT_LSB +: 32];
-    head_item.saturated   = (head_data[COUNT_LSB +: 32] == 32'hffff_ffff) |
-                            (head_data[INTENSITY_LSB +: 32] == 32'hffff_ffff) |
-                            (head_data[ROW_LSB +: 32] == 32'hffff_ffff) |
-                            (head_data[COLUMN_LSB +: 32] == 32'hffff_ffff);
-    head_item.zero_weight = head_data[INTENSITY_LSB +: 32] == 32'd0;
-    if (head_item.kind != GROUP_ITEM) begin
-      head_item.count       = '0;
-      head_item.saturated   = 1'b0;
-      head_item.zero_weight = 1'b0;
-    end
-    if (head_item.kind == RECORD_ITEM) begin
-      head_item.frame = '0;
-    end else begin
-      head_item.record = '0;
-    end
-  end
+  assign head_saturated = (head_data[COUNT_LSB +: 32] == 32'hffff_ffff) |
+                          (head_data[INTENSITY_LSB +: 32] == 32'hffff_ffff) |
+                          (head_data[ROW_LSB +: 32] == 32'hffff_ffff) |
+                          (head_data[COLUMN_LSB +: 32] == 32'hffff_ffff);
+  assign head_zero      = head_data[INTENSITY_LSB +: 32] == 32'd0;
 
-  assign divide_start = (queue_count != 2'd0) & ~divide_active & out_room & (head_item.kind == GROUP_ITEM);
-  assign queue_pop    = (queue_count != 2'd0) & ~divide_active & out_room;
+  // A group stays at the head of the queue while it is divided, so the
+  // dividers read the divisor and the item fields from there.
+  assign divide_start = (queue_count != 2'd0) & ~divide_active & out_room & (head_kind == GROUP_ITEM);
+  assign divide_done  = divide_active & ~row_busy & ~column_busy;
+  assign queue_pop    = divide_done |
+                        ((queue_count != 2'd0) & ~divide_active & out_room & (head_kind != GROUP_ITEM));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,14 +419,8 @@ module flc_finalizer
       divide_active <= 1'b0;
     end else if (divide_start) begin
       divide_active <= 1'b1;
-    end else if (divide_active && !row_busy && !column_busy) begin
+    end else if (divide_done) begin
       divide_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (divide_start) begin
-      pending_item <= head_item;
     end
   end
 
@@ -453,28 +446,37 @@ module flc_finalizer
     .quotient (column_quotient)
   );
 
-  always_comb begin
-    out_item_in = head_item;
-    out_push    = queue_pop & (head_item.kind != GROUP_ITEM);
-    if (divide_active && !row_busy && !column_busy) begin
-      out_item_in        = pending_item;
-      out_item_in.row    = row_quotient;
-      out_item_in.column = column_quotient;
-      out_push           = 1'b1;
-    end
-  end
+  assign out_push = queue_pop;
+
+  // The count of a group and a record share the low half of the word
+  assign out_payload_in[31:0]  = head_data[31:0];
+  assign out_payload_in[63:32] = (head_kind == RECORD_ITEM) ? head_data[63:32] :
+                                 {2'd0, head_saturated, head_zero, row_quotient, column_quotient};
 
   // ----------------------------------------------------------------
   // Output queue
   // ----------------------------------------------------------------
-  group_item_t out_items [OUT_DEPTH];
+  // Entries hold one payload word, so the fields of the item that its
+  // kind does not use carry parts of the other fields, not zeros.
+  logic [1:0]  out_kind    [OUT_DEPTH];
+  logic        out_sweep   [OUT_DEPTH];
+  logic [15:0] out_frame   [OUT_DEPTH];
+  logic [63:0] out_payload [OUT_DEPTH];
   logic        out_read;
   logic        out_write;
   logic        out_pop;
 
-  assign group_valid = out_count != 2'd0;
-  assign group_item  = out_items[out_read];
-  assign out_pop     = group_valid & group_ready;
+  assign group_valid            = out_count != 2'd0;
+  assign group_item.kind        = out_kind[out_read];
+  assign group_item.sweep       = out_sweep[out_read];
+  assign group_item.frame       = out_frame[out_read];
+  assign group_item.record      = out_payload[out_read];
+  assign group_item.count       = out_payload[out_read][31:0];
+  assign group_item.column      = out_payload[out_read][45:32];
+  assign group_item.row         = out_payload[out_read][59:46];
+  assign group_item.zero_weight = out_payload[out_read][60];
+  assign group_item.saturated   = out_payload[out_read][61];
+  assign out_pop                = group_valid & group_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -498,7 +500,10 @@ module flc_finalizer
 
   always_ff @(posedge clk) begin
     if (out_push) begin
-      out_items[out_write] <= out_item_in;
+      out_kind[out_write]    <= head_kind;
+      out_sweep[out_write]   <= queue_sweep[queue_read];
+      out_frame[out_write]   <= queue_frame[queue_read];
+      out_payload[out_write] <= out_payload_in;
     end
   end
 

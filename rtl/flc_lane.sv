@@ -4,9 +4,7 @@
 
 module flc_lane
   import flc_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 2
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
@@ -48,7 +46,7 @@ module flc_lane
   input  logic [15:0] first_chain_in,
   output logic [15:0] first_chain_out,
 
-  // close queue
+  // close entry
   output logic        close_blocked,
   output logic        head_valid,
   output logic        head_epoch,
@@ -146,8 +144,9 @@ module flc_lane
   logic        stage_candidate;
   logic        stage_free;
   logic [15:0] stage_age;
-  logic [63:0] stage_word;
-  logic        queue_full;
+  logic [15:0] stage_first;
+  logic [7:0]  stage_count;
+  logic        stage_captured;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,12 +170,13 @@ module flc_lane
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      stage_age  <= age;
-      stage_word <= read_word;
+      stage_age   <= age;
+      stage_first <= word_first;
+      stage_count <= read_word[31:24];
     end
   end
 
-  assign close_blocked = stage_close & queue_full;
+  assign close_blocked = stage_close & ~stage_captured;
 
   // ----------------------------------------------------------------
   // Lane reduction: oldest match, first free slot
@@ -209,8 +209,8 @@ module flc_lane
     if (consume && take_match) begin
       match_age   <= stage_age;
       match_slot  <= consume_slot;
-      match_first <= stage_word[63:48];
-      match_count <= stage_word[31:24];
+      match_first <= stage_first;
+      match_count <= stage_count;
     end
     if (consume && take_free) begin
       free_slot <= consume_slot;
@@ -265,62 +265,58 @@ module flc_lane
   end
 
   // ----------------------------------------------------------------
-  // Close queue
+  // Close entry
   // ----------------------------------------------------------------
-  // Entries shift toward the head, so the head is read without a mux.
-  // The scan holds while this queue is full and another flash of this
-  // lane is due to close.
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  // The bank output is replaced by the next read one cycle after the
+  // compare, so the entry loads every word read while it is free and
+  // not about to be filled. A flash due to close whose word it missed
+  // holds the scan, which reads that slot again.
+  logic        push;
+  logic        capture;
+  logic        entry_valid;
+  logic [63:0] entry_word;
+  logic [1:0]  entry_reason;
+  logic [5:0]  entry_slot;
+  logic        entry_epoch;
 
-  logic [COUNT_BITS-1:0] queue_count;
-  logic [COUNT_BITS-1:0] push_index;
-  logic                  push;
-  logic                  pop;
-  logic [63:0]           queue_word   [QUEUE_DEPTH];
-  logic [1:0]            queue_reason [QUEUE_DEPTH];
-  logic [5:0]            queue_slot   [QUEUE_DEPTH];
-  logic                  queue_epoch  [QUEUE_DEPTH];
-
-  function automatic int next_index(input int index);
-    return (index < QUEUE_DEPTH - 1) ? index + 1 : index;
-  endfunction
-
-  assign push       = consume & stage_close;
-  assign pop        = pick;
-  assign queue_full = queue_count == COUNT_BITS'(QUEUE_DEPTH);
-  assign push_index = queue_count - COUNT_BITS'(pop);
+  assign push    = consume & stage_close;
+  assign capture = ~hold & ~push & (~entry_valid | pick);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      entry_valid    <= 1'b0;
+      stage_captured <= 1'b0;
     end else if (restart) begin
-      queue_count <= '0;
+      entry_valid    <= 1'b0;
+      stage_captured <= 1'b0;
     end else begin
-      queue_count <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push) begin
+        entry_valid <= 1'b1;
+      end else if (pick) begin
+        entry_valid <= 1'b0;
+      end
+      stage_captured <= capture;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && push_index == COUNT_BITS'(i)) begin
-        queue_word[i]   <= stage_word;
-        queue_reason[i] <= stage_reason;
-        queue_slot[i]   <= consume_slot;
-        queue_epoch[i]  <= scan_epoch;
-      end else if (pop && i < QUEUE_DEPTH - 1) begin
-        queue_word[i]   <= queue_word[next_index(i)];
-        queue_reason[i] <= queue_reason[next_index(i)];
-        queue_slot[i]   <= queue_slot[next_index(i)];
-        queue_epoch[i]  <= queue_epoch[next_index(i)];
-      end
+    if (capture) begin
+      entry_word <= read_word;
+    end
+    if (push) begin
+      entry_reason <= stage_reason;
+      entry_slot   <= consume_slot;
+      entry_epoch  <= scan_epoch;
     end
   end
 
-  assign head_valid = queue_count != '0;
-  assign head_epoch = queue_epoch[0];
-  assign head_slot  = queue_slot[0];
+  // A close is shown to the closer in the cycle it is pushed, so the
+  // entry can be picked and free again by the next word of this lane.
+  assign head_valid = entry_valid | push;
+  assign head_epoch = entry_valid ? entry_epoch : scan_epoch;
+  assign head_slot  = entry_valid ? entry_slot : consume_slot;
 
   // Picked head onto the chain toward the closer
-  assign close_chain_out = close_chain_in | (pick ? {queue_reason[0], queue_word[0]} : 66'd0);
+  assign close_chain_out = close_chain_in | (pick ? {entry_reason, entry_word} : 66'd0);
 
 endmodule

@@ -28,9 +28,6 @@ module flc_matcher
   output logic [LANES-1:0]  bist_fail
 );
 
-  localparam int FIFO_DEPTH  = 4;
-  localparam int QUEUE_DEPTH = 2;
-
   // ----------------------------------------------------------------
   // Configuration
   // ----------------------------------------------------------------
@@ -147,9 +144,9 @@ module flc_matcher
   // ----------------------------------------------------------------
   // Read issue
   // ----------------------------------------------------------------
-  // A slot with a flash to close in a lane whose close queue is full
-  // holds the compare stage. The reads behind it are dropped and issued
-  // again.
+  // A slot with a flash to close in a lane whose close entry missed its
+  // word holds the scan. The compare stage and the reads behind it are
+  // dropped, and the reads start again at that slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_on   <= 1'b0;
@@ -169,7 +166,8 @@ module flc_matcher
     end else if (hold) begin
       issue_on   <= c_slot != 6'd63;
       issue_slot <= c_slot + 6'd1;
-      read_en    <= 1'b0;
+      read_en    <= 1'b1;
+      read_slot  <= c_slot;
     end else if (issue_on) begin
       issue_on   <= issue_slot != 6'd63;
       issue_slot <= issue_slot + 6'd1;
@@ -200,9 +198,7 @@ module flc_matcher
     end else begin
       a_valid <= read_en & ~hold;
       d_valid <= a_valid & ~hold;
-      if (!hold) begin
-        c_valid <= d_valid;
-      end
+      c_valid <= d_valid & ~hold;
       s_valid <= consume & (c_slot == 6'd63);
       f_valid <= s_valid;
       w_valid <= f_valid;
@@ -217,9 +213,7 @@ module flc_matcher
   always_ff @(posedge clk) begin
     a_slot <= read_slot;
     d_slot <= a_slot;
-    if (!hold) begin
-      c_slot <= d_slot;
-    end
+    c_slot <= d_slot;
   end
 
   // ----------------------------------------------------------------
@@ -245,9 +239,7 @@ module flc_matcher
   assign close_chain[0] = '0;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    flc_lane #(
-      .QUEUE_DEPTH (QUEUE_DEPTH)
-    ) u_lane (
+    flc_lane u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
       .restart         (restart),
@@ -394,10 +386,6 @@ module flc_matcher
   logic [1:0]   end_beats;
   logic [127:0] end_data;
   logic         end_room;
-  logic         closer_valid;
-  logic         closer_ready;
-  logic [63:0]  closer_data;
-  logic         closer_last;
   logic         closer_idle;
 
   always_comb begin
@@ -429,58 +417,12 @@ module flc_matcher
     .end_beats   (end_beats),
     .end_data    (end_data),
     .end_room    (end_room),
-    .beat_valid  (closer_valid),
-    .beat_ready  (closer_ready),
-    .beat_data   (closer_data),
-    .beat_last   (closer_last),
+    .beat_valid  (beat_valid),
+    .beat_ready  (beat_ready),
+    .beat_data   (beat_data),
+    .beat_last   (beat_last),
     .idle        (closer_idle)
   );
-
-  // ----------------------------------------------------------------
-  // Output FIFO
-  // ----------------------------------------------------------------
-  logic        fifo_push;
-  logic        fifo_pop;
-  logic [63:0] fifo_data [FIFO_DEPTH];
-  logic        fifo_last [FIFO_DEPTH];
-  logic [1:0]  fifo_read;
-  logic [1:0]  fifo_write;
-  logic [2:0]  fifo_count;
-
-  assign closer_ready = fifo_count != 3'(FIFO_DEPTH);
-  assign fifo_push    = closer_valid & closer_ready;
-
-  assign beat_valid = fifo_count != 3'd0;
-  assign beat_data  = fifo_data[fifo_read];
-  assign beat_last  = fifo_last[fifo_read];
-  assign fifo_pop   = beat_valid & beat_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_count <= '0;
-      fifo_read  <= '0;
-      fifo_write <= '0;
-    end else if (restart) begin
-      fifo_count <= '0;
-      fifo_read  <= '0;
-      fifo_write <= '0;
-    end else begin
-      if (fifo_push) begin
-        fifo_write <= fifo_write + 2'd1;
-      end
-      if (fifo_pop) begin
-        fifo_read <= fifo_read + 2'd1;
-      end
-      fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_write] <= closer_data;
-      fifo_last[fifo_write] <= closer_last;
-    end
-  end
 
   // ----------------------------------------------------------------
   // Item intake
@@ -539,7 +481,7 @@ module flc_matcher
           end
         end
         CLOSE_ALL_DRAIN: begin
-          if (closer_idle && fifo_count == 3'd0) begin
+          if (closer_idle) begin
             close_all_state <= CLOSE_ALL_DONE;
           end
         end
@@ -554,7 +496,7 @@ module flc_matcher
 
   assign close_all_done = close_all_state == CLOSE_ALL_DONE;
 
-  assign idle = ~scan_busy & closer_idle & (fifo_count == 3'd0) &
+  assign idle = ~scan_busy & closer_idle &
                 ((close_all_state == CLOSE_ALL_IDLE) | (close_all_state == CLOSE_ALL_DONE));
 
 endmodule

@@ -48,3 +48,12 @@ model = ["tb/sram_models.sv"]
 [[macro]]
 name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/sram_models.sv"]
+
+# ------------------------------------------------------------------
+# Faults planted for the project's own checks
+# ------------------------------------------------------------------
+[[fault]]
+name    = "egress_tvalid_no_reset"
+patch   = "tests/faults/egress_tvalid_no_reset.patch"
+command = "make reset-check"
+says    = "RESET CHECK FAIL"

@@ -79,3 +79,19 @@ equiv: $(EQUIV_NETLIST)
 	cd $$(readlink -f $(EQUIV_DIR)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -n 15 run.log; \
 	    if [ $$status -ne 0 ]; then echo "equiv: eqcheck exit $$status, not proved"; exit 1; fi
+
+# ==================================================================
+# Four-state reset check
+# ==================================================================
+# The simulator runs four-state, with the kit's own cell models, so a
+# control output that reset leaves unknown shows as x.
+KIT_VERILOG     := $(KIT_REF)/sg13g2_stdcell/verilog
+SIM_MODELS      := tb/sram_models.sv -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
+
+.PHONY: reset-check
+
+reset-check:
+	mkdir -p build/sim
+	$(PINNED) poppy sim $(RTL_FILES) $(SIM_MODELS) tb/reset_check_tb.sv --top reset_check_tb -nospecify --seed 1 \
+	    > build/sim/reset_check.log 2>&1; status=$$?; tail -n 3 build/sim/reset_check.log; \
+	    grep -q '^RESET CHECK PASS' build/sim/reset_check.log && [ $$status -eq 0 ]

@@ -46,7 +46,7 @@ module flc_lane
   input  logic [15:0] first_chain_in,
   output logic [15:0] first_chain_out,
 
-  // close entry
+  // close entries
   output logic        close_blocked,
   output logic        head_valid,
   output logic        head_epoch,
@@ -265,58 +265,77 @@ module flc_lane
   end
 
   // ----------------------------------------------------------------
-  // Close entry
+  // Close entries
   // ----------------------------------------------------------------
   // The bank output is replaced by the next read one cycle after the
-  // compare, so the entry loads every word read while it is free and
-  // not about to be filled. A flash due to close whose word it missed
-  // holds the scan, which reads that slot again.
+  // compare, so every word read is loaded into the entry that the next
+  // close will fill, if that entry is free by the end of the cycle. A
+  // flash due to close whose word was not loaded holds the scan, which
+  // reads that slot again. Two entries let the closer pick one close
+  // while the next is already waiting.
   logic        push;
   logic        capture;
-  logic        entry_valid;
-  logic [63:0] entry_word;
-  logic [1:0]  entry_reason;
-  logic [5:0]  entry_slot;
-  logic        entry_epoch;
+  logic [1:0]  entry_valid;
+  logic [63:0] entry_word   [2];
+  logic [1:0]  entry_reason [2];
+  logic [5:0]  entry_slot   [2];
+  logic        entry_epoch  [2];
+  logic        head;
+  logic        tail;
+  logic        load;
+  logic [1:0]  free_next;
+
+  // With both or neither entry valid the tail is the head
+  assign tail = (entry_valid[0] ^ entry_valid[1]) ? entry_valid[0] : head;
+  assign load = tail ^ push;
+
+  assign free_next[0] = ~entry_valid[0] | (pick & ~head);
+  assign free_next[1] = ~entry_valid[1] | (pick & head);
 
   assign push    = consume & stage_close;
-  assign capture = ~hold & ~push & (~entry_valid | pick);
+  assign capture = ~hold & free_next[load];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid    <= 1'b0;
+      entry_valid    <= '0;
+      head           <= 1'b0;
       stage_captured <= 1'b0;
     end else if (restart) begin
-      entry_valid    <= 1'b0;
+      entry_valid    <= '0;
+      head           <= 1'b0;
       stage_captured <= 1'b0;
     end else begin
+      if (pick) begin
+        entry_valid[head] <= 1'b0;
+        head              <= ~head;
+      end
       if (push) begin
-        entry_valid <= 1'b1;
-      end else if (pick) begin
-        entry_valid <= 1'b0;
+        entry_valid[tail] <= 1'b1;
       end
       stage_captured <= capture;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      entry_word <= read_word;
-    end
-    if (push) begin
-      entry_reason <= stage_reason;
-      entry_slot   <= consume_slot;
-      entry_epoch  <= scan_epoch;
+    for (int i = 0; i < 2; i++) begin
+      if (capture && load == 1'(i)) begin
+        entry_word[i] <= read_word;
+      end
+      if (push && tail == 1'(i)) begin
+        entry_reason[i] <= stage_reason;
+        entry_slot[i]   <= consume_slot;
+        entry_epoch[i]  <= scan_epoch;
+      end
     end
   end
 
-  // A close is shown to the closer in the cycle it is pushed, so the
+  // A close is shown to the closer in the cycle it is pushed, so an
   // entry can be picked and free again by the next word of this lane.
-  assign head_valid = entry_valid | push;
-  assign head_epoch = entry_valid ? entry_epoch : scan_epoch;
-  assign head_slot  = entry_valid ? entry_slot : consume_slot;
+  assign head_valid = entry_valid[head] | push;
+  assign head_epoch = entry_valid[head] ? entry_epoch[head] : scan_epoch;
+  assign head_slot  = entry_valid[head] ? entry_slot[head] : consume_slot;
 
   // Picked head onto the chain toward the closer
-  assign close_chain_out = close_chain_in | (pick ? {entry_reason, entry_word} : 66'd0);
+  assign close_chain_out = close_chain_in | (pick ? {entry_reason[head], entry_word[head]} : 66'd0);
 
 endmodule

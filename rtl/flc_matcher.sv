@@ -144,8 +144,8 @@ module flc_matcher
   // ----------------------------------------------------------------
   // Read issue
   // ----------------------------------------------------------------
-  // A slot with a flash to close in a lane whose close entry missed its
-  // word holds the scan. The compare stage and the reads behind it are
+  // A flash to close whose word found no free close entry in its lane
+  // holds the scan. The compare stage and the reads behind it are
   // dropped, and the reads start again at that slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,7 +16,9 @@ flashes leave on a 64-bit AXI4-Stream output.
 
 The block is a hard macro in IHP SG13G2 with one clock of 120 MHz
 (8.333 ns) and an IEEE 1149.1 TAP for memory BIST. Its top module is
-``newent_flc``. It holds about 31,000 standard cells and 15 SRAM macros.
+``newent_flc``. Its flash table has ``LANES`` lanes, each with one SRAM
+bank. ``LANES`` is 6, chosen from trial synthesis (section 9), so the
+block holds 13 SRAM macros and about 42,000 cells after synthesis.
 The chip carries two instances, one per imager.
 
 The sustained rates are one event every two cycles and one group every
@@ -291,8 +293,8 @@ flag Z is set.
 5.2 Flash table
 ---------------
 
-The flash table holds ``64 * LANES`` open flashes, 512 at the default
-``LANES = 8``. A flash is held in slot ``s`` of lane ``l`` and has the
+The flash table holds ``64 * LANES`` open flashes, 384 at
+``LANES = 6``. A flash is held in slot ``s`` of lane ``l`` and has the
 identifier ``s * LANES + l``. It keeps its first frame, its last frame,
 the latest group's centroid truncated to 10.2 fixed point, and a group
 count that saturates at 255.
@@ -428,7 +430,7 @@ After the request, the core reports waiting until
 ``s_axis_tready`` stays low from then until the run ends. BIST does not
 wait for the egress to be drained, since the egress uses no macro.
 
-The run tests all 15 macros at once with March C- through their BIST
+The run tests all macros at once with March C- through their BIST
 ports, with all-zero and all-one words: up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0). The sequence runs twice. The two-port
 parent table is tested through port A in the first pass and port B in
@@ -462,6 +464,9 @@ Bit   Macro
 6     Sums, weighted row and column (512x64)
 7+l   Flash bank of lane l (64x64)
 ===== ====================================================
+
+Both vectors are 15 bits wide for up to eight lanes. Bits of banks that
+are not built, 13 and 14 at ``LANES = 6``, read 0.
 
 8 Modes
 =======

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # flc_model.py    Bit-exact reference model of the clusterer
 # ------------------------------------------------------------------
-"""Reference model of the clusterer: run(beats, lanes=8, fails=0) returns [(data, last), ...].
+"""Reference model of the clusterer: run(beats, lanes=6, fails=0) returns [(data, last), ...].
 BIST_START and MARK are bench directives that never reach the device."""
 
 # ------------------------------------------------------------------
@@ -235,7 +235,7 @@ def centroid(weighted, intensity):
 # ------------------------------------------------------------------
 
 class Model:
-    def __init__(self, lanes=8, fails=0):
+    def __init__(self, lanes=6, fails=0):
         self.config      = Config()
         self.table       = FlashTable(lanes)
         self.fails       = fails
@@ -346,7 +346,7 @@ class Model:
         self.output += restart_record(self.fails)
 
 
-def run(beats, lanes=8, fails=0):
+def run(beats, lanes=6, fails=0):
     model = Model(lanes=lanes, fails=fails)
     for beat in beats:
         model.push(beat)

@@ -269,7 +269,8 @@ class Flashes(unittest.TestCase):
         self.assertEqual(len(output), 1 + 2 * 768)
         self.assertEqual(output[-1], ((1023 << 48) | (4 * 16 << 14), 1))
         self.assertEqual(output[-2][0] >> 56, 0x11)
-        self.assertEqual(output[-1 - 512][0] >> 48, 511)
+        self.assertEqual(output[-1 - 768][0] >> 48, 383)
+        self.assertEqual(output[-768][0] >> 56, 0x11)
 
 
 # ------------------------------------------------------------------

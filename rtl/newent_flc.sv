@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module newent_flc #(
-  parameter int LANES  = 8,
+  parameter int LANES  = 6,
   parameter int MACROS = 7 + LANES
 ) (
   input  logic        clk,
@@ -260,8 +260,10 @@ module newent_flc #(
     .restart_record (restart_record)
   );
 
+  // BIST_STATUS keeps fifteen fail bits whatever the lane count, so its
+  // length stays 19; bits of absent banks read 0.
   flc_tap #(
-    .MACROS (MACROS)
+    .MACROS (15)
   ) u_tap (
     .tck           (tap_clk),
     .trst_n        (tap_rst_n),
@@ -274,7 +276,7 @@ module newent_flc #(
     .bist_waiting  (bist_waiting),
     .bist_running  (bist_running),
     .core_in_reset (~core_rst_n),
-    .bist_fails    (bist_fails)
+    .bist_fails    (15'(bist_fails))
   );
 
   // ----------------------------------------------------------------

@@ -46,9 +46,9 @@ $(LAYOUT_DIR)/scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/pdn.odb
 	$(call layout_stage,flow/scan_swap.tcl,scan)
 	grep '^Scan:' $(LAYOUT_DIR)/scan.log
 
-$(LAYOUT_DIR)/detail_place.odb: flow/place.tcl $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/detail_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/scan.odb
 	$(call layout_stage,flow/place.tcl,detail_place)
-	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
+	grep -E '^(Scan:|worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
 
 # ==================================================================
 # Checks and picture
@@ -65,3 +65,5 @@ $(LAYOUT_IMAGE): $(LAYOUT_DIR)/detail_place.odb flow/image.tcl
 	    $(PINNED) openroad -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/image.log; exit 1; }
 	convert $@ -colors 16 $@
+
+include flow/scan.mk

@@ -14,6 +14,11 @@ global_placement -timing_driven -density $place_density
 save_stage global_place
 
 # ==================================================================
+# Scan chains
+# ==================================================================
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ==================================================================
 # Repair and legalization
 # ==================================================================
 # Liberty allows 2.5 ns of slew, which let weak drivers on long nets
@@ -31,6 +36,22 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# ==================================================================
+# Scan chains on the final places
+# ==================================================================
+# Timing repair and legalization move some flops by hundreds of microns
+# and across the quadrant lines of the clock tree, so the chains are
+# stitched again, holding the flops near those lines while the new
+# latches and scan buffers are legalized.
+set scan_hold 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+detailed_placement
+foreach inst $scan_held {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 save_stage detail_place
 

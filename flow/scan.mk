@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# scan.mk    Scan chain description, check and placed netlist
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Settings
+# ==================================================================
+SCAN_CHAINS     ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_DEF        ?= $(LAYOUT_DIR)/detail_place.def
+SCAN_LEF        ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+LAYOUT_VERILOG  ?= $(LAYOUT_DIR)/detail_place.v
+
+# ==================================================================
+# Chains
+# ==================================================================
+.PHONY: scan-chains check-scan layout-netlist
+
+scan-chains: $(SCAN_CHAINS)
+
+$(SCAN_CHAINS): scripts/scan_chains.py $(LAYOUT_DIR)/detail_place.odb
+	python3 scripts/scan_chains.py $(SCAN_DEF) --lef $(SCAN_LEF) -o $@
+
+check-scan: $(SCAN_CHAINS)
+	python3 scripts/check_scan.py $(SCAN_CHAINS)
+
+# ==================================================================
+# Placed netlist
+# ==================================================================
+layout-netlist: $(LAYOUT_VERILOG)
+
+$(LAYOUT_VERILOG): flow/netlist.tcl $(LAYOUT_DIR)/detail_place.odb
+	$(LAYOUT_ENV) $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) flow/netlist.tcl > $(LAYOUT_DIR)/netlist.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/netlist.log; rm -f $@; exit 1; }
+
+include tools/scan.mk

@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------
+# scan.mk    Scan shift simulation of the placed netlist
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Settings
+# ==================================================================
+SCAN_NETLIST    ?= $(LAYOUT_VERILOG)
+SCAN_SIM_DIR    ?= $(LAYOUT_DIR)/scan_shift
+SCAN_SEED       ?= 1
+KIT_CELLS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# ==================================================================
+# Shift simulation
+# ==================================================================
+# The netlist runs on the kit's cell models without their specify
+# blocks; poppy's exit code 1 on $error fails the rule.
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv tb/sram_models.sv
+	mkdir -p $(SCAN_SIM_DIR)
+	printf '%s\n' $(KIT_CELLS) tb/sram_models.sv $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
+	$(PINNED) poppy sim -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb -nospecify \
+	    --threads $(TOOL_THREADS) +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED) \
+	    > $(SCAN_SIM_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(chain|scan shift|[0-9]+ passed)' $(SCAN_SIM_DIR)/sim.log | tail -n 20; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(SCAN_SIM_DIR)/sim.log; echo "scan-shift: simulator exit $$status"; exit 1; fi
+	grep -q '^scan shift: 16 chains passed' $(SCAN_SIM_DIR)/sim.log

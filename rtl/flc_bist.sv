@@ -181,13 +181,18 @@ module flc_bist #(
   // Sequencer clock
   // ----------------------------------------------------------------
   logic sequence_enable;
+  logic gate_enable;
   logic sequence_clk;
 
   assign sequence_enable = state_q == STATE_RUN;
 
+  // The gate stays open during reset, so the sequencer and the BIST bus
+  // are cleared even when rst_n is low from power-up and never falls.
+  assign gate_enable = sequence_enable | ~rst_n;
+
   flc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (sequence_enable),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );

@@ -28,8 +28,8 @@ is used only behind a reset valid bit or count.
 3 Fix and result
 ================
 
-The gate is held open while the core reset is asserted (commit after
-d8f, ``gate_enable`` in the BIST unit). All nine runs were made from zero,
+The gate is held open while the core reset is asserted (commit 26d0c58,
+``gate_enable`` in the BIST unit). All nine runs were made from zero,
 all-ones and five random starts, each before and after the fix.
 
 ======== ================

@@ -48,7 +48,8 @@
       "+test=resets +seed=3",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +bist_corrupt=u_sums_high"
+      "+test=bist_fault +bist_corrupt=u_sums_high",
+      "+test=bist_fault +bist_corrupt=u_macro"
     ]
   },
   "spec": "doc/spec.rst",

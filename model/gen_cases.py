@@ -407,6 +407,79 @@ def case_bist_mid():
     return beats
 
 
+def case_ties():
+    # Frame 1 opens flash k at row 1000 - 2k, as groups are matched in
+    # decreasing raster order, with a space window of 0 so that none joins
+    # another. The flashes of each set share a column, every other flash
+    # sits at column 1000, and one group of frame 2 lies within reach of a
+    # whole set, so its first frames tie.
+    lanes = 6
+    sets = []
+    for shift in range(1, lanes):
+        base = 2 * lanes * (shift - 1)
+        sets += [(base + lane, base + lanes + (lane + shift) % lanes) for lane in range(lanes)]
+
+    # Two lanes of one slot, every pair once
+    base = 2 * lanes * (lanes - 1)
+    pairings = [[(0, 1), (2, 3), (4, 5)], [(0, 2), (1, 4), (3, 5)], [(0, 3), (1, 5), (2, 4)],
+                [(0, 4), (1, 3), (2, 5)], [(0, 5), (1, 2), (3, 4)]]
+    for index, pairing in enumerate(pairings):
+        sets += [(base + lanes * index + a, base + lanes * index + b) for a, b in pairing]
+    count = base + lanes * len(pairings)
+
+    column = {}
+    for index, members in enumerate(sets):
+        for flash in members:
+            column[flash] = 40 + 80 * (index % 12)
+    opened = [(1000 - 2 * flash, column.get(flash, 1000)) for flash in range(count)]
+    beats = [cfg(space=0)] + frame(1, opened, constant(100)) + [cfg(space=16)]
+    joining = []
+    for index, members in enumerate(sets):
+        rows = [1000 - 2 * flash for flash in members]
+        joining.append(((min(rows) + max(rows)) // 2, 40 + 80 * (index % 12) + 1))
+    beats += frame(2, joining, constant(100))
+
+    # Older flash against a lower identifier in every other lane. Frame
+    # 100 closes the flashes above and opens one flash per identifier,
+    # frame 101 keeps all but those given to the younger flashes, and
+    # frame 102 reopens these after the others are swept.
+    pairs = []
+    flash = 0
+    for young_lane in range(lanes):
+        for old_lane in range(lanes):
+            if young_lane == old_lane:
+                continue
+            while flash % lanes != young_lane:
+                flash += 1
+            young = flash
+            flash += 1
+            while flash % lanes != old_lane:
+                flash += 1
+            pairs.append((young, flash))
+            flash += 1
+    count = flash
+
+    column = {old: 40 + 80 * (index % 12) for index, (young, old) in enumerate(pairs)}
+    opened = [(1000 - 2 * flash, column.get(flash, 1000)) for flash in range(count)]
+    kept = [opened[flash] for flash in range(count) if flash not in {young for young, old in pairs}]
+    beats += [cfg(space=0, timeout=1)] + frame(100, opened, constant(100)) + frame(101, kept, constant(100))
+    beats += frame(102, [(1000 - 2 * old, column[old] + 24) for young, old in pairs], constant(100))
+    beats += [cfg(space=16)]
+    beats += frame(103, [(1000 - 2 * old, column[old] + 12) for young, old in pairs], constant(100))
+    return beats
+
+
+def case_restart_order():
+    # Played with the output stalled until every beat is in. Five error
+    # records fill the egress, so the restart record stays pending while
+    # the records of the later beats are formed. A sixth would stay in the
+    # matcher and hold the run in waiting.
+    beats = [reserved(0x5A0000 + index) for index in range(5)] + [BIST_START]
+    beats += [reserved(0xA50001), cfg(space=20, window=3, timeout=4, duration=900)]
+    beats += frame(5, [(10, 10), (10, 11), (300, 300)], constant(500)) + [reserved(0xA50002)]
+    return beats
+
+
 def case_after_reset():
     beats = frame(7, [(10, 10), (10, 11), (11, 10), (500, 500)], constant(1000))
     beats += frame(8, [(10, 11), (11, 11), (501, 502)], constant(2000))
@@ -415,17 +488,19 @@ def case_after_reset():
 
 
 CASES = [
-    ("workload",    case_workload),
-    ("random_1",    case_random_1),
-    ("random_2",    case_random_2),
-    ("errors",      case_errors),
-    ("rows",        case_rows),
-    ("stress",      case_stress),
-    ("jump",        case_jump),
-    ("labels",      case_labels),
-    ("full",        case_full),
-    ("bist_mid",    case_bist_mid),
-    ("after_reset", case_after_reset),
+    ("workload",       case_workload),
+    ("random_1",       case_random_1),
+    ("random_2",       case_random_2),
+    ("errors",         case_errors),
+    ("rows",           case_rows),
+    ("stress",         case_stress),
+    ("jump",           case_jump),
+    ("labels",         case_labels),
+    ("full",           case_full),
+    ("bist_mid",       case_bist_mid),
+    ("after_reset",    case_after_reset),
+    ("ties",           case_ties),
+    ("restart_order",  case_restart_order),
 ]
 
 
@@ -451,7 +526,7 @@ def summary(name, beats, output):
     errors = types.count(4)
     runs = sum(1 for beat in beats if beat == BIST_START)
     cycles = 2 * event_count + 70 * groups + len(output) + 10300 * runs
-    return (f"{name:12s} in {len(beats):6d} ({directives} directives) out {len(output):6d}"
+    return (f"{name:14s} in {len(beats):6d} ({directives} directives) out {len(output):6d}"
             f" events {event_count:6d} groups {groups:4d} flashes {flashes:4d} errors {errors:3d}"
             f" estimate {cycles:6d} cycles")
 

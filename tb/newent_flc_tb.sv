@@ -33,7 +33,6 @@ module newent_flc_tb;
   localparam real         GROUP_LIMIT    = 70.0;
   localparam int          PLAN_MAX       = 256;
   localparam logic [64:0] RESTART_GOOD   = {1'b1, 64'h5000_0000_0000_0000};
-  localparam logic [64:0] RESTART_SUMS   = {1'b1, 64'h5000_0000_0000_8040};
 
   localparam int STATE_IDLE    = 0;
   localparam int STATE_WAITING = 1;
@@ -1140,6 +1139,8 @@ module newent_flc_tb;
     play_case("jump", 0);
     core_reset();
     play_case("labels", 0);
+    core_reset();
+    play_case("ties", 0);
   endtask
 
   task automatic test_backpressure();
@@ -1174,6 +1175,17 @@ module newent_flc_tb;
     logic [STATUS_BITS-1:0] status;
     int                     first;
     int                     second;
+
+    // scan_in moves on every cycle of this run, and scan_out must stay 0
+    fork
+      forever begin
+        @(negedge clk);
+        if (scan_in == 16'h0000)
+          scan_in = 16'hACE1;
+        else
+          scan_in = {scan_in[14:0], scan_in[15] ^ scan_in[13] ^ scan_in[12] ^ scan_in[10]};
+      end
+    join_none
 
     // IDCODE straight after trst_n, without an IR scan
     check_idcode("after trst_n", 1'b1);
@@ -1251,6 +1263,7 @@ module newent_flc_tb;
     read_status(status);
     check(status[1:0] == 2'd0, "BIST_CTRL written with 0 starts no run");
     check(s_axis_tready === 1'b1 && m_axis_tvalid === 1'b0, "stream idle and ready throughout");
+    check(scan_in != 16'h0000, $sformatf("scan_out 0 throughout while scan_in moved (now %h)", scan_in));
   endtask
 
   // ----------------------------------------------------------------
@@ -1369,6 +1382,29 @@ module newent_flc_tb;
     check_no_run(500, "after the stalled output was released");
     check(restart_count == 2, "bist stalled: one restart record for each of two runs");
 
+    // Error records fill the egress before the run, so the restart record
+    // is still pending when the records of later beats are formed. The
+    // output stays stalled until every beat of the case is in.
+    core_reset();
+    load_case("restart_order");
+    restart_count = 0;
+    restart_need  = 0;
+    restart_allow = 0;
+    ready_mode    = READY_NEVER;
+    start_case(0, 1'b0);
+    stall_start = cycle;
+    while (!in_finished()) begin
+      @(posedge clk);
+      if (cycle - stall_start > 4 * BIST_CYCLES)
+        fail("restart order: input not taken behind a stalled output");
+    end
+    wait_cycles(200);
+    check(out_next == 1 && m_axis_tvalid === 1'b1,
+          "restart order: every input beat taken, first record waiting on the output");
+    ready_mode = READY_ALWAYS;
+    finish_case(1'b1);
+    check(restart_count == 1, "restart order: one restart record, between the earlier and later records");
+
     // rst_n while a request is pending
     core_reset();
     expect_beats('{RESTART_GOOD}, "bist pending");
@@ -1420,18 +1456,28 @@ module newent_flc_tb;
   task automatic test_bist_fault();
     logic [STATUS_BITS-1:0] status;
     string                  target;
+    logic [14:0]            fails;
 
     if (!$value$plusargs("bist_corrupt=%s", target))
       fail("bist_fault needs +bist_corrupt=NAME");
-    restart_value = RESTART_SUMS;
-    expect_beats('{RESTART_SUMS}, "bist fault");
+
+    // Fail bits of each corrupted instance name
+    fails = '0;
+    case (target)
+      "u_sums_high": fails = 15'h0040;
+      "u_macro":     fails = 15'h1FFF;
+      default:       fail($sformatf("bist_fault: no fail bits known for +bist_corrupt=%s", target));
+    endcase
+
+    restart_value = {1'b1, 4'h5, 44'd0, 1'b1, fails};
+    expect_beats('{restart_value}, "bist fault");
     restart_count = 0;
     bist_may_run  = 1'b1;
     request_bist();
     poll_status(STATE_DONE, 1'b1, DONE_POLLS, status);
-    check_status_done(status, 15'h0040, $sformatf("with %s corrupted", target));
+    check_status_done(status, fails, $sformatf("with %s corrupted", target));
     wait_output_done(1000);
-    check(restart_count == 1, "bist fault: restart record reports bit 6 alone");
+    check(restart_count == 1, $sformatf("bist fault: restart record %016h, fail bits %04h", restart_value[63:0], fails));
   endtask
 
   // ----------------------------------------------------------------

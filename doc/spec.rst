@@ -428,7 +428,9 @@ After the request, the core reports waiting until
   record with reason 3.
 
 ``s_axis_tready`` stays low from then until the run ends. BIST does not
-wait for the egress to be drained, since the egress uses no macro.
+wait for the egress to be drained, since the egress uses no macro, but
+records of earlier beats that cannot yet enter a full egress keep it
+waiting.
 
 The run tests all macros at once with March C- through their BIST
 ports, with all-zero and all-one words: up(w0), up(r0,w1), up(r1,w0),

@@ -415,8 +415,9 @@ by ``rst_n`` is started again once the reset ends, before
 ``s_axis_tready`` rises.
 
 ``trst_n`` clears the request. When it comes before the fourth rising
-edge of ``clk`` after the request rose, no run takes place; later, the
-run takes place exactly once. A run in progress completes, and
+edge of ``clk`` after the request rose, no run takes place; after the
+fifth, the run takes place exactly once. Between the two edges either
+outcome may occur, since the request passes a synchronizer. A run in progress completes, and
 BIST_STATUS shows it as waiting or running until it ends and as idle
 after, since its results are not kept.
 
@@ -443,9 +444,10 @@ about 10,300 cycles.
 After the run, the flash table and the label state are empty, the
 configuration and the frame times are kept, and one restart record is
 queued for the output ahead of every later record. The restart record is
-held as a pending flag until it enters the egress, so it needs no room
-there. A run that ends while the previous run's record is still pending
-merges with it, and the record carries the results of the last run. A
+held as a pending flag until it leaves, so it needs no room in the
+egress, and no later record enters the egress while it is pending. A run
+that ends while the previous run's record is still pending merges with
+it, and the record carries the OR of the fail bits of the merged runs. A
 record already offered on the output is never withdrawn.
 
 7.3 Macro order

@@ -36,7 +36,9 @@ module flc_egress (
   logic        push;
   logic        pop;
 
-  assign beat_ready = count_q != 3'(DEPTH);
+  // No beat enters behind a pending restart record, so a later run can
+  // merge with it without passing records that came between the runs.
+  assign beat_ready = (count_q != 3'(DEPTH)) & ~pending_q;
   assign push       = beat_valid & beat_ready;
 
   always_ff @(posedge clk) begin
@@ -76,8 +78,8 @@ module flc_egress (
   // ----------------------------------------------------------------
   // The beats already queued when the flag is set are counted down,
   // so the record goes out behind them and ahead of every later beat.
-  // Further pulses while the flag is up only replace the fail bits. A
-  // pulse in the cycle the record leaves starts a new count.
+  // Further pulses while the flag is up add their fail bits. A pulse in
+  // the cycle the record leaves starts a new count.
   logic        pending_q;
   logic [14:0] fails_q;
   logic [2:0]  ahead_q;
@@ -100,7 +102,7 @@ module flc_egress (
     end else begin
       if (restart_record) begin
         pending_q <= 1'b1;
-        fails_q   <= restart_fails;
+        fails_q   <= (pending_q && !send_restart) ? (fails_q | restart_fails) : restart_fails;
       end else if (send_restart) begin
         pending_q <= 1'b0;
       end

@@ -9,7 +9,8 @@ The plan was read against the requirements by reviewers who had no part
 in writing it, each working concrete cases through it. Every finding
 below is a case that fails on the plan as first written, its severity,
 the fix now in the specification, and the test or run that covers it.
-A second reading of the plan added the cases N1 to N4.
+A second reading of the plan added the cases N1 to N4, and a review of
+the changes made after trial synthesis added C1 to C5.
 
 2 Findings
 ==========
@@ -55,4 +56,26 @@ N3   A second BIST run waits for ever when the output is not   Moderate BIST wai
      read, because the restart record never leaves                       to drain; the restart record is one pending flag
 N4   rst_n after the acknowledge loses an accepted request;   Serious  The request is held until done returns, done until the        Bench runs bist and resets
      the tester polls for done for ever                                  request falls; a run cut by rst_n starts again
+==== ========================================================= ======== ============================================================= =====================================================
+
+The review of the changes after trial synthesis (six lanes, lane close
+entries, BIST done kept through rst_n, restart records, the select
+moved west of the banks) found the cases below.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+C1   24 flashes close in one sweep, 6 to a slot: two close     Moderate None yet. Each close beyond two in a lane holds the scan     Case storm (bench run storm, listed open)
+     entries per lane hold the scan, about 70.8 cycles per               for about two cycles; a deeper close path or closing words
+     group                                                               read on later scans would remove it
+C2   A second BIST run merges its restart record with a        Moderate No beat enters the egress while a restart record is pending; Bench run bist (two runs behind a stalled output)
+     pending one that then leaves ahead of records formed                merged runs OR their fail bits
+     between the runs
+C3   trst_n between the fourth and fifth clk edge after the    Minor    The datasheet gives the window in which either outcome may     Bench run resets accepts either outcome there
+     request rose may cancel a run promised to happen                    occur
+C4   A random BIST request at power-up with TRST undriven      Minor    trst_n must be asserted at power-up; stated in the            Integration notes
+     starts a run after rst_n                                            integration notes
+C5   With three bank pairs the gap is not at mid-height; the   Minor    Trial route at six lanes before the move; floorplan written   Floorplan run records (open)
+     close chain crosses all channels in one cycle; the                  into the datasheet
+     egress may drift west of its pins
 ==== ========================================================= ======== ============================================================= =====================================================

@@ -44,6 +44,7 @@
       "+test=random +seed=1",
       "+test=errors",
       "+test=stress",
+      "+test=storm",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=tap",

@@ -480,6 +480,32 @@ def case_restart_order():
     return beats
 
 
+def case_restart_pair():
+    # Played by hand with the output stalled behind the answer record. The
+    # first restart record is still pending when the frame's group record
+    # is formed, so the records of the frame come between the two restart
+    # records and the runs do not merge.
+    beats = [cfg(space=16, window=2, timeout=3, duration=1000), BIST_START]
+    beats += frame(30, [(200, 300)], constant(700)) + [BIST_START]
+    return beats
+
+
+def case_storm():
+    # Single-event groups on a grid 80 pixels apart, far beyond the space
+    # window. Each frame takes every fourth column, so no group reaches an
+    # older flash, and from frame 4 on the sweep closes the 24 flashes of
+    # four frames before.
+    rng = random.Random(5505)
+    beats = []
+    sites = [[(60 + 120 * row, 30 + 80 * col) for row in range(8) for col in range(part, 12, 4)]
+             for part in range(4)]
+    for time in range(24):
+        if time == 4:
+            beats.append(MARK)
+        beats += frame(time, sites[time % 4], random_intensity(rng))
+    return beats
+
+
 def case_after_reset():
     beats = frame(7, [(10, 10), (10, 11), (11, 10), (500, 500)], constant(1000))
     beats += frame(8, [(10, 11), (11, 11), (501, 502)], constant(2000))
@@ -501,6 +527,8 @@ CASES = [
     ("after_reset",    case_after_reset),
     ("ties",           case_ties),
     ("restart_order",  case_restart_order),
+    ("restart_pair",   case_restart_pair),
+    ("storm",          case_storm),
 ]
 
 

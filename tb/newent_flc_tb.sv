@@ -1112,6 +1112,19 @@ module newent_flc_tb;
           $sformatf("workload: %0.3f cycles per group, limit %0.1f", per_group, GROUP_LIMIT));
   endtask
 
+  task automatic test_storm();
+    real per_group;
+
+    play_case("storm", 0);
+    per_group = cycles_per_group();
+    if (!failed)
+      $display("FIGURE storm_cycles_per_group %0.3f", per_group);
+    check(mark_passed, "storm: measurement mark reached");
+    check(group_count >= 2, $sformatf("storm: %0d group records after the mark", group_count));
+    check(per_group <= GROUP_LIMIT,
+          $sformatf("storm: %0.3f cycles per group, limit %0.1f", per_group, GROUP_LIMIT));
+  endtask
+
   task automatic test_stress();
     play_case("rows", 0);
     core_reset();
@@ -1405,6 +1418,53 @@ module newent_flc_tb;
     finish_case(1'b1);
     check(restart_count == 1, "restart order: one restart record, between the earlier and later records");
 
+    // The answer record holds the output through the first run, so its
+    // restart record is still pending when frame 30 ends. The group record
+    // cannot enter the egress and the flash it opens cannot be closed, so
+    // the second run must wait until the output is released. The records
+    // of frame 30 come between the two runs, which therefore do not merge.
+    core_reset();
+    load_case("restart_pair");
+    if (in_count != 5 || in_beats[2] != DIRECTIVE_BIST || in_beats[5] != DIRECTIVE_BIST)
+      fail("restart_pair: expected a configuration beat, a run, one frame and a run");
+    out_next      = 1;
+    restart_taken = 0;
+    restart_need  = 0;
+    restart_allow = 0;
+    out_compare   = 1'b1;
+    restart_count = 0;
+    ready_mode    = READY_NEVER;
+    send_beat(in_beats[1], 100, "restart pair: configuration");
+    wait_cycles(20);
+    check(m_axis_tvalid === 1'b1 && {m_axis_tlast, m_axis_tdata} === out_beats[1],
+          "restart pair: answer record waiting on the output");
+
+    request_bist();
+    poll_status(STATE_DONE, 1'b1, DONE_POLLS, status);
+    check_status_done(status, 15'd0, "after the first run behind the answer record");
+    send_beat(in_beats[3], 100, "restart pair: event");
+    send_beat(in_beats[4], 100, "restart pair: frame end");
+    wait_cycles(200);
+
+    request_bist();
+    poll_status(STATE_DONE, 1'b0, 20, status);
+    check(status[1:0] == 2'(STATE_WAITING),
+          $sformatf("restart pair: second run in state %0d behind the stalled output", status[1:0]));
+    wait_cycles(BIST_CYCLES + 2000);
+    read_status(status);
+    check(status[1:0] == 2'(STATE_WAITING) && out_next == 1 && m_axis_tvalid === 1'b1 &&
+          {m_axis_tlast, m_axis_tdata} === out_beats[1],
+          $sformatf("restart pair: state %0d and the answer record still on the output %0d cycles later",
+                    status[1:0], BIST_CYCLES + 2000));
+
+    ready_mode = READY_ALWAYS;
+    poll_status(STATE_DONE, 1'b1, DONE_POLLS, status);
+    check_status_done(status, 15'd0, "after the second run");
+    wait_output_done(1000);
+    check_no_run(500, "after the second run");
+    check(out_next == out_count + 1 && restart_count == 2,
+          $sformatf("restart pair: answer, restart, group, flash closed for test, restart (%0d beats)", out_count));
+
     // rst_n while a request is pending
     core_reset();
     expect_beats('{RESTART_GOOD}, "bist pending");
@@ -1682,6 +1742,7 @@ module newent_flc_tb;
       "random":       test_random();
       "errors":       test_errors();
       "stress":       test_stress();
+      "storm":        test_storm();
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "tap":          test_tap();

@@ -44,7 +44,9 @@ signoff:
 # ==================================================================
 .PHONY: ci
 
-ci: model-test cases bench place equiv early
+# Equivalence is proved on the placed netlist, scan flops and buffers in.
+ci: model-test cases bench reset-check place check-scan scan-shift early
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
 
 help:
 	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"

@@ -31,7 +31,7 @@ cases:
 .PHONY: bench early signoff
 
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage,goals --out build/signoff/bench
 
 early: $(LAYOUT_DIR)/detail_place.def
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early

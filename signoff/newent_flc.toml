@@ -57,3 +57,11 @@ name    = "egress_tvalid_no_reset"
 patch   = "tests/faults/egress_tvalid_no_reset.patch"
 command = "make reset-check"
 says    = "RESET CHECK FAIL"
+
+# ------------------------------------------------------------------
+# Goals of the project
+# ------------------------------------------------------------------
+# The sustained group rate also holds while sweeps close many flashes
+[[goal]]
+figure = "bench_storm_cycles_per_group"
+max    = 70.0

@@ -16,9 +16,20 @@ read_lef $cell_lef
 foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_liberty $cell_lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_${sram_corner}.lib
+# Stages from the clock tree on time the slow and the fast corner.
+if {[info exists both_corners]} {
+  define_corners slow fast
+  read_liberty -corner slow $cell_lib
+  read_liberty -corner fast $fast_cell_lib
+  foreach master $sram_masters {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_${sram_corner}.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_${fast_sram_corner}.lib
+  }
+} else {
+  read_liberty $cell_lib
+  foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_${sram_corner}.lib
+  }
 }
 
 # ==================================================================
@@ -37,6 +48,60 @@ set_dont_use $dont_use
 # ==================================================================
 # Helpers
 # ==================================================================
+# Hold is mended with delay cells alone, first in the functional view
+# with scan_en free, so that the scan paths count, and then under the
+# capture constraints, where the TAP runs on clk and the scan ports
+# have input delays.
+proc hold_views {} {
+  return [list $::sdc_file [file join [file dirname $::sdc_file] $::test_sdc]]
+}
+
+proc read_view {constraints} {
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+  if {$constraints eq $::sdc_file} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc repair_hold {margin} {
+  set_dont_use $::plain_buffers
+  foreach constraints [hold_views] {
+    read_view $constraints
+    repair_timing -hold -hold_margin $margin
+  }
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  unset_dont_use $::plain_buffers
+}
+
+proc worst_hold {} {
+  set worst {}
+  foreach constraints [hold_views] {
+    read_view $constraints
+    with_output_to_variable line {report_worst_slack -min -digits 4}
+    regexp {worst slack min (\S+)} $line -> slack
+    set worst [expr {$worst eq {} ? $slack : min($worst, $slack)}]
+  }
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  return $worst
+}
+
+# Timing sees extracted wires only through a SPEF file, read for each
+# corner.
+proc extract_for_timing {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  if {[info exists ::both_corners]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::results/$name.spef
+    }
+  } else {
+    read_spef $::results/$name.spef
+  }
+}
+
 proc save_stage {name} {
   write_db  $::results/$name.odb
   write_def $::results/$name.def

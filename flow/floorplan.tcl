@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
 set label_row    [expr {2 * $label_w + 2 * $macro_spacing + $parent_w}]
 set label_gap    [channel [cell_area [matching_insts $label_cells]] $label_row]
 set sums_gap     [channel [cell_area [matching_insts $sums_cells]] $sums_w]
-set select_gap   [expr {max($lane_gap_min, [channel $select_area $bank_w])}]
+set select_gap   $egress_gap
 set sums_pair    [expr {2 * $sums_h + $sums_gap}]
 set finalizer_gap [expr {max($finalizer_gap_min,
   [cell_area [matching_insts $finalizer_cells]] * $cell_growth / ($channel_density * $sums_pair) + 2 * $macro_halo)}]
@@ -165,9 +165,25 @@ lappend places [find_macro $label_master $label_b_even] 0.0 $lower_y MX
 lappend places [find_macro $label_master $label_b_odd] [expr {$label_w + $macro_spacing}] $lower_y MX
 
 # East: flash banks in facing pairs around the mid-height gap. Height
-# left over goes to the channels and the gap alike, so the stack meets
-# the north and south edges and leaves no slivers of rows.
-set bank_x  [expr {$core_width - $bank_w}]
+# left over goes to the channels, so the stack meets the north and south
+# edges and leaves no slivers of rows. The gap stays narrow: the banks
+# close every layer below Metal5, so logic in it could reach the lanes
+# only across a bank.
+# The banks' pin edges stand just past a line of the global router's
+# gcells, and their west ends just short of one. Pins that straddled a
+# line, and slivers of gcells beside the banks, left the channel mouths
+# short of tracks.
+proc grid_up {value} {
+  set steps [expr {ceil(($value - $::gcell_offset) / $::gcell_size - 1e-6)}]
+  return [expr {$steps * $::gcell_size + $::gcell_offset}]
+}
+
+proc grid_down {value} {
+  set steps [expr {floor(($value + $::gcell_offset) / $::gcell_size + 1e-6)}]
+  return [expr {$steps * $::gcell_size - $::gcell_offset}]
+}
+
+set bank_x  [expr {[grid_down [expr {$core_left + $core_width - $bank_w}]] - $core_left}]
 set pairs   [expr {$lanes / 2}]
 set stack   [expr {$lanes * $bank_h + $select_gap + ($pairs - 2) * $macro_spacing}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
@@ -176,10 +192,15 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 if {$stack > $core_height} {
   error [format "flash banks need %.1f um, core is %.1f um high" $stack $core_height]
 }
-set spare [expr {($core_height - $stack) / ($pairs + 1)}]
-set select_gap [expr {$select_gap + $spare}]
+# The middle channels carry the most wires to the matcher, which stands
+# west of the middle of the stack, so they take a double share.
+set shares 0
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set lane_gap($pair) [expr {$lane_gap($pair) + $spare}]
+  set share($pair) [expr {abs($pair - ($pairs - 1) / 2.0) < 1.0 ? 2 : 1}]
+  incr shares $share($pair)
+}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set lane_gap($pair) [expr {$lane_gap($pair) + ($core_height - $stack) * $share($pair) / $shares}]
 }
 
 set y 0.0
@@ -189,9 +210,11 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     set select_high [expr {$select_low + $select_gap}]
     set y $select_high
   }
-  lappend places $bank([expr {2 * $pair}]) $bank_x $y MX
+  set pin_edge [grid_up [expr {$core_bottom + $y + $bank_h}]]
+  lappend places $bank([expr {2 * $pair}]) $bank_x [expr {$pin_edge - $bank_h - $core_bottom}] MX
   set y [expr {$y + $bank_h + $lane_gap($pair)}]
-  lappend places $bank([expr {2 * $pair + 1}]) $bank_x $y R0
+  set pin_edge [grid_down [expr {$core_bottom + $y}]]
+  lappend places $bank([expr {2 * $pair + 1}]) $bank_x [expr {$pin_edge - $core_bottom}] R0
   set y [expr {$y + $bank_h + $macro_spacing}]
 }
 
@@ -234,6 +257,25 @@ foreach {inst x y orient} $places {
     [expr {max([ord::dbu_to_microns [$box yMin]] - $macro_halo, $core_bottom)}] \
     [expr {min([ord::dbu_to_microns [$box xMax]] + $macro_halo, $core_left + $core_width)}] \
     [expr {min([ord::dbu_to_microns [$box yMax]] + $macro_halo, $core_bottom + $core_height)}]]
+}
+
+# The egress corridor between the middle banks holds only the buffers
+# that repairs put on the output wires.
+create_blockage -soft -region [list [expr {$core_left + $bank_x}] [expr {$core_bottom + $select_low}] \
+  [expr {$core_left + $core_width}] [expr {$core_bottom + $select_high}]]
+
+# Cells that the placer puts behind a bank, away from its pins, reached
+# it through the margin east of the banks, which overflowed. That margin
+# is closed to the vertical layers beside each bank, so such wires go
+# round the west ends, where there is room; beside the channels and the
+# corridor it stays open for the ways into pins.
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+foreach lane [lsort -integer $banks] {
+  set box [$bank($lane) getBBox]
+  foreach layer {Metal2 Metal4} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [$box xMax] [$box yMin] \
+      [ord::microns_to_dbu $die_right] [$box yMax]
+  }
 }
 
 # ==================================================================

@@ -67,3 +67,4 @@ $(LAYOUT_IMAGE): $(LAYOUT_DIR)/detail_place.odb flow/image.tcl
 	convert $@ -colors 16 $@
 
 include flow/scan.mk
+include flow/route.mk

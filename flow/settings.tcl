@@ -5,15 +5,19 @@
 # ==================================================================
 # Design and inputs
 # ==================================================================
-set design        newent_flc
-set threads       8
+set design            newent_flc
+set threads           8
 
-set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib      $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_corner   slow_1p08V_125C
+set kit               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform          $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The sign-off reads the layout with the platform's LEF, whose via rules
+# are named otherwise than the kit's, so the layout is made with it too.
+set tech_lef          $platform/lef/sg13g2_tech.lef
+set cell_lef          $platform/lef/sg13g2_stdcell.lef
+set cell_lib          $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_corner       slow_1p08V_125C
+set fast_cell_lib     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_corner  fast_1p32V_m55C
 
 set sram_masters {
   RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -40,14 +44,20 @@ set site              CoreSite
 # Macros keep this much room free of cells on every side
 set macro_halo        10.0
 # Space between macros that meet at an edge without pins
-set macro_spacing     10.0
+set macro_spacing     15.0
 # Cells per channel area, halos excluded
 set channel_density   0.60
 # Placement grew the cells by 8% (buffers, sizing, tie cells)
 set cell_growth       1.08
 set channel_min       40.0
-set lane_gap_min      100.0
-set finalizer_gap_min 60.0
+# Height between the two middle banks, which carries only the output
+# stream to its pins on the east edge
+set egress_gap        120.0
+set finalizer_gap_min 360.0
+# Gcell of the global router, and how far a bank's pin edge stands past
+# one of its lines
+set gcell_size        7.2
+set gcell_offset      0.8
 
 # Macro roles: master, instance pattern
 set label_master      RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -63,10 +73,10 @@ set parent_pattern    *u_parent*
 set sums_low          *u_sums_low*
 set sums_high         *u_sums_high*
 set bank_pattern      *u_bank*
-set lanes             8
+set lanes             6
 
-# Cells that each channel holds, by instance pattern; the mid-height gap
-# takes the egress and what the matcher holds outside its lanes
+# Cells that each channel holds, by instance pattern, and the matcher's
+# and the egress's own cells, which are only reported
 set label_cells       {*u_former.u_label_* *u_former.u_parent* *u_former.u_labeller* *u_former.u_union*}
 set sums_cells        {*u_former.u_sums_* *u_former.u_accum*}
 set finalizer_cells   {*u_finalizer.*}
@@ -117,8 +127,48 @@ set tie_low_port      L_LO
 # Placement
 # ==================================================================
 set signal_layers     Metal2-Metal5
-set place_density     0.60
+set place_density     0.45
 set slew_margin       50
 set cap_margin        20
 set worst_paths       10
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Every layer keeps less in hand than is usual at this size, because
+# the wires into the lane channels crowd the west ends of the banks:
+# 0.65, 0.5 and 0.15 left about 200 tracks over capacity there.
+set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
+
+# ==================================================================
+# Clock tree and repair behind it
+# ==================================================================
+set port_buffer       sg13g2_buf_2
+set buffer_pattern    sg13g2_buf_*
+set clock_port        clk
+set clock_layers      Metal4-Metal5
+set trunk_rule        clock_trunk
+set trunk_cell        sg13g2_buf_16
+set trunk_step        350.0
+set tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cluster_size      8
+set cluster_diameter  100.0
+# Liberty's fanout limit, which binds clock nets too
+set clock_fanout      8
+# Macro clock pins earlier than the registers by this much, in ns, get
+# one more buffer
+set macro_window      0.06
+# A gate's clock input pays this for each micron from its tap, in ns
+set tap_delay_per_um  0.0003
+set plain_buffers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin      0.0
+set hold_margin       0.1
+# Constraints that hold repair reads beside the flow's own
+set test_sdc          capture.sdc
+
+# ==================================================================
+# Routing
+# ==================================================================
+set route_layers      Metal2-Metal5
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    30
+set antenna_rounds    3
+set hold_rounds       3
+set route_hold_margin 0.05
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,502 @@
+# ------------------------------------------------------------------
+# cts.tcl    Clock trunk, quadrant trees and timing repair
+# ------------------------------------------------------------------
+
+set from_stage   detail_place
+set both_corners 1
+source [file join [file dirname [info script]] design.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ==================================================================
+# Port buffers
+# ==================================================================
+# Every port that switches meets a buffer of its own. buffer_ports
+# passes over outputs that case analysis holds, such as scan_out in
+# the functional view, so those get theirs by hand.
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+}
+detailed_placement
+
+# ==================================================================
+# Helpers
+# ==================================================================
+proc um {value} {
+  return [expr {int(round($value * $::dbu))}]
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Macros and their halos, in database units
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box  [$inst getBBox]
+    set halo [um $macro_halo]
+    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# The nearest point to x y that lies in the core and outside every macro
+proc free_point {x y} {
+  set core [$::block getCoreArea]
+  for {set round 0} {$round < 8} {incr round} {
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [um 5])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [um 5])}]
+    set moved 0
+    foreach box $::keep_out {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set choices [list [list [expr {$x0 - [um 2]}] $y] [list [expr {$x1 + [um 2]}] $y] \
+          [list $x [expr {$y0 - [um 2]}]] [list $x [expr {$y1 + [um 2]}]]]
+        set best {}
+        foreach choice $choices {
+          set distance [expr {abs([lindex $choice 0] - $x) + abs([lindex $choice 1] - $y)}]
+          if {$best eq {} || $distance < $best_distance} {
+            set best $choice
+            set best_distance $distance
+          }
+        }
+        lassign $best x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# Points every step along an L-shaped path, the leg along first_axis first
+proc path_points {from to count first_axis} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set legs [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set run [expr {$legs * double($index) / $count}]
+    if {$first_axis eq "y"} {
+      set first [expr {abs($y1 - $y0)}]
+      if {$run <= $first} {
+        set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $run : -$run)}]]
+      } else {
+        set rest [expr {$run - $first}]
+        set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+      }
+    } else {
+      set first [expr {abs($x1 - $x0)}]
+      if {$run <= $first} {
+        set point [list [expr {$x0 + ($x1 > $x0 ? $run : -$run)}] $y0]
+      } else {
+        set rest [expr {$run - $first}]
+        set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+      }
+    }
+    lappend points [free_point {*}[lmap value $point {expr {int($value)}}]]
+  }
+  return $points
+}
+
+# A buffer at x y between two nets; the new output net is returned.
+proc chain_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lappend ::trunk_nets [$output getName]
+  return $output
+}
+
+# ==================================================================
+# Sinks by quadrant
+# ==================================================================
+# The quadrant lines are the core's middle lines, as in the scan
+# stitching, whose lockup latches stand where chains cross them.
+set port     [$block findBTerm $clock_port]
+set port_net [$port getNet]
+set core     [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set quadrants {sw se nw ne}
+
+foreach quadrant $quadrants {
+  set sinks($quadrant) {}
+  set sum_x($quadrant) 0.0
+  set sum_y($quadrant) 0.0
+}
+set mass_x 0.0
+set mass_y 0.0
+set register_count 0
+foreach iterm [$port_net getITerms] {
+  lassign [pin_point $iterm] x y
+  set quadrant [expr {$y < $middle_y ? "s" : "n"}][expr {$x < $middle_x ? "w" : "e"}]
+  lappend sinks($quadrant) $iterm
+  set sum_x($quadrant) [expr {$sum_x($quadrant) + $x}]
+  set sum_y($quadrant) [expr {$sum_y($quadrant) + $y}]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set mass_x [expr {$mass_x + $x}]
+    set mass_y [expr {$mass_y + $y}]
+    incr register_count
+  }
+}
+if {$register_count == 0} {
+  error "no register on the clock port $clock_port"
+}
+
+# ==================================================================
+# Trunk from the port to the root
+# ==================================================================
+# The root stands at the middle of the register mass. The trunk climbs
+# from the south-west pin and then runs east, with a strong buffer every
+# trunk step, on Metal4 and Metal5 at double width and spacing.
+set trunk_nets {}
+set port_box   [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$core yMin]]
+set root_point [free_point [expr {int($mass_x / $register_count)}] [expr {int($mass_y / $register_count)}]]
+
+set length [expr {(abs([lindex $root_point 0] - [lindex $port_point 0]) + \
+  abs([lindex $root_point 1] - [lindex $port_point 1])) / double($dbu)}]
+set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+set net $port_net
+set index 0
+foreach point [path_points $port_point $root_point $stages y] {
+  set net [chain_buffer clock_trunk_$index $trunk_cell $net {*}$point]
+  incr index
+}
+set root_net $net
+puts [format "Clock trunk: %d buffers over %.0f um to the root at %.1f %.1f um" $stages $length \
+  [expr {[lindex $root_point 0] / double($dbu)}] [expr {[lindex $root_point 1] / double($dbu)}]]
+
+# ==================================================================
+# Quadrant branches
+# ==================================================================
+# Each branch runs from the root to the middle of its quadrant's sinks,
+# first north or south beside the root, which stands west of the banks,
+# so that no branch has to cross a bank. All branches get as many
+# buffers as the longest, so that they leave the root level with one
+# another.
+set arm_stages 1
+foreach quadrant $quadrants {
+  set count [llength $sinks($quadrant)]
+  if {$count == 0} {
+    continue
+  }
+  set aim($quadrant) [free_point [expr {int($sum_x($quadrant) / $count)}] [expr {int($sum_y($quadrant) / $count)}]]
+  set arm($quadrant) [expr {(abs([lindex $aim($quadrant) 0] - [lindex $root_point 0]) + \
+    abs([lindex $aim($quadrant) 1] - [lindex $root_point 1])) / double($dbu)}]
+  set arm_stages [expr {max($arm_stages, int(ceil($arm($quadrant) / $trunk_step)))}]
+}
+
+set tree_nets {}
+foreach quadrant $quadrants {
+  if {![info exists aim($quadrant)]} {
+    continue
+  }
+  set net $root_net
+  set index 0
+  foreach point [path_points $root_point $aim($quadrant) $arm_stages y] {
+    set net [chain_buffer clock_${quadrant}_$index $trunk_cell $net {*}$point]
+    incr index
+  }
+  foreach iterm $sinks($quadrant) {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
+  puts [format "Clock branch %s: %d sinks, %.0f um from the root, %d buffers" $quadrant \
+    [llength $sinks($quadrant)] $arm($quadrant) $arm_stages]
+}
+
+# Gated and multiplexed clocks get trees of their own. Registers and
+# latches drive Q, so a sink with any other output passes the clock on.
+foreach quadrant $quadrants {
+  foreach iterm $sinks($quadrant) {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [lsearch -exact {Q Q_N} [[$output getMTerm] getName]] < 0} {
+        lappend tree_nets [[$output getNet] getName]
+      }
+    }
+  }
+}
+set tree_nets [lsort -unique $tree_nets]
+
+detailed_placement
+
+# ==================================================================
+# Trees
+# ==================================================================
+# The SRAMs' clock pins are balanced with the registers' at the pins,
+# not by their inner delay, so that the read data is as late as the
+# registers expect. CTS_ARGS carries the tree builder's own options.
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -balance_levels -apply_ndr none -no_insertion_delay {*}$tree_options
+detailed_placement
+
+# ==================================================================
+# Gated branches and macros
+# ==================================================================
+# The clock gate and the test clock multiplexer are leaves of their
+# quadrant's tree, so their own trees come late by their delay. Each is
+# moved to the trunk or branch net whose arrival leaves its registers
+# level with the rest. The macros' clock pins, which the tree leaves
+# early, get buffers in front. scan_mode is held at 1 meanwhile, so
+# that the multiplexer passes clk.
+set_propagated_clock [all_clocks]
+set_case_analysis 1 [get_ports scan_mode]
+estimate_parasitics -placement
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [late_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# Sinks under a net, through the buffers of the tree
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact $::tree_cells [[$inst getMaster] getName]] >= 0} {
+      set leaves [concat $leaves [tree_leaves [[$inst findITerm X] getNet]]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Nets of a tree, through its buffers
+proc tree_nets_under {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $::tree_cells [[$inst getMaster] getName]] >= 0} {
+      set found [concat $found [tree_nets_under [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set passers {}
+foreach quadrant $quadrants {
+  set registers($quadrant) {}
+  foreach iterm $sinks($quadrant) {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins($inst) $iterm
+      continue
+    }
+    set passer 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [lsearch -exact {Q Q_N} [[$output getMTerm] getName]] < 0} {
+        lappend passers [list $iterm [tree_leaves [$output getNet]]]
+        set passer 1
+      }
+    }
+    if {!$passer} {
+      lappend registers($quadrant) $iterm
+    }
+  }
+}
+
+# Branches that come early get a buffer more on their way from the root.
+set latest 0.0
+foreach quadrant $quadrants {
+  if {[llength $registers($quadrant)] > 0} {
+    set quadrant_mean($quadrant) [mean_arrival $registers($quadrant)]
+    set latest [expr {max($latest, $quadrant_mean($quadrant))}]
+  }
+}
+foreach quadrant [array names quadrant_mean] {
+  set added 0
+  while {$added < 3 && $latest - [mean_arrival $registers($quadrant)] >= $macro_window} {
+    set arm_net [$block findNet clock_${quadrant}_0]
+    set spot [lmap value [pin_point [driver_of $arm_net]] {expr {$value / double($dbu)}}]
+    insert_buffer -buffer_cell $trunk_cell -net clock_${quadrant}_0 -location $spot \
+      -buffer_name clock_${quadrant}_delay -net_name clock_${quadrant}_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "Clock branch %s: %d buffers more, %.3f ns before the latest" $quadrant $added \
+    [expr {$latest - [mean_arrival $registers($quadrant)]}]]
+}
+set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
+
+# Each gate or multiplexer moves to the tree net nearby whose arrival
+# leaves its registers level with the rest.
+set candidates $trunk_nets
+foreach name $tree_nets {
+  set net [$block findNet $name]
+  if {[string match clock_* $name]} {
+    set candidates [concat $candidates [lmap under [tree_nets_under $net] {$under getName}]]
+  }
+}
+foreach entry $passers {
+  lassign $entry iterm leaves
+  set behind [expr {[mean_arrival $leaves] - [late_arrival $iterm]}]
+  set target [expr {$register_mean - $behind}]
+  lassign [pin_point $iterm] x y
+  set best {}
+  foreach name [lsort -unique $candidates] {
+    set loads 0
+    foreach pin [[$block findNet $name] getITerms] {
+      incr loads [$pin isInputSignal]
+    }
+    if {$loads >= $clock_fanout} {
+      continue
+    }
+    set driver [driver_of [$block findNet $name]]
+    lassign [pin_point $driver] driver_x driver_y
+    set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set miss [expr {abs([late_arrival $driver] + $reach * $tap_delay_per_um - $target)}]
+    if {$best eq {} || $miss < $best_miss} {
+      set best [$block findNet $name]
+      set best_miss $miss
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "Clock tap: %s moved to %s, %.3f ns behind it" [[$iterm getInst] getName] [$best getName] $behind]
+}
+estimate_parasitics -placement
+
+set balance_cell [lindex $tree_cells 1]
+foreach inst [array names macro_pins] {
+  array unset group
+  foreach iterm $macro_pins($inst) {
+    lappend group([[$iterm getNet] getName]) $iterm
+  }
+  set box [$inst getBBox]
+  foreach name [array names group] {
+    set iterms $group($name)
+    set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
+    lassign [pin_point [lindex $iterms 0]] x y
+    set side [expr {$y - [$box yMin] < [$box yMax] - $y ? -1 : 1}]
+    set spot [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side * 2 * $macro_halo / 3.0}]]
+    set added 0
+    while {$added < 4 && $register_mean - [mean_arrival $iterms] >= $macro_window} {
+      insert_buffer -buffer_cell $balance_cell -load_pins $pins -location $spot \
+        -buffer_name clock_balance -net_name clock_balance
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "Clock macro: %s %s, %d buffers, %.3f ns early" [$inst getName] \
+      [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] $added \
+      [expr {$register_mean - [mean_arrival $iterms]}]]
+  }
+}
+unset_case_analysis [get_ports scan_mode]
+detailed_placement
+
+# ==================================================================
+# Trunk rule
+# ==================================================================
+# Every net between the port and the quadrant trees, balancing buffers
+# included, is routed at double width and spacing.
+proc trunk_walk {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::trunk_cell} {
+      set output [[$inst findITerm X] getNet]
+      lappend found $output
+      set found [concat $found [trunk_walk $output]]
+    }
+  }
+  return $found
+}
+
+create_ndr -name $trunk_rule -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set ruled 0
+foreach net [concat [list $port_net] [trunk_walk $port_net]] {
+  if {[lsearch -exact $tree_nets [$net getName]] < 0} {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+    incr ruled
+  }
+}
+puts "Clock trunk: $ruled nets at double width and spacing"
+
+# ==================================================================
+# Timing repair behind the tree
+# ==================================================================
+# Port budgets count from the mean arrival of the tree, so the
+# constraints are read again.
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Before repair:"
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+repair_hold $hold_margin
+detailed_placement
+check_placement
+save_stage cts
+
+# ==================================================================
+# Reports
+# ==================================================================
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count $worst_paths -fields {slew cap fanout} -digits 3 \
+  > $results/cts_setup.rpt
+report_checks -path_delay min -group_path_count $worst_paths -fields {slew cap fanout} -digits 3 \
+  > $results/cts_hold.rpt

@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# route.mk    Clock tree, routing and final layout rules
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Settings
+# ==================================================================
+CLOCK_MODES     ?= func bist shift capture
+CLOCK_CORNERS   ?= slow fast
+CLOCK_DEF       ?= $(LAYOUT_DIR)/route.def
+HOLD_DEF        ?= $(LAYOUT_DIR)/route.def
+KLAYOUT         ?= klayout
+KIT_LEFS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef
+
+ROUTE_OVERFLOW_LIMIT ?= 0
+ROUTE_ENV        = $(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
+
+# One stage: script, log, and the last lines of the log on failure
+define route_stage
+	mkdir -p $(LAYOUT_DIR)
+	$(ROUTE_ENV) $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/$(2).log; rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }
+endef
+
+# ==================================================================
+# Stages
+# ==================================================================
+.PHONY: cts global-route route finish
+
+cts: $(LAYOUT_DIR)/cts.odb
+
+global-route: $(LAYOUT_DIR)/global_route.odb
+
+route: $(LAYOUT_DIR)/route.odb
+
+finish: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/detail_place.odb
+	$(call route_stage,flow/cts.tcl,cts)
+	grep -E '^(Clock|worst slack|tns|Design area)' $(LAYOUT_DIR)/cts.log
+
+# The stage fails after saving when the route overflows, so that
+# detailed routing never starts on one.
+$(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+	$(call route_stage,flow/global_route.tcl,global_route)
+	grep -E '^(Overflow|worst slack|tns|Design area)' $(LAYOUT_DIR)/global_route.log
+
+$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/global_route.odb
+	$(call route_stage,flow/route.tcl,route)
+	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/route.log
+
+$(LAYOUT_DIR)/final.def: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+	$(call route_stage,flow/finish.tcl,finish)
+
+$(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def
+	$(PINNED) $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(LAYOUT_DIR)/final.def -rd gds=$@ \
+	    > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/merge_gds.log; rm -f $@; exit 1; }
+	tail -n 3 $(LAYOUT_DIR)/merge_gds.log
+
+# ==================================================================
+# Own checks
+# ==================================================================
+# Clock insertion delay and skew in every mode and corner, and the
+# share of hold cells, on the routed layout unless CLOCK_DEF and
+# HOLD_DEF name another.
+.PHONY: check-clock check-hold
+
+CLOCK_REPORTS    = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
+                   $(LAYOUT_DIR)/clock_$(mode)_$(corner).rpt))
+
+check-clock: $(CLOCK_REPORTS)
+	grep -h -E '^(PASS|FAIL)' $^
+
+$(LAYOUT_DIR)/clock_%.rpt: scripts/clock_report.tcl $(CLOCK_DEF)
+	DEF=$(CLOCK_DEF) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+	    $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(@:.rpt=.log) 2>&1 \
+	    || { tail -n 5 $(@:.rpt=.log); grep -h FAIL $@; mv $@ $@.failed; exit 1; }
+
+check-hold: $(HOLD_DEF)
+	python3 scripts/hold_share.py $(HOLD_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')

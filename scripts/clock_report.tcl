@@ -1,0 +1,199 @@
+# ------------------------------------------------------------------
+# clock_report.tcl    Insertion delay and skew of every clock sink
+# ------------------------------------------------------------------
+# Environment: DEF, MODE, CORNER, REPORT; LATENCY_LIMIT and SKEW_LIMIT
+# in ns. The latency of a sink is the middle of its early and late
+# arrival of the rising edge, as the port budgets take it.
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+foreach name {DEF MODE CORNER REPORT} {
+  if {![info exists ::env($name)]} {
+    error "clock_report: $name is not set"
+  }
+}
+set def_file      $::env(DEF)
+set mode          $::env(MODE)
+set corner        $::env(CORNER)
+set report_file   $::env(REPORT)
+set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 3.0}]
+set skew_limit    [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.7}]
+set sdc_file      [file join [file dirname [info script]] .. constraints $mode.sdc]
+set_thread_count $threads
+
+switch -- $corner {
+  slow {
+    set libraries [list $cell_lib]
+    set macro_corner $sram_corner
+  }
+  fast {
+    set libraries [list $fast_cell_lib]
+    set macro_corner $fast_sram_corner
+  }
+  default {
+    error "clock_report: no corner $corner"
+  }
+}
+foreach master $sram_masters {
+  lappend libraries $kit/sg13g2_sram/lib/${master}_${macro_corner}.lib
+}
+
+# ==================================================================
+# Design
+# ==================================================================
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_def $def_file
+
+# Port budgets do not bear on the tree, so the constraints are read as
+# before it and the clocks propagated here.
+set clock_tree_built 0
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+# Timing sees extracted wires only through a SPEF file.
+if {$routed} {
+  set spef_file [file rootname $report_file].spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+
+# ==================================================================
+# Sinks
+# ==================================================================
+# Register and latch clock pins, and the clock pins of the macros. A
+# clock gate or multiplexer passes the clock on and is no sink.
+proc passes_clock {instance} {
+  foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+    if {[get_property $pin is_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![passes_clock [get_cells -of_objects $pin]]} {
+    lappend sinks $pin
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin is_clock]} {
+      lappend sinks $pin
+    }
+  }
+}
+set unique {}
+foreach pin $sinks {
+  dict set unique [get_full_name $pin] $pin
+}
+set sinks [dict values $unique]
+if {[llength $sinks] == 0} {
+  error "clock_report: no clock sinks in $def_file"
+}
+
+# ==================================================================
+# Latency by clock
+# ==================================================================
+array set latency {}
+set untimed {}
+foreach pin $sinks {
+  set clocks [get_property $pin clocks]
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {[llength $clocks] == 0 || $early eq "" || $late eq "" || abs($late) > 1e6} {
+    lappend untimed [get_full_name $pin]
+    continue
+  }
+  set kind [expr {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock] \
+    ? "macro" : "register"}]
+  foreach clock $clocks {
+    lappend latency([get_name $clock]) [list [expr {($early + $late) / 2.0}] $kind [get_full_name $pin]]
+  }
+}
+
+set out [open $report_file w]
+puts $out "Clock sinks of $def_file, mode $mode, corner $corner"
+puts $out [format "Limits: insertion %.3f ns, skew %.3f ns" $latency_limit $skew_limit]
+puts $out ""
+puts $out [format "%-6s %6s %6s %9s %9s %9s %9s %9s" clock sinks macros "min ns" "max ns" "skew ns" \
+  "reg mean" "mac mean"]
+set failures {}
+foreach clock [lsort [array names latency]] {
+  set entries [lsort -real -index 0 $latency($clock)]
+  set low  [lindex $entries 0]
+  set high [lindex $entries end]
+  set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+  set sums(register) 0.0
+  set sums(macro) 0.0
+  set counts(register) 0
+  set counts(macro) 0
+  foreach entry $entries {
+    set sums([lindex $entry 1]) [expr {$sums([lindex $entry 1]) + [lindex $entry 0]}]
+    incr counts([lindex $entry 1])
+  }
+  set means {}
+  foreach kind {register macro} {
+    if {$counts($kind) > 0} {
+      lappend means [format %9.3f [expr {$sums($kind) / $counts($kind)}]]
+    } else {
+      lappend means [format %9s -]
+    }
+  }
+  puts $out [format "%-6s %6d %6d %9.3f %9.3f %9.3f %s %s" $clock [llength $entries] $counts(macro) \
+    [lindex $low 0] [lindex $high 0] $skew {*}$means]
+  foreach entry [lrange $entries 0 4] {
+    puts $out [format "       early %9.3f %s" [lindex $entry 0] [lindex $entry 2]]
+  }
+  foreach entry [lrange $entries end-4 end] {
+    puts $out [format "       late  %9.3f %s" [lindex $entry 0] [lindex $entry 2]]
+  }
+  if {[lindex $high 0] > $latency_limit} {
+    lappend failures [format "%s insertion %.3f ns over %.3f" $clock [lindex $high 0] $latency_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s skew %.3f ns over %.3f" $clock $skew $skew_limit]
+  }
+}
+if {[llength $untimed] > 0} {
+  lappend failures "[llength $untimed] sinks without a clock arrival, such as [lindex $untimed 0]"
+}
+
+puts $out ""
+if {[llength $failures] == 0} {
+  puts $out "PASS clock $mode $corner"
+} else {
+  foreach failure $failures {
+    puts $out "FAIL clock $mode $corner: $failure"
+  }
+}
+close $out
+if {[llength $failures] > 0} {
+  error "clock_report: [join $failures {; }]"
+}

@@ -489,3 +489,73 @@ capture  40 ns       no sinks      scan_mode 1, scan_en 0
 In the test modes a clock multiplexer clocks the TCK domain from ``clk``
 and both resets come from ``rst_n``. Every ``scan_out`` is the AND of its
 chain's last flip-flop and ``scan_mode``.
+
+9 Floorplan and clocking
+========================
+
+9.1 Size
+--------
+
+Trial synthesis gave about 2,900 cells for each lane (runs/01), and no
+lane count from six to nine comes near the planned 31,000 cells. Six
+lanes come nearest and are built. The outline is sized from the
+synthesized netlist of six lanes with every flop taken as its scan
+version, so that cells and macros fill 52% of the core at a ratio of
+1.5:1, as derived below.
+
+================================== ===================
+Quantity                           Value
+================================== ===================
+Cells with scan flops              828,520 um2
+Macros (13)                        872,858 um2
+Core at 52%                        3,271,900 um2
+Core, on the row and site grid     2231.04 x 1477.98 um
+Die                                2251.20 x 1500.66 um
+Starting utilization               51.60%
+================================== ===================
+
+9.2 Macros and regions
+----------------------
+
+The macros follow the data flow from west to east, each R0 or MX, with
+pins facing a channel. A channel's height is set by the cells that it
+holds at 60% density, plus 8% for the growth that placement showed.
+
+=================== =============================== ===========================================
+Region              Macros                          Channel
+=================== =============================== ===========================================
+North-west          Label buffers A (R0, north      187.7 um, labeller and union logic
+                    edge) and B (MX), parent table
+                    (R0) beside them
+Centre-west         Sums low (MX) and high (R0)     303.8 um, accumulator
+Centre              None                            360 um wide strip for the finalizer
+East                Flash banks in three facing     292, 383 and 282 um, two lanes each
+                    pairs (MX below, R0 above),
+                    flush with the east edge
+West of the banks   None                            Oldest-match select, closer and egress
+=================== =============================== ===========================================
+
+The select moved from a gap in the bank column to its west side, since
+the banks close Metal1 to Metal4 and a trial route overflowed at their
+west ends (runs/02). The lanes' cells are held in their own channels.
+
+9.3 Power grid
+--------------
+
+The grid has Metal5 straps of 2.0 um at a pitch of 60.48 um and
+TopMetal1 straps of 4.0 um at a pitch of 60 um, with Metal4 straps
+below the TopMetal1 straps to join the Metal1 rails. A macro grid of
+Metal5 straps of 2.0 um at a pitch of 20 um crosses the SRAMs' Metal4
+supply pins. Each rail enters through six TopMetal1 taps, three on the
+north edge and three on the south edge.
+
+9.4 Clock tree
+--------------
+
+The clock enters at the south-west corner. A trunk of six buffers runs
+1,810 um on Metal4 and Metal5 to the root at (1145.7, 706.1) um, near
+the centre of the register mass, and splits into four branches by
+quadrant. Macro clock pins hang on the register tree and are balanced
+with the flops. The TAP's clock multiplexer and the BIST clock gate are
+taps of their own branches. Scan chains keep within a branch and pass a
+lockup latch where they leave it.

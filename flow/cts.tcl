@@ -119,9 +119,11 @@ proc path_points {from to count first_axis} {
   return $points
 }
 
-# A buffer at x y between two nets; the new output net is returned.
+# A buffer at x y between two nets; the new output net is returned. The
+# buffer takes the net's name with _buffer, since a netlist reader
+# refuses a cell and a net of one name.
 proc chain_buffer {name master input x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $::block $name]
@@ -364,7 +366,7 @@ foreach quadrant [array names quadrant_mean] {
     set arm_net [$block findNet clock_${quadrant}_0]
     set spot [lmap value [pin_point [driver_of $arm_net]] {expr {$value / double($dbu)}}]
     insert_buffer -buffer_cell $trunk_cell -net clock_${quadrant}_0 -location $spot \
-      -buffer_name clock_${quadrant}_delay -net_name clock_${quadrant}_delay
+      -buffer_name clock_${quadrant}_delay_buffer -net_name clock_${quadrant}_delay
     estimate_parasitics -placement
     incr added
   }
@@ -427,7 +429,7 @@ foreach inst [array names macro_pins] {
     set added 0
     while {$added < 4 && $register_mean - [mean_arrival $iterms] >= $macro_window} {
       insert_buffer -buffer_cell $balance_cell -load_pins $pins -location $spot \
-        -buffer_name clock_balance -net_name clock_balance
+        -buffer_name clock_balance_buffer -net_name clock_balance
       estimate_parasitics -placement
       incr added
     }

@@ -21,7 +21,7 @@ set enable [$enable_term getNet]
 # scan input hangs on one tie cell, which repair buffers.
 set tie_master [$db findMaster $tie_low_cell]
 set tie        [odb::dbInst_create $block $tie_master scan_tie]
-set tie_net    [odb::dbNet_create $block scan_tie]
+set tie_net    [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm $tie_low_port] connect $tie_net
 
 # ==================================================================

@@ -31,6 +31,18 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets of the project
+# ------------------------------------------------------------------
+# In the functional modes the scan ports carry nothing, since scan_en
+# and scan_mode hold them off; they are timed like the stream ports so
+# that the first and last flop of each chain keep a check.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.35]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,17 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+below gives every layout run by stage reached. Slack is at the slow
+corner in the functional mode unless stated; hold is the worst of the
+slow and fast corners. Area is standard-cell area without macros.
+
+==== ============= ========== ========== =========== ========== ========== ============ ===================
+Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC markers  Cell area (um2)
+==== ============= ========== ========== =========== ========== ========== ============ ===================
+02   498e816       placement  +0.68      0           n/r        26,700     n/r          n/r
+==== ============= ========== ========== =========== ========== ========== ============ ===================
+
+"n/r" marks a figure that the run did not report. Run 02's overflow is
+that of a trial global route read only for congestion.

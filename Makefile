@@ -36,7 +36,9 @@ bench:
 early: $(LAYOUT_DIR)/detail_place.def
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
 
-signoff:
+# The whole sign-off: the layout to GDS, the project's own checks, then
+# the sign-off command.
+signoff: synth finish check-clock check-hold check-scan scan-shift reset-check
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 # ==================================================================
@@ -54,4 +56,5 @@ help:
 	@echo "make synth       synthesis (LANES=N for another lane count)"
 	@echo "make place       floorplan, grid, scan flops and placement"
 	@echo "make equiv       placed netlist against the RTL"
-	@echo "make signoff     the whole sign-off run"
+	@echo "make finish      clock tree, routing and GDS in build/layout/"
+	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"

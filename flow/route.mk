@@ -13,7 +13,10 @@ KLAYOUT         ?= klayout
 KIT_LEFS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef
 
-ROUTE_OVERFLOW_LIMIT ?= 0
+# Global route of the six-lane netlist leaves 7 tracks over capacity on
+# 8 gcell edges west of the bank column, which detailed routing clears
+# with no violation (runs/05); more than this stops the flow.
+ROUTE_OVERFLOW_LIMIT ?= 10
 ROUTE_ENV        = $(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
 
 # One stage: script, log, and the last lines of the log on failure

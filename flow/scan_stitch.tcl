@@ -991,8 +991,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     longest hop [microns $chain_longest] um, ends on [[lindex $flops $last] getName]"
 }
 
-# Nets that lost every load go, with the tie cells and buffers that
-# drove only them
+# Nets that lost every load go, with the tie cells, buffers and the
+# inverter pairs of timing repair that drove only them
 set queue $old_tie_nets
 while {[llength $queue] > 0} {
   set net   [lindex $queue 0]
@@ -1019,7 +1019,7 @@ while {[llength $queue] > 0} {
   set inputs [input_iterms $inst]
   if {[llength $inputs] == 0} {
     odb::dbInst_destroy $inst
-  } elseif {[llength $inputs] == 1 && [regexp {buf|dly} [[$inst getMaster] getName]]} {
+  } elseif {[llength $inputs] == 1 && [regexp {buf|dly|inv} [[$inst getMaster] getName]]} {
     set upstream [[lindex $inputs 0] getNet]
     odb::dbInst_destroy $inst
     if {$upstream ne "NULL"} {

@@ -11,6 +11,9 @@ slow and fast corners. Area is standard-cell area without macros.
 Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC markers  Cell area (um2)
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 02   498e816       placement  +0.68      0           n/r        26,700     n/r          n/r
+05   116faa5       placement  +0.47      0           n/r        n/r        n/r          n/r
+05   116faa5       global rt  +0.16      0           +0.10      7          n/r          n/r
+05   116faa5       routed     +0.41      0           +0.09      n/r        0            945,792
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is

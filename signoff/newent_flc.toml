@@ -43,6 +43,14 @@ input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.35]
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent on the low phase of the clock they follow"
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 [[macro]]

@@ -82,3 +82,40 @@ $(LAYOUT_DIR)/clock_%.rpt: scripts/clock_report.tcl $(CLOCK_DEF)
 
 check-hold: $(HOLD_DEF)
 	python3 scripts/hold_share.py $(HOLD_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+VIEWS_DIR       ?= build/views
+VIEW_CORNERS    := slow typ fast
+VIEW_SDC         = $(VIEWS_DIR)/views.sdc
+
+.PHONY: views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/newent_flc_$(corner).lib) \
+       $(VIEWS_DIR)/newent_flc.gds $(VIEWS_DIR)/newent_flc.v $(VIEWS_DIR)/scan_chains.txt
+	ls -l $(VIEWS_DIR)
+
+# The functional constraints without the board's driving cell
+$(VIEW_SDC): constraints/func.sdc constraints/common.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp constraints/func.sdc $(VIEWS_DIR)/func.sdc
+	grep -v '^set_driving_cell' constraints/common.sdc > $(VIEWS_DIR)/common.sdc
+	cp $(VIEWS_DIR)/func.sdc $@
+
+$(VIEWS_DIR)/newent_flc_%.lib: flow/views.tcl $(LAYOUT_DIR)/final.def $(VIEW_SDC)
+	RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) \
+	    $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/newent_flc.gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/newent_flc.v: $(LAYOUT_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.v $@
+
+$(VIEWS_DIR)/scan_chains.txt: $(SCAN_CHAINS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@

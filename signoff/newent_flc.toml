@@ -43,6 +43,52 @@ input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.35]
 
 # ------------------------------------------------------------------
+# Scan, added by the layout
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift", "capture"]
+from   = ["rst_n"]
+reason = "in the test modes both resets come from rst_n directly, past the synchronizers, and the tester holds rst_n steady around each capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.done", "u_bist.running", "u_bist.waiting", "u_tap.bist_request"]
+reason = "BIST request and status levels, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_reset_sync.meta_q", "u_reset_sync.release_q"]
+reason = "core reset, asserted at once and released through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.release_q"]
+reason = "the synchronized core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.fails"]
+to     = ["u_tap.fails_q"]
+reason = "the fail bits are steady while done is high, and the TAP loads them only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset, asynchronous in assertion and release as IEEE 1149.1 allows; TMS is held high at release, so the controller stays in Test-Logic-Reset, and its reset synchronizer into clk releases the BIST done"
+
+# ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
 [[allow]]

@@ -75,7 +75,7 @@ C3   trst_n between the fourth and fifth clk edge after the    Minor    The data
      request rose may cancel a run promised to happen                    occur
 C4   A random BIST request at power-up with TRST undriven      Minor    trst_n must be asserted at power-up; stated in the            Integration notes
      starts a run after rst_n                                            integration notes
-C5   With three bank pairs the gap is not at mid-height; the   Minor    Trial route at six lanes before the move; floorplan written   Floorplan run records (open)
+C5   With three bank pairs the gap is not at mid-height; the   Minor    Trial route at six lanes before the move; floorplan written   Run records 05 and 06
      close chain crosses all channels in one cycle; the                  into the datasheet
      egress may drift west of its pins
 ==== ========================================================= ======== ============================================================= =====================================================

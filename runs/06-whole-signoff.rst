@@ -6,7 +6,7 @@ Run 06: the whole sign-off run
 =======
 
 The sign-off command ran every check on the routed layout of run 05,
-with the configuration of commit 116faa5 and later, on 14 cores. An
+with the configuration of commit ce5b816, on 14 cores. An
 earlier whole run on the same layout failed its netlist checks: the
 netlist reader refused a clock buffer named as its net, scan ports had
 no budget in the functional modes, the lockup latches and 94 crossings

@@ -12,7 +12,21 @@ netlist reader refused a clock buffer named as its net, scan ports had
 no budget in the functional modes, the lockup latches and 94 crossings
 were not listed, and the scan that the layout adds was compared against
 the RTL. Each was mended in the flow or the configuration before this
-run, and the flow was run again.
+run, and the flow of commit fb92a75 was run again. Its own figures are
+listed below.
+
+=========================== =========================================
+Figure                      Value
+=========================== =========================================
+Placed instances            53,463, 13 macros among them
+Setup slack, placement      +0.27 ns
+Clock insertion, slow       2.09 to 2.60 ns
+Clock skew, slow            0.38 ns func and bist, 0.51 ns shift and
+                            capture
+Hold cells                  1,139 delay cells and 11 buffers, 1.91%
+Scan                        16 chains, 491 to 492 flops, 15 latches,
+                            longest hop without a latch 130.6 um
+=========================== =========================================
 
 2 Results
 =========

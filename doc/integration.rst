@@ -82,8 +82,9 @@ scan_*                    20 ns              clk at 40 ns, scan modes
 7 Views
 =======
 
-The hand-off views are built by ``make`` from the routed database: GDS,
-LEF abstract, Liberty for the slow, typical and fast corners (each
-written in a session of its own), netlist, SPEF, SDC for each mode, and
-the scan-chain description. Until the block is routed, only the placed
-database, its netlist and the scan-chain description exist.
+The hand-off views are built by ``make views`` from the routed
+database: GDS, LEF abstract, Liberty for the slow, typical and fast
+corners (each written in a session of its own, from constraints without
+the board's driving cell), netlist, SPEF, the functional SDC and the
+scan-chain description. The constraints of the other modes are those of
+the project's constraint files.

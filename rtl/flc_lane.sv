@@ -271,57 +271,53 @@ module flc_lane
   // compare, so every word read is loaded into the entry that the next
   // close will fill, if that entry is free by the end of the cycle. A
   // flash due to close whose word was not loaded holds the scan, which
-  // reads that slot again. Two entries let the closer pick one close
-  // while the next is already waiting.
+  // reads that slot again. Four entries take the four closes that a
+  // storm sweep gives each lane while the closer drains the lanes at
+  // one record per two cycles.
+  localparam int DEPTH = 4;
+
   logic        push;
   logic        capture;
-  logic [1:0]  entry_valid;
-  logic [63:0] entry_word   [2];
-  logic [1:0]  entry_reason [2];
-  logic [5:0]  entry_slot   [2];
-  logic        entry_epoch  [2];
-  logic        head;
-  logic        tail;
-  logic        load;
-  logic [1:0]  free_next;
+  logic [2:0]  entry_count;
+  logic [2:0]  count_next;
+  logic [63:0] entry_word   [DEPTH];
+  logic [1:0]  entry_reason [DEPTH];
+  logic [5:0]  entry_slot   [DEPTH];
+  logic        entry_epoch  [DEPTH];
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [1:0]  load;
 
-  // With both or neither entry valid the tail is the head
-  assign tail = (entry_valid[0] ^ entry_valid[1]) ? entry_valid[0] : head;
-  assign load = tail ^ push;
-
-  assign free_next[0] = ~entry_valid[0] | (pick & ~head);
-  assign free_next[1] = ~entry_valid[1] | (pick & head);
-
-  assign push    = consume & stage_close;
-  assign capture = ~hold & free_next[load];
+  assign push       = consume & stage_close;
+  assign tail       = head + entry_count[1:0];
+  assign load       = tail + {1'b0, push};
+  assign count_next = entry_count + {2'd0, push} - {2'd0, pick};
+  assign capture    = ~hold & (count_next < 3'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid    <= '0;
-      head           <= 1'b0;
+      entry_count    <= '0;
+      head           <= '0;
       stage_captured <= 1'b0;
     end else if (restart) begin
-      entry_valid    <= '0;
-      head           <= 1'b0;
+      entry_count    <= '0;
+      head           <= '0;
       stage_captured <= 1'b0;
     end else begin
-      if (pick) begin
-        entry_valid[head] <= 1'b0;
-        head              <= ~head;
-      end
-      if (push) begin
-        entry_valid[tail] <= 1'b1;
-      end
+      entry_count    <= count_next;
       stage_captured <= capture;
+      if (pick) begin
+        head <= head + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (capture && load == 1'(i)) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (capture && load == 2'(i)) begin
         entry_word[i] <= read_word;
       end
-      if (push && tail == 1'(i)) begin
+      if (push && tail == 2'(i)) begin
         entry_reason[i] <= stage_reason;
         entry_slot[i]   <= consume_slot;
         entry_epoch[i]  <= scan_epoch;
@@ -331,9 +327,9 @@ module flc_lane
 
   // A close is shown to the closer in the cycle it is pushed, so an
   // entry can be picked and free again by the next word of this lane.
-  assign head_valid = entry_valid[head] | push;
-  assign head_epoch = entry_valid[head] ? entry_epoch[head] : scan_epoch;
-  assign head_slot  = entry_valid[head] ? entry_slot[head] : consume_slot;
+  assign head_valid = (entry_count != 3'd0) | push;
+  assign head_epoch = (entry_count != 3'd0) ? entry_epoch[head] : scan_epoch;
+  assign head_slot  = (entry_count != 3'd0) ? entry_slot[head] : consume_slot;
 
   // Picked head onto the chain toward the closer
   assign close_chain_out = close_chain_in | (pick ? {entry_reason[head], entry_word[head]} : 66'd0);

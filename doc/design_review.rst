@@ -32,15 +32,15 @@ R4   TDO on the falling edge cannot meet 25 ns of a 50 ns      Serious  TDO and 
      period (about -1.0 ns; -5.7 ns in shift mode)                       the next rising edge; the chip's pad stage retimes            four modes
 R5   BIST started mid-frame truncates the frame and never      Serious  BIST waits for the frame end, closes open flashes with reason  Case bist_mid; bench run bist with tready low
      closes 37 open flashes; with tready low it never starts             3, keeps the configuration, sends one restart record
-R6   A BIST start written during rst_n is lost, and a level    Moderate Request held until done returns; the core answers only out   Bench runs bist and resets
+R6   A BIST start written during rst_n is lost, and a level    Moderate Request held until done returns; the core answers only out    Bench runs bist and resets
      start reruns BIST after every later rst_n                           of reset
-R7   One corrupted frame-end time (17,384 after 1,000) drops   Moderate A jump of more than one frame is taken only when the next    Case jump (bench run errors)
+R7   One corrupted frame-end time (17,384 after 1,000) drops   Moderate A jump of more than one frame is taken only when the next     Case jump (bench run errors)
      16,383 frames                                                       beat confirms it
 R8   An early SRAM clock adds 0.5 ns to the skew; data and     Serious  Macro clock pins balanced within 0.15 ns; input hold met with  Clock and hold-share scripts of the layout (open)
      mask hold at the slow corner is up to 1.06 ns                       delay cells; masks tied high; background bit from one flop
 R9   The cells limit of 62,000 admits 93,000 cells and no      None     The limit is a ceiling at twice the estimate on purpose; the  Cell count in the README; own clock script
      limit bounds insertion or skew                                      count is held near 31,000 by LANES; own script for skew       (open)
-R10  A 60 um channel holds two lanes at 80% density            Moderate Channels sized at 60% local density, about 110 um            Floorplan check in CI; placed density
+R10  A 60 um channel holds two lanes at 80% density            Moderate Channels sized at 60% local density, about 110 um             Floorplan check in CI; placed density
 ==== ========================================================= ======== ============================================================= =====================================================
 
 The cases of the second reading are listed below.
@@ -54,7 +54,7 @@ N2   A stuck functional address bit of a macro passes March    Moderate Each wra
      C- (BIST port) and scan (no flop captures the pins)                 inputs in a kept observation register for scan capture
 N3   A second BIST run waits for ever when the output is not   Moderate BIST waits for closed flashes to enter the egress, not for it  Bench run bist (two runs with tready low)
      read, because the restart record never leaves                       to drain; the restart record is one pending flag
-N4   rst_n after the acknowledge loses an accepted request;   Serious  The request is held until done returns, done until the        Bench runs bist and resets
+N4   rst_n after the acknowledge loses an accepted request;    Serious  The request is held until done returns, done until the         Bench runs bist and resets
      the tester polls for done for ever                                  request falls; a run cut by rst_n starts again
 ==== ========================================================= ======== ============================================================= =====================================================
 
@@ -65,10 +65,10 @@ moved west of the banks) found the cases below.
 ==== ========================================================= ======== ============================================================= =====================================================
 Id   Failing case                                              Severity Fix or reason for none                                        Covered by
 ==== ========================================================= ======== ============================================================= =====================================================
-C1   24 flashes close in one sweep, 6 to a slot: two close     Moderate None yet. Each close beyond two in a lane holds the scan     Case storm (bench run storm, listed open)
-     entries per lane hold the scan, about 70.8 cycles per               for about two cycles; a deeper close path or closing words
-     group                                                               read on later scans would remove it
-C2   A second BIST run merges its restart record with a        Moderate No beat enters the egress while a restart record is pending; Bench run bist (two runs behind a stalled output)
+C1   24 flashes close in one sweep, 6 to a slot: two close     Moderate Each lane has four close entries, which take the four closes  Case storm (bench run storm, 70.000 cycles per group)
+     entries per lane hold the scan, about 70.8 cycles per               that the storm gives each lane while the closer drains them
+     group                                                               at one record per two cycles
+C2   A second BIST run merges its restart record with a        Moderate No beat enters the egress while a restart record is pending;  Bench run bist (two runs behind a stalled output)
      pending one that then leaves ahead of records formed                merged runs OR their fail bits
      between the runs
 C3   trst_n between the fourth and fifth clk edge after the    Minor    The datasheet gives the window in which either outcome may     Bench run resets accepts either outcome there

@@ -53,6 +53,12 @@ foreach inst $scan_held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Every placed cell must reach the supply pins, so a broken grid stops
+# the flow here rather than at sign-off.
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
 save_stage detail_place
 
 # ==================================================================

@@ -30,11 +30,11 @@ def read_lef(paths):
     for path in paths:
         with open(path) as handle:
             text = handle.read()
-        for name, body in re.findall(r"^SITE (\S+)(.*?)^END \1", text, re.S | re.M):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             sites[name] = (float(size.group(1)), float(size.group(2)))
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             pins = {}
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
                 direction = re.search(r"DIRECTION (\w+)", pin_body)
@@ -115,7 +115,11 @@ class Design:
                     self.driver[net] = (owner, pin)
                 else:
                     self.loads[net].append((owner, pin))
-        height = max(size[1] for size in sites.values()) * self.units if sites else 0
+        # The quadrant lines are the core's middle lines, so the core's top
+        # needs the row height from the technology LEF's site.
+        if not sites:
+            raise Failure("no SITE in the LEF files, so the core's top edge is unknown")
+        height = max(size[1] for size in sites.values()) * self.units
         self.core = (
             min(row[0] for row in rows),
             min(row[1] for row in rows),

@@ -506,6 +506,21 @@ def case_storm():
     return beats
 
 
+def case_walk():
+    # One frame whose label walk is long. The first 40 labels are the
+    # teeth of a comb that its bar joins to label 0, and the groups below
+    # add label chains of their own, so the finalizer reads many parents
+    # that are label 0 and many that are not.
+    pixels = [(40, 100 + 2 * tooth) for tooth in range(40)] + [(41, c) for c in range(100, 179)]
+    pixels += [(r, 300) for r in range(60, 67)] + [(r, 306) for r in range(60, 67)]
+    pixels += [(67, c) for c in range(300, 307)]
+    pixels += [(200 + k, 500 + k) for k in range(8)] + [(200 + k, 516 - k) for k in range(8)]
+    pixels += [(200 + k, 516 + k) for k in range(8)] + [(200 + k, 532 - k) for k in range(8)]
+    pixels += [(r, c) for r in range(400, 404) for c in range(700, 716, 3)] + [(404, c) for c in range(700, 716)]
+    pixels += [(600, 100), (700, 900)]
+    return frame(300, pixels, lambda r, c: 1 + (r * 7 + c * 13) % 4095)
+
+
 def case_after_reset():
     beats = frame(7, [(10, 10), (10, 11), (11, 10), (500, 500)], constant(1000))
     beats += frame(8, [(10, 11), (11, 11), (501, 502)], constant(2000))
@@ -529,6 +544,7 @@ CASES = [
     ("restart_order",  case_restart_order),
     ("restart_pair",   case_restart_pair),
     ("storm",          case_storm),
+    ("walk",           case_walk),
 ]
 
 

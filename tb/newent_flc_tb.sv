@@ -27,12 +27,20 @@ module newent_flc_tb;
   localparam int          READY_RISE_MAX = 8;
   localparam longint      STALL_LIMIT    = 60000;
   localparam int          DRAIN_QUIET    = 2000;
+  localparam int          TAIL_CYCLES    = 200;
   localparam int          BIST_CYCLES    = 10300;
   localparam int          DONE_POLLS     = 400;
   localparam real         EVENT_LIMIT    = 2.0;
   localparam real         GROUP_LIMIT    = 70.0;
   localparam int          PLAN_MAX       = 256;
   localparam logic [64:0] RESTART_GOOD   = {1'b1, 64'h5000_0000_0000_0000};
+
+  // One event at row 10, column 20 of frame 256, and its group record
+  // on an empty flash table
+  localparam logic [63:0] SINGLE_EVENT   = 64'h0000_0100_0281_4064;
+  localparam logic [63:0] SINGLE_END     = 64'h4000_0100_0000_0000;
+  localparam logic [64:0] SINGLE_GROUP_0 = {1'b0, 64'h1200_0100_0000_0001};
+  localparam logic [64:0] SINGLE_GROUP_1 = {1'b1, 64'h0000_0100_0028_0140};
 
   localparam int STATE_IDLE    = 0;
   localparam int STATE_WAITING = 1;
@@ -137,6 +145,8 @@ module newent_flc_tb;
   logic [64:0] out_beats [MAX_BEATS];
   logic [63:0] spare_in  [$];
   logic [64:0] spare_out [$];
+  logic [63:0] walk_in   [$];
+  logic [64:0] walk_out  [$];
   int          in_count            = 0;
   int          out_count           = 0;
 
@@ -346,6 +356,24 @@ module newent_flc_tb;
         in_beats[i] = spare_in[i];
       for (int i = 0; i <= out_count; i++)
         out_beats[i] = spare_out[i];
+    end
+  endfunction
+
+  function automatic void load_walk();
+    if (walk_in.size() == 0) begin
+      load_case("walk");
+      for (int i = 0; i <= in_count; i++)
+        walk_in.push_back(in_beats[i]);
+      for (int i = 0; i <= out_count; i++)
+        walk_out.push_back(out_beats[i]);
+    end else begin
+      case_name = "walk";
+      in_count  = walk_in.size() - 1;
+      out_count = walk_out.size() - 1;
+      for (int i = 0; i <= in_count; i++)
+        in_beats[i] = walk_in[i];
+      for (int i = 0; i <= out_count; i++)
+        out_beats[i] = walk_out[i];
     end
   endfunction
 
@@ -676,7 +704,9 @@ module newent_flc_tb;
   task automatic finish_case(input bit report);
     while (!case_complete())
       @(posedge clk);
-    repeat (report ? 200 : 50) @(posedge clk);
+    // Longer than a group scan of 70 cycles, so that a surplus group
+    // record behind the expected ones still reaches the monitor
+    repeat (TAIL_CYCLES) @(posedge clk);
     watch_progress = 1'b0;
     in_enable      = 1'b0;
     if (report)
@@ -1327,13 +1357,30 @@ module newent_flc_tb;
     logic [STATUS_BITS-1:0] status;
     int                     restarts_before;
     longint                 stall_start;
+    real                    window_start_ns;
+    real                    window_end_ns;
+    bit                     window_closed;
+    longint                 window_cycles;
 
     bist_may_run = 1'b1;
 
-    // Idle run on good macros
+    // Idle run on good macros. The edges of s_axis_tready around it give
+    // the window in which every macro runs March C- at once.
     expect_beats('{RESTART_GOOD}, "bist idle");
     restart_count     = 0;
     ready_low_longest = 0;
+    window_start_ns   = 0.0;
+    window_end_ns     = 0.0;
+    window_closed     = 1'b0;
+    fork
+      begin
+        @(negedge s_axis_tready);
+        window_start_ns = $realtime;
+        @(posedge s_axis_tready);
+        window_end_ns = $realtime;
+        window_closed = 1'b1;
+      end
+    join_none
     request_bist();
     poll_status(STATE_DONE, 1'b1, DONE_POLLS, status);
     foreach (states_seen[i])
@@ -1349,19 +1396,27 @@ module newent_flc_tb;
     wait_cycles(10);
     check(ready_low_longest > BIST_CYCLES * 9 / 10 && ready_low_longest < BIST_CYCLES * 11 / 10,
           $sformatf("bist idle: s_axis_tready low for %0d cycles during the run", ready_low_longest));
+    window_cycles = longint'($rtoi((window_end_ns - window_start_ns) / (2.0 * clk_half_ns) + 0.5));
+    check(window_closed && window_cycles >= ready_low_longest - 1 && window_cycles <= ready_low_longest + 1,
+          $sformatf("bist idle: s_axis_tready fell at %0.3f ns and rose at %0.3f ns, %0d cycles",
+                    window_start_ns, window_end_ns, window_cycles));
+    if (!failed) begin
+      $display("FIGURE bist_start_ns %0.3f", window_start_ns);
+      $display("FIGURE bist_end_ns %0.3f", window_end_ns);
+    end
 
-    // Waiting while a frame is open: one event at row 10, column 20
+    // Waiting while a frame is open
     core_reset();
-    expect_beats('{{1'b0, 64'h1200_0100_0000_0001}, {1'b1, 64'h0000_0100_0028_0140},
+    expect_beats('{SINGLE_GROUP_0, SINGLE_GROUP_1,
                    {1'b0, 64'h2C01_0100_0100_0000}, {1'b1, 64'h0000_0000_0002_8050},
                    RESTART_GOOD}, "bist waiting");
-    send_beat(64'h0000_0100_0281_4064, 100, "bist waiting: event");
+    send_beat(SINGLE_EVENT, 100, "bist waiting: event");
     request_bist();
     poll_status(STATE_IDLE, 1'b0, 50, status);
     check(status[1:0] == 2'd1, $sformatf("bist waiting: state %0d with a frame open", status[1:0]));
     read_status(status);
     check(status[1:0] == 2'd1, $sformatf("bist waiting: state %0d, still waiting", status[1:0]));
-    send_beat(64'h4000_0100_0000_0000, 1000, "bist waiting: frame end while waiting");
+    send_beat(SINGLE_END, 1000, "bist waiting: frame end while waiting");
     poll_status(STATE_DONE, 1'b1, DONE_POLLS, status);
     check_status_done(status, 15'd0, "after a run that waited for a frame");
     wait_output_done(1000);
@@ -1664,10 +1719,40 @@ module newent_flc_tb;
     bist_may_run = 1'b0;
   endtask
 
+  // rst_n comes at an offset after the last beat of the walk case is
+  // taken, while its frame is finalized. The records that leave before
+  // the reset must match the case, and one event played after it must
+  // give the single group record of an empty device.
+  task automatic reset_in_walk(input int offset);
+    core_reset();
+    load_walk();
+    restart_need  = 0;
+    restart_allow = 0;
+    start_case(0, 1'b0);
+    while (!in_finished())
+      @(posedge clk);
+    wait_cycles(offset);
+    to_reset_phase(offset);
+    in_enable     = 1'b0;
+    s_axis_tvalid = 1'b0;
+    rst_n         = 1'b0;
+    expect_beats('{SINGLE_GROUP_0, SINGLE_GROUP_1},
+                 $sformatf("event after rst_n %0d cycles into the walk", offset));
+    in_beats[1] = SINGLE_EVENT;
+    in_beats[2] = SINGLE_END;
+    in_count    = 2;
+    #(2.0 * clk_half_ns * real'(RST_CYCLES));
+    rst_n = 1'b1;
+    start_case(0, 1'b1);
+    finish_case(1'b0);
+  endtask
+
   task automatic test_resets();
-    int  trials;
-    int  offsets [$];
-    real skews [5];
+    int     trials;
+    int     offsets [$];
+    real    skews [5];
+    longint walk_start;
+    longint walk_span;
 
     ready_mode          = READY_RANDOM;
     ready_stall_percent = 20;
@@ -1729,6 +1814,24 @@ module newent_flc_tb;
       end
     end
     check(1'b1, $sformatf("%0d resets across the BIST done transfer", trials));
+
+    // Every cycle from the end of a frame with many labels to its last record
+    ready_mode = READY_ALWAYS;
+    core_reset();
+    load_walk();
+    restart_need  = 0;
+    restart_allow = 0;
+    start_case(0, 1'b0);
+    while (!in_finished())
+      @(posedge clk);
+    walk_start = cycle;
+    wait_output_done(4 * BIST_CYCLES);
+    walk_span = cycle - walk_start;
+    finish_case(1'b1);
+    note($sformatf("walk: last record %0d cycles after the frame end", walk_span));
+    for (int offset = 0; offset <= int'(walk_span); offset++)
+      reset_in_walk(offset);
+    check(1'b1, $sformatf("%0d resets of minimum length while the walk frame was finalized", walk_span + 1));
   endtask
 
   // ----------------------------------------------------------------

@@ -95,3 +95,5 @@ reset-check:
 	$(PINNED) poppy sim $(RTL_FILES) $(SIM_MODELS) tb/reset_check_tb.sv --top reset_check_tb -nospecify --seed 1 \
 	    > build/sim/reset_check.log 2>&1; status=$$?; tail -n 3 build/sim/reset_check.log; \
 	    grep -q '^RESET CHECK PASS' build/sim/reset_check.log && [ $$status -eq 0 ]
+
+include tools/power.mk

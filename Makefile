@@ -37,9 +37,11 @@ early: $(LAYOUT_DIR)/detail_place.def
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
 
 # The whole sign-off: the layout to GDS, the project's own checks, then
-# the sign-off command.
-signoff: synth finish check-clock check-hold check-scan scan-shift reset-check
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS   ?=
+
+signoff: synth finish check-clock check-hold check-scan scan-shift reset-check ir-peak
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================
 # Continuous integration
@@ -58,3 +60,4 @@ help:
 	@echo "make equiv       placed netlist against the RTL"
 	@echo "make finish      clock tree, routing and GDS in build/layout/"
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
+	@echo "make ir-peak     IR drop at 1.25 times peak draw, from a BIST run of the final netlist"

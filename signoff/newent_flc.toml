@@ -116,6 +116,17 @@ name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/sram_models.sv"]
 
 # ------------------------------------------------------------------
+# Power at peak draw
+# ------------------------------------------------------------------
+# BIST on all macros at once draws more than the sustained workload
+# (106.2 against 80.1 mW at sign-off), so the power and IR checks take
+# the first BIST run of the bench, between the edges of s_axis_tready.
+[power]
+workload = "test=bist"
+from_ns  = "bist_start_ns"
+to_ns    = "bist_end_ns"
+
+# ------------------------------------------------------------------
 # Faults planted for the project's own checks
 # ------------------------------------------------------------------
 [[fault]]

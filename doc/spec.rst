@@ -506,12 +506,12 @@ version, so that cells and macros fill 52% of the core at a ratio of
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells with scan flops              828,520 um2
+Cells with scan flops              912,039 um2
 Macros (13)                        872,858 um2
-Core at 52%                        3,271,900 um2
-Core, on the row and site grid     2231.04 x 1477.98 um
-Die                                2251.20 x 1500.66 um
-Starting utilization               51.60%
+Core at 52%                        3,432,494 um2
+Core, on the row and site grid     2281.92 x 1512.00 um
+Die                                2302.08 x 1534.68 um
+Starting utilization               51.73%
 ================================== ===================
 
 9.2 Macros and regions
@@ -524,12 +524,12 @@ holds at 60% density, plus 8% for the growth that placement showed.
 =================== =============================== ===========================================
 Region              Macros                          Channel
 =================== =============================== ===========================================
-North-west          Label buffers A (R0, north      187.7 um, labeller and union logic
+North-west          Label buffers A (R0, north      186.6 um, labeller and union logic
                     edge) and B (MX), parent table
                     (R0) beside them
-Centre-west         Sums low (MX) and high (R0)     303.8 um, accumulator
+Centre-west         Sums low (MX) and high (R0)     303.2 um, accumulator
 Centre              None                            360 um wide strip for the finalizer
-East                Flash banks in three facing     292, 383 and 282 um, two lanes each
+East                Flash banks in three facing     311, 375 and 304 um, two lanes each
                     pairs (MX below, R0 above),
                     flush with the east edge
 West of the banks   None                            Oldest-match select, closer and egress
@@ -553,7 +553,7 @@ north edge and three on the south edge.
 --------------
 
 The clock enters at the south-west corner. A trunk of six buffers runs
-1,810 um on Metal4 and Metal5 to the root at (1145.7, 706.1) um, near
+1,852 um on Metal4 and Metal5 to the root at (1163.7, 730.2) um, near
 the centre of the register mass, and splits into four branches by
 quadrant. Macro clock pins hang on the register tree and are balanced
 with the flops. The TAP's clock multiplexer and the BIST clock gate are

@@ -60,8 +60,8 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb
 
 layout-image: $(LAYOUT_IMAGE)
 
-$(LAYOUT_IMAGE): $(LAYOUT_DIR)/detail_place.odb flow/image.tcl
-	IMAGE_DEF=$(LAYOUT_DIR)/detail_place.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+$(LAYOUT_IMAGE): $(LAYOUT_DIR)/final.def flow/image.tcl
+	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	    $(PINNED) openroad -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/image.log; exit 1; }
 	convert $@ -colors 16 $@

@@ -36,10 +36,10 @@ R6   A BIST start written during rst_n is lost, and a level    Moderate Request 
      start reruns BIST after every later rst_n                           of reset
 R7   One corrupted frame-end time (17,384 after 1,000) drops   Moderate A jump of more than one frame is taken only when the next     Case jump (bench run errors)
      16,383 frames                                                       beat confirms it
-R8   An early SRAM clock adds 0.5 ns to the skew; data and     Serious  Macro clock pins balanced within 0.15 ns; input hold met with  Clock and hold-share scripts of the layout (open)
+R8   An early SRAM clock adds 0.5 ns to the skew; data and     Serious  Macro clock pins balanced within 0.15 ns; input hold met with  Clock and hold-share scripts (runs 07, 08)
      mask hold at the slow corner is up to 1.06 ns                       delay cells; masks tied high; background bit from one flop
 R9   The cells limit of 62,000 admits 93,000 cells and no      None     The limit is a ceiling at twice the estimate on purpose; the  Cell count in the README; own clock script
-     limit bounds insertion or skew                                      count is held near 31,000 by LANES; own script for skew       (open)
+     limit bounds insertion or skew                                      count is held near 31,000 by LANES; own script for skew       (runs 07)
 R10  A 60 um channel holds two lanes at 80% density            Moderate Channels sized at 60% local density, about 110 um             Floorplan check in CI; placed density
 ==== ========================================================= ======== ============================================================= =====================================================
 

@@ -15,6 +15,11 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 05   116faa5       global rt  +0.16      0           +0.10      7          n/r          n/r
 05   116faa5       routed     +0.41      0           +0.09      n/r        0            945,792
 06   ce5b816       sign-off   +0.489     0           +0.092     n/r        0            938,470
+07   e28ed13       placement  +0.13      0           n/r        n/r        n/r          n/r
+07   e28ed13       global rt  +0.28      0           +0.10      4          n/r          n/r
+07   e28ed13       routed     +0.30      0           +0.10      n/r        0            n/r
+07   e28ed13       sign-off   +0.330     0           +0.096     n/r        0            1,028,435
+08   d3397c4       sign-off   +0.330     0           +0.096     n/r        0            1,028,435
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is

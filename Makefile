@@ -40,7 +40,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-signoff: synth finish check-clock check-hold check-scan scan-shift reset-check ir-peak
+signoff: synth finish check-floorplan check-clock check-hold check-scan scan-shift reset-check ir-peak
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================

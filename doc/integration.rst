@@ -42,6 +42,23 @@ specification is 2% per rail at 1.25 times peak draw; since the drops
 of chip and block add, the chip's ring and taps must leave the block
 its share.
 
+The peak draw is that of BIST on all macros at once. The figures below
+come from the final layout, at the typical corner, fed at the block's
+own taps.
+
+========================= ============ ==================================
+Quantity                  Value        Source
+========================= ============ ==================================
+Power, sustained workload 89.3 mW      sign-off, run 07
+Power, BIST (peak)        106.2 mW     sign-off, run 08
+Drop at the peak          1.44%        sign-off, run 08
+Drop at 1.25 x the peak   1.82% VDD,   ``make ir-peak``, runs 07 and 08
+                          1.70% VSS
+========================= ============ ==================================
+
+At 1.25 times the peak the block leaves 0.18% of the supply (2.1 mV) on
+VDD to the chip's rings and taps.
+
 4 Clocking
 ==========
 

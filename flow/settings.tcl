@@ -101,9 +101,9 @@ set m4_offset         21.4
 set m5_width          2.0
 set m5_pitch          60.48
 set m5_offset         20.0
-set tm1_width         4.0
+set tm1_width         10.0
 set tm1_pitch         60.0
-set tm1_offset        20.0
+set tm1_offset        17.0
 set sram_m5_width     2.0
 set sram_m5_pitch     20.0
 set sram_m5_offset    8.0

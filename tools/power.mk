@@ -1,54 +1,84 @@
 # ------------------------------------------------------------------
-# power.mk    BIST activity and IR drop at peak draw
+# power.mk    BIST and workload activity, IR drop at peak draw
 # ------------------------------------------------------------------
 
 # ==================================================================
 # Settings
 # ==================================================================
-LAYOUT_DIR      ?= build/layout
-IR_PEAK_DIR     ?= $(LAYOUT_DIR)/ir_peak
-IR_PEAK_DEF     ?= $(LAYOUT_DIR)/final.def
-IR_PEAK_NETLIST ?= $(LAYOUT_DIR)/final.v
-IR_PEAK_SPEF    ?= $(LAYOUT_DIR)/route.spef
-IR_PEAK_SDC     ?= constraints/bist.sdc
-IR_PEAK_TAPS    ?= all
-# Power of the sign-off workload on the final layout (runs/07)
-WORKLOAD_MW     ?= 89.3
-POWER_THREADS   ?= 4
-POWER_SEED      ?= 1
-POWER_CPUS      ?= 0-3
-POWER_PINNED    := taskset -c $(POWER_CPUS)
-POWER_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LAYOUT_DIR           ?= build/layout
+IR_PEAK_DIR          ?= $(LAYOUT_DIR)/ir_peak
+IR_PEAK_DEF          ?= $(LAYOUT_DIR)/final.def
+IR_PEAK_NETLIST      ?= $(LAYOUT_DIR)/final.v
+IR_PEAK_SPEF         ?= $(LAYOUT_DIR)/route.spef
+IR_PEAK_SDC          ?= constraints/bist.sdc
+IR_PEAK_WORKLOAD_SDC ?= constraints/func.sdc
+IR_PEAK_TAPS         ?= all
+POWER_THREADS        ?= 4
+POWER_SEED           ?= 1
+POWER_CPUS           ?= 0-3
+POWER_PINNED         := taskset -c $(POWER_CPUS)
+POWER_CELLS          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BIST_POWER_DIR        = $(IR_PEAK_DIR)/bist
+WORKLOAD_POWER_DIR    = $(IR_PEAK_DIR)/workload
 
-# ==================================================================
-# BIST runs on the final netlist
-# ==================================================================
-# poppy writes activity from a start time to the end of the run. The
-# first run reads the result over the TAP and gives the window; the
-# second, with the same stimulus, ends at done and records from the
-# window start, so the SAIF holds the March run alone.
+# poppy writes activity from a start time to the end of the run, so
+# each activity takes two runs with the same seed and stimulus. The
+# first checks the result and prints the window, the second ends at
+# the window's end and records from its start.
 # Flops start at random levels, not x, so that registers which reset
 # leaves alone hold a level through the window as on silicon.
-POWER_SIM        = $(POWER_PINNED) poppy sim -f $(IR_PEAK_DIR)/files.f --top bist_power_tb -nospecify \
-                   -initreg random:$(POWER_SEED) --threads $(POWER_THREADS)
+POWER_SIM             = $(POWER_PINNED) poppy sim -nospecify -initreg random:$(POWER_SEED) --threads $(POWER_THREADS)
 
-.PHONY: ir-peak
+.PHONY: ir-peak ir-peak-bist ir-peak-workload
 
-ir-peak: $(IR_PEAK_DEF) $(IR_PEAK_NETLIST) tb/bist_power_tb.sv tb/sram_models.sv \
-         scripts/ir_peak.py scripts/ir_peak.tcl
-	rm -rf $(IR_PEAK_DIR)
-	mkdir -p $(IR_PEAK_DIR)
-	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/bist_power_tb.sv > $(IR_PEAK_DIR)/files.f
-	$(POWER_SIM) > $(IR_PEAK_DIR)/check.log 2>&1; status=$$?; \
-	    grep -E '^(bist|BIST)' $(IR_PEAK_DIR)/check.log; \
-	    if [ $$status -ne 0 ]; then tail -n 20 $(IR_PEAK_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
-	start=$$(sed -n 's/^bist window: \([0-9]*\) ps to .*/\1/p' $(IR_PEAK_DIR)/check.log); \
-	    if [ -z "$$start" ]; then echo "ir-peak: no window in the check run"; exit 1; fi; \
-	    $(POWER_SIM) +stop_at_done --activity $(IR_PEAK_DIR)/bist.saif --activity-scope bist_power_tb.dut \
-	    --activity-from $$start > $(IR_PEAK_DIR)/activity.log 2>&1; status=$$?; \
-	    if [ $$status -ne 0 ]; then tail -n 20 $(IR_PEAK_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
-	$(POWER_PINNED) python3 scripts/ir_peak.py --def $(IR_PEAK_DEF) --sdc $(IR_PEAK_SDC) --spef $(IR_PEAK_SPEF) \
-	    --saif $(IR_PEAK_DIR)/bist.saif --check-log $(IR_PEAK_DIR)/check.log \
-	    --activity-log $(IR_PEAK_DIR)/activity.log --workload-mw $(WORKLOAD_MW) --taps $(IR_PEAK_TAPS) \
-	    --threads $(POWER_THREADS) --out $(IR_PEAK_DIR)
+# ==================================================================
+# BIST on all macros
+# ==================================================================
+# The window runs from u_bist.running to u_bist.done.
+ir-peak-bist: $(IR_PEAK_NETLIST) tb/bist_power_tb.sv tb/sram_models.sv
+	rm -rf $(BIST_POWER_DIR)
+	mkdir -p $(BIST_POWER_DIR)
+	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/bist_power_tb.sv > $(BIST_POWER_DIR)/files.f
+	$(POWER_SIM) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb > $(BIST_POWER_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E '^(bist|BIST)' $(BIST_POWER_DIR)/check.log; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+	start=$$(sed -n 's/^bist window: \([0-9]*\) ps to .*/\1/p' $(BIST_POWER_DIR)/check.log); \
+	    if [ -z "$$start" ]; then echo "ir-peak: no window in the BIST check run"; exit 1; fi; \
+	    $(POWER_SIM) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb +stop_at_done \
+	    --activity $(BIST_POWER_DIR)/activity.saif --activity-scope bist_power_tb.dut --activity-from $$start \
+	    > $(BIST_POWER_DIR)/activity.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+
+# ==================================================================
+# Sustained workload
+# ==================================================================
+# The bench's workload run, from the first input beat to the last
+# output beat at the ports.
+ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv tb/sram_models.sv
+	rm -rf $(WORKLOAD_POWER_DIR)
+	mkdir -p $(WORKLOAD_POWER_DIR)
+	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/newent_flc_tb.sv tb/workload_power_tb.sv \
+	    > $(WORKLOAD_POWER_DIR)/files.f
+	$(POWER_SIM) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload \
+	    > $(WORKLOAD_POWER_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E '^(workload window|FIGURE|BENCH)' $(WORKLOAD_POWER_DIR)/check.log; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+	window=$$(sed -n 's/^workload window: \([0-9]*\) ps to .*, \([0-9]*\) output beats$$/\1 \2/p' \
+	    $(WORKLOAD_POWER_DIR)/check.log); \
+	    if [ -z "$$window" ]; then echo "ir-peak: no window in the workload check run"; exit 1; fi; \
+	    set -- $$window; \
+	    $(POWER_SIM) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_beats=$$2 \
+	    --activity $(WORKLOAD_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
+	    --activity-from $$1 > $(WORKLOAD_POWER_DIR)/activity.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+
+# ==================================================================
+# Power of both and IR drop at the peak
+# ==================================================================
+ir-peak: ir-peak-bist ir-peak-workload $(IR_PEAK_DEF) scripts/ir_peak.py scripts/ir_peak.tcl
+	rm -f $(IR_PEAK_DIR)/report.txt
+	$(POWER_PINNED) python3 scripts/ir_peak.py --def $(IR_PEAK_DEF) --spef $(IR_PEAK_SPEF) \
+	    --bist $(BIST_POWER_DIR) --bist-sdc $(IR_PEAK_SDC) \
+	    --workload $(WORKLOAD_POWER_DIR) --workload-sdc $(IR_PEAK_WORKLOAD_SDC) \
+	    --taps $(IR_PEAK_TAPS) --threads $(POWER_THREADS) --out $(IR_PEAK_DIR)

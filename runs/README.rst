@@ -20,6 +20,10 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 07   e28ed13       routed     +0.30      0           +0.10      n/r        0            n/r
 07   e28ed13       sign-off   +0.330     0           +0.096     n/r        0            1,028,435
 08   d3397c4       sign-off   +0.330     0           +0.096     n/r        0            1,028,435
+09   71341ba       placement  +0.19      0           n/r        n/r        n/r          n/r
+09   71341ba       global rt  +0.13      0           +0.10      6          n/r          n/r
+09   71341ba       routed     +0.37      0           +0.06      n/r        0            n/r
+09   71341ba       sign-off   +0.327     0           +0.073     n/r        0            1,035,005
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is

@@ -119,7 +119,7 @@ model = ["tb/sram_models.sv"]
 # Power at peak draw
 # ------------------------------------------------------------------
 # BIST on all macros at once draws more than the sustained workload
-# (106.2 against 80.1 mW at sign-off), so the power and IR checks take
+# (108.9 against 91.2 mW in the project's IR check), so power and IR take
 # the first BIST run of the bench, between the edges of s_axis_tready.
 [power]
 workload = "test=bist"

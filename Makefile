@@ -60,4 +60,4 @@ help:
 	@echo "make equiv       placed netlist against the RTL"
 	@echo "make finish      clock tree, routing and GDS in build/layout/"
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
-	@echo "make ir-peak     IR drop at 1.25 times peak draw, from a BIST run of the final netlist"
+	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"

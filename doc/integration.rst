@@ -49,15 +49,15 @@ own taps.
 ========================= ============ ==================================
 Quantity                  Value        Source
 ========================= ============ ==================================
-Power, sustained workload 89.3 mW      sign-off, run 07
-Power, BIST (peak)        106.2 mW     sign-off, run 08
-Drop at the peak          1.44%        sign-off, run 08
-Drop at 1.25 x the peak   1.82% VDD,   ``make ir-peak``, runs 07 and 08
-                          1.70% VSS
+Power, sustained workload 91.2 mW      ``make ir-peak``, run 09
+Power, BIST (peak)        107.7 mW     sign-off, run 09
+Drop at the peak          0.81%        sign-off, run 09
+Drop at 1.25 x the peak   1.03% VDD,   ``make ir-peak``, run 09
+                          0.96% VSS
 ========================= ============ ==================================
 
-At 1.25 times the peak the block leaves 0.18% of the supply (2.1 mV) on
-VDD to the chip's rings and taps.
+At 1.25 times the peak the block leaves 0.97% of the supply (11.7 mV)
+on VDD to the chip's rings and taps.
 
 4 Clocking
 ==========

@@ -543,17 +543,21 @@ west ends (runs/02). The lanes' cells are held in their own channels.
 --------------
 
 The grid has Metal5 straps of 2.0 um at a pitch of 60.48 um and
-TopMetal1 straps of 4.0 um at a pitch of 60 um, with Metal4 straps
+TopMetal1 straps of 10.0 um at a pitch of 60 um, with Metal4 straps
 below the TopMetal1 straps to join the Metal1 rails. A macro grid of
 Metal5 straps of 2.0 um at a pitch of 20 um crosses the SRAMs' Metal4
 supply pins. Each rail enters through six TopMetal1 taps, three on the
 north edge and three on the south edge.
 
+The tapped TopMetal1 straps carry each rail's whole current from the
+edges, so their width sets most of the drop. At 4.0 um the drop at the
+BIST peak was 17.5 mV on VDD; at 10.0 um it is 9.9 mV (runs/09).
+
 9.4 Clock tree
 --------------
 
 The clock enters at the south-west corner. A trunk of six buffers runs
-1,852 um on Metal4 and Metal5 to the root at (1163.7, 730.2) um, near
+1,853 um on Metal4 and Metal5 to the root at (1163.9, 730.5) um, near
 the centre of the register mass, and splits into four branches by
 quadrant. Macro clock pins hang on the register tree and are balanced
 with the flops. The TAP's clock multiplexer and the BIST clock gate are

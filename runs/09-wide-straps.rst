@@ -55,7 +55,17 @@ The whole sign-off run, with ``--record``, ended::
 
     SIGNOFF PASS newent_flc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-It took 41 minutes on eight cores; DRC with the extra rules ended last. Mutants, coverage and the bench are those of run 08, since the
+It took 41 minutes on eight cores; DRC with the extra rules ended last.
+
+``make signoff`` in a fresh clone of commit 1375540, with an empty
+build folder, then rebuilt the netlist, layout and GDS, ran the
+project's own checks and the whole sign-off in 41 min 50 s. Its record
+check found all 21 recorded figures within their bounds::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS newent_flc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The lock check had no locked copy to compare in that clone. Mutants, coverage and the bench are those of run 08, since the
 RTL and testbench did not change.
 
 4 Not checked

@@ -61,3 +61,8 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_group"
 max = 70.0
+
+# Outline at RTL freeze: 52% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 3533000.0

@@ -206,8 +206,8 @@ Beat  Bits    Field
 0     31:0    Event count
 1     57:48   Flash identifier; 1023 when U is set
 1     47:32   First frame of the flash; 0 when U is set
-1     27:14   Centroid row, 10.4 fixed point
-1     13:0    Centroid column, 10.4 fixed point
+1     27:14   Centroid row, 10.4 fixed point, 0 to 16,368
+1     13:0    Centroid column, 10.4 fixed point, 0 to 16,368
 ===== ======= =================================================================
 
 The flash record is laid out as below.
@@ -286,9 +286,10 @@ finalizer walks labels downward.
 For each group the block sums the event count ``N``, the intensity
 ``I``, and the products ``I * row`` and ``I * column``. Each sum is 32
 bits and saturates at 2\ :sup:`32` - 1, which sets flag S. The centroid
-is ``floor(16 * sum(I * row) / sum(I))`` and likewise for the column,
-limited to 16,383. When ``sum(I)`` is 0 both centroid fields are 0 and
-flag Z is set.
+is ``floor(16 * sum(I * row) / sum(I))`` and likewise for the column.
+It is an intensity-weighted mean of rows or columns, which end at 1,023,
+so it lies between 0 and 16,368, saturated sums included. When
+``sum(I)`` is 0 both centroid fields are 0 and flag Z is set.
 
 5.2 Flash table
 ---------------

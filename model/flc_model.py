@@ -31,7 +31,7 @@ REASON_TEST     = 3
 SLOTS      = 64
 LABELS     = 256
 SUM_MAX    = 0xFFFFFFFF
-CENTRE_MAX = 16383
+CENTRE_MAX = 16368
 NO_FLASH   = 1023
 MASK16     = 0xFFFF
 MASK48     = (1 << 48) - 1
@@ -226,8 +226,11 @@ class Frame:
         return [sums[root] for root in sorted(sums, reverse=True)]
 
 
+# A mean of rows or columns, so never above 16 * 1023, saturated or not
 def centroid(weighted, intensity):
-    return min((16 * weighted) // intensity, CENTRE_MAX)
+    value = (16 * weighted) // intensity
+    assert value <= CENTRE_MAX
+    return value
 
 
 # ------------------------------------------------------------------

@@ -199,6 +199,11 @@ class Labelling(unittest.TestCase):
         # row floor(16 * 4294967295 / 8386560) = 8194, col 16 * 511.5 = 8184
         self.assertEqual(run(beats), group(1, 2048, 0, 1, 8194, 8184, s=1, o=1))
 
+    def test_centroid_maximum(self):
+        beats = [ev(1, 1023, 1022, 1), ev(1, 1023, 1023, 4095), end(1)]
+        # row 16 * 1023 = 16368, col floor(16 * (4095 * 1023 + 1022) / 4096) = 16367
+        self.assertEqual(run(beats), group(1, 2, 0, 1, 16368, 16367, o=1))
+
     def test_zero_intensity(self):
         beats = [ev(1, 7, 9, 0), ev(1, 7, 10, 0), end(1)]
         self.assertEqual(run(beats), group(1, 2, 0, 1, 0, 0, z=1, o=1))

@@ -12,6 +12,7 @@ array set option {
   threads  8
   sdc      constraints/func.sdc
   effort   medium
+  keep     {}
 }
 set sources {}
 foreach word $argv {
@@ -56,6 +57,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
+
+# Units kept apart, for the size table by unit only
+if {$option(keep) ne {}} {
+  set_keep_hierarchy {*}[split $option(keep) ,]
+}
 
 # A name used ahead of its declaration binds differently between tools.
 read_rtl -top newent_flc -parameter LANES=$option(lanes) -later_errors $sources

@@ -11,6 +11,7 @@ TOOL_CPUS       ?= 0-7
 SYNTH_DIR       ?= build/synth
 SYNTH_SDC       ?= constraints/func.sdc
 SYNTH_EFFORT    ?= medium
+SYNTH_KEEP      ?=
 RTL_FILES       ?= rtl/flc_pkg.sv $(filter-out rtl/flc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS     := $(wildcard constraints/*.sdc)
 
@@ -38,10 +39,20 @@ $(SYNTH_DIR)/newent_flc.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(PINNED) gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
-	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) $(RTL_COPY) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) keep=$(SYNTH_KEEP) $(RTL_COPY) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/cells.txt
 	cat $(SYNTH_DIR)/cells.txt
+
+# The units kept apart, for the size table by unit
+UNIT_MODULES    := flc_ingress,flc_former,flc_finalizer,flc_matcher,flc_lane,flc_closer,flc_egress,flc_bist,flc_tap
+
+.PHONY: synth-units
+
+synth-units:
+	$(MAKE) synth SYNTH_DIR=build/synth_units SYNTH_KEEP=$(UNIT_MODULES)
+	python3 scripts/unit_sizes.py build/synth_units/newent_flc.v \
+	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Other lane counts go to folders of their own, for the size table.
 synth-lanes-%:

@@ -538,7 +538,24 @@ West of the banks   None                            Oldest-match select, closer 
 
 The select moved from a gap in the bank column to its west side, since
 the banks close Metal1 to Metal4 and a trial route overflowed at their
-west ends (runs/02). The lanes' cells are held in their own channels.
+west ends (runs/02). Placement does not hold each lane in the channel of
+its banks. The lanes' cells spread over the region west of the bank
+column, north of the closer and egress, as the figure below shows.
+
+.. figure:: placement.png
+   :width: 100%
+
+   Placement of the final layout of run 09. Macros are grey with a dark outline.
+   The clock trunk runs in black from the clk pin near the south-west
+   corner to the root, and on to the four quadrant branches, with a
+   square at each buffer. Cells are coloured by unit: ingress blue,
+   labeller orange (with the union, label buffers and parent table),
+   accumulator brown (with the sums), former FIFOs olive, finalizer
+   green, even lanes dark purple, odd lanes light purple, oldest-match
+   select pink, closer red, egress cyan, BIST teal, TAP yellow and other
+   logic light grey. Cells whose names carry no unit, as synthesis and
+   timing repair leave them, take the unit that most of their neighbours
+   belong to.
 
 9.3 Power grid
 --------------

@@ -15,6 +15,7 @@ LAYOUT_SDC      ?= constraints/func.sdc
 LAYOUT_THREADS  ?= 8
 LAYOUT_IMAGE    ?= doc/layout.png
 IMAGE_WIDTH     ?= 700
+PLACEMENT_IMAGE ?= doc/placement.png
 LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl
 
 LAYOUT_ENV       = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR)
@@ -29,7 +30,7 @@ endef
 # ==================================================================
 # Stages
 # ==================================================================
-.PHONY: floorplan place check-floorplan layout-image
+.PHONY: floorplan place check-floorplan layout-image placement-image
 
 floorplan: $(LAYOUT_DIR)/scan.odb
 
@@ -65,6 +66,15 @@ $(LAYOUT_IMAGE): $(LAYOUT_DIR)/final.def flow/image.tcl
 	    $(PINNED) openroad -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/image.log; exit 1; }
 	convert $@ -colors 16 $@
+
+# The placement picture is stripped of its time stamps, so that it
+# changes only with the layout.
+placement-image: $(PLACEMENT_IMAGE)
+
+$(PLACEMENT_IMAGE): $(LAYOUT_DIR)/final.def scripts/placement_picture.py
+	python3 scripts/placement_picture.py $(LAYOUT_DIR)/final.def $(foreach lef,$(KIT_LEFS),--lef '$(lef)') \
+	    -o $(LAYOUT_DIR)/placement.ppm
+	convert $(LAYOUT_DIR)/placement.ppm -colors 32 -strip $@
 
 include flow/scan.mk
 include flow/route.mk

@@ -9,8 +9,9 @@ The plan was read against the requirements by reviewers who had no part
 in writing it, each working concrete cases through it. Every finding
 below is a case that fails on the plan as first written, its severity,
 the fix now in the specification, and the test or run that covers it.
-A second reading of the plan added the cases N1 to N4, and a review of
-the changes made after trial synthesis added C1 to C5.
+A second reading of the plan added the cases N1 to N4, a review of the
+changes made after trial synthesis added C1 to C5, and a review of the
+clock gating added after the first full pass added G1 to G5.
 
 2 Findings
 ==========
@@ -78,4 +79,29 @@ C4   A random BIST request at power-up with TRST undriven      Minor    trst_n m
 C5   With three bank pairs the gap is not at mid-height; the   Minor    Trial route at six lanes before the move; floorplan written   Run records 05 and 06
      close chain crosses all channels in one cycle; the                  into the datasheet
      egress may drift west of its pins
+==== ========================================================= ======== ============================================================= =====================================================
+
+The review of the clock gating (section 9.5 of the datasheet), given the
+requirements and the gating plan, found the cases below.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+G1   The tree script hung the BIST gate, placed in the         Serious  A gate's tap is chosen only among the nets of its own         Scan check of make signoff on the final layout, which
+     north-east, on a south-west tap 1,323 um away, while the            quadrant's branch. The stitch and the chain tracer give a     names each flop's branch from the tree nets it hangs
+     stitch gave its flops the quadrant of their own                     gated flop its gate's quadrant before the tree, and the       on; tests/cases/scan_chains_bad.txt
+     locations: chain 7 passed between branches with no                  branch its clock passes once the tree is built
+     latch, and the chain check passed on the placed layout
+G2   rst_n low from power-up with the reset synchronizer       Serious  The only gated bank with a reset value, the configuration,    Bench run powerup (synchronizer forced to reset at
+     starting in reset: the core reset never falls, a gated              has the core reset ORed into its enable, as the BIST gate     time 0, configuration read back through answers); the
+     configuration register sees neither a clock edge nor a              has; every other gated bank holds data without reset          four-state reset check
+     reset edge and keeps its random start value
+G3   A gate with nine flops behind it (a close entry's tag)    Moderate The tree script buffers every gated net whose loads exceed    Sign-off electrical and clock checks at both corners
+     drives nine clock pins, over the fanout limit of 8, if              the fanout limit after the tree is built
+     the tree builder leaves it without a tree
+G4   A lane's write slot, first frame and count loaded every   Minor    They load on the join or open decision, since the bank reads  Bench assertion that a bank write takes the decided
+     cycle, so they had no exact load condition                          them only in the write cycle that follows                      slot, first frame and count; every bench run
+G5   Enables of the closer and the lanes' close entries pass   Minor    Sign-off times each gate's enable against the gate's own      Clock-gating setup and hold of sign-off, every mode and
+     through the lanes' hold and consume logic, deeper than              clock in every mode at both corners; the run record gives     corner (run 10)
+     the plan's few gates                                                the worst gating slack
 ==== ========================================================= ======== ============================================================= =====================================================

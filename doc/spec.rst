@@ -581,3 +581,40 @@ quadrant. Macro clock pins hang on the register tree and are balanced
 with the flops. The TAP's clock multiplexer and the BIST clock gate are
 taps of their own branches. Scan chains keep within a branch and pass a
 lockup latch where they leave it.
+
+9.5 Clock gates
+---------------
+
+Each register bank of at least eight flops that loads under one enable
+takes its clock through a latch-based clock gate of the kit, which opens
+on the bank's load condition or on ``scan_en``. The 96 gates, which
+clock 4,821 of the 8,750 flops, are listed below with ``l`` the lane and
+``i`` the entry or slot.
+
+======================================================= ============================================================= =====
+Gate                                                    Enable                                                        Flops
+======================================================= ============================================================= =====
+u_ingress.g_entry[i].u_clock_gate                       Input beat written to queue entry i                           64
+u_former.u_accum.g_slot[i].u_label_clock_gate           New label taken into cache slot i, or a fetch filling it      9
+u_former.u_accum.g_slot[i].u_sums_clock_gate            Add stage writing cache slot i, or a fetch filling it         128
+u_finalizer.g_parent[i].u_clock_gate                    Parent word pushed into prefetch entry i                      17
+u_finalizer.u_child_clock_gate                          Child sums returned from the macros                           128
+u_finalizer.u_fold_clock_gate                           Parent sums returned, fold formed                             137
+u_finalizer.u_frame_clock_gate                          Frame walk accepted                                           16
+u_finalizer.g_queue[i].u_clock_gate                     Item pushed into result queue entry i                         147
+u_finalizer.u_row_divider.u_clock_gate                  Division started or in progress                               60
+u_finalizer.u_column_divider.u_clock_gate               Division started or in progress                               60
+u_finalizer.g_out[i].u_clock_gate                       Item pushed into output queue entry i                         83
+u_matcher.u_config_clock_gate                           Answer record taken, or core reset                            42
+u_matcher.u_parameter_clock_gate                        Scan started for a group or a sweep                           78
+u_matcher.g_lane[l].u_lane.u_match_clock_gate           Flash taken as the lane's oldest match so far                 46
+u_matcher.g_lane[l].u_lane.u_write_clock_gate           Lane chosen to join or open a flash                           30
+u_matcher.g_lane[l].u_lane.g_entry[i].u_word_clock_gate Bank word captured into close entry i                         64
+u_matcher.g_lane[l].u_lane.g_entry[i].u_tag_clock_gate  Close pushed into entry i                                     9
+u_matcher.u_closer.u_front_clock_gate                   Item end written to the front entry, or the front entry taken 130
+u_matcher.u_closer.u_back_clock_gate                    Item end written to the back entry                            130
+u_matcher.u_closer.u_word_clock_gate                    Close word picked from a lane                                 76
+u_matcher.u_closer.u_record_clock_gate                  Flash or end record loaded for output                         128
+u_egress.g_entry[i].u_clock_gate                        Beat written to queue entry i                                 65
+u_bist.u_clock_gate                                     March sequence running, or core reset                         36
+======================================================= ============================================================= =====

@@ -10,6 +10,7 @@ module flc_closer
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   restart,
+  input  logic                   scan_en,
 
   // lane queue heads
   input  logic [LANES-1:0]       head_valid,
@@ -38,8 +39,6 @@ module flc_closer
   // An item may start only while one entry at most is held, so the
   // lane entries never carry more than two epochs.
   logic [1:0]   end_count;
-  logic [1:0]   end_entry_beats [2];
-  logic [127:0] end_entry_data  [2];
   logic [1:0]   end_push_index;
   logic         end_take;
 
@@ -56,18 +55,48 @@ module flc_closer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_valid && end_push_index == 2'd0) begin
-      end_entry_beats[0] <= end_beats;
-      end_entry_data[0]  <= end_data;
-    end else if (end_take) begin
-      end_entry_beats[0] <= end_entry_beats[1];
-      end_entry_data[0]  <= end_entry_data[1];
+  // The front entry loads a new end or takes the back one
+  logic         front_push;
+  logic         back_push;
+  logic         front_enable;
+  logic         front_clk;
+  logic         back_clk;
+  logic [1:0]   front_beats;
+  logic [127:0] front_data;
+  logic [1:0]   back_beats;
+  logic [127:0] back_data;
+
+  assign front_push   = end_valid & (end_push_index == 2'd0);
+  assign back_push    = end_valid & (end_push_index == 2'd1);
+  assign front_enable = front_push | end_take;
+
+  flc_clock_gate u_front_clock_gate (
+    .clk         (clk),
+    .enable      (front_enable),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  flc_clock_gate u_back_clock_gate (
+    .clk         (clk),
+    .enable      (back_push),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    if (front_push) begin
+      front_beats <= end_beats;
+      front_data  <= end_data;
+    end else begin
+      front_beats <= back_beats;
+      front_data  <= back_data;
     end
-    if (end_valid && end_push_index == 2'd1) begin
-      end_entry_beats[1] <= end_beats;
-      end_entry_data[1]  <= end_data;
-    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    back_beats <= end_beats;
+    back_data  <= end_data;
   end
 
   // ----------------------------------------------------------------
@@ -131,7 +160,7 @@ module flc_closer
   assign pick_enable   = ~picked & (~word_valid | word_move);
   assign flash_pending = (|eligible) | picked | word_valid;
   assign end_take      = (end_count != 2'd0) & ~flash_pending &
-                         ((end_entry_beats[0] == 2'd0) | record_free);
+                         ((front_beats == 2'd0) | record_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,8 +188,8 @@ module flc_closer
       end
       if (word_move) begin
         beats_left <= 2'd2;
-      end else if (end_take && end_entry_beats[0] != 2'd0) begin
-        beats_left <= end_entry_beats[0];
+      end else if (end_take && front_beats != 2'd0) begin
+        beats_left <= front_beats;
       end else if (beat_valid && beat_ready) begin
         beats_left <= beats_left - 2'd1;
       end
@@ -176,22 +205,43 @@ module flc_closer
     end
   end
 
-  always_ff @(posedge clk) begin
-    pick_slot <= win_slot;
-    if (picked) begin
-      word            <= close_chain;
-      word_identifier <= 10'(pick_slot) * 10'(LANES) + pick_lane;
-    end
-  end
+  logic word_clk;
+  logic record_enable;
+  logic record_clk;
 
   always_ff @(posedge clk) begin
+    pick_slot <= win_slot;
+  end
+
+  flc_clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (picked),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word            <= close_chain;
+    word_identifier <= 10'(pick_slot) * 10'(LANES) + pick_lane;
+  end
+
+  assign record_enable = word_move | (end_take & (front_beats != 2'd0));
+
+  flc_clock_gate u_record_clock_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (word_move) begin
       first_beat <= {REC_FLASH, word[65:64], 2'd0, word[31:24], word[63:48], word[47:32],
                      6'd0, word_identifier};
       last_beat  <= {40'd0, word[23:0]};
-    end else if (end_take && end_entry_beats[0] != 2'd0) begin
-      first_beat <= end_entry_data[0][63:0];
-      last_beat  <= (end_entry_beats[0] == 2'd1) ? end_entry_data[0][63:0] : end_entry_data[0][127:64];
+    end else begin
+      first_beat <= front_data[63:0];
+      last_beat  <= (front_beats == 2'd1) ? front_data[63:0] : front_data[127:64];
     end
   end
 

@@ -6,6 +6,7 @@ module flc_divider (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [31:0] dividend,
@@ -61,12 +62,29 @@ module flc_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
+      zero  <= divisor == 32'd0;
+      limit <= {10'd0, dividend[31:10]} >= divisor;
+    end
+  end
+
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = start | busy;
+
+  flc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (start) begin
       remainder  <= {10'd0, dividend[31:10]};
       low_bits   <= {dividend[9:0], 4'd0};
       quotient_q <= '0;
-      zero       <= divisor == 32'd0;
-      limit      <= {10'd0, dividend[31:10]} >= divisor;
-    end else if (busy) begin
+    end else begin
       remainder  <= take ? difference[31:0] : trial[31:0];
       low_bits   <= {low_bits[12:0], 1'b0};
       quotient_q <= {quotient_q[12:0], take};

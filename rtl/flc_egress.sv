@@ -5,6 +5,7 @@
 module flc_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   output logic        beat_ready,
@@ -41,11 +42,28 @@ module flc_egress (
   assign beat_ready = (count_q != 3'(DEPTH)) & ~pending_q;
   assign push       = beat_valid & beat_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[write_pointer_q] <= beat_data;
-      queue_last[write_pointer_q] <= beat_last;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [63:0] data;
+    logic        last;
+
+    assign entry_enable = push & (write_pointer_q == 2'(i));
+
+    flc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= beat_data;
+      last <= beat_last;
     end
+
+    assign queue_data[i] = data;
+    assign queue_last[i] = last;
   end
 
   always_comb begin

@@ -8,6 +8,7 @@ module flc_finalizer
   input  logic          clk,
   input  logic          rst_n,
   input  logic          restart,
+  input  logic          scan_en,
 
   input  logic          frame_valid,
   output logic          frame_ready,
@@ -125,11 +126,33 @@ module flc_finalizer
   always_ff @(posedge clk) begin
     parent_label_1 <= prefetch_label;
     parent_label_2 <= parent_label_1;
-    if (parent_push) begin
-      parent_fifo_label[parent_write]  <= parent_label_2;
-      parent_fifo_parent[parent_write] <= parent_rdata[7:0];
-      parent_fifo_root[parent_write]   <= parent_rdata[7:0] == parent_label_2;
+  end
+
+  for (genvar i = 0; i < PARENT_DEPTH; i++) begin : g_parent
+    logic       entry_enable;
+    logic       entry_clk;
+    logic [7:0] label;
+    logic [7:0] parent;
+    logic       root;
+
+    assign entry_enable = parent_push & (parent_write == 2'(i));
+
+    flc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      label  <= parent_label_2;
+      parent <= parent_rdata[7:0];
+      root   <= parent_rdata[7:0] == parent_label_2;
     end
+
+    assign parent_fifo_label[i]  = label;
+    assign parent_fifo_parent[i] = parent;
+    assign parent_fifo_root[i]   = root;
   end
 
   // ----------------------------------------------------------------
@@ -250,16 +273,40 @@ module flc_finalizer
   assign read_data       = fold_hit ? fold_data : sums_rdata;
   assign queue_push_root = tag_2 == TAG_ROOT;
 
+  logic child_enable;
+  logic fold_enable;
+  logic child_clk;
+  logic fold_clk;
+
+  assign child_enable = tag_2 == TAG_CHILD;
+  assign fold_enable  = tag_2 == TAG_PARENT;
+
   always_ff @(posedge clk) begin
     tag_addr_1 <= sums_addr;
     tag_addr_2 <= tag_addr_1;
-    if (tag_2 == TAG_CHILD) begin
-      child_data <= read_data;
-    end
-    if (tag_2 == TAG_PARENT) begin
-      fold_addr <= tag_addr_2;
-      fold_data <= fold(child_data, read_data);
-    end
+  end
+
+  flc_clock_gate u_child_clock_gate (
+    .clk         (clk),
+    .enable      (child_enable),
+    .test_enable (scan_en),
+    .gated_clk   (child_clk)
+  );
+
+  flc_clock_gate u_fold_clock_gate (
+    .clk         (clk),
+    .enable      (fold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge child_clk) begin
+    child_data <= read_data;
+  end
+
+  always_ff @(posedge fold_clk) begin
+    fold_addr <= tag_addr_2;
+    fold_data <= fold(child_data, read_data);
   end
 
   // ----------------------------------------------------------------
@@ -307,10 +354,17 @@ module flc_finalizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      walk_frame <= frame_item.frame;
-    end
+  logic frame_clk;
+
+  flc_clock_gate u_frame_clock_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    walk_frame <= frame_item.frame;
   end
 
   // ----------------------------------------------------------------
@@ -367,13 +421,34 @@ module flc_finalizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_kind[queue_write]  <= queue_kind_in;
-      queue_data[queue_write]  <= queue_data_in;
-      queue_sweep[queue_write] <= queue_sweep_in;
-      queue_frame[queue_write] <= queue_frame_in;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic         entry_enable;
+    logic         entry_clk;
+    logic [1:0]   kind;
+    logic [127:0] data;
+    logic         sweep;
+    logic [15:0]  frame;
+
+    assign entry_enable = queue_push & (queue_write == 1'(i));
+
+    flc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind  <= queue_kind_in;
+      data  <= queue_data_in;
+      sweep <= queue_sweep_in;
+      frame <= queue_frame_in;
     end
+
+    assign queue_kind[i]  = kind;
+    assign queue_data[i]  = data;
+    assign queue_sweep[i] = sweep;
+    assign queue_frame[i] = frame;
   end
 
   // ----------------------------------------------------------------
@@ -428,6 +503,7 @@ module flc_finalizer
     .clk      (clk),
     .rst_n    (rst_n),
     .restart  (restart),
+    .scan_en  (scan_en),
     .start    (divide_start),
     .dividend (head_data[ROW_LSB +: 32]),
     .divisor  (head_data[INTENSITY_LSB +: 32]),
@@ -439,6 +515,7 @@ module flc_finalizer
     .clk      (clk),
     .rst_n    (rst_n),
     .restart  (restart),
+    .scan_en  (scan_en),
     .start    (divide_start),
     .dividend (head_data[COLUMN_LSB +: 32]),
     .divisor  (head_data[INTENSITY_LSB +: 32]),
@@ -498,13 +575,34 @@ module flc_finalizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_kind[out_write]    <= head_kind;
-      out_sweep[out_write]   <= queue_sweep[queue_read];
-      out_frame[out_write]   <= queue_frame[queue_read];
-      out_payload[out_write] <= out_payload_in;
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [1:0]  kind;
+    logic        sweep;
+    logic [15:0] frame;
+    logic [63:0] payload;
+
+    assign entry_enable = out_push & (out_write == 1'(i));
+
+    flc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind    <= head_kind;
+      sweep   <= queue_sweep[queue_read];
+      frame   <= queue_frame[queue_read];
+      payload <= out_payload_in;
     end
+
+    assign out_kind[i]    = kind;
+    assign out_sweep[i]   = sweep;
+    assign out_frame[i]   = frame;
+    assign out_payload[i] = payload;
   end
 
   assign idle = ~walk_active & (queue_count == 2'd0) & ~divide_active & (out_count == 2'd0);

@@ -6,6 +6,7 @@ module flc_former (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 restart,
+  input  logic                 scan_en,
 
   input  logic                 item_valid,
   output logic                 item_ready,
@@ -172,6 +173,7 @@ module flc_former (
     .clk           (clk),
     .rst_n         (rst_n),
     .restart       (restart),
+    .scan_en       (scan_en),
     .token_valid   (token_out_valid),
     .token_ready   (token_out_ready),
     .token_data    (token_out_data),

@@ -9,6 +9,7 @@ module flc_former_accum #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    restart,
+  input  logic                    scan_en,
 
   input  logic                    token_valid,
   output logic                    token_ready,
@@ -288,7 +289,7 @@ module flc_former_accum #(
   end
 
   // ----------------------------------------------------------------
-  // Slot tags, ranks and sums
+  // Slot valid bits and ranks
   // ----------------------------------------------------------------
   // A new label starts from zero and never reads the macros. The slot
   // in the add stage is always the most recent one, so it is never the
@@ -328,15 +329,6 @@ module flc_former_accum #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_new) begin
-      slot_label_q[victim] <= p1_label;
-    end
-    if (fetch_flight_q[1]) begin
-      slot_label_q[fetch_slot_q] <= fetch_label_q;
-    end
-  end
-
   // ----------------------------------------------------------------
   // Add stage
   // ----------------------------------------------------------------
@@ -351,13 +343,48 @@ module flc_former_accum #(
                        sat_add(add_base[63:32],  {20'd0, p2_intensity_q}),
                        sat_add(add_base[31:0],   32'd1)};
 
-  always_ff @(posedge clk) begin
-    if (p2_valid_q) begin
-      slot_sums_q[p2_slot_q] <= add_result;
+  // ----------------------------------------------------------------
+  // Slot labels and sums
+  // ----------------------------------------------------------------
+  // A fetched word arriving for a slot wins over a label or sum written
+  // to it in the same cycle.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic         fill;
+    logic         label_enable;
+    logic         sums_enable;
+    logic         label_clk;
+    logic         sums_clk;
+    logic [8:0]   label;
+    logic [127:0] sums;
+
+    assign fill         = fetch_flight_q[1] & (fetch_slot_q == SW'(s));
+    assign label_enable = (take_new & (victim == SW'(s))) | fill;
+    assign sums_enable  = (p2_valid_q & (p2_slot_q == SW'(s))) | fill;
+
+    flc_clock_gate u_label_clock_gate (
+      .clk         (clk),
+      .enable      (label_enable),
+      .test_enable (scan_en),
+      .gated_clk   (label_clk)
+    );
+
+    flc_clock_gate u_sums_clock_gate (
+      .clk         (clk),
+      .enable      (sums_enable),
+      .test_enable (scan_en),
+      .gated_clk   (sums_clk)
+    );
+
+    always_ff @(posedge label_clk) begin
+      label <= fill ? fetch_label_q : p1_label;
     end
-    if (fetch_flight_q[1]) begin
-      slot_sums_q[fetch_slot_q] <= sums_dout;
+
+    always_ff @(posedge sums_clk) begin
+      sums <= fill ? sums_dout : add_result;
     end
+
+    assign slot_label_q[s] = label;
+    assign slot_sums_q[s]  = sums;
   end
 
   // ----------------------------------------------------------------

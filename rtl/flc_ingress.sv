@@ -6,6 +6,7 @@ module flc_ingress (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            restart,
+  input  logic            scan_en,
 
   input  logic [63:0]     s_axis_tdata,
   input  logic            s_axis_tvalid,
@@ -64,10 +65,25 @@ module flc_ingress (
   logic [63:0] beat;
   logic        beat_present;
 
-  always_ff @(posedge clk) begin
-    if (pin_beat) begin
-      queue_data[write_pointer_q] <= pin_data_q;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [63:0] data;
+
+    assign entry_enable = pin_beat & (write_pointer_q == 2'(i));
+
+    flc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= pin_data_q;
     end
+
+    assign queue_data[i] = data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

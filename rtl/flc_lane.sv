@@ -8,6 +8,7 @@ module flc_lane
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        scan_en,
 
   // scan control, broadcast
   input  logic        read_en,
@@ -204,14 +205,26 @@ module flc_lane
   end
 
   logic [15:0] match_first;
+  logic        match_enable;
+  logic        match_clk;
+
+  assign match_enable = consume & take_match;
+
+  flc_clock_gate u_match_clock_gate (
+    .clk         (clk),
+    .enable      (match_enable),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    match_age   <= stage_age;
+    match_slot  <= consume_slot;
+    match_first <= stage_first;
+    match_count <= stage_count;
+  end
 
   always_ff @(posedge clk) begin
-    if (consume && take_match) begin
-      match_age   <= stage_age;
-      match_slot  <= consume_slot;
-      match_first <= stage_first;
-      match_count <= stage_count;
-    end
     if (consume && take_free) begin
       free_slot <= consume_slot;
     end
@@ -224,17 +237,31 @@ module flc_lane
   // ----------------------------------------------------------------
   // Frame, row and column of the word come straight from the scan
   // registers, which hold until the cycle after the write.
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = write_join | write_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= 1'b0;
     end else if (restart) begin
       write_en <= 1'b0;
     end else begin
-      write_en <= write_join | write_open;
+      write_en <= write_enable;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slot, first frame and count are read only in the write cycle,
+  // so they load with the decision alone.
+  flc_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_join) begin
       write_slot  <= match_slot;
       write_first <= match_first;
@@ -312,17 +339,47 @@ module flc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (capture && load == 2'(i)) begin
-        entry_word[i] <= read_word;
-      end
-      if (push && tail == 2'(i)) begin
-        entry_reason[i] <= stage_reason;
-        entry_slot[i]   <= consume_slot;
-        entry_epoch[i]  <= scan_epoch;
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        word_enable;
+    logic        tag_enable;
+    logic        word_clk;
+    logic        tag_clk;
+    logic [63:0] word;
+    logic [1:0]  reason;
+    logic [5:0]  slot;
+    logic        epoch;
+
+    assign word_enable = capture & (load == 2'(i));
+    assign tag_enable  = push & (tail == 2'(i));
+
+    flc_clock_gate u_word_clock_gate (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    flc_clock_gate u_tag_clock_gate (
+      .clk         (clk),
+      .enable      (tag_enable),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= read_word;
     end
+
+    always_ff @(posedge tag_clk) begin
+      reason <= stage_reason;
+      slot   <= consume_slot;
+      epoch  <= scan_epoch;
+    end
+
+    assign entry_word[i]   = word;
+    assign entry_reason[i] = reason;
+    assign entry_slot[i]   = slot;
+    assign entry_epoch[i]  = epoch;
   end
 
   // A close is shown to the closer in the cycle it is pushed, so an

@@ -10,6 +10,7 @@ module flc_matcher
   input  logic              clk,
   input  logic              rst_n,
   input  logic              restart,
+  input  logic              scan_en,
 
   input  logic              group_valid,
   output logic              group_ready,
@@ -121,15 +122,22 @@ module flc_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_scan) begin
-      scan_frame     <= group_item.frame;
-      scan_count     <= group_item.count;
-      scan_row       <= group_item.row;
-      scan_column    <= group_item.column;
-      scan_saturated <= group_item.saturated;
-      scan_zero      <= group_item.zero_weight;
-    end
+  logic parameter_clk;
+
+  flc_clock_gate u_parameter_clock_gate (
+    .clk         (clk),
+    .enable      (start_scan),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    scan_frame     <= group_item.frame;
+    scan_count     <= group_item.count;
+    scan_row       <= group_item.row;
+    scan_column    <= group_item.column;
+    scan_saturated <= group_item.saturated;
+    scan_zero      <= group_item.zero_weight;
   end
 
   // Bounds are formed one cycle after the start, well before the
@@ -243,6 +251,7 @@ module flc_matcher
       .clk             (clk),
       .rst_n           (rst_n),
       .restart         (restart),
+      .scan_en         (scan_en),
       .read_en         (read_en),
       .read_slot       (read_slot),
       .hold            (hold),
@@ -408,6 +417,7 @@ module flc_matcher
     .clk         (clk),
     .rst_n       (rst_n),
     .restart     (restart),
+    .scan_en     (scan_en),
     .head_valid  (head_valid),
     .head_epoch  (head_epoch),
     .head_slot   (head_slot),
@@ -437,13 +447,30 @@ module flc_matcher
   assign take_record = take_item & (group_item.kind == RECORD_ITEM);
   assign take_any    = take_item | start_close_all;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ----------------------------------------------------------------
+  // Configuration register
+  // ----------------------------------------------------------------
+  logic config_enable;
+  logic config_clk;
+
+  // The gate stays open during reset, so the configuration takes its
+  // reset values even when rst_n is low from power-up and never falls.
+  assign config_enable = (take_record & (group_item.record[63:60] == REC_ANSWER)) | ~rst_n;
+
+  flc_clock_gate u_config_clock_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_q.space_window <= RESET_SPACE_WINDOW;
       config_q.time_window  <= RESET_TIME_WINDOW;
       config_q.timeout      <= RESET_TIMEOUT;
       config_q.max_duration <= RESET_MAX_DURATION;
-    end else if (take_record && group_item.record[63:60] == REC_ANSWER) begin
+    end else begin
       config_q.max_duration <= group_item.record[47:32];
       config_q.timeout      <= group_item.record[31:24];
       config_q.time_window  <= group_item.record[23:16];

@@ -108,3 +108,4 @@ reset-check:
 	    grep -q '^RESET CHECK PASS' build/sim/reset_check.log && [ $$status -eq 0 ]
 
 include tools/power.mk
+include tools/bist.mk

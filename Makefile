@@ -40,7 +40,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-signoff: synth finish check-floorplan check-clock check-hold check-scan scan-shift reset-check ir-peak
+signoff: synth finish check-floorplan check-clock check-hold check-scan scan-shift reset-check ir-peak bist-map
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================
@@ -61,3 +61,4 @@ help:
 	@echo "make finish      clock tree, routing and GDS in build/layout/"
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
 	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"
+	@echo "make bist-map    BIST fail bit of each macro, corrupted alone, on the final netlist"

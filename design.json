@@ -49,7 +49,7 @@
       "+test=resets +seed=3",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +bist_corrupt=u_sums_high",
+      "+test=bist_sweep +bist_sweep=u_label_a_even,u_label_a_odd,u_label_b_even,u_label_b_odd,u_parent,u_sums_low,u_sums_high,g_lane[0],g_lane[1],g_lane[2],g_lane[3],g_lane[4],g_lane[5]",
       "+test=bist_fault +bist_corrupt=u_macro"
     ]
   },

@@ -1571,6 +1571,33 @@ module newent_flc_tb;
     check(restart_count == restarts_before, "no restart record after rst_n following a completed run");
   endtask
 
+  // Fail bits of each corrupted instance name, in the macro order of
+  // BIST_STATUS
+  function automatic logic [14:0] corrupt_fails(input string target);
+    case (target)
+      "u_label_a_even": return 15'h0001;
+      "u_label_a_odd":  return 15'h0002;
+      "u_label_b_even": return 15'h0004;
+      "u_label_b_odd":  return 15'h0008;
+      "u_parent":       return 15'h0010;
+      "u_sums_low":     return 15'h0020;
+      "u_sums_high":    return 15'h0040;
+      "g_lane[0]":      return 15'h0080;
+      "g_lane[1]":      return 15'h0100;
+      "g_lane[2]":      return 15'h0200;
+      "g_lane[3]":      return 15'h0400;
+      "g_lane[4]":      return 15'h0800;
+      "g_lane[5]":      return 15'h1000;
+      "u_macro":        return 15'h1FFF;
+      default:          fail($sformatf("no fail bits known for corrupted macro %s", target));
+    endcase
+    return '0;
+  endfunction
+
+  function automatic logic [64:0] restart_beat(input logic [14:0] fails);
+    return {1'b1, 4'h5, 44'd0, fails != 0, fails};
+  endfunction
+
   task automatic test_bist_fault();
     logic [STATUS_BITS-1:0] status;
     string                  target;
@@ -1578,16 +1605,9 @@ module newent_flc_tb;
 
     if (!$value$plusargs("bist_corrupt=%s", target))
       fail("bist_fault needs +bist_corrupt=NAME");
+    fails = corrupt_fails(target);
 
-    // Fail bits of each corrupted instance name
-    fails = '0;
-    case (target)
-      "u_sums_high": fails = 15'h0040;
-      "u_macro":     fails = 15'h1FFF;
-      default:       fail($sformatf("bist_fault: no fail bits known for +bist_corrupt=%s", target));
-    endcase
-
-    restart_value = {1'b1, 4'h5, 44'd0, 1'b1, fails};
+    restart_value = restart_beat(fails);
     expect_beats('{restart_value}, "bist fault");
     restart_count = 0;
     bist_may_run  = 1'b1;
@@ -1596,6 +1616,53 @@ module newent_flc_tb;
     check_status_done(status, fails, $sformatf("with %s corrupted", target));
     wait_output_done(1000);
     check(restart_count == 1, $sformatf("bist fault: restart record %016h, fail bits %04h", restart_value[63:0], fails));
+  endtask
+
+  // One BIST run for each name of +bist_sweep, with the SRAM models
+  // corrupting only the macros of that name during that run
+  task automatic test_bist_sweep();
+    logic [STATUS_BITS-1:0] status;
+    string                  list;
+    string                  targets [$];
+    logic [14:0]            fails [$];
+    logic [64:0]            records [];
+    logic [14:0]            named;
+    int                     first;
+
+    if (!$value$plusargs("bist_sweep=%s", list))
+      fail("bist_sweep needs +bist_sweep=NAME,NAME,...");
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        targets.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+
+    records = new[targets.size()];
+    named   = '0;
+    foreach (targets[i]) begin
+      fails.push_back(corrupt_fails(targets[i]));
+      records[i] = restart_beat(fails[i]);
+      if ((named & fails[i]) != 0)
+        fail($sformatf("bist sweep: %s names a macro already in the sweep", targets[i]));
+      named |= fails[i];
+    end
+
+    expect_beats(records, "bist sweep");
+    restart_count = 0;
+    bist_may_run  = 1'b1;
+    foreach (targets[i]) begin
+      request_bist();
+      if (i > 0)
+        poll_status(STATE_DONE, 1'b0, 20, status);
+      poll_status(STATE_DONE, 1'b1, DONE_POLLS, status);
+      check_status_done(status, fails[i], $sformatf("with %s alone corrupted", targets[i]));
+    end
+    wait_output_done(1000);
+    check(restart_count == targets.size(),
+          $sformatf("bist sweep: %0d restart records, each with its own fail bit", restart_count));
+    note($sformatf("bist sweep: fail bits %04h named one at a time", named));
   endtask
 
   // ----------------------------------------------------------------
@@ -1854,6 +1921,7 @@ module newent_flc_tb;
       "tap":          test_tap();
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();
+      "bist_sweep":   test_bist_sweep();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     note($sformatf("%0d checks passed", checks_passed));

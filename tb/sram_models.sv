@@ -20,6 +20,7 @@ module tb_sram_store #(
   input  logic [DATA_BITS-1:0] a_din,
   input  logic [DATA_BITS-1:0] a_bm,
   output logic [DATA_BITS-1:0] a_dout,
+  input  logic                 bist_en,
   input  logic                 b_clk,
   input  logic                 b_men,
   input  logic                 b_wen,
@@ -38,6 +39,14 @@ module tb_sram_store #(
   /* verilator lint_on MULTIDRIVEN */
 
   logic [DATA_BITS-1:0] stuck;
+  logic [DATA_BITS-1:0] sweep_stuck;
+  logic [DATA_BITS-1:0] fault;
+  string                path;
+  string                sweep [$];
+  int                   sweep_runs;
+  logic                 sweep_in_run;
+
+  assign fault = stuck | sweep_stuck;
 
   // ----------------------------------------------------------------
   // Fault injection by instance path
@@ -55,15 +64,50 @@ module tb_sram_store #(
 
   initial begin
     string target;
-    string path;
+    string list;
+    int    first;
 
-    stuck = '0;
+    stuck        = '0;
+    sweep_stuck  = '0;
+    sweep_runs   = 0;
+    sweep_in_run = 1'b0;
     path = $sformatf("%m");
     if ($value$plusargs("bist_corrupt=%s", target)) begin
       if (path_contains(path, target)) begin
         stuck = DATA_BITS'(1);
         $display("sram model: bit 0 stuck at 1 in %s", path);
       end
+    end
+
+    // Names of the sweep, separated by commas
+    if ($value$plusargs("bist_sweep=%s", list)) begin
+      first = 0;
+      for (int index = 0; index <= list.len(); index++) begin
+        if (index == list.len() || list[index] == ",") begin
+          sweep.push_back(list.substr(first, index - 1));
+          first = index + 1;
+        end
+      end
+    end
+  end
+
+  // BIST run k of a sweep sticks bit 0 at 1 only in the macros whose path
+  // holds name k, and leaves every macro good from the end of that run.
+  // The run starts at the first clock edge that sees the BIST enable.
+  always @(posedge a_clk) begin
+    if (sweep.size() > 0) begin
+      if (bist_en && !sweep_in_run) begin
+        if (sweep_runs < sweep.size() && path_contains(path, sweep[sweep_runs])) begin
+          sweep_stuck <= DATA_BITS'(1);
+          $display("sram model: bit 0 stuck at 1 in %s for BIST run %0d", path, sweep_runs + 1);
+        end else begin
+          sweep_stuck <= '0;
+        end
+        sweep_runs <= sweep_runs + 1;
+      end else if (!bist_en) begin
+        sweep_stuck <= '0;
+      end
+      sweep_in_run <= bist_en;
     end
   end
 
@@ -81,9 +125,9 @@ module tb_sram_store #(
     if (a_men && a_wen) begin
       words[a_addr] <= merge(words[a_addr], a_din, a_bm);
       if (a_ren)
-        a_dout <= merge(words[a_addr], a_din, a_bm) | stuck;
+        a_dout <= merge(words[a_addr], a_din, a_bm) | fault;
     end else if (a_men && a_ren) begin
-      a_dout <= words[a_addr] | stuck;
+      a_dout <= words[a_addr] | fault;
     end
   end
 
@@ -95,9 +139,9 @@ module tb_sram_store #(
     if (b_men && b_wen) begin
       words[b_addr] <= merge(words[b_addr], b_din, b_bm);
       if (b_ren)
-        b_dout <= merge(words[b_addr], b_din, b_bm) | stuck;
+        b_dout <= merge(words[b_addr], b_din, b_bm) | fault;
     end else if (b_men && b_ren) begin
-      b_dout <= words[b_addr] | stuck;
+      b_dout <= words[b_addr] | fault;
     end
   end
 
@@ -210,22 +254,23 @@ module tb_sram_1p #(
   );
 
   tb_sram_store #(.ADDR_BITS(ADDR_BITS), .DATA_BITS(DATA_BITS)) u_store (
-    .a_clk  (clk),
-    .a_men  (men),
-    .a_wen  (wen),
-    .a_ren  (ren),
-    .a_addr (addr),
-    .a_din  (din),
-    .a_bm   (bm),
-    .a_dout (A_DOUT),
-    .b_clk  (1'b0),
-    .b_men  (1'b0),
-    .b_wen  (1'b0),
-    .b_ren  (1'b0),
-    .b_addr ('0),
-    .b_din  ('0),
-    .b_bm   ('0),
-    .b_dout (unused_dout)
+    .a_clk   (clk),
+    .a_men   (men),
+    .a_wen   (wen),
+    .a_ren   (ren),
+    .a_addr  (addr),
+    .a_din   (din),
+    .a_bm    (bm),
+    .a_dout  (A_DOUT),
+    .bist_en (A_BIST_EN),
+    .b_clk   (1'b0),
+    .b_men   (1'b0),
+    .b_wen   (1'b0),
+    .b_ren   (1'b0),
+    .b_addr  ('0),
+    .b_din   ('0),
+    .b_bm    ('0),
+    .b_dout  (unused_dout)
   );
 
 endmodule
@@ -412,22 +457,23 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   );
 
   tb_sram_store #(.ADDR_BITS(9), .DATA_BITS(16)) u_store (
-    .a_clk  (a_clk),
-    .a_men  (a_men),
-    .a_wen  (a_wen),
-    .a_ren  (a_ren),
-    .a_addr (a_addr),
-    .a_din  (a_din),
-    .a_bm   (a_bm),
-    .a_dout (A_DOUT),
-    .b_clk  (b_clk),
-    .b_men  (b_men),
-    .b_wen  (b_wen),
-    .b_ren  (b_ren),
-    .b_addr (b_addr),
-    .b_din  (b_din),
-    .b_bm   (b_bm),
-    .b_dout (B_DOUT)
+    .a_clk   (a_clk),
+    .a_men   (a_men),
+    .a_wen   (a_wen),
+    .a_ren   (a_ren),
+    .a_addr  (a_addr),
+    .a_din   (a_din),
+    .a_bm    (a_bm),
+    .a_dout  (A_DOUT),
+    .bist_en (A_BIST_EN | B_BIST_EN),
+    .b_clk   (b_clk),
+    .b_men   (b_men),
+    .b_wen   (b_wen),
+    .b_ren   (b_ren),
+    .b_addr  (b_addr),
+    .b_din   (b_din),
+    .b_bm    (b_bm),
+    .b_dout  (B_DOUT)
   );
 
 endmodule

@@ -9,6 +9,7 @@ CLOCK_MODES     ?= func bist shift capture
 CLOCK_CORNERS   ?= slow fast
 CLOCK_DEF       ?= $(LAYOUT_DIR)/route.def
 HOLD_DEF        ?= $(LAYOUT_DIR)/route.def
+CLASSES_DEF     ?= $(LAYOUT_DIR)/final.def
 KLAYOUT         ?= klayout
 KIT_LEFS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef
@@ -64,10 +65,10 @@ $(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def
 # ==================================================================
 # Own checks
 # ==================================================================
-# Clock insertion delay and skew in every mode and corner, and the
-# share of hold cells, on the routed layout unless CLOCK_DEF and
-# HOLD_DEF name another.
-.PHONY: check-clock check-hold
+# Clock insertion delay and skew in every mode and corner, the share
+# of hold cells and the cells by class, on the routed layout unless
+# CLOCK_DEF, HOLD_DEF and CLASSES_DEF name another.
+.PHONY: check-clock check-hold cell-classes
 
 CLOCK_REPORTS    = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
                    $(LAYOUT_DIR)/clock_$(mode)_$(corner).rpt))
@@ -82,6 +83,9 @@ $(LAYOUT_DIR)/clock_%.rpt: scripts/clock_report.tcl $(CLOCK_DEF)
 
 check-hold: $(HOLD_DEF)
 	python3 scripts/hold_share.py $(HOLD_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
+
+cell-classes: $(CLASSES_DEF)
+	python3 scripts/cell_classes.py $(CLASSES_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
 
 # ==================================================================
 # Hand-off views

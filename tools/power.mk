@@ -53,8 +53,8 @@ ir-peak-bist: $(IR_PEAK_NETLIST) tb/bist_power_tb.sv tb/sram_models.sv
 # ==================================================================
 # Sustained workload
 # ==================================================================
-# The bench's workload run, from the first input beat to the last
-# output beat at the ports.
+# The bench's workload run, from the first to the last event beat
+# before the measurement mark, as the bench measures cycles per event.
 ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv tb/sram_models.sv
 	rm -rf $(WORKLOAD_POWER_DIR)
 	mkdir -p $(WORKLOAD_POWER_DIR)
@@ -64,11 +64,11 @@ ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv
 	    > $(WORKLOAD_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(workload window|FIGURE|BENCH)' $(WORKLOAD_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
-	window=$$(sed -n 's/^workload window: \([0-9]*\) ps to .*, \([0-9]*\) output beats$$/\1 \2/p' \
+	window=$$(sed -n 's/^workload window: \([0-9]*\) ps to .*, \([0-9]*\) event beats$$/\1 \2/p' \
 	    $(WORKLOAD_POWER_DIR)/check.log); \
 	    if [ -z "$$window" ]; then echo "ir-peak: no window in the workload check run"; exit 1; fi; \
 	    set -- $$window; \
-	    $(POWER_SIM) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_beats=$$2 \
+	    $(POWER_SIM) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_events=$$2 \
 	    --activity $(WORKLOAD_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
 	    --activity-from $$1 > $(WORKLOAD_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi

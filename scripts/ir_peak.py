@@ -29,7 +29,8 @@ TOTAL_LINE      = re.compile(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+100\.0%$", re.
 RAIL_LINE       = re.compile(r"^Rail (\w+): (\d+) taps", re.M)
 NET_LINE        = re.compile(r"^Net\s*:\s*(\w+)$", re.M)
 DROP_LINE       = re.compile(r"^Worstcase IR drop\s*:\s*(\S+) V$", re.M)
-MATCHED_LINE    = re.compile(r"check ok: workload: all (\d+) output beats matched$", re.M)
+EVENTS_LINE     = re.compile(r"check ok: workload: (\d+) event beats before the mark$", re.M)
+FIGURE_LINE     = re.compile(r"^FIGURE (workload_start_ns|workload_end_ns) ([\d.]+)$", re.M)
 
 
 # ==================================================================
@@ -52,10 +53,9 @@ class Run:
 BIST = Run("BIST", "all macros, running to done", "bist_power_tb/dut",
            r"^bist window: (\d+) ps to (\d+) ps, (\d+) clk cycles$",
            "BIST PASS", "BIST STOPPED AT DONE", "BIST failed")
-WORKLOAD = Run("workload", "first input to last output beat", "workload_power_tb/bench/dut",
-               r"^workload window: (\d+) ps to (\d+) ps, (\d+) clk cycles, (\d+) input beats, "
-               r"(\d+) output beats$",
-               "BENCH PASS", "WORKLOAD STOPPED AT LAST BEAT", "BENCH FAIL")
+WORKLOAD = Run("workload", "first to last event before mark", "workload_power_tb/bench/dut",
+               r"^workload window: (\d+) ps to (\d+) ps, (\d+) clk cycles, (\d+) event beats$",
+               "BENCH PASS", "WORKLOAD STOPPED AT LAST EVENT", "BENCH FAIL")
 
 
 class CheckError(Exception):
@@ -90,10 +90,20 @@ def check_windows(run, folder):
     if read_window(run, os.path.join(folder, "activity.log"), run.stopped)[0] != window:
         raise CheckError("the recorded %s run's window differs from its check run's" % run.name)
     if run is WORKLOAD:
-        matched = MATCHED_LINE.findall(text)
-        if len(matched) != 1 or int(matched[0]) != window[4]:
-            raise CheckError("the bench matched %s output beats, the window holds %d"
-                             % (" and ".join(matched) or "no", window[4]))
+        counted = EVENTS_LINE.findall(text)
+        if len(counted) != 1 or int(counted[0]) != window[3]:
+            raise CheckError("the bench counted %s event beats, the window holds %d"
+                             % (" and ".join(counted) or "no", window[3]))
+
+        # The bench's own window figures, which the sign-off power run
+        # takes, must bound the same stretch to the picosecond.
+        figures = dict(FIGURE_LINE.findall(text))
+        for name, edge in (("workload_start_ns", window[0]), ("workload_end_ns", window[1])):
+            if name not in figures:
+                raise CheckError("%s has no FIGURE %s" % (folder, name))
+            if abs(round(float(figures[name]) * 1000.0) - edge) > 1:
+                raise CheckError("FIGURE %s %s differs from the window edge at %d ps"
+                                 % (name, figures[name], edge))
     return window
 
 

@@ -160,6 +160,8 @@ module newent_flc_tb;
   bit          mark_passed         = 1'b0;
   longint      event_first_cycle   = 0;
   longint      event_last_cycle    = 0;
+  realtime     event_first_ns      = 0.0;
+  realtime     event_last_ns       = 0.0;
   longint      event_count         = 0;
   bit          previous_was_event  = 1'b0;
   longint      previous_event_cycle = 0;
@@ -439,9 +441,12 @@ module newent_flc_tb;
           previous_was_event   = s_axis_tdata[63:62] == 2'b00;
           previous_event_cycle = cycle;
           if (s_axis_tdata[63:62] == 2'b00 && !mark_passed) begin
-            if (event_count == 0)
+            if (event_count == 0) begin
               event_first_cycle = cycle;
+              event_first_ns    = $realtime;
+            end
             event_last_cycle = cycle;
+            event_last_ns    = $realtime;
             event_count++;
           end
           in_next++;
@@ -673,6 +678,8 @@ module newent_flc_tb;
     previous_was_event = 1'b0;
     event_first_cycle = 0;
     event_last_cycle  = 0;
+    event_first_ns    = 0.0;
+    event_last_ns     = 0.0;
     group_count       = 0;
     group_first_cycle = 0;
     group_last_cycle  = 0;
@@ -1132,6 +1139,8 @@ module newent_flc_tb;
     if (!failed) begin
       $display("FIGURE cycles_per_event %0.3f", per_event);
       $display("FIGURE cycles_per_group %0.3f", per_group);
+      $display("FIGURE workload_start_ns %0.3f", event_first_ns);
+      $display("FIGURE workload_end_ns %0.3f", event_last_ns);
     end
     check(event_count >= 2, $sformatf("workload: %0d event beats before the mark", event_count));
     check(mark_passed, "workload: measurement mark reached");

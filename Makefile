@@ -40,7 +40,8 @@ early: $(LAYOUT_DIR)/detail_place.def
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-signoff: synth finish check-floorplan check-clock check-hold check-scan scan-shift reset-check ir-peak bist-map
+signoff: synth finish check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift reset-check \
+         ir-peak bist-map cell-classes
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================

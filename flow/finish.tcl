@@ -2,7 +2,7 @@
 # finish.tcl    Final database, DEF and netlist
 # ------------------------------------------------------------------
 
-set from_stage route
+set from_stage eco
 source [file join [file dirname [info script]] design.tcl]
 
 save_stage final

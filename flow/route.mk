@@ -7,8 +7,8 @@
 # ==================================================================
 CLOCK_MODES     ?= func bist shift capture
 CLOCK_CORNERS   ?= slow fast
-CLOCK_DEF       ?= $(LAYOUT_DIR)/route.def
-HOLD_DEF        ?= $(LAYOUT_DIR)/route.def
+CLOCK_DEF       ?= $(LAYOUT_DIR)/final.def
+HOLD_DEF        ?= $(LAYOUT_DIR)/final.def
 CLASSES_DEF     ?= $(LAYOUT_DIR)/final.def
 KLAYOUT         ?= klayout
 KIT_LEFS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -30,13 +30,15 @@ endef
 # ==================================================================
 # Stages
 # ==================================================================
-.PHONY: cts global-route route finish
+.PHONY: cts global-route route eco finish
 
 cts: $(LAYOUT_DIR)/cts.odb
 
 global-route: $(LAYOUT_DIR)/global_route.odb
 
 route: $(LAYOUT_DIR)/route.odb
+
+eco: $(LAYOUT_DIR)/eco.odb
 
 finish: $(LAYOUT_DIR)/final.gds
 
@@ -54,7 +56,13 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/global_ro
 	$(call route_stage,flow/route.tcl,route)
 	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/route.log
 
-$(LAYOUT_DIR)/final.def: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+# Timing repair on the routed layout in every mode and corner. The
+# stage fails after saving when the router leaves a violation.
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+	$(call route_stage,flow/eco.tcl,eco)
+	grep -E '^(Before ECO|After ECO|ECO: |ECO [a-z ]+: [0-9]+ |ECO run time)' $(LAYOUT_DIR)/eco.log
+
+$(LAYOUT_DIR)/final.def: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
 	$(call route_stage,flow/finish.tcl,finish)
 
 $(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def

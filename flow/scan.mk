@@ -13,7 +13,7 @@ LAYOUT_VERILOG  ?= $(LAYOUT_DIR)/detail_place.v
 # ==================================================================
 # Chains
 # ==================================================================
-.PHONY: scan-chains check-scan layout-netlist
+.PHONY: scan-chains check-scan check-scan-routed layout-netlist
 
 scan-chains: $(SCAN_CHAINS)
 
@@ -22,6 +22,12 @@ $(SCAN_CHAINS): scripts/scan_chains.py $(LAYOUT_DIR)/detail_place.odb
 
 check-scan: $(SCAN_CHAINS)
 	python3 scripts/check_scan.py $(SCAN_CHAINS)
+
+# The routed layout again, where each flop's branch is the one its clock
+# passes in the built tree, and the ECO's cells are in.
+check-scan-routed: scripts/scan_chains.py $(LAYOUT_DIR)/final.def
+	python3 scripts/scan_chains.py $(LAYOUT_DIR)/final.def --lef $(SCAN_LEF) -o $(LAYOUT_DIR)/scan_chains_routed.txt
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/scan_chains_routed.txt
 
 # ==================================================================
 # Placed netlist

@@ -172,3 +172,15 @@ set antenna_rounds    3
 set hold_rounds       3
 set route_hold_margin 0.05
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ==================================================================
+# Post-route ECO
+# ==================================================================
+set eco_modes         {func bist shift capture}
+set eco_setup_margin  $setup_margin
+# ECO_HOLD_MARGIN widens the hold margin of one run, to try the repair
+# on a layout that meets the normal one.
+set eco_hold_margin   [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $route_hold_margin}]
+# The routed wires are final, so only a net beyond its limit is repaired
+set eco_slew_margin   0
+set eco_cap_margin    0

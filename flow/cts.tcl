@@ -375,13 +375,17 @@ foreach quadrant [array names quadrant_mean] {
 }
 set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
 
-# Each gate or multiplexer moves to the tree net nearby whose arrival
-# leaves its registers level with the rest.
-set candidates $trunk_nets
+# Each gate or multiplexer moves to the net of its own quadrant's branch
+# whose arrival leaves its registers level with the rest. Trunk nets and
+# other quadrants are never taken, so the scan stitch's lockup latches,
+# placed by the quadrant of each gate, stay where the branches meet.
+foreach quadrant $quadrants {
+  set candidates($quadrant) [lsearch -all -inline -glob $trunk_nets clock_${quadrant}_*]
+}
 foreach name $tree_nets {
-  set net [$block findNet $name]
-  if {[string match clock_* $name]} {
-    set candidates [concat $candidates [lmap under [tree_nets_under $net] {$under getName}]]
+  if {[regexp {^clock_(sw|se|nw|ne)_} $name -> quadrant]} {
+    set net [$block findNet $name]
+    set candidates($quadrant) [concat $candidates($quadrant) [lmap under [tree_nets_under $net] {$under getName}]]
   }
 }
 foreach entry $passers {
@@ -389,8 +393,9 @@ foreach entry $passers {
   set behind [expr {[mean_arrival $leaves] - [late_arrival $iterm]}]
   set target [expr {$register_mean - $behind}]
   lassign [pin_point $iterm] x y
+  set quadrant [expr {$y < $middle_y ? "s" : "n"}][expr {$x < $middle_x ? "w" : "e"}]
   set best {}
-  foreach name [lsort -unique $candidates] {
+  foreach name [lsort -unique $candidates($quadrant)] {
     set loads 0
     foreach pin [[$block findNet $name] getITerms] {
       incr loads [$pin isInputSignal]
@@ -407,9 +412,13 @@ foreach entry $passers {
       set best_miss $miss
     }
   }
+  if {$best eq {}} {
+    error "no tap net with room in quadrant $quadrant for [[$iterm getInst] getName]"
+  }
   $iterm disconnect
   $iterm connect $best
-  puts [format "Clock tap: %s moved to %s, %.3f ns behind it" [[$iterm getInst] getName] [$best getName] $behind]
+  puts [format "Clock tap: %s in %s moved to %s, %.3f ns behind it" [[$iterm getInst] getName] $quadrant \
+    [$best getName] $behind]
 }
 estimate_parasitics -placement
 

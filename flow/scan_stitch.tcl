@@ -47,7 +47,9 @@ proc input_iterms {inst} {
 
 # A clock is traced back through buffers, inverters and clock gates to
 # a port or to the first cell with more than one clock input (a mux).
+# The gate nearest that root, if any, is left in traced_gate.
 proc clock_root {net} {
+  set ::traced_gate {}
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -59,6 +61,7 @@ proc clock_root {net} {
     set inst [$driver getInst]
     set gate [$inst findITerm GCLK]
     if {$gate ne "NULL" && [$gate isOutputSignal]} {
+      set ::traced_gate $inst
       set net [[$inst findITerm CLK] getNet]
       continue
     }
@@ -184,39 +187,37 @@ proc neighbour_list {id count} {
   return $nearest
 }
 
-# Open path through one group: nearest neighbour from a start point,
-# then 2-opt moves over the near neighbours of each point.
+# Open path through one group, from the flop nearest a start point,
+# along a spanning tree of the group, then shortened by 2-opt and or-opt
+# moves over the near neighbours of each point.
 proc group_path {ids start_x start_y {end ""}} {
   global x y used position neighbours path near fixed_end
-  fill_grid $ids
-  set x(start) $start_x
-  set y(start) $start_y
-  set limit [expr {[[[ord::get_db_block] getCoreArea] dx] / $::grid_cell + 2}]
-  array unset used
-  set path {}
-  set fixed_end [expr {$end ne "" && [llength $ids] > 2}]
-  set count [llength $ids]
-  if {$fixed_end} {
-    set used($end) 1
-    incr count -1
-  }
-  set current start
-  while {[llength $path] < $count} {
-    set current [nearest_free $current $limit]
-    if {$current eq ""} {
-      error "scan path lost its way after [llength $path] of $count flops"
-    }
-    set used($current) 1
-    lappend path $current
-  }
-  if {$fixed_end} {
-    lappend path $end
-  }
-
   fill_grid $ids
   array unset near
   foreach id $ids {
     set near($id) [neighbour_list $id $neighbours]
+  }
+
+  set x(start) $start_x
+  set y(start) $start_y
+  set limit [expr {[[[ord::get_db_block] getCoreArea] dx] / $::grid_cell + 2}]
+  array unset used
+  set fixed_end [expr {$end ne "" && [llength $ids] > 2}]
+  if {$fixed_end} {
+    set used($end) 1
+  } else {
+    set end {}
+  }
+  set first [nearest_free start $limit]
+  if {$first eq ""} {
+    error "scan path found no flop to start from"
+  }
+
+  fill_grid $ids
+  spanning_tree $ids
+  set path [tree_path $first $end]
+  if {[llength $path] != [llength $ids]} {
+    error "scan path holds [llength $path] of [llength $ids] flops"
   }
   set index 0
   foreach id $path {
@@ -230,6 +231,171 @@ proc group_path {ids start_x start_y {end ""}} {
   }
   long_hop_pass
   return $path
+}
+
+# Spanning tree of one group: the shortest near-neighbour edges that
+# join two pieces, then, while pieces are left apart, the shortest link
+# from the smallest piece to any other
+proc spanning_tree {ids} {
+  global near parent tree x y grid grid_cell
+  array unset parent
+  array unset tree
+  set edges {}
+  foreach id $ids {
+    set parent($id) $id
+    set tree($id) {}
+    foreach other $near($id) {
+      lappend edges [list [distance $id $other] $id $other]
+    }
+  }
+  set pieces [llength $ids]
+  foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge length a b
+    set root_a [root_of $a]
+    set root_b [root_of $b]
+    if {$root_a != $root_b} {
+      set parent($root_a) $root_b
+      lappend tree($a) $b
+      lappend tree($b) $a
+      incr pieces -1
+    }
+  }
+
+  set reach [expr {[[[ord::get_db_block] getCoreArea] dx] / $grid_cell + 2}]
+  while {$pieces > 1} {
+    array unset piece
+    foreach id $ids {
+      lappend piece([root_of $id]) $id
+    }
+    set smallest {}
+    foreach key [array names piece] {
+      if {$smallest eq "" || [llength $piece($key)] < [llength $piece($smallest)]} {
+        set smallest $key
+      }
+    }
+    set best {}
+    set best_length -1
+    foreach id $piece($smallest) {
+      set column [expr {$x($id) / $grid_cell}]
+      set row    [expr {$y($id) / $grid_cell}]
+      for {set radius 0} {$radius <= $reach} {incr radius} {
+        if {$best_length >= 0 && ($radius - 1) * $grid_cell > $best_length} {
+          break
+        }
+        foreach cell [ring_cells $column $row $radius] {
+          if {![info exists grid($cell)]} {
+            continue
+          }
+          foreach other $grid($cell) {
+            if {[root_of $other] == $smallest} {
+              continue
+            }
+            set length [distance $id $other]
+            if {$best_length < 0 || $length < $best_length} {
+              set best_length $length
+              set best [list $id $other]
+            }
+          }
+        }
+      }
+    }
+    lassign $best a b
+    set parent($smallest) [root_of $b]
+    lappend tree($a) $b
+    lappend tree($b) $a
+    incr pieces -1
+  }
+}
+
+# Path through the tree from start to end (or to anywhere near start).
+# The flops on the tree path between the two are passed in order; the
+# branch hanging from each is walked out and back, taking a flop on
+# the way out at even depths and on the way back at odd depths. No hop
+# then spans more than three tree edges.
+proc tree_path {start end} {
+  global tree
+  set spine [list $start]
+  if {$end ne "" && $end != $start} {
+    set from($start) {}
+    set queue [list $start]
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+      set node [lindex $queue $i]
+      foreach other $tree($node) {
+        if {![info exists from($other)]} {
+          set from($other) $node
+          lappend queue $other
+        }
+      }
+    }
+    set spine {}
+    for {set node $end} {$node ne ""} {set node $from($node)} {
+      lappend spine $node
+    }
+    set spine [lreverse $spine]
+  }
+  foreach node $spine {
+    set on_spine($node) 1
+  }
+
+  set path {}
+  set last [expr {[llength $spine] - 1}]
+  for {set k 0} {$k <= $last} {incr k} {
+    set top [lindex $spine $k]
+    array unset depth
+    array unset children
+    array unset cursor
+    set depth($top) 0
+    set queue [list $top]
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+      set node [lindex $queue $i]
+      set children($node) {}
+      foreach other $tree($node) {
+        if {[info exists depth($other)] || [info exists on_spine($other)]} {
+          continue
+        }
+        set depth($other) [expr {$depth($node) + 1}]
+        lappend children($node) $other
+        lappend queue $other
+      }
+    }
+
+    set walk [list $top]
+    set stack [list $top]
+    set cursor($top) 0
+    while {[llength $stack] > 0} {
+      set node [lindex $stack end]
+      if {$cursor($node) < [llength $children($node)]} {
+        set child [lindex $children($node) $cursor($node)]
+        incr cursor($node)
+        set cursor($child) 0
+        lappend stack $child
+        if {$depth($child) % 2 == 0} {
+          lappend walk $child
+        }
+      } else {
+        set stack [lreplace $stack[set stack {}] end end]
+        if {$depth($node) % 2 == 1} {
+          lappend walk $node
+        }
+      }
+    }
+    if {$k == $last && $last > 0} {
+      set walk [lreverse $walk]
+    }
+    lappend path {*}$walk
+  }
+  return $path
+}
+
+# True when every pair of points given is within the hop limit
+proc short_hops {args} {
+  global hop_limit
+  foreach {a b} $args {
+    if {[distance $a $b] > $hop_limit} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # A hop over the limit is removed by the 2-opt move, over the whole
@@ -390,14 +556,14 @@ proc two_opt_pass {} {
           set d [lindex $path [expr {$j + 1}]]
           set gain [expr {$gain + [distance $c $d] - [distance $b $d]}]
         }
-        if {$gain > 0} {
+        if {$gain > 0 && [short_hops $a $c] && ($j == $last || [short_hops $b $d])} {
           set move [list [expr {$i + 1}] $j]
           break
         }
       } elseif {$j < $i} {
         set e [lindex $path [expr {$j + 1}]]
         set gain [expr {$ab + [distance $c $e] - [distance $a $c] - [distance $e $b]}]
-        if {$gain > 0} {
+        if {$gain > 0 && [short_hops $a $c $e $b]} {
           set move [list [expr {$j + 1}] $i]
           break
         }
@@ -412,14 +578,14 @@ proc two_opt_pass {} {
         if {$j > $i + 2} {
           set p [lindex $path [expr {$j - 1}]]
           set gain [expr {$ab + [distance $p $c] - [distance $a $p] - [distance $b $c]}]
-          if {$gain > 0} {
+          if {$gain > 0 && [short_hops $a $p $b $c]} {
             set move [list [expr {$i + 1}] [expr {$j - 1}]]
             break
           }
         } elseif {$j < $i && $j > 0} {
           set p [lindex $path [expr {$j - 1}]]
           set gain [expr {$ab + [distance $p $c] - [distance $p $a] - [distance $c $b]}]
-          if {$gain > 0} {
+          if {$gain > 0 && [short_hops $p $a $c $b]} {
             set move [list $j $i]
             break
           }
@@ -446,6 +612,9 @@ proc or_opt_pass {} {
       set before [expr {$i - 1}]
       set after  [expr {$i + $length}]
       if {$before >= 0 && $after < $count} {
+        if {![short_hops [lindex $path $before] [lindex $path $after]]} {
+          continue
+        }
         set removal [expr {[edge $before] + [edge [expr {$after - 1}]] \
           - [distance [lindex $path $before] [lindex $path $after]]}]
       } elseif {$before >= 0} {
@@ -485,7 +654,8 @@ proc or_opt_pass {} {
                 set cost [expr {$cost + [distance $tail $right]}]
               }
               set gain [expr {$removal - $cost}]
-              if {$gain > $best_gain} {
+              if {$gain > $best_gain && ($left eq "" || [short_hops $left $head])
+                  && ($right eq "" || [short_hops $tail $right])} {
                 set best_gain $gain
                 set best [list $k $flip]
               }
@@ -552,7 +722,7 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set grid_cell [expr {int($grid_step * $dbu)}]
 
 # A second stitch in the same session starts from empty tables
-foreach table {x y root roots branch members members_of sync gate_of sampled gap exit_toward} {
+foreach table {x y root roots clock_gate branch members members_of sync gate_of sampled gap exit_toward} {
   array unset $table
 }
 set flops {}
@@ -570,6 +740,7 @@ foreach inst [$block getInsts] {
   set x($id) [expr {([$box xMin] + [$box xMax]) / 2}]
   set y($id) [expr {([$box yMin] + [$box yMax]) / 2}]
   set root($id) [clock_root $clock]
+  set clock_gate($id) $traced_gate
   lappend roots($root($id)) $id
   set sync($id) [regexp $sync_pattern [$inst getName]]
 }
@@ -621,11 +792,27 @@ foreach name [array names roots] {
   lappend groups $domain
 }
 
+# A flop behind a clock gate hangs on the branch that feeds the gate,
+# which is the quadrant of the gate and not always that of the flop.
+set gated 0
+set branch_gates {}
 foreach id $roots($core_root) {
-  set vertical   [expr {$y($id) < $middle_y ? "s" : "n"}]
-  set horizontal [expr {$x($id) < $middle_x ? "w" : "e"}]
+  set at_x $x($id)
+  set at_y $y($id)
+  if {$clock_gate($id) ne ""} {
+    set box  [$clock_gate($id) getBBox]
+    set at_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set at_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[lsearch -exact $branch_gates $clock_gate($id)] < 0} {
+      lappend branch_gates $clock_gate($id)
+    }
+    incr gated
+  }
+  set vertical   [expr {$at_y < $middle_y ? "s" : "n"}]
+  set horizontal [expr {$at_x < $middle_x ? "w" : "e"}]
   set branch($id) ${core_port}_$vertical$horizontal
 }
+puts "Scan: $gated flops behind [llength $branch_gates] clock gates on the core clock take the branch of their gate"
 lappend groups ${core_port}_se ${core_port}_ne ${core_port}_nw ${core_port}_sw
 
 array set members {}
@@ -762,28 +949,40 @@ for {set i 0} {$i < $part_count} {incr i} {
   }
 }
 
-set x(origin) $middle_x
-set y(origin) [$core yMin]
-set first_part 0
-set first_distance -1
-for {set i 0} {$i < $part_count} {incr i} {
-  lassign [closest_pair origin $sampled($i)] d
-  if {$first_distance < 0 || $d < $first_distance} {
-    set first_part $i
-    set first_distance $d
-  }
-}
-set others {}
-for {set i 0} {$i < $part_count} {incr i} {
-  if {$i != $first_part} {
-    lappend others $i
-  }
-}
+# Any part may start the path, since every chain takes its direction
+# from its own ports. Starting at the part nearest the ports cost one
+# branch crossing of over 200 um across the sums macro. Beyond eight
+# parts the order is built nearest first from that part.
 set best_cost -1
 set best_sequence {}
 if {$part_count <= 8} {
-  best_order $first_part $others 0
+  for {set i 0} {$i < $part_count} {incr i} {
+    set others {}
+    for {set j 0} {$j < $part_count} {incr j} {
+      if {$j != $i} {
+        lappend others $j
+      }
+    }
+    best_order $i $others 0
+  }
 } else {
+  set x(origin) $middle_x
+  set y(origin) [$core yMin]
+  set first_part 0
+  set first_distance -1
+  for {set i 0} {$i < $part_count} {incr i} {
+    lassign [closest_pair origin $sampled($i)] d
+    if {$first_distance < 0 || $d < $first_distance} {
+      set first_part $i
+      set first_distance $d
+    }
+  }
+  set others {}
+  for {set i 0} {$i < $part_count} {incr i} {
+    if {$i != $first_part} {
+      lappend others $i
+    }
+  }
   set best_sequence $first_part
   while {[llength $others] > 0} {
     set from [lindex $best_sequence end]
@@ -798,9 +997,22 @@ if {$part_count <= 8} {
   }
 }
 
+# The first walk starts at the flop of its part furthest from where it
+# leaves for the next part.
+set first_part [lindex $best_sequence 0]
+set start_flop [lindex $sampled($first_part) 0]
+if {$part_count > 1} {
+  set exit_flop $exit_toward($first_part,[lindex $best_sequence 1])
+  foreach id $sampled($first_part) {
+    if {[distance $id $exit_flop] > [distance $start_flop $exit_flop]} {
+      set start_flop $id
+    }
+  }
+}
+
 set scan_path {}
-set end_x $middle_x
-set end_y [$core yMin]
+set end_x $x($start_flop)
+set end_y $y($start_flop)
 for {set k 0} {$k < $part_count} {incr k} {
   set part_index [lindex $best_sequence $k]
   set part [lindex $parts $part_index]
@@ -1054,11 +1266,12 @@ foreach line $lines {
 # ==================================================================
 # On a second stitch the flops are legal already, and those within the
 # band of a quadrant line are held in place until the caller has
-# legalized the new cells, so that none of them changes branch.
+# legalized the new cells, so that none of them changes branch. Clock
+# gates are held alike, since their flops take their branch.
 set scan_held {}
 if {[info exists scan_hold] && $scan_hold} {
   set band [expr {int($scan_hold_band * $dbu)}]
-  foreach inst $flops {
+  foreach inst [concat $flops $branch_gates] {
     set box [$inst getBBox]
     if {abs([$box xMin] - $middle_x) < $band || abs([$box xMax] - $middle_x) < $band
         || abs([$box yMin] - $middle_y) < $band || abs([$box yMax] - $middle_y) < $band} {

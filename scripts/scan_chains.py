@@ -15,6 +15,7 @@ import sys
 from collections import Counter, defaultdict
 
 CHAIN_PORT = re.compile(r"^scan_in\[(\d+)\]$")
+BRANCH_NET = re.compile(r"clock_(sw|se|nw|ne)_")
 
 
 class Failure(Exception):
@@ -174,24 +175,33 @@ class Design:
             net = self.net_of.get((driver[0], self.inputs(driver[0])[0]))
         return ("", "")
 
+    # Root of a clock, through buffers, inverters and clock gates, the
+    # gate nearest that root, and the quadrant branch that a built tree
+    # names on the way
     def clock_root(self, net):
         seen = set()
+        gate = None
+        branch = None
         while net not in seen:
             seen.add(net)
+            found = BRANCH_NET.search(net)
+            if found:
+                branch = found.group(1)
             driver = self.driver.get(net)
             if driver is None:
                 raise Failure("clock net %s has no driver" % net)
             owner, pin = driver
             if owner == "PIN":
-                return ("port", pin)
+                return ("port", pin), gate, branch
             if self.has_pin(owner, "GCLK") and pin == "GCLK":
+                gate = owner
                 net = self.net_of[(owner, "CLK")]
                 continue
             inputs = [p for p in self.inputs(owner) if (owner, p) in self.net_of]
             if len(inputs) == 1:
                 net = self.net_of[(owner, inputs[0])]
                 continue
-            return ("cell", owner)
+            return ("cell", owner), gate, branch
         raise Failure("clock net %s loops" % net)
 
     # Scan loads of a net, through buffers and inverters; a load behind
@@ -221,11 +231,13 @@ def trace(design):
     flops = [c for c in design.components if design.has_pin(c, "SCD") and design.has_pin(c, "SCE")]
     latches = [c for c in design.components if design.has_pin(c, "GATE_N")]
     root = {}
+    gate = {}
+    branch = {}
     for cell in flops + latches:
         clock = design.net_of.get((cell, "CLK" if cell in flops else "GATE_N"))
         if clock is None:
             raise Failure("%s has no clock" % cell)
-        root[cell] = design.clock_root(clock)
+        root[cell], gate[cell], branch[cell] = design.clock_root(clock)
     counts = Counter(root[cell] for cell in flops)
     core_root = counts.most_common(1)[0][0]
     if core_root[0] != "port":
@@ -235,8 +247,12 @@ def trace(design):
 
     def domain(cell):
         kind, name = root[cell]
+        # Once the tree is built a cell is on the branch that its clock
+        # passes; before, a cell behind a clock gate is on the gate's.
+        if root[cell] == core_root and branch[cell]:
+            return "%s_%s" % (name, branch[cell])
         if root[cell] == core_root:
-            x, y = design.centre(cell)
+            x, y = design.centre(gate[cell] or cell)
             return "%s_%s%s" % (name, "s" if y < middle_y else "n", "w" if x < middle_x else "e")
         if kind == "cell":
             for pin in design.inputs(name):
@@ -246,10 +262,13 @@ def trace(design):
                     return driver[1]
         return name
 
+    # The gate in front of each scan_out, past any port buffer
     gate_of = {}
     for port, info in design.pins.items():
         if port.startswith("scan_out["):
-            driver = design.driver.get(info["net"])
+            driver = design.source(info["net"])
+            if driver == ("", ""):
+                driver = None
             if driver and driver[0] == "PIN":
                 continue
             if driver is None:

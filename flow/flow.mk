@@ -78,3 +78,4 @@ $(PLACEMENT_IMAGE): $(LAYOUT_DIR)/final.def scripts/placement_picture.py
 
 include flow/scan.mk
 include flow/route.mk
+include flow/views.mk

@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------
+# views.mk    Hand-off views of the routed block and their read-back
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Settings
+# ==================================================================
+VIEWS_DIR        ?= build/views
+VIEW_MODES       := func bist shift capture
+MODEL_VIEWS      := func_slow func_typ func_fast shift_slow shift_fast
+VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
+MODEL_SDC_DIR     = $(VIEWS_DIR)/model_sdc
+MODEL_SDC         = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(VIEW_CONSTRAINTS))
+VIEW_LOGS         = $(VIEWS_DIR)/logs
+VIEW_LEF          = $(VIEWS_DIR)/newent_flc.lef
+VIEW_SPEF         = $(VIEWS_DIR)/newent_flc.spef
+VIEW_SCAN         = $(VIEWS_DIR)/newent_flc_scan.stil $(VIEWS_DIR)/newent_flc_scan.txt
+READBACK_DIR      = $(VIEWS_DIR)/readback
+VIEW_ENV          = RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) VIEW_SPEF=$(VIEW_SPEF)
+
+view_mode         = $(word 1,$(subst _, ,$(1)))
+view_corner       = $(word 2,$(subst _, ,$(1)))
+
+VIEW_FILES        = $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) $(VIEW_SPEF) $(VIEWS_DIR)/newent_flc.v \
+                    $(foreach view,$(MODEL_VIEWS),$(VIEWS_DIR)/newent_flc_$(view).lib) \
+                    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/newent_flc_$(mode).sdc) \
+                    $(VIEW_SCAN)
+
+# One session of the router: script, log, and the last lines of the
+# log on failure
+define view_session
+	mkdir -p $(VIEW_LOGS)
+	$(1) $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) $(2) > $(VIEW_LOGS)/$(3).log 2>&1 \
+	    || { tail -n 20 $(VIEW_LOGS)/$(3).log; rm -f $(4); exit 1; }
+endef
+
+# ==================================================================
+# Views
+# ==================================================================
+.PHONY: views views-readback
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# The timing models are written from constraints without the board's
+# driving cell, which the model would otherwise count into every arc.
+$(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(VIEW_SPEF) $(VIEW_LEF) &: flow/abstract.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def
+	$(call view_session,$(VIEW_ENV),flow/abstract.tcl,abstract,$(VIEW_SPEF) $(VIEW_LEF))
+	python3 scripts/check_abstract.py $(VIEW_LEF) $(LAYOUT_DIR)/final.def \
+	    || { mv $(VIEW_LEF) $(VIEW_LEF).failed; exit 1; }
+
+$(VIEWS_DIR)/newent_flc_%.lib: flow/views.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEF) $(MODEL_SDC)
+	$(call view_session,$(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	    VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc,flow/views.tcl,model_$*,$@)
+
+# Each mode's constraints as the block was closed to them, driving cell
+# included
+$(VIEWS_DIR)/newent_flc_%.sdc: flow/mode_sdc.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEF) \
+                               $(VIEW_CONSTRAINTS)
+	$(call view_session,$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC_OUT=$@,flow/mode_sdc.tcl,sdc_$*,$@)
+
+$(VIEWS_DIR)/newent_flc.gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/newent_flc.v: $(LAYOUT_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.v $@
+
+$(VIEW_SCAN) &: scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.v \
+	    --stil $(VIEWS_DIR)/newent_flc_scan.stil --table $(VIEWS_DIR)/newent_flc_scan.txt \
+	    || { rm -f $(VIEW_SCAN); exit 1; }
+
+# ==================================================================
+# Read-back
+# ==================================================================
+# Every port is timed on the routed database and on the LEF and Liberty
+# in a wrapper, with the same constraints, at each model's corner. The
+# GDS boundary, pin shapes and labels are compared with the LEF. Not
+# part of the continuous integration.
+READBACK_FILES    = $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_$(view).tsv $(READBACK_DIR)/model_$(view).tsv)
+
+views-readback: $(READBACK_FILES) $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) scripts/compare_gds_lef.py \
+                scripts/views_readback.py
+	status=0; \
+	$(PINNED) $(KLAYOUT) -zz -r scripts/compare_gds_lef.py -rd gds=$(VIEWS_DIR)/newent_flc.gds -rd lef=$(VIEW_LEF) \
+	    | tee $(READBACK_DIR)/gds_lef.txt || status=1; \
+	python3 scripts/views_readback.py $(READBACK_DIR) $(MODEL_VIEWS) --table $(READBACK_DIR)/port_slacks.txt \
+	    | tee $(READBACK_DIR)/summary.txt || status=1; \
+	exit $$status
+
+$(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEF) $(MODEL_SDC)
+	mkdir -p $(@D)
+	$(call view_session,SIDE=block MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc RESULTS=$(LAYOUT_DIR) SPEF=$(VIEW_SPEF) OUT=$@, \
+	    scripts/port_slacks.tcl,readback_block_$*,$@)
+
+$(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DIR)/newent_flc_%.lib $(VIEW_LEF) \
+                             $(VIEWS_DIR)/newent_flc.v $(MODEL_SDC)
+	mkdir -p $(@D)
+	$(call view_session,SIDE=model MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc LEF=$(VIEW_LEF) LIBERTY=$(VIEWS_DIR)/newent_flc_$*.lib \
+	    NETLIST=$(VIEWS_DIR)/newent_flc.v OUT=$@,scripts/port_slacks.tcl,readback_model_$*,$@)

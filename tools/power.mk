@@ -21,6 +21,7 @@ POWER_CELLS          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/s
                         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BIST_POWER_DIR        = $(IR_PEAK_DIR)/bist
 WORKLOAD_POWER_DIR    = $(IR_PEAK_DIR)/workload
+GROUPS_POWER_DIR      = $(IR_PEAK_DIR)/groups
 
 # poppy writes activity from a start time to the end of the run, so
 # each activity takes two runs with the same seed and stimulus. The
@@ -30,7 +31,7 @@ WORKLOAD_POWER_DIR    = $(IR_PEAK_DIR)/workload
 # leaves alone hold a level through the window as on silicon.
 POWER_SIM             = $(POWER_PINNED) poppy sim -nospecify -initreg random:$(POWER_SEED) --threads $(POWER_THREADS)
 
-.PHONY: ir-peak ir-peak-bist ir-peak-workload
+.PHONY: ir-peak ir-peak-bist ir-peak-workload ir-peak-groups
 
 # ==================================================================
 # BIST on all macros
@@ -74,11 +75,34 @@ ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
 
 # ==================================================================
-# Power of both and IR drop at the peak
+# Sustained groups
 # ==================================================================
-ir-peak: ir-peak-bist ir-peak-workload $(IR_PEAK_DEF) scripts/ir_peak.py scripts/ir_peak.tcl
+# The same run from the first to the last group record after the
+# measurement mark, as the bench measures cycles per group.
+ir-peak-groups: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv tb/sram_models.sv
+	rm -rf $(GROUPS_POWER_DIR)
+	mkdir -p $(GROUPS_POWER_DIR)
+	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/newent_flc_tb.sv tb/workload_power_tb.sv \
+	    > $(GROUPS_POWER_DIR)/files.f
+	$(POWER_SIM) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload \
+	    > $(GROUPS_POWER_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E '^(groups window|FIGURE|BENCH)' $(GROUPS_POWER_DIR)/check.log; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(GROUPS_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+	window=$$(sed -n 's/^groups window: \([0-9]*\) ps to .*, \([0-9]*\) group records$$/\1 \2/p' \
+	    $(GROUPS_POWER_DIR)/check.log); \
+	    if [ -z "$$window" ]; then echo "ir-peak: no window in the groups check run"; exit 1; fi; \
+	    set -- $$window; \
+	    $(POWER_SIM) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_groups=$$2 \
+	    --activity $(GROUPS_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
+	    --activity-from $$1 > $(GROUPS_POWER_DIR)/activity.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(GROUPS_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+
+# ==================================================================
+# Power of each and IR drop at the peak
+# ==================================================================
+ir-peak: ir-peak-bist ir-peak-workload ir-peak-groups $(IR_PEAK_DEF) scripts/ir_peak.py scripts/ir_peak.tcl
 	rm -f $(IR_PEAK_DIR)/report.txt
 	$(POWER_PINNED) python3 scripts/ir_peak.py --def $(IR_PEAK_DEF) --spef $(IR_PEAK_SPEF) \
 	    --bist $(BIST_POWER_DIR) --bist-sdc $(IR_PEAK_SDC) \
-	    --workload $(WORKLOAD_POWER_DIR) --workload-sdc $(IR_PEAK_WORKLOAD_SDC) \
+	    --workload $(WORKLOAD_POWER_DIR) --groups $(GROUPS_POWER_DIR) --workload-sdc $(IR_PEAK_WORKLOAD_SDC) \
 	    --taps $(IR_PEAK_TAPS) --threads $(POWER_THREADS) --out $(IR_PEAK_DIR)

@@ -107,5 +107,35 @@ reset-check:
 	    > build/sim/reset_check.log 2>&1; status=$$?; tail -n 3 build/sim/reset_check.log; \
 	    grep -q '^RESET CHECK PASS' build/sim/reset_check.log && [ $$status -eq 0 ]
 
+# ==================================================================
+# Lane bank writes against the decision
+# ==================================================================
+# Every bench run on the RTL, four-state, with a checker bound into
+# each lane. The sign-off bench may not reach inside the design, so
+# the checker stays out of it and runs here.
+LANE_CHECK_DIR  ?= build/sim/lane_check
+
+.PHONY: lane-check
+
+lane-check:
+	rm -rf $(LANE_CHECK_DIR)
+	mkdir -p $(LANE_CHECK_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(LANE_CHECK_DIR)/runs.txt
+	failed=0; run=0; \
+	while read -r plusargs; do \
+	    run=$$((run + 1)); \
+	    $(PINNED) poppy sim $(RTL_FILES) $(SIM_MODELS) tb/newent_flc_tb.sv tb/lane_write_check.sv \
+	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs +period_ns=8.333 \
+	        > $(LANE_CHECK_DIR)/run$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LANE_CHECK_DIR)/run$$run.log)" = "BENCH PASS" ]; then \
+	        echo "pass $$plusargs"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$plusargs (exit $$status, $(LANE_CHECK_DIR)/run$$run.log)"; \
+	    fi; \
+	done < $(LANE_CHECK_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ] || [ $$run -eq 0 ]; then echo "LANE CHECK FAIL: $$failed of $$run runs"; exit 1; fi; \
+	echo "LANE CHECK PASS: $$run runs"
+
 include tools/power.mk
 include tools/bist.mk

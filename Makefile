@@ -41,7 +41,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 SIGNOFF_ARGS   ?=
 
 signoff: synth finish check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift reset-check \
-         ir-peak bist-map cell-classes
+         ir-peak bist-map lane-check cell-classes
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================
@@ -63,3 +63,4 @@ help:
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
 	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"
 	@echo "make bist-map    BIST fail bit of each macro, corrupted alone, on the final netlist"
+	@echo "make lane-check  every bench run on the RTL with each lane's bank writes checked"

@@ -43,6 +43,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=errors",
+      "+test=powerup",
       "+test=stress",
       "+test=storm",
       "+test=backpressure +seed=2",

@@ -92,15 +92,16 @@ G1   The tree script hung the BIST gate, placed in the         Serious  A gate's
      stitch gave its flops the quadrant of their own                     gated flop its gate's quadrant before the tree, and the       on; tests/cases/scan_chains_bad.txt
      locations: chain 7 passed between branches with no                  branch its clock passes once the tree is built
      latch, and the chain check passed on the placed layout
-G2   rst_n low from power-up with the reset synchronizer       Serious  The only gated bank with a reset value, the configuration,    Bench run powerup (synchronizer forced to reset at
-     starting in reset: the core reset never falls, a gated              has the core reset ORed into its enable, as the BIST gate     time 0, configuration read back through answers); the
-     configuration register sees neither a clock edge nor a              has; every other gated bank holds data without reset          four-state reset check
+G2   rst_n low from power-up with the reset synchronizer       Serious  The only gated bank with a reset value, the configuration,    Bench run powerup (core reset low from time 0 through
+     starting in reset: the core reset never falls, a gated              has the core reset ORed into its enable, as the BIST gate     scan_mode, so it never falls; a case on the edges of
+     configuration register sees neither a clock edge nor a              has; every other gated bank holds data without reset          the reset configuration); the four-state reset check
      reset edge and keeps its random start value
 G3   A gate with nine flops behind it (a close entry's tag)    Moderate The tree script buffers every gated net whose loads exceed    Sign-off electrical and clock checks at both corners
      drives nine clock pins, over the fanout limit of 8, if              the fanout limit after the tree is built
      the tree builder leaves it without a tree
-G4   A lane's write slot, first frame and count loaded every   Minor    They load on the join or open decision, since the bank reads  Bench assertion that a bank write takes the decided
-     cycle, so they had no exact load condition                          them only in the write cycle that follows                      slot, first frame and count; every bench run
+G4   A lane's write slot, first frame and count loaded every   Minor    They load on the join or open decision, since the bank reads  Checker bound into every lane that a bank write takes
+     cycle, so they had no exact load condition                          them only in the write cycle that follows                      the decided slot, first frame and count, over every
+                                                                                                                                        bench run on the RTL (make lane-check)
 G5   Enables of the closer and the lanes' close entries pass   Minor    Sign-off times each gate's enable against the gate's own      Clock-gating setup and hold of sign-off, every mode and
      through the lanes' hold and consume logic, deeper than              clock in every mode at both corners; the run record gives     corner (run 10)
      the plan's few gates                                                the worst gating slack

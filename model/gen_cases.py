@@ -528,6 +528,22 @@ def case_after_reset():
     return beats
 
 
+def case_powerup():
+    # Played with the configuration at its reset values and no
+    # configuration beat. Each pair of groups sits on one edge of a
+    # reset value: 16 rows apart joins and 17 columns apart opens, a gap
+    # of two frames joins and one of three opens, and a flash is closed
+    # by the sweep four frames after its last group, not three.
+    beats = frame(10, [(100, 100), (100, 400), (100, 700), (600, 100), (600, 700)], constant(900))
+    beats += frame(11, [(100, 417), (116, 100)], constant(900))
+    beats += frame(12, [(102, 700)], constant(900))
+    beats += frame(13, [(602, 100)], constant(900))
+    beats += frame(14, [(900, 900)], constant(900))
+    beats += frame(15, [], constant(900))
+    beats += frame(16, [], constant(900))
+    return beats
+
+
 CASES = [
     ("workload",       case_workload),
     ("random_1",       case_random_1),
@@ -540,6 +556,7 @@ CASES = [
     ("full",           case_full),
     ("bist_mid",       case_bist_mid),
     ("after_reset",    case_after_reset),
+    ("powerup",        case_powerup),
     ("ties",           case_ties),
     ("restart_order",  case_restart_order),
     ("restart_pair",   case_restart_pair),

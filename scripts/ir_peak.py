@@ -2,8 +2,9 @@
 # ------------------------------------------------------------------
 # ir_peak.py    Static IR drop at 1.25 times peak draw
 # ------------------------------------------------------------------
-# Power and IR drop are solved for the BIST and the workload activity
-# alike, each from its own SAIF, and the larger power is the peak. The
+# Power and IR drop are solved for the BIST activity and for two
+# windows of the workload, its event phase and its group phase, each
+# from its own SAIF, and the largest power is the peak. The
 # drop of a resistive grid is linear in its load current, so the drop
 # at 1.25 times the peak is 1.25 times the peak run's own drop.
 # A failing case, the grid fed from one tap a rail:
@@ -29,8 +30,7 @@ TOTAL_LINE      = re.compile(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+100\.0%$", re.
 RAIL_LINE       = re.compile(r"^Rail (\w+): (\d+) taps", re.M)
 NET_LINE        = re.compile(r"^Net\s*:\s*(\w+)$", re.M)
 DROP_LINE       = re.compile(r"^Worstcase IR drop\s*:\s*(\S+) V$", re.M)
-EVENTS_LINE     = re.compile(r"check ok: workload: (\d+) event beats before the mark$", re.M)
-FIGURE_LINE     = re.compile(r"^FIGURE (workload_start_ns|workload_end_ns) ([\d.]+)$", re.M)
+FIGURE_LINE     = re.compile(r"^FIGURE (\w+) ([\d.]+)$", re.M)
 
 
 # ==================================================================
@@ -39,8 +39,10 @@ FIGURE_LINE     = re.compile(r"^FIGURE (workload_start_ns|workload_end_ns) ([\d.
 # Each activity comes from two runs of the simulator. The check run
 # must print its pass line and the recorded run its stop line, and
 # both must print the same window.
+# A workload window also names the bench's count of its beats and the
+# FIGURE lines of its edges, which must agree with it.
 class Run:
-    def __init__(self, name, title, scope, window, passed, stopped, failed):
+    def __init__(self, name, title, scope, window, passed, stopped, failed, counted=None, figures=()):
         self.name    = name
         self.title   = title
         self.scope   = scope
@@ -48,6 +50,8 @@ class Run:
         self.passed  = passed
         self.stopped = stopped
         self.failed  = failed
+        self.counted = re.compile(counted, re.M) if counted else None
+        self.figures = figures
 
 
 BIST = Run("BIST", "all macros, running to done", "bist_power_tb/dut",
@@ -55,7 +59,14 @@ BIST = Run("BIST", "all macros, running to done", "bist_power_tb/dut",
            "BIST PASS", "BIST STOPPED AT DONE", "BIST failed")
 WORKLOAD = Run("workload", "first to last event before mark", "workload_power_tb/bench/dut",
                r"^workload window: (\d+) ps to (\d+) ps, (\d+) clk cycles, (\d+) event beats$",
-               "BENCH PASS", "WORKLOAD STOPPED AT LAST EVENT", "BENCH FAIL")
+               "BENCH PASS", "WORKLOAD STOPPED AT LAST EVENT", "BENCH FAIL",
+               r"check ok: workload: (\d+) event beats before the mark$",
+               ("workload_start_ns", "workload_end_ns"))
+GROUPS = Run("groups", "first to last group after mark", "workload_power_tb/bench/dut",
+             r"^groups window: (\d+) ps to (\d+) ps, (\d+) clk cycles, (\d+) group records$",
+             "BENCH PASS", "WORKLOAD STOPPED AT LAST GROUP", "BENCH FAIL",
+             r"check ok: workload: (\d+) group records after the mark$",
+             ("groups_start_ns", "groups_end_ns"))
 
 
 class CheckError(Exception):
@@ -89,16 +100,16 @@ def check_windows(run, folder):
     window, text = read_window(run, os.path.join(folder, "check.log"), run.passed)
     if read_window(run, os.path.join(folder, "activity.log"), run.stopped)[0] != window:
         raise CheckError("the recorded %s run's window differs from its check run's" % run.name)
-    if run is WORKLOAD:
-        counted = EVENTS_LINE.findall(text)
+    if run.counted:
+        counted = run.counted.findall(text)
         if len(counted) != 1 or int(counted[0]) != window[3]:
-            raise CheckError("the bench counted %s event beats, the window holds %d"
-                             % (" and ".join(counted) or "no", window[3]))
+            raise CheckError("the bench counted %s for the %s window, which holds %d"
+                             % (" and ".join(counted) or "nothing", run.name, window[3]))
 
         # The bench's own window figures, which the sign-off power run
-        # takes, must bound the same stretch to the picosecond.
+        # can take, must bound the same stretch to the picosecond.
         figures = dict(FIGURE_LINE.findall(text))
-        for name, edge in (("workload_start_ns", window[0]), ("workload_end_ns", window[1])):
+        for name, edge in zip(run.figures, window[:2]):
             if name not in figures:
                 raise CheckError("%s has no FIGURE %s" % (folder, name))
             if abs(round(float(figures[name]) * 1000.0) - edge) > 1:
@@ -190,7 +201,8 @@ def main():
     parser.add_argument("--spef", default="", help="parasitics of the layout, used when present")
     parser.add_argument("--bist", required=True, help="folder of the BIST runs")
     parser.add_argument("--bist-sdc", required=True, help="constraints of the BIST mode")
-    parser.add_argument("--workload", required=True, help="folder of the workload runs")
+    parser.add_argument("--workload", required=True, help="folder of the workload runs over its event window")
+    parser.add_argument("--groups", required=True, help="folder of the workload runs over its group window")
     parser.add_argument("--workload-sdc", required=True, help="constraints of the functional mode")
     parser.add_argument("--taps", default="all", help="taps a rail fed, 'all' or a count")
     parser.add_argument("--threads", type=int, default=4, help="threads of both solves together")
@@ -199,7 +211,8 @@ def main():
     args = parser.parse_args()
 
     limit_mv = 10.0 * LIMIT_PCT * SUPPLY_V
-    runs = ((BIST, args.bist, args.bist_sdc), (WORKLOAD, args.workload, args.workload_sdc))
+    runs = ((BIST, args.bist, args.bist_sdc), (WORKLOAD, args.workload, args.workload_sdc),
+            (GROUPS, args.groups, args.workload_sdc))
     processes = []
     try:
         if args.taps != "all" and not (args.taps.isdigit() and int(args.taps) > 0):
@@ -216,7 +229,7 @@ def main():
             windows[run.name] = check_windows(run, folder)
         os.makedirs(args.out, exist_ok=True)
 
-        # Both solves run at once, the threads shared between them.
+        # The solves run at once, the threads shared between them.
         deadline = time.monotonic() + TIMEOUT_S
         for run, folder, sdc in runs:
             processes.append(start_openroad(args, run, folder, sdc, spef, args.threads // len(runs)))

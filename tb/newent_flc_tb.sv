@@ -95,7 +95,11 @@ module newent_flc_tb;
   logic        tdi           = 1'b0;
   logic        tdo;
   logic        tdo_en;
-  logic        scan_mode     = 1'b0;
+  // The powerup run starts with scan_mode high, which takes the core
+  // reset from rst_n past the synchronizer. The core reset is then low
+  // from time 0 whatever state the synchronizer starts in, and it stays
+  // low when scan_mode drops, so it never has a falling edge.
+  logic        scan_mode     = $test$plusargs("test=powerup");
   logic        scan_en       = 1'b0;
   logic [15:0] scan_in       = '0;
   logic [15:0] scan_out;
@@ -187,6 +191,8 @@ module newent_flc_tb;
   bit          group_measure       = 1'b0;
   longint      group_first_cycle   = 0;
   longint      group_last_cycle    = 0;
+  realtime     group_first_ns      = 0.0;
+  realtime     group_last_ns       = 0.0;
   longint      group_count         = 0;
 
   // Resets
@@ -497,9 +503,12 @@ module newent_flc_tb;
         restart_first_cycle = cycle;
     end
     if (group_measure && first && got[63:60] == 4'd1) begin
-      if (group_count == 0)
+      if (group_count == 0) begin
         group_first_cycle = cycle;
+        group_first_ns    = $realtime;
+      end
       group_last_cycle = cycle;
+      group_last_ns    = $realtime;
       group_count++;
     end
     if (!out_compare)
@@ -683,6 +692,8 @@ module newent_flc_tb;
     group_count       = 0;
     group_first_cycle = 0;
     group_last_cycle  = 0;
+    group_first_ns    = 0.0;
+    group_last_ns     = 0.0;
   endfunction
 
   // Play the loaded case from its first entry. With offer_now the first
@@ -1116,7 +1127,14 @@ module newent_flc_tb;
     random_state = seed * 32'h9E37_79B9 + 32'h2545_F491;
     if (random_state == 0)
       random_state = 1;
-    #(4.0 * TCK_HALF_NS + 0.37);
+    fork
+      #(4.0 * TCK_HALF_NS + 0.37);
+      if (scan_mode) begin
+        repeat (RST_CYCLES) @(posedge clk);
+        @(negedge clk);
+        scan_mode = 1'b0;
+      end
+    join
     trst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
@@ -1141,6 +1159,8 @@ module newent_flc_tb;
       $display("FIGURE cycles_per_group %0.3f", per_group);
       $display("FIGURE workload_start_ns %0.3f", event_first_ns);
       $display("FIGURE workload_end_ns %0.3f", event_last_ns);
+      $display("FIGURE groups_start_ns %0.3f", group_first_ns);
+      $display("FIGURE groups_end_ns %0.3f", group_last_ns);
     end
     check(event_count >= 2, $sformatf("workload: %0d event beats before the mark", event_count));
     check(mark_passed, "workload: measurement mark reached");
@@ -1177,6 +1197,13 @@ module newent_flc_tb;
     check(in_frame_cycles_per_event() <= EVENT_LIMIT,
           $sformatf("stress: %0.3f cycles per event within frames, limit %0.1f",
                     in_frame_cycles_per_event(), EVENT_LIMIT));
+  endtask
+
+  // The case holds no configuration beat, and its groups sit on the edges
+  // of the reset values, so a configuration that kept its start state
+  // shows in the records.
+  task automatic test_powerup();
+    play_case("powerup", 0);
   endtask
 
   task automatic test_random();
@@ -1921,6 +1948,7 @@ module newent_flc_tb;
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     case (test_name)
       "workload":     test_workload();
+      "powerup":      test_powerup();
       "random":       test_random();
       "errors":       test_errors();
       "stress":       test_stress();

@@ -13,11 +13,18 @@ read_db $results/final.odb
 # ==================================================================
 # Parasitics
 # ==================================================================
-# The platform gives one set of extraction rules, so one SPEF serves
-# every corner.
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The block is timed and signed off on the kit's pattern rules, one
+# corner, with the technology LEF's via resistances (the platform's
+# set_layer_rc would give 2 ohm vias for 20), so the timing models read
+# that SPEF. The kit's three corner files give about 2.5 times its
+# capacitance, and their SPEFs are handed over beside it.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+extract_parasitics -ext_model_file $rcx_rules/IHP_rcx_patterns.rules
 write_spef $views/newent_flc.spef
+foreach rc_corner {min nom max} {
+  extract_parasitics -ext_model_file $rcx_rules/ihp-sg13g2.$rc_corner.magic.rules
+  write_spef $views/newent_flc_$rc_corner.spef
+}
 
 # ==================================================================
 # Abstract

@@ -13,15 +13,20 @@ MODEL_SDC_DIR     = $(VIEWS_DIR)/model_sdc
 MODEL_SDC         = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(VIEW_CONSTRAINTS))
 VIEW_LOGS         = $(VIEWS_DIR)/logs
 VIEW_LEF          = $(VIEWS_DIR)/newent_flc.lef
-VIEW_SPEF         = $(VIEWS_DIR)/newent_flc.spef
 VIEW_SCAN         = $(VIEWS_DIR)/newent_flc_scan.stil $(VIEWS_DIR)/newent_flc_scan.txt
 READBACK_DIR      = $(VIEWS_DIR)/readback
-VIEW_ENV          = RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) VIEW_SPEF=$(VIEW_SPEF)
+VIEW_ENV          = RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)
 
 view_mode         = $(word 1,$(subst _, ,$(1)))
 view_corner       = $(word 2,$(subst _, ,$(1)))
 
-VIEW_FILES        = $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) $(VIEW_SPEF) $(VIEWS_DIR)/newent_flc.v \
+# The SPEF of the pattern rules, which every timing corner reads as
+# sign-off does, and those of the kit's three corner files
+RC_CORNERS       := min nom max
+VIEW_SPEFS        = $(VIEWS_DIR)/newent_flc.spef $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/newent_flc_$(rc).spef)
+corner_spef       = $(VIEWS_DIR)/newent_flc.spef
+
+VIEW_FILES        = $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) $(VIEW_SPEFS) $(VIEWS_DIR)/newent_flc.v \
                     $(foreach view,$(MODEL_VIEWS),$(VIEWS_DIR)/newent_flc_$(view).lib) \
                     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/newent_flc_$(mode).sdc) \
                     $(VIEW_SCAN)
@@ -49,20 +54,22 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	grep -v '^\s*set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(VIEW_SPEF) $(VIEW_LEF) &: flow/abstract.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def
-	$(call view_session,$(VIEW_ENV),flow/abstract.tcl,abstract,$(VIEW_SPEF) $(VIEW_LEF))
+$(VIEW_SPEFS) $(VIEW_LEF) &: flow/abstract.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def
+	$(call view_session,$(VIEW_ENV),flow/abstract.tcl,abstract,$(VIEW_SPEFS) $(VIEW_LEF))
 	python3 scripts/check_abstract.py $(VIEW_LEF) $(LAYOUT_DIR)/final.def \
 	    || { mv $(VIEW_LEF) $(VIEW_LEF).failed; exit 1; }
 
-$(VIEWS_DIR)/newent_flc_%.lib: flow/views.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEF) $(MODEL_SDC)
+$(VIEWS_DIR)/newent_flc_%.lib: flow/views.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
 	$(call view_session,$(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	    VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc,flow/views.tcl,model_$*,$@)
+	    VIEW_SPEF=$(call corner_spef,$(call view_corner,$*)) VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc, \
+	    flow/views.tcl,model_$*,$@)
 
 # Each mode's constraints as the block was closed to them, driving cell
 # included
-$(VIEWS_DIR)/newent_flc_%.sdc: flow/mode_sdc.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEF) \
+$(VIEWS_DIR)/newent_flc_%.sdc: flow/mode_sdc.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) \
                                $(VIEW_CONSTRAINTS)
-	$(call view_session,$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC_OUT=$@,flow/mode_sdc.tcl,sdc_$*,$@)
+	$(call view_session,$(VIEW_ENV) VIEW_MODE=$* VIEW_SPEF=$(call corner_spef,slow) VIEW_SDC_OUT=$@, \
+	    flow/mode_sdc.tcl,sdc_$*,$@)
 
 $(VIEWS_DIR)/newent_flc.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -83,8 +90,9 @@ $(VIEW_SCAN) &: scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.def
 # ==================================================================
 # Every port is timed on the routed database and on the LEF and Liberty
 # in a wrapper, with the same constraints, at each model's corner. The
-# GDS boundary, pin shapes and labels are compared with the LEF. Not
-# part of the continuous integration.
+# block reads the SPEF that its model was written from. The GDS
+# boundary, pin shapes and labels are compared with the LEF. Not part of
+# the continuous integration.
 READBACK_FILES    = $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_$(view).tsv $(READBACK_DIR)/model_$(view).tsv)
 
 views-readback: $(READBACK_FILES) $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) scripts/compare_gds_lef.py \
@@ -96,10 +104,11 @@ views-readback: $(READBACK_FILES) $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) script
 	    | tee $(READBACK_DIR)/summary.txt || status=1; \
 	exit $$status
 
-$(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEF) $(MODEL_SDC)
+$(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
 	mkdir -p $(@D)
 	$(call view_session,SIDE=block MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
-	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc RESULTS=$(LAYOUT_DIR) SPEF=$(VIEW_SPEF) OUT=$@, \
+	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc RESULTS=$(LAYOUT_DIR) \
+	    SPEF=$(call corner_spef,$(call view_corner,$*)) OUT=$@, \
 	    scripts/port_slacks.tcl,readback_block_$*,$@)
 
 $(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DIR)/newent_flc_%.lib $(VIEW_LEF) \

@@ -63,7 +63,9 @@ synth-lanes-%:
 # ==================================================================
 # The checker refuses paths through links and inputs in its own
 # folder, so it runs in the resolved folder with its inputs in in/.
-# Scan outputs are taken off both sides; the layout rewires them.
+# Scan outputs are taken off both sides; the layout rewires them. The
+# layout's copies of clock gates are folded back into their gates once
+# their inputs are seen to be the same.
 EQUIV_NETLIST   ?= $(SYNTH_DIR)/newent_flc.v
 EQUIV_HINTS     ?= $(SYNTH_DIR)/stages
 EQUIV_WALL_S    ?= 3600
@@ -81,8 +83,9 @@ equiv: $(EQUIV_NETLIST)
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_COPY) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v \
+	python3 tools/eqcheck/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net_ports.v \
 	    --top newent_flc --port scan_out
+	python3 tools/eqcheck/merge_gate_copies.py $(EQUIV_DIR)/net_ports.v $(EQUIV_DIR)/in/net.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/hints'|" \
 	    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \

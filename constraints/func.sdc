@@ -15,8 +15,8 @@ create_clock -name tck -period 50.0  [get_ports tck]
 # and holds every scan_out low.
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan_en opens the BIST sequencer's clock gate and, once the chains
-# are stitched, selects the scan input of every flop.
+# scan_en opens every clock gate and, once the chains are stitched,
+# selects the scan input of every flop.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]

@@ -15,8 +15,8 @@ create_clock -name tck -period 50.0 [get_ports tck]
 # opens the scan_out gates.
 set_case_analysis 1 [get_ports scan_mode]
 
-# scan_en selects the scan input of every flop and holds the BIST
-# sequencer's clock gate open for the whole shift.
+# scan_en selects the scan input of every flop and holds every clock
+# gate open for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] scan.sdc]

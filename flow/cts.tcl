@@ -47,6 +47,14 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The quadrant of a cell by its centre, as the scan stitch takes it
+proc quadrant_of {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$y < $::middle_y ? "s" : "n"}][expr {$x < $::middle_x ? "w" : "e"}]
+}
+
 # Macros and their halos, in database units
 set keep_out {}
 foreach inst [$block getInsts] {
@@ -154,17 +162,27 @@ foreach quadrant $quadrants {
 set mass_x 0.0
 set mass_y 0.0
 set register_count 0
+# A clock gate weighs as much as the flops behind it, which stand
+# around it.
 foreach iterm [$port_net getITerms] {
   lassign [pin_point $iterm] x y
-  set quadrant [expr {$y < $middle_y ? "s" : "n"}][expr {$x < $middle_x ? "w" : "e"}]
+  set quadrant [quadrant_of [$iterm getInst]]
   lappend sinks($quadrant) $iterm
-  set sum_x($quadrant) [expr {$sum_x($quadrant) + $x}]
-  set sum_y($quadrant) [expr {$sum_y($quadrant) + $y}]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    set mass_x [expr {$mass_x + $x}]
-    set mass_y [expr {$mass_y + $y}]
-    incr register_count
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
   }
+  set weight 1
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    set weight [llength [[$gated getNet] getITerms]]
+  }
+  set sum_x($quadrant) [expr {$sum_x($quadrant) + $weight * $x}]
+  set sum_y($quadrant) [expr {$sum_y($quadrant) + $weight * $y}]
+  set weights($quadrant) [expr {[info exists weights($quadrant)] ? $weights($quadrant) + $weight : $weight}]
+  set mass_x [expr {$mass_x + $weight * $x}]
+  set mass_y [expr {$mass_y + $weight * $y}]
+  incr register_count $weight
 }
 if {$register_count == 0} {
   error "no register on the clock port $clock_port"
@@ -205,10 +223,11 @@ puts [format "Clock trunk: %d buffers over %.0f um to the root at %.1f %.1f um" 
 set arm_stages 1
 foreach quadrant $quadrants {
   set count [llength $sinks($quadrant)]
-  if {$count == 0} {
+  if {$count == 0 || ![info exists weights($quadrant)]} {
     continue
   }
-  set aim($quadrant) [free_point [expr {int($sum_x($quadrant) / $count)}] [expr {int($sum_y($quadrant) / $count)}]]
+  set aim($quadrant) [free_point [expr {int($sum_x($quadrant) / $weights($quadrant))}] \
+    [expr {int($sum_y($quadrant) / $weights($quadrant))}]]
   set arm($quadrant) [expr {(abs([lindex $aim($quadrant) 0] - [lindex $root_point 0]) + \
     abs([lindex $aim($quadrant) 1] - [lindex $root_point 1])) / double($dbu)}]
   set arm_stages [expr {max($arm_stages, int(ceil($arm($quadrant) / $trunk_step)))}]
@@ -257,24 +276,49 @@ detailed_placement
 # ==================================================================
 # Trees
 # ==================================================================
-# The SRAMs' clock pins are balanced with the registers' at the pins,
-# not by their inner delay, so that the read data is as late as the
-# registers expect. CTS_ARGS carries the tree builder's own options.
+# The trees behind the gates and the multiplexer are built first, so
+# that the quadrant trees, built next, balance each gate by the time
+# behind it. The tree builder balances every tree of one call against
+# the slowest, which made a gate of twelve flops 0.9 ns deep, so gated
+# trees of like size are built together.
+set gated_nets  [lsearch -all -inline -not -glob $tree_nets clock_*]
+set branch_nets [lsearch -all -inline -glob $tree_nets clock_*]
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+array unset size_class
+foreach name $gated_nets {
+  set loads 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  set class 0
+  while {$class < [llength $gated_classes] && $loads > [lindex $gated_classes $class]} {
+    incr class
+  }
+  lappend size_class($class) $name
+}
+foreach class [lsort -integer [array names size_class]] {
+  clock_tree_synthesis -clk_nets $size_class($class) -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -balance_levels -apply_ndr none {*}$tree_options
+  detailed_placement
+  puts "Clock gates: [llength $size_class($class)] gated trees of up to [lindex [concat $gated_classes many] $class] flops"
+}
+
+# The SRAMs' clock pins have no inner delay in their models, so they
+# are balanced at the pins. CTS_ARGS carries the tree builder's own
+# options.
+clock_tree_synthesis -clk_nets $branch_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -balance_levels -apply_ndr none -no_insertion_delay {*}$tree_options
+  -balance_levels -apply_ndr none {*}$tree_options
 detailed_placement
 
 # ==================================================================
 # Gated branches and macros
 # ==================================================================
-# The clock gate and the test clock multiplexer are leaves of their
-# quadrant's tree, so their own trees come late by their delay. Each is
-# moved to the trunk or branch net whose arrival leaves its registers
-# level with the rest. The macros' clock pins, which the tree leaves
-# early, get buffers in front. scan_mode is held at 1 meanwhile, so
-# that the multiplexer passes clk.
+# Branches are levelled by the mean arrival of their registers, those
+# behind gates included, and the macros' clock pins, which the tree
+# leaves early, get buffers in front. scan_mode is held at 1 meanwhile,
+# so that the multiplexer passes clk.
 set_propagated_clock [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 estimate_parasitics -placement
@@ -329,7 +373,6 @@ proc driver_of {net} {
   return NULL
 }
 
-set passers {}
 foreach quadrant $quadrants {
   set registers($quadrant) {}
   foreach iterm $sinks($quadrant) {
@@ -342,7 +385,7 @@ foreach quadrant $quadrants {
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"
           && [lsearch -exact {Q Q_N} [[$output getMTerm] getName]] < 0} {
-        lappend passers [list $iterm [tree_leaves [$output getNet]]]
+        set registers($quadrant) [concat $registers($quadrant) [tree_leaves [$output getNet]]]
         set passer 1
       }
     }
@@ -374,53 +417,6 @@ foreach quadrant [array names quadrant_mean] {
     [expr {$latest - [mean_arrival $registers($quadrant)]}]]
 }
 set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
-
-# Each gate or multiplexer moves to the net of its own quadrant's branch
-# whose arrival leaves its registers level with the rest. Trunk nets and
-# other quadrants are never taken, so the scan stitch's lockup latches,
-# placed by the quadrant of each gate, stay where the branches meet.
-foreach quadrant $quadrants {
-  set candidates($quadrant) [lsearch -all -inline -glob $trunk_nets clock_${quadrant}_*]
-}
-foreach name $tree_nets {
-  if {[regexp {^clock_(sw|se|nw|ne)_} $name -> quadrant]} {
-    set net [$block findNet $name]
-    set candidates($quadrant) [concat $candidates($quadrant) [lmap under [tree_nets_under $net] {$under getName}]]
-  }
-}
-foreach entry $passers {
-  lassign $entry iterm leaves
-  set behind [expr {[mean_arrival $leaves] - [late_arrival $iterm]}]
-  set target [expr {$register_mean - $behind}]
-  lassign [pin_point $iterm] x y
-  set quadrant [expr {$y < $middle_y ? "s" : "n"}][expr {$x < $middle_x ? "w" : "e"}]
-  set best {}
-  foreach name [lsort -unique $candidates($quadrant)] {
-    set loads 0
-    foreach pin [[$block findNet $name] getITerms] {
-      incr loads [$pin isInputSignal]
-    }
-    if {$loads >= $clock_fanout} {
-      continue
-    }
-    set driver [driver_of [$block findNet $name]]
-    lassign [pin_point $driver] driver_x driver_y
-    set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set miss [expr {abs([late_arrival $driver] + $reach * $tap_delay_per_um - $target)}]
-    if {$best eq {} || $miss < $best_miss} {
-      set best [$block findNet $name]
-      set best_miss $miss
-    }
-  }
-  if {$best eq {}} {
-    error "no tap net with room in quadrant $quadrant for [[$iterm getInst] getName]"
-  }
-  $iterm disconnect
-  $iterm connect $best
-  puts [format "Clock tap: %s in %s moved to %s, %.3f ns behind it" [[$iterm getInst] getName] $quadrant \
-    [$best getName] $behind]
-}
-estimate_parasitics -placement
 
 set balance_cell [lindex $tree_cells 1]
 foreach inst [array names macro_pins] {

@@ -221,7 +221,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # Centre: sums as a facing pair, finalizer between them and the banks
 set sums_x [expr {$bank_x - $finalizer_gap - $sums_w}]
 set sums_y [expr {$core_height / 2.0 - $sums_gap / 2.0 - $sums_h}]
-set sums_top_limit [expr {$lower_y - $macro_spacing}]
+set sums_top_limit [expr {$lower_y - $label_sums_gap}]
 if {$sums_x + $sums_w > 0 && $sums_x < 2 * $label_w + $macro_spacing && $sums_y + $sums_pair > $sums_top_limit} {
   set sums_y [expr {$sums_top_limit - $sums_pair}]
 }

@@ -38,6 +38,11 @@ detailed_placement
 improve_placement
 
 # ==================================================================
+# Clock gates beside their flops
+# ==================================================================
+source [file join [file dirname [info script]] gate_split.tcl]
+
+# ==================================================================
 # Scan chains on the final places
 # ==================================================================
 # Timing repair and legalization move some flops by hundreds of microns

@@ -53,6 +53,10 @@ set channel_min       40.0
 # Height between the two middle banks, which carries only the output
 # stream to its pins on the east edge
 set egress_gap        120.0
+# Strip under the label column where it overlaps the sums pair. Nets
+# between the logic west of the sums and north of them cross it, and
+# at 15 um it overflowed at global route by 54 tracks (runs/11).
+set label_sums_gap    60.0
 set finalizer_gap_min 360.0
 # Gcell of the global router, and how far a bank's pin edge stands past
 # one of its lines
@@ -154,8 +158,13 @@ set clock_fanout      8
 # Macro clock pins earlier than the registers by this much, in ns, get
 # one more buffer
 set macro_window      0.06
-# A gate's clock input pays this for each micron from its tap, in ns
-set tap_delay_per_um  0.0003
+# Clock gates get a copy for each group of their flops that spans at
+# most gate_span (width plus height) and holds at most gate_group_max
+set gate_pattern      sg13g2_slgcp_*
+set gate_span         300.0
+set gate_group_max    16
+# Gated trees are built in classes by their count of flops
+set gated_classes     {2 4 8 12 16}
 set plain_buffers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set setup_margin      0.0
 set hold_margin       0.1

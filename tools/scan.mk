@@ -27,3 +27,11 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv tb/sram_models.sv
 	    grep -E '^(chain|scan shift|[0-9]+ passed)' $(SCAN_SIM_DIR)/sim.log | tail -n 20; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(SCAN_SIM_DIR)/sim.log; echo "scan-shift: simulator exit $$status"; exit 1; fi
 	grep -q '^scan shift: 16 chains passed' $(SCAN_SIM_DIR)/sim.log
+
+# The same on the final netlist, with the chains traced on the routed
+# layout, clock tree and gate copies in.
+.PHONY: scan-shift-final
+
+scan-shift-final: $(LAYOUT_DIR)/final.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DEF=$(LAYOUT_DIR)/final.def \
+	    SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_routed.txt SCAN_SIM_DIR=$(LAYOUT_DIR)/scan_shift_final

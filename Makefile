@@ -40,7 +40,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-signoff: synth finish check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift reset-check \
+signoff: synth finish check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
          ir-peak bist-map lane-check cell-classes
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 

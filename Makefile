@@ -30,8 +30,10 @@ cases:
 # ==================================================================
 .PHONY: bench early signoff
 
+# The goals are judged by the whole run, since the die-area goal needs
+# the layout.
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage,goals --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: $(LAYOUT_DIR)/detail_place.def
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 set results $::env(RESULTS)
 set views   $::env(VIEWS)
 
@@ -19,6 +20,7 @@ read_db $results/final.odb
 # that SPEF. The kit's three corner files give about 2.5 times its
 # capacitance, and their SPEFs are handed over beside it.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+use_lef_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules/IHP_rcx_patterns.rules
 write_spef $views/newent_flc.spef
 foreach rc_corner {min nom max} {

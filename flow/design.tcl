@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 set netlist  $::env(NETLIST)
 set sdc_file $::env(SDC)
 set results  $::env(RESULTS)
@@ -91,6 +92,7 @@ proc worst_hold {} {
 # Timing sees extracted wires only through a SPEF file, read for each
 # corner.
 proc extract_for_timing {name} {
+  use_lef_cut_resistances
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::results/$name.spef
   if {[info exists ::both_corners]} {

@@ -29,11 +29,15 @@ foreach library $libraries(fast) {
 # replacing them (shift inherits the functional TAP reset bound, and
 # capture keeps shift's scan_en), so every mode gets constraints and
 # scenes of its own. The repairs then see all eight scenes at once.
-read_spef -name routed $results/route.spef
+# Each corner reads OpenRCX's extraction with its capacitance scaled as
+# sign-off scales it.
+foreach corner {slow fast} {
+  read_spef -name routed_$corner $results/route_rcx_$corner.spef
+}
 foreach mode $eco_modes {
   set_mode $mode
   foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef routed
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef routed_$corner
   }
   read_sdc [file join $constraints_dir $mode.sdc]
   set_propagated_clock [all_clocks]
@@ -230,9 +234,13 @@ if {[string trim $drc_text] ne "" || $antenna_nets > 0} {
 # Timing after repair
 # ==================================================================
 # Extraction drops the router's patches, so it follows the save.
+use_lef_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
-read_spef $results/eco.spef
+foreach corner {slow fast} {
+  scale_spef $results/eco.spef $results/eco_$corner.spef $corner
+  read_spef -name routed_$corner $results/eco_$corner.spef
+}
 report_scenes "After ECO"
 report_design_area
 puts "ECO run time: [expr {[clock seconds] - $start}] s"

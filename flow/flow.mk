@@ -16,7 +16,7 @@ LAYOUT_THREADS  ?= 8
 LAYOUT_IMAGE    ?= doc/layout.png
 IMAGE_WIDTH     ?= 700
 PLACEMENT_IMAGE ?= doc/placement.png
-LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl
+LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl flow/extraction.tcl
 
 LAYOUT_ENV       = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR)
 

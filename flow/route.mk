@@ -56,9 +56,14 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/global_ro
 	$(call route_stage,flow/route.tcl,route)
 	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/route.log
 
+# The routed layout extracted as sign-off extracts it, in OpenROAD
+$(LAYOUT_DIR)/route_rcx.spef: flow/rcx.tcl flow/extraction.tcl flow/settings.tcl $(LAYOUT_DIR)/route.odb
+	RCX_DEF=$(LAYOUT_DIR)/route.def RCX_SPEF=$@ $(PINNED) openroad -no_splash -threads $(LAYOUT_THREADS) -exit \
+	    flow/rcx.tcl > $(LAYOUT_DIR)/route_rcx.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/route_rcx.log; rm -f $@; exit 1; }
+
 # Timing repair on the routed layout in every mode and corner. The
 # stage fails after saving when the router leaves a violation.
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route_rcx.spef
 	$(call route_stage,flow/eco.tcl,eco)
 	grep -E '^(Before ECO|After ECO|ECO: |ECO [a-z ]+: [0-9]+ |ECO run time)' $(LAYOUT_DIR)/eco.log
 

@@ -165,6 +165,9 @@ set gate_span         300.0
 set gate_group_max    16
 # Gated trees are built in classes by their count of flops
 set gated_classes     {2 4 8 12 16}
+# Capacitance of each corner against the extraction, as sign-off times
+# them: the slow corner 12% more, the fast one 12% less
+set rc_scale          {slow 1.12 typ 1.0 fast 0.88}
 set plain_buffers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set setup_margin      0.0
 set hold_margin       0.1

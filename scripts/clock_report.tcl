@@ -6,6 +6,7 @@
 # arrival of the rising edge, as the port budgets take it.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow extraction.tcl]
 
 foreach name {DEF MODE CORNER REPORT} {
   if {![info exists ::env($name)]} {
@@ -68,6 +69,7 @@ foreach net [[ord::get_db_block] getNets] {
 # Timing sees extracted wires only through a SPEF file.
 if {$routed} {
   set spef_file [file rootname $report_file].spef
+  use_lef_cut_resistances
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef_file
   read_spef $spef_file

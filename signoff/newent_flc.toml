@@ -118,12 +118,12 @@ model = ["tb/sram_models.sv"]
 # ------------------------------------------------------------------
 # Power at peak draw
 # ------------------------------------------------------------------
-# BIST on all macros at once draws more than the workload at its
-# sustained event rate (108.9 against 88.2 mW in the project's IR check,
-# where the workload window runs from the first to the last event beat
-# before the measurement mark), so power and IR take the first BIST run
-# of the bench, between the edges of s_axis_tready. The workload run
-# prints that window as workload_start_ns and workload_end_ns.
+# BIST on all macros at once draws more than the workload in either of
+# its sustained windows (81.6 against 65.9 mW for the events and 69.8 mW
+# for the groups in the project's IR check of run 11), so power and IR
+# take the first BIST run of the bench, between the edges of
+# s_axis_tready. The workload run prints its windows as
+# workload_start_ns, workload_end_ns, groups_start_ns and groups_end_ns.
 [power]
 workload = "test=bist"
 from_ns  = "bist_start_ns"

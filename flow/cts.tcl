@@ -418,6 +418,44 @@ foreach quadrant [array names quadrant_mean] {
 }
 set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
 
+# A gate whose flops still come late by more than gate_late moves up
+# its quadrant tree, one level at a time, to the net that feeds its
+# tap's buffer, where that net has room. The tree builder left a few
+# gates of far-off flops 0.3 ns after the register mean.
+foreach inst [$block getInsts] {
+  if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaves [tree_leaves [[$inst findITerm GCLK] getNet]]
+  if {[llength $leaves] == 0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set moved 0
+  while {$moved < 2 && [mean_arrival $leaves] - $register_mean > $gate_late} {
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver eq "NULL" || [lsearch -exact $tree_cells [[[$driver getInst] getMaster] getName]] < 0} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set loads 0
+    foreach pin [$parent getITerms] {
+      incr loads [$pin isInputSignal]
+    }
+    if {$loads >= $clock_fanout} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    incr moved
+  }
+  if {$moved > 0} {
+    puts [format "Clock gate: %s up %d levels, %+.3f ns from the register mean" [$inst getName] $moved \
+      [expr {[mean_arrival $leaves] - $register_mean}]]
+  }
+}
+
 set balance_cell [lindex $tree_cells 1]
 foreach inst [array names macro_pins] {
   array unset group

@@ -165,6 +165,9 @@ set gate_span         300.0
 set gate_group_max    16
 # Gated trees are built in classes by their count of flops
 set gated_classes     {2 4 8 12 16}
+# Gated flops later than the register mean by this, in ns, move their
+# gate up the tree
+set gate_late         0.05
 # Capacitance of each corner against the extraction, as sign-off times
 # them: the slow corner 12% more, the fast one 12% less
 set rc_scale          {slow 1.12 typ 1.0 fast 0.88}

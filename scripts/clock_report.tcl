@@ -66,12 +66,14 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# Timing sees extracted wires only through a SPEF file.
+# Timing sees extracted wires only through a SPEF file, here with the
+# corner's capacitance scaled as sign-off scales it.
 if {$routed} {
   set spef_file [file rootname $report_file].spef
   use_lef_cut_resistances
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_file
+  write_spef $spef_file.nominal
+  scale_spef $spef_file.nominal $spef_file $corner
   read_spef $spef_file
 } else {
   estimate_parasitics -placement

@@ -497,23 +497,51 @@ chain's last flip-flop and ``scan_mode``.
 9.1 Size
 --------
 
-Trial synthesis gave about 2,900 cells for each lane (runs/01), and no
-lane count from six to nine comes near the planned 31,000 cells. Six
-lanes come nearest and are built. The outline is sized from the
-synthesized netlist of six lanes with every flop taken as its scan
-version, so that cells and macros fill 52% of the core at a ratio of
-1.5:1, as derived below.
+The first plan estimated about 31,000 cells for eight lanes. Trial
+synthesis gave about 2,900 cells for each lane and about 30,000 outside
+the lanes (runs/01), so no lane count from six to nine comes near it.
+Six lanes come nearest and are built, with 13 macros. The planned size
+is corrected to the measured one, by unit, with the register banks
+gated as in section 9.5. The table below gives each unit's cells, flops
+and area at six lanes, synthesized with the units kept apart (make
+synth-units, commit of RTL 4fade0b).
+
+=================================== ======== ======== ============
+Unit                                Cells    Flops    Area (um2)
+=================================== ======== ======== ============
+Ingress                             1,661    501      34,893
+Group former                        14,590   2,534    234,087
+Finalizer                           4,085    1,018    78,587
+Lane (each of six)                  2,246 to 581      43,898 to
+                                    2,271             44,437
+Closer                              1,552    483      33,202
+Oldest-match select and scan        2,922    236      35,269
+Egress                              798      353      21,497
+Memory BIST                         235      65       4,780
+TAP                                 301      72       5,443
+Top level (resets, scan gates)      108      2        889
+Total, units kept apart             39,791   8,750    714,159
+=================================== ======== ======== ============
+
+The planned size is therefore about 39,000 cells and 8,750 flops,
+which the flat netlist meets with 38,579 cells and 704,003 um2. The
+outline is sized from the flat netlist with every flop taken as its
+scan version, so that cells and macros fill 52% of the core at a ratio
+of 1.5:1, as derived below.
 
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells with scan flops              912,039 um2
+Cells with scan flops              831,271 um2
 Macros (13)                        872,858 um2
-Core at 52%                        3,432,494 um2
-Core, on the row and site grid     2281.92 x 1512.00 um
-Die                                2302.08 x 1534.68 um
-Starting utilization               51.73%
+Core at 52%                        3,277,171 um2
+Core, on the row and site grid     2231.04 x 1477.98 um
+Die                                2251.20 x 1500.66 um
+Starting utilization               51.68%
 ================================== ===================
+
+The die, 3,378,286 um2, lies within the ceiling of 3,533,000 um2 set by
+the outline frozen before the gating.
 
 9.2 Macros and regions
 ----------------------
@@ -545,7 +573,7 @@ column, north of the closer and egress, as the figure below shows.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of the final layout of run 09. Macros are grey with a dark outline.
+   Placement of the final layout of run 12. Macros are grey with a dark outline.
    The clock trunk runs in black from the clk pin near the south-west
    corner to the root, and on to the four quadrant branches, with a
    square at each buffer. Cells are coloured by unit: ingress blue,
@@ -575,21 +603,44 @@ BIST peak was 17.5 mV on VDD; at 10.0 um it is 9.9 mV (runs/09).
 --------------
 
 The clock enters at the south-west corner. A trunk of six buffers runs
-1,853 um on Metal4 and Metal5 to the root at (1163.9, 730.5) um, near
-the centre of the register mass, and splits into four branches by
-quadrant. Macro clock pins hang on the register tree and are balanced
-with the flops. The TAP's clock multiplexer and the BIST clock gate are
-taps of their own branches. Scan chains keep within a branch and pass a
-lockup latch where they leave it.
+1,870 um on Metal4 and Metal5 to the root at (1201.9, 710.0) um, near
+the centre of the flops, those behind gates counted at their gate, and
+splits into four branches by quadrant. Macro clock pins hang on the
+register tree and are balanced with the flops.
+
+The trees behind the clock gates and the TAP's clock multiplexer are
+built first, in classes of like size, and the quadrant trees then take
+each gate as a leaf balanced by the time behind it. A gate whose flops
+still come more than 0.05 ns after the register mean moves up its
+quadrant tree. Placement gives each gate a copy for every group of its
+flops that spans at most 300 um and holds at most 16 flops (section
+9.5), because a bank's flops follow the data and can spread over a
+millimetre. A flop behind a gate belongs to the gate's branch. Scan
+chains keep within a branch and pass a lockup latch where they leave it.
+
+Insertion delay and skew are measured over every sink, macro clock
+pins and gated flops included, with each corner's capacitance scaled as
+sign-off scales it. The table below gives them for the final layout of
+run 12; the four modes give the same figures, since their clock paths
+differ only at the TAP.
+
+=========== ================== ============ ==========
+Corner      Insertion (ns)     Skew (ns)    Mean (ns)
+=========== ================== ============ ==========
+Slow        2.544 to 2.980     0.437        2.719
+Fast        1.075 to 1.319     0.245        1.147
+=========== ================== ============ ==========
 
 9.5 Clock gates
 ---------------
 
 Each register bank of at least eight flops that loads under one enable
 takes its clock through a latch-based clock gate of the kit, which opens
-on the bank's load condition or on ``scan_en``. The 96 gates, which
-clock 4,821 of the 8,750 flops, are listed below with ``l`` the lane and
-``i`` the entry or slot.
+on the bank's load condition or on ``scan_en``. The 96 gates of the RTL,
+which clock 4,821 of the 8,750 flops, are listed below with ``l`` the
+lane and ``i`` the entry or slot. Placement copies them into 775 gates
+beside their flops (section 9.4); the copies share the enable and are
+folded back before the equivalence check.
 
 ======================================================= ============================================================= =====
 Gate                                                    Enable                                                        Flops

@@ -5,103 +5,344 @@ Newent-FLC integration notes
 1 Block
 =======
 
-Newent-FLC is delivered as a hard macro with its own supply grid. The
-chip places two instances, one for each imager, each with its own
-stream connections, TAP position in the chip's TAP chain, scan chains
-and clock branch. The datasheet (Newent-FLC lightning clusterer:
-datasheet) gives the function and the port behaviour.
+Newent-FLC is a hard macro in IHP SG13G2 with its own supply grid, top
+module ``newent_flc`` and an outline of 2251.20 x 1500.66 um. It holds
+13 SRAM macros, runs from one clock of 120 MHz and carries an IEEE
+1149.1 TAP for memory BIST. The chip places two instances, one for each
+imager. Each instance has its own stream connections, clock branch,
+position in the chip's TAP chain and scan chains. The function and the
+port behaviour are given in the datasheet (Newent-FLC lightning
+clusterer: datasheet, sections 2 to 5).
 
 2 Pins
 ======
 
-Signals use Metal1 to Metal5. Pins sit on the edges listed below.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on
+the south edge. The north edge carries only supply taps. The abstract
+blocks Metal1 to TopMetal1 over the whole die, and the chip can route
+over the block only on TopMetal2. The pin groups are placed as listed
+below.
 
-================================= ============ ==========================================
-Pins                              Edge         Note
-================================= ============ ==========================================
-clk                               South        Next to the south-west corner, beside the
-                                               chip's clock generator
-rst_n                             South
-s_axis_tdata, tvalid, tready      West         Middle of the edge
-m_axis_tdata, tvalid, tlast,      East         In line with the output logic
-tready
-tck, trst_n, tms, tdi, tdo,       South
+================================== ====== ========= ==========================================
+Pins                               Side   Layer     Position
+================================== ====== ========= ==========================================
+clk                                South  Metal2    Westmost pin, 20 um east of the core's
+                                                    west edge, at the south-west corner
+rst_n                              South  Metal2    West half of the edge, east of clk
+tck, trst_n, tms, tdi, tdo,        South  Metal2    West half of the edge, east of clk
 tdo_en
-scan_mode, scan_en, scan_in,      South
-scan_out
-================================= ============ ==========================================
+scan_mode, scan_en, scan_in[15:0], South  Metal2    West half of the edge, east of clk
+scan_out[15:0]
+s_axis_tdata[63:0], s_axis_tvalid, West   Metal3    Within 240 um about the middle of the
+s_axis_tready                                       edge
+m_axis_tdata[63:0], m_axis_tvalid, East   Metal3    In the egress corridor between two pairs
+m_axis_tlast, m_axis_tready                         of flash banks
+VDD, VSS                           North  TopMetal1 Three taps per rail (section 3)
+VDD, VSS                           South  TopMetal1 Three taps per rail (section 3)
+================================== ====== ========= ==========================================
+
+The south pins are kept out of the first 40 um of the core, which is
+left to the clock.
 
 3 Supply
 ========
 
-The block's supply pins are six TopMetal1 taps for each rail, three on
-the north edge and three on the south edge, under the chip's TopMetal2
-rings. The grid inside uses Metal5 and TopMetal1. TopMetal2 is the
-chip's; the block draws nothing on it. The static IR drop limit of the
-specification is 2% per rail at 1.25 times peak draw; since the drops
-of chip and block add, the chip's ring and taps must leave the block
-its share.
+Each rail enters through six TopMetal1 taps, three on the north edge
+and three on the south edge, each 10 um wide and 6 um deep at the end
+of a TopMetal1 strap. The taps are meant to sit under the chip's
+TopMetal2 rings, and the block draws nothing on TopMetal2. Inside, the
+grid has TopMetal1 straps of 10.0 um at a pitch of 60 um, Metal5 straps
+of 2.0 um at a pitch of 60.48 um and Metal4 straps under the TopMetal1
+straps that join the Metal1 rails. A Metal5 grid of 2.0 um at a pitch of
+20 um crosses the SRAMs' supply pins (datasheet, section 9.3).
 
-The peak draw is that of BIST on all macros at once. The figures below
-come from the final layout, at the typical corner, fed at the block's
-own taps.
+BIST tests all 13 macros at once and is the peak draw. The power below
+comes from the project's IR check on the final netlist of run 12 (Run
+12: sign-off of the gated block) at the typical corner
+(1.20 V, 25 C). Each current is the power divided by 1.20 V.
 
-========================= ============ ==================================
-Quantity                  Value        Source
-========================= ============ ==================================
-Power, sustained workload 91.2 mW      ``make ir-peak``, run 09
-Power, BIST (peak)        107.7 mW     sign-off, run 09
-Drop at the peak          0.81%        sign-off, run 09
-Drop at 1.25 x the peak   1.03% VDD,   ``make ir-peak``, run 09
-                          0.96% VSS
-========================= ============ ==================================
+=============================== ========== ==========
+Activity                        Power      Current
+=============================== ========== ==========
+Workload, event window          65.77 mW   54.8 mA
+Workload, group window          69.77 mW   58.1 mA
+BIST (peak)                     81.56 mW   68.0 mA
+1.25 x the peak                 101.95 mW  85.0 mA
+=============================== ========== ==========
 
-At 1.25 times the peak the block leaves 0.97% of the supply (11.7 mV)
-on VDD to the chip's rings and taps.
+The static IR drop limit of the specification is 2% of the supply
+(24 mV) per rail at 1.25 times the peak draw. The drops of chip and
+block add, so the chip's rings and taps have 2% minus the block's
+share. The block's drops below were solved by the same check
+with each rail fed at its own six taps. The grid is resistive, and a
+drop at 1.25 times the peak is 1.25 times that at the peak.
+
+=================================== =================== ===================
+Quantity                            VDD                 VSS
+=================================== =================== ===================
+Block drop at the peak              8.23 mV             7.65 mV
+Block drop at 1.25 x the peak       10.29 mV (0.857%)   9.56 mV (0.797%)
+Left to the chip at 1.25 x the peak 13.71 mV (1.143%)   14.44 mV (1.203%)
+=================================== =================== ===================
 
 4 Clocking
 ==========
 
-``clk`` is 120 MHz in functional and BIST operation and 25 MHz in scan
-shift and capture. ``tck`` runs at up to 20 MHz, asynchronous to
-``clk``. In scan mode the TAP is clocked from ``clk`` through an internal
-multiplexer, so ``tck`` needs no scan clock.
+``clk`` runs at 120 MHz (8.333 ns) in functional and BIST operation and
+at 25 MHz (40 ns) in scan shift and capture. ``tck`` runs at up to
+20 MHz and is asynchronous to ``clk``. Control signals cross between the
+two through two-flop synchronizers inside the block, and the fail bits
+are sampled only after the synchronized done. In the test modes the
+TAP is clocked from ``clk`` through an internal multiplexer, and
+``tck`` has no sinks.
 
-TDO and TDO enable are launched on the rising edge of ``tck`` and are
-meant to be captured by the chip's TAP chain on the next rising edge.
-For IEEE 1149.1 at the package pins, the chip's TDO pad stage must
-retime TDO and its enable to the falling edge of TCK.
+The ``clk`` pin is at the south-west corner. A trunk of six buffers
+carries the clock to a root near the centre of the register mass, from
+which four branches serve the quadrants (datasheet, section 9.4). The
+insertion delay of each clock, from its pin to the registers, is listed
+below for the chip's clock balancing.
+
+=========== ======== ============ ============ ============ ==========
+Mode        Corner   Earliest     Latest       Mean         Skew
+=========== ======== ============ ============ ============ ==========
+func, bist  slow     2.544 ns     2.980 ns     2.719 ns     0.437 ns
+func, bist  fast     1.075 ns     1.319 ns     1.147 ns     0.245 ns
+shift,      slow     2.544 ns     2.980 ns     2.719 ns     0.437 ns
+capture
+shift,      fast     1.075 ns     1.319 ns     1.148 ns     0.245 ns
+capture
+=========== ======== ============ ============ ============ ==========
+
+The figures are those of the project's clock check on the final layout
+of run 12, over all clk sinks (8,711 in func and bist, 8,783 with the
+TAP's flops in shift and capture), macro clock pins included, with the
+corner's capacitance scaled as sign-off scales it. ``tck`` reaches the
+TAP's 72 flops in 0.94 to 0.97 ns at the slow corner in the functional
+modes.
+
+Of the 8,750 flops, 4,821 take their clock through one of 96
+latch-based clock gates of the kit, which the layout copies into 775
+gates next to their flops. Each gate opens on its bank's load condition
+or on ``scan_en``. In shift, ``scan_en`` is 1 and holds every gate
+open, and every flop shifts on each rising edge of ``clk``. In capture,
+``scan_en`` is 0 and every gate follows its own enable, which capture
+patterns therefore exercise.
+
+``tdo`` and ``tdo_en`` are launched on the rising edge of ``tck`` and
+are meant to be captured by the chip's TAP chain on the next rising
+edge. For IEEE 1149.1 at the package pins, the chip's TDO pad stage
+must retime ``tdo`` and ``tdo_en`` to the falling edge of TCK.
 
 5 Resets
 ========
 
+Both resets are active low and asserted asynchronously. ``rst_n`` is released
+through a synchronizer in functional and BIST operation. In the test
+modes both resets come from ``rst_n``. Each reset alone has the minimum
+length and effect listed below (datasheet, section 6).
+
+======== ===================== ================================================
+Reset    Minimum length        Effect
+======== ===================== ================================================
+rst_n    4 periods of clk      Clears the core, the configuration (to its
+                               reset values), the BIST sequencer and the
+                               egress. The TAP and a pending BIST request are
+                               kept.
+trst_n   2 periods of tck      Takes the TAP to Test-Logic-Reset with IDCODE
+                               selected and clears the BIST request and its
+                               results. The core is kept, and a BIST run in
+                               progress completes.
+======== ===================== ================================================
+
 ``trst_n`` must be asserted at power-up. The BIST request and the
-core's BIST done are cleared only by it, so an undriven TAP reset can
-leave a random request that starts a BIST run once ``rst_n`` ends. Both
-resets are asserted asynchronously; the datasheet gives their minimum
-lengths.
+results held in the TAP are cleared by ``trst_n`` alone, and an
+undriven TAP reset can leave a random request that starts a BIST run
+once ``rst_n`` ends. ``s_axis_tready`` rises within 8 cycles of ``clk``
+after ``rst_n`` rises, or after the BIST run when a request is pending.
 
-6 Timing budgets
-================
+6 Timing views
+==============
 
-The port budgets below are those the block is closed to. Delays count
-from the mean clock arrival at the block's port registers.
+The hand-off views are written from the routed block. Each Liberty model
+is written in a session of its own with one corner loaded, from the
+mode's constraints without ``set_driving_cell``, to keep the board's
+driver out of the model's arcs. The SDC files hold each mode's
+constraints as the block was closed to them, driving cell included. The
+files and what each one models are listed below.
 
-========================= ================== ==========================
-Ports                     Outside the block  Clock
-========================= ================== ==========================
-s_axis_*, m_axis_*        3.75 ns in,        clk
-                          3.35 ns out
-tms, tdi, tdo, tdo_en     25 ns              tck; clk in scan modes
-scan_*                    20 ns              clk at 40 ns, scan modes
-========================= ================== ==========================
+=============================== ================================================
+File                            Content
+=============================== ================================================
+newent_flc.gds                  Layout
+newent_flc.lef                  Abstract with pins, supply taps and blockages
+newent_flc.v                    Final netlist with scan
+newent_flc_func_slow.lib        func, slow corner (1.08 V, 125 C)
+newent_flc_func_typ.lib         func, typical corner (1.20 V, 25 C)
+newent_flc_func_fast.lib        func, fast corner (1.32 V, -40 C, SRAMs at
+                                -55 C)
+newent_flc_shift_slow.lib       shift, slow corner
+newent_flc_shift_fast.lib       shift, fast corner
+newent_flc_func.sdc             func, clk 8.333 ns and tck 50 ns
+newent_flc_bist.sdc             bist, the same constraints as func
+newent_flc_shift.sdc            shift, clk 40 ns
+newent_flc_capture.sdc          capture, clk 40 ns
+newent_flc.spef                 Parasitics from the kit's pattern rules, read by
+                                every model and by sign-off
+newent_flc_min.spef,            Parasitics from the kit's min, nom and max
+newent_flc_nom.spef,            corner files, with about 2.5 times the
+newent_flc_max.spef             capacitance. The block was not closed against
+                                them.
+newent_flc_scan.stil            Scan chains as STIL ScanStructures (section 7)
+newent_flc_scan.txt             Scan chains as a plain table (section 7)
+=============================== ================================================
 
-7 Views
-=======
+The func models also serve the bist mode, whose constraints are those
+of func. There is no model of the capture mode, and the shift
+mode has none at the typical corner.
 
-The hand-off views are built by ``make views`` from the routed
-database: GDS, LEF abstract, Liberty for the slow, typical and fast
-corners (each written in a session of its own, from constraints without
-the board's driving cell), netlist, SPEF, the functional SDC and the
-scan-chain description. The constraints of the other modes are those of
-the project's constraint files.
+The port budgets of the block are listed below. Each delay outside the
+block counts from the mean arrival of the clock at the block's port
+registers, and every minimum delay is 0. The SDC files name that
+reference register. Inputs are driven by sg13g2_buf_4 and outputs are
+loaded with 0.020 pF.
+
+=============================== ============== ============== ========= =========
+Ports                           Modes          Clock          Input     Output
+=============================== ============== ============== ========= =========
+s_axis_*, m_axis_*              All            clk            3.75 ns   3.35 ns
+tms, tdi, tdo, tdo_en           func, bist     tck, 50 ns     25 ns     25 ns
+tms, tdi, tdo, tdo_en           shift, capture clk, 40 ns     25 ns     25 ns
+scan_mode, scan_en, scan_in,    shift, capture clk, 40 ns     20 ns     20 ns
+scan_out
+scan_in, scan_out               func, bist     clk, 8.333 ns  3.75 ns   3.35 ns
+=============================== ============== ============== ========= =========
+
+In func and bist, ``rst_n`` and ``trst_n`` are bounded to 8.333 ns and
+the crossings between ``tck`` and ``clk`` to one ``clk`` period. In
+shift and capture, ``rst_n`` is bounded to 40 ns. Each bound is a
+``set_max_delay -ignore_clock_latency``.
+
+The Liberty models are optimistic on ``rst_n`` and ``trst_n`` by about
+the insertion delay of the capturing clock (section 4). Their paths are
+bounded by ``set_max_delay -ignore_clock_latency``, which a timing
+model cannot express. The chip must therefore take the budgets of these
+pins from the block's SDC.
+
+
+7 Scan
+======
+
+The block has 16 scan chains of 546 to 547 flops, 8,750 flops in all.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on
+the rising edge of ``clk``. A chain passes a lockup latch where it
+leaves a clock branch, and the block holds 5 lockup latches.
+A lockup latch adds no shift cycle. Every ``scan_out`` is the AND of its
+chain's last flop and ``scan_mode`` and reads 0 outside the test
+modes.
+
+The test-mode pins are set in each mode as listed below (datasheet,
+section 8).
+
+======== ========= ======= ==================================================
+Mode     scan_mode scan_en Use
+======== ========= ======= ==================================================
+func     0         0       Normal operation, BIST idle
+bist     0         0       Memory BIST running
+shift    1         1       Chains shift at 25 MHz with every clock gate open
+capture  1         0       Capture at 25 MHz, clock gates on their enables
+======== ========= ======= ==================================================
+
+Two files describe the chains. ``newent_flc_scan.stil`` gives them as
+STIL ScanStructures, with the length, the scan ports, the inversion and
+the master clock of each chain and its scan cells in shift order.
+``newent_flc_scan.txt`` gives the same chains as a plain table, with
+every flop and lockup latch, its master, its clock edge and whether the
+hop into it inverts. Both are written from the final netlist, and every
+hop is followed again through it.
+
+8 BIST through the TAP
+======================
+
+The TAP has a 4-bit instruction register, and Capture-IR loads 0101.
+Its instructions are listed below (datasheet, section 7.1). Codes not
+listed select BYPASS.
+
+==== =========== ====== ====================================================
+IR   Instruction Length Register
+==== =========== ====== ====================================================
+0001 IDCODE      32     0x10F1C001, loaded on Test-Logic-Reset
+1000 BIST_CTRL   1      Starts a run on Update-DR with 1, captures the request
+1001 BIST_STATUS 19     Read-only status below
+1111 BYPASS      1      Captures 0
+==== =========== ====== ====================================================
+
+A run is started and read with the steps below.
+
+===== ===================================================================
+Step  Action
+===== ===================================================================
+1     Shift 1000 into IR and pass Update-IR
+2     Shift 1 into BIST_CTRL and pass Update-DR
+3     Shift 1001 into IR and pass Update-IR
+4     Read BIST_STATUS until its state reads 3 (done)
+5     Read the fail bits in BIST_STATUS bits 18:4
+===== ===================================================================
+
+The request is raised on the rising edge of ``tck`` that leaves
+Update-DR and is held until the core's done returns. A read of BIST_CTRL
+captures the held request and shows whether a run is still pending.
+The BIST_STATUS register is laid out as below.
+
+====== ===========================================================
+Bits   Field
+====== ===========================================================
+1:0    State: 0 idle, 1 waiting, 2 running, 3 done
+2      Core in reset
+3      Some macro failed (valid in state done)
+18:4   Fail bit of each macro (valid in state done)
+====== ===========================================================
+
+The fail bits follow the macro order of the datasheet (section 7.3).
+Bits 17 and 18 belong to the flash banks of lanes 6 and 7, which are
+not built, and read 0.
+
+After the request the core waits until no frame is open, every earlier
+frame has been matched and every open flash has been closed and sent as
+a flash record with reason 3. ``s_axis_tready`` is low from then until
+the run ends. The wait depends on the traffic. The run itself takes
+about 10,300 cycles of ``clk`` (datasheet, section 7.2), about 86 us at
+120 MHz.
+
+After the run the flash table and the label state are empty, and the
+configuration and the frame times are kept. One restart record (type 5)
+leaves ahead of every later record. Its bit 15 is set when some macro
+failed, and bits 14:0 carry the fail bit of each macro. A run that ends
+while the previous restart record is still pending merges with it, and
+the record carries the OR of their fail bits.
+
+The TAP works while ``rst_n`` is low. BIST_STATUS then shows the core in
+reset, and a start written then is served once the reset ends. A run
+cut short by ``rst_n`` starts again from the beginning once the reset
+ends. ``trst_n`` during a run lets it complete, and BIST_STATUS reads
+idle afterwards because its results are lost.
+
+9 Known limits and open items
+=============================
+
+The block is signed off (run 12). The items below remain open or
+limit its use, each with its reason.
+
+* The Liberty models are optimistic on ``rst_n`` and ``trst_n`` (section
+  6); take their budgets from the block's SDC.
+* The clock's insertion delay is 2.980 ns at the slow corner against the
+  specification's 3.0 ns, so little is left for the chip's own clock
+  branch variation to act on inside the block.
+* One clock gate copy is left with no flop after placement. It drives
+  nothing and costs one cell.
+* Current density in the grid is not judged, and the IR drop above is
+  solved for the block alone, fed at its own taps.
+* Four mutants of the RTL survive the testbench; each is equivalent
+  under the inputs that the datasheet allows (README, section 4).
+* The SPEFs of the kit's three corner files carry about 2.5 times the
+  capacitance that the block was closed and signed off with; the block
+  was not closed against them.

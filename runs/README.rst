@@ -24,7 +24,18 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 09   71341ba       global rt  +0.13      0           +0.10      6          n/r          n/r
 09   71341ba       routed     +0.37      0           +0.06      n/r        0            n/r
 09   71341ba       sign-off   +0.327     0           +0.073     n/r        0            1,035,005
+10   71341ba       ECO        +0.371     0           +0.101     n/r        0            n/r
+11   4fade0b       global rt  n/r        n/r         n/r        54         n/r          n/r
+11   1522987       global rt  n/r        n/r         n/r        8          n/r          n/r
+11   1522987       routed     +0.320     0           +0.077     n/r        0            1,060,698
+12   42ad80c       placement  +0.27      0           n/r        n/r        n/r          n/r
+12   42ad80c       global rt  -0.42      -2.14       +0.10      6          n/r          n/r
+12   42ad80c       ECO        +0.012     0           +0.087     n/r        0            n/r
+12   42ad80c       sign-off   +0.178     0           +0.095     n/r        0            1,064,030
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
-that of a trial global route read only for congestion.
+that of a trial global route read only for congestion. Run 10's row is
+the ECO stage on run 09's database with the hold margin widened to
+0.10 ns. From run 12 on, the ECO row is timed as sign-off extracts and
+scales each corner; earlier routed rows are at nominal capacitance.

@@ -543,6 +543,29 @@ Starting utilization               51.68%
 The die, 3,378,286 um2, lies within the ceiling of 3,533,000 um2 set by
 the outline frozen before the gating.
 
+The final layout of run 12 holds the instances below by class (make
+cell-classes), fill cells and the 13 macros left out.
+
+==================== ========= ============ =======
+Class                Instances Area (um2)   Share
+==================== ========= ============ =======
+Logic                26,864    251,075      23.60%
+Flops                8,750     556,056      52.26%
+Lockup latches       5         145          0.01%
+Clock gates          775       23,905       2.25%
+Clock-tree buffers   3,254     116,102      10.91%
+Port buffers         164       1,698        0.16%
+Hold cells           1,498     22,223       2.09%
+Repair buffers       11,443    83,613       7.86%
+Tie cells            1,268     9,203        0.86%
+Antenna diodes       2         11           0.00%
+Total                54,023    1,064,030    100.00%
+==================== ========= ============ =======
+
+The clock-tree buffers are large because the tree builder puts a strong
+buffer behind each of the 775 gates, and the repair buffers come mostly
+from timing-driven placement; runs/11 gives the causes.
+
 9.2 Macros and regions
 ----------------------
 

@@ -85,8 +85,8 @@ leaves 20 ps to the limit.
 4 Sign-off
 ==========
 
-The sign-off figures are those of the clean run recorded in
-runs/12-signoff.rst.
+The sign-off figures are those of the clean run of the record Run 12:
+sign-off of the gated block.
 
 5 Instances by class
 ====================

@@ -72,6 +72,12 @@ Sign-off, coverage and mutants  99.6% lines, 98.4% branches; 28 of 30
                                 and 18 of 20 mutants caught
 =============================== ==========================================
 
+Sign-off times each gate's enable at its GATE pin against the gate's
+own clock among its setup and hold endpoints. Read with sign-off's
+parasitics in the router's timer, the worst of these in func are +0.97
+ns of setup at the slow corner (lane 2's match gate) and +0.15 ns of
+hold at the fast corner (a copy of the closer's word gate).
+
 The whole run took 41 min 6 s; DRC with the extra rules ended last
 (2,014 s). Sign-off ended::
 

@@ -103,6 +103,6 @@ G4   A lane's write slot, first frame and count loaded every   Minor    They loa
      cycle, so they had no exact load condition                          them only in the write cycle that follows                      the decided slot, first frame and count, over every
                                                                                                                                         bench run on the RTL (make lane-check)
 G5   Enables of the closer and the lanes' close entries pass   Minor    Sign-off times each gate's enable against the gate's own      Clock-gating setup and hold of sign-off, every mode and
-     through the lanes' hold and consume logic, deeper than              clock in every mode at both corners; the run record gives     corner (run 10)
+     through the lanes' hold and consume logic, deeper than              clock in every mode at both corners; the run record gives     corner (run 12)
      the plan's few gates                                                the worst gating slack
 ==== ========================================================= ======== ============================================================= =====================================================

@@ -27,8 +27,9 @@ TIES         = re.compile(r"^sg13g2_tie(hi|lo)$")
 DIODES       = re.compile(r"^sg13g2_antennanp$")
 
 # Synthesis names its cells _NNN_ and keeps the RTL's hierarchical names
-# for registers and instantiated kit cells.
-SYNTHESIS    = re.compile(r"^_\d+_$|\.")
+# for registers and instantiated kit cells. Setup repair names the logic
+# that it rebuilds remapNNN.
+SYNTHESIS    = re.compile(r"^_\d+_$|\.|^remap\d+$")
 
 # Class, instance name, masters allowed. Flow names are tried before the
 # masters alone, and a name that matches with a master outside its list
@@ -40,6 +41,7 @@ RULES = (
     ("lockup latches",      re.compile(r"^scan_lockup_\d+_\d+$"),                 (LATCHES,)),
     ("clock-tree buffers",  re.compile(r"^clkbuf_\w+$|^clock_\w*buffer\d*$"),     (BUFFERS, INVERTERS)),
     ("port buffers",        re.compile(r"^port_buffer\d*$|^input\d+$|^output\d+$"), (BUFFERS, DELAYS)),
+    ("scan enable buffers", re.compile(r"^scan_enable_\d+_\d+_buffer$"),          (BUFFERS,)),
     ("hold cells",          re.compile(r"^hold\d+$"),                             (BUFFERS, DELAYS)),
     ("repair buffers",      re.compile(r"^(%s)\d+$" % "|".join(REPAIR_ORIGINS)),  (BUFFERS, INVERTERS, DELAYS)),
     ("antenna diodes",      re.compile(r"^ANTENNA(_\w+)?$"),                      (DIODES,)),
@@ -49,7 +51,7 @@ RULES = (
     ("logic",               SYNTHESIS,                                            None),
 )
 CLASSES = ("logic", "flops", "lockup latches", "clock gates", "clock-tree buffers", "port buffers",
-           "hold cells", "repair buffers", "tie cells", "antenna diodes")
+           "scan enable buffers", "hold cells", "repair buffers", "tie cells", "antenna diodes")
 NOT_LOGIC    = (FLOPS, LATCHES, CLOCK_GATES, TIES, DIODES)
 
 
@@ -158,6 +160,7 @@ def main():
         fill = {}
         origins = {}
         kinds_of = {}
+        tree_cells = {}
         for name, master in components:
             if master not in sizes:
                 raise ParseError("master %s of %s is in no LEF given" % (master, name))
@@ -182,6 +185,9 @@ def main():
             if title in ("port buffers", "hold cells", "repair buffers", "clock-tree buffers"):
                 key = (title, master_kind(master))
                 kinds_of[key] = kinds_of.get(key, 0) + 1
+            if title == "clock-tree buffers":
+                count, total = tree_cells.get(master, (0, 0.0))
+                tree_cells[master] = (count + 1, total + area)
     except (OSError, ParseError, ValueError) as error:
         print("FAIL cell_classes: %s" % error)
         return 1
@@ -213,6 +219,13 @@ def main():
     for title in ("clock-tree buffers", "port buffers", "hold cells", "repair buffers"):
         print("%-20s %10d %10d %10d" % (title, kinds_of.get((title, "buffer"), 0),
                                         kinds_of.get((title, "inverter"), 0), kinds_of.get((title, "delay"), 0)))
+
+    # Clock-tree buffers by cell
+    print("")
+    print("%-20s %10s %14s" % ("Clock-tree cell", "Instances", "Area um2"))
+    for master in sorted(tree_cells, key=lambda name: int(re.search(r"(\d+)$", name).group(1))):
+        count, total = tree_cells[master]
+        print("%-20s %10d %14.1f" % (master, count, total))
 
     # Repair buffers by origin
     print("")

@@ -12,7 +12,7 @@ set corner_libs {
 
 proc read_corner_liberty {corner} {
   lassign [dict get $::corner_libs $corner] cells sram
-  read_liberty $::kit/sg13g2_stdcell/lib/$cells.lib
+  read_liberty $::cell_lib_dir/$cells.lib
   foreach master $::sram_masters {
     read_liberty $::kit/sg13g2_sram/lib/${master}_$sram.lib
   }

@@ -14,10 +14,14 @@ set platform          $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # are named otherwise than the kit's, so the layout is made with it too.
 set tech_lef          $platform/lef/sg13g2_tech.lef
 set cell_lef          $platform/lef/sg13g2_stdcell.lef
-set cell_lib          $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells are timed with the platform's Liberty, as sign-off times
+# them: the kit's later views read setup 0.16 ns worse on run 12.
+set cell_lib_dir      $platform/lib
+set cell_lib          $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_corner       slow_1p08V_125C
-set fast_cell_lib     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_cell_lib     $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set fast_sram_corner  fast_1p32V_m55C
+set typ_cell_lib      $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 
 set sram_masters {
   RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -126,6 +130,18 @@ set scan_pairs {
 set scan_enable_net   scan_en
 set tie_low_cell      sg13g2_tielo
 set tie_low_port      L_LO
+set tie_high_cell     sg13g2_tiehi
+set tie_high_port     L_HI
+# Constant loads a tie cell, and their span in um (width plus height)
+set tie_group_max     8
+set tie_group_span    1e9
+set tie_macro_max     4
+set tie_macro_span    40.0
+# Scan enable tree: loads a buffer, span of a leaf group, and the cell
+# for each span that a buffer drives
+set scan_enable_fanout 8
+set scan_enable_span   1e9
+set scan_enable_cells  {150 sg13g2_buf_2 500 sg13g2_buf_4 1200 sg13g2_buf_8 100000 sg13g2_buf_16}
 
 # ==================================================================
 # Placement
@@ -146,34 +162,51 @@ set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 set port_buffer       sg13g2_buf_2
 set buffer_pattern    sg13g2_buf_*
 set clock_port        clk
-set clock_layers      Metal4-Metal5
+set clock_layers      Metal2-Metal5
 set trunk_rule        clock_trunk
 set trunk_cell        sg13g2_buf_16
-set trunk_step        350.0
+set trunk_step        900.0
 set tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cluster_size      8
 set cluster_diameter  100.0
+# Tree buffers that drive more than this, in pF, get the trunk cell
+set clock_net_cap_max 0.2
+# Leaves of the tree under this load, in pF, get the middle tree cell
+set clock_leaf_cap    0.09
 # Liberty's fanout limit, which binds clock nets too
 set clock_fanout      8
 # Macro clock pins earlier than the registers by this much, in ns, get
 # one more buffer
 set macro_window      0.06
 # Clock gates get a copy for each group of their flops that spans at
-# most gate_span (width plus height) and holds at most gate_group_max
+# most gate_span (width plus height) and holds at most gate_group_max,
+# the fanout limit. Copies of sixteen flops with two buffers drew 0.5
+# mW less clock power but left 0.86 ns of skew.
 set gate_pattern      sg13g2_slgcp_*
-set gate_span         300.0
-set gate_group_max    16
-# Gated trees are built in classes by their count of flops
-set gated_classes     {2 4 8 12 16}
+set gate_span         200.0
+set gate_group_max    8
+# A copy drives its flops itself up to a load in pF, else through the
+# first buffer that can; each limit gives about 110 ps of slew at the
+# typical corner, where sign-off allows 150
+set gate_drives       {0.02 gate 0.048 sg13g2_buf_2 0.095 sg13g2_buf_4 0.19 sg13g2_buf_8}
+set gate_wire_cap     0.00017
+set gate_pin_cap      0.003
+# Slew at the slow corner over which a buffer behind a gate is enlarged
+# after routing (about 130 ps at typical)
+set clock_leaf_slew   0.2
+# Offset from the register mean, in ns, that resizes such a buffer
+set clock_trim        0.1
 # Gated flops later than the register mean by this, in ns, move their
 # gate up the tree
-set gate_late         0.05
+set gate_late         0.1
+set gate_early        0.08
+set gate_lift_max     2
 # Capacitance of each corner against the extraction, as sign-off times
 # them: the slow corner 12% more, the fast one 12% less
 set rc_scale          {slow 1.12 typ 1.0 fast 0.88}
 set plain_buffers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set setup_margin      0.0
-set hold_margin       0.1
+set setup_margin      0.2
+set hold_margin       0.12
 # Constraints that hold repair reads beside the flow's own
 set test_sdc          capture.sdc
 
@@ -185,17 +218,27 @@ set antenna_cell      sg13g2_antennanp
 set antenna_margin    30
 set antenna_rounds    3
 set hold_rounds       3
-set route_hold_margin 0.05
+set route_hold_margin 0.1
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ==================================================================
 # Post-route ECO
 # ==================================================================
 set eco_modes         {func bist shift capture}
-set eco_setup_margin  $setup_margin
+set eco_setup_margin  0.16
+# Least setup and hold slack of the release in every scene
+set setup_floor       0.15
+set hold_floor        0.08
 # ECO_HOLD_MARGIN widens the hold margin of one run, to try the repair
 # on a layout that meets the normal one.
 set eco_hold_margin   [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $route_hold_margin}]
 # The routed wires are final, so only a net beyond its limit is repaired
 set eco_slew_margin   0
+# Power recovery after the repairs, down to its own setup margin, and
+# what it leaves alone
+set eco_power_margin  0.3
+set eco_power_load_max 0.08
+set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 1}]
+set eco_keep_masters  {^sg13g2_(slgcp|dlygate|tie|dllrq|antenna)}
+set eco_keep_names    {^(clkbuf_|clock_|scan_enable_|port_buffer|input|output|hold)}
 set eco_cap_margin    0

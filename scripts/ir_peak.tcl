@@ -22,7 +22,7 @@ read_lef $cell_lef
 foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $typ_cell_lib
 foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }

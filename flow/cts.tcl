@@ -47,6 +47,15 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # The quadrant of a cell by its centre, as the scan stitch takes it
 proc quadrant_of {inst} {
   set box [$inst getBBox]
@@ -274,34 +283,120 @@ set tree_nets [lsort -unique $tree_nets]
 detailed_placement
 
 # ==================================================================
+# Gated branches
+# ==================================================================
+# Each copy of a clock gate drives at most gate_group_max flops near it
+# (gate_split.tcl). It drives them itself where its load allows, else
+# through one buffer at their centre, the smallest that can; the tree
+# builder put up to six buf_16 behind a copy of two flops.
+proc net_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_point $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count / double($::dbu)}] [expr {$sum_y / $count / double($::dbu)}]]
+}
+
+set gate_nets  {}
+set other_nets {}
+foreach name [lsearch -all -inline -not -glob $tree_nets clock_*] {
+  set net [$block findNet $name]
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    lappend gate_nets $name
+  } else {
+    lappend other_nets $name
+  }
+}
+
+# Once the clocks are propagated, an estimate prices an unbuilt gated
+# net as a trunk, so the load is counted from the pins and a wire of
+# the group's half perimeter, taken 1.3 times and lengthened for each
+# sink past the fourth.
+source [file join [file dirname [info script]] fanout_plan.tcl]
+set gate_buffered {}
+foreach name $gate_nets {
+  set net [$block findNet $name]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } else {
+      lappend points [list $iterm {*}[pin_point $iterm]]
+    }
+  }
+  # More loads than the fanout limit are shared among buffers by place.
+  if {[llength $points] > $clock_fanout} {
+    set load_groups [place_groups $points $clock_fanout 1e9]
+  } else {
+    set load_groups [list $points]
+  }
+  foreach load_group $load_groups {
+    set xs [lmap point $load_group {lindex $point 1}]
+    set ys [lmap point $load_group {lindex $point 2}]
+    if {[llength $load_groups] == 1} {
+      lassign [pin_point [$gate findITerm GCLK]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set wire [expr {$span * (1.3 + 0.08 * max(0, [llength $xs] - 4)) * $gate_wire_cap}]
+    set load [expr {[llength $load_group] * $gate_pin_cap + $wire}]
+    set master {}
+    foreach {limit cell} $gate_drives {
+      if {$load <= $limit && ($cell ne "gate" || [llength $load_groups] == 1)} {
+        set master $cell
+        break
+      }
+    }
+    if {$master eq {}} {
+      error "clock gate [$gate getName] drives [format %.3f $load] pF, more than any buffer of gate_drives"
+    }
+    if {$master eq "gate"} {
+      continue
+    }
+    set pins [lmap point $load_group {
+      get_pins [[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $master -load_pins $pins -location [lmap value [group_centre $load_group] {
+      expr {$value / double($dbu)}}] -buffer_name clock_gate_buffer -net_name clock_gate_net
+    set driver [driver_of [[lindex $load_group 0 0] getNet]]
+    lappend gate_buffered [[$driver getInst] getName]
+  }
+}
+set sizes [dict create]
+foreach name $gate_buffered {
+  dict incr sizes [[[$block findInst $name] getMaster] getName]
+}
+puts "Clock gates: [llength $gate_nets] copies, [llength $gate_buffered] buffers behind them ($sizes)"
+detailed_placement
+
+# ==================================================================
 # Trees
 # ==================================================================
-# The trees behind the gates and the multiplexer are built first, so
-# that the quadrant trees, built next, balance each gate by the time
-# behind it. The tree builder balances every tree of one call against
-# the slowest, which made a gate of twelve flops 0.9 ns deep, so gated
-# trees of like size are built together.
-set gated_nets  [lsearch -all -inline -not -glob $tree_nets clock_*]
-set branch_nets [lsearch -all -inline -glob $tree_nets clock_*]
+# Other passers (the TAP's clock multiplexer) get trees of their own
+# first, so that the quadrant trees, built next, balance them by the
+# time behind them.
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-array unset size_class
-foreach name $gated_nets {
-  set loads 0
-  foreach iterm [[$block findNet $name] getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  set class 0
-  while {$class < [llength $gated_classes] && $loads > [lindex $gated_classes $class]} {
-    incr class
-  }
-  lappend size_class($class) $name
-}
-foreach class [lsort -integer [array names size_class]] {
-  clock_tree_synthesis -clk_nets $size_class($class) -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+set branch_nets [lsearch -all -inline -glob $tree_nets clock_*]
+if {[llength $other_nets] > 0} {
+  clock_tree_synthesis -clk_nets $other_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -balance_levels -apply_ndr none {*}$tree_options
   detailed_placement
-  puts "Clock gates: [llength $size_class($class)] gated trees of up to [lindex [concat $gated_classes many] $class] flops"
 }
 
 # The SRAMs' clock pins have no inner delay in their models, so they
@@ -310,6 +405,45 @@ foreach class [lsort -integer [array names size_class]] {
 clock_tree_synthesis -clk_nets $branch_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -balance_levels -apply_ndr none {*}$tree_options
+detailed_placement
+
+# ==================================================================
+# Tree buffer sizes
+# ==================================================================
+# The tree builder left a few of its buffers on 0.4 pF of wire across a
+# quadrant, which made the latest registers 0.4 ns late; those buffers
+# become the trunk's cell. It also drove a third of the leaves with
+# buf_8 where buf_4 meets the slew: each draws about 4 uW more at 120
+# MHz, so leaves under clock_leaf_cap are made buf_4.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set upsized 0
+set downsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set load [get_property [get_nets [$output getName]] capacitance]
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $tree_cells [[[$iterm getInst] getMaster] getName]] >= 0} {
+      set leaf 0
+    }
+  }
+  if {$load > $clock_net_cap_max} {
+    $inst swapMaster [$db findMaster $trunk_cell]
+    incr upsized
+  } elseif {$leaf && [[$inst getMaster] getName] eq [lindex $tree_cells end] && $load < $clock_leaf_cap} {
+    $inst swapMaster [$db findMaster [lindex $tree_cells end-1]]
+    incr downsized
+  }
+}
+puts "Clock tree: $upsized buffers on nets over $clock_net_cap_max pF made $trunk_cell,\
+  $downsized leaves under $clock_leaf_cap pF made [lindex $tree_cells end-1]"
 detailed_placement
 
 # ==================================================================
@@ -364,14 +498,6 @@ proc tree_nets_under {net} {
   return $found
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 foreach quadrant $quadrants {
   set registers($quadrant) {}
@@ -420,8 +546,9 @@ set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set regist
 
 # A gate whose flops still come late by more than gate_late moves up
 # its quadrant tree, one level at a time, to the net that feeds its
-# tap's buffer, where that net has room. The tree builder left a few
-# gates of far-off flops 0.3 ns after the register mean.
+# tap's buffer, where that net has room, unless its flops would then
+# come more than gate_early before the register mean. The tree builder
+# left a few gates of far-off flops 0.3 ns after the register mean.
 foreach inst [$block getInsts] {
   if {![string match $gate_pattern [[$inst getMaster] getName]]} {
     continue
@@ -432,7 +559,7 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm CLK]
   set moved 0
-  while {$moved < 2 && [mean_arrival $leaves] - $register_mean > $gate_late} {
+  while {$moved < $gate_lift_max && [mean_arrival $leaves] - $register_mean > $gate_late} {
     set driver [driver_of [$clock_pin getNet]]
     if {$driver eq "NULL" || [lsearch -exact $tree_cells [[[$driver getInst] getMaster] getName]] < 0} {
       break
@@ -445,9 +572,16 @@ foreach inst [$block getInsts] {
     if {$loads >= $clock_fanout} {
       break
     }
+    set below [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
     estimate_parasitics -placement
+    if {[mean_arrival $leaves] - $register_mean < -$gate_early} {
+      $clock_pin disconnect
+      $clock_pin connect $below
+      estimate_parasitics -placement
+      break
+    }
     incr moved
   }
   if {$moved > 0} {
@@ -455,6 +589,37 @@ foreach inst [$block getInsts] {
       [expr {[mean_arrival $leaves] - $register_mean}]]
   }
 }
+
+# A gate that moved up can leave a tree buffer with no load, which is
+# taken out, and its driver too if that is then left without one.
+set emptied 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      incr loads [llength [$output getBTerms]]
+    }
+    if {$loads == 0} {
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+      incr emptied
+      set again 1
+    }
+  }
+}
+puts "Clock tree: $emptied buffers left without a load taken out"
+estimate_parasitics -placement
 
 set balance_cell [lindex $tree_cells 1]
 foreach inst [array names macro_pins] {

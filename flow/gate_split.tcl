@@ -8,28 +8,11 @@
 # ==================================================================
 # A bank's flops follow the data and can spread over a millimetre, so
 # one gate's tree came 1.3 ns late against 0.8 ns for its quadrant's.
-# The flops are split at the quadrant lines and then halved along the
-# longer side until a group spans at most gate_span and holds at most
-# gate_group_max, and each group gets a copy of the gate at its middle.
-# Groups of a few flops that stand apart came 0.9 ns deep when left
-# whole, so a group may shrink to one flop.
-proc split_points {points} {
-  if {[llength $points] < 2} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $::gate_span * $::dbu && [llength $points] <= $::gate_group_max} {
-    return [list $points]
-  }
-  set axis   [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $points]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]]] [split_points [lrange $sorted $half end]]]
-}
-
+# The flops are split at the quadrant lines and then grouped by place
+# (place_groups in fanout_plan.tcl) to at most gate_group_max flops
+# within gate_span, and each group gets a copy of the gate at its
+# middle. Lockup latches of the first stitch stay on the gate, since
+# the second stitch replaces them.
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -48,7 +31,7 @@ foreach gate [$block getInsts] {
   set gated [[$gate findITerm GCLK] getNet]
   set by_quadrant [dict create]
   foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [string match scan_lockup_* [[$iterm getInst] getName]]} {
       continue
     }
     lassign [cell_centre [$iterm getInst]] sink_x sink_y
@@ -57,7 +40,7 @@ foreach gate [$block getInsts] {
   }
   set groups {}
   dict for {sink_quadrant sink_points} $by_quadrant {
-    set groups [concat $groups [split_points $sink_points]]
+    set groups [concat $groups [place_groups $sink_points $gate_group_max $gate_span]]
   }
   if {[llength $groups] < 2} {
     continue
@@ -100,3 +83,33 @@ foreach gate [$block getInsts] {
 }
 puts "Clock gates: $split_gates gates split into groups, $split_copies copies placed"
 detailed_placement
+
+# ==================================================================
+# Copies without flops
+# ==================================================================
+# Every copy must drive a register; run 12 kept one whose group was a
+# lockup latch of the first stitch, which the second stitch replaced.
+proc check_gate_copies {} {
+  set empty {}
+  foreach gate [$::block getInsts] {
+    if {![string match $::gate_pattern [[$gate getMaster] getName]]} {
+      continue
+    }
+    set flops 0
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && ![string match scan_lockup_* [[$iterm getInst] getName]]} {
+          incr flops
+        }
+      }
+    }
+    if {$flops == 0} {
+      lappend empty [$gate getName]
+    }
+  }
+  if {[llength $empty] > 0} {
+    error "clock gates that drive no register: [join $empty {, }]"
+  }
+  puts "Clock gates: every gate drives a register"
+}

@@ -10,13 +10,28 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # ==================================================================
 # Global placement
 # ==================================================================
-global_placement -timing_driven -density $place_density
+# Timing-driven placement keeps its own rebuffering unless told not to:
+# in release 1.0 that left 9,400 buffers, most of which no later repair
+# needed, 1,700 of them on the scan enable.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 save_stage global_place
+
+# Synthesis buffers are dropped too; repair puts back those that a
+# limit or a path needs, on the placed wires. There is no clock tree
+# yet.
+remove_buffers
 
 # ==================================================================
 # Scan chains
 # ==================================================================
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ==================================================================
+# Constant nets and scan enable
+# ==================================================================
+source [file join [file dirname [info script]] fanout_plan.tcl]
+plan_ties
+plan_scan_enable
 
 # ==================================================================
 # Repair and legalization
@@ -51,6 +66,12 @@ source [file join [file dirname [info script]] gate_split.tcl]
 # latches and scan buffers are legalized.
 set scan_hold 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Each copy made a new load on the scan enable, so its tree is planned
+# again.
+check_gate_copies
+plan_ties
+plan_scan_enable
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 detailed_placement

@@ -42,8 +42,8 @@ early: $(LAYOUT_DIR)/detail_place.def
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-signoff: synth finish check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
-         ir-peak bist-map lane-check cell-classes
+signoff: synth finish check-timing check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
+         ir-peak bist-map lane-check cell-classes idle-cells
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================

@@ -7,6 +7,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] design.tcl]
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set constraints_dir [file dirname $sdc_file]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $route_layers -] bottom_layer top_layer
@@ -137,11 +138,139 @@ remove_fillers
 set cells_before [cell_states]
 set pins_before  [net_pins]
 global_route -start_incremental
+set changes 0
+
+# Sign-off allows 150 ps of clock slew at the typical corner. A buffer
+# behind a gate is sized by an estimate of its wire, and one that
+# routed longer is made the next size up until its slew at the slow
+# corner is under clock_leaf_slew.
+set resized_leaves 0
+foreach round {1 2} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $tree_cells $master]
+    if {![string match clock_gate_buffer* [$inst getName]] || $size < 0 || $size == [llength $tree_cells] - 1} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > $clock_leaf_slew} {
+      $inst swapMaster [$db findMaster [lindex $tree_cells [expr {$size + 1}]]]
+      incr resized_leaves
+    }
+  }
+}
+puts "ECO clock: $resized_leaves buffers behind gates made larger for slew"
+incr changes $resized_leaves
+
+# On the extracted wires, the buffer behind a gate whose registers come
+# more than clock_trim after the register mean at the slow corner is
+# made a size larger, and one whose registers come that much before it
+# a size smaller, within the tree cells and the slew limit above. A gate
+# or a smallest buffer that drives such early registers gets a buffer
+# behind it.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_late {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin clocks] ne ""} {
+    lappend registers $pin
+  }
+}
+set trimmed 0
+foreach round {1 2 3} {
+  set register_mean [mean_late $registers]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $tree_cells $master]
+    if {[string match $gate_pattern $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set direct 1
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $tree_cells [[[$iterm getInst] getMaster] getName]] >= 0} {
+          set direct 0
+        }
+      }
+      if {$direct && [mean_late [clock_sinks $gated]] - $register_mean < -$clock_trim} {
+        set spot [lmap value [lrange [$inst getLocation] 0 1] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+        insert_buffer -buffer_cell [lindex $tree_cells 0] -net [$gated getName] -location $spot \
+          -buffer_name clock_gate_buffer -net_name clock_gate_net
+        incr trimmed
+      }
+      continue
+    }
+    if {![string match clock_gate_buffer* [$inst getName]] || $size < 0} {
+      continue
+    }
+    set offset [expr {[mean_late [clock_sinks [[$inst findITerm X] getNet]]] - $register_mean}]
+    if {$offset > $clock_trim && $size < [llength $tree_cells] - 1} {
+      $inst swapMaster [$db findMaster [lindex $tree_cells [expr {$size + 1}]]]
+      incr trimmed
+    } elseif {$offset < -$clock_trim && $size == 0} {
+      set spot [lmap value [lrange [$inst getLocation] 0 1] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+      insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/A] -location $spot \
+        -buffer_name clock_gate_buffer -net_name clock_gate_net
+      incr trimmed
+    } elseif {$offset < -$clock_trim && $size > 0} {
+      $inst swapMaster [$db findMaster [lindex $tree_cells [expr {$size - 1}]]]
+      if {[get_property [get_pins [$inst getName]/X] slew_max] > $clock_leaf_slew} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        incr trimmed
+      }
+    }
+  }
+}
+puts "ECO clock: $trimmed buffers behind gates resized toward the register mean"
+incr changes $trimmed
+
+# Cells on paths with slack to spare are made smaller first, while
+# every net has extracted wires, down to eco_power_margin. The clock
+# network, delay cells, ties, lockup latches and the scan enable tree
+# keep their sizes, so that skew and hold stay as they were timed, and
+# so do drivers of more than eco_power_load_max. After the repairs, the
+# recovery made a new inv_4 on 0.39 pF, which had no extracted wire yet,
+# an inv_1, over its 0.3 pF limit.
+if {$eco_recover_power} {
+  set step_cells [cell_states]
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp $eco_keep_masters $master] || [regexp $eco_keep_names [$inst getName]]} {
+      lappend kept [$inst getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && [get_property [get_nets [[$iterm getNet] getName]] capacitance] > $eco_power_load_max} {
+        lappend kept [$inst getName]
+        break
+      }
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  repair_timing -recover_power 100 -setup_margin $eco_power_margin -skip_cell_moves -skip_pin_swap
+  unset_dont_touch [get_cells $kept]
+  incr changes [report_changes power $step_cells]
+}
 
 # repair_design also buffers nets into resets and macros against
 # crosstalk, which no limit asks for, so it runs only when a pin is
 # beyond its slew, load or fanout limit.
-set changes 0
 if {$limits > 0} {
   set step_cells [cell_states]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -231,16 +360,18 @@ if {[string trim $drc_text] ne "" || $antenna_nets > 0} {
 }
 
 # ==================================================================
-# Timing after repair
+# Extraction after repair
 # ==================================================================
-# Extraction drops the router's patches, so it follows the save.
+# Extraction drops the router's patches, so it follows the save. The
+# timing of the result is read in a session of its own
+# (final_timing.tcl): read again here under the scenes' names, the new
+# extraction left the repaired nets as they were estimated, and the
+# stage read 0.17 ns more setup slack than sign-off.
 use_lef_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
 foreach corner {slow fast} {
   scale_spef $results/eco.spef $results/eco_$corner.spef $corner
-  read_spef -name routed_$corner $results/eco_$corner.spef
 }
-report_scenes "After ECO"
 report_design_area
 puts "ECO run time: [expr {[clock seconds] - $start}] s"

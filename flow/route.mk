@@ -14,10 +14,11 @@ KLAYOUT         ?= klayout
 KIT_LEFS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef
 
-# Global route of the six-lane netlist leaves 7 tracks over capacity on
-# 8 gcell edges west of the bank column, which detailed routing clears
-# with no violation (runs/05); more than this stops the flow.
-ROUTE_OVERFLOW_LIMIT ?= 10
+# Global route leaves single tracks over capacity on gcell edges along
+# the west ends of the banks, which detailed routing cleared with no
+# violation at 7 (runs/05) and at 14 (runs/14); more than this stops
+# the flow.
+ROUTE_OVERFLOW_LIMIT ?= 16
 ROUTE_ENV        = $(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
 
 # One stage: script, log, and the last lines of the log on failure
@@ -67,6 +68,12 @@ $(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(L
 	$(call route_stage,flow/eco.tcl,eco)
 	grep -E '^(Before ECO|After ECO|ECO: |ECO [a-z ]+: [0-9]+ |ECO run time)' $(LAYOUT_DIR)/eco.log
 
+# The flow's own timing of the result, every mode at both corners, in a
+# session of its own
+$(LAYOUT_DIR)/final_timing.rpt: flow/final_timing.tcl flow/settings.tcl $(LAYOUT_DIR)/eco.odb
+	$(LAYOUT_ENV) $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) flow/final_timing.tcl \
+	    > $(LAYOUT_DIR)/final_timing.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/final_timing.log; rm -f $@; exit 1; }
+
 $(LAYOUT_DIR)/final.def: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
 	$(call route_stage,flow/finish.tcl,finish)
 
@@ -79,9 +86,9 @@ $(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def
 # Own checks
 # ==================================================================
 # Clock insertion delay and skew in every mode and corner, the share
-# of hold cells and the cells by class, on the routed layout unless
-# CLOCK_DEF, HOLD_DEF and CLASSES_DEF name another.
-.PHONY: check-clock check-hold cell-classes
+# of hold cells, the cells by class and idle cells, on the routed
+# layout unless CLOCK_DEF, HOLD_DEF and CLASSES_DEF name another.
+.PHONY: check-clock check-hold cell-classes idle-cells check-timing
 
 CLOCK_REPORTS    = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
                    $(LAYOUT_DIR)/clock_$(mode)_$(corner).rpt))
@@ -99,3 +106,13 @@ check-hold: $(HOLD_DEF)
 
 cell-classes: $(CLASSES_DEF)
 	python3 scripts/cell_classes.py $(CLASSES_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
+
+# Clock gates that reach no register, repeaters on tie nets and
+# repeaters without a load, after a run on planted faults
+idle-cells: $(CLASSES_DEF)
+	python3 scripts/idle_cells.py --self-test
+	python3 scripts/idle_cells.py $(CLASSES_DEF)
+
+check-timing: $(LAYOUT_DIR)/final_timing.rpt
+	cat $<
+	grep -q '^PASS final timing' $<

@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Every port that switches meets a buffer of its own. buffer_ports
 # passes over outputs that case analysis holds, such as scan_out in
 # the functional view, so those get theirs by hand.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
@@ -34,6 +34,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 detailed_placement
+
+# Setup repair with a margin took the buffer of m_axis_tready out, so
+# the port buffers, of a size that needs no repair, are kept from it;
+# their nets stay open to it.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match $buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells [lsort -unique $port_cells]]
+puts "Port buffers: [llength [lsort -unique $port_cells]] kept from repair"
 
 # ==================================================================
 # Helpers

@@ -159,7 +159,7 @@ set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 # ==================================================================
 # Clock tree and repair behind it
 # ==================================================================
-set port_buffer       sg13g2_buf_2
+set port_buffer       sg13g2_buf_4
 set buffer_pattern    sg13g2_buf_*
 set clock_port        clk
 set clock_layers      Metal2-Metal5
@@ -225,7 +225,7 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Post-route ECO
 # ==================================================================
 set eco_modes         {func bist shift capture}
-set eco_setup_margin  0.16
+set eco_setup_margin  0.3
 # Least setup and hold slack of the release in every scene
 set setup_floor       0.15
 set hold_floor        0.08
@@ -236,7 +236,7 @@ set eco_hold_margin   [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_H
 set eco_slew_margin   0
 # Power recovery after the repairs, down to its own setup margin, and
 # what it leaves alone
-set eco_power_margin  0.3
+set eco_power_margin  0.35
 set eco_power_load_max 0.08
 set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 1}]
 set eco_keep_masters  {^sg13g2_(slgcp|dlygate|tie|dllrq|antenna)}

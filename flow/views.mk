@@ -117,3 +117,15 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DI
 	$(call view_session,SIDE=model MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc LEF=$(VIEW_LEF) LIBERTY=$(VIEWS_DIR)/newent_flc_$*.lib \
 	    NETLIST=$(VIEWS_DIR)/newent_flc.v OUT=$@,scripts/port_slacks.tcl,readback_model_$*,$@)
+
+# ==================================================================
+# Drop-in against an earlier release
+# ==================================================================
+# OLD_LEF names the abstract of the release to replace, for example one
+# built by make views in a clone of its commit.
+.PHONY: lef-dropin
+
+lef-dropin: $(VIEW_LEF)
+	python3 scripts/lef_dropin.py --self-test
+	@test -n "$(OLD_LEF)" || { echo "lef-dropin: OLD_LEF is not set"; exit 1; }
+	python3 scripts/lef_dropin.py $(OLD_LEF) $(VIEW_LEF)

@@ -12,8 +12,10 @@ set_thread_count $threads
 # ==================================================================
 # Layout and parasitics
 # ==================================================================
-# A session of its own, so that no parasitics of the repair linger; the
-# corners read the extraction scaled as sign-off scales it.
+# A session of its own, so that no parasitics of the repair linger. The
+# corners read OpenRCX's extraction (rcx.tcl), scaled as sign-off scales
+# it: with the router's extraction of the ECO stage, func/slow setup of
+# run 14 read 0.210 ns against sign-off's 0.283.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
@@ -30,7 +32,7 @@ foreach library [concat $libraries(slow) $libraries(fast)] {
 }
 read_def $results/eco.def
 foreach corner {slow fast} {
-  read_spef -name final_$corner $results/eco_$corner.spef
+  read_spef -name final_$corner $results/eco_rcx_$corner.spef
 }
 foreach mode $eco_modes {
   set_mode $mode
@@ -47,7 +49,7 @@ foreach mode $eco_modes {
 # The release keeps setup_floor and hold_floor in every scene, and no
 # pin beyond a limit.
 set report [open $results/final_timing.rpt w]
-puts $report "Timing of $results/eco.def, extraction scaled by corner"
+puts $report "Timing of $results/eco.def, OpenRCX extraction scaled by corner"
 puts $report [format "%-8s %-5s %10s %10s %8s" mode corner "setup ns" "hold ns" limits]
 set missed 0
 foreach mode $eco_modes {

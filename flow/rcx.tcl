@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------
-# rcx.tcl    Extraction of a routed DEF for the ECO stage
+# rcx.tcl    Extraction of a routed DEF as sign-off extracts
 # ------------------------------------------------------------------
 # Runs in OpenROAD. The router's own extraction gave about 12% less
 # capacitance than OpenRCX, which sign-off extracts with, and hid a
-# setup miss of sign-off (runs/11), so the ECO stage times this SPEF.
+# setup miss of sign-off (runs/11), so the ECO stage and the final
+# timing read this SPEF.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] extraction.tcl]

@@ -68,9 +68,14 @@ $(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(L
 	$(call route_stage,flow/eco.tcl,eco)
 	grep -E '^(Before ECO|After ECO|ECO: |ECO [a-z ]+: [0-9]+ |ECO run time)' $(LAYOUT_DIR)/eco.log
 
+# The repaired layout extracted as sign-off extracts it
+$(LAYOUT_DIR)/eco_rcx.spef: flow/rcx.tcl flow/extraction.tcl flow/settings.tcl $(LAYOUT_DIR)/eco.odb
+	RCX_DEF=$(LAYOUT_DIR)/eco.def RCX_SPEF=$@ $(PINNED) openroad -no_splash -threads $(LAYOUT_THREADS) -exit \
+	    flow/rcx.tcl > $(LAYOUT_DIR)/eco_rcx.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/eco_rcx.log; rm -f $@; exit 1; }
+
 # The flow's own timing of the result, every mode at both corners, in a
 # session of its own
-$(LAYOUT_DIR)/final_timing.rpt: flow/final_timing.tcl flow/settings.tcl $(LAYOUT_DIR)/eco.odb
+$(LAYOUT_DIR)/final_timing.rpt: flow/final_timing.tcl flow/settings.tcl $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco_rcx.spef
 	$(LAYOUT_ENV) $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) flow/final_timing.tcl \
 	    > $(LAYOUT_DIR)/final_timing.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/final_timing.log; rm -f $@; exit 1; }
 

@@ -10,8 +10,9 @@ in writing it, each working concrete cases through it. Every finding
 below is a case that fails on the plan as first written, its severity,
 the fix now in the specification, and the test or run that covers it.
 A second reading of the plan added the cases N1 to N4, a review of the
-changes made after trial synthesis added C1 to C5, and a review of the
-clock gating added after the first full pass added G1 to G5.
+changes made after trial synthesis added C1 to C5, a review of the
+clock gating added after the first full pass added G1 to G5, and a
+review of the layout plan of release 1.1 added P1 to P13.
 
 2 Findings
 ==========
@@ -106,3 +107,47 @@ G5   Enables of the closer and the lanes' close entries pass   Minor    Sign-off
      through the lanes' hold and consume logic, deeper than              clock in every mode at both corners; the run record gives     corner (run 12)
      the plan's few gates                                                the worst gating slack
 ==== ========================================================= ======== ============================================================= =====================================================
+
+The review of the layout plan of release 1.1 (gated trees built by the
+flow, tie cells and the scan enable tree planned by place, placement
+without its own rebuffering, power recovery after routing), given the
+requirements and the layout of release 1.0, found the cases below. Its
+figures are budgets from the Liberty tables and from the layout of run
+12, and each case is covered by the release run, run 14.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+P1   The flow timed the cells with the kit's Liberty files,    Serious  Every stage of the flow, the clock report and the IR check     The flow's final timing beside sign-off's slack in
+     sign-off with the platform's: on run 12's layout setup             read the platform's Liberty files, as sign-off does            each mode and corner (run 14)
+     read 0.018 against 0.178 ns
+P2   A gate copy (the drive of a buf_1) driving eight flops    Serious  A copy drives its flops alone only below 20 fF estimated,      Sign-off clock slew at the typical corner (run 14);
+     directly gives 146 to 187 ps of clock slew at the                   else through a buffer sized by load; the ECO enlarges         ECO log of the buffers enlarged
+     typical corner, over the 150 ps limit                               buffers whose routed slew at the slow corner passes 0.2 ns
+P3   The same nets at the slow corner (224 to 295 ps) make     Moderate As P2                                                         Sign-off setup at the slow corner (run 14)
+     the gated flops' clock to output 40 to 70 ps slower
+P4   37% of the chain hops join flops behind two copies;       Serious  The tree builder balances the time behind each copy at its    Sign-off hold in shift at the fast corner and the
+     their hold budget at the fast corner is 0.16 ns less any            clock pin; hold repair runs on both views; the release holds  hold-cell share (run 14)
+     balance error between copies                                        0.08 ns in every scene
+P5   A lockup latch of the second stitch on a copy of eight    Serious  When a copy has more loads than the fanout limit, the flops   Sign-off electrical fanout items (run 14)
+     flops makes nine loads, over the fanout limit                       and the latch get buffers of their own
+P6   scan_en needs at least 0.29 ns of early delay to every    Moderate The planned tree's nets stay open to hold repair in the       Sign-off hold in capture at the fast corner (run 14)
+     SCE pin in capture at the fast corner                               capture view
+P7   The tree script walks only the tree cells, so a buffer    Moderate Buffers behind copies are tree cells (buf_2, buf_4, buf_8)    The tree stage's log (run 14)
+     of another cell behind a copy hides its flops from the
+     register mean
+P8   With less time behind gates the register mean moves       Moderate Macro clock pins stay balanced to the register mean at the    Clock reports of every mode and corner, macro mean
+     earlier, and the macros' clock pins could come late                 tree stage; the clock reports give the macro mean             against the register mean (run 14)
+P9   The worst gating hold at the fast corner (+0.149 ns)      Moderate Gating checks are timed by sign-off in every mode and corner  Sign-off slack (run 14)
+     could fall to about +0.04 ns as copies come later
+P10  Dropping the trees behind gates must not drop the TAP     Moderate Copies are selected by their cell; the multiplexer keeps its  Clock report row of tck and sign-off fanout (run 14)
+     clock multiplexer's tree of 72 flops                                own tree
+P11  A copy near a quadrant line can cross it when the tree    Minor    The own scan check traces each hop's clock to its quadrant    Scan check on the routed layout in make signoff
+     stage legalizes again, a branch change without a latch              branch on the final layout                                    (run 14)
+P12  Power recovery could resize clock, delay or tie cells     Moderate Clock cells, delay cells, ties, latches, the scan enable      The ECO log and the flow's final timing in its own
+     and move skew and hold unchecked                                    tree and drivers of over 80 fF are kept; the final timing is  session (run 14)
+                                                                         read in all eight scenes afterwards
+P13  Regrouping tie cells between the stitches could upset     Minor    The latches' own ties are left out of the regrouping          Sign-off structure and equivalence (run 14)
+     the latch ties that the second stitch removes by name
+==== ========================================================= ======== ============================================================= =====================================================
+

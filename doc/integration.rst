@@ -57,17 +57,17 @@ straps that join the Metal1 rails. A Metal5 grid of 2.0 um at a pitch of
 20 um crosses the SRAMs' supply pins (datasheet, section 9.3).
 
 BIST tests all 13 macros at once and is the peak draw. The power below
-comes from the project's IR check on the final netlist of run 12 (Run
-12: sign-off of the gated block) at the typical corner
+comes from the project's IR check on the final netlist of run 14 (Run
+14: release 1.1, clock power and area) at the typical corner
 (1.20 V, 25 C). Each current is the power divided by 1.20 V.
 
 =============================== ========== ==========
 Activity                        Power      Current
 =============================== ========== ==========
-Workload, event window          65.77 mW   54.8 mA
-Workload, group window          69.77 mW   58.1 mA
-BIST (peak)                     81.56 mW   68.0 mA
-1.25 x the peak                 101.95 mW  85.0 mA
+Workload, event window          60.57 mW   50.5 mA
+Workload, group window          65.96 mW   55.0 mA
+BIST (peak)                     77.95 mW   65.0 mA
+1.25 x the peak                 97.44 mW   81.2 mA
 =============================== ========== ==========
 
 The static IR drop limit of the specification is 2% of the supply
@@ -80,9 +80,9 @@ drop at 1.25 times the peak is 1.25 times that at the peak.
 =================================== =================== ===================
 Quantity                            VDD                 VSS
 =================================== =================== ===================
-Block drop at the peak              8.23 mV             7.65 mV
-Block drop at 1.25 x the peak       10.29 mV (0.857%)   9.56 mV (0.797%)
-Left to the chip at 1.25 x the peak 13.71 mV (1.143%)   14.44 mV (1.203%)
+Block drop at the peak              7.77 mV             7.20 mV
+Block drop at 1.25 x the peak       9.71 mV (0.809%)    9.00 mV (0.750%)
+Left to the chip at 1.25 x the peak 14.29 mV (1.191%)   15.00 mV (1.250%)
 =================================== =================== ===================
 
 4 Clocking
@@ -96,7 +96,7 @@ are sampled only after the synchronized done. In the test modes the
 TAP is clocked from ``clk`` through an internal multiplexer, and
 ``tck`` has no sinks.
 
-The ``clk`` pin is at the south-west corner. A trunk of six buffers
+The ``clk`` pin is at the south-west corner. A trunk of three buffers
 carries the clock to a root near the centre of the register mass, from
 which four branches serve the quadrants (datasheet, section 9.4). The
 insertion delay of each clock, from its pin to the registers, is listed
@@ -105,23 +105,23 @@ below for the chip's clock balancing.
 =========== ======== ============ ============ ============ ==========
 Mode        Corner   Earliest     Latest       Mean         Skew
 =========== ======== ============ ============ ============ ==========
-func, bist  slow     2.544 ns     2.980 ns     2.719 ns     0.437 ns
-func, bist  fast     1.075 ns     1.319 ns     1.147 ns     0.245 ns
-shift,      slow     2.544 ns     2.980 ns     2.719 ns     0.437 ns
+func, bist  slow     2.152 ns     2.830 ns     2.473 ns     0.678 ns
+func, bist  fast     0.886 ns     1.201 ns     1.028 ns     0.315 ns
+shift,      slow     2.152 ns     2.830 ns     2.472 ns     0.678 ns
 capture
-shift,      fast     1.075 ns     1.319 ns     1.148 ns     0.245 ns
+shift,      fast     0.886 ns     1.201 ns     1.028 ns     0.315 ns
 capture
 =========== ======== ============ ============ ============ ==========
 
 The figures are those of the project's clock check on the final layout
-of run 12, over all clk sinks (8,711 in func and bist, 8,783 with the
+of run 14, over all clk sinks (8,710 in func and bist, 8,783 with the
 TAP's flops in shift and capture), macro clock pins included, with the
 corner's capacitance scaled as sign-off scales it. ``tck`` reaches the
-TAP's 72 flops in 0.94 to 0.97 ns at the slow corner in the functional
+TAP's 72 flops in 0.72 to 0.73 ns at the slow corner in the functional
 modes.
 
 Of the 8,750 flops, 4,821 take their clock through one of 96
-latch-based clock gates of the kit, which the layout copies into 775
+latch-based clock gates of the kit, which the layout copies into 896
 gates next to their flops. Each gate opens on its bank's load condition
 or on ``scan_en``. In shift, ``scan_en`` is 1 and holds every gate
 open, and every flop shifts on each rising edge of ``clk``. In capture,
@@ -226,7 +226,10 @@ The Liberty models are optimistic on ``rst_n`` and ``trst_n`` by about
 the insertion delay of the capturing clock (section 4). Their paths are
 bounded by ``set_max_delay -ignore_clock_latency``, which a timing
 model cannot express. The chip must therefore take the budgets of these
-pins from the block's SDC.
+pins from the block's SDC. In func and bist the same holds for
+``scan_in[0]``: chain 0 begins at a TAP flop, which ``tck`` clocks in
+those modes, and the model leaves out ``tck``'s insertion delay on that
+path (0.645 ns at the slow corner, runs/14).
 
 
 7 Scan
@@ -329,16 +332,16 @@ idle afterwards because its results are lost.
 9 Known limits and open items
 =============================
 
-The block is signed off (run 12). The items below remain open or
+Release 1.1 is signed off (run 14). The items below remain open or
 limit its use, each with its reason.
 
-* The Liberty models are optimistic on ``rst_n`` and ``trst_n`` (section
-  6); take their budgets from the block's SDC.
-* The clock's insertion delay is 2.980 ns at the slow corner against the
-  specification's 3.0 ns, so little is left for the chip's own clock
-  branch variation to act on inside the block.
-* One clock gate copy is left with no flop after placement. It drives
-  nothing and costs one cell.
+* The Liberty models are optimistic on ``rst_n`` and ``trst_n``, and in
+  the functional modes on ``scan_in[0]``, whose chain now begins at a
+  TAP flop clocked by ``tck`` (section 6, runs/14); take their budgets
+  from the block's SDC.
+* The clock's skew is 0.678 ns at the slow corner, within the
+  specification's 0.7 ns but over the 0.5 ns that release 1.1 aimed at.
+  Its insertion delay, 2.830 ns, leaves 0.17 ns to the 3.0 ns limit.
 * Current density in the grid is not judged, and the IR drop above is
   solved for the block alone, fed at its own taps.
 * Four mutants of the RTL survive the testbench; each is equivalent

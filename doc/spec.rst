@@ -543,28 +543,29 @@ Starting utilization               51.68%
 The die, 3,378,286 um2, lies within the ceiling of 3,533,000 um2 set by
 the outline frozen before the gating.
 
-The final layout of run 12 holds the instances below by class (make
+The final layout of run 14 holds the instances below by class (make
 cell-classes), fill cells and the 13 macros left out.
 
 ==================== ========= ============ =======
 Class                Instances Area (um2)   Share
 ==================== ========= ============ =======
-Logic                26,864    251,075      23.60%
-Flops                8,750     556,056      52.26%
+Logic                27,450    253,528      25.70%
+Flops                8,750     555,827      56.35%
 Lockup latches       5         145          0.01%
-Clock gates          775       23,905       2.25%
-Clock-tree buffers   3,254     116,102      10.91%
-Port buffers         164       1,698        0.16%
-Hold cells           1,498     22,223       2.09%
-Repair buffers       11,443    83,613       7.86%
-Tie cells            1,268     9,203        0.86%
-Antenna diodes       2         11           0.00%
-Total                54,023    1,064,030    100.00%
+Clock gates          896       27,637       2.80%
+Clock-tree buffers   2,006     31,875       3.23%
+Port buffers         165       2,395        0.24%
+Scan enable buffers  1,379     13,775       1.40%
+Hold cells           2,285     34,998       3.55%
+Repair buffers       7,447     56,735       5.75%
+Tie cells            1,294     9,391        0.95%
+Antenna diodes       4         22           0.00%
+Total                51,681    986,328      100.00%
 ==================== ========= ============ =======
 
-The clock-tree buffers are large because the tree builder puts a strong
-buffer behind each of the 775 gates, and the repair buffers come mostly
-from timing-driven placement; runs/11 gives the causes.
+The fanout limit of 8 sets most of the scan enable buffers and tie
+cells: every eight SCE pins need a buffer and every eight constant
+inputs a tie cell. Run 14 compares these classes with release 1.0.
 
 9.2 Macros and regions
 ----------------------
@@ -596,7 +597,7 @@ column, north of the closer and egress, as the figure below shows.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of the final layout of run 12. Macros are grey with a dark outline.
+   Placement of the final layout of run 14. Macros are grey with a dark outline.
    The clock trunk runs in black from the clk pin near the south-west
    corner to the root, and on to the four quadrant branches, with a
    square at each buffer. Cells are coloured by unit: ingress blue,
@@ -625,33 +626,34 @@ BIST peak was 17.5 mV on VDD; at 10.0 um it is 9.9 mV (runs/09).
 9.4 Clock tree
 --------------
 
-The clock enters at the south-west corner. A trunk of six buffers runs
-1,870 um on Metal4 and Metal5 to the root at (1201.9, 710.0) um, near
-the centre of the flops, those behind gates counted at their gate, and
-splits into four branches by quadrant. Macro clock pins hang on the
+The clock enters at the south-west corner. A trunk of three buffers
+runs 1,864 um on Metal4 and Metal5 to the root at (1206.6, 699.0) um,
+near the centre of the flops, those behind gates counted at their gate,
+and splits into four branches by quadrant. Macro clock pins hang on the
 register tree and are balanced with the flops.
 
-The trees behind the clock gates and the TAP's clock multiplexer are
-built first, in classes of like size, and the quadrant trees then take
-each gate as a leaf balanced by the time behind it. A gate whose flops
-still come more than 0.05 ns after the register mean moves up its
-quadrant tree. Placement gives each gate a copy for every group of its
-flops that spans at most 300 um and holds at most 16 flops (section
-9.5), because a bank's flops follow the data and can spread over a
-millimetre. A flop behind a gate belongs to the gate's branch. Scan
-chains keep within a branch and pass a lockup latch where they leave it.
+Placement gives each gate a copy for every group of at most eight of
+its flops within 200 um (section 9.5). A copy drives its flops itself
+when their load is under 20 fF, and otherwise through one buffer sized
+by load. The tree builder builds the quadrant trees, with each copy as
+a leaf balanced by the time behind it. A copy whose flops still come
+more than 0.1 ns after the register mean moves up its quadrant tree
+while they stay within 0.08 ns before it. After routing, the buffers
+behind copies are resized toward the register mean on the extracted
+wires. A flop behind a gate belongs to the gate's branch. Scan chains
+keep within a branch and pass a lockup latch where they leave it.
 
 Insertion delay and skew are measured over every sink, macro clock
 pins and gated flops included, with each corner's capacitance scaled as
 sign-off scales it. The table below gives them for the final layout of
-run 12; the four modes give the same figures, since their clock paths
+run 14; the four modes give the same figures, since their clock paths
 differ only at the TAP.
 
 =========== ================== ============ ==========
 Corner      Insertion (ns)     Skew (ns)    Mean (ns)
 =========== ================== ============ ==========
-Slow        2.544 to 2.980     0.437        2.719
-Fast        1.075 to 1.319     0.245        1.147
+Slow        2.152 to 2.830     0.678        2.473
+Fast        0.886 to 1.201     0.315        1.028
 =========== ================== ============ ==========
 
 9.5 Clock gates
@@ -661,7 +663,7 @@ Each register bank of at least eight flops that loads under one enable
 takes its clock through a latch-based clock gate of the kit, which opens
 on the bank's load condition or on ``scan_en``. The 96 gates of the RTL,
 which clock 4,821 of the 8,750 flops, are listed below with ``l`` the
-lane and ``i`` the entry or slot. Placement copies them into 775 gates
+lane and ``i`` the entry or slot. Placement copies them into 896 gates
 beside their flops (section 9.4); the copies share the enable and are
 folded back before the equivalence check.
 

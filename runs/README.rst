@@ -32,6 +32,10 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 12   42ad80c       global rt  -0.42      -2.14       +0.10      6          n/r          n/r
 12   42ad80c       ECO        +0.012     0           +0.087     n/r        0            n/r
 12   42ad80c       sign-off   +0.178     0           +0.095     n/r        0            1,064,030
+14   14e6468       placement  +0.40      0           n/r        n/r        n/r          n/r
+14   14e6468       global rt  +0.21      0           +0.12      12         n/r          n/r
+14   14e6468       ECO        +0.282     0           +0.101     n/r        0            n/r
+14   14e6468       sign-off   +0.283     0           +0.101     n/r        0            986,328
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -39,3 +43,6 @@ that of a trial global route read only for congestion. Run 10's row is
 the ECO stage on run 09's database with the hold margin widened to
 0.10 ns. From run 12 on, the ECO row is timed as sign-off extracts and
 scales each corner; earlier routed rows are at nominal capacitance.
+From run 14 on, the ECO row is the flow's final timing, read in a
+session of its own with the platform's Liberty files as sign-off reads
+them.

@@ -7,7 +7,8 @@
 # ==================================================================
 BIST_MAP_NETLIST ?= $(LAYOUT_DIR)/final.v
 BIST_MAP_DIR     ?= $(LAYOUT_DIR)/bist_map
-BIST_MAP_MACROS  ?= u_label_a_even,u_label_a_odd,u_label_b_even,u_label_b_odd,u_parent,u_sums_low,u_sums_high,g_lane[0],g_lane[1],g_lane[2],g_lane[3],g_lane[4],g_lane[5]
+BIST_LANES       = $(foreach lane,$(shell seq 0 $$(($(LANES) - 1))),g_lane[$(lane)])
+BIST_MAP_MACROS  ?= u_label_a_even,u_label_a_odd,u_label_b_even,u_label_b_odd,u_parent,u_sums_low,u_sums_high,$(subst $(space),$(comma),$(strip $(BIST_LANES)))
 BIST_MAP_CELLS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -23,7 +24,7 @@ bist-map: $(BIST_MAP_NETLIST) tb/newent_flc_tb.sv tb/sram_models.sv
 	rm -rf $(BIST_MAP_DIR)
 	mkdir -p $(BIST_MAP_DIR)
 	printf '%s\n' $(BIST_MAP_CELLS) tb/sram_models.sv $(BIST_MAP_NETLIST) tb/newent_flc_tb.sv > $(BIST_MAP_DIR)/files.f
-	$(PINNED) poppy sim -f $(BIST_MAP_DIR)/files.f --top newent_flc_tb -nospecify --threads $(TOOL_THREADS) \
+	$(PINNED) poppy sim $(SIM_DEFINES) -f $(BIST_MAP_DIR)/files.f --top newent_flc_tb -nospecify --threads $(TOOL_THREADS) \
 	    +test=bist_sweep '+bist_sweep=$(BIST_MAP_MACROS)' \
 	    > $(BIST_MAP_DIR)/sim.log 2>&1; status=$$?; \
 	    grep -E 'corrupted|bist sweep|CHECK FAILED|^BENCH' $(BIST_MAP_DIR)/sim.log; \

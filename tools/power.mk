@@ -5,7 +5,6 @@
 # ==================================================================
 # Settings
 # ==================================================================
-LAYOUT_DIR           ?= build/layout
 IR_PEAK_DIR          ?= $(LAYOUT_DIR)/ir_peak
 IR_PEAK_DEF          ?= $(LAYOUT_DIR)/final.def
 IR_PEAK_NETLIST      ?= $(LAYOUT_DIR)/final.v
@@ -41,12 +40,12 @@ ir-peak-bist: $(IR_PEAK_NETLIST) tb/bist_power_tb.sv tb/sram_models.sv
 	rm -rf $(BIST_POWER_DIR)
 	mkdir -p $(BIST_POWER_DIR)
 	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/bist_power_tb.sv > $(BIST_POWER_DIR)/files.f
-	$(POWER_SIM) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb > $(BIST_POWER_DIR)/check.log 2>&1; status=$$?; \
+	$(POWER_SIM) $(SIM_DEFINES) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb > $(BIST_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(bist|BIST)' $(BIST_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
 	start=$$(sed -n 's/^bist window: \([0-9]*\) ps to .*/\1/p' $(BIST_POWER_DIR)/check.log); \
 	    if [ -z "$$start" ]; then echo "ir-peak: no window in the BIST check run"; exit 1; fi; \
-	    $(POWER_SIM) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb +stop_at_done \
+	    $(POWER_SIM) $(SIM_DEFINES) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb +stop_at_done \
 	    --activity $(BIST_POWER_DIR)/activity.saif --activity-scope bist_power_tb.dut --activity-from $$start \
 	    > $(BIST_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -61,7 +60,7 @@ ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv
 	mkdir -p $(WORKLOAD_POWER_DIR)
 	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/newent_flc_tb.sv tb/workload_power_tb.sv \
 	    > $(WORKLOAD_POWER_DIR)/files.f
-	$(POWER_SIM) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload \
+	$(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload \
 	    > $(WORKLOAD_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(workload window|FIGURE|BENCH)' $(WORKLOAD_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -69,7 +68,7 @@ ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv
 	    $(WORKLOAD_POWER_DIR)/check.log); \
 	    if [ -z "$$window" ]; then echo "ir-peak: no window in the workload check run"; exit 1; fi; \
 	    set -- $$window; \
-	    $(POWER_SIM) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_events=$$2 \
+	    $(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_events=$$2 \
 	    --activity $(WORKLOAD_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
 	    --activity-from $$1 > $(WORKLOAD_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -84,7 +83,7 @@ ir-peak-groups: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv t
 	mkdir -p $(GROUPS_POWER_DIR)
 	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/newent_flc_tb.sv tb/workload_power_tb.sv \
 	    > $(GROUPS_POWER_DIR)/files.f
-	$(POWER_SIM) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload \
+	$(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload \
 	    > $(GROUPS_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(groups window|FIGURE|BENCH)' $(GROUPS_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(GROUPS_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -92,7 +91,7 @@ ir-peak-groups: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv t
 	    $(GROUPS_POWER_DIR)/check.log); \
 	    if [ -z "$$window" ]; then echo "ir-peak: no window in the groups check run"; exit 1; fi; \
 	    set -- $$window; \
-	    $(POWER_SIM) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_groups=$$2 \
+	    $(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_groups=$$2 \
 	    --activity $(GROUPS_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
 	    --activity-from $$1 > $(GROUPS_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(GROUPS_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi

@@ -1,12 +1,13 @@
 # ------------------------------------------------------------------
-# synth.tcl    Flat gatesyn synthesis of newent_flc
+# synth.tcl    Flat gatesyn synthesis of the block
 # ------------------------------------------------------------------
-# gatesyn tools/synth.tcl lanes=8 out=build/synth threads=8 sdc=F files..
+# gatesyn tools/synth.tcl top=newent_flc lanes=6 out=build/synth threads=8 sdc=F files..
 
 # ==================================================================
 # Arguments
 # ==================================================================
 array set option {
+  top      newent_flc
   lanes    8
   out      build/synth
   threads  8
@@ -64,8 +65,9 @@ if {$option(keep) ne {}} {
 }
 
 # A name used ahead of its declaration binds differently between tools.
-read_rtl -top newent_flc -parameter LANES=$option(lanes) -later_errors $sources
-link_design newent_flc
+read_rtl -top $option(top) -define NEWENT_FLC_TOP=$option(top) -define NEWENT_FLC_LANES=$option(lanes) \
+  -parameter LANES=$option(lanes) -later_errors $sources
+link_design $option(top)
 
 # Kit cells of the RTL (clock gate, clock and reset muxes, scan_out
 # gates) stay as written, also where an input is tied.
@@ -82,7 +84,7 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 file delete -force $option(out)/stages
 synthesize -effort $option(effort) -stages $option(out)/stages
 
-write_netlist $option(out)/newent_flc.v
+write_netlist $option(out)/$option(top).v
 write_register_record $option(out)/registers.tsv
 
 # ==================================================================

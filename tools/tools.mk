@@ -6,9 +6,12 @@
 # Settings
 # ==================================================================
 LANES           ?= 6
+BLOCK           ?= newent_flc
+BLOCK_DIR       ?= build
+RTL_DEFINES     ?= NEWENT_FLC_TOP=$(BLOCK) NEWENT_FLC_LANES=$(LANES)
 TOOL_THREADS    ?= 8
 TOOL_CPUS       ?= 0-7
-SYNTH_DIR       ?= build/synth
+SYNTH_DIR       ?= $(BLOCK_DIR)/synth
 SYNTH_SDC       ?= constraints/func.sdc
 SYNTH_EFFORT    ?= medium
 SYNTH_KEEP      ?=
@@ -28,17 +31,17 @@ PINNED          := taskset -c $(TOOL_CPUS)
 # ==================================================================
 .PHONY: synth synth-lanes-%
 
-synth: $(SYNTH_DIR)/newent_flc.v
+synth: $(SYNTH_DIR)/$(BLOCK).v
 
 # The RTL is copied first, so the netlist and the equivalence reference
 # are built from the same text even while the sources are edited.
 RTL_COPY         = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
-$(SYNTH_DIR)/newent_flc.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
+$(SYNTH_DIR)/$(BLOCK).v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	$(PINNED) gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
+	$(PINNED) gatesyn tools/synth.tcl top=$(BLOCK) lanes=$(LANES) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
 	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) keep=$(SYNTH_KEEP) $(RTL_COPY) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/cells.txt
@@ -50,13 +53,13 @@ UNIT_MODULES    := flc_ingress,flc_former,flc_finalizer,flc_matcher,flc_lane,flc
 .PHONY: synth-units
 
 synth-units:
-	$(MAKE) synth SYNTH_DIR=build/synth_units SYNTH_KEEP=$(UNIT_MODULES)
-	python3 scripts/unit_sizes.py build/synth_units/newent_flc.v \
+	$(MAKE) synth SYNTH_DIR=$(BLOCK_DIR)/synth_units SYNTH_KEEP=$(UNIT_MODULES)
+	python3 scripts/unit_sizes.py $(BLOCK_DIR)/synth_units/$(BLOCK).v --top $(BLOCK) \
 	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Other lane counts go to folders of their own, for the size table.
 synth-lanes-%:
-	$(MAKE) synth LANES=$* SYNTH_DIR=build/synth_lanes$*
+	$(MAKE) synth LANES=$* SYNTH_DIR=$(BLOCK_DIR)/synth_lanes$*
 
 # ==================================================================
 # Equivalence of the netlist against the RTL
@@ -66,7 +69,7 @@ synth-lanes-%:
 # Scan outputs are taken off both sides; the layout rewires them. The
 # layout's copies of clock gates are folded back into their gates once
 # their inputs are seen to be the same.
-EQUIV_NETLIST   ?= $(SYNTH_DIR)/newent_flc.v
+EQUIV_NETLIST   ?= $(SYNTH_DIR)/$(BLOCK).v
 EQUIV_HINTS     ?= $(SYNTH_DIR)/stages
 EQUIV_WALL_S    ?= 3600
 EQUIV_DIR        = $(SYNTH_DIR)/equiv
@@ -79,16 +82,16 @@ EQUIV_LIBERTY    = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLO
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(PINNED) gatesyn ref --top newent_flc $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --later-errors \
+	$(PINNED) gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D,$(RTL_DEFINES)) -G LANES=$(LANES) --later-errors \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_COPY) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net_ports.v \
-	    --top newent_flc --port scan_out
+	    --top $(BLOCK) --port scan_out
 	python3 tools/eqcheck/merge_gate_copies.py $(EQUIV_DIR)/net_ports.v $(EQUIV_DIR)/in/net.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/hints'|" \
-	    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    -e "s|@TOP@|$(BLOCK)|" -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	    tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -n 15 run.log; \
@@ -100,15 +103,17 @@ equiv: $(EQUIV_NETLIST)
 # The simulator runs four-state, with the kit's own cell models, so a
 # control output that reset leaves unknown shows as x.
 KIT_VERILOG     := $(KIT_REF)/sg13g2_stdcell/verilog
+SIM_DIR         ?= $(BLOCK_DIR)/sim
+SIM_DEFINES      = $(addprefix -D,$(RTL_DEFINES))
 SIM_MODELS      := tb/sram_models.sv -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
 
 .PHONY: reset-check
 
 reset-check:
-	mkdir -p build/sim
-	$(PINNED) poppy sim $(RTL_FILES) $(SIM_MODELS) tb/reset_check_tb.sv --top reset_check_tb -nospecify --seed 1 \
-	    > build/sim/reset_check.log 2>&1; status=$$?; tail -n 3 build/sim/reset_check.log; \
-	    grep -q '^RESET CHECK PASS' build/sim/reset_check.log && [ $$status -eq 0 ]
+	mkdir -p $(SIM_DIR)
+	$(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) tb/reset_check_tb.sv --top reset_check_tb -nospecify --seed 1 \
+	    > $(SIM_DIR)/reset_check.log 2>&1; status=$$?; tail -n 3 $(SIM_DIR)/reset_check.log; \
+	    grep -q '^RESET CHECK PASS' $(SIM_DIR)/reset_check.log && [ $$status -eq 0 ]
 
 # ==================================================================
 # Lane bank writes against the decision
@@ -116,19 +121,19 @@ reset-check:
 # Every bench run on the RTL, four-state, with a checker bound into
 # each lane. The sign-off bench may not reach inside the design, so
 # the checker stays out of it and runs here.
-LANE_CHECK_DIR  ?= build/sim/lane_check
+LANE_CHECK_DIR  ?= $(SIM_DIR)/lane_check
 
 .PHONY: lane-check
 
 lane-check:
 	rm -rf $(LANE_CHECK_DIR)
 	mkdir -p $(LANE_CHECK_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	    > $(LANE_CHECK_DIR)/runs.txt
 	failed=0; run=0; \
 	while read -r plusargs; do \
 	    run=$$((run + 1)); \
-	    $(PINNED) poppy sim $(RTL_FILES) $(SIM_MODELS) tb/newent_flc_tb.sv tb/lane_write_check.sv \
+	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) tb/newent_flc_tb.sv tb/lane_write_check.sv \
 	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs +period_ns=8.333 \
 	        > $(LANE_CHECK_DIR)/run$$run.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LANE_CHECK_DIR)/run$$run.log)" = "BENCH PASS" ]; then \

@@ -6,10 +6,25 @@ SHELL          := /bin/bash
 .SHELLFLAGS    := -o pipefail -c
 .DEFAULT_GOAL  := help
 
+# ==================================================================
+# Block
+# ==================================================================
+# BLOCK=newent_flc8 builds the eight-lane block from the same sources,
+# with its settings in flow/newent_flc8.mk and flow/newent_flc8.tcl.
+BLOCK          ?= newent_flc
+LANES          := 6
+BLOCK_DIR      := build
+DESIGN_JSON    := design.json
+ifneq ($(BLOCK),newent_flc)
+include flow/$(BLOCK).mk
+endif
+RTL_DEFINES    := NEWENT_FLC_TOP=$(BLOCK) NEWENT_FLC_LANES=$(LANES)
+export BLOCK
+
 include tools/tools.mk
 include flow/flow.mk
 
-CONFIG         := signoff/newent_flc.toml
+CONFIG         := signoff/$(BLOCK).toml
 SIGNOFF_CORES  ?= 8
 
 # ==================================================================
@@ -33,10 +48,10 @@ cases:
 # The goals are judged by the whole run, since the die-area goal needs
 # the layout.
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/$(BLOCK)-bench
 
 early: $(LAYOUT_DIR)/detail_place.def
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/$(BLOCK)-early
 
 # The whole sign-off: the layout to GDS, the project's own checks, then
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -61,7 +76,7 @@ help:
 	@echo "make synth       synthesis (LANES=N for another lane count)"
 	@echo "make place       floorplan, grid, scan flops and placement"
 	@echo "make equiv       placed netlist against the RTL"
-	@echo "make finish      clock tree, routing and GDS in build/layout/"
+	@echo "make finish      clock tree, routing and GDS in $(LAYOUT_DIR)/"
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
 	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"
 	@echo "make bist-map    BIST fail bit of each macro, corrupted alone, on the final netlist"

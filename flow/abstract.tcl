@@ -22,10 +22,10 @@ read_db $results/final.odb
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 use_lef_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules/IHP_rcx_patterns.rules
-write_spef $views/newent_flc.spef
+write_spef $views/$design.spef
 foreach rc_corner {min nom max} {
   extract_parasitics -ext_model_file $rcx_rules/ihp-sg13g2.$rc_corner.magic.rules
-  write_spef $views/newent_flc_$rc_corner.spef
+  write_spef $views/${design}_$rc_corner.spef
 }
 
 # ==================================================================
@@ -33,4 +33,4 @@ foreach rc_corner {min nom max} {
 # ==================================================================
 # Every layer that the block draws on is blocked over the whole die.
 # The supply pins are the TopMetal1 taps that the grid stage made.
-write_abstract_lef -bloat_occupied_layers $views/newent_flc.lef
+write_abstract_lef -bloat_occupied_layers $views/$design.lef

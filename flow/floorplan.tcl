@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# floorplan.tcl    Outline, macro placement and pins of newent_flc
+# floorplan.tcl    Outline, macro placement and pins of the block
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] design.tcl]
@@ -184,8 +184,8 @@ proc grid_down {value} {
 }
 
 set bank_x  [expr {[grid_down [expr {$core_left + $core_width - $bank_w}]] - $core_left}]
-set pairs   [expr {$lanes / 2}]
-set stack   [expr {$lanes * $bank_h + $select_gap + ($pairs - 2) * $macro_spacing}]
+set pairs   [expr {$lanes / 2 - $apart_pairs}]
+set stack   [expr {2 * $pairs * $bank_h + $select_gap + ($pairs - 2) * $macro_spacing}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set stack [expr {$stack + $lane_gap($pair)}]
 }
@@ -225,11 +225,45 @@ set sums_top_limit [expr {$lower_y - $label_sums_gap}]
 if {$sums_x + $sums_w > 0 && $sums_x < 2 * $label_w + $macro_spacing && $sums_y + $sums_pair > $sums_top_limit} {
   set sums_y [expr {$sums_top_limit - $sums_pair}]
 }
+
+# North of the sums: the last pairs, when they stand apart from the
+# column, face each other across a channel of their own, west of the
+# column by apart_gap so that the column's channels keep their mouths.
+# Where they pass under the parent table, its pin edge keeps
+# parent_clearance, and the sums move down to make room.
+set apart_x [expr {$bank_x - $apart_gap - $bank_w}]
+set parent_x [expr {2 * ($label_w + $macro_spacing)}]
+set apart_roof $core_height
+if {$apart_x < $parent_x + $parent_w + $macro_halo} {
+  set apart_roof [expr {$core_height - $parent_h - $parent_clearance}]
+}
+if {$apart_pairs > 0} {
+  set apart_need 0.0
+  for {set pair [expr {$lanes / 2 - $apart_pairs}]} {$pair < $lanes / 2} {incr pair} {
+    set apart_need [expr {$apart_need + 2 * $bank_h + $lane_gap($pair) + $macro_spacing}]
+  }
+  set sums_y [expr {min($sums_y, $apart_roof - $apart_need - $sums_pair)}]
+}
 if {$sums_x < 0 || $sums_y < 0} {
   error [format "sums pair at %.1f %.1f um lies outside the core" $sums_x $sums_y]
 }
 lappend places [find_macro $sums_master $sums_low] $sums_x $sums_y MX
 lappend places [find_macro $sums_master $sums_high] $sums_x [expr {$sums_y + $sums_h + $sums_gap}] R0
+
+set apart_floor [expr {$sums_y + $sums_pair + $macro_spacing}]
+for {set pair [expr {$lanes / 2 - $apart_pairs}]} {$pair < $lanes / 2} {incr pair} {
+  set pin_edge [grid_up [expr {$core_bottom + $apart_floor + $bank_h}]]
+  lappend places $bank([expr {2 * $pair}]) $apart_x [expr {$pin_edge - $bank_h - $core_bottom}] MX
+  set apart_low [expr {$pin_edge - $core_bottom}]
+  set pin_edge [grid_down [expr {$core_bottom + $apart_roof - $bank_h}]]
+  lappend places $bank([expr {2 * $pair + 1}]) $apart_x [expr {$pin_edge - $core_bottom}] R0
+  set lane_gap($pair) [expr {$pin_edge - $core_bottom - $apart_low}]
+  if {$apart_x < 0 || $lane_gap($pair) < [channel 0.0 $bank_w]} {
+    error [format "lanes %d and %d apart: %.1f um channel at x %.1f um" [expr {2 * $pair}] \
+      [expr {2 * $pair + 1}] $lane_gap($pair) $apart_x]
+  }
+  set apart_floor [expr {$apart_roof}]
+}
 
 foreach {inst x y orient} $places {
   place_macro -macro_name [$inst getName] -orientation $orient -exact \
@@ -272,6 +306,9 @@ create_blockage -soft -region [list [expr {$core_left + $bank_x}] [expr {$core_b
 set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 foreach lane [lsort -integer $banks] {
   set box [$bank($lane) getBBox]
+  if {[ord::dbu_to_microns [$box xMax]] < $core_left + $core_width - $macro_spacing} {
+    continue
+  }
   foreach layer {Metal2 Metal4} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [$box xMax] [$box yMin] \
       [ord::microns_to_dbu $die_right] [$box yMax]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk    Floorplan and placement rules of newent_flc
+# flow.mk    Floorplan and placement rules of the block
 # ------------------------------------------------------------------
 
 ifndef PNR
@@ -9,14 +9,14 @@ endif
 # ==================================================================
 # Settings
 # ==================================================================
-LAYOUT_DIR      ?= build/layout
-LAYOUT_NETLIST  ?= build/synth/newent_flc.v
+LAYOUT_DIR      ?= $(BLOCK_DIR)/layout
+LAYOUT_NETLIST  ?= $(SYNTH_DIR)/$(BLOCK).v
 LAYOUT_SDC      ?= constraints/func.sdc
 LAYOUT_THREADS  ?= 8
 LAYOUT_IMAGE    ?= doc/layout.png
 IMAGE_WIDTH     ?= 700
 PLACEMENT_IMAGE ?= doc/placement.png
-LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl flow/extraction.tcl
+LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl flow/extraction.tcl $(wildcard flow/$(BLOCK).tcl)
 
 LAYOUT_ENV       = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR)
 

@@ -1096,8 +1096,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     while {$j > 0 && $sync([lindex $order $j]) && $branch([lindex $order $j]) eq $branch($current)} {
       incr j -1
     }
+    # A run that opens the chain takes the next flop of its branch from
+    # further on as its head.
     if {$sync([lindex $order $j])} {
-      error "chain $chain: no flop to stand behind synchronizer [[lindex $flops $current] getName]"
+      set found -1
+      for {set k [expr {$i + 1}]} {$k < $count} {incr k} {
+        set candidate [lindex $order $k]
+        if {!$sync($candidate) && $branch($candidate) eq $branch($current)} {
+          set found $k
+          break
+        }
+      }
+      if {$found < 0} {
+        error "chain $chain: no flop to stand behind synchronizer [[lindex $flops $current] getName]"
+      }
+      set order [linsert [lreplace $order $found $found] 0 [lindex $order $found]]
+      incr i
     }
     set order [lreplace $order $j $i {*}[lreverse [lrange $order $j $i]]]
   }

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------
-# settings.tcl    Layout settings of newent_flc by stage
+# settings.tcl    Layout settings of the block by stage
 # ------------------------------------------------------------------
 
 # ==================================================================
 # Design and inputs
 # ==================================================================
-set design            newent_flc
+set design            [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : {newent_flc}}]
 set threads           8
 
 set kit               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -62,6 +62,11 @@ set egress_gap        120.0
 # at 15 um it overflowed at global route by 54 tracks (runs/11).
 set label_sums_gap    60.0
 set finalizer_gap_min 360.0
+# Pairs of banks placed apart from the column, north of the sums, and
+# the street that they leave west of the column
+set apart_pairs       0
+set apart_gap         180.0
+set parent_clearance  100.0
 # Gcell of the global router, and how far a bank's pin edge stands past
 # one of its lines
 set gcell_size        7.2
@@ -242,3 +247,12 @@ set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO
 set eco_keep_masters  {^sg13g2_(slgcp|dlygate|tie|dllrq|antenna)}
 set eco_keep_names    {^(clkbuf_|clock_|scan_enable_|port_buffer|input|output|hold)}
 set eco_cap_margin    0
+
+# ==================================================================
+# Block
+# ==================================================================
+# Another block's settings, where they differ from these
+set block_settings [file join [file dirname [info script]] $design.tcl]
+if {[file exists $block_settings]} {
+  source $block_settings
+}

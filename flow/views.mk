@@ -5,15 +5,15 @@
 # ==================================================================
 # Settings
 # ==================================================================
-VIEWS_DIR        ?= build/views
+VIEWS_DIR        ?= $(BLOCK_DIR)/views
 VIEW_MODES       := func bist shift capture
 MODEL_VIEWS      := func_slow func_typ func_fast shift_slow shift_fast
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 MODEL_SDC_DIR     = $(VIEWS_DIR)/model_sdc
 MODEL_SDC         = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(VIEW_CONSTRAINTS))
 VIEW_LOGS         = $(VIEWS_DIR)/logs
-VIEW_LEF          = $(VIEWS_DIR)/newent_flc.lef
-VIEW_SCAN         = $(VIEWS_DIR)/newent_flc_scan.stil $(VIEWS_DIR)/newent_flc_scan.txt
+VIEW_LEF          = $(VIEWS_DIR)/$(BLOCK).lef
+VIEW_SCAN         = $(VIEWS_DIR)/$(BLOCK)_scan.stil $(VIEWS_DIR)/$(BLOCK)_scan.txt
 READBACK_DIR      = $(VIEWS_DIR)/readback
 VIEW_ENV          = RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)
 
@@ -23,12 +23,12 @@ view_corner       = $(word 2,$(subst _, ,$(1)))
 # The SPEF of the pattern rules, which every timing corner reads as
 # sign-off does, and those of the kit's three corner files
 RC_CORNERS       := min nom max
-VIEW_SPEFS        = $(VIEWS_DIR)/newent_flc.spef $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/newent_flc_$(rc).spef)
-corner_spef       = $(VIEWS_DIR)/newent_flc.spef
+VIEW_SPEFS        = $(VIEWS_DIR)/$(BLOCK).spef $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(rc).spef)
+corner_spef       = $(VIEWS_DIR)/$(BLOCK).spef
 
-VIEW_FILES        = $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) $(VIEW_SPEFS) $(VIEWS_DIR)/newent_flc.v \
-                    $(foreach view,$(MODEL_VIEWS),$(VIEWS_DIR)/newent_flc_$(view).lib) \
-                    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/newent_flc_$(mode).sdc) \
+VIEW_FILES        = $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_SPEFS) $(VIEWS_DIR)/$(BLOCK).v \
+                    $(foreach view,$(MODEL_VIEWS),$(VIEWS_DIR)/$(BLOCK)_$(view).lib) \
+                    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(BLOCK)_$(mode).sdc) \
                     $(VIEW_SCAN)
 
 # One session of the router: script, log, and the last lines of the
@@ -56,33 +56,33 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 
 $(VIEW_SPEFS) $(VIEW_LEF) &: flow/abstract.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def
 	$(call view_session,$(VIEW_ENV),flow/abstract.tcl,abstract,$(VIEW_SPEFS) $(VIEW_LEF))
-	python3 scripts/check_abstract.py $(VIEW_LEF) $(LAYOUT_DIR)/final.def \
+	python3 scripts/check_abstract.py $(VIEW_LEF) $(LAYOUT_DIR)/final.def --macro $(BLOCK) \
 	    || { mv $(VIEW_LEF) $(VIEW_LEF).failed; exit 1; }
 
-$(VIEWS_DIR)/newent_flc_%.lib: flow/views.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
+$(VIEWS_DIR)/$(BLOCK)_%.lib: flow/views.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
 	$(call view_session,$(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	    VIEW_SPEF=$(call corner_spef,$(call view_corner,$*)) VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc, \
 	    flow/views.tcl,model_$*,$@)
 
 # Each mode's constraints as the block was closed to them, driving cell
 # included
-$(VIEWS_DIR)/newent_flc_%.sdc: flow/mode_sdc.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) \
+$(VIEWS_DIR)/$(BLOCK)_%.sdc: flow/mode_sdc.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) \
                                $(VIEW_CONSTRAINTS)
 	$(call view_session,$(VIEW_ENV) VIEW_MODE=$* VIEW_SPEF=$(call corner_spef,slow) VIEW_SDC_OUT=$@, \
 	    flow/mode_sdc.tcl,sdc_$*,$@)
 
-$(VIEWS_DIR)/newent_flc.gds: $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/$(BLOCK).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/newent_flc.v: $(LAYOUT_DIR)/final.def
+$(VIEWS_DIR)/$(BLOCK).v: $(LAYOUT_DIR)/final.def
 	mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final.v $@
 
 $(VIEW_SCAN) &: scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.def
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.v \
-	    --stil $(VIEWS_DIR)/newent_flc_scan.stil --table $(VIEWS_DIR)/newent_flc_scan.txt \
+	python3 scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.v --top $(BLOCK) \
+	    --stil $(VIEWS_DIR)/$(BLOCK)_scan.stil --table $(VIEWS_DIR)/$(BLOCK)_scan.txt \
 	    || { rm -f $(VIEW_SCAN); exit 1; }
 
 # ==================================================================
@@ -95,10 +95,10 @@ $(VIEW_SCAN) &: scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.def
 # the continuous integration.
 READBACK_FILES    = $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_$(view).tsv $(READBACK_DIR)/model_$(view).tsv)
 
-views-readback: $(READBACK_FILES) $(VIEWS_DIR)/newent_flc.gds $(VIEW_LEF) scripts/compare_gds_lef.py \
+views-readback: $(READBACK_FILES) $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) scripts/compare_gds_lef.py \
                 scripts/views_readback.py
 	status=0; \
-	$(PINNED) $(KLAYOUT) -zz -r scripts/compare_gds_lef.py -rd gds=$(VIEWS_DIR)/newent_flc.gds -rd lef=$(VIEW_LEF) \
+	$(PINNED) $(KLAYOUT) -zz -r scripts/compare_gds_lef.py -rd gds=$(VIEWS_DIR)/$(BLOCK).gds -rd lef=$(VIEW_LEF) \
 	    | tee $(READBACK_DIR)/gds_lef.txt || status=1; \
 	python3 scripts/views_readback.py $(READBACK_DIR) $(MODEL_VIEWS) --table $(READBACK_DIR)/port_slacks.txt \
 	    | tee $(READBACK_DIR)/summary.txt || status=1; \
@@ -111,12 +111,12 @@ $(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(LAYOUT_D
 	    SPEF=$(call corner_spef,$(call view_corner,$*)) OUT=$@, \
 	    scripts/port_slacks.tcl,readback_block_$*,$@)
 
-$(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DIR)/newent_flc_%.lib $(VIEW_LEF) \
-                             $(VIEWS_DIR)/newent_flc.v $(MODEL_SDC)
+$(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DIR)/$(BLOCK)_%.lib $(VIEW_LEF) \
+                             $(VIEWS_DIR)/$(BLOCK).v $(MODEL_SDC)
 	mkdir -p $(@D)
 	$(call view_session,SIDE=model MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
-	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc LEF=$(VIEW_LEF) LIBERTY=$(VIEWS_DIR)/newent_flc_$*.lib \
-	    NETLIST=$(VIEWS_DIR)/newent_flc.v OUT=$@,scripts/port_slacks.tcl,readback_model_$*,$@)
+	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc LEF=$(VIEW_LEF) LIBERTY=$(VIEWS_DIR)/$(BLOCK)_$*.lib \
+	    NETLIST=$(VIEWS_DIR)/$(BLOCK).v OUT=$@,scripts/port_slacks.tcl,readback_model_$*,$@)
 
 # ==================================================================
 # Drop-in against an earlier release

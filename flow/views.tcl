@@ -33,5 +33,5 @@ read_spef $::env(VIEW_SPEF)
 # ==================================================================
 # Model
 # ==================================================================
-write_timing_model -library_name newent_flc_${mode}_$corner -cell_name $design \
-  $views/newent_flc_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+  $views/${design}_${mode}_$corner.lib

@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # check_abstract.py    Size, pins and blockages of the LEF abstract
 # ------------------------------------------------------------------
-"""Run as python3 scripts/check_abstract.py LEF DEF.
+"""Run as python3 scripts/check_abstract.py LEF DEF --macro NAME.
 
 DEF is the routed layout that the abstract was written from; its die
 area and port list are the reference. The exit code is non-zero on any
@@ -15,7 +15,6 @@ import re
 import sys
 from collections import Counter
 
-MACRO = "newent_flc"
 # Ports, their edge and their layer, as the integration notes place
 # them; patterns as in fnmatch, so [[] stands for a bracket
 SIGNAL_PINS = [
@@ -134,11 +133,11 @@ def edges(rect, width, height):
     return found
 
 
-def check(lef, die, ports):
+def check(lef, die, ports, macro):
     errors = []
     width, height = die[2] - die[0], die[3] - die[1]
-    if lef["name"] != MACRO:
-        errors.append("macro is %s, not %s" % (lef["name"], MACRO))
+    if lef["name"] != macro:
+        errors.append("macro is %s, not %s" % (lef["name"], macro))
     if abs(lef["size"][0] - width) > 1e-3 or abs(lef["size"][1] - height) > 1e-3:
         errors.append("SIZE %.3f by %.3f, die %.3f by %.3f" % (lef["size"] + (width, height)))
     if lef["origin"] != (0.0, 0.0):
@@ -212,6 +211,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("lef")
     parser.add_argument("def_file")
+    parser.add_argument("--macro", required=True, help="cell name of the block")
     args = parser.parse_args()
     try:
         die, ports = read_def(args.def_file)
@@ -219,7 +219,7 @@ def main():
     except (Failure, OSError, ValueError) as error:
         print("check_abstract: FAIL %s" % error)
         return 1
-    errors, placed, blocked = check(lef, die, ports)
+    errors, placed, blocked = check(lef, die, ports, args.macro)
     print("check_abstract: %s, %.2f by %.2f um" % (lef["name"], lef["size"][0], lef["size"][1]))
     for (edge, layer), count in sorted(placed.items()):
         print("check_abstract: %3d signal pins on the %s edge, %s" % (count, edge, layer))

@@ -425,9 +425,14 @@ def main():
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--start", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--block", default=os.environ.get("BLOCK", "newent_flc"),
+                        help="block whose own settings, if any, follow the common ones")
     args = parser.parse_args()
     try:
         values = read_settings(args.settings)
+        block_settings = os.path.join(os.path.dirname(args.settings), args.block + ".tcl")
+        if os.path.exists(block_settings):
+            values.update(read_settings(block_settings))
         passed = run_checks(args.placed, args.start, values)
     except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
         print("FAIL parse            %s" % error)

@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------
+# newent_flc8.toml   Sign-off configuration of newent_flc8
+# ------------------------------------------------------------------
+
+include = "signoff/newent_flc8.limits.toml"
+design  = "designs/newent_flc8.json"
+patience = 4
+
+[files]
+synth = "build/newent_flc8/synth/newent_flc8.v"
+def   = "build/newent_flc8/layout/final.def"
+gds   = "build/newent_flc8/layout/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets of the project
+# ------------------------------------------------------------------
+# In the functional modes the scan ports carry nothing, since scan_en
+# and scan_mode hold them off; they are timed like the stream ports so
+# that the first and last flop of each chain keep a check.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.35]
+
+# ------------------------------------------------------------------
+# Scan, added by the layout
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift", "capture"]
+from   = ["rst_n"]
+reason = "in the test modes both resets come from rst_n directly, past the synchronizers, and the tester holds rst_n steady around each capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.done", "u_bist.running", "u_bist.waiting", "u_tap.bist_request"]
+reason = "BIST request and status levels, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_reset_sync.meta_q", "u_reset_sync.release_q"]
+reason = "core reset, asserted at once and released through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.release_q"]
+reason = "the synchronized core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.fails"]
+to     = ["u_tap.fails_q"]
+reason = "the fail bits are steady while done is high, and the TAP loads them only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset, asynchronous in assertion and release as IEEE 1149.1 allows; TMS is held high at release, so the controller stays in Test-Logic-Reset, and its reset synchronizer into clk releases the BIST done"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent on the low phase of the clock they follow"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+# ------------------------------------------------------------------
+# Power at peak draw
+# ------------------------------------------------------------------
+# BIST on all macros at once draws more than the workload in either of
+# its sustained windows (81.6 against 65.9 mW for the events and 69.8 mW
+# for the groups in the project's IR check of run 11), so power and IR
+# take the first BIST run of the bench, between the edges of
+# s_axis_tready. The workload run prints its windows as
+# workload_start_ns, workload_end_ns, groups_start_ns and groups_end_ns.
+[power]
+workload = "test=bist"
+from_ns  = "bist_start_ns"
+to_ns    = "bist_end_ns"
+
+# ------------------------------------------------------------------
+# Faults planted for the project's own checks
+# ------------------------------------------------------------------
+[[fault]]
+name    = "egress_tvalid_no_reset"
+patch   = "tests/faults/egress_tvalid_no_reset.patch"
+command = "make reset-check"
+says    = "RESET CHECK FAIL"
+
+# ------------------------------------------------------------------
+# Goals of the project
+# ------------------------------------------------------------------
+# The sustained group rate also holds while sweeps close many flashes
+[[goal]]
+figure = "bench_storm_cycles_per_group"
+max    = 70.0

@@ -13,3 +13,12 @@ set lanes             8
 # apart, and the column keeps channels of about 350 um.
 set apart_pairs       1
 set apart_gap         260.0
+
+# ==================================================================
+# Placement
+# ==================================================================
+# The street between the pair apart and the column carries the wires
+# between the north of the core and the selects, on the vertical layers.
+# With Metal2 at 0.45 it overflowed by 25 to 280 tracks at global route
+# as small changes ahead of it moved; at 0.3 by 7.
+set route_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.05}

@@ -11,8 +11,10 @@ below is a case that fails on the plan as first written, its severity,
 the fix now in the specification, and the test or run that covers it.
 A second reading of the plan added the cases N1 to N4, a review of the
 changes made after trial synthesis added C1 to C5, a review of the
-clock gating added after the first full pass added G1 to G5, and a
-review of the layout plan of release 1.1 added P1 to P13.
+clock gating added after the first full pass added G1 to G5, a
+review of the layout plan of release 1.1 added P1 to P13, and the
+reviews of the eight-lane derivative newent_flc8 added D1 to D5 and E1
+to E5.
 
 2 Findings
 ==========
@@ -151,3 +153,40 @@ P13  Regrouping tie cells between the stitches could upset     Minor    The latc
      the latch ties that the second stitch removes by name
 ==== ========================================================= ======== ============================================================= =====================================================
 
+The plan of the eight-lane derivative newent_flc8 (same RTL at eight
+lanes, 15 macros, its own outline) was reviewed twice before its layout.
+The first reading, given the requirements and the plan, found D1 to D5.
+The second, given the changed plan for the floorplan, the clock tree and
+the scan chains at eight lanes with the figures of its first synthesis,
+found E1 to E5. Their figures are budgets from the Liberty and LEF
+files and from run 14, and each case is covered by run 15.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+D1   Four bank pairs in a core 1,571 um tall leave about 225   Serious  A global-route trial of the placed eight-lane design decided  The trials' overflow maps and the select's worst
+     um per channel, where run 14's west ends of the banks              it. Stacked pairs overflowed by 3,993 tracks at the mouths    paths (run 15); the floorplan check on newent_flc8
+     already overflowed                                                 of the middle channels; lanes 6 and 7 stand apart north of
+                                                                        the sums, and the column keeps channels of 311 to 420 um
+D2   The bench knows fail bits of six lanes and expects        Serious  The bench takes the lane count from the configuration; the    Bench, BIST sweep and fault runs of both
+     13'h1FFF; the cases' flash identifiers are six-lane                six-lane cases stay as locked; eight-lane cases come from     configurations, and the lock check (run 15)
+                                                                        the model at eight lanes under names of their own
+D3   Stretching run 14's tree puts the latest sink near        Serious  The tree is built from the placed eight-lane design, root at  Clock check of both blocks in every mode and
+     3.0 ns and the skew near 0.76 ns                                   the register mass                                             corner (run 15)
+D4   The cells setting admits three times the estimate         Claimed  Ceiling at twice the requirements' estimate, as for           Size table of run 15 and the datasheet
+                                                               serious  newent_flc; the synthesized count is reported against the
+                                                                        corrected plan of about 44,000
+D5   The die ceiling comes from an estimate, not an outline    Moderate Kept as a backstop; the outline is held to 52% at 1.5:1 by    Floorplan check on newent_flc8 and the outline
+                                                                        the floorplan check                                           derivation (run 15)
+E1   A root moved east to the register mass lengthens the      Serious  None needed on the layout: the tree from the placed design    Clock check of newent_flc8, latest sink named
+     path to the north-west label registers to 3.01 to 3.04             reaches every sink by 2.524 ns at the slow corner, its        (run 15)
+     ns by distance                                                     latest sinks in lanes 3 and 5
+E2   The stated channels do not add up to the core height,     Moderate The channel table is taken from the floorplan's               Floorplan log and placement picture of newent_flc8
+     and a pair with scan is about 105,200 um2, not 80,000              coordinates, and the placement is read as placed              (run 15)
+E3   The longest read bus is about 1,490 um, not 750 um,       Minor    Each lane's worst bit is measured on the layout and the       Read-bus table and the select's worst paths in
+     since the data pins span the bank's whole edge                     select's paths are read in the run record                     run 15
+E4   Macro clock pins anywhere in the register window undo     Moderate The clock check fails any macro clock pin more than 0.15 ns   Clock check of both blocks in every mode and
+     the 0.15 ns of R8 and add SRAM hold cells                          from the register mean, in every mode and corner              corner (run 15)
+E5   A quadrant balance set at the tree stage does not hold    Moderate See run 15 for the balancing step and its figures on two      Clock check on two layouts that differ ahead of the
+     after routing                                                      layouts                                                       tree (run 15)
+==== ========================================================= ======== ============================================================= =====================================================

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------
 # clock_report.tcl    Insertion delay and skew of every clock sink
 # ------------------------------------------------------------------
-# Environment: DEF, MODE, CORNER, REPORT; LATENCY_LIMIT and SKEW_LIMIT
+# Environment: DEF, MODE, CORNER, REPORT; LATENCY_LIMIT, SKEW_LIMIT and
+# MACRO_LIMIT
 # in ns. The latency of a sink is the middle of its early and late
 # arrival of the rising edge, as the port budgets take it.
 
@@ -19,6 +20,8 @@ set corner        $::env(CORNER)
 set report_file   $::env(REPORT)
 set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 3.0}]
 set skew_limit    [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.7}]
+# Each macro clock pin stays this close to the register mean, in ns
+set macro_limit   [expr {[info exists ::env(MACRO_LIMIT)] ? $::env(MACRO_LIMIT) : 0.15}]
 set sdc_file      [file join [file dirname [info script]] .. constraints $mode.sdc]
 set_thread_count $threads
 
@@ -144,10 +147,11 @@ foreach pin $sinks {
 
 set out [open $report_file w]
 puts $out "Clock sinks of $def_file, mode $mode, corner $corner"
-puts $out [format "Limits: insertion %.3f ns, skew %.3f ns" $latency_limit $skew_limit]
+puts $out [format "Limits: insertion %.3f ns, skew %.3f ns, macro pins %.3f ns of the register mean" \
+  $latency_limit $skew_limit $macro_limit]
 puts $out ""
-puts $out [format "%-6s %6s %6s %9s %9s %9s %9s %9s" clock sinks macros "min ns" "max ns" "skew ns" \
-  "reg mean" "mac mean"]
+puts $out [format "%-6s %6s %6s %9s %9s %9s %9s %9s %9s %9s" clock sinks macros "min ns" "max ns" "skew ns" \
+  "reg mean" "mac mean" "mac min" "mac max"]
 set failures {}
 foreach clock [lsort [array names latency]] {
   set entries [lsort -real -index 0 $latency($clock)]
@@ -170,7 +174,23 @@ foreach clock [lsort [array names latency]] {
       lappend means [format %9s -]
     }
   }
-  puts $out [format "%-6s %6d %6d %9.3f %9.3f %9.3f %s %s" $clock [llength $entries] $counts(macro) \
+  # Macro pins by their offset from the register mean
+  set offsets {}
+  if {$counts(register) > 0} {
+    set register_mean [expr {$sums(register) / $counts(register)}]
+    foreach entry $entries {
+      if {[lindex $entry 1] eq "macro"} {
+        lappend offsets [list [expr {[lindex $entry 0] - $register_mean}] [lindex $entry 2]]
+      }
+    }
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  if {[llength $offsets] > 0} {
+    lappend means [format %+9.3f [lindex $offsets 0 0]] [format %+9.3f [lindex $offsets end 0]]
+  } else {
+    lappend means [format %9s -] [format %9s -]
+  }
+  puts $out [format "%-6s %6d %6d %9.3f %9.3f %9.3f %s %s %s %s" $clock [llength $entries] $counts(macro) \
     [lindex $low 0] [lindex $high 0] $skew {*}$means]
   foreach entry [lrange $entries 0 4] {
     puts $out [format "       early %9.3f %s" [lindex $entry 0] [lindex $entry 2]]
@@ -183,6 +203,12 @@ foreach clock [lsort [array names latency]] {
   }
   if {$skew > $skew_limit} {
     lappend failures [format "%s skew %.3f ns over %.3f" $clock $skew $skew_limit]
+  }
+  foreach offset $offsets {
+    if {abs([lindex $offset 0]) > $macro_limit} {
+      lappend failures [format "%s macro pin %s %+.3f ns from the register mean, over %.3f" $clock \
+        [lindex $offset 1] [lindex $offset 0] $macro_limit]
+    }
   }
 }
 if {[llength $untimed] > 0} {

@@ -8,6 +8,7 @@
 # ==================================================================
 array set option {
   top      newent_flc
+  defines  {}
   lanes    8
   out      build/synth
   threads  8
@@ -65,8 +66,10 @@ if {$option(keep) ne {}} {
 }
 
 # A name used ahead of its declaration binds differently between tools.
-read_rtl -top $option(top) -define NEWENT_FLC_TOP=$option(top) -define NEWENT_FLC_LANES=$option(lanes) \
-  -parameter LANES=$option(lanes) -later_errors $sources
+foreach name [split $option(defines) ,] {
+  read_rtl -define $name
+}
+read_rtl -top $option(top) -parameter LANES=$option(lanes) -later_errors $sources
 link_design $option(top)
 
 # Kit cells of the RTL (clock gate, clock and reset muxes, scan_out

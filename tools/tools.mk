@@ -8,7 +8,7 @@
 LANES           ?= 6
 BLOCK           ?= newent_flc
 BLOCK_DIR       ?= build
-RTL_DEFINES     ?= NEWENT_FLC_TOP=$(BLOCK) NEWENT_FLC_LANES=$(LANES)
+RTL_DEFINES     ?=
 TOOL_THREADS    ?= 8
 TOOL_CPUS       ?= 0-7
 SYNTH_DIR       ?= $(BLOCK_DIR)/synth
@@ -41,7 +41,7 @@ $(SYNTH_DIR)/$(BLOCK).v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	$(PINNED) gatesyn tools/synth.tcl top=$(BLOCK) lanes=$(LANES) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
+	$(PINNED) gatesyn tools/synth.tcl top=$(BLOCK) lanes=$(LANES) defines=$(subst $(space),$(comma),$(strip $(RTL_DEFINES))) out=$(SYNTH_DIR) threads=$(TOOL_THREADS) \
 	    sdc=$(SYNTH_SDC) effort=$(SYNTH_EFFORT) keep=$(SYNTH_KEEP) $(RTL_COPY) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/cells.txt

@@ -15,10 +15,10 @@ BLOCK          ?= newent_flc
 LANES          := 6
 BLOCK_DIR      := build
 DESIGN_JSON    := design.json
+RTL_DEFINES    :=
 ifneq ($(BLOCK),newent_flc)
 include flow/$(BLOCK).mk
 endif
-RTL_DEFINES    := NEWENT_FLC_TOP=$(BLOCK) NEWENT_FLC_LANES=$(LANES)
 export BLOCK
 
 include tools/tools.mk
@@ -68,6 +68,7 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 
 # Equivalence is proved on the placed netlist, scan flops and buffers in.
 ci: model-test cases bench reset-check place check-scan scan-shift early
+	$(MAKE) bench BLOCK=newent_flc8
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
 
 help:

@@ -76,8 +76,7 @@
       "+test=bist_fault +bist_corrupt=u_macro"
     ],
     "defines": {
-      "NEWENT_FLC_TOP": "newent_flc8",
-      "NEWENT_FLC_LANES": "8"
+      "NEWENT_FLC8": "1"
     }
   },
   "spec": "doc/spec.rst",
@@ -104,7 +103,6 @@
     "documents": []
   },
   "defines": {
-    "NEWENT_FLC_TOP": "newent_flc8",
-    "NEWENT_FLC_LANES": "8"
+    "NEWENT_FLC8": "1"
   }
 }

@@ -5,6 +5,7 @@
 LANES           := 8
 BLOCK_DIR       := build/newent_flc8
 DESIGN_JSON     := designs/newent_flc8.json
+RTL_DEFINES     := NEWENT_FLC8
 LAYOUT_IMAGE    := doc/newent_flc8_layout.png
 PLACEMENT_IMAGE := doc/newent_flc8_placement.png
 

@@ -2,14 +2,15 @@
 # gen_cases.py    Writes the stream test cases from fixed seeds
 # ------------------------------------------------------------------
 """Run as python3 model/gen_cases.py [OUTDIR]; OUTDIR defaults to tests/cases.
-Each case gives NAME.in.hex (beats and directives) and NAME.out.hex (tlast digit and data)."""
+Each case gives NAME.in.hex (beats and directives) and NAME.out.hex (tlast digit and data),
+for six lanes in OUTDIR and for eight lanes in OUTDIR/lanes8."""
 
 import math
 import os
 import random
 import sys
 
-from flc_model import BIST_START, MARK, run
+from flc_model import BIST_START, LABELS, MARK, run
 
 # ------------------------------------------------------------------
 # Beats
@@ -361,16 +362,27 @@ def case_labels():
     return beats
 
 
-def case_full():
+def case_full(lanes):
     beats = [cfg(space=0, window=255, timeout=255, duration=1000)]
 
+    # A frame holds at most 256 groups, so frames of single pixels fill
+    # the table up to its last 128 slots. The frame after them takes
+    # these and has 128 groups left over.
     first = [(r, c) for r in range(0, 64, 4) for c in range(0, 64, 4)]
+    beats += frame(1, first, constant(50))
+    time = 2
+    free = 64 * lanes - len(first)
+    while free > 128:
+        fill = min(free - 128, 256)
+        beats += frame(time, [(100 + 4 * (k // 16), 500 + 4 * (k % 16)) for k in range(fill)], constant(55))
+        free -= fill
+        time += 1
     second = [(r, c) for r in range(200, 264, 4) for c in range(300, 364, 4)]
-    beats += frame(1, first, constant(50)) + frame(2, second, constant(60))
+    beats += frame(time, second, constant(60))
 
     # Ten groups join, ten more find the table full
     third = first[:5] + second[-5:] + [(600, c) for c in range(0, 40, 4)]
-    beats += frame(3, third, constant(70))
+    beats += frame(time + 1, third, constant(70))
 
     # Gap past the timeout closes every flash
     beats += frame(400, first[:3] + [(900, 900)], constant(80)) + frame(401, first[:3], constant(90))
@@ -407,13 +419,44 @@ def case_bist_mid():
     return beats
 
 
-def case_ties():
+def lane_pairings(lanes):
+    # Round r pairs lane 0 with lane r and the other lanes among
+    # themselves, so that every pair meets once. The first such set of
+    # rounds in lexical order is taken.
+    rounds = []
+    used = set()
+
+    def complete(round_index, free, pairs):
+        if free:
+            first = free[0]
+            for other in free[1:]:
+                if (first, other) in used:
+                    continue
+                rest = [lane for lane in free[1:] if lane != other]
+                if complete(round_index, rest, pairs + [(first, other)]):
+                    return True
+            return False
+        rounds.append(pairs)
+        used.update(pairs)
+        if round_index == lanes - 1:
+            return True
+        following = round_index + 1
+        if complete(following, [lane for lane in range(1, lanes) if lane != following], [(0, following)]):
+            return True
+        rounds.pop()
+        used.difference_update(pairs)
+        return False
+
+    assert lanes % 2 == 0 and complete(1, list(range(2, lanes)), [(0, 1)])
+    return rounds
+
+
+def case_ties(lanes):
     # Frame 1 opens flash k at row 1000 - 2k, as groups are matched in
     # decreasing raster order, with a space window of 0 so that none joins
     # another. The flashes of each set share a column, every other flash
     # sits at column 1000, and one group of frame 2 lies within reach of a
     # whole set, so its first frames tie.
-    lanes = 6
     sets = []
     for shift in range(1, lanes):
         base = 2 * lanes * (shift - 1)
@@ -421,8 +464,7 @@ def case_ties():
 
     # Two lanes of one slot, every pair once
     base = 2 * lanes * (lanes - 1)
-    pairings = [[(0, 1), (2, 3), (4, 5)], [(0, 2), (1, 4), (3, 5)], [(0, 3), (1, 5), (2, 4)],
-                [(0, 4), (1, 3), (2, 5)], [(0, 5), (1, 2), (3, 4)]]
+    pairings = lane_pairings(lanes)
     for index, pairing in enumerate(pairings):
         sets += [(base + lanes * index + a, base + lanes * index + b) for a, b in pairing]
     count = base + lanes * len(pairings)
@@ -442,30 +484,42 @@ def case_ties():
     # Older flash against a lower identifier in every other lane. Frame
     # 100 closes the flashes above and opens one flash per identifier,
     # frame 101 keeps all but those given to the younger flashes, and
-    # frame 102 reopens these after the others are swept.
-    pairs = []
+    # frame 102 reopens these after the others are swept. A frame holds
+    # at most 256 groups, so pairs that would pass that start a batch of
+    # their own ten frames later.
+    def place(flash, young_lane, old_lane):
+        while flash % lanes != young_lane:
+            flash += 1
+        young = flash
+        flash += 1
+        while flash % lanes != old_lane:
+            flash += 1
+        return young, flash
+
+    batches = [[]]
     flash = 0
     for young_lane in range(lanes):
         for old_lane in range(lanes):
             if young_lane == old_lane:
                 continue
-            while flash % lanes != young_lane:
-                flash += 1
-            young = flash
-            flash += 1
-            while flash % lanes != old_lane:
-                flash += 1
-            pairs.append((young, flash))
-            flash += 1
-    count = flash
+            young, old = place(flash, young_lane, old_lane)
+            if old >= LABELS:
+                batches.append([])
+                young, old = place(0, young_lane, old_lane)
+            batches[-1].append((young, old))
+            flash = old + 1
 
-    column = {old: 40 + 80 * (index % 12) for index, (young, old) in enumerate(pairs)}
-    opened = [(1000 - 2 * flash, column.get(flash, 1000)) for flash in range(count)]
-    kept = [opened[flash] for flash in range(count) if flash not in {young for young, old in pairs}]
-    beats += [cfg(space=0, timeout=1)] + frame(100, opened, constant(100)) + frame(101, kept, constant(100))
-    beats += frame(102, [(1000 - 2 * old, column[old] + 24) for young, old in pairs], constant(100))
-    beats += [cfg(space=16)]
-    beats += frame(103, [(1000 - 2 * old, column[old] + 12) for young, old in pairs], constant(100))
+    for batch, pairs in enumerate(batches):
+        time = 100 + 10 * batch
+        count = pairs[-1][1] + 1
+        column = {old: 40 + 80 * (index % 12) for index, (young, old) in enumerate(pairs)}
+        opened = [(1000 - 2 * flash, column.get(flash, 1000)) for flash in range(count)]
+        kept = [opened[flash] for flash in range(count) if flash not in {young for young, old in pairs}]
+        beats += [cfg(space=0, timeout=1)] + frame(time, opened, constant(100))
+        beats += frame(time + 1, kept, constant(100))
+        beats += frame(time + 2, [(1000 - 2 * old, column[old] + 24) for young, old in pairs], constant(100))
+        beats += [cfg(space=16)]
+        beats += frame(time + 3, [(1000 - 2 * old, column[old] + 12) for young, old in pairs], constant(100))
     return beats
 
 
@@ -544,24 +598,33 @@ def case_powerup():
     return beats
 
 
-CASES = [
-    ("workload",       case_workload),
-    ("random_1",       case_random_1),
-    ("random_2",       case_random_2),
-    ("errors",         case_errors),
-    ("rows",           case_rows),
-    ("stress",         case_stress),
-    ("jump",           case_jump),
-    ("labels",         case_labels),
-    ("full",           case_full),
-    ("bist_mid",       case_bist_mid),
-    ("after_reset",    case_after_reset),
-    ("powerup",        case_powerup),
-    ("ties",           case_ties),
-    ("restart_order",  case_restart_order),
-    ("restart_pair",   case_restart_pair),
-    ("storm",          case_storm),
-    ("walk",           case_walk),
+def cases(lanes):
+    return [
+        ("workload",       case_workload),
+        ("random_1",       case_random_1),
+        ("random_2",       case_random_2),
+        ("errors",         case_errors),
+        ("rows",           case_rows),
+        ("stress",         case_stress),
+        ("jump",           case_jump),
+        ("labels",         case_labels),
+        ("full",           lambda: case_full(lanes)),
+        ("bist_mid",       case_bist_mid),
+        ("after_reset",    case_after_reset),
+        ("powerup",        case_powerup),
+        ("ties",           lambda: case_ties(lanes)),
+        ("restart_order",  case_restart_order),
+        ("restart_pair",   case_restart_pair),
+        ("storm",          case_storm),
+        ("walk",           case_walk),
+    ]
+
+
+# The full and ties cases depend on the lane count, so each built
+# configuration has a set of its own
+CASE_SETS = [
+    (6, ""),
+    (8, "lanes8"),
 ]
 
 
@@ -592,16 +655,36 @@ def summary(name, beats, output):
             f" estimate {cycles:6d} cycles")
 
 
+def check_table_filled(name, output, lanes):
+    identifiers = set()
+    unmatched = 0
+    for (data, last), (second, _) in zip(output, output[1:]):
+        if last == 0 and data >> 60 == 1:
+            if (data >> 56) & 1:
+                unmatched += 1
+            else:
+                identifiers.add((second >> 48) & 0x3FF)
+    if len(identifiers) != 64 * lanes or unmatched == 0:
+        sys.exit(f"{name}: {len(identifiers)} flashes and {unmatched} unmatched groups, "
+                 f"the table of {lanes} lanes is not filled")
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     outdir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
-    os.makedirs(outdir, exist_ok=True)
-    for name, build in CASES:
-        beats = build()
-        output = run(beats)
-        write(os.path.join(outdir, f"{name}.in.hex"), f"{name}.in.hex", [f"{beat:016x}" for beat in beats])
-        write(os.path.join(outdir, f"{name}.out.hex"), f"{name}.out.hex", [f"{last:x}{data:016x}" for data, last in output])
-        print(summary(name, beats, output))
+    for lanes, folder in CASE_SETS:
+        path = os.path.join(outdir, folder)
+        os.makedirs(path, exist_ok=True)
+        print(f"{lanes} lanes")
+        for name, build in cases(lanes):
+            beats = build()
+            output = run(beats, lanes=lanes)
+            if name == "full":
+                check_table_filled(name, output, lanes)
+            write(os.path.join(path, f"{name}.in.hex"), f"{name}.in.hex", [f"{beat:016x}" for beat in beats])
+            write(os.path.join(path, f"{name}.out.hex"), f"{name}.out.hex",
+                  [f"{last:x}{data:016x}" for data, last in output])
+            print(summary(name, beats, output))
 
 
 if __name__ == "__main__":

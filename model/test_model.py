@@ -277,6 +277,18 @@ class Flashes(unittest.TestCase):
         self.assertEqual(output[-1 - 768][0] >> 48, 383)
         self.assertEqual(output[-768][0] >> 56, 0x11)
 
+    def test_table_full_eight_lanes(self):
+        # Identifiers run to 511, and the group after the last free slot
+        # finds the table full
+        beats = [cfg(space=0, window=255, timeout=255)]
+        for time, row in ((1, 0), (2, 2), (3, 4)):
+            beats += [ev(time, row, 2 * k) for k in range(256)] + [end(time)]
+        output = run(beats, lanes=8)
+        self.assertEqual(len(output), 1 + 2 * 768)
+        self.assertEqual(output[2 * 512], ((511 << 48) | (2 << 32) | (2 * 16 << 14), 1))
+        self.assertEqual(output[1 + 2 * 512][0] >> 56, 0x11)
+        self.assertEqual(output[-1], ((1023 << 48) | (4 * 16 << 14), 1))
+
 
 # ------------------------------------------------------------------
 # BIST directive

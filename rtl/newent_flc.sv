@@ -3,17 +3,15 @@
 // ------------------------------------------------------------------
 
 // The eight-lane block is the same design under its own cell name, so
-// that a chip cannot mix the two. The bench and sign-off set these
-// macros, since neither may override a parameter of the top.
-`ifndef NEWENT_FLC_TOP
-`define NEWENT_FLC_TOP newent_flc
+// that a chip cannot mix the two. The bench and sign-off define
+// NEWENT_FLC8 for it, since neither may override a parameter of the top.
+`ifdef NEWENT_FLC8
+module newent_flc8 #(
+  parameter int LANES  = 8,
+`else
+module newent_flc #(
+  parameter int LANES  = 6,
 `endif
-`ifndef NEWENT_FLC_LANES
-`define NEWENT_FLC_LANES 6
-`endif
-
-module `NEWENT_FLC_TOP #(
-  parameter int LANES  = `NEWENT_FLC_LANES,
   parameter int MACROS = 7 + LANES
 ) (
   input  logic        clk,

@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+`ifdef NEWENT_FLC8
+`define NEWENT_FLC_TOP newent_flc8
+`define NEWENT_FLC_LANES 8
+`else
+`define NEWENT_FLC_TOP newent_flc
+`define NEWENT_FLC_LANES 6
+`endif
+
 module bist_power_tb;
 
   localparam logic [3:0] IR_BIST_CTRL   = 4'b1000;
@@ -11,7 +19,7 @@ module bist_power_tb;
   localparam logic [3:0] IR_CAPTURE     = 4'b0101;
   localparam int         STATUS_BITS    = 19;
   localparam int         STATE_DONE     = 3;
-  localparam int         MACROS         = 13;
+  localparam int         MACROS         = 7 + `NEWENT_FLC_LANES;
   localparam real        CLK_HIGH_NS    = 4.166;
   localparam real        CLK_LOW_NS     = 4.167;
   localparam real        TCK_HALF_NS    = 25.0;
@@ -38,7 +46,7 @@ module bist_power_tb;
   logic        m_axis_tlast;
   logic [15:0] scan_out;
 
-  newent_flc dut (
+  `NEWENT_FLC_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (64'd0),

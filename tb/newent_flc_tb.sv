@@ -4,12 +4,25 @@
 
 `timescale 1ns/1ps
 
+// The configuration comes from the design's own macro, since the
+// sign-off bench may not override a parameter.
+`ifdef NEWENT_FLC8
+`define NEWENT_FLC_TOP newent_flc8
+`define NEWENT_FLC_LANES 8
+`else
+`define NEWENT_FLC_TOP newent_flc
+`define NEWENT_FLC_LANES 6
+`endif
+
 module newent_flc_tb;
 
   // ----------------------------------------------------------------
   // Constants
   // ----------------------------------------------------------------
 
+  localparam int          LANES          = `NEWENT_FLC_LANES;
+  localparam int          MACROS         = 7 + LANES;
+  localparam logic [14:0] ALL_FAILS      = 15'((1 << MACROS) - 1);
   localparam int          MAX_BEATS      = 1 << 18;
   localparam logic [63:0] DIRECTIVE_BIST = 64'hFFFF_FFFF_FFFF_FF01;
   localparam logic [63:0] DIRECTIVE_MARK = 64'hFFFF_FFFF_FFFF_FF02;
@@ -104,7 +117,7 @@ module newent_flc_tb;
   logic [15:0] scan_in       = '0;
   logic [15:0] scan_out;
 
-  newent_flc dut (
+  `NEWENT_FLC_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (s_axis_tdata),
@@ -133,7 +146,9 @@ module newent_flc_tb;
   // Every variable starts with a value, because gate-level runs fill
   // uninitialised bench variables at random.
   string       test_name           = "";
-  string       case_dir            = "tests/cases";
+  // The table's capacity and the lanes that tie depend on the lane
+  // count, so each configuration has a case set of its own
+  string       case_dir            = LANES == 6 ? "tests/cases" : $sformatf("tests/cases/lanes%0d", LANES);
   string       case_name           = "";
   int unsigned seed                = 1;
   real         period_ns           = 8.333;
@@ -1608,7 +1623,7 @@ module newent_flc_tb;
   endtask
 
   // Fail bits of each corrupted instance name, in the macro order of
-  // BIST_STATUS
+  // BIST_STATUS. A bank of a lane that is not built has no bit.
   function automatic logic [14:0] corrupt_fails(input string target);
     case (target)
       "u_label_a_even": return 15'h0001;
@@ -1618,14 +1633,13 @@ module newent_flc_tb;
       "u_parent":       return 15'h0010;
       "u_sums_low":     return 15'h0020;
       "u_sums_high":    return 15'h0040;
-      "g_lane[0]":      return 15'h0080;
-      "g_lane[1]":      return 15'h0100;
-      "g_lane[2]":      return 15'h0200;
-      "g_lane[3]":      return 15'h0400;
-      "g_lane[4]":      return 15'h0800;
-      "g_lane[5]":      return 15'h1000;
-      "u_macro":        return 15'h1FFF;
-      default:          fail($sformatf("no fail bits known for corrupted macro %s", target));
+      "u_macro":        return ALL_FAILS;
+      default: begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (target == $sformatf("g_lane[%0d]", lane))
+            return 15'(1 << (7 + lane));
+        fail($sformatf("no fail bits known for corrupted macro %s at %0d lanes", target, LANES));
+      end
     endcase
     return '0;
   endfunction
@@ -1698,7 +1712,8 @@ module newent_flc_tb;
     wait_output_done(1000);
     check(restart_count == targets.size(),
           $sformatf("bist sweep: %0d restart records, each with its own fail bit", restart_count));
-    note($sformatf("bist sweep: fail bits %04h named one at a time", named));
+    check(named == ALL_FAILS,
+          $sformatf("bist sweep: fail bits %04h named one at a time, all %0d macros", named, MACROS));
   endtask
 
   // ----------------------------------------------------------------
@@ -1944,8 +1959,11 @@ module newent_flc_tb;
   initial begin
     #0;
     #0;
+    if (LANES < 1 || MACROS > 15)
+      fail($sformatf("%0d lanes do not fit the 15 fail bits of BIST_STATUS", LANES));
     power_up();
-    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns, %0d lanes, cases in %s",
+                   test_name, seed, period_ns, LANES, case_dir));
     case (test_name)
       "workload":     test_workload();
       "powerup":      test_powerup();

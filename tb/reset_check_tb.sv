@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+`ifdef NEWENT_FLC8
+`define NEWENT_FLC_TOP newent_flc8
+`define NEWENT_FLC_LANES 8
+`else
+`define NEWENT_FLC_TOP newent_flc
+`define NEWENT_FLC_LANES 6
+`endif
+
 module reset_check_tb;
 
   logic        clk       = 1'b0;
@@ -27,7 +35,7 @@ module reset_check_tb;
   logic [15:0] scan_out;
   int          failures  = 0;
 
-  newent_flc dut (.*);
+  `NEWENT_FLC_TOP dut (.*);
 
   always #4.1665 clk = ~clk;
   always #25.0   tck = ~tck;

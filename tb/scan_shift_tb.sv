@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+`ifdef NEWENT_FLC8
+`define NEWENT_FLC_TOP newent_flc8
+`define NEWENT_FLC_LANES 8
+`else
+`define NEWENT_FLC_TOP newent_flc
+`define NEWENT_FLC_LANES 6
+`endif
+
 module scan_shift_tb;
 
   localparam int    CHAINS      = 16;
@@ -17,7 +25,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
-  newent_flc dut (
+  `NEWENT_FLC_TOP dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .s_axis_tdata  (64'd0),

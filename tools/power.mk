@@ -5,6 +5,7 @@
 # ==================================================================
 # Settings
 # ==================================================================
+LAYOUT_DIR           ?= $(BLOCK_DIR)/layout
 IR_PEAK_DIR          ?= $(LAYOUT_DIR)/ir_peak
 IR_PEAK_DEF          ?= $(LAYOUT_DIR)/final.def
 IR_PEAK_NETLIST      ?= $(LAYOUT_DIR)/final.v

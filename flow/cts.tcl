@@ -467,10 +467,10 @@ detailed_placement
 # ==================================================================
 # Gated branches and macros
 # ==================================================================
-# Branches are levelled by the mean arrival of their registers, those
-# behind gates included, and the macros' clock pins, which the tree
-# leaves early, get buffers in front. scan_mode is held at 1 meanwhile,
-# so that the multiplexer passes clk.
+# Branches are levelled by the arrival windows of their registers,
+# those behind gates included, and the macros' clock pins, which the
+# tree leaves early, get buffers in front. scan_mode is held at 1
+# meanwhile, so that the multiplexer passes clk.
 set_propagated_clock [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 estimate_parasitics -placement
@@ -495,7 +495,7 @@ proc tree_leaves {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[lsearch -exact $::tree_cells [[$inst getMaster] getName]] >= 0} {
+    if {[lsearch -exact $::plain_buffers [[$inst getMaster] getName]] >= 0} {
       set leaves [concat $leaves [tree_leaves [[$inst findITerm X] getNet]]]
     } else {
       lappend leaves $iterm
@@ -539,27 +539,9 @@ foreach quadrant $quadrants {
   }
 }
 
-# Branches that come early get a buffer more on their way from the root.
-set latest 0.0
-foreach quadrant $quadrants {
-  if {[llength $registers($quadrant)] > 0} {
-    set quadrant_mean($quadrant) [mean_arrival $registers($quadrant)]
-    set latest [expr {max($latest, $quadrant_mean($quadrant))}]
-  }
-}
-foreach quadrant [array names quadrant_mean] {
-  set added 0
-  while {$added < 3 && $latest - [mean_arrival $registers($quadrant)] >= $macro_window} {
-    set arm_net [$block findNet clock_${quadrant}_0]
-    set spot [lmap value [pin_point [driver_of $arm_net]] {expr {$value / double($dbu)}}]
-    insert_buffer -buffer_cell $trunk_cell -net clock_${quadrant}_0 -location $spot \
-      -buffer_name clock_${quadrant}_delay_buffer -net_name clock_${quadrant}_delay
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "Clock branch %s: %d buffers more, %.3f ns before the latest" $quadrant $added \
-    [expr {$latest - [mean_arrival $registers($quadrant)]}]]
-}
+# The quadrant trees are levelled against one another by the spread
+# of their registers.
+source [file join [file dirname [info script]] clock_balance.tcl]
 set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
 
 # A gate whose flops still come late by more than gate_late moves up
@@ -664,6 +646,8 @@ foreach inst [array names macro_pins] {
       [expr {$register_mean - [mean_arrival $iterms]}]]
   }
 }
+lift_early_branches
+report_clock_balance
 unset_case_analysis [get_ports scan_mode]
 detailed_placement
 
@@ -676,7 +660,8 @@ proc trunk_walk {net} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::trunk_cell} {
+    if {[$iterm isInputSignal] && ([[$inst getMaster] getName] eq $::trunk_cell
+        || [string match clock_*_balance_buffer* [$inst getName]])} {
       set output [[$inst findITerm X] getNet]
       lappend found $output
       set found [concat $found [trunk_walk $output]]

@@ -166,12 +166,20 @@ incr changes $resized_leaves
 # made a size larger, and one whose registers come that much before it
 # a size smaller, within the tree cells and the slew limit above. A gate
 # or a smallest buffer that drives such early registers gets a buffer
-# behind it.
+# behind it. A buffer is judged by the registers below it: judged by the
+# next buffer's input, which is always early, it drew another buffer in
+# front every round (120 such pairs behind gates in run 14).
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact $::tree_cells [[$inst getMaster] getName]] >= 0} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm X] getNet]]]
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
   return $sinks

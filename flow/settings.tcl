@@ -183,6 +183,27 @@ set clock_fanout      8
 # Macro clock pins earlier than the registers by this much, in ns, get
 # one more buffer
 set macro_window      0.06
+# Quadrant levelling: share of sinks at each end of a quadrant left out
+# of its window, cells of a delay chain, the delay in ns that a link
+# may pass the wanted one by, and links a chain at most
+set balance_trim      0.005
+set balance_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_tolerance 0.02
+set balance_buffers_max 8
+# Share of registers above the levelling's ceiling, width in ns of the
+# window below it into which early branches are delayed, and the weight
+# of the global-route estimate against the placement estimate in the
+# arrivals that it judges
+set balance_top       0.05
+set balance_window    0.15
+set balance_route_weight 0.5
+# Latest that a macro clock pin is delayed to, in ns after the register
+# mean
+set balance_macro_above 0.03
+# A load moved off a net across a macro: farthest new driver in um, and
+# wire delay in ns/um counted against it
+set balance_reach     300.0
+set balance_wire_delay 0.00075
 # Clock gates get a copy for each group of their flops that spans at
 # most gate_span (width plus height) and holds at most gate_group_max,
 # the fanout limit. Copies of sixteen flops with two buffers drew 0.5

@@ -183,7 +183,14 @@ proc nearest_net {load here others allowed} {
     }
     set source [driver_of $other]
     set reach  [distance [pin_point $source] [pin_point $load]]
-    if {$reach > $::balance_reach || [detour [pin_point $source] [pin_point $load]] > 0} {
+    set limit  $::balance_reach
+    # A gate drives its own flops only within the span of a copy's group:
+    # a flop hung on a gate 259 um away came out of routing at 239 ps of
+    # clock slew at the typical corner, where sign-off allows 150.
+    if {[string match $::gate_pattern [[[$source getInst] getMaster] getName]]} {
+      set limit [expr {min($limit, $::gate_span)}]
+    }
+    if {$reach > $limit || [detour [pin_point $source] [pin_point $load]] > 0} {
       continue
     }
     set shift [expr {[pin_arrival $source] - $here + $::balance_wire_delay * $reach}]

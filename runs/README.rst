@@ -36,6 +36,16 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 14   14e6468       global rt  +0.21      0           +0.12      12         n/r          n/r
 14   14e6468       ECO        +0.282     0           +0.101     n/r        0            n/r
 14   14e6468       sign-off   +0.283     0           +0.101     n/r        0            986,328
+15/8 8265d09       global rt  -0.71      -7.25       +0.11      3,993      n/r          n/r
+15/8 4af2dfd       routed     +0.30      0           +0.106     7          0            1,119,316
+15   1abe2f1       placement  +0.40      0           n/r        n/r        n/r          n/r
+15   1abe2f1       global rt  -0.09      -0.13       +0.12      7          n/r          n/r
+15   1abe2f1       ECO        +0.264     0           +0.115     n/r        0            n/r
+15   1abe2f1       sign-off   @S6@     0           @H6@     n/r        0            977,653
+15/8 1abe2f1       placement  +0.45      0           n/r        n/r        n/r          n/r
+15/8 1abe2f1       global rt  +0.26      0           +0.12      3          n/r          n/r
+15/8 1abe2f1       ECO        +0.288     0           +0.113     n/r        0            n/r
+15/8 1abe2f1       sign-off   @S8@     0           @H8@     n/r        0            1,118,904
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -45,4 +55,7 @@ the ECO stage on run 09's database with the hold margin widened to
 scales each corner; earlier routed rows are at nominal capacitance.
 From run 14 on, the ECO row is the flow's final timing, read in a
 session of its own with the platform's Liberty files as sign-off reads
-them.
+them. Rows marked 15/8 are those of the eight-lane block newent_flc8:
+its first global route with four stacked bank pairs (trial T1 of
+runs/15), its first routed trial with the pair apart, and its clean
+run beside newent_flc's.

@@ -118,10 +118,10 @@ model = ["tb/sram_models.sv"]
 # ------------------------------------------------------------------
 # Power at peak draw
 # ------------------------------------------------------------------
-# BIST on all macros at once draws more than the workload in either of
-# its sustained windows (81.6 against 65.9 mW for the events and 69.8 mW
-# for the groups in the project's IR check of run 11), so power and IR
-# take the first BIST run of the bench, between the edges of
+# BIST on all 15 macros at once draws more than the workload in either
+# of its sustained windows (85.98 against 70.11 mW for the events and
+# 79.74 mW for the groups in the project's IR check of run 15), so power
+# and IR take the first BIST run of the bench, between the edges of
 # s_axis_tready. The workload run prints its windows as
 # workload_start_ns, workload_end_ns, groups_start_ns and groups_end_ns.
 [power]

@@ -179,14 +179,16 @@ D4   The cells setting admits three times the estimate         Claimed  Ceiling 
 D5   The die ceiling comes from an estimate, not an outline    Moderate Kept as a backstop; the outline is held to 52% at 1.5:1 by    Floorplan check on newent_flc8 and the outline
                                                                         the floorplan check                                           derivation (run 15)
 E1   A root moved east to the register mass lengthens the      Serious  None needed on the layout: the tree from the placed design    Clock check of newent_flc8, latest sink named
-     path to the north-west label registers to 3.01 to 3.04             reaches every sink by 2.524 ns at the slow corner, its        (run 15)
-     ns by distance                                                     latest sinks in lanes 3 and 5
+     path to the north-west label registers to 3.01 to 3.04             reaches every sink by 2.497 ns at the slow corner, its        (run 15)
+     ns by distance                                                     latest sinks in lane 4
 E2   The stated channels do not add up to the core height,     Moderate The channel table is taken from the floorplan's               Floorplan log and placement picture of newent_flc8
      and a pair with scan is about 105,200 um2, not 80,000              coordinates, and the placement is read as placed              (run 15)
 E3   The longest read bus is about 1,490 um, not 750 um,       Minor    Each lane's worst bit is measured on the layout and the       Read-bus table and the select's worst paths in
      since the data pins span the bank's whole edge                     select's paths are read in the run record                     run 15
 E4   Macro clock pins anywhere in the register window undo     Moderate The clock check fails any macro clock pin more than 0.15 ns   Clock check of both blocks in every mode and
      the 0.15 ns of R8 and add SRAM hold cells                          from the register mean, in every mode and corner              corner (run 15)
-E5   A quadrant balance set at the tree stage does not hold    Moderate See run 15 for the balancing step and its figures on two      Clock check on two layouts that differ ahead of the
-     after routing                                                      layouts                                                       tree (run 15)
+E5   A quadrant balance set at the tree stage does not hold    Moderate The levelling judges arrivals on the mean of the              Clock check on two layouts that differ ahead of the
+     after routing                                                      placement and global-route estimates, which fitted            tree (run 15)
+                                                                        routing within -0.09 to +0.14 ns; routed skew 0.297,
+                                                                        0.471 and 0.363 ns
 ==== ========================================================= ======== ============================================================= =====================================================

@@ -12,7 +12,9 @@ module ``newent_flc`` and an outline of 2251.20 x 1500.66 um. It holds
 imager. Each instance has its own stream connections, clock branch,
 position in the chip's TAP chain and scan chains. The function and the
 port behaviour are given in the datasheet (Newent-FLC lightning
-clusterer: datasheet, sections 2 to 5).
+clusterer: datasheet, sections 2 to 5). The eight-lane block
+``newent_flc8``, built from the same sources, is a block of its own with
+the same interface; section 10 gives what differs.
 
 2 Pins
 ======
@@ -57,17 +59,17 @@ straps that join the Metal1 rails. A Metal5 grid of 2.0 um at a pitch of
 20 um crosses the SRAMs' supply pins (datasheet, section 9.3).
 
 BIST tests all 13 macros at once and is the peak draw. The power below
-comes from the project's IR check on the final netlist of run 14 (Run
-14: release 1.1, clock power and area) at the typical corner
+comes from the project's IR check on the final netlist of run 15 (Run
+15: release 1.2, the eight-lane block beside) at the typical corner
 (1.20 V, 25 C). Each current is the power divided by 1.20 V.
 
 =============================== ========== ==========
 Activity                        Power      Current
 =============================== ========== ==========
-Workload, event window          60.57 mW   50.5 mA
-Workload, group window          65.96 mW   55.0 mA
-BIST (peak)                     77.95 mW   65.0 mA
-1.25 x the peak                 97.44 mW   81.2 mA
+Workload, event window          60.87 mW   50.7 mA
+Workload, group window          66.31 mW   55.3 mA
+BIST (peak)                     78.10 mW   65.1 mA
+1.25 x the peak                 97.63 mW   81.4 mA
 =============================== ========== ==========
 
 The static IR drop limit of the specification is 2% of the supply
@@ -80,9 +82,9 @@ drop at 1.25 times the peak is 1.25 times that at the peak.
 =================================== =================== ===================
 Quantity                            VDD                 VSS
 =================================== =================== ===================
-Block drop at the peak              7.77 mV             7.20 mV
-Block drop at 1.25 x the peak       9.71 mV (0.809%)    9.00 mV (0.750%)
-Left to the chip at 1.25 x the peak 14.29 mV (1.191%)   15.00 mV (1.250%)
+Block drop at the peak              7.82 mV             7.24 mV
+Block drop at 1.25 x the peak       9.78 mV (0.815%)    9.05 mV (0.754%)
+Left to the chip at 1.25 x the peak 14.22 mV (1.185%)   14.95 mV (1.246%)
 =================================== =================== ===================
 
 4 Clocking
@@ -105,16 +107,16 @@ below for the chip's clock balancing.
 =========== ======== ============ ============ ============ ==========
 Mode        Corner   Earliest     Latest       Mean         Skew
 =========== ======== ============ ============ ============ ==========
-func, bist  slow     2.152 ns     2.830 ns     2.473 ns     0.678 ns
-func, bist  fast     0.886 ns     1.201 ns     1.028 ns     0.315 ns
-shift,      slow     2.152 ns     2.830 ns     2.472 ns     0.678 ns
+func, bist  slow     2.343 ns     2.641 ns     2.480 ns     0.297 ns
+func, bist  fast     0.964 ns     1.102 ns     1.024 ns     0.138 ns
+shift,      slow     2.343 ns     2.641 ns     2.480 ns     0.297 ns
 capture
-shift,      fast     0.886 ns     1.201 ns     1.028 ns     0.315 ns
+shift,      fast     0.964 ns     1.102 ns     1.024 ns     0.138 ns
 capture
 =========== ======== ============ ============ ============ ==========
 
 The figures are those of the project's clock check on the final layout
-of run 14, over all clk sinks (8,710 in func and bist, 8,783 with the
+of run 15, over all clk sinks (8,710 in func and bist, 8,783 with the
 TAP's flops in shift and capture), macro clock pins included, with the
 corner's capacitance scaled as sign-off scales it. ``tck`` reaches the
 TAP's 72 flops in 0.72 to 0.73 ns at the slow corner in the functional
@@ -332,16 +334,13 @@ idle afterwards because its results are lost.
 9 Known limits and open items
 =============================
 
-Release 1.1 is signed off (run 14). The items below remain open or
-limit its use, each with its reason.
+Release 1.2 signs off both blocks (run 15). The items below remain
+open or limit their use, each with its reason.
 
 * The Liberty models are optimistic on ``rst_n`` and ``trst_n``, and in
-  the functional modes on ``scan_in[0]``, whose chain now begins at a
-  TAP flop clocked by ``tck`` (section 6, runs/14); take their budgets
-  from the block's SDC.
-* The clock's skew is 0.678 ns at the slow corner, within the
-  specification's 0.7 ns but over the 0.5 ns that release 1.1 aimed at.
-  Its insertion delay, 2.830 ns, leaves 0.17 ns to the 3.0 ns limit.
+  the functional modes on ``scan_in[0]``, whose chain begins at a TAP
+  flop clocked by ``tck`` (section 6, runs/14, runs/15); take their
+  budgets from the block's SDC. This holds for both blocks.
 * Current density in the grid is not judged, and the IR drop above is
   solved for the block alone, fed at its own taps.
 * Four mutants of the RTL survive the testbench; each is equivalent
@@ -349,3 +348,78 @@ limit its use, each with its reason.
 * The SPEFs of the kit's three corner files carry about 2.5 times the
   capacitance that the block was closed and signed off with; the block
   was not closed against them.
+
+10 Eight-lane block newent_flc8
+===============================
+
+``newent_flc8`` is the eight-lane configuration of the same design, a
+hard macro of its own with top module and cell name ``newent_flc8``, so
+that a chip cannot mix the two blocks. Its ports, their names, sides,
+layers and order, its clocks, modes, resets, TAP, BIST sequence, scan
+interface and timing budgets are those of ``newent_flc`` (sections 2
+and 4 to 8). It holds 15 SRAM macros and 512 open flashes, and its
+BIST fail vector has a bit for every macro (datasheet, section 7.3).
+What differs is listed below.
+
+==================================== ======================= =======================
+Quantity                             newent_flc              newent_flc8
+==================================== ======================= =======================
+Outline                              2251.20 x 1500.66 um    2387.04 x 1591.38 um
+Macros, open flashes                 13, 384                 15, 512
+clk pin, from the south-west corner  30.2 um                 30.2 um
+s_axis pins, along the west edge     630.4 to 869.8 um                675.8 to 757.3 um
+m_axis pins, along the east edge     435.5 to 491.0 um                458.2 to 513.7 um
+VDD taps, x on both edges            357.1, 1137.1, 1857.1   417.1, 1197.1, 1977.1
+VSS taps, x on both edges            387.1, 1107.1, 1887.1   387.1, 1167.1, 2007.1
+Scan chains                          16 of 546 to 547 flops  16 of 620 flops
+Flops                                8,750                   9,920
+==================================== ======================= =======================
+
+The taps stand at about a sixth, a half and five sixths of the width,
+on the TopMetal1 straps nearest those points, as on ``newent_flc``;
+each is 10 um wide and 6 um deep.
+
+The insertion delay of ``clk`` in ``newent_flc8`` is listed below, from
+the project's clock check on the final layout of run 15 over all 9,885
+sinks (9,957 in shift and capture), macro clock pins included.
+
+=========== ======== ============ ============ ============ ==========
+Mode        Corner   Earliest     Latest       Mean         Skew
+=========== ======== ============ ============ ============ ==========
+func, bist  slow     2.134 ns     2.497 ns     2.336 ns     0.363 ns
+func, bist  fast     0.881 ns     1.066 ns     0.986 ns     0.184 ns
+shift,      slow     2.134 ns     2.497 ns     2.335 ns     0.363 ns
+capture
+shift,      fast     0.881 ns     1.066 ns     0.986 ns     0.184 ns
+capture
+=========== ======== ============ ============ ============ ==========
+
+BIST on all 15 macros is the peak draw of ``newent_flc8`` too. The
+power below comes from the project's IR check on its final netlist of
+run 15 at the typical corner, and each current is the power divided by
+1.20 V.
+
+=============================== ========== ==========
+Activity                        Power      Current
+=============================== ========== ==========
+Workload, event window          70.11 mW   58.4 mA
+Workload, group window          79.74 mW   66.5 mA
+BIST (peak)                     85.98 mW   71.7 mA
+1.25 x the peak                 107.47 mW  89.6 mA
+=============================== ========== ==========
+
+The block's own drops, solved with each rail fed at its six taps, are
+listed below.
+
+=================================== =================== ===================
+Quantity                            VDD                 VSS
+=================================== =================== ===================
+Block drop at the peak              7.66 mV             6.92 mV
+Block drop at 1.25 x the peak       9.57 mV (0.798%)    8.65 mV (0.721%)
+Left to the chip at 1.25 x the peak 14.43 mV (1.202%)   15.35 mV (1.279%)
+=================================== =================== ===================
+
+The hand-off views of ``newent_flc8`` carry the names of section 6 with
+``newent_flc8`` in place of ``newent_flc`` (``newent_flc8.gds``,
+``newent_flc8_func_slow.lib`` and so on), and are built by ``make views
+BLOCK=newent_flc8``.

@@ -18,8 +18,14 @@ The block is a hard macro in IHP SG13G2 with one clock of 120 MHz
 (8.333 ns) and an IEEE 1149.1 TAP for memory BIST. Its top module is
 ``newent_flc``. Its flash table has ``LANES`` lanes, each with one SRAM
 bank. ``LANES`` is 6, chosen from trial synthesis (section 9), so the
-block holds 13 SRAM macros and about 42,000 cells after synthesis.
+block holds 13 SRAM macros and about 39,000 cells after synthesis.
 The chip carries two instances, one per imager.
+
+The same sources also build ``newent_flc8``, the planned configuration
+of eight lanes, 512 open flashes and 15 macros, as a hard macro of its
+own with the same ports, clocks, modes and stream behaviour (section
+10). Defining ``NEWENT_FLC8`` selects it. Every section of this
+datasheet holds for both blocks unless it names one.
 
 The sustained rates are one event every two cycles and one group every
 70 cycles.
@@ -295,7 +301,7 @@ so it lies between 0 and 16,368, saturated sums included. When
 ---------------
 
 The flash table holds ``64 * LANES`` open flashes, 384 at
-``LANES = 6``. A flash is held in slot ``s`` of lane ``l`` and has the
+``LANES = 6`` and 512 at ``LANES = 8``. A flash is held in slot ``s`` of lane ``l`` and has the
 identifier ``s * LANES + l``. It keeps its first frame, its last frame,
 the latest group's centroid truncated to 10.2 fixed point, and a group
 count that saturates at 255.
@@ -471,7 +477,8 @@ Bit   Macro
 ===== ====================================================
 
 Both vectors are 15 bits wide for up to eight lanes. Bits of banks that
-are not built, 13 and 14 at ``LANES = 6``, read 0.
+are not built, 13 and 14 at ``LANES = 6``, read 0; at ``LANES = 8`` every
+bit has its macro.
 
 8 Modes
 =======
@@ -543,24 +550,24 @@ Starting utilization               51.68%
 The die, 3,378,286 um2, lies within the ceiling of 3,533,000 um2 set by
 the outline frozen before the gating.
 
-The final layout of run 14 holds the instances below by class (make
+The final layout of run 15 holds the instances below by class (make
 cell-classes), fill cells and the 13 macros left out.
 
 ==================== ========= ============ =======
 Class                Instances Area (um2)   Share
 ==================== ========= ============ =======
-Logic                27,450    253,528      25.70%
-Flops                8,750     555,827      56.35%
+Logic                27,439    253,504      25.93%
+Flops                8,750     555,814      56.85%
 Lockup latches       5         145          0.01%
-Clock gates          896       27,637       2.80%
-Clock-tree buffers   2,006     31,875       3.23%
+Clock gates          896       27,637       2.83%
+Clock-tree buffers   1,980     31,237       3.20%
 Port buffers         165       2,395        0.24%
-Scan enable buffers  1,379     13,775       1.40%
-Hold cells           2,285     34,998       3.55%
-Repair buffers       7,447     56,735       5.75%
-Tie cells            1,294     9,391        0.95%
-Antenna diodes       4         22           0.00%
-Total                51,681    986,328      100.00%
+Scan enable buffers  1,379     13,775       1.41%
+Hold cells           1,942     29,531       3.02%
+Repair buffers       7,144     54,218       5.55%
+Tie cells            1,294     9,391        0.96%
+Antenna diodes       1         5            0.00%
+Total                50,995    977,653      100.00%
 ==================== ========= ============ =======
 
 The fanout limit of 8 sets most of the scan enable buffers and tie
@@ -597,7 +604,7 @@ column, north of the closer and egress, as the figure below shows.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of the final layout of run 14. Macros are grey with a dark outline.
+   Placement of the final layout of run 15. Macros are grey with a dark outline.
    The clock trunk runs in black from the clk pin near the south-west
    corner to the root, and on to the four quadrant branches, with a
    square at each buffer. Cells are coloured by unit: ingress blue,
@@ -627,33 +634,47 @@ BIST peak was 17.5 mV on VDD; at 10.0 um it is 9.9 mV (runs/09).
 --------------
 
 The clock enters at the south-west corner. A trunk of three buffers
-runs 1,864 um on Metal4 and Metal5 to the root at (1206.6, 699.0) um,
-near the centre of the flops, those behind gates counted at their gate,
-and splits into four branches by quadrant. Macro clock pins hang on the
-register tree and are balanced with the flops.
+runs on Metal4 and Metal5 to the root near the centre of the flops,
+those behind gates counted at their gate, and splits into four branches
+by quadrant. Macro clock pins hang on the register tree and are balanced
+with the flops.
 
 Placement gives each gate a copy for every group of at most eight of
 its flops within 200 um (section 9.5). A copy drives its flops itself
 when their load is under 20 fF, and otherwise through one buffer sized
 by load. The tree builder builds the quadrant trees, with each copy as
-a leaf balanced by the time behind it. A copy whose flops still come
+a leaf balanced by the time behind it.
+
+The quadrant trees are then levelled against one another by the spread
+of their sinks, not by their means. Each sink's arrival is taken as the
+mean of the placement estimate and of a global-route estimate, since the
+first prices long clock wires low and the second high. A tree net whose
+pins lie on both sides of a bank can only route round the bank's end,
+so its loads move to a net of the same quadrant on their own side where
+one can take them. Each quadrant then gets a delay chain at its root
+that centres its window under a common ceiling, the arrival that 95% of
+the registers reach. A branch whose sinks all stay more than 0.15 ns
+below the ceiling gets a chain of its own, at the highest point where
+its latest sink stays under the ceiling. A copy whose flops still come
 more than 0.1 ns after the register mean moves up its quadrant tree
-while they stay within 0.08 ns before it. After routing, the buffers
+while they stay within 0.08 ns before it, and each macro clock pin is
+held within 0.15 ns of the register mean. After routing, the buffers
 behind copies are resized toward the register mean on the extracted
-wires. A flop behind a gate belongs to the gate's branch. Scan chains
-keep within a branch and pass a lockup latch where they leave it.
+wires, each judged by the registers below it. A flop behind a gate
+belongs to the gate's branch. Scan chains keep within a branch and pass
+a lockup latch where they leave it.
 
 Insertion delay and skew are measured over every sink, macro clock
 pins and gated flops included, with each corner's capacitance scaled as
 sign-off scales it. The table below gives them for the final layout of
-run 14; the four modes give the same figures, since their clock paths
+run 15; the four modes give the same figures, since their clock paths
 differ only at the TAP.
 
 =========== ================== ============ ==========
 Corner      Insertion (ns)     Skew (ns)    Mean (ns)
 =========== ================== ============ ==========
-Slow        2.152 to 2.830     0.678        2.473
-Fast        0.886 to 1.201     0.315        1.028
+Slow        2.343 to 2.641     0.297        2.480
+Fast        0.964 to 1.102     0.138        1.024
 =========== ================== ============ ==========
 
 9.5 Clock gates
@@ -694,3 +715,128 @@ u_matcher.u_closer.u_record_clock_gate                  Flash or end record load
 u_egress.g_entry[i].u_clock_gate                        Beat written to queue entry i                                 65
 u_bist.u_clock_gate                                     March sequence running, or core reset                         36
 ======================================================= ============================================================= =====
+
+10 Eight-lane block newent_flc8
+===============================
+
+``newent_flc8`` is the configuration that the requirements plan: eight
+lanes, 512 open flashes and BIST on all 15 macros. It is built from the
+same RTL and the same flow as ``newent_flc``, with ``NEWENT_FLC8``
+defined, which names the top ``newent_flc8`` and sets ``LANES`` to 8.
+Its ports, clocks, modes, constraints and stream behaviour are those of
+the six-lane block. It has an outline of its own, sized by the same
+floorplan script from its own synthesis, and the settings that differ
+stand in ``flow/newent_flc8.tcl`` and ``flow/newent_flc8.mk``.
+
+10.1 Size
+---------
+
+The table below compares the synthesized netlists of the two blocks
+(make synth, make synth BLOCK=newent_flc8). Two lanes add 5,548 cells
+and 1,170 flops, close to the 2,250 cells and 581 flops of a lane in
+section 9.1, and the plan for eight lanes, corrected by the lane count,
+is about 44,000 cells.
+
+========================== ============ ============
+Quantity                   newent_flc   newent_flc8
+========================== ============ ============
+Lanes                      6            8
+Cells                      38,579       44,127
+Flops                      8,750        9,920
+Cell area                  704,003 um2  805,331 um2
+Macros                     13           15
+Macro area                 872,858 um2  973,837 um2
+========================== ============ ============
+
+The outline follows from the eight-lane netlist exactly as in section
+9.1, as derived below.
+
+================================== ===================
+Quantity                           Value
+================================== ===================
+Cells with scan flops              949,595 um2
+Macros (15)                        973,837 um2
+Core at 52%                        3,698,908 um2
+Core, on the row and site grid     2366.88 x 1568.70 um
+Die                                2387.04 x 1591.38 um
+Starting utilization               51.80%
+================================== ===================
+
+The die, 3,798,686 um2, lies within the ceiling of 4,000,000 um2 of the
+eight-lane limits.
+
+10.2 Macros and regions
+-----------------------
+
+The regions of section 9.2 hold, with the eight banks split. Four
+stacked pairs would leave channels of 218 to 232 um, and a global-route
+trial of that placement overflowed by 3,993 tracks at the west mouths
+of the middle channels, where the lanes' wires to the selects and to
+the other lanes leave the column (runs/15). Lanes 6 and 7 therefore
+stand apart as a facing pair north of the sums, with a channel of their
+own, and the column keeps three pairs with the channels of the six-lane
+block. The table below gives the eight-lane regions where they differ
+from section 9.2.
+
+=================== =============================== ===========================================
+Region              Macros                          Channel
+=================== =============================== ===========================================
+Centre-west         Sums low (MX) and high (R0),    285.3 um, accumulator
+                    27 um lower than the label rows
+                    alone would set, to make room
+                    north of them
+North centre        Banks of lanes 6 (MX) and 7     200.0 um, lanes 6 and 7; 100 um kept under
+                    (R0), 260 um west of the column the parent table's pin edge
+East                Banks of lanes 0 to 5 in three  317.3, 419.5 and 310.7 um, two lanes each
+                    facing pairs, flush with the
+                    east edge
+Street              None                            260 um between the pair apart and the
+                                                    column, for the wires between the north of
+                                                    the core and the selects
+=================== =============================== ===========================================
+
+The street carries its wires north and south on Metal2 and Metal4, so
+the eight-lane global route keeps 30% of Metal2 in hand in place of
+45%. Each bank's data pins span its whole edge, so a lane's read bus
+runs from 62 to 1,688 um to the centre of the select's registers at
+(1539, 649) um, as the table below gives for the first and last data
+bit (scripts/read_buses.py on the final layout of run 15).
+
+===== ======== =============== ============= =============
+Lane  Orient   Place (um)      DOUT[0] (um)  DOUT[63] (um)
+===== ======== =============== ============= =============
+0     MX       1590.4, 15.6    631           1,394
+1     R0       1590.4, 388.0   323           1,086
+2     MX       1590.4, 584.4   62            825
+3     R0       1590.4, 1057.6  471           1,234
+4     MX       1590.4, 1146.0  624           1,387
+5     R0       1590.4, 1511.2  925           1,688
+6     MX       545.9, 930.0    1,328         565
+7     R0       545.9, 1194.4   1,528         765
+===== ======== =============== ============= =============
+
+.. figure:: newent_flc8_placement.png
+   :width: 100%
+
+   Placement of the final layout of ``newent_flc8`` in run 15, coloured as
+   in section 9.2. The channel of the pair apart holds former FIFOs,
+   finalizer and BIST cells beside part of lanes 6 and 7, whose cells
+   spread, as the other lanes' do, over the north of the core west of
+   the column.
+
+10.3 Clock tree
+---------------
+
+The tree is built by the code of section 9.4 from the placed eight-lane
+design. The trunk of three buffers runs 1,941 um to the root at
+(1242.4, 740.6) um, and the insertion delay and skew over every sink,
+macro clock pins included, are listed below for the final layout of run
+15. Each macro clock pin lies within 0.15 ns of the register mean (-0.107
+to +0.056 ns in every mode and corner).
+
+=========== ================== ============ ==========
+Corner      Insertion (ns)     Skew (ns)    Mean (ns)
+=========== ================== ============ ==========
+Slow        2.134 to 2.497     0.363        2.336
+Fast        0.881 to 1.066     0.184        0.986
+=========== ================== ============ ==========

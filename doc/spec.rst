@@ -765,6 +765,27 @@ Starting utilization               51.80%
 The die, 3,798,686 um2, lies within the ceiling of 4,000,000 um2 of the
 eight-lane limits.
 
+The final layouts of run 15 hold the instances below by class (make
+cell-classes), fill cells and macros left out, the six-lane block's
+from section 9.1 beside the eight-lane block's.
+
+==================== ==================== ====================
+Class                newent_flc           newent_flc8
+==================== ==================== ====================
+Logic                27,439, 253,504 um2  31,225, 291,683 um2
+Flops                8,750, 555,814 um2   9,920, 630,212 um2
+Lockup latches       5, 145 um2           5, 145 um2
+Clock gates          896, 27,637 um2      1,084, 33,436 um2
+Clock-tree buffers   1,980, 31,237 um2    2,098, 32,264 um2
+Port buffers         165, 2,395 um2       165, 2,395 um2
+Scan enable buffers  1,379, 13,775 um2    1,573, 15,767 um2
+Hold cells           1,942, 29,531 um2    2,384, 36,284 um2
+Repair buffers       7,144, 54,218 um2    8,766, 65,894 um2
+Tie cells            1,294, 9,391 um2     1,487, 10,792 um2
+Antenna diodes       1, 5 um2             6, 33 um2
+Total                50,995, 977,653 um2  58,713, 1,118,904 um2
+==================== ==================== ====================
+
 10.2 Macros and regions
 -----------------------
 

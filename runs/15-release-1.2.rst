@@ -349,5 +349,8 @@ these flags, as it did in release 1.1.
 * ``make views-readback`` stops on its flags in both blocks (section 9).
 * The stricter antenna deck of the closing notes was not run; sign-off's
   antenna and DRC checks passed.
+* The lane-write checker of ``make lane-check`` binds to every lane by
+  its module and passed all twelve runs at eight lanes; it was seen to
+  fail on a bad input at six lanes only.
 * Current density is not judged, and the IR drop is solved for each
   block alone.

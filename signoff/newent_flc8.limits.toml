@@ -62,7 +62,7 @@ max = 2.0
 figure = "bench_cycles_per_group"
 max = 70.0
 
-# Outline: 52% starting utilization at 1.5:1, eight lanes
+# Released outline: 52% starting utilization at 1.5:1, eight lanes
 [[goal]]
 figure = "die_area_um2"
-max = 4000000.0
+max = 3800000.0

@@ -224,14 +224,37 @@ the crossings between ``tck`` and ``clk`` to one ``clk`` period. In
 shift and capture, ``rst_n`` is bounded to 40 ns. Each bound is a
 ``set_max_delay -ignore_clock_latency``.
 
-The Liberty models are optimistic on ``rst_n`` and ``trst_n`` by about
-the insertion delay of the capturing clock (section 4). Their paths are
-bounded by ``set_max_delay -ignore_clock_latency``, which a timing
-model cannot express. The chip must therefore take the budgets of these
-pins from the block's SDC. In func and bist the same holds for
-``scan_in[0]``: chain 0 begins at a TAP flop, which ``tck`` clocks in
-those modes, and the model leaves out ``tck``'s insertion delay on that
-path (0.645 ns at the slow corner, runs/14).
+A timing model counts the insertion delay of the capturing clock into
+each input check, where these bounds leave it out. After each model is
+written, the checks that such a bound governs are therefore raised to
+the block's own check at zero transition plus 0.010 ns, and no longer
+depend on the transition of the clock at its pin. They are the checks
+of ``rst_n`` and ``trst_n`` and, in func and bist, that of
+``scan_in[0]`` of ``newent_flc``, whose chain begins at a TAP flop that
+``tck`` clocks in those modes. Against the block's SDC each of these
+checks is pessimistic by the 0.010 ns. Against timing that counts the
+insertion delay, as an ordinary synchronous input is timed, each is
+stricter than the model as written by the amount listed below in ns,
+the larger of a rising and a falling input.
+
+============ ============ ======= ======= ======= ======= =======
+Block        Port         Model   Clock   Slow    Typical Fast
+============ ============ ======= ======= ======= ======= =======
+newent_flc   rst_n        func    clk     2.112   1.403   1.002
+newent_flc   trst_n       func    clk     2.086   1.358   0.946
+newent_flc   trst_n       func    tck     0.655   0.426   0.294
+newent_flc   scan_in[0]   func    tck     0.656   0.427   0.295
+newent_flc   rst_n        shift   clk     2.037   n/a     0.925
+newent_flc8  rst_n        func    clk     1.891   1.250   0.884
+newent_flc8  trst_n       func    clk     1.879   1.252   0.893
+newent_flc8  trst_n       func    tck     0.672   0.433   0.301
+newent_flc8  rst_n        shift   clk     1.972   n/a     0.912
+============ ============ ======= ======= ======= ======= =======
+
+The same bounds also end at an input of the reset bypass multiplexers,
+which has no clock, so a model holds no check for it. In every model of
+both blocks these ends have more slack than the registers, and the
+registers' checks bound the pins.
 
 
 7 Scan
@@ -337,10 +360,6 @@ idle afterwards because its results are lost.
 Release 1.2 signs off both blocks (run 15). The items below remain
 open or limit their use, each with its reason.
 
-* The Liberty models are optimistic on ``rst_n`` and ``trst_n``, and in
-  the functional modes on ``scan_in[0]``, whose chain begins at a TAP
-  flop clocked by ``tck`` (section 6, runs/14, runs/15); take their
-  budgets from the block's SDC. This holds for both blocks.
 * Current density in the grid is not judged, and the IR drop above is
   solved for the block alone, fed at its own taps.
 * Four mutants of the RTL survive the testbench; each is equivalent

@@ -59,10 +59,23 @@ $(VIEW_SPEFS) $(VIEW_LEF) &: flow/abstract.tcl flow/corners.tcl $(LAYOUT_DIR)/fi
 	python3 scripts/check_abstract.py $(VIEW_LEF) $(LAYOUT_DIR)/final.def --macro $(BLOCK) \
 	    || { mv $(VIEW_LEF) $(VIEW_LEF).failed; exit 1; }
 
-$(VIEWS_DIR)/$(BLOCK)_%.lib: flow/views.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
+# The model as written counts the capture clock's latency into every
+# input check, also where set_max_delay -ignore_clock_latency leaves it
+# out of the block's own. Those checks are raised to the block's, as
+# measured in the same session. The margin keeps them on the safe side
+# of the rounded tables and makes the raise show in the read-back.
+MODEL_RAW_DIR     = $(VIEWS_DIR)/model_raw
+LATENCY_MARGIN   := 0.010
+
+$(VIEWS_DIR)/$(BLOCK)_%.lib: flow/views.tcl flow/corners.tcl scripts/lib_latency.py $(LAYOUT_DIR)/final.def \
+                             $(VIEW_SPEFS) $(MODEL_SDC)
+	mkdir -p $(MODEL_RAW_DIR)
 	$(call view_session,$(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	    VIEW_SPEF=$(call corner_spef,$(call view_corner,$*)) VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc, \
-	    flow/views.tcl,model_$*,$@)
+	    VIEW_SPEF=$(call corner_spef,$(call view_corner,$*)) VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc \
+	    VIEW_RAW=$(MODEL_RAW_DIR)/$(BLOCK)_$*, \
+	    flow/views.tcl,model_$*,$(MODEL_RAW_DIR)/$(BLOCK)_$*.lib $(MODEL_RAW_DIR)/$(BLOCK)_$*.checks.tsv)
+	python3 scripts/lib_latency.py $(MODEL_RAW_DIR)/$(BLOCK)_$*.lib $(MODEL_RAW_DIR)/$(BLOCK)_$*.checks.tsv \
+	    --margin $(LATENCY_MARGIN) -o $@ | tee $(VIEW_LOGS)/latency_$*.txt || { rm -f $@; exit 1; }
 
 # Each mode's constraints as the block was closed to them, driving cell
 # included
@@ -97,6 +110,7 @@ READBACK_FILES    = $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_$(view).
 
 views-readback: $(READBACK_FILES) $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) scripts/compare_gds_lef.py \
                 scripts/views_readback.py
+	python3 scripts/views_readback.py --self-test
 	status=0; \
 	$(PINNED) $(KLAYOUT) -zz -r scripts/compare_gds_lef.py -rd gds=$(VIEWS_DIR)/$(BLOCK).gds -rd lef=$(VIEW_LEF) \
 	    | tee $(READBACK_DIR)/gds_lef.txt || status=1; \

@@ -2,13 +2,15 @@
 # ------------------------------------------------------------------
 # views_readback.py    Port slacks of the timing models against the block
 # ------------------------------------------------------------------
-"""Run as python3 scripts/views_readback.py DIR VIEW... [--limit 0.050] [--table OUT].
+"""Run as python3 scripts/views_readback.py DIR VIEW... [--limit 0.050] [--table OUT], or --self-test.
 
 Each VIEW is MODE_CORNER, for which DIR holds block_VIEW.tsv and
 model_VIEW.tsv as written by port_slacks.tcl. A port is flagged when
 its setup or hold slack differs by more than the limit (ns), or is
 timed on one side only. The exit code is non-zero on any flag and on
-any file or line that cannot be read.
+any file or line that cannot be read. --self-test compares a small
+pair with the model made optimistic on one port, and a pair with a port
+missing from the model.
 """
 
 import argparse
@@ -24,16 +26,29 @@ class Failure(Exception):
     pass
 
 
+SELF_TEST = """# port\tdirection\tsetup_ns\thold_ns
+clk\tclock\t0.569\t-1.448
+m_axis_tvalid\toutput\t0.635\t3.471
+rst_n\tinput\t7.987\tINF
+s_axis_tvalid\tinput\t5.318\t-1.430
+scan_en\tinput\tINF\tINF
+"""
+
+
 def read(path):
-    slacks = {}
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if line.startswith("#") or not line.strip():
-                continue
-            words = line.split("\t")
-            if len(words) != 4:
-                raise Failure("%s:%d: unparsed line" % (path, number))
-            slacks[words[0]] = (words[1], value(words[2]), value(words[3]))
+        return parse(handle, path)
+
+
+def parse(lines, path):
+    slacks = {}
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split("\t")
+        if len(words) != 4:
+            raise Failure("%s:%d: unparsed line" % (path, number))
+        slacks[words[0]] = (words[1], value(words[2]), value(words[3]))
     if not slacks:
         raise Failure("%s lists no ports" % path)
     return slacks
@@ -66,35 +81,67 @@ def group(name):
     return match.group(1) + "[*]" if match else name
 
 
+def compare(view, block, model, limit, skipped):
+    mode, corner = view.split("_", 1)
+    if set(block) != set(model):
+        raise Failure("%s: ports differ, block only %s, model only %s" % (
+            view, sorted(set(block) - set(model))[:5], sorted(set(model) - set(block))[:5]))
+    rows = []
+    for port in sorted(block):
+        direction, block_setup, block_hold = block[port]
+        _, model_setup, model_hold = model[port]
+        if direction == "clock":
+            skipped.add(port)
+            continue
+        setup = difference(block_setup, model_setup)
+        hold = difference(block_hold, model_hold)
+        flagged = abs(setup) > limit or abs(hold) > limit
+        rows.append((mode, corner, port, direction, block_setup, model_setup, setup,
+                     block_hold, model_hold, hold, flagged))
+    return rows
+
+
+def self_test(limit):
+    block = parse(SELF_TEST.splitlines(), "block")
+    stricter = SELF_TEST.replace("rst_n\tinput\t7.987", "rst_n\tinput\t7.977")
+    optimistic = SELF_TEST.replace("rst_n\tinput\t7.987", "rst_n\tinput\t10.089")
+    missing = "".join(line for line in SELF_TEST.splitlines(True) if not line.startswith("s_axis_tvalid"))
+    clean = compare("func_slow", block, parse(stricter.splitlines(), "model"), limit, set())
+    planted = compare("func_slow", block, parse(optimistic.splitlines(), "model"), limit, set())
+    try:
+        compare("func_slow", block, parse(missing.splitlines(), "model"), limit, set())
+        caught_missing = False
+    except Failure:
+        caught_missing = True
+    found = [row[2] for row in planted if row[-1]]
+    if any(row[-1] for row in clean) or found != ["rst_n"] or not caught_missing:
+        print("views_readback: FAIL self-test, flags %s, missing port caught %s" % (found, caught_missing))
+        return 1
+    print("views_readback: PASS self-test, a model 2.102 ns optimistic on rst_n and a missing port are found")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("folder")
-    parser.add_argument("views", nargs="+")
+    parser.add_argument("folder", nargs="?")
+    parser.add_argument("views", nargs="*")
     parser.add_argument("--limit", type=float, default=0.050)
     parser.add_argument("--table")
+    parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+
+    if args.self_test:
+        return self_test(args.limit)
+    if not args.folder or not args.views:
+        parser.error("a folder and at least one view are needed")
 
     rows = []
     skipped = set()
     try:
         for view in args.views:
-            mode, corner = view.split("_", 1)
             block = read(os.path.join(args.folder, "block_%s.tsv" % view))
             model = read(os.path.join(args.folder, "model_%s.tsv" % view))
-            if set(block) != set(model):
-                raise Failure("%s: ports differ, block only %s, model only %s" % (
-                    view, sorted(set(block) - set(model))[:5], sorted(set(model) - set(block))[:5]))
-            for port in sorted(block):
-                direction, block_setup, block_hold = block[port]
-                _, model_setup, model_hold = model[port]
-                if direction == "clock":
-                    skipped.add(port)
-                    continue
-                setup = difference(block_setup, model_setup)
-                hold = difference(block_hold, model_hold)
-                flagged = abs(setup) > args.limit or abs(hold) > args.limit
-                rows.append((mode, corner, port, direction, block_setup, model_setup, setup,
-                             block_hold, model_hold, hold, flagged))
+            rows += compare(view, block, model, args.limit, skipped)
     except (Failure, OSError, ValueError) as error:
         print("views_readback: FAIL %s" % error)
         return 1

@@ -20,10 +20,10 @@ BIST_MAP_CELLS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # BENCH PASS as well as the exit code.
 .PHONY: bist-map
 
-bist-map: $(BIST_MAP_NETLIST) tb/newent_flc_tb.sv tb/sram_models.sv
+bist-map: $(BIST_MAP_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/sram_models.sv
 	rm -rf $(BIST_MAP_DIR)
 	mkdir -p $(BIST_MAP_DIR)
-	printf '%s\n' $(BIST_MAP_CELLS) tb/sram_models.sv $(BIST_MAP_NETLIST) tb/newent_flc_tb.sv > $(BIST_MAP_DIR)/files.f
+	printf '%s\n' $(BIST_MAP_CELLS) $(TB_DIR)/sram_models.sv $(BIST_MAP_NETLIST) $(TB_DIR)/newent_flc_tb.sv > $(BIST_MAP_DIR)/files.f
 	$(PINNED) poppy sim $(SIM_DEFINES) -f $(BIST_MAP_DIR)/files.f --top newent_flc_tb -nospecify --threads $(TOOL_THREADS) \
 	    +test=bist_sweep '+bist_sweep=$(BIST_MAP_MACROS)' \
 	    > $(BIST_MAP_DIR)/sim.log 2>&1; status=$$?; \

@@ -37,10 +37,10 @@ POWER_SIM             = $(POWER_PINNED) poppy sim -nospecify -initreg random:$(P
 # BIST on all macros
 # ==================================================================
 # The window runs from u_bist.running to u_bist.done.
-ir-peak-bist: $(IR_PEAK_NETLIST) tb/bist_power_tb.sv tb/sram_models.sv
+ir-peak-bist: $(IR_PEAK_NETLIST) $(TB_DIR)/bist_power_tb.sv $(TB_DIR)/sram_models.sv
 	rm -rf $(BIST_POWER_DIR)
 	mkdir -p $(BIST_POWER_DIR)
-	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/bist_power_tb.sv > $(BIST_POWER_DIR)/files.f
+	printf '%s\n' $(POWER_CELLS) $(TB_DIR)/sram_models.sv $(IR_PEAK_NETLIST) $(TB_DIR)/bist_power_tb.sv > $(BIST_POWER_DIR)/files.f
 	$(POWER_SIM) $(SIM_DEFINES) -f $(BIST_POWER_DIR)/files.f --top bist_power_tb > $(BIST_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(bist|BIST)' $(BIST_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -56,10 +56,10 @@ ir-peak-bist: $(IR_PEAK_NETLIST) tb/bist_power_tb.sv tb/sram_models.sv
 # ==================================================================
 # The bench's workload run, from the first to the last event beat
 # before the measurement mark, as the bench measures cycles per event.
-ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv tb/sram_models.sv
+ir-peak-workload: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/sram_models.sv
 	rm -rf $(WORKLOAD_POWER_DIR)
 	mkdir -p $(WORKLOAD_POWER_DIR)
-	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/newent_flc_tb.sv tb/workload_power_tb.sv \
+	printf '%s\n' $(POWER_CELLS) $(TB_DIR)/sram_models.sv $(IR_PEAK_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/workload_power_tb.sv \
 	    > $(WORKLOAD_POWER_DIR)/files.f
 	$(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload \
 	    > $(WORKLOAD_POWER_DIR)/check.log 2>&1; status=$$?; \
@@ -79,10 +79,10 @@ ir-peak-workload: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv
 # ==================================================================
 # The same run from the first to the last group record after the
 # measurement mark, as the bench measures cycles per group.
-ir-peak-groups: $(IR_PEAK_NETLIST) tb/workload_power_tb.sv tb/newent_flc_tb.sv tb/sram_models.sv
+ir-peak-groups: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/sram_models.sv
 	rm -rf $(GROUPS_POWER_DIR)
 	mkdir -p $(GROUPS_POWER_DIR)
-	printf '%s\n' $(POWER_CELLS) tb/sram_models.sv $(IR_PEAK_NETLIST) tb/newent_flc_tb.sv tb/workload_power_tb.sv \
+	printf '%s\n' $(POWER_CELLS) $(TB_DIR)/sram_models.sv $(IR_PEAK_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/workload_power_tb.sv \
 	    > $(GROUPS_POWER_DIR)/files.f
 	$(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload \
 	    > $(GROUPS_POWER_DIR)/check.log 2>&1; status=$$?; \

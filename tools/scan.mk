@@ -18,9 +18,9 @@ KIT_CELLS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # blocks; poppy's exit code 1 on $error fails the rule.
 .PHONY: scan-shift
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv tb/sram_models.sv
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(TB_DIR)/scan_shift_tb.sv $(TB_DIR)/sram_models.sv
 	mkdir -p $(SCAN_SIM_DIR)
-	printf '%s\n' $(KIT_CELLS) tb/sram_models.sv $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
+	printf '%s\n' $(KIT_CELLS) $(TB_DIR)/sram_models.sv $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
 	$(PINNED) poppy sim $(SIM_DEFINES) -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb -nospecify \
 	    --threads $(TOOL_THREADS) +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED) \
 	    > $(SCAN_SIM_DIR)/sim.log 2>&1; status=$$?; \

@@ -15,6 +15,7 @@ SYNTH_DIR       ?= $(BLOCK_DIR)/synth
 SYNTH_SDC       ?= constraints/func.sdc
 SYNTH_EFFORT    ?= medium
 SYNTH_KEEP      ?=
+TB_DIR          ?= tb
 RTL_FILES       ?= rtl/flc_pkg.sv $(filter-out rtl/flc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS     := $(wildcard constraints/*.sdc)
 
@@ -105,13 +106,13 @@ equiv: $(EQUIV_NETLIST)
 KIT_VERILOG     := $(KIT_REF)/sg13g2_stdcell/verilog
 SIM_DIR         ?= $(BLOCK_DIR)/sim
 SIM_DEFINES      = $(addprefix -D,$(RTL_DEFINES))
-SIM_MODELS      := tb/sram_models.sv -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
+SIM_MODELS       = $(TB_DIR)/sram_models.sv -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
 
 .PHONY: reset-check
 
 reset-check:
 	mkdir -p $(SIM_DIR)
-	$(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) tb/reset_check_tb.sv --top reset_check_tb -nospecify --seed 1 \
+	$(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/reset_check_tb.sv --top reset_check_tb -nospecify --seed 1 \
 	    > $(SIM_DIR)/reset_check.log 2>&1; status=$$?; tail -n 3 $(SIM_DIR)/reset_check.log; \
 	    grep -q '^RESET CHECK PASS' $(SIM_DIR)/reset_check.log && [ $$status -eq 0 ]
 
@@ -133,7 +134,7 @@ lane-check:
 	failed=0; run=0; \
 	while read -r plusargs; do \
 	    run=$$((run + 1)); \
-	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) tb/newent_flc_tb.sv tb/lane_write_check.sv \
+	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/lane_write_check.sv \
 	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs +period_ns=8.333 \
 	        > $(LANE_CHECK_DIR)/run$$run.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LANE_CHECK_DIR)/run$$run.log)" = "BENCH PASS" ]; then \

@@ -298,7 +298,8 @@ listed select BYPASS.
 ==== =========== ====== ====================================================
 IR   Instruction Length Register
 ==== =========== ====== ====================================================
-0001 IDCODE      32     0x10F1C001, loaded on Test-Logic-Reset
+0001 IDCODE      32     0x10F1C001 up to release 1.2 and 0x20F1C001 from
+                        release 1.3, loaded on Test-Logic-Reset
 1000 BIST_CTRL   1      Starts a run on Update-DR with 1, captures the request
 1001 BIST_STATUS 19     Read-only status below
 1111 BYPASS      1      Captures 0

@@ -73,8 +73,16 @@ flash or free slot                  change, so it may join the flash that the fi
 Two candidates of equal age         The lower flash identifier wins.
 A configuration beat and records of The configuration takes effect at the next frame. Every record of an
 earlier frames                      earlier frame is formed with the old values, and the answer leaves
-                                    after them.
+                                    after them. The answer passes the former, the finalizer and the
+                                    matcher in order with the groups, and the matcher loads the new
+                                    values as it passes, so this holds whatever the depth of the
+                                    pipeline.
 A configuration beat inside a frame Rejected with error 4, and the configuration is unchanged.
+A minimum size change and the       Every group of the frame before the beat is judged with the old
+groups of the frames around it      minimum, and every group of the frame after it with the new one.
+A minimum size change and open      A flash that is open stays open. A group below the minimum moves the
+flashes                             last frame of no flash, so the sweep closes a flash that it lies on
+                                    as if the group had not come.
 BIST and traffic                    BIST waits for the open frame's end, then stops the input, closes
                                     every flash with reason 3 and runs. The stream resumes after one
                                     restart record. Records already in the egress leave in order.
@@ -87,6 +95,33 @@ rst_n during a BIST run             The run stops. It starts again from the begi
 trst_n during a BIST run            The run completes and the stream resumes. BIST_STATUS shows it
                                     running until it ends, then idle, since its results are lost.
 =================================== ====================================================================
+
+The example below changes the minimum size from 0 to 3 between frames 9
+and 10 (datasheet, section 5.5). It holds for both blocks and starts
+after ``rst_n``, with every other field at its reset value. Positions
+are given as (row, column).
+
+==== ================================= ===================================== =============================
+Step Input                             Output records                        Flash table after the step
+==== ================================= ===================================== =============================
+1    Frame 9: an event at (100, 100),  Group of four: O, flash 0, first      Flashes 0 and 1 open, last
+     four at rows 300 and 301,         frame 9. Group of one: O, flash 1,    frame 9
+     columns 300 and 301, frame end    first frame 9
+2    Configuration beat with minimum   Answer with minimum 3                 Unchanged
+     3, between frames 9 and 10
+3    Frame 10: an event at (100, 101)  None                                  Unchanged
+4    Configuration beat with minimum   Error 4, and the minimum stays 3      Unchanged
+     0, inside frame 10
+5    Frame 10: four events at rows 300 Group of four: joins flash 0, first   Flash 0 with last frame 10,
+     and 301, columns 301 and 302,     frame 9. Group of one: F, flash 1023, flash 1 unchanged with last
+     frame end                         first frame 0, O and U clear          frame 9
+6    Frame ends of frames 11 to 13     Flash record of flash 1, reason 1,    Flash 0 open
+                                       at the sweep of frame 13
+==== ================================= ===================================== =============================
+
+The group of one in frame 9 was judged with minimum 0 and opened a
+flash as in release 1.2. Without the change, the event of frame 10
+would have joined flash 1 and kept it open to the sweep of frame 14.
 
 4 TAP
 =====
@@ -106,8 +141,8 @@ Each pin has 25 ns of the 50 ns TCK period outside the block.
 
 The sequences below use the standard controller states. A read of
 IDCODE after Test-Logic-Reset needs no instruction: Run-Test/Idle,
-Select-DR-Scan, Capture-DR, then 32 cycles in Shift-DR shift out
-0x10F1C001, bit 0 first.
+Select-DR-Scan, Capture-DR, then 32 cycles in Shift-DR shift out the
+IDCODE of the release (datasheet, section 7.1), bit 0 first.
 
 A BIST run is started and read as listed below.
 

@@ -30,6 +30,11 @@ datasheet holds for both blocks unless it names one.
 The sustained rates are one event every two cycles and one group every
 70 cycles.
 
+Release 1.3 is made from the routed layouts of release 1.2 by an
+engineering change order on both blocks. It adds a minimum group size,
+below which a group is reported but kept out of the flash table
+(section 5.5), and a new IDCODE (section 7.1).
+
 2 Ports
 =======
 
@@ -94,7 +99,7 @@ Frame end     31:0    Ignored
 Configuration 47:32   Maximum flash duration, frames
 Configuration 31:24   Flash timeout, frames
 Configuration 23:16   Time window, frames
-Configuration 15:10   Ignored
+Configuration 15:10   Minimum group size, events
 Configuration 9:0     Space window, pixels
 ============= ======= ===============================================
 
@@ -112,6 +117,8 @@ Time window      8     2        Largest number of frames since the flash's last 
 Flash timeout    8     3        A flash is closed once more frames than this pass
                                 without a group
 Maximum duration 16    1000     A flash is closed once it has lasted this many frames
+Minimum size     6     0        Smallest event count of a group that can join or
+                                open a flash (section 5.5)
 ================ ===== ======== =================================================
 
 A configuration beat is accepted only between frames. It takes effect at
@@ -208,10 +215,12 @@ Beat  Bits    Field
 0     58      Z: the group's intensity sum is 0, and its centroid reads 0
 0     57      O: the group opened a new flash
 0     56      U: the flash table was full, and the group joined no flash
+0     55      F: the group was below the minimum size and joined no flash
+              (section 5.5)
 0     47:32   Frame time
 0     31:0    Event count
-1     57:48   Flash identifier; 1023 when U is set
-1     47:32   First frame of the flash; 0 when U is set
+1     57:48   Flash identifier, 1023 when U or F is set
+1     47:32   First frame of the flash, 0 when U or F is set
 1     27:14   Centroid row, 10.4 fixed point, 0 to 16,368
 1     13:0    Centroid column, 10.4 fixed point, 0 to 16,368
 ===== ======= =================================================================
@@ -240,7 +249,7 @@ The one-beat records are laid out as below.
 Record   Bits    Field
 ======== ======= =================================================================
 Answer   63:60   Type, 3
-Answer   47:0    The configuration as applied, ignored fields 0
+Answer   47:0    The configuration as applied, laid out as in the configuration beat
 Error    63:60   Type, 4
 Error    59:56   Error code
 Error    49:48   Kind of the beat
@@ -334,6 +343,33 @@ slot with the lowest identifier, with first and last frame ``f``,
 centroid ``g`` and count 1, and the group record has flag O. With no
 free slot, the group record has flag U and the table is unchanged.
 
+5.5 Minimum group size
+----------------------
+
+A group whose event count ``N`` is below the minimum size of the
+configuration is not matched. It neither joins nor opens a flash, and
+the table is left as it was, so no flash has its last frame moved by the
+group and no timeout is delayed by it. Its group record is still sent in
+its place among the records of the frame, with flag F set and flags O
+and U clear, and its flash identifier and first frame read as for a
+group without a flash (section 4.2). Flag U stays clear even when the
+table is full. The frame time, event count, centroid and flags S and Z
+are those of any other group. A group at or above the minimum is
+matched as in section 5.4.
+
+``N`` is the 32-bit saturating count of section 5.1. A group with flag
+S always passes, since a sum saturates only in a group of more than a
+thousand events. Every group holds at least one event, so minimums of 0
+and 1 filter nothing. A change of the minimum follows the rules of
+section 3.2. It closes no flash that is already open, since a flash is
+closed only by the sweep or by BIST.
+
+The minimum size and flag F are part of release 1.3. Releases up to 1.2
+ignore bits 15:10 of the configuration beat, answer them with 0 and
+leave bit 55 of the group record clear. With a minimum of 0 in every
+configuration beat, release 1.3 gives the output of release 1.2 for
+every input.
+
 6 Reset
 =======
 
@@ -385,7 +421,8 @@ select BYPASS. Capture-IR loads 0101.
 ==== =========== ====== ====================================================
 IR   Instruction Length Register
 ==== =========== ====== ====================================================
-0001 IDCODE      32     0x10F1C001, loaded on Test-Logic-Reset
+0001 IDCODE      32     0x10F1C001 up to release 1.2 and 0x20F1C001 from
+                        release 1.3, loaded on Test-Logic-Reset
 1000 BIST_CTRL   1      Update-DR with 1 starts a run; captures the request
 1001 BIST_STATUS 19     Read-only status below
 1111 BYPASS      1      Captures 0
@@ -397,6 +434,10 @@ of the selected register from the rising edge that enters Shift-IR or
 Shift-DR, and each rising edge in that state shifts the register by one
 bit. ``tdo_en`` is high exactly while the controller is in Shift-IR or
 Shift-DR. Outside these states ``tdo`` is 0.
+
+Bits 31:28 of the IDCODE are its version field, by which test and
+software tell release 1.3, with its minimum group size, from earlier
+releases.
 
 The BIST_STATUS register is laid out as below.
 

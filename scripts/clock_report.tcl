@@ -145,6 +145,24 @@ foreach pin $sinks {
   }
 }
 
+# Every sink's early and late arrival, where SINKS names a file
+if {[info exists ::env(SINKS)]} {
+  set handle [open $::env(SINKS) w]
+  puts $handle "# clock\tpin\tearly_ns\tlate_ns ($def_file, mode $mode, corner $corner)"
+  foreach pin $sinks {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      puts $handle [format "%s\t%s\t%.4f\t%.4f" [get_name $clock] [get_full_name $pin] \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+  }
+  close $handle
+}
+
 set out [open $report_file w]
 puts $out "Clock sinks of $def_file, mode $mode, corner $corner"
 puts $out [format "Limits: insertion %.3f ns, skew %.3f ns, macro pins %.3f ns of the register mean" \

@@ -48,9 +48,10 @@ RULES = (
     ("tie cells",           None,                                                 (TIES,)),
     ("clock gates",         None,                                                 (CLOCK_GATES,)),
     ("flops",               SYNTHESIS,                                            (FLOPS,)),
+    ("ECO logic",           re.compile(r"^eco\d+_"),                              None),
     ("logic",               SYNTHESIS,                                            None),
 )
-CLASSES = ("logic", "flops", "lockup latches", "clock gates", "clock-tree buffers", "port buffers",
+CLASSES = ("logic", "ECO logic", "flops", "lockup latches", "clock gates", "clock-tree buffers", "port buffers",
            "scan enable buffers", "hold cells", "repair buffers", "tie cells", "antenna diodes")
 NOT_LOGIC    = (FLOPS, LATCHES, CLOCK_GATES, TIES, DIODES)
 

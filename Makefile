@@ -23,6 +23,7 @@ export BLOCK
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco1/eco1.mk
 
 CONFIG         := signoff/$(BLOCK).toml
 SIGNOFF_CORES  ?= 8

@@ -314,7 +314,9 @@ def prove_equal(pairs, work):
     import subprocess
     results = []
     os.makedirs(work, exist_ok=True)
-    for number, (sim_a, net_a, sim_b, net_b) in enumerate(pairs):
+    for number, pair in enumerate(pairs):
+        sim_a, net_a, sim_b, net_b = pair[:4]
+        invert = len(pair) > 4 and pair[4]
         wires, lines, inputs = {}, [], set()
         a = cone_verilog(sim_a, net_a, 'a', wires, lines, inputs)
         b = cone_verilog(sim_b, net_b, 'b', wires, lines, inputs)
@@ -326,7 +328,7 @@ def prove_equal(pairs, work):
                 out.write(f'  input {port};\n')
             out.write('  output differ;\n')
             out.write('\n'.join(lines) + '\n')
-            out.write(f'  assign differ = {a} ^ {b};\nendmodule\n')
+            out.write(f'  assign differ = {a} ^ {"~" if invert else ""}{b};\nendmodule\n')
         aiger = path[:-2] + '.aig'
         subprocess.run(['yosys', '-q', '-p', f'read_verilog {path}; hierarchy -top miter; proc; opt_clean; '
                         f'aigmap; write_aiger -zinit {aiger}'], capture_output=True, text=True, check=True)
@@ -364,27 +366,34 @@ def roots(netlist, library):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument('--new', required=True, help='new synthesized netlist')
-    parser.add_argument('--start', required=True, help='netlist of the start database')
-    parser.add_argument('--def', dest='def_file', required=True, help='DEF of the start database')
+    parser.add_argument('--new', help='new synthesized netlist')
+    parser.add_argument('--start', help='netlist of the start database')
+    parser.add_argument('--def', dest='def_file', help='DEF of the start database')
     parser.add_argument('--liberty', action='append', required=True)
-    parser.add_argument('--tcl', required=True, help='patch script to write')
-    parser.add_argument('--report', required=True)
+    parser.add_argument('--tcl', help='patch script to write')
+    parser.add_argument('--report')
+    parser.add_argument('--self-test', action='store_true')
     parser.add_argument('--width', type=int, default=4096, help='random patterns')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--quiet-bits', type=int, default=24,
                         help='a net with fewer ones or zeros than this is never matched')
     parser.add_argument('--fanout', type=int, default=8, help='loads that a reused net may have at most after the patch')
+    parser.add_argument('--inverter', default='sg13g2_inv_1', help='cell that gives a complement')
     parser.add_argument('--prefix', default='eco1_', help='prefix of new cells and nets')
     parser.add_argument('--scan-pairs', default='sg13g2_dfrbp_1:sg13g2_sdfrbp_1,sg13g2_dfrbp_2:sg13g2_sdfrbp_2,'
                         'sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2')
     parser.add_argument('--ignore-port', action='append', default=['scan_out*'],
                         help='output ports that the layout rewires (scan outputs)')
-    parser.add_argument('--work', required=True, help='folder for the proofs')
+    parser.add_argument('--work', help='folder for the proofs')
     parser.add_argument('--check-seed', type=int, default=7,
                         help='seed of the second simulation that checks the patched netlist')
     parser.add_argument('--plant', choices=['wrong-leaf'], help='plant a fault, to see the check fail')
     args = parser.parse_args()
+    if args.self_test:
+        sys.exit(self_test(args.liberty))
+    for name in ('new', 'start', 'def_file', 'tcl', 'report', 'work'):
+        if getattr(args, name) is None:
+            parser.error(f'--{name.replace("_file", "")} is needed')
 
     library = Library(args.liberty)
     new = Netlist(args.new)
@@ -415,6 +424,10 @@ def main():
         ones = bin(value).count('1')
         if low <= ones <= high:
             index[value].append(net)
+
+    complements = defaultdict(list)
+    for value, nets in index.items():
+        complements[value ^ start_sim.mask] = nets
 
     # Roots whose function changed
     new_roots = roots(new, library)
@@ -516,6 +529,17 @@ def main():
                 mapped[net] = chosen
                 reuses.append((net, chosen))
                 return chosen
+            inverted = [c for c in complements.get(value, []) if (net, c, 'invert') not in banned]
+            if inverted and source is None:
+                chosen = choose(inverted, anchor)
+                loads_after[chosen] = loads_after.get(chosen, 0) + 1
+                out_net = args.prefix + 'net_' + sanitize(net)
+                mapped[net] = out_net
+                new_nets.append(out_net)
+                created.append((args.prefix + 'inv_' + sanitize(net), args.inverter,
+                                {'A': chosen, 'Y': out_net}, anchor))
+                reuses.append((net, chosen, 'invert'))
+                return out_net
             if source is not None and source[0] == 'port':
                 mapped[net] = net
                 return net
@@ -588,7 +612,7 @@ def main():
     for attempt in range(10):
         created, flops, rewires, new_nets, reuses = build(banned)
         pending = [pair for pair in reuses if pair not in proved]
-        proofs = prove_equal([(new_sim, net, start_sim, chosen) for net, chosen in pending],
+        proofs = prove_equal([(new_sim, pair[0], start_sim, pair[1], len(pair) > 2) for pair in pending],
                              f'{args.work}/reuse{attempt}')
         wrong = [pair for pair, equal in zip(pending, proofs) if not equal]
         proved.update(pair for pair, equal in zip(pending, proofs) if equal)
@@ -614,6 +638,71 @@ def main():
           f'{len(rewires)} pins rewired; patched netlist {check}')
     if check != 'equal to the new netlist':
         sys.exit(1)
+
+
+SELF_START = """module top (clk, a, b, c, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire q1;
+  wire q2;
+  wire n1;
+  wire n2;
+  sg13g2_dfrbpq_1 \\r1$_DFF_P_  (.Q(q1), .CLK(clk), .D(n1), .RESET_B(b));
+  sg13g2_dfrbpq_1 \\r2$_DFF_P_  (.Q(q2), .CLK(clk), .D(n2), .RESET_B(b));
+  sg13g2_and2_1 _1_ (.A(a), .B(c), .X(n1));
+  sg13g2_xor2_1 _2_ (.A(q1), .B(a), .X(n2));
+  sg13g2_buf_1 _3_ (.A(q2), .X(y));
+endmodule
+"""
+
+SELF_NEW = SELF_START.replace("sg13g2_and2_1 _1_ (.A(a), .B(c), .X(n1));",
+                              "sg13g2_or2_1 _7_ (.A(a), .B(c), .X(n1));")
+
+SELF_DEF = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 5 ;
+    - r1$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 10000 10000 ) N ;
+    - r2$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 20000 10000 ) N ;
+    - _1_ sg13g2_and2_1 + PLACED ( 5000 10000 ) N ;
+    - _2_ sg13g2_xor2_1 + PLACED ( 15000 10000 ) N ;
+    - _3_ sg13g2_buf_1 + PLACED ( 25000 10000 ) N ;
+END COMPONENTS
+"""
+
+
+def self_test(liberty):
+    """A patch of a changed gate must pass its own check; the same patch
+    with a wrong input planted must fail it."""
+    import os
+    import subprocess
+    import tempfile
+    results = []
+    with tempfile.TemporaryDirectory() as folder:
+        files = {'new.v': SELF_NEW, 'start.v': SELF_START.replace('sg13g2_dfrbpq_1', 'sg13g2_sdfrbpq_1'),
+                 'start.def': SELF_DEF}
+        for name, text in files.items():
+            with open(os.path.join(folder, name), 'w') as handle:
+                handle.write(text)
+        for plant, expected in ((None, 0), ('wrong-leaf', 1)):
+            command = [sys.executable, __file__, '--new', f'{folder}/new.v', '--start', f'{folder}/start.v',
+                       '--def', f'{folder}/start.def', '--tcl', f'{folder}/patch.tcl', '--report',
+                       f'{folder}/patch.txt', '--work', f'{folder}/work', '--width', '256', '--quiet-bits', '4']
+            command += [item for path in liberty for item in ('--liberty', path)]
+            if plant:
+                command += ['--plant', plant]
+            run = subprocess.run(command, capture_output=True, text=True)
+            results.append((plant, run.returncode == expected, run.stdout.strip().splitlines()[-1:]))
+    for plant, good, last in results:
+        print(f'  {"planted " + plant if plant else "clean patch"}: {"as expected" if good else "WRONG"} {last}')
+    if all(good for _, good, _ in results):
+        print('eco_cones self-test PASS: the clean patch checks equal, the planted one differs')
+        return 0
+    print('eco_cones self-test FAIL')
+    return 1
 
 
 def sanitize(name):

@@ -149,8 +149,9 @@ eco1-bench: $(ECO1_SRC)/patched
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$(BLOCK)_eco1-bench
 
 # Hand-off views of the ECO and the LEF against release 1.2's
-eco1-views: $(ECO1_LAYOUT)/final.gds eco1-checks
+eco1-views: $(ECO1_LAYOUT)/final.gds $(ECO1_SRC)/patched
 	$(MAKE) $(VIEWS_DIR)/$(BLOCK).lef
+	$(ECO1_MAKE) check-scan-routed
 	$(ECO1_MAKE) views views-readback
 	$(ECO1_MAKE) lef-dropin OLD_LEF=$(VIEWS_DIR)/$(BLOCK).lef
 
@@ -159,3 +160,14 @@ eco1-views: $(ECO1_LAYOUT)/final.gds eco1-checks
 
 eco1-reset-check: $(ECO1_SRC)/patched
 	$(MAKE) reset-check RTL_FILES="$(ECO1_RTL)" TB_DIR=$(ECO1_SRC)/tb SIM_DIR=$(ECO1_BLOCK_DIR)/sim
+
+# Slack at the masked write enables, release 1.2 against the ECO
+# (review F6)
+.PHONY: eco1-masked
+
+eco1-masked: $(ECO1_LAYOUT)/final.def
+	DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/eco_rcx_slow.spef OUT=$(ECO1_LAYOUT)/masked_release.txt \
+	    $(PINNED) openroad -no_splash -exit eco/eco1/masked_slack.tcl > $(ECO1_LAYOUT)/masked_release.log 2>&1
+	DEF=$(ECO1_LAYOUT)/final.def SPEF=$(ECO1_LAYOUT)/eco_rcx_slow.spef OUT=$(ECO1_LAYOUT)/masked_eco.txt \
+	    $(PINNED) openroad -no_splash -exit eco/eco1/masked_slack.tcl > $(ECO1_LAYOUT)/masked_eco.log 2>&1
+	paste <(sed -n '2,/^$$/p' $(ECO1_LAYOUT)/masked_release.txt) <(sed -n '2,/^$$/p' $(ECO1_LAYOUT)/masked_eco.txt | awk '{print $$2}')

@@ -347,6 +347,7 @@ if {$eco_stage eq "route"} {
 
   set new_gates {}
   set flop_domains {}
+  set used_parents {}
   set groups {}
   foreach flop $new_flops {
     dict lappend groups [lindex $flop 1] $flop
@@ -390,7 +391,7 @@ if {$eco_stage eq "route"} {
       set shift [largest_shift $before [arrivals $pins]]
       puts [format "ECO clock: %d flops on %s move its %d sinks by %.1f ps" [llength $members] [$copy getName] \
         [llength $pins] [expr {$shift * 1000}]]
-      if {$shift <= $eco_clock_shift} {
+      if {$shift <= $eco_clock_shift_aim} {
         set chosen $copy
         break
       }
@@ -411,10 +412,22 @@ if {$eco_stage eq "route"} {
       set copy [odb::dbInst_create $block [$model getMaster] $name]
       connect $copy GATE [[$model findITerm GATE] getNet]
       connect $copy SCE [[$model findITerm SCE] getNet]
-      set gated [odb::dbNet_create $block "${eco_prefix}[string map {. _ \\ {} [ _ ] _ $ _} $gate]_clock"]
+      # The copy stands by the driver of its tree net, so that the
+      # existing sinks see only its pin; a clock buffer by the flops
+      # carries its output to them. Placed half way, a copy moved the
+      # sinks of its net by 46 ps after routing where the estimate gave
+      # 16 ps.
+      set stem [string map {. _ \\ {} [ _ ] _ $ _} $gate]
+      set gated [odb::dbNet_create $block "${eco_prefix}${stem}_gated"]
       connect $copy GCLK $gated
+      set buffer_name "[$model getName]_${eco_prefix}buffer"
+      set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_buffer] $buffer_name]
+      place_at $buffer $spot
+      connect $buffer A $gated
+      set leaf [odb::dbNet_create $block "${eco_prefix}${stem}_clock"]
+      connect $buffer X $leaf
       foreach member $members {
-        connect [find_inst [lindex $member 0]] CLK $gated
+        connect [find_inst [lindex $member 0]] CLK $leaf
       }
       set candidates {}
       foreach other $copies {
@@ -452,12 +465,13 @@ if {$eco_stage eq "route"} {
         if {[loads $net] >= $eco_fanout || [driver $net] eq "NULL"} {
           continue
         }
+        if {[lsearch -exact $eco_clock_drivers [[[driver $net] getMaster] getName]] < 0
+            || [lsearch -exact $used_parents [$net getName]] >= 0} {
+          continue
+        }
         set pins [sinks_of $net]
         set before [arrivals $pins]
-        set source [centre [driver $net]]
-        set halfway [list [expr {([lindex $source 0] + [lindex $spot 0]) / 2}] \
-                          [expr {([lindex $source 1] + [lindex $spot 1]) / 2}]]
-        foreach place [list $spot $halfway] {
+        foreach place [list [centre [driver $net]]] {
           place_at $copy $place
           connect $copy CLK $net
           estimate_parasitics -placement
@@ -467,7 +481,7 @@ if {$eco_stage eq "route"} {
           puts [format "ECO clock: new gate %s on %s at %.0f %.0f moves its %d sinks by %.1f ps, flops at %.3f ns" \
             $name [$net getName] {*}$place [llength $pins] [expr {$shift * 1000}] $arrival]
           [$copy findITerm CLK] disconnect
-          set cost [expr {abs($arrival - $register_mean) + ($shift > $eco_clock_shift ? 100.0 : 0.0)}]
+          set cost [expr {abs($arrival - $register_mean) + ($shift > $eco_clock_shift_aim ? 100.0 : 0.0)}]
           if {$best eq {} || $cost < [lindex $best 3]} {
             set best [list $net $place $shift $cost $arrival]
           }
@@ -477,12 +491,14 @@ if {$eco_stage eq "route"} {
         error "ECO: no clock net with room near $gate"
       }
       lassign $best parent place shift cost arrival
+      lappend used_parents [$parent getName]
       place_at $copy $place
       connect $copy CLK $parent
       estimate_parasitics -placement
       puts [format "ECO clock: new gate %s on %s for %d flops, sinks moved by %.1f ps, flops at %.3f ns" $name \
         [$parent getName] [llength $members] [expr {$shift * 1000}] $arrival]
       lappend added_cells [list $name [[$model getMaster] getName]]
+      lappend added_cells [list $buffer_name $eco_clock_buffer]
       lappend new_gates $name
       set chosen $copy
     }
@@ -599,18 +615,28 @@ if {$eco_stage eq "route"} {
   # ----------------------------------------------------------------
   # Incremental route
   # ----------------------------------------------------------------
+  # A tree net that only gained a gate copy keeps its wires, and the
+  # router adds the new branch: routed afresh, such a net came back with
+  # up to 20 fF more and moved its sinks by 45 ps.
   set touched 0
+  set kept_wires 0
   dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
+      set net [$block findNet $name]
+      if {[lsearch -exact $used_parents $name] >= 0} {
+        incr kept_wires
+        continue
+      }
+      set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
       incr touched
     }
   }
-  puts "ECO route: $touched nets routed again"
+  puts "ECO route: $touched nets routed again, $kept_wires tree nets keep their wires"
   global_route -end_incremental
+
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $results/eco1_route_drc.rpt
 

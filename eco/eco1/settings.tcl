@@ -27,6 +27,12 @@ set eco_repair_rounds   3
 set eco_keep_masters    {^sg13g2_(s?dfrbp|dll|dlh|slgcp|lgcp|fill|decap|antenna|sighold)}
 
 # Tree nets tried for a new gate copy: the nearest this many, within
-# this distance in um of its flops
-set eco_clock_tries     12
+# this distance in um of its flops, driven by one of these cells. The
+# placement estimate of the shift read a third of the routed one, so a
+# net is kept only under a share of the limit.
+set eco_clock_tries     24
 set eco_clock_reach     400.0
+set eco_clock_drivers   {sg13g2_buf_8 sg13g2_buf_16}
+set eco_clock_shift_aim 0.006
+# Buffer between a new gate copy and its flops
+set eco_clock_buffer    sg13g2_buf_4

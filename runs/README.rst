@@ -41,11 +41,11 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 15   1abe2f1       placement  +0.40      0           n/r        n/r        n/r          n/r
 15   1abe2f1       global rt  -0.09      -0.13       +0.12      7          n/r          n/r
 15   1abe2f1       ECO        +0.264     0           +0.115     n/r        0            n/r
-15   1abe2f1       sign-off   @S6@     0           @H6@     n/r        0            977,653
+15   1abe2f1       sign-off   +0.265    0           +0.115    n/r        0            977,653
 15/8 1abe2f1       placement  +0.45      0           n/r        n/r        n/r          n/r
 15/8 1abe2f1       global rt  +0.26      0           +0.12      3          n/r          n/r
 15/8 1abe2f1       ECO        +0.288     0           +0.113     n/r        0            n/r
-15/8 1abe2f1       sign-off   @S8@     0           @H8@     n/r        0            1,118,904
+15/8 1abe2f1       sign-off   +0.299    0           +0.113    n/r        0            1,118,904
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is

@@ -12,9 +12,9 @@ the fix now in the specification, and the test or run that covers it.
 A second reading of the plan added the cases N1 to N4, a review of the
 changes made after trial synthesis added C1 to C5, a review of the
 clock gating added after the first full pass added G1 to G5, a
-review of the layout plan of release 1.1 added P1 to P13, and the
+review of the layout plan of release 1.1 added P1 to P13, the
 reviews of the eight-lane derivative newent_flc8 added D1 to D5 and E1
-to E5.
+to E5, and the review of ECO 1 on both blocks added F1 to F6.
 
 2 Findings
 ==========
@@ -191,4 +191,33 @@ E5   A quadrant balance set at the tree stage does not hold    Moderate The leve
      after routing                                                      placement and global-route estimates, which fitted            tree (run 15)
                                                                         routing within -0.09 to +0.14 ns; routed skew 0.297,
                                                                         0.471 and 0.363 ns
+==== ========================================================= ======== ============================================================= =====================================================
+
+The plan of ECO 1, the minimum group size made on the routed databases
+of release 1.2 of both blocks, was reviewed before the ECO was written,
+and found F1 to F6. Each case is covered by run 16.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+F1   New flops clocked from the configuration gate hold a      Serious  Each new flop takes the clock net that the patched            Sign-off equiv and rtl of both ECO configurations;
+     group's eligibility through the next frame                         synthesis gives it: the minimum bits behind the               case min_change in tests/cases/eco1, which fails on
+                                                                        configuration gate, the eligibility flop behind the scan      an RTL that samples eligibility from the
+                                                                        parameters' gate                                              configuration (run 16)
+F2   New flops in the nearest chain leave the chains out of    Serious  Each new flop enters its cheapest hop, then border flops      Scan check of the ECO's routed layout and scan shift
+     balance by up to seven                                             move along paths of neighbouring chains until the 16          through 16 chains on the ECO's final netlist, both
+                                                                        chains are within one flop, hops under 150 um                 blocks (run 16)
+F3   The new bits' load moves the configuration gate's         Moderate The new flops get a copy of their gate of their own, by the   Per-sink arrival comparison with release 1.2 (run
+     sinks by 45 to 200 ps                                              driver of a tree net with room, with a clock buffer by the    16); the copies' own loads moved their nets' sinks
+                                                                        flops; the copy's tree net keeps its wires                    by 3 to 5 ps, but 41 and 24 sinks still miss 20 ps,
+                                                                                                                                      listed open
+F4   In the filled start no site is free, and removing fill    Moderate The start is the final filled database; fill comes out for    Sign-off frozen check of both ECO configurations and
+     removes start cells; refilling adds 80,000 cells                   the edit and goes back by name and place wherever no new      the added-cell count by class (run 16)
+                                                                        cell stands; fill is not counted among the added cells
+F5   Changed expected outputs of errors and random_1 have no   Moderate The ECO's cases are new files under tests/cases/eco1 and      ECO configurations' bench on the patched RTL and
+     place among the locked cases                                       tests/cases/eco1/lanes8, written by the patched model, with   the ECO's netlist, and the lock check (run 16)
+                                                                        the filter cases beside them
+F6   The mask can use up the loop's setup margin               Moderate Release 1.2's slack at the masked write enables was read      Masked-slack table, release 1.2 against the ECO,
+                                                                        first (1.69 ns at least); the mask is an AND term on their    and sign-off slack of both ECO configurations (run
+                                                                        early side; no cell of the start is resized or moved          16)
 ==== ========================================================= ======== ============================================================= =====================================================

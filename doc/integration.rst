@@ -443,3 +443,63 @@ The hand-off views of ``newent_flc8`` carry the names of section 6 with
 ``newent_flc8`` in place of ``newent_flc`` (``newent_flc8.gds``,
 ``newent_flc8_func_slow.lib`` and so on), and are built by ``make views
 BLOCK=newent_flc8``.
+
+11 Release 1.3
+==============
+
+Release 1.3 is ECO 1 (minimum group size, datasheet section 5.5) made on
+the routed layouts of release 1.2 of both blocks. The outline, every
+pin, its shape, layer and order, the supply taps, the macros and the
+placement of every cell of release 1.2 are unchanged, so the LEF of
+each block is a drop-in for release 1.2's (the project's LEF comparison
+passes on both). The timing budgets and constraints of sections 4 to 6
+are unchanged. What changes for the chip is listed below.
+
+============================= ================================================
+Item                          Release 1.3
+============================= ================================================
+IDCODE                        0x20F1C001 (version field 2)
+Configuration beat            Bits 15:10 carry the minimum group size
+Group record                  Flag F in bit 55
+Flops                         8,757 and 9,927 (7 new in each block)
+Scan chains                   16 of 547 to 548 flops, and 16 of 620 to 621,
+                              issued again as STIL and chain table
+GDS, netlist, SPEF, Liberty   New, from the ECO's layouts
+============================= ================================================
+
+The insertion delay of ``clk`` after the ECO is listed below, from the
+project's clock check on each ECO's final layout (run 16). The seven
+new flops of each block are clocked through gate copies of their own.
+
+============== =========== ======== ============ ============ ============ ==========
+Block          Mode        Corner   Earliest     Latest       Mean         Skew
+============== =========== ======== ============ ============ ============ ==========
+newent_flc     all four    slow     2.344 ns     2.680 ns     2.482 ns     0.336 ns
+newent_flc     all four    fast     0.965 ns     1.102 ns     1.025 ns     0.136 ns
+newent_flc8    all four    slow     2.138 ns     2.507 ns     2.338 ns     0.369 ns
+newent_flc8    all four    fast     0.883 ns     1.069 ns     0.987 ns     0.186 ns
+============== =========== ======== ============ ============ ============ ==========
+
+Against release 1.2, 41 of 8,783 existing clock sinks of ``newent_flc``
+and 24 of 9,957 of ``newent_flc8`` arrive 20 to 29 ps and 20 to 38 ps
+later at the slow corner. The chip's own timing should be read with the
+release 1.3 views, not release 1.2's.
+
+Power and drop from the project's IR check on each ECO's final netlist
+(typical corner) are listed below; each current is the power divided by
+1.20 V.
+
+=============================== ===================== =====================
+Activity                        newent_flc            newent_flc8
+=============================== ===================== =====================
+Workload, event window          60.88 mW, 50.7 mA     70.14 mW, 58.5 mA
+Workload, group window          66.33 mW, 55.3 mA     79.78 mW, 66.5 mA
+BIST (peak)                     78.11 mW, 65.1 mA     86.00 mW, 71.7 mA
+Drop at 1.25 x the peak         0.815% VDD, 0.754%    0.798% VDD, 0.721%
+                                VSS                   VSS
+=============================== ===================== =====================
+
+The views of both blocks were built and read back as in section 6: 865
+port slacks in five views each, none more than 50 ps from the block's
+own timing, with ``rst_n``, ``trst_n`` and ``scan_in[0]`` raised to the
+block's checks.

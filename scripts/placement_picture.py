@@ -13,6 +13,7 @@ MARGIN        = 10
 TEXT_SCALE    = 2
 TRUNK_WIDTH   = 3
 BUFFER_SIZE   = 7
+MARK_SIZE     = 5
 
 WHITE         = (255, 255, 255)
 OUTLINE       = (90, 90, 90)
@@ -378,7 +379,7 @@ def draw_legend(picture, top):
 # ==================================================================
 # Drawing
 # ==================================================================
-def draw(design, sizes, classes, width, with_trunk, infer):
+def draw(design, sizes, classes, width, with_trunk, infer, marked=()):
     die = [value / design["units"] for value in design["die"]]
     scale = (width - 2 * MARGIN) / (die[2] - die[0])
     plot_height = int(round((die[3] - die[1]) * scale)) + 2 * MARGIN
@@ -442,6 +443,15 @@ def draw(design, sizes, classes, width, with_trunk, infer):
             picture.fill(to_x(x) - half, to_y(y) - half, to_x(x) - half + BUFFER_SIZE,
                          to_y(y) - half + BUFFER_SIZE, TRUNK)
 
+    # Cells to mark, such as an ECO's, as black squares over the rest
+    for name in marked:
+        box = box_of(name, design, sizes) if name in design["components"] else None
+        if box is None:
+            raise ParseError("marked cell %s is not placed in the DEF" % name)
+        x, y = to_x((box[0] + box[2]) / 2), to_y((box[1] + box[3]) / 2)
+        half = MARK_SIZE // 2
+        picture.frame(x - half, y - half, x - half + MARK_SIZE, y - half + MARK_SIZE, TRUNK)
+
     # Die outline and legend
     picture.frame(to_x(die[0]), to_y(die[3]), to_x(die[2]) + 1, to_y(die[1]) + 1, OUTLINE)
     draw_legend(picture, plot_height)
@@ -456,6 +466,7 @@ def main():
     parser.add_argument("--width", type=int, default=WIDTH, help="picture width in pixels")
     parser.add_argument("--by-name", action="store_true", help="colour only the cells whose names give a unit")
     parser.add_argument("--without-trunk", action="store_true", help="for a DEF from before the clock step")
+    parser.add_argument("--mark", help="file of cell names to mark with open squares, a name a line")
     args = parser.parse_args()
 
     try:
@@ -466,7 +477,9 @@ def main():
         design = read_def(args.def_file)
         trunk = not args.without_trunk
         infer = not args.by_name
-        picture, counts, macros, buffers, unplaced = draw(design, sizes, classes, args.width, trunk, infer)
+        marked = [line.strip().replace("\\[", "[").replace("\\]", "]") for line in open(args.mark)
+                  if line.strip()] if args.mark else []
+        picture, counts, macros, buffers, unplaced = draw(design, sizes, classes, args.width, trunk, infer, marked)
         picture.write_ppm(args.output)
     except (OSError, ParseError) as error:
         sys.exit("placement_picture: %s" % error)

@@ -174,3 +174,15 @@ eco1-masked: $(ECO1_LAYOUT)/final.def
 	DEF=$(ECO1_LAYOUT)/final.def SPEF=$(ECO1_LAYOUT)/eco_rcx_slow.spef OUT=$(ECO1_LAYOUT)/masked_eco.txt \
 	    $(PINNED) openroad -no_splash -exit eco/eco1/masked_slack.tcl > $(ECO1_LAYOUT)/masked_eco.log 2>&1
 	paste <(sed -n '2,/^$$/p' $(ECO1_LAYOUT)/masked_release.txt) <(sed -n '2,/^$$/p' $(ECO1_LAYOUT)/masked_eco.txt | awk '{print $$2}')
+
+# Placement picture of the block with the ECO's cells marked
+.PHONY: eco1-picture
+
+eco1-picture: doc/$(BLOCK)_eco1_placement.png
+
+doc/$(BLOCK)_eco1_placement.png: $(ECO1_LAYOUT)/final.def scripts/placement_picture.py
+	sed -n 's/^\(added\|repair\) {\{0,1\}\([^ }]*\)}\{0,1\} .*/\2/p' $(ECO1_LAYOUT)/eco1_changes.txt \
+	    $(ECO1_LAYOUT)/eco_cells.txt > $(ECO1_LAYOUT)/eco_added.txt
+	python3 scripts/placement_picture.py $(ECO1_LAYOUT)/final.def $(foreach lef,$(KIT_LEFS),--lef '$(lef)') \
+	    --mark $(ECO1_LAYOUT)/eco_added.txt -o $(ECO1_LAYOUT)/eco1_placement.ppm
+	convert $(ECO1_LAYOUT)/eco1_placement.ppm -colors 32 -strip $@

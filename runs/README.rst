@@ -41,11 +41,15 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 15   1abe2f1       placement  +0.40      0           n/r        n/r        n/r          n/r
 15   1abe2f1       global rt  -0.09      -0.13       +0.12      7          n/r          n/r
 15   1abe2f1       ECO        +0.264     0           +0.115     n/r        0            n/r
-15   1abe2f1       sign-off   +0.265    0           +0.115    n/r        0            977,653
+15   1abe2f1       sign-off   +0.265     0           +0.115     n/r        0            977,653
 15/8 1abe2f1       placement  +0.45      0           n/r        n/r        n/r          n/r
 15/8 1abe2f1       global rt  +0.26      0           +0.12      3          n/r          n/r
 15/8 1abe2f1       ECO        +0.288     0           +0.113     n/r        0            n/r
-15/8 1abe2f1       sign-off   +0.299    0           +0.113    n/r        0            1,118,904
+15/8 1abe2f1       sign-off   +0.299     0           +0.113     n/r        0            1,118,904
+16   83527f7       ECO        +0.212     0           +0.116     n/r        0            n/r
+16   83527f7       sign-off   +0.254     0           +0.114     n/r        0            978,551
+16/8 83527f7       ECO        +0.195     0           +0.108     n/r        0            n/r
+16/8 83527f7       sign-off   +0.236     0           +0.113     n/r        0            1,121,254
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -58,4 +62,7 @@ session of its own with the platform's Liberty files as sign-off reads
 them. Rows marked 15/8 are those of the eight-lane block newent_flc8:
 its first global route with four stacked bank pairs (trial T1 of
 runs/15), its first routed trial with the pair apart, and its clean
-run beside newent_flc's.
+run beside newent_flc's. Run 16 is ECO 1 on release 1.2's routed
+databases of both blocks: its ECO rows are the flow's final timing of
+the ECO's layout, and its sign-off rows the clean runs of the ECO
+configurations.

@@ -45,3 +45,49 @@ newent_flc8,setup_slack_ns,0.299095
 newent_flc8,synth_cells,44127
 newent_flc8,timed_endpoints,108838
 newent_flc8,wire_length_um,5.3827e+06
+newent_flc8_eco1,bench_bist_end_ns,87061.1
+newent_flc8_eco1,bench_bist_start_ns,1004.25
+newent_flc8_eco1,bench_cycles_per_event,1.018
+newent_flc8_eco1,bench_cycles_per_group,70
+newent_flc8_eco1,bench_groups_end_ns,207212
+newent_flc8_eco1,bench_groups_start_ns,43866
+newent_flc8_eco1,bench_storm_cycles_per_group,70
+newent_flc8_eco1,bench_stress_cycles_per_event,1.392
+newent_flc8_eco1,bench_workload_end_ns,22731
+newent_flc8_eco1,bench_workload_start_ns,145.845
+newent_flc8_eco1,cell_area_um2,1.12125e+06
+newent_flc8_eco1,core_area_um2,3.71292e+06
+newent_flc8_eco1,die_area_um2,3.79869e+06
+newent_flc8_eco1,excepted_endpoints,7272
+newent_flc8_eco1,exceptions,13
+newent_flc8_eco1,hold_slack_ns,0.112885
+newent_flc8_eco1,max_delays_ns,48.333
+newent_flc8_eco1,period_ns,8.333
+newent_flc8_eco1,power_mw,85.4849
+newent_flc8_eco1,setup_slack_ns,0.236493
+newent_flc8_eco1,synth_cells,44121
+newent_flc8_eco1,timed_endpoints,108935
+newent_flc8_eco1,wire_length_um,5.45558e+06
+newent_flc_eco1,bench_bist_end_ns,87061.1
+newent_flc_eco1,bench_bist_start_ns,1004.25
+newent_flc_eco1,bench_cycles_per_event,1.018
+newent_flc_eco1,bench_cycles_per_group,70
+newent_flc_eco1,bench_groups_end_ns,207212
+newent_flc_eco1,bench_groups_start_ns,43866
+newent_flc_eco1,bench_storm_cycles_per_group,70
+newent_flc_eco1,bench_stress_cycles_per_event,1.392
+newent_flc_eco1,bench_workload_end_ns,22731
+newent_flc_eco1,bench_workload_start_ns,145.845
+newent_flc_eco1,cell_area_um2,978551
+newent_flc_eco1,core_area_um2,3.29743e+06
+newent_flc_eco1,die_area_um2,3.37829e+06
+newent_flc_eco1,excepted_endpoints,6404
+newent_flc_eco1,exceptions,13
+newent_flc_eco1,hold_slack_ns,0.113641
+newent_flc_eco1,max_delays_ns,48.333
+newent_flc_eco1,period_ns,8.333
+newent_flc_eco1,power_mw,77.6277
+newent_flc_eco1,setup_slack_ns,0.253578
+newent_flc_eco1,synth_cells,38254
+newent_flc_eco1,timed_endpoints,95449
+newent_flc_eco1,wire_length_um,4.50017e+06

@@ -23,7 +23,6 @@ export BLOCK
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco1/eco1.mk
 
 CONFIG         := signoff/$(BLOCK).toml
 SIGNOFF_CORES  ?= 8
@@ -36,10 +35,12 @@ SIGNOFF_CORES  ?= 8
 model-test:
 	python3 -m unittest discover -s model
 
-# The cases are committed; this rebuilds them and fails when they differ.
+# The cases are committed; this writes them again into tests/cases and
+# tests/cases/lanes8 and fails when any differs or is new.
 cases:
-	python3 model/gen_cases.py
+	python3 model/gen_cases.py tests/cases
 	git diff --exit-code -- tests/cases
+	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
 # ==================================================================
 # Sign-off command
@@ -71,15 +72,6 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 ci: model-test cases bench reset-check place check-scan scan-shift early
 	$(MAKE) bench BLOCK=newent_flc8
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
-	$(MAKE) eco1-cases
-	python3 scripts/eco_cones.py --self-test --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-	python3 scripts/scan_eco.py --self-test
-	python3 scripts/clock_shift.py --self-test
-	$(MAKE) -j 2 eco1-bench-newent_flc eco1-bench-newent_flc8 SIGNOFF_CORES=4
-
-# The ECO's lock, design and bench on the patched sources, both blocks
-eco1-bench-%: $(ECO1_SRC)/patched
-	$(MAKE) eco1-bench BLOCK=$*
 
 help:
 	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"
@@ -92,5 +84,3 @@ help:
 	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"
 	@echo "make bist-map    BIST fail bit of each macro, corrupted alone, on the final netlist"
 	@echo "make lane-check  every bench run on the RTL with each lane's bank writes checked"
-	@echo "make eco1-signoff  ECO 1 on release 1.2's routed layout, its checks and sign-off (BLOCK=...)"
-	@echo "make eco1-views  the ECO's hand-off views, read back, and the LEF against release 1.2's"

@@ -58,8 +58,8 @@ def ahead(t, u):
 # ------------------------------------------------------------------
 
 def group_record(flags, time, count, flash, first, row, col):
-    saturated, zero, opened, full = flags
-    beat0 = (1 << 60) | (saturated << 59) | (zero << 58) | (opened << 57) | (full << 56)
+    saturated, zero, opened, full, filtered = flags
+    beat0 = (1 << 60) | (saturated << 59) | (zero << 58) | (opened << 57) | (full << 56) | (filtered << 55)
     beat0 |= (time << 32) | count
     beat1 = (flash << 48) | (first << 32) | (row << 14) | col
     return [(beat0, 0), (beat1, 1)]
@@ -90,21 +90,24 @@ def restart_record(fails):
 # ------------------------------------------------------------------
 
 class Config:
-    def __init__(self, space=16, window=2, timeout=3, duration=1000):
+    def __init__(self, space=16, window=2, timeout=3, duration=1000, minimum=0):
         self.space    = space
         self.window   = window
         self.timeout  = timeout
         self.duration = duration
+        self.minimum  = minimum
 
     @classmethod
     def decode(cls, beat):
         return cls(space=beat & 0x3FF,
                    window=(beat >> 16) & 0xFF,
                    timeout=(beat >> 24) & 0xFF,
-                   duration=(beat >> 32) & MASK16)
+                   duration=(beat >> 32) & MASK16,
+                   minimum=(beat >> 10) & 0x3F)
 
     def encode(self):
-        return (self.duration << 32) | (self.timeout << 24) | (self.window << 16) | self.space
+        return ((self.duration << 32) | (self.timeout << 24) | (self.window << 16) | (self.minimum << 10)
+                | self.space)
 
 
 # ------------------------------------------------------------------
@@ -338,8 +341,13 @@ class Model:
                 zero = 0
                 row = centroid(weighted_row, intensity)
                 col = centroid(weighted_col, intensity)
-            flash_id, first, opened, full = self.table.match(time, row >> 2, col >> 2, self.config)
-            flags = (saturated, zero, opened, full)
+            # Below the minimum size, table untouched
+            if count < self.config.minimum:
+                flash_id, first, opened, full, filtered = NO_FLASH, 0, 0, 0, 1
+            else:
+                flash_id, first, opened, full = self.table.match(time, row >> 2, col >> 2, self.config)
+                filtered = 0
+            flags = (saturated, zero, opened, full, filtered)
             self.output += group_record(flags, time, count, flash_id, first, row, col)
 
     # BIST run

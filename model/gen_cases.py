@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # gen_cases.py    Writes the stream test cases from fixed seeds
 # ------------------------------------------------------------------
-"""Run as python3 model/gen_cases.py [OUTDIR]; OUTDIR defaults to tests/cases.
+"""Run as python3 model/gen_cases.py [OUTDIR]; OUTDIR defaults to tests/cases/eco1.
 Each case gives NAME.in.hex (beats and directives) and NAME.out.hex (tlast digit and data),
 for six lanes in OUTDIR and for eight lanes in OUTDIR/lanes8."""
 
@@ -24,8 +24,8 @@ def end(time, low=0):
     return (1 << 62) | ((time & 0xFFFF) << 32) | low
 
 
-def cfg(space=16, window=2, timeout=3, duration=1000, extra=0):
-    return (2 << 62) | extra | (duration << 32) | (timeout << 24) | (window << 16) | space
+def cfg(space=16, window=2, timeout=3, duration=1000, extra=0, minimum=0):
+    return (2 << 62) | extra | (duration << 32) | (timeout << 24) | (window << 16) | (minimum << 10) | space
 
 
 def reserved(low=0):
@@ -598,6 +598,149 @@ def case_powerup():
     return beats
 
 
+def case_min_off():
+    # Minimums of 0 and 1 drop nothing, single events included
+    rng = random.Random(6601)
+    beats = []
+    tracks = [[100, 100], [400, 700], [800, 300]]
+    time = 30
+    for minimum, extra in ((0, 0), (1, 0x2A5A << 48), (0, 0x3F << 48)):
+        beats.append(cfg(space=4, window=2, timeout=2, duration=1000, extra=extra, minimum=minimum))
+        for _ in range(4):
+            pixels = []
+            for track in tracks:
+                track[0] += rng.randint(-1, 1)
+                track[1] += rng.randint(-1, 1)
+                pixels.append(tuple(track))
+            pixels += [(track[0] + 1, track[1] + 1) for track in tracks[1:]]
+            pixels += [(600, 40 * rng.randint(1, 20)), (960, 1023)]
+            beats += frame(time, pixels, random_intensity(rng))
+            time += 1
+    return beats
+
+
+def line(row, col, length):
+    return [(row, col + k) for k in range(length)]
+
+
+def case_min_edge():
+    # For each minimum, a group of exactly that size and one of one event
+    # fewer, in two frames at the same place. The first opens a flash and
+    # then joins it, and the second never opens one.
+    beats = []
+    time = 50
+    for index, minimum in enumerate((2, 3, 5, 17, 62, 63)):
+        beats.append(cfg(space=4, window=2, timeout=3, duration=1000, minimum=minimum))
+        for _ in range(2):
+            pixels = line(100 + 20 * index, 10, minimum) + line(700 + 20 * index, 200, minimum - 1)
+            beats += frame(time, pixels, lambda r, c: 1 + (r * 3 + c * 5) % 4095)
+            time += 1
+
+    # Zero intensity below the minimum, saturated sums above it
+    beats.append(cfg(space=4, window=2, timeout=3, duration=1000, minimum=63))
+    saturated = [(r, c) for r in range(1013, 1024) for c in range(100)]
+    quiet = line(500, 500, 40)
+    intensity = lambda r, c: 0 if r == 500 else 4095
+    beats += frame(time, saturated + quiet, intensity)
+    beats += frame(time + 1, saturated + quiet, intensity)
+    return beats
+
+
+def case_min_change():
+    # Minimum 3 is set between frames 9 and 10, and the last group of
+    # frame 9 has one event and passes. Frames 10 and 11 hold a group of
+    # one event within reach of an open flash both before and after a
+    # group of three, and each is dropped. Minimum 0, set again, lets a
+    # single event join at once.
+    triple = lambda row, col: [(row, col), (row, col + 1), (row + 1, col)]
+    beats = [cfg(space=16, window=2, timeout=3, duration=1000, minimum=0)]
+    beats += frame(7, triple(300, 300) + [(100, 100), (700, 700)], constant(200))
+    beats += frame(8, triple(300, 300) + [(100, 101), (700, 701)], constant(210))
+    beats += frame(9, triple(300, 301) + [(100, 100)], constant(220))
+    beats.append(cfg(space=16, window=2, timeout=3, duration=1000, minimum=3))
+    beats += frame(10, triple(300, 301) + [(100, 102), (700, 700)], constant(230))
+    beats += frame(11, [(100, 100)] + triple(300, 302) + [(700, 701)], constant(240))
+    beats.append(cfg(space=16, window=2, timeout=3, duration=1000, minimum=0))
+    beats += frame(12, [(100, 101), (300, 302)], constant(250))
+    beats.append(cfg(space=16, window=2, timeout=3, duration=1000, minimum=2))
+    beats += frame(13, [(100, 101), (700, 700)], constant(260))
+    beats.append(cfg(space=16, window=2, timeout=3, duration=1000, minimum=1))
+    beats += frame(14, [(100, 101), (700, 700)], constant(270))
+    return beats
+
+
+def case_min_inside():
+    # A configuration beat inside a frame is refused and leaves the
+    # minimum as it was, in both directions
+    beats = [cfg(space=8, window=2, timeout=3, duration=1000, minimum=0)]
+    beats += [ev(20, 10, 10, 50), cfg(space=8, minimum=5), ev(20, 40, 40, 60), end(20)]
+    beats += frame(21, [(10, 10), (40, 41)], constant(70))
+    beats.append(cfg(space=8, window=2, timeout=3, duration=1000, minimum=4))
+    beats += events(22, line(10, 10, 3), constant(80))
+    beats += [cfg(space=8, minimum=0, extra=0x1555 << 48), cfg(space=8, minimum=1), ev(22, 40, 40, 90)]
+    beats += events(22, line(200, 600, 4), constant(90)) + [end(22)]
+    beats += frame(23, line(10, 10, 3) + line(200, 600, 4), constant(100))
+
+    # Refused again in a frame whose end is lost, then accepted after a
+    # held beat between frames
+    beats += [ev(24, 10, 10, 110), cfg(space=8, minimum=0), ev(25, 10, 10, 120), ev(25, 10, 11, 120), end(25)]
+    beats += [end(30), cfg(space=8, window=2, timeout=3, duration=1000, minimum=0)]
+    beats += frame(26, [(10, 10), (200, 600)], constant(130))
+    return beats
+
+
+def case_min_full(lanes):
+    beats = [cfg(space=0, window=255, timeout=255, duration=1000)]
+
+    # Single events fill every slot of the table, 256 groups a frame
+    sites = [(4 * (k // 128), 4 * (k % 128)) for k in range(64 * lanes)]
+    time = 1
+    for start in range(0, len(sites), 256):
+        beats += frame(time, sites[start:start + 256], constant(40))
+        time += 1
+
+    # With minimum 2, a single event takes neither the table-full flag nor
+    # a flash, a pair far away finds the table full, and a pair weighted
+    # onto an open flash still joins it
+    beats.append(cfg(space=0, window=255, timeout=255, duration=1000, minimum=2))
+    heavy = lambda r, c: 1 if r % 4 == 1 else 4095
+    beats += frame(time, [(0, 0), (600, 600), (600, 601), (4, 8), (5, 8), (700, 0), (800, 5), (800, 7)], heavy)
+
+    # Minimum 0 again: the dropped groups left the table full
+    beats.append(cfg(space=0, window=255, timeout=255, duration=1000, minimum=0))
+    beats += frame(time + 1, [(900, 900), (4, 8)], constant(60))
+    return beats
+
+
+def storm_noise(minimum):
+    # Frames of single-event noise around a few two-event flashes. The
+    # noise alone would hold more flashes than either table has slots,
+    # since each of them stays open for nine frames.
+    rng = random.Random(7701)
+    beats = [cfg(space=2, window=2, timeout=8, duration=1000, minimum=minimum)]
+    tracks = [[700 + 40 * k, 100 + 150 * k] for k in range(6)]
+    grid = [(4 * r, 4 * c) for r in range(150) for c in range(256)]
+    for time in range(10):
+        pixels = rng.sample(grid, 100)
+        for track in tracks:
+            track[0] += rng.randint(-1, 1)
+            track[1] += rng.randint(-1, 1)
+            pixels += [tuple(track), (track[0], track[1] + 1)]
+        beats += frame(time, pixels, random_intensity(rng))
+
+    # Gap past the timeout, so the sweep closes what is left
+    beats += frame(40, [(1020, 1020)], constant(1))
+    return beats
+
+
+def case_storm_min0():
+    return storm_noise(0)
+
+
+def case_storm_min2():
+    return storm_noise(2)
+
+
 def cases(lanes):
     return [
         ("workload",       case_workload),
@@ -617,6 +760,13 @@ def cases(lanes):
         ("restart_pair",   case_restart_pair),
         ("storm",          case_storm),
         ("walk",           case_walk),
+        ("min_off",        case_min_off),
+        ("min_edge",       case_min_edge),
+        ("min_change",     case_min_change),
+        ("min_inside",     case_min_inside),
+        ("min_full",       lambda: case_min_full(lanes)),
+        ("storm_min0",     case_storm_min0),
+        ("storm_min2",     case_storm_min2),
     ]
 
 
@@ -669,9 +819,31 @@ def check_table_filled(name, output, lanes):
                  f"the table of {lanes} lanes is not filled")
 
 
+# Whether each filter case must hold dropped (F) and unmatched (U) group records
+FILTER_SHAPES = {
+    "min_off":    (False, False),
+    "min_edge":   (True,  False),
+    "min_change": (True,  False),
+    "min_inside": (True,  False),
+    "min_full":   (True,  True),
+    "storm_min0": (False, True),
+    "storm_min2": (True,  False),
+}
+
+
+def check_filter_shape(name, output):
+    dropped = unmatched = 0
+    for data, last in output:
+        if last == 0 and data >> 60 == 1:
+            dropped += (data >> 55) & 1
+            unmatched += (data >> 56) & 1
+    if (dropped > 0, unmatched > 0) != FILTER_SHAPES[name]:
+        sys.exit(f"{name}: {dropped} dropped and {unmatched} unmatched groups, not the shape of the case")
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
-    outdir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
+    outdir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases", "eco1")
     for lanes, folder in CASE_SETS:
         path = os.path.join(outdir, folder)
         os.makedirs(path, exist_ok=True)
@@ -681,6 +853,8 @@ def main():
             output = run(beats, lanes=lanes)
             if name == "full":
                 check_table_filled(name, output, lanes)
+            if name in FILTER_SHAPES:
+                check_filter_shape(name, output)
             write(os.path.join(path, f"{name}.in.hex"), f"{name}.in.hex", [f"{beat:016x}" for beat in beats])
             write(os.path.join(path, f"{name}.out.hex"), f"{name}.out.hex",
                   [f"{last:x}{data:016x}" for data, last in output])

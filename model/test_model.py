@@ -19,8 +19,8 @@ def end(time, low=0):
     return (1 << 62) | (time << 32) | low
 
 
-def cfg(space=16, window=2, timeout=3, duration=1000, extra=0):
-    return (2 << 62) | extra | (duration << 32) | (timeout << 24) | (window << 16) | space
+def cfg(space=16, window=2, timeout=3, duration=1000, extra=0, minimum=0):
+    return (2 << 62) | extra | (duration << 32) | (timeout << 24) | (window << 16) | (minimum << 10) | space
 
 
 def reserved(low=0):
@@ -31,8 +31,8 @@ def reserved(low=0):
 # Expected records
 # ------------------------------------------------------------------
 
-def group(time, count, flash, first, row, col, s=0, z=0, o=0, u=0):
-    beat0 = (1 << 60) | (s << 59) | (z << 58) | (o << 57) | (u << 56) | (time << 32) | count
+def group(time, count, flash, first, row, col, s=0, z=0, o=0, u=0, f=0):
+    beat0 = (1 << 60) | (s << 59) | (z << 58) | (o << 57) | (u << 56) | (f << 55) | (time << 32) | count
     beat1 = (flash << 48) | (first << 32) | (row << 14) | col
     return [(beat0, 0), (beat1, 1)]
 
@@ -46,8 +46,8 @@ def error(code, beat):
     return [((4 << 60) | (code << 56) | ((beat >> 62) << 48) | (beat & ((1 << 48) - 1)), 1)]
 
 
-def answer(space=16, window=2, timeout=3, duration=1000):
-    return [((3 << 60) | (duration << 32) | (timeout << 24) | (window << 16) | space, 1)]
+def answer(space=16, window=2, timeout=3, duration=1000, minimum=0):
+    return [((3 << 60) | (duration << 32) | (timeout << 24) | (window << 16) | (minimum << 10) | space, 1)]
 
 
 def restart(fails=0):
@@ -56,6 +56,10 @@ def restart(fails=0):
 
 def single(time, row, col, flash_id, first, o=0):
     return group(time, 1, flash_id, first, 16 * row, 16 * col, o=o)
+
+
+def dropped(time, count, row, col, s=0, z=0):
+    return group(time, count, 1023, 0, row, col, s=s, z=z, f=1)
 
 
 # ------------------------------------------------------------------
@@ -118,8 +122,8 @@ class Ingress(unittest.TestCase):
     def test_config_between_and_inside(self):
         beats = [cfg(space=5, window=1, timeout=2, duration=7, extra=(0x3FFF << 48) | (0x3F << 10)),
                  ev(1, 0, 0), cfg(space=9), end(1)]
-        expected = answer(space=5, window=1, timeout=2, duration=7)
-        expected += error(4, beats[2]) + single(1, 0, 0, 0, 1, o=1)
+        expected = answer(space=5, window=1, timeout=2, duration=7, minimum=63)
+        expected += error(4, beats[2]) + dropped(1, 1, 0, 0)
         self.assertEqual(run(beats), expected)
 
     def test_config_takes_effect_next_frame(self):
@@ -288,6 +292,98 @@ class Flashes(unittest.TestCase):
         self.assertEqual(output[2 * 512], ((511 << 48) | (2 << 32) | (2 * 16 << 14), 1))
         self.assertEqual(output[1 + 2 * 512][0] >> 56, 0x11)
         self.assertEqual(output[-1], ((1023 << 48) | (4 * 16 << 14), 1))
+
+
+# ------------------------------------------------------------------
+# Minimum group size
+# ------------------------------------------------------------------
+
+class MinimumSize(unittest.TestCase):
+
+    def test_answer_echo(self):
+        beats = [cfg(space=7, minimum=0x2A, extra=0x3FFF << 48)]
+        self.assertEqual(run(beats), answer(space=7, minimum=0x2A))
+
+    def test_zero_and_one_filter_nothing(self):
+        frames = []
+        for time in (1, 2, 3):
+            frames += [ev(time, 5, 5), ev(time, 40, 40), ev(time, 40, 41), end(time)]
+        plain = run([cfg()] + frames)
+        for minimum in (0, 1):
+            output = run([cfg(minimum=minimum)] + frames)
+            self.assertEqual(output[0], answer(minimum=minimum)[0])
+            self.assertEqual(output[1:], plain[1:])
+            self.assertFalse(any(last == 0 and (data >> 55) & 1 for data, last in output))
+
+    def test_edge(self):
+        # Three events reach a minimum of 3, two do not
+        beats = [cfg(minimum=3), ev(4, 10, 10), ev(4, 10, 11), ev(4, 10, 12),
+                 ev(4, 300, 300), ev(4, 300, 301), end(4)]
+        expected = answer(minimum=3) + dropped(4, 2, 4800, 4808) + group(4, 3, 0, 4, 160, 176, o=1)
+        self.assertEqual(run(beats), expected)
+
+    def test_largest_minimum(self):
+        beats = [cfg(minimum=63)]
+        beats += [ev(2, 100, c) for c in range(63)] + [ev(2, 500, c) for c in range(62)] + [end(2)]
+        # Columns 0 to 62 give 16 * 31, columns 0 to 61 give 16 * 30.5
+        expected = answer(minimum=63) + dropped(2, 62, 8000, 488) + group(2, 63, 0, 2, 1600, 496, o=1)
+        self.assertEqual(run(beats), expected)
+
+    def test_filtered_group_joins_nothing(self):
+        # The group of frame 2 lies on the open flash, yet neither joins
+        # nor moves its last frame, so the sweep closes it at frame 5
+        beats = [ev(1, 8, 8), ev(1, 8, 9), end(1), cfg(minimum=2), ev(2, 8, 8), end(2)]
+        beats += [end(3), end(4), end(5)]
+        expected = group(1, 2, 0, 1, 128, 136, o=1) + answer(minimum=2) + dropped(2, 1, 128, 128)
+        expected += flash(1, 1, 1, 1, 0, 32, 34)
+        self.assertEqual(run(beats), expected)
+
+    def test_eligible_per_group(self):
+        # Minimum 3 set between frames 9 and 10: the last group of frame 9
+        # passes, and in frame 10 the group of one event is dropped both
+        # before and after a group that passes
+        beats = [ev(9, 100, 100), ev(9, 300, 300), ev(9, 300, 301), ev(9, 301, 300), end(9), cfg(minimum=3)]
+        beats += [ev(10, 100, 101), ev(10, 300, 300), ev(10, 300, 301), ev(10, 301, 300), ev(10, 600, 5), end(10)]
+        expected = group(9, 3, 0, 9, 4805, 4805, o=1) + single(9, 100, 100, 1, 9, o=1) + answer(minimum=3)
+        expected += dropped(10, 1, 9600, 80) + group(10, 3, 0, 9, 4805, 4805) + dropped(10, 1, 1600, 1616)
+        self.assertEqual(run(beats), expected)
+
+    def test_inside_frame_rejected(self):
+        beats = [cfg(minimum=2), ev(3, 0, 0), cfg(minimum=0), ev(3, 9, 9), end(3), ev(4, 9, 9), ev(4, 9, 10), end(4)]
+        expected = answer(minimum=2) + error(4, beats[2]) + dropped(3, 1, 144, 144) + dropped(3, 1, 0, 0)
+        expected += group(4, 2, 0, 4, 144, 152, o=1)
+        self.assertEqual(run(beats), expected)
+
+    def test_config_after_held_beat(self):
+        beats = [end(3), end(9), cfg(minimum=2), ev(4, 0, 0), end(4)]
+        expected = error(3, beats[1]) + answer(minimum=2) + dropped(4, 1, 0, 0)
+        self.assertEqual(run(beats), expected)
+
+    def test_filtered_against_full_table(self):
+        beats = [cfg(space=0, window=255, timeout=255)]
+        beats += [ev(1, 0, 2 * k) for k in range(64)] + [end(1)]
+        beats += [cfg(space=0, window=255, timeout=255, minimum=2), ev(2, 20, 0), ev(2, 40, 0), ev(2, 40, 1), end(2)]
+        output = run(beats, lanes=1)
+        expected = group(2, 2, 1023, 0, 640, 8, u=1) + dropped(2, 1, 320, 0)
+        self.assertEqual(output[-4:], expected)
+
+    def test_zero_intensity_dropped(self):
+        beats = [cfg(minimum=4), ev(1, 7, 9, 0), ev(1, 7, 10, 0), end(1)]
+        self.assertEqual(run(beats), answer(minimum=4) + dropped(1, 2, 0, 0, z=1))
+
+    def test_saturated_group_passes(self):
+        beats = [cfg(minimum=63)] + [ev(1, r, c, 4095) for r in (1022, 1023) for c in range(1024)] + [end(1)]
+        self.assertEqual(run(beats), answer(minimum=63) + group(1, 2048, 0, 1, 8194, 8184, s=1, o=1))
+
+    def test_reset_value(self):
+        beats = [ev(1, 3, 3), end(1)]
+        self.assertEqual(run(beats), single(1, 3, 3, 0, 1, o=1))
+
+    def test_bist_keeps_minimum(self):
+        beats = [cfg(minimum=2), ev(1, 3, 3), ev(1, 3, 4), end(1), BIST_START, ev(2, 3, 3), end(2)]
+        expected = answer(minimum=2) + group(1, 2, 0, 1, 48, 56, o=1) + flash(3, 1, 1, 1, 0, 12, 14)
+        expected += restart() + dropped(2, 1, 48, 48)
+        self.assertEqual(run(beats), expected)
 
 
 # ------------------------------------------------------------------

@@ -269,7 +269,7 @@ module flc_ingress (
           if (open_q) begin
             send_data = error_record(ERR_CONFIG, beat_kind, beat[47:0]);
           end else begin
-            send_data = {REC_ANSWER, 12'd0, beat[47:16], 6'd0, beat[9:0]};
+            send_data = {REC_ANSWER, 12'd0, beat[47:0]};
           end
         end
         default: begin

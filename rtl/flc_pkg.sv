@@ -46,8 +46,10 @@ package flc_pkg;
   localparam logic [7:0]  RESET_TIME_WINDOW  = 8'd2;
   localparam logic [7:0]  RESET_TIMEOUT      = 8'd3;
   localparam logic [15:0] RESET_MAX_DURATION = 16'd1000;
+  localparam logic [5:0]  RESET_MIN_SIZE     = 6'd0;
 
   typedef struct packed {
+    logic [5:0]  min_size;
     logic [15:0] max_duration;
     logic [7:0]  timeout;
     logic [7:0]  time_window;

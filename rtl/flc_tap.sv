@@ -27,7 +27,7 @@ module flc_tap #(
   localparam logic [3:0]  IR_BIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h10F1_C001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h20F1_C001;
 
   localparam int STATUS_BITS = 4 + MACROS;
   localparam int DR_BITS     = STATUS_BITS > 32 ? STATUS_BITS : 32;

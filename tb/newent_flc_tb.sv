@@ -26,7 +26,7 @@ module newent_flc_tb;
   localparam int          MAX_BEATS      = 1 << 18;
   localparam logic [63:0] DIRECTIVE_BIST = 64'hFFFF_FFFF_FFFF_FF01;
   localparam logic [63:0] DIRECTIVE_MARK = 64'hFFFF_FFFF_FFFF_FF02;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h10F1_C001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h20F1_C001;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_CTRL   = 4'b1000;
@@ -209,6 +209,10 @@ module newent_flc_tb;
   realtime     group_first_ns      = 0.0;
   realtime     group_last_ns       = 0.0;
   longint      group_count         = 0;
+  longint      dropped_count       = 0;
+  longint      unmatched_count     = 0;
+  longint      flash_count         = 0;
+  bit          dropped_second      = 1'b0;
 
   // Resets
   bit          bist_may_run        = 1'b0;
@@ -517,6 +521,25 @@ module newent_flc_tb;
       if (restart_count == 1)
         restart_first_cycle = cycle;
     end
+    // Whatever the case, a dropped group joins and opens nothing
+    if (dropped_second) begin
+      dropped_second = 1'b0;
+      if (got[57:48] !== 10'd1023 || got[47:32] !== 16'd0)
+        fail($sformatf("%s: dropped group record with flash %0d and first frame %0d",
+                       case_name, got[57:48], got[47:32]));
+    end
+    if (first && got[63:60] == 4'd1) begin
+      if (got[55]) begin
+        dropped_count++;
+        dropped_second = 1'b1;
+        if (got[57:56] !== 2'b00)
+          fail($sformatf("%s: dropped group record %017h with O or U set", case_name, got));
+      end
+      if (got[56])
+        unmatched_count++;
+    end
+    if (first && got[63:60] == 4'd2)
+      flash_count++;
     if (group_measure && first && got[63:60] == 4'd1) begin
       if (group_count == 0) begin
         group_first_cycle = cycle;
@@ -546,9 +569,10 @@ module newent_flc_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (!rst_n)
+      if (!rst_n) begin
         out_first_beat = 1'b1;
-      else if (m_axis_tvalid && m_axis_tready)
+        dropped_second = 1'b0;
+      end else if (m_axis_tvalid && m_axis_tready)
         take_output({m_axis_tlast, m_axis_tdata});
     end
   end
@@ -709,6 +733,9 @@ module newent_flc_tb;
     group_last_cycle  = 0;
     group_first_ns    = 0.0;
     group_last_ns     = 0.0;
+    dropped_count     = 0;
+    unmatched_count   = 0;
+    flash_count       = 0;
   endfunction
 
   // Play the loaded case from its first entry. With offer_now the first
@@ -1238,6 +1265,44 @@ module newent_flc_tb;
     play_case("labels", 0);
     core_reset();
     play_case("ties", 0);
+    core_reset();
+    test_min_size();
+  endtask
+
+  // The storm cases hold the same noise at minimums 0 and 2, so that only
+  // the first fills the table
+  task automatic test_min_size();
+    longint unmatched_plain;
+    longint flashes_plain;
+
+    play_case("min_off", 0);
+    check(dropped_count == 0, "min_off: no group dropped at minimums 0 and 1");
+    core_reset();
+    play_case("min_edge", 0);
+    core_reset();
+    play_case("min_change", 0);
+    core_reset();
+    play_case("min_inside", 0);
+    core_reset();
+
+    ready_mode          = READY_RANDOM;
+    ready_stall_percent = 30;
+    play_case("min_full", 10);
+    ready_mode = READY_ALWAYS;
+    check(dropped_count > 0 && unmatched_count > 0,
+          $sformatf("min_full: %0d dropped and %0d unmatched groups on a full table", dropped_count, unmatched_count));
+    core_reset();
+
+    play_case("storm_min0", 0);
+    unmatched_plain = unmatched_count;
+    flashes_plain   = flash_count;
+    core_reset();
+    play_case("storm_min2", 0);
+    check(unmatched_plain > 0 && unmatched_count == 0,
+          $sformatf("storm: %0d unmatched groups at minimum 0, %0d at minimum 2", unmatched_plain, unmatched_count));
+    check(dropped_count > 0 && flash_count < flashes_plain,
+          $sformatf("storm: %0d flash records at minimum 2 against %0d at minimum 0, %0d groups dropped",
+                    flash_count, flashes_plain, dropped_count));
   endtask
 
   task automatic test_backpressure();
@@ -1977,6 +2042,7 @@ module newent_flc_tb;
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();
       "bist_sweep":   test_bist_sweep();
+      "min_size":     test_min_size();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     note($sformatf("%0d checks passed", checks_passed));

@@ -60,7 +60,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 SIGNOFF_ARGS   ?=
 
 signoff: synth finish check-timing check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
-         ir-peak bist-map lane-check cell-classes idle-cells
+         ir-peak current-density current-density-faults bist-map lane-check cell-classes idle-cells
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================
@@ -72,6 +72,7 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 ci: model-test cases bench reset-check place check-scan scan-shift early
 	$(MAKE) bench BLOCK=newent_flc8
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
+	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
 
 help:
 	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"
@@ -82,5 +83,6 @@ help:
 	@echo "make finish      clock tree, routing and GDS in $(LAYOUT_DIR)/"
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
 	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"
+	@echo "make current-density  grid current density from the IR solutions, against the LEF's DC limits"
 	@echo "make bist-map    BIST fail bit of each macro, corrupted alone, on the final netlist"
 	@echo "make lane-check  every bench run on the RTL with each lane's bank writes checked"

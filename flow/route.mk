@@ -121,3 +121,28 @@ idle-cells: $(CLASSES_DEF)
 check-timing: $(LAYOUT_DIR)/final_timing.rpt
 	cat $<
 	grep -q '^PASS final timing' $<
+
+# ==================================================================
+# Current density of the supply grid
+# ==================================================================
+# The currents of the IR check's grid solutions at 1.25 times each
+# window's draw, against the technology LEF's DC average limits. The
+# self-test fails a thinned strap and a scaled limit on a small grid;
+# the faults target runs the check on the block's own solutions with
+# the limits scaled to a fifth, and passes only when that fails.
+.PHONY: current-density current-density-faults
+
+KIT_TECH_LEF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CURRENT_DENSITY  = python3 scripts/current_density.py --tech-lef $(KIT_TECH_LEF) --cell-lef $(word 1,$(KIT_LEFS)) \
+                   --macro-lef $(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS)) --ir-dir $(IR_PEAK_DIR)
+
+current-density: ir-peak scripts/current_density.py
+	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
+	$(CURRENT_DENSITY) --def $(IR_PEAK_DEF) --out $(IR_PEAK_DIR)/current_density.txt
+
+current-density-faults: ir-peak scripts/current_density.py
+	rm -rf $(IR_PEAK_DIR)/faults
+	mkdir -p $(IR_PEAK_DIR)/faults
+	! $(CURRENT_DENSITY) --def $(IR_PEAK_DEF) --limit-scale 0.2 --out $(IR_PEAK_DIR)/faults/scaled.txt \
+	    > $(IR_PEAK_DIR)/faults/scaled.log
+	grep -E '^FAIL current_density: .* over 100% of the DC average limit' $(IR_PEAK_DIR)/faults/scaled.log

@@ -154,7 +154,9 @@ foreach rail {VDD VSS} volts [list $supply 0.0] {
   puts "Rail $rail: [llength $sources] taps, [join $sources { }]"
 
   set_pdnsim_net_voltage -net $rail -voltage $volts
-  analyze_power_grid -net $rail -vsrc $source_file \
+  # The current of each grid resistor goes to RAIL.em.csv, in amperes,
+  # for the current density check (scripts/current_density.py).
+  analyze_power_grid -net $rail -vsrc $source_file -enable_em -em_outfile $out/$rail.em.csv \
     -voltage_file $out/$rail.voltage.csv -error_file $out/$rail.errors.txt
 }
 

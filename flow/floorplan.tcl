@@ -39,8 +39,14 @@ foreach library [$db getLibs] {
 set row_height  [ord::dbu_to_microns [$site_master getHeight]]
 set site_width  [ord::dbu_to_microns [$site_master getWidth]]
 
+# With core_rows set, the outline handed to the chip is kept and only
+# the utilization follows the netlist.
 set core_need   [expr {($cell_total + $macro_total) / $utilization}]
-set rows        [expr {round(sqrt($core_need / $aspect) / $row_height)}]
+if {[info exists core_rows]} {
+  set rows $core_rows
+} else {
+  set rows [expr {round(sqrt($core_need / $aspect) / $row_height)}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_left   [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -161,8 +167,6 @@ lappend places [find_macro $label_master $label_a_even] 0.0 $upper_y R0
 lappend places [find_macro $label_master $label_a_odd] [expr {$label_w + $macro_spacing}] $upper_y R0
 lappend places [find_macro $parent_master $parent_pattern] [expr {2 * ($label_w + $macro_spacing)}] \
   [expr {$core_height - $parent_h}] R0
-lappend places [find_macro $label_master $label_b_even] 0.0 $lower_y MX
-lappend places [find_macro $label_master $label_b_odd] [expr {$label_w + $macro_spacing}] $lower_y MX
 
 # East: flash banks in facing pairs around the mid-height gap. Height
 # left over goes to the channels, so the stack meets the north and south
@@ -184,6 +188,27 @@ proc grid_down {value} {
 }
 
 set bank_x  [expr {[grid_down [expr {$core_left + $core_width - $bank_w}]] - $core_left}]
+
+# Where a pair stands apart, its upper bank's west end comes within
+# 50 um of the lower label row. With the two overlapping in height
+# (7.9 um in run 17), every wire between the label channel and the
+# south passed that gap, which overflowed by 24 tracks. The row's pin
+# edge stays a gcell below the bank's, just past a gcell line.
+set label_edge [expr {$core_bottom + $lower_y + $label_h}]
+if {$apart_pairs > 0} {
+  set roof $core_height
+  if {$bank_x - $apart_gap - $bank_w < 2 * ($label_w + $macro_spacing) + $parent_w + $macro_halo} {
+    set roof [expr {$core_height - $parent_h - $parent_clearance}]
+  }
+  set apart_edge [grid_down [expr {$core_bottom + $roof - $bank_h}]]
+  set steps [expr {floor(($apart_edge - $gcell_size - $gcell_offset) / $gcell_size + 1e-6)}]
+  set label_edge [expr {min($label_edge, $steps * $gcell_size + $gcell_offset)}]
+}
+set lower_y [expr {$label_edge - $label_h - $core_bottom}]
+set label_gap [expr {$upper_y - $lower_y - $label_h}]
+lappend places [find_macro $label_master $label_b_even] 0.0 $lower_y MX
+lappend places [find_macro $label_master $label_b_odd] [expr {$label_w + $macro_spacing}] $lower_y MX
+
 set pairs   [expr {$lanes / 2 - $apart_pairs}]
 set stack   [expr {2 * $pairs * $bank_h + $select_gap + ($pairs - 2) * $macro_spacing}]
 for {set pair 0} {$pair < $pairs} {incr pair} {

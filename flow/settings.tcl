@@ -42,6 +42,11 @@ set dont_use {
 # ==================================================================
 set aspect            1.5
 set utilization       0.52
+# The outline is the chip's: 391 rows give the die of 2251.20 x
+# 1500.66 um handed over since run 12. Sized from the netlist
+# instead, revision B's eight-lane block took one row more than
+# release 1.2's (2392.80 x 1595.16 um, over the die ceiling).
+set core_rows         391
 set core_margin       10.0
 set site              CoreSite
 
@@ -158,8 +163,11 @@ set cap_margin        20
 set worst_paths       10
 # Every layer keeps less in hand than is usual at this size, because
 # the wires into the lane channels crowd the west ends of the banks:
-# 0.65, 0.5 and 0.15 left about 200 tracks over capacity there.
-set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
+# 0.65, 0.5 and 0.15 left about 200 tracks over capacity there. With
+# Metal2 at 0.45, revision B's netlist overflowed there by 20 tracks
+# at global route (run 17), where release 1.2's had 7; at 0.3, as the
+# eight-lane block has had since run 15, by 3.
+set route_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 
 # ==================================================================
 # Clock tree and repair behind it

@@ -246,6 +246,43 @@ foreach round {1 2 3} {
 puts "ECO clock: $trimmed buffers behind gates resized toward the register mean"
 incr changes $trimmed
 
+# Macro clock pins that come more than clock_trim before the register
+# mean on the extracted wires get a buffer in front, up to three. On a
+# second eight-lane layout (runs 15 and 17) the branches that the tree
+# lifted after balancing the macros left them 0.15 to 0.19 ns early.
+set macro_buffers 0
+foreach round {1 2 3} {
+  set register_mean [mean_late $registers]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    array unset clock_group
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend clock_group([[$iterm getNet] getName]) $iterm
+      }
+    }
+    set box [$inst getBBox]
+    foreach name [array names clock_group] {
+      set iterms $clock_group($name)
+      set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
+      if {$register_mean - [mean_late $pins] <= $clock_trim} {
+        continue
+      }
+      lassign [[lindex $iterms 0] getAvgXY] found x y
+      set side [expr {$y - [$box yMin] < [$box yMax] - $y ? -1 : 1}]
+      set dbu [$block getDbUnitsPerMicron]
+      set spot [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side * 2 * $macro_halo / 3.0}]]
+      insert_buffer -buffer_cell [lindex $tree_cells 1] -load_pins $pins -location $spot \
+        -buffer_name clock_balance_buffer -net_name clock_balance
+      incr macro_buffers
+    }
+  }
+}
+puts "ECO clock: $macro_buffers buffers in front of early macro clock pins"
+incr changes $macro_buffers
+
 # Cells on paths with slack to spare are made smaller first, while
 # every net has extracted wires, down to eco_power_margin. The clock
 # network, delay cells, ties, lockup latches and the scan enable tree

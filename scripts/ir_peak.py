@@ -28,7 +28,7 @@ TIMEOUT_S       = 3600
 ACTIVITY_LINE   = re.compile(r"^Activity: window ([\d.]+) ns, (\d+) nets annotated, (\d+) not found$", re.M)
 TOTAL_LINE      = re.compile(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+100\.0%$", re.M)
 RAIL_LINE       = re.compile(r"^Rail (\w+): (\d+) taps", re.M)
-NET_LINE        = re.compile(r"^Net\s*:\s*(\w+)$", re.M)
+NET_LINE        = re.compile(r"^#+ IR report #+\nNet\s*:\s*(\w+)$", re.M)
 DROP_LINE       = re.compile(r"^Worstcase IR drop\s*:\s*(\S+) V$", re.M)
 FIGURE_LINE     = re.compile(r"^FIGURE (\w+) ([\d.]+)$", re.M)
 

@@ -213,7 +213,7 @@ proc move_load {load net others} {
   if {$choice eq {}} {
     puts "Clock balance: [pin_name $load] stays on [$net getName] across a macro"
     incr ::kept_loads
-    return
+    return 0
   }
   lassign $choice other shift
   $load disconnect
@@ -224,6 +224,55 @@ proc move_load {load net others} {
   }
   puts [format "Clock balance: %s moved from %s to %s across a macro, %+.3f ns" [pin_name $load] \
     [$net getName] [$other getName] $shift]
+  return 1
+}
+
+# A register that no other copy of its gate reaches without a detour
+# gets a copy of its own beside it, clocked from the nearest tree net
+# of its quadrant. A copy whose two flops stood 185 um apart on both
+# sides of two banks gave the far one 462 ps of clock slew at the
+# typical corner in sign-off (run 17), where 150 is allowed.
+set split_copies 0
+proc split_copy {gate load} {
+  set quadrant [quadrant_of [$load getInst]]
+  if {[lsearch -exact $::balanced $quadrant] < 0} {
+    return
+  }
+  set original [regsub {_copy[0-9]+$} [$gate getName] {}]
+  set index 1
+  while {[$::block findInst ${original}_copy$index] ne "NULL"} {
+    incr index
+  }
+  set net  [$load getNet]
+  set copy [odb::dbInst_create $::block [$gate getMaster] ${original}_copy$index]
+  foreach gate_pin {GATE SCE} {
+    [$copy findITerm $gate_pin] connect [[$gate findITerm $gate_pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $::block [$net getName]_split$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  lassign [pin_point $load] x y
+  lassign [free_point $x $y] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  $load disconnect
+  $load connect $copy_net
+  estimate_parasitics -placement
+  set here   [pin_arrival [$gate findITerm CLK]]
+  set choice [nearest_net [$copy findITerm CLK] $here [tree_walk $::quadrant_root($quadrant)] $::balance_window]
+  if {$choice eq {}} {
+    $load disconnect
+    $load connect $net
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    puts "Clock balance: [pin_name $load] finds no tree net for a copy of its own"
+    return
+  }
+  lassign $choice other shift
+  [$copy findITerm CLK] connect $other
+  incr ::split_copies
+  puts [format "Clock balance: %s on a copy of its own, %s, from %s, %+.3f ns" [pin_name $load] \
+    [$copy getName] [$other getName] $shift]
 }
 
 # Loads of tree buffers. A net below the load itself is no choice.
@@ -285,7 +334,9 @@ foreach original [array names copies] {
             set others [concat $others [gated_nets $other]]
           }
         }
-        move_load $load $net $others
+        if {![move_load $load $net $others]} {
+          split_copy $gate $load
+        }
       }
     }
   }
@@ -299,7 +350,7 @@ foreach name $emptied {
 }
 estimate_parasitics -placement
 puts "Clock balance: $moved_loads loads moved off nets across macros, $kept_loads kept,\
-  [llength $emptied] nets left without a load"
+  [llength $emptied] nets left without a load, $split_copies gate copies added"
 
 # ==================================================================
 # Windows

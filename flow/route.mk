@@ -43,7 +43,7 @@ eco: $(LAYOUT_DIR)/eco.odb
 
 finish: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/detail_place.odb
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/fanout_plan.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/detail_place.odb
 	$(call route_stage,flow/cts.tcl,cts)
 	grep -E '^(Clock|worst slack|tns|Design area)' $(LAYOUT_DIR)/cts.log
 

@@ -36,7 +36,7 @@ floorplan: $(LAYOUT_DIR)/scan.odb
 
 place: $(LAYOUT_DIR)/detail_place.odb check-floorplan
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl flow/pins.tcl $(wildcard flow/pins/$(BLOCK).txt) $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call layout_stage,flow/floorplan.tcl,floorplan)
 	grep -E '^(Floorplan|Channels|Cells|Macro) ' $(LAYOUT_DIR)/floorplan.log
 

@@ -9,6 +9,46 @@ set core_right [expr {$core_left + $core_width}]
 set middle     [expr {$core_bottom + $core_height / 2.0}]
 
 # ==================================================================
+# Released pins
+# ==================================================================
+# A block that replaces a released one keeps its pins exactly: each
+# signal pin of flow/pins/BLOCK.txt gets its shape there, and the
+# placer's choice below is left out. Placed again from the regions,
+# revision B's pins moved by up to 40 um from release 1.3's.
+set pin_table [file join [file dirname [info script]] pins $design.txt]
+if {[file exists $pin_table]} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set placed 0
+  set handle [open $pin_table]
+  while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pins: $name on $layer_name in $pin_table is not in the design"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $handle
+  foreach bterm [$block getBTerms] {
+    if {[lsearch -exact {POWER GROUND} [[$bterm getNet] getSigType]] < 0 && [llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] has no place in $pin_table"
+    }
+  }
+  puts "Pins: $placed placed from $pin_table"
+  return
+}
+
+# ==================================================================
 # Clock at the south-west corner
 # ==================================================================
 place_pin -pin_name clk -layer $pin_ver_layer \

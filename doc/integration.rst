@@ -361,8 +361,9 @@ idle afterwards because its results are lost.
 Release 1.2 signs off both blocks (run 15). The items below remain
 open or limit their use, each with its reason.
 
-* Current density in the grid is not judged, and the IR drop above is
-  solved for the block alone, fed at its own taps.
+* The IR drop above is solved for the block alone, fed at its own taps.
+  The grid's current density was not judged up to release 1.3; release
+  1.4 judges it (section 12.1).
 * Four mutants of the RTL survive the testbench; each is equivalent
   under the inputs that the datasheet allows (README, section 4).
 * The SPEFs of the kit's three corner files carry about 2.5 times the
@@ -503,3 +504,133 @@ The views of both blocks were built and read back as in section 6: 865
 port slacks in five views each, none more than 50 ps from the block's
 own timing, with ``rst_n``, ``trst_n`` and ``scan_in[0]`` raised to the
 block's checks.
+
+12 Release 1.4
+==============
+
+Release 1.4, called revision B, holds ECO 1 in its sources (RTL, model,
+testbench and cases), so the function of release 1.3 is built from
+them directly. Both blocks are rebuilt from these sources by the
+release's flow, from synthesis through floorplan, placement, clock tree
+and routing, in run 17. The function, the ports, the clocks, the modes,
+the constraints and the timing budgets are those of release 1.3, and
+IDCODE stays 0x20F1C001 (version field 2), since the function is
+release 1.3's. Release 1.3 and its ECO stay buildable from commit
+83527f7.
+
+The layouts of revision B are new. Every cell is placed and routed
+again, so the scan chains, the arrivals of the clock tree and the power
+differ from release 1.3's. The outlines (2251.20 x 1500.66 um and
+2387.04 x 1591.38 um), the supply taps and each pin's edge and layer
+are unchanged, but the pin placer put the signal pins again within
+their edges, so the pins of both blocks stand at other places than in
+release 1.3 and the chip must route to them from the new LEF. The chip can
+take either release 1.3's ECO database or revision B's database of a
+block, because sign-off proves both against the same RTL. Run 16 proved
+the ECO netlists against the patched RTL, which is byte-identical to
+revision B's RTL, and the equivalence check of run 17 proves the rebuilt
+netlists against it. The chip's timing and scan patterns must be built
+from the views of the database that it takes.
+
+What changes for the chip against release 1.3 is listed below, with
+the figures of run 17.
+
+============================= ================================================
+Item                          Release 1.4
+============================= ================================================
+IDCODE                        Unchanged, 0x20F1C001
+Function                      Unchanged
+Configuration beat            Unchanged
+Group record                  Unchanged
+Flops                         8,757 and 9,927, as in release 1.3
+Scan chains                   16 of 547 to 548 flops and 16 of 620 to 621, 4
+                              lockup latches each, new STIL and chain table
+Hand-off views                GDS, netlist, SPEF, Liberty, STIL and chain
+                              table new, from the rebuilt layouts
+Outline and supply taps       Unchanged
+LEF against release 1.3       Signal pins moved within their edges: not a
+                              drop-in (open, README section 4)
+============================= ================================================
+
+The insertion delay of ``clk`` in revision B is listed below, from the
+project's clock check on each block's final layout of run 17, over
+every sink with macro clock pins included.
+
+============== ======== ============ ============ ============ ==========
+Block          Corner   Earliest     Latest       Mean         Skew
+============== ======== ============ ============ ============ ==========
+newent_flc     slow     2.181 ns     2.581 ns     2.323 ns     0.401 ns
+newent_flc     fast     0.921 ns     1.093 ns     0.973 ns     0.172 ns
+newent_flc8    slow     2.351 ns     2.828 ns     2.624 ns     0.477 ns
+newent_flc8    fast     0.978 ns     1.189 ns     1.099 ns     0.211 ns
+============== ======== ============ ============ ============ ==========
+
+Every macro clock pin lies within -0.097 to +0.077 ns of the register
+mean at six lanes and -0.096 to +0.015 ns at eight (slow corner).
+
+Power and drop from the project's IR check on each block's final
+netlist of run 17 at the typical corner are listed below, and each
+current is the power divided by 1.20 V.
+
+=============================== ===================== =====================
+Activity                        newent_flc            newent_flc8
+=============================== ===================== =====================
+Workload, event window          60.41 mW, 50.3 mA     72.39 mW, 60.3 mA
+Workload, group window          65.57 mW, 54.6 mA     81.86 mW, 68.2 mA
+BIST (peak)                     77.41 mW, 64.5 mA     88.25 mW, 73.5 mA
+Drop at 1.25 x the peak         0.798% VDD, 0.746%    0.801% VDD, 0.740%
+                                VSS                   VSS
+=============================== ===================== =====================
+
+12.1 Current density of the supply grid
+---------------------------------------
+
+Revision B adds a project check of the DC current density in the
+supply grid, which earlier releases left unjudged (section 9). The
+current of every grid segment and via array is taken from the static
+solution of the IR check at 1.25 times the draw of each activity window
+(BIST, the workload's event window and its group window). It is divided
+by the DC average limit that the kit's technology LEF gives for the
+layer (DCCURRENTDENSITY AVERAGE), and the check fails above 100%. The
+limits are 1 mA per um of width on Metal1, 2 mA per um on Metal2 to
+Metal5 and 15 mA per um on TopMetal1, and 0.4 mA per cut on Via1 to
+Via4 and 1.4 mA per cut on TopVia1.
+
+The SRAMs' Metal4 supply pins are judged as part of the grid. Resistors
+that lie inside the standard cells' own supply pins are counted in the
+solution but not judged, since they belong to the cells and not to the
+grid. The LEF gives its limits without a temperature, and the
+conditions at which they hold are those of the SG13G2 process
+specification.
+
+Current density on signal and clock nets is not judged, because the
+kit's LEF gives no AC limits for them. This check is left undone in
+every release.
+
+The results of the check on the final layouts of run 17 are listed
+below.
+
+========= ===== ============ ================================== ==================================
+Layer     Rail  Limit        newent_flc                         newent_flc8
+========= ===== ============ ================================== ==================================
+Metal1    VDD   1 mA/um      29.49% BIST (285, 1270)            29.37% BIST (290, 1263)
+Metal1    VSS   1 mA/um      27.87% workload (324, 404)         38.41% BIST (271, 1365)
+Via1      VDD   0.4 mA/cut   6.07% BIST (301, 1270)             7.06% BIST (421, 68)
+Via1      VSS   0.4 mA/cut   5.71% BIST (391, 132)              6.97% BIST (391, 64)
+Via2      VDD   0.4 mA/cut   6.07% BIST (301, 1270)             7.06% BIST (421, 68)
+Via2      VSS   0.4 mA/cut   5.71% BIST (391, 132)              6.97% BIST (391, 64)
+Via3      VDD   0.4 mA/cut   6.07% BIST (301, 1270)             7.06% BIST (421, 68)
+Via3      VSS   0.4 mA/cut   5.71% BIST (391, 132)              6.97% BIST (391, 64)
+Metal4    VDD   2 mA/um      43.46% groups (1859, 1460)         42.02% groups (1980, 1546)
+Metal4    VSS   2 mA/um      40.26% groups (1890, 46)           44.51% groups (2001, 46)
+Via4      VDD   0.4 mA/cut   20.78% BIST (361, 62)              21.23% BIST (421, 62)
+Via4      VSS   0.4 mA/cut   18.04% BIST (391, 31)              18.65% BIST (391, 31)
+Metal5    VDD   2 mA/um      56.91% groups (1851, 1483)         56.88% groups (1971, 1569)
+Metal5    VSS   2 mA/um      49.59% groups (1881, 1473)         71.06% groups (2002, 1559)
+TopVia1   VDD   1.4 mA/cut   30.77% groups (1857, 1483)         35.74% groups (1977, 34)
+TopVia1   VSS   1.4 mA/cut   31.20% groups (1887, 1473)         34.22% groups (2007, 1559)
+TopMetal1 VDD   15 mA/um     13.25% groups (1857, 1489)         14.78% groups (1977, 1570)
+TopMetal1 VSS   15 mA/um     12.31% groups (1887, 1479)         14.81% groups (2007, 9)
+========= ===== ============ ================================== ==================================
+
+The outcome of the check in run 17 is a pass on both blocks, with every layer within 72% of its limit; the nearest is the eight-lane Metal5 VSS strap at (2002, 1559) um, 71.1% in the group window, and the SRAMs' Metal4 pins reach 45%.

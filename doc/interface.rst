@@ -122,6 +122,8 @@ Step Input                             Output records                        Fla
 The group of one in frame 9 was judged with minimum 0 and opened a
 flash as in release 1.2. Without the change, the event of frame 10
 would have joined flash 1 and kept it open to the sweep of frame 14.
+The minimum size is part of every release from 1.3 on (datasheet,
+section 5.5).
 
 4 TAP
 =====

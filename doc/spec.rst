@@ -30,10 +30,12 @@ datasheet holds for both blocks unless it names one.
 The sustained rates are one event every two cycles and one group every
 70 cycles.
 
-Release 1.3 is made from the routed layouts of release 1.2 by an
-engineering change order on both blocks. It adds a minimum group size,
-below which a group is reported but kept out of the flash table
-(section 5.5), and a new IDCODE (section 7.1).
+Release 1.4, revision B, carries the function of release 1.3 and is
+built from the sources. Release 1.3 added a minimum group size, below
+which a group is reported but kept out of the flash table (section 5.5),
+and a new IDCODE (section 7.1), by an engineering change order on the
+routed layouts of release 1.2 of both blocks. Revision B holds that
+change in its RTL, and both blocks are placed and routed again from it.
 
 2 Ports
 =======
@@ -364,11 +366,11 @@ and 1 filter nothing. A change of the minimum follows the rules of
 section 3.2. It closes no flash that is already open, since a flash is
 closed only by the sweep or by BIST.
 
-The minimum size and flag F are part of release 1.3. Releases up to 1.2
-ignore bits 15:10 of the configuration beat, answer them with 0 and
-leave bit 55 of the group record clear. With a minimum of 0 in every
-configuration beat, release 1.3 gives the output of release 1.2 for
-every input.
+The minimum size and flag F are part of every release from 1.3 on.
+Releases up to 1.2 ignore bits 15:10 of the configuration beat, answer
+them with 0 and leave bit 55 of the group record clear. From release 1.3
+on, a minimum of 0 in every configuration beat gives the output of
+release 1.2 for every input.
 
 6 Reset
 =======
@@ -422,7 +424,7 @@ select BYPASS. Capture-IR loads 0101.
 IR   Instruction Length Register
 ==== =========== ====== ====================================================
 0001 IDCODE      32     0x10F1C001 up to release 1.2 and 0x20F1C001 from
-                        release 1.3, loaded on Test-Logic-Reset
+                        release 1.3 on, loaded on Test-Logic-Reset
 1000 BIST_CTRL   1      Update-DR with 1 starts a run; captures the request
 1001 BIST_STATUS 19     Read-only status below
 1111 BYPASS      1      Captures 0
@@ -435,9 +437,10 @@ Shift-DR, and each rising edge in that state shifts the register by one
 bit. ``tdo_en`` is high exactly while the controller is in Shift-IR or
 Shift-DR. Outside these states ``tdo`` is 0.
 
-Bits 31:28 of the IDCODE are its version field, by which test and
-software tell release 1.3, with its minimum group size, from earlier
-releases.
+Bits 31:28 of the IDCODE are its version field (1 up to release 1.2, 2
+from release 1.3 on), by which test and software tell a block with the
+minimum group size from an earlier one. Release 1.4 keeps version 2,
+since its function is that of release 1.3.
 
 The BIST_STATUS register is laid out as below.
 

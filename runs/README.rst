@@ -50,6 +50,12 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 16   83527f7       sign-off   +0.254     0           +0.114     n/r        0            978,551
 16/8 83527f7       ECO        +0.195     0           +0.108     n/r        0            n/r
 16/8 83527f7       sign-off   +0.236     0           +0.113     n/r        0            1,121,254
+17   5ef8bb0       global rt  +0.04      0           +0.12      0          n/r          n/r
+17   5ef8bb0       ECO        +0.156     0           +0.097     n/r        0            n/r
+17   5ef8bb0       sign-off   +0.156     0           +0.097     n/r        0            982,846
+17/8 5ef8bb0       global rt  +0.06      0           +0.12      10         n/r          n/r
+17/8 5ef8bb0       ECO        +0.289     0           +0.103     n/r        0            n/r
+17/8 5ef8bb0       sign-off   +0.290     0           +0.103     n/r        0            1,134,646
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -65,4 +71,6 @@ runs/15), its first routed trial with the pair apart, and its clean
 run beside newent_flc's. Run 16 is ECO 1 on release 1.2's routed
 databases of both blocks: its ECO rows are the flow's final timing of
 the ECO's layout, and its sign-off rows the clean runs of the ECO
-configurations.
+configurations. Run 17 is revision B, both blocks built again from the
+merged sources; its rows are the clean runs of release 1.4, and the
+trials that led to them are listed in runs/17.

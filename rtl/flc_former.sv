@@ -205,6 +205,7 @@ module flc_former (
   flc_sram_1p #(.WORDS(512), .BITS(16)) u_label_a_even (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (list_men[0]),
     .wen       (list_wen[0]),
     .addr      (list_addr[0]),
@@ -217,6 +218,7 @@ module flc_former (
   flc_sram_1p #(.WORDS(512), .BITS(16)) u_label_a_odd (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (list_men[0]),
     .wen       (list_wen[0]),
     .addr      (list_addr[0]),
@@ -229,6 +231,7 @@ module flc_former (
   flc_sram_1p #(.WORDS(512), .BITS(16)) u_label_b_even (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (list_men[1]),
     .wen       (list_wen[1]),
     .addr      (list_addr[1]),
@@ -241,6 +244,7 @@ module flc_former (
   flc_sram_1p #(.WORDS(512), .BITS(16)) u_label_b_odd (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (list_men[1]),
     .wen       (list_wen[1]),
     .addr      (list_addr[1]),
@@ -253,6 +257,7 @@ module flc_former (
   flc_sram_2p u_parent (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_men     (parent_a_men),
     .a_wen     (parent_a_wen),
     .a_addr    (parent_a_addr),
@@ -271,6 +276,7 @@ module flc_former (
   flc_sram_1p #(.WORDS(512), .BITS(64)) u_sums_low (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (sums_men),
     .wen       (sums_macro_wen),
     .addr      (sums_macro_addr),
@@ -283,6 +289,7 @@ module flc_former (
   flc_sram_1p #(.WORDS(512), .BITS(64)) u_sums_high (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (sums_men),
     .wen       (sums_macro_wen),
     .addr      (sums_macro_addr),

@@ -75,6 +75,7 @@ module flc_lane
   ) u_bank (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (read_en | write_en),
     .wen       (write_en),
     .addr      (write_en ? write_slot : read_slot),

@@ -9,6 +9,7 @@ module flc_sram_1p #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               men,
   input  logic               wen,
@@ -124,10 +125,20 @@ module flc_sram_1p #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_1) begin
-      dout <= macro_dout;
-    end
+  // The read enable gates the register's clock, so that nothing stands
+  // between A_DOUT and D: clock to DOUT of a 512-word macro leaves too
+  // little of the 135 MHz cycle for a load mux.
+  logic dout_clk;
+
+  flc_clock_gate u_dout_gate (
+    .clk         (clk),
+    .enable      (read_1),
+    .test_enable (scan_en),
+    .gated_clk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    dout <= macro_dout;
   end
 
   // ----------------------------------------------------------------

@@ -5,6 +5,7 @@
 module flc_sram_2p (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               a_men,
   input  logic               a_wen,
@@ -109,16 +110,31 @@ module flc_sram_2p (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_read_1) begin
-      a_dout <= a_macro_dout;
-    end
+  // Each port's read enable gates its register's clock, so that nothing
+  // stands between DOUT and D (see flc_sram_1p).
+  logic a_dout_clk;
+  logic b_dout_clk;
+
+  flc_clock_gate u_a_dout_gate (
+    .clk         (clk),
+    .enable      (a_read_1),
+    .test_enable (scan_en),
+    .gated_clk   (a_dout_clk)
+  );
+
+  flc_clock_gate u_b_dout_gate (
+    .clk         (clk),
+    .enable      (b_read_1),
+    .test_enable (scan_en),
+    .gated_clk   (b_dout_clk)
+  );
+
+  always_ff @(posedge a_dout_clk) begin
+    a_dout <= a_macro_dout;
   end
 
-  always_ff @(posedge clk) begin
-    if (b_read_1) begin
-      b_dout <= b_macro_dout;
-    end
+  always_ff @(posedge b_dout_clk) begin
+    b_dout <= b_macro_dout;
   end
 
   // ----------------------------------------------------------------

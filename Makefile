@@ -11,20 +11,23 @@ SHELL          := /bin/bash
 # ==================================================================
 # BLOCK=newent_flc8 builds the eight-lane block from the same sources,
 # with its settings in flow/newent_flc8.mk and flow/newent_flc8.tcl.
+# LEVEL=newent_flc8_135 builds the cell newent_flc8 again as the 135 MHz
+# speed grade, with flow/newent_flc8_135.mk and .tcl on top of those.
 BLOCK          ?= newent_flc
+LEVEL          ?= $(BLOCK)
 LANES          := 6
 BLOCK_DIR      := build
 DESIGN_JSON    := design.json
 RTL_DEFINES    :=
-ifneq ($(BLOCK),newent_flc)
-include flow/$(BLOCK).mk
+ifneq ($(LEVEL),newent_flc)
+include flow/$(LEVEL).mk
 endif
-export BLOCK
+export BLOCK LEVEL
 
 include tools/tools.mk
 include flow/flow.mk
 
-CONFIG         := signoff/$(BLOCK).toml
+CONFIG         := signoff/$(LEVEL).toml
 SIGNOFF_CORES  ?= 8
 
 # ==================================================================
@@ -49,11 +52,13 @@ cases:
 
 # The goals are judged by the whole run, since the die-area goal needs
 # the layout.
+BENCH_CHECKS   ?= lock,design,bench,mutants,coverage
+
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/$(BLOCK)-bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/$(LEVEL)-bench
 
 early: $(LAYOUT_DIR)/detail_place.def
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/$(BLOCK)-early
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/$(LEVEL)-early
 
 # The whole sign-off: the layout to GDS, the project's own checks, then
 # the sign-off command. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -68,15 +73,43 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 # ==================================================================
 .PHONY: ci
 
+# The three levels run side by side, each on a third of the cores. The
+# six-lane block and the speed grade are placed; the eight-lane block at
+# 120 MHz has the speed grade's RTL and is judged early on its netlist.
+# The speed grade's mutants and coverage are those of the same RTL as
+# the eight-lane block's, and are left to the whole sign-off run.
 # Equivalence is proved on the placed netlist, scan flops and buffers in.
-ci: model-test cases bench reset-check place check-scan scan-shift early
-	$(MAKE) bench BLOCK=newent_flc8
+CI_CPUS        ?= 0-4 5-9 10-14
+CI_CORES       ?= 5
+
+ci:
+	$(MAKE) -j3 --output-sync=recurse ci-newent_flc ci-newent_flc8 ci-newent_flc8_135
+
+ci-newent_flc:
+	$(MAKE) ci-placed BLOCK=newent_flc LEVEL=newent_flc TOOL_CPUS=$(word 1,$(CI_CPUS)) POWER_CPUS=$(word 1,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
+
+ci-newent_flc8:
+	$(MAKE) ci-netlist BLOCK=newent_flc8 LEVEL=newent_flc8 TOOL_CPUS=$(word 2,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
+
+ci-newent_flc8_135:
+	$(MAKE) ci-grade LEVEL=newent_flc8_135 TOOL_CPUS=$(word 3,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES) \
+	    BENCH_CHECKS=lock,design,bench
+
+.PHONY: ci-newent_flc ci-newent_flc8 ci-newent_flc8_135 ci-placed ci-netlist ci-grade
+
+ci-placed: model-test cases bench reset-check place check-scan scan-shift early
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
 	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
 
+ci-netlist: bench synth
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$(BLOCK).v --out build/signoff/$(LEVEL)-early
+
+ci-grade: bench place check-scan early
+
 help:
 	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"
-	@echo "                 equivalence, early sign-off and the floorplan check"
+	@echo "                 equivalence, early sign-off and the floorplan check, three levels at once"
+	@echo "LEVEL=newent_flc8_135  any target for the 135 MHz speed grade of newent_flc8"
 	@echo "make synth       synthesis (LANES=N for another lane count)"
 	@echo "make place       floorplan, grid, scan flops and placement"
 	@echo "make equiv       placed netlist against the RTL"

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# bist.sdc    Memory BIST mode, clk at 120 MHz
+# bist.sdc    Memory BIST mode, clk at 120 or 135 MHz
 # ------------------------------------------------------------------
 # The BIST enable is a register bit inside each memory wrapper, with no
 # pin that keeps its name through scan insertion and layout. This mode

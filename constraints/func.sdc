@@ -1,11 +1,15 @@
 # ------------------------------------------------------------------
-# func.sdc    Functional mode, clk at 120 MHz
+# func.sdc    Functional mode, clk at 120 or 135 MHz
 # ------------------------------------------------------------------
 
 # ==================================================================
 # Clocks
 # ==================================================================
-create_clock -name clk -period 8.333 [get_ports clk]
+# The speed grade sets CLK_PERIOD_NS to 7.407; the 120 MHz blocks
+# leave it unset.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_NS)] ? $::env(CLK_PERIOD_NS) : 8.333}]
+
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period 50.0  [get_ports tck]
 
 # ==================================================================
@@ -53,12 +57,12 @@ set_output_delay {*}$core_clock -min 0.0  $scan_out
 # ==================================================================
 # The BIST request enters a two-flop synchronizer in the core. One clk
 # period keeps the crossing short against the synchronizer's cycle.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 
 # Done, waiting, running and the core reset enter two-flop synchronizers
 # in the TAP, and the fail bits are sampled only once the synchronized
 # done is high. One clk period bounds the skew between these bits.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 
 # The clocks are unrelated, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
@@ -72,7 +76,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # rst_n reaches only the reset synchronizer here, and trst_n clears the
 # TAP at any time. Both are bounded to one clk period so that assertion
 # reaches every flop within a cycle.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 
 # Neither reset input has a clock, so there is no hold edge to check.
 set_false_path -hold -from [get_ports {rst_n trst_n}]

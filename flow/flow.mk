@@ -16,7 +16,7 @@ LAYOUT_THREADS  ?= 8
 LAYOUT_IMAGE    ?= doc/layout.png
 IMAGE_WIDTH     ?= 700
 PLACEMENT_IMAGE ?= doc/placement.png
-LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl flow/extraction.tcl $(wildcard flow/$(BLOCK).tcl)
+LAYOUT_COMMON   := flow/settings.tcl flow/design.tcl flow/extraction.tcl $(wildcard flow/$(BLOCK).tcl flow/$(LEVEL).tcl)
 
 LAYOUT_ENV       = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS=$(LAYOUT_DIR)
 
@@ -36,7 +36,7 @@ floorplan: $(LAYOUT_DIR)/scan.odb
 
 place: $(LAYOUT_DIR)/detail_place.odb check-floorplan
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl flow/pins.tcl $(wildcard flow/pins/$(BLOCK).txt) $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl flow/pins.tcl $(wildcard flow/pins/$(LEVEL).txt) $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call layout_stage,flow/floorplan.tcl,floorplan)
 	grep -E '^(Floorplan|Channels|Cells|Macro) ' $(LAYOUT_DIR)/floorplan.log
 

@@ -6,6 +6,7 @@
 # Design and inputs
 # ==================================================================
 set design            [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : {newent_flc}}]
+set level             [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set threads           8
 
 set kit               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -191,6 +192,12 @@ set clock_fanout      8
 # Macro clock pins earlier than the registers by this much, in ns, get
 # one more buffer
 set macro_window      0.06
+# Masters clocked early on purpose, the offset in ns before the register
+# mean that the tree aims at for them, and the window that the clock
+# check and the post-route ECO hold them to
+set early_macros      {}
+set macro_early       0.0
+set macro_early_window {0.0 0.0}
 # Quadrant levelling: share of sinks at each end of a quadrant left out
 # of its window, cells of a delay chain, the delay in ns that a link
 # may pass the wanted one by, and links a chain at most
@@ -280,8 +287,12 @@ set eco_cap_margin    0
 # ==================================================================
 # Block
 # ==================================================================
-# Another block's settings, where they differ from these
-set block_settings [file join [file dirname [info script]] $design.tcl]
-if {[file exists $block_settings]} {
-  source $block_settings
+# Another block's settings, where they differ from these, then those of
+# a second implementation of it
+set names [expr {$level eq $design ? [list $design] : [list $design $level]}]
+foreach name $names {
+  set block_settings [file join [file dirname [info script]] $name.tcl]
+  if {[file exists $block_settings]} {
+    source $block_settings
+  }
 }

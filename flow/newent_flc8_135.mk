@@ -1,0 +1,15 @@
+# ------------------------------------------------------------------
+# newent_flc8_135.mk    Make settings of the 135 MHz speed grade
+# ------------------------------------------------------------------
+
+include flow/newent_flc8.mk
+
+BLOCK           := newent_flc8
+BLOCK_DIR       := build/newent_flc8_135
+DESIGN_JSON     := designs/newent_flc8_135.json
+LAYOUT_IMAGE    := doc/newent_flc8_135_layout.png
+PLACEMENT_IMAGE := doc/newent_flc8_135_placement.png
+
+# Read by every constraint file through the environment
+CLK_PERIOD_NS   := 7.407
+export CLK_PERIOD_NS

@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------
+# newent_flc8_135.tcl    Layout settings of the 135 MHz speed grade
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+# The outline follows the grade's own netlist at the starting
+# utilization and aspect ratio, not the 120 MHz block's rows.
+unset core_rows
+
+# ==================================================================
+# Clock
+# ==================================================================
+# Clock to DOUT of the 512-word macros takes nearly the whole 7.407 ns
+# cycle, so the seven of them are clocked 0.20 to 0.30 ns before the
+# register mean; their inputs leave registers with little logic and can
+# give that up. The tree aims at 0.22 ns, since a buffer in front moves
+# a pin by up to 0.08 ns and routing moved them by a few hundredths.
+set early_macros {
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set macro_early        0.22
+set macro_early_window {0.20 0.30}

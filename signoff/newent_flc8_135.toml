@@ -1,0 +1,148 @@
+# ------------------------------------------------------------------
+# newent_flc8_135.toml   Sign-off of newent_flc8 at 135 MHz
+# ------------------------------------------------------------------
+
+include = "signoff/newent_flc8_135.limits.toml"
+design  = "designs/newent_flc8_135.json"
+patience = 4
+
+[files]
+synth = "build/newent_flc8_135/synth/newent_flc8.v"
+def   = "build/newent_flc8_135/layout/final.def"
+gds   = "build/newent_flc8_135/layout/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "7.407" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+vars = { CLK_PERIOD_NS = "7.407" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "7.407" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_NS = "7.407" }
+
+# ------------------------------------------------------------------
+# Port budgets of the project
+# ------------------------------------------------------------------
+# In the functional modes the scan ports carry nothing, since scan_en
+# and scan_mode hold them off; they are timed like the stream ports so
+# that the first and last flop of each chain keep a check.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.35]
+
+# ------------------------------------------------------------------
+# Scan, added by the layout
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift", "capture"]
+from   = ["rst_n"]
+reason = "in the test modes both resets come from rst_n directly, past the synchronizers, and the tester holds rst_n steady around each capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.done", "u_bist.running", "u_bist.waiting", "u_tap.bist_request"]
+reason = "BIST request and status levels, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_reset_sync.meta_q", "u_reset_sync.release_q"]
+reason = "core reset, asserted at once and released through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.release_q"]
+reason = "the synchronized core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.fails"]
+to     = ["u_tap.fails_q"]
+reason = "the fail bits are steady while done is high, and the TAP loads them only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset, asynchronous in assertion and release as IEEE 1149.1 allows; TMS is held high at release, so the controller stays in Test-Logic-Reset, and its reset synchronizer into clk releases the BIST done"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent on the low phase of the clock they follow"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+# ------------------------------------------------------------------
+# Power at peak draw
+# ------------------------------------------------------------------
+# BIST on all 15 macros at once is the peak of the eight-lane block
+# (runs 15 and 17). The grade takes it from the main bench at its own
+# clock, since the BIST power bench runs at 120 MHz.
+[power]
+workload = "test=bist +period_ns=7.407"
+from_ns  = "bist_start_ns"
+to_ns    = "bist_end_ns"
+
+# ------------------------------------------------------------------
+# Faults planted for the project's own checks
+# ------------------------------------------------------------------
+[[fault]]
+name    = "egress_tvalid_no_reset"
+patch   = "tests/faults/egress_tvalid_no_reset.patch"
+command = "make reset-check"
+says    = "RESET CHECK FAIL"
+
+# ------------------------------------------------------------------
+# Goals of the project
+# ------------------------------------------------------------------
+# The sustained group rate also holds while sweeps close many flashes
+[[goal]]
+figure = "bench_storm_cycles_per_group"
+max    = 70.0

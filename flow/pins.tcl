@@ -12,10 +12,10 @@ set middle     [expr {$core_bottom + $core_height / 2.0}]
 # Released pins
 # ==================================================================
 # A block that replaces a released one keeps its pins exactly: each
-# signal pin of flow/pins/BLOCK.txt gets its shape there, and the
+# signal pin of flow/pins/LEVEL.txt gets its shape there, and the
 # placer's choice below is left out. Placed again from the regions,
 # revision B's pins moved by up to 40 um from release 1.3's.
-set pin_table [file join [file dirname [info script]] pins $design.txt]
+set pin_table [file join [file dirname [info script]] pins $level.txt]
 if {[file exists $pin_table]} {
   set dbu    [$block getDbUnitsPerMicron]
   set placed 0

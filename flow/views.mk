@@ -135,8 +135,10 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DI
 # ==================================================================
 # Drop-in against an earlier release
 # ==================================================================
-# OLD_LEF names the abstract of the release to replace, for example one
-# built by make views in a clone of its commit.
+# OLD_LEF names the abstract of the release to replace, by default the
+# level's abstract of release 1.4 among the fixtures, where it has one.
+OLD_LEF           ?= $(wildcard tests/fixtures/release-1.4/$(LEVEL).lef)
+
 .PHONY: lef-dropin
 
 lef-dropin: $(VIEW_LEF)

@@ -6,7 +6,7 @@
 # rectangle in um), which flow/pins.tcl places exactly, so that a
 # rebuilt block keeps the pins of the release that it replaces. Supply
 # taps are left out, since the grid places them.
-#   python3 scripts/pin_table.py OLD.lef -o flow/pins/BLOCK.txt
+#   python3 scripts/pin_table.py OLD.lef --release "release 1.4 (run 17)" -o flow/pins/LEVEL.txt
 
 import argparse
 import re
@@ -48,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description="Signal pin shapes of a LEF abstract")
     parser.add_argument("lef")
     parser.add_argument("-o", "--out", required=True)
+    parser.add_argument("--release", required=True, help="the release whose abstract this is, for the header")
     args = parser.parse_args()
     pins = read_pins(args.lef)
     if not pins:
@@ -55,7 +56,7 @@ def main():
     macro = re.search(r"^MACRO (\S+)", open(args.lef).read(), re.M)
     with open(args.out, "w") as handle:
         handle.write("# Signal pins of %s, written by scripts/pin_table.py from the\n" % (macro.group(1) if macro else "?"))
-        handle.write("# abstract of release 1.3 (run 16); not edited by hand.\n")
+        handle.write("# abstract of %s; not edited by hand.\n" % args.release)
         handle.write("# pin layer x0 y0 x1 y1 (um)\n")
         for pin in sorted(pins):
             handle.write("%s %s %s %s %s %s\n" % pin)

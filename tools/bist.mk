@@ -25,7 +25,7 @@ bist-map: $(BIST_MAP_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/sram_models.s
 	mkdir -p $(BIST_MAP_DIR)
 	printf '%s\n' $(BIST_MAP_CELLS) $(TB_DIR)/sram_models.sv $(BIST_MAP_NETLIST) $(TB_DIR)/newent_flc_tb.sv > $(BIST_MAP_DIR)/files.f
 	$(PINNED) poppy sim $(SIM_DEFINES) -f $(BIST_MAP_DIR)/files.f --top newent_flc_tb -nospecify --threads $(TOOL_THREADS) \
-	    +test=bist_sweep '+bist_sweep=$(BIST_MAP_MACROS)' \
+	    +test=bist_sweep '+bist_sweep=$(BIST_MAP_MACROS)' $(if $(CLK_PERIOD_NS),+period_ns=$(CLK_PERIOD_NS)) \
 	    > $(BIST_MAP_DIR)/sim.log 2>&1; status=$$?; \
 	    grep -E 'corrupted|bist sweep|CHECK FAILED|^BENCH' $(BIST_MAP_DIR)/sim.log; \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BIST_MAP_DIR)/sim.log)" != "BENCH PASS" ]; then \

@@ -31,12 +31,19 @@ GROUPS_POWER_DIR      = $(IR_PEAK_DIR)/groups
 # leaves alone hold a level through the window as on silicon.
 POWER_SIM             = $(POWER_PINNED) poppy sim -nospecify -initreg random:$(POWER_SEED) --threads $(POWER_THREADS)
 
+# A level with its own clock (CLK_PERIOD_NS) runs every window at it,
+# and takes BIST from the main bench's idle run, because the BIST power
+# bench runs clk at 8.333 ns only.
+POWER_PERIOD          = $(if $(CLK_PERIOD_NS),+period_ns=$(CLK_PERIOD_NS))
+IR_PEAK_BIST_BENCH   ?= $(if $(CLK_PERIOD_NS),main,power)
+
 .PHONY: ir-peak ir-peak-bist ir-peak-workload ir-peak-groups
 
 # ==================================================================
 # BIST on all macros
 # ==================================================================
 # The window runs from u_bist.running to u_bist.done.
+ifeq ($(IR_PEAK_BIST_BENCH),power)
 ir-peak-bist: $(IR_PEAK_NETLIST) $(TB_DIR)/bist_power_tb.sv $(TB_DIR)/sram_models.sv
 	rm -rf $(BIST_POWER_DIR)
 	mkdir -p $(BIST_POWER_DIR)
@@ -50,6 +57,25 @@ ir-peak-bist: $(IR_PEAK_NETLIST) $(TB_DIR)/bist_power_tb.sv $(TB_DIR)/sram_model
 	    --activity $(BIST_POWER_DIR)/activity.saif --activity-scope bist_power_tb.dut --activity-from $$start \
 	    > $(BIST_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+else
+# The main bench's idle BIST run at the level's clock, its window
+# between the edges of s_axis_tready, as the bench prints it.
+ir-peak-bist: $(IR_PEAK_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/sram_models.sv verif/bist_window_tb.sv
+	rm -rf $(BIST_POWER_DIR)
+	mkdir -p $(BIST_POWER_DIR)
+	printf '%s\n' $(POWER_CELLS) $(TB_DIR)/sram_models.sv $(IR_PEAK_NETLIST) $(TB_DIR)/newent_flc_tb.sv verif/bist_window_tb.sv \
+	    > $(BIST_POWER_DIR)/files.f
+	$(POWER_SIM) $(SIM_DEFINES) -f $(BIST_POWER_DIR)/files.f --top bist_window_tb +test=bist $(POWER_PERIOD) \
+	    > $(BIST_POWER_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E '^(bist window|FIGURE bist|BENCH)' $(BIST_POWER_DIR)/check.log; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+	start=$$(sed -n 's/^bist window: \([0-9]*\) ps to .*/\1/p' $(BIST_POWER_DIR)/check.log); \
+	    if [ -z "$$start" ]; then echo "ir-peak: no window in the BIST check run"; exit 1; fi; \
+	    $(POWER_SIM) $(SIM_DEFINES) -f $(BIST_POWER_DIR)/files.f --top bist_window_tb +test=bist $(POWER_PERIOD) +stop_at_window_end \
+	    --activity $(BIST_POWER_DIR)/activity.saif --activity-scope bist_window_tb.bench.dut --activity-from $$start \
+	    > $(BIST_POWER_DIR)/activity.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(BIST_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
+endif
 
 # ==================================================================
 # Sustained workload
@@ -61,7 +87,7 @@ ir-peak-workload: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/ne
 	mkdir -p $(WORKLOAD_POWER_DIR)
 	printf '%s\n' $(POWER_CELLS) $(TB_DIR)/sram_models.sv $(IR_PEAK_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/workload_power_tb.sv \
 	    > $(WORKLOAD_POWER_DIR)/files.f
-	$(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload \
+	$(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload $(POWER_PERIOD) \
 	    > $(WORKLOAD_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(workload window|FIGURE|BENCH)' $(WORKLOAD_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -69,7 +95,7 @@ ir-peak-workload: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/ne
 	    $(WORKLOAD_POWER_DIR)/check.log); \
 	    if [ -z "$$window" ]; then echo "ir-peak: no window in the workload check run"; exit 1; fi; \
 	    set -- $$window; \
-	    $(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_events=$$2 \
+	    $(POWER_SIM) $(SIM_DEFINES) -f $(WORKLOAD_POWER_DIR)/files.f --top workload_power_tb +test=workload $(POWER_PERIOD) +stop_after_events=$$2 \
 	    --activity $(WORKLOAD_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
 	    --activity-from $$1 > $(WORKLOAD_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(WORKLOAD_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -84,7 +110,7 @@ ir-peak-groups: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/newe
 	mkdir -p $(GROUPS_POWER_DIR)
 	printf '%s\n' $(POWER_CELLS) $(TB_DIR)/sram_models.sv $(IR_PEAK_NETLIST) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/workload_power_tb.sv \
 	    > $(GROUPS_POWER_DIR)/files.f
-	$(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload \
+	$(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload $(POWER_PERIOD) \
 	    > $(GROUPS_POWER_DIR)/check.log 2>&1; status=$$?; \
 	    grep -E '^(groups window|FIGURE|BENCH)' $(GROUPS_POWER_DIR)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(GROUPS_POWER_DIR)/check.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -92,7 +118,7 @@ ir-peak-groups: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/newe
 	    $(GROUPS_POWER_DIR)/check.log); \
 	    if [ -z "$$window" ]; then echo "ir-peak: no window in the groups check run"; exit 1; fi; \
 	    set -- $$window; \
-	    $(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload +stop_after_groups=$$2 \
+	    $(POWER_SIM) $(SIM_DEFINES) -f $(GROUPS_POWER_DIR)/files.f --top workload_power_tb +test=workload $(POWER_PERIOD) +stop_after_groups=$$2 \
 	    --activity $(GROUPS_POWER_DIR)/activity.saif --activity-scope workload_power_tb.bench.dut \
 	    --activity-from $$1 > $(GROUPS_POWER_DIR)/activity.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(GROUPS_POWER_DIR)/activity.log; echo "ir-peak: simulator exit $$status"; exit 1; fi
@@ -103,6 +129,6 @@ ir-peak-groups: $(IR_PEAK_NETLIST) $(TB_DIR)/workload_power_tb.sv $(TB_DIR)/newe
 ir-peak: ir-peak-bist ir-peak-workload ir-peak-groups $(IR_PEAK_DEF) scripts/ir_peak.py scripts/ir_peak.tcl
 	rm -f $(IR_PEAK_DIR)/report.txt
 	$(POWER_PINNED) python3 scripts/ir_peak.py --def $(IR_PEAK_DEF) --spef $(IR_PEAK_SPEF) \
-	    --bist $(BIST_POWER_DIR) --bist-sdc $(IR_PEAK_SDC) \
+	    --bist $(BIST_POWER_DIR) --bist-sdc $(IR_PEAK_SDC) --bist-bench $(IR_PEAK_BIST_BENCH) \
 	    --workload $(WORKLOAD_POWER_DIR) --groups $(GROUPS_POWER_DIR) --workload-sdc $(IR_PEAK_WORKLOAD_SDC) \
 	    --taps $(IR_PEAK_TAPS) --threads $(POWER_THREADS) --out $(IR_PEAK_DIR)

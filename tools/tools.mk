@@ -120,7 +120,7 @@ reset-check:
 # Lane bank writes against the decision
 # ==================================================================
 # Every bench run on the RTL, four-state, with a checker bound into
-# each lane. The sign-off bench may not reach inside the design, so
+# each lane, at the level's clock (its runs carry +period_ns). The sign-off bench may not reach inside the design, so
 # the checker stays out of it and runs here.
 LANE_CHECK_DIR  ?= $(SIM_DIR)/lane_check
 
@@ -135,7 +135,7 @@ lane-check:
 	while read -r plusargs; do \
 	    run=$$((run + 1)); \
 	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/lane_write_check.sv \
-	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs +period_ns=8.333 \
+	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs $(if $(CLK_PERIOD_NS),,+period_ns=8.333) \
 	        > $(LANE_CHECK_DIR)/run$$run.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LANE_CHECK_DIR)/run$$run.log)" = "BENCH PASS" ]; then \
 	        echo "pass $$plusargs"; \

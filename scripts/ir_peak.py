@@ -57,6 +57,12 @@ class Run:
 BIST = Run("BIST", "all macros, running to done", "bist_power_tb/dut",
            r"^bist window: (\d+) ps to (\d+) ps, (\d+) clk cycles$",
            "BIST PASS", "BIST STOPPED AT DONE", "BIST failed")
+# At another clock than 120 MHz, the main bench's idle BIST run, whose
+# window the bench prints as FIGURE lines too
+BIST_MAIN = Run("BIST", "bench's idle BIST run, all macros", "bist_window_tb/bench/dut",
+                r"^bist window: (\d+) ps to (\d+) ps, (\d+) clk cycles$",
+                "BENCH PASS", "BIST STOPPED AT WINDOW END", "BENCH FAIL",
+                figures=("bist_start_ns", "bist_end_ns"))
 WORKLOAD = Run("workload", "first to last event before mark", "workload_power_tb/bench/dut",
                r"^workload window: (\d+) ps to (\d+) ps, (\d+) clk cycles, (\d+) event beats$",
                "BENCH PASS", "WORKLOAD STOPPED AT LAST EVENT", "BENCH FAIL",
@@ -106,8 +112,9 @@ def check_windows(run, folder):
             raise CheckError("the bench counted %s for the %s window, which holds %d"
                              % (" and ".join(counted) or "nothing", run.name, window[3]))
 
-        # The bench's own window figures, which the sign-off power run
-        # can take, must bound the same stretch to the picosecond.
+    # The bench's own window figures, which the sign-off power run can
+    # take, must bound the same stretch to the picosecond.
+    if run.figures:
         figures = dict(FIGURE_LINE.findall(text))
         for name, edge in zip(run.figures, window[:2]):
             if name not in figures:
@@ -201,6 +208,8 @@ def main():
     parser.add_argument("--spef", default="", help="parasitics of the layout, used when present")
     parser.add_argument("--bist", required=True, help="folder of the BIST runs")
     parser.add_argument("--bist-sdc", required=True, help="constraints of the BIST mode")
+    parser.add_argument("--bist-bench", choices=("power", "main"), default="power",
+                        help="BIST window from the BIST power bench, or from the main bench's idle run")
     parser.add_argument("--workload", required=True, help="folder of the workload runs over its event window")
     parser.add_argument("--groups", required=True, help="folder of the workload runs over its group window")
     parser.add_argument("--workload-sdc", required=True, help="constraints of the functional mode")
@@ -211,7 +220,7 @@ def main():
     args = parser.parse_args()
 
     limit_mv = 10.0 * LIMIT_PCT * SUPPLY_V
-    runs = ((BIST, args.bist, args.bist_sdc), (WORKLOAD, args.workload, args.workload_sdc),
+    runs = ((BIST if args.bist_bench == "power" else BIST_MAIN, args.bist, args.bist_sdc), (WORKLOAD, args.workload, args.workload_sdc),
             (GROUPS, args.groups, args.workload_sdc))
     processes = []
     try:
@@ -259,13 +268,14 @@ def main():
                                       for rail in RAILS),
         "Limit        %.1f%% of %.2f V, %.2f mV" % (LIMIT_PCT, SUPPLY_V, limit_mv),
         "",
-        "Run        Window                            Cycles    Nets   Power mW   VDD mV   VSS mV",
+        "Run        Window                             Cycles  Clock ns    Nets   Power mW   VDD mV   VSS mV",
     ]
     for run, folder, sdc in runs:
         result = results[run.name]
-        lines.append("%-10s %-32s %7d %7d   %8.2f   %6.2f   %6.2f"
-                     % (run.name, run.title, windows[run.name][2], result["nets"], result["power_mw"],
-                        result["drop_mv"]["VDD"], result["drop_mv"]["VSS"]))
+        start, end, cycles = windows[run.name][:3]
+        lines.append("%-10s %-33s %7d  %8.3f %7d   %8.2f   %6.2f   %6.2f"
+                     % (run.name, run.title, cycles, (end - start) / 1000.0 / cycles, result["nets"],
+                        result["power_mw"], result["drop_mv"]["VDD"], result["drop_mv"]["VSS"]))
     lines += [
         "",
         "Peak         %s, %.2f mW (typical corner), solved with its own activity"

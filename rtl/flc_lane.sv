@@ -124,8 +124,17 @@ module flc_lane
   assign word_row    = read_word[23:12];
   assign word_column = read_word[11:0];
 
-  assign age   = scan_frame - word_first;
-  assign since = scan_frame - word_last;
+  // The scan's frame is registered in the lane for the tests. The
+  // broadcast from the matcher reached the far lanes too late at 135
+  // MHz, and the compare stage first uses it two cycles after it loads.
+  logic [15:0] lane_frame;
+
+  always_ff @(posedge clk) begin
+    lane_frame <= scan_frame;
+  end
+
+  assign age   = lane_frame - word_first;
+  assign since = lane_frame - word_last;
 
   assign in_time   = since <= {8'd0, time_window};
   assign in_row    = ($signed({2'b00, word_row}) >= $signed(row_low)) &

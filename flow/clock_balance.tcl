@@ -316,16 +316,15 @@ foreach inst [$block getInsts] {
     lappend copies([regsub {_copy[0-9]+$} [$inst getName] {}]) $inst
   }
 }
+# Every gate is taken, a single copy and a single load too: run 17's
+# config_q[29] stood across a bank from a gate that these tests had
+# passed over.
 foreach original [array names copies] {
-  if {[llength $copies($original)] < 2} {
-    continue
-  }
   foreach gate $copies($original) {
     foreach net [gated_nets $gate] {
       set driver [driver_of $net]
       foreach load [input_pins $net] {
-        if {[is_buffer [$load getInst]] || [llength [input_pins $net]] < 2
-            || [detour [pin_point $driver] [pin_point $load]] == 0} {
+        if {[is_buffer [$load getInst]] || [detour [pin_point $driver] [pin_point $load]] == 0} {
           continue
         }
         set others {}
@@ -348,6 +347,37 @@ foreach name $emptied {
     take_out_idle $net
   }
 }
+
+# A gate whose last load took a copy of its own is taken out.
+foreach inst [$block getInsts] {
+  if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [input_pins $net]] == 0} {
+    puts "Clock balance: [$inst getName] left without a load taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# Every clock sink and passer left across a macro from its driver
+set across 0
+foreach quadrant $balanced {
+  foreach net [nets_below $quadrant_root($quadrant)] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach load [input_pins $net] {
+      if {[detour [pin_point $driver] [pin_point $load]] > 0} {
+        puts "Clock balance: [pin_name $load] still across a macro from [pin_name $driver]"
+        incr across
+      }
+    }
+  }
+}
+puts "Clock balance: $across clock pins left across a macro from their driver"
 estimate_parasitics -placement
 puts "Clock balance: $moved_loads loads moved off nets across macros, $kept_loads kept,\
   [llength $emptied] nets left without a load, $split_copies gate copies added"
@@ -521,7 +551,8 @@ foreach quadrant $balanced {
 # placement estimate alone and came out of routing early. A macro pin
 # is held within balance_macro_above after the register mean, since
 # one that a branch's delay took to the window's end came out of
-# routing 0.18 ns after it: its late end counts so much later.
+# routing 0.18 ns after it: its late end counts so much later. A macro
+# clocked early on purpose counts as if it stood at its aim.
 proc branch_window {pin} {
   if {[info exists ::branch_memo($pin)]} {
     return $::branch_memo($pin)
@@ -530,8 +561,12 @@ proc branch_window {pin} {
   if {[llength $outputs] == 0} {
     set early $::sink_arrival($pin)
     set late  $early
-    if {[[[$pin getInst] getMaster] isBlock]} {
-      set late [expr {$late + $::macro_headroom}]
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock]} {
+      if {[lsearch -exact $::early_macros [$master getName]] >= 0} {
+        set early [expr {$early + $::macro_early}]
+      }
+      set late [expr {$early + $::macro_headroom}]
     }
   } else {
     set early 1e9

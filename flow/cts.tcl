@@ -634,18 +634,106 @@ foreach inst [array names macro_pins] {
     lassign [pin_point [lindex $iterms 0]] x y
     set side [expr {$y - [$box yMin] < [$box yMax] - $y ? -1 : 1}]
     set spot [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side * 2 * $macro_halo / 3.0}]]
+    set wanted [expr {[lsearch -exact $early_macros [[$inst getMaster] getName]] >= 0 ? $macro_early : 0.0}]
+
+    # An early macro that the tree left too late moves up its tree, one
+    # level at a time, to the net that feeds its buffer.
+    set raised 0
+    while {$raised < $gate_lift_max && $wanted > 0.0
+           && $register_mean - [mean_arrival $iterms] < [lindex $macro_early_window 0]} {
+      set driver [driver_of [[lindex $iterms 0] getNet]]
+      if {$driver eq "NULL" || [lsearch -exact [concat $tree_cells $plain_buffers] \
+            [[[$driver getInst] getMaster] getName]] < 0} {
+        break
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set below  [[lindex $iterms 0] getNet]
+      set loads 0
+      foreach pin [$parent getITerms] {
+        incr loads [$pin isInputSignal]
+      }
+      set others 0
+      foreach pin [$below getITerms] {
+        if {[$pin isInputSignal] && [lsearch -exact $iterms $pin] < 0} {
+          incr others
+        }
+      }
+      set freed [expr {$others == 0 && [llength [$below getBTerms]] == 0}]
+      if {$loads - $freed + [llength $iterms] > $clock_fanout} {
+        break
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+      if {$freed} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $below
+      }
+      estimate_parasitics -placement
+      incr raised
+    }
+
     set added 0
-    while {$added < 4 && $register_mean - [mean_arrival $iterms] >= $macro_window} {
+    while {$added < 4 && $register_mean - [mean_arrival $iterms] - $wanted >= $macro_window} {
       insert_buffer -buffer_cell $balance_cell -load_pins $pins -location $spot \
         -buffer_name clock_balance_buffer -net_name clock_balance
       estimate_parasitics -placement
       incr added
     }
-    puts [format "Clock macro: %s %s, %d buffers, %.3f ns early" [$inst getName] \
-      [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] $added \
+    puts [format "Clock macro: %s %s, up %d levels, %d buffers, %.3f ns early" [$inst getName] \
+      [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] $raised $added \
       [expr {$register_mean - [mean_arrival $iterms]}]]
   }
 }
+# The read registers of an early macro sit behind gates beside the
+# macro, which the tree clocked as early as the macro itself: on the
+# speed grade's first tree the sums' registers came 0.14 ns before its
+# clock pin, and gave its offset back. Each of their gates gets delay in
+# front, to come after the register mean by at most read_gate_late, as
+# the buffers' steps allow.
+set read_gate_late 0.1
+set read_gates {}
+foreach inst [array names macro_pins] {
+  if {[lsearch -exact $early_macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      set clock_pin [[$load getInst] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$clock_pin getNet]]
+      while {$driver ne "NULL" && [lsearch -exact $plain_buffers [[[$driver getInst] getMaster] getName]] >= 0} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+      }
+      if {$driver ne "NULL" && [string match $gate_pattern [[[$driver getInst] getMaster] getName]]
+          && [lsearch -exact $read_gates [$driver getInst]] < 0} {
+        lappend read_gates [$driver getInst]
+      }
+    }
+  }
+}
+set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
+foreach gate $read_gates {
+  set leaves [tree_leaves [[$gate findITerm GCLK] getNet]]
+  set offset [expr {[mean_arrival $leaves] - $register_mean}]
+  if {[llength $leaves] == 0 || $offset > -$balance_tolerance} {
+    continue
+  }
+  lassign [delay_chain [list [$gate findITerm CLK]] [expr {$read_gate_late / 2.0 - $offset}] \
+    [expr {$read_gate_late - $offset}] clock_read] added links
+  puts [format "Clock read gate: %s %+.3f ns from the register mean, %.3f ns added by %d buffers" \
+    [$gate getName] $offset $added [llength $links]]
+}
+
 lift_early_branches
 report_clock_balance
 unset_case_analysis [get_ports scan_mode]

@@ -250,24 +250,69 @@ incr changes $trimmed
 # mean on the extracted wires get a buffer in front, up to three. On a
 # second eight-lane layout (runs 15 and 17) the branches that the tree
 # lifted after balancing the macros left them 0.15 to 0.19 ns early.
+# A macro clocked early on purpose is held inside its window instead:
+# a buffer in front where it comes within macro_trim of the early end,
+# a level up its tree where it comes within macro_trim of the late end.
+set macro_trim    0.02
 set macro_buffers 0
+set macro_raised  0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 foreach round {1 2 3} {
   set register_mean [mean_late $registers]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+  foreach inst $macros {
     array unset clock_group
     foreach iterm [$inst getITerms] {
       if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
         lappend clock_group([[$iterm getNet] getName]) $iterm
       }
     }
+    set early_master [expr {[lsearch -exact $early_macros [[$inst getMaster] getName]] >= 0}]
+    lassign $macro_early_window window_low window_high
     set box [$inst getBBox]
     foreach name [array names clock_group] {
       set iterms $clock_group($name)
       set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
-      if {$register_mean - [mean_late $pins] <= $clock_trim} {
+      set early [expr {$register_mean - [mean_late $pins]}]
+      if {$early_master && $early < $window_low + $macro_trim} {
+        set below  [[lindex $iterms 0] getNet]
+        set driver NULL
+        set others 0
+        foreach pin [$below getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver $pin
+          } elseif {[$pin isInputSignal] && [lsearch -exact $iterms $pin] < 0} {
+            incr others
+          }
+        }
+        if {$driver eq "NULL" || [lsearch -exact $plain_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+          continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set loads 0
+        foreach pin [$parent getITerms] {
+          incr loads [$pin isInputSignal]
+        }
+        set freed [expr {$others == 0}]
+        if {$loads - $freed + [llength $iterms] > $clock_fanout} {
+          continue
+        }
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $parent
+        }
+        if {$freed} {
+          odb::dbInst_destroy [$driver getInst]
+          odb::dbNet_destroy $below
+        }
+        incr macro_raised
+        continue
+      }
+      if {$early_master ? $early <= $window_high - $macro_trim : $early <= $clock_trim} {
         continue
       }
       lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -280,6 +325,8 @@ foreach round {1 2 3} {
     }
   }
 }
+puts "ECO clock: $macro_raised early macro clock pins moved a level up their trees"
+incr changes $macro_raised
 puts "ECO clock: $macro_buffers buffers in front of early macro clock pins"
 incr changes $macro_buffers
 

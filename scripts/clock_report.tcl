@@ -1,9 +1,8 @@
 # ------------------------------------------------------------------
 # clock_report.tcl    Insertion delay and skew of every clock sink
 # ------------------------------------------------------------------
-# Environment: DEF, MODE, CORNER, REPORT; LATENCY_LIMIT, SKEW_LIMIT and
-# MACRO_LIMIT
-# in ns. The latency of a sink is the middle of its early and late
+# Environment: DEF, MODE, CORNER, REPORT; LATENCY_LIMIT, SKEW_LIMIT,
+# MACRO_LIMIT and EARLY_WINDOW in ns. The latency of a sink is the middle of its early and late
 # arrival of the rising edge, as the port budgets take it.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -20,7 +19,10 @@ set corner        $::env(CORNER)
 set report_file   $::env(REPORT)
 set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 3.0}]
 set skew_limit    [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.7}]
-# Each macro clock pin stays this close to the register mean, in ns
+# Each macro clock pin stays this close to the register mean, in ns,
+# but for the masters clocked early on purpose (early_macros of the
+# layout settings): at the slow corner they stand inside their window
+# before the mean, and at the fast one early by no more than its far end.
 set macro_limit   [expr {[info exists ::env(MACRO_LIMIT)] ? $::env(MACRO_LIMIT) : 0.15}]
 set sdc_file      [file join [file dirname [info script]] .. constraints $mode.sdc]
 set_thread_count $threads
@@ -138,8 +140,9 @@ foreach pin $sinks {
     lappend untimed [get_full_name $pin]
     continue
   }
-  set kind [expr {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock] \
-    ? "macro" : "register"}]
+  set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+  set kind [expr {[$master isBlock] ? ([lsearch -exact $early_macros [$master getName]] >= 0 ? "early" : "macro") \
+    : "register"}]
   foreach clock $clocks {
     lappend latency([get_name $clock]) [list [expr {($early + $late) / 2.0}] $kind [get_full_name $pin]]
   }
@@ -167,6 +170,15 @@ set out [open $report_file w]
 puts $out "Clock sinks of $def_file, mode $mode, corner $corner"
 puts $out [format "Limits: insertion %.3f ns, skew %.3f ns, macro pins %.3f ns of the register mean" \
   $latency_limit $skew_limit $macro_limit]
+# EARLY_WINDOW moves the window, for a run that must fail
+if {[info exists ::env(EARLY_WINDOW)]} {
+  set macro_early_window $::env(EARLY_WINDOW)
+}
+lassign $macro_early_window early_low early_high
+if {[llength $early_macros] > 0} {
+  puts $out [format "Early macros (%s): %.3f to %.3f ns before the register mean at the slow corner" \
+    [join $early_macros {, }] $early_low $early_high]
+}
 puts $out ""
 puts $out [format "%-6s %6s %6s %9s %9s %9s %9s %9s %9s %9s" clock sinks macros "min ns" "max ns" "skew ns" \
   "reg mean" "mac mean" "mac min" "mac max"]
@@ -181,8 +193,9 @@ foreach clock [lsort [array names latency]] {
   set counts(register) 0
   set counts(macro) 0
   foreach entry $entries {
-    set sums([lindex $entry 1]) [expr {$sums([lindex $entry 1]) + [lindex $entry 0]}]
-    incr counts([lindex $entry 1])
+    set kind [expr {[lindex $entry 1] eq "register" ? "register" : "macro"}]
+    set sums($kind) [expr {$sums($kind) + [lindex $entry 0]}]
+    incr counts($kind)
   }
   set means {}
   foreach kind {register macro} {
@@ -197,8 +210,8 @@ foreach clock [lsort [array names latency]] {
   if {$counts(register) > 0} {
     set register_mean [expr {$sums(register) / $counts(register)}]
     foreach entry $entries {
-      if {[lindex $entry 1] eq "macro"} {
-        lappend offsets [list [expr {[lindex $entry 0] - $register_mean}] [lindex $entry 2]]
+      if {[lindex $entry 1] ne "register"} {
+        lappend offsets [list [expr {[lindex $entry 0] - $register_mean}] [lindex $entry 2] [lindex $entry 1]]
       }
     }
   }
@@ -223,9 +236,22 @@ foreach clock [lsort [array names latency]] {
     lappend failures [format "%s skew %.3f ns over %.3f" $clock $skew $skew_limit]
   }
   foreach offset $offsets {
-    if {abs([lindex $offset 0]) > $macro_limit} {
+    lassign $offset value name kind
+    if {$kind eq "macro" && abs($value) > $macro_limit} {
       lappend failures [format "%s macro pin %s %+.3f ns from the register mean, over %.3f" $clock \
-        [lindex $offset 1] [lindex $offset 0] $macro_limit]
+        $name $value $macro_limit]
+    } elseif {$kind eq "early" && $corner eq "slow" && ($value > -$early_low || $value < -$early_high)} {
+      lappend failures [format "%s early macro pin %s %+.3f ns from the register mean, outside -%.3f to -%.3f" \
+        $clock $name $value $early_high $early_low]
+    } elseif {$kind eq "early" && $corner ne "slow" && ($value > $macro_limit || $value < -$early_high)} {
+      lappend failures [format "%s early macro pin %s %+.3f ns from the register mean, outside -%.3f to +%.3f" \
+        $clock $name $value $early_high $macro_limit]
+    }
+  }
+  # Each pin clocked early, with its offset
+  foreach offset $offsets {
+    if {[lindex $offset 2] eq "early"} {
+      puts $out [format "       early macro %+7.3f %s" [lindex $offset 0] [lindex $offset 1]]
     }
   }
 }

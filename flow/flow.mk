@@ -47,9 +47,10 @@ $(LAYOUT_DIR)/scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/pdn.odb
 	$(call layout_stage,flow/scan_swap.tcl,scan)
 	grep '^Scan:' $(LAYOUT_DIR)/scan.log
 
-$(LAYOUT_DIR)/detail_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/fanout_plan.tcl flow/gate_split.tcl $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/detail_place.odb: flow/place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/fanout_plan.tcl flow/gate_split.tcl \
+                                 $(LAYOUT_DIR)/scan.odb
 	$(call layout_stage,flow/place.tcl,detail_place)
-	grep -E '^(Scan:|worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
+	grep -E '^(Scan:|Read registers:|worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
 
 # ==================================================================
 # Checks and picture

@@ -38,7 +38,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # The macros bring their supplies up on Metal4, so Metal5 straps
 # cross them and meet the TopMetal1 straps above.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_pin_halo $macro_halo $macro_pin_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

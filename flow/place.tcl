@@ -22,6 +22,14 @@ save_stage global_place
 remove_buffers
 
 # ==================================================================
+# Read registers at their macro pins
+# ==================================================================
+# Before repair, which buffered the DOUT nets of flops that the placer
+# had left far off
+source [file join [file dirname [info script]] read_registers.tcl]
+place_read_registers
+
+# ==================================================================
 # Scan chains
 # ==================================================================
 source [file join [file dirname [info script]] scan_stitch.tcl]

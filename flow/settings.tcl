@@ -51,8 +51,10 @@ set core_rows         391
 set core_margin       10.0
 set site              CoreSite
 
-# Macros keep this much room free of cells on every side
+# Macros keep this much room free of cells on every side, but this
+# much on the edge that holds their pins
 set macro_halo        10.0
+set macro_pin_halo    $macro_halo
 # Space between macros that meet at an edge without pins
 set macro_spacing     15.0
 # Cells per channel area, halos excluded

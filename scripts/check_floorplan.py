@@ -29,11 +29,13 @@ class ParseError(Exception):
 # ==================================================================
 # Flow settings
 # ==================================================================
-def read_settings(path):
-    text = open(path).read()
+def read_settings_text(text):
     values = {}
-    pattern = re.compile(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", re.M | re.S)
-    for name, value in pattern.findall(text):
+    pattern = re.compile(r"^(set|unset)\s+(\w+)(?:[ \t]+(\{.*?\}|\S+))?", re.M | re.S)
+    for command, name, value in pattern.findall(text):
+        if command == "unset":
+            values.pop(name, None)
+            continue
         if value.startswith("{"):
             value = value[1:-1].split()
         else:
@@ -263,6 +265,7 @@ def run_checks(placed_path, start_path, values):
     aspect = setting(values, "aspect", float)
     utilization = setting(values, "utilization", float)
     halo = setting(values, "macro_halo", float)
+    pin_halo = setting(values, "macro_pin_halo", float)
     lanes = setting(values, "lanes", int)
     pairs = setting(values, "scan_pairs", list)
     plain_flops = set(pairs[0::2])
@@ -330,8 +333,8 @@ def run_checks(placed_path, start_path, values):
         len(clashes), " ".join("%s/%s" % pair for pair in clashes[:2])))
 
     # Halos: a blockage for each macro, and no cell in any halo
-    halo_boxes = {name: (max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
-                         min(box[2] + halo, core[2]), min(box[3] + halo, core[3]))
+    halo_boxes = {name: (max(box[0] - halo, core[0]), max(box[1] - pin_halo, core[1]),
+                         min(box[2] + halo, core[2]), min(box[3] + pin_halo, core[3]))
                   for name, box in macro_boxes.items()}
     covered = {name for name, box in halo_boxes.items()
                if any(inside(box, blockage) for _, blockage in placed["blockages"])}
@@ -345,8 +348,8 @@ def run_checks(placed_path, start_path, values):
                 intruders.append("%s in %s" % (name, macro))
                 break
     report("halo", len(covered) == len(halo_boxes) and not intruders,
-           "%.1f um; %d of %d halos blocked, %d cells inside %s" % (
-               halo, len(covered), len(halo_boxes), len(intruders), " ".join(intruders[:2])))
+           "%.1f um, %.1f um on the pin edges; %d of %d halos blocked, %d cells inside %s" % (
+               halo, pin_halo, len(covered), len(halo_boxes), len(intruders), " ".join(intruders[:2])))
 
     unplaced = [name for name, (_, status, location, _) in placed["components"].items() if location is None]
     report("placed", not unplaced, "%d unplaced cells %s" % (len(unplaced), " ".join(unplaced[:3])))
@@ -427,12 +430,17 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--block", default=os.environ.get("BLOCK", "newent_flc"),
                         help="block whose own settings, if any, follow the common ones")
+    parser.add_argument("--level", default=os.environ.get("LEVEL", ""),
+                        help="level whose own settings, if any, follow the block's")
     args = parser.parse_args()
     try:
-        values = read_settings(args.settings)
-        block_settings = os.path.join(os.path.dirname(args.settings), args.block + ".tcl")
-        if os.path.exists(block_settings):
-            values.update(read_settings(block_settings))
+        text = open(args.settings).read()
+        names = [args.block] + ([args.level] if args.level and args.level != args.block else [])
+        for name in names:
+            path = os.path.join(os.path.dirname(args.settings), name + ".tcl")
+            if os.path.exists(path):
+                text += "\n" + open(path).read()
+        values = read_settings_text(text)
         passed = run_checks(args.placed, args.start, values)
     except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
         print("FAIL parse            %s" % error)

@@ -13,3 +13,7 @@ PLACEMENT_IMAGE := doc/newent_flc8_135_placement.png
 # Read by every constraint file through the environment
 CLK_PERIOD_NS   := 7.407
 export CLK_PERIOD_NS
+
+# Checks of the grade's early macros and read registers, which make
+# signoff runs beside the common ones
+LEVEL_CHECKS    := check-clock-faults macro-paths macro-paths-faults

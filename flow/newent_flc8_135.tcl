@@ -24,3 +24,12 @@ set early_macros {
 }
 set macro_early        0.22
 set macro_early_window {0.20 0.30}
+
+# ==================================================================
+# Read registers
+# ==================================================================
+# Each DOUT bit drives one flop within 20 um of its pin. Behind a 10 um
+# halo the second row of flops stood 21 to 34 um from the pins (six
+# lanes, first placement with read registers held), so the pin edges keep
+# 6 um.
+set macro_pin_halo    6.0

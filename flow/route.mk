@@ -123,6 +123,39 @@ check-timing: $(LAYOUT_DIR)/final_timing.rpt
 	grep -q '^PASS final timing' $<
 
 # ==================================================================
+# Early macros and read paths
+# ==================================================================
+# The clock check again with the early window moved 0.15 ns further
+# out, which the final layout must fail; the read-path check with a
+# reach of 1 um, likewise.
+.PHONY: check-clock-faults macro-paths macro-paths-faults
+
+MACRO_PATH_MODES ?= func bist
+MACRO_PATH_DIR    = $(LAYOUT_DIR)/macro_paths
+
+check-clock-faults: scripts/clock_report.tcl $(CLOCK_DEF)
+	mkdir -p $(LAYOUT_DIR)/clock_faults
+	! DEF=$(CLOCK_DEF) MODE=func CORNER=slow REPORT=$(LAYOUT_DIR)/clock_faults/window.rpt EARLY_WINDOW="0.35 0.45" \
+	    $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_faults/window.log 2>&1
+	grep -m 3 'FAIL clock func slow: clk early macro pin' $(LAYOUT_DIR)/clock_faults/window.rpt
+
+macro-paths: scripts/macro_paths.tcl $(LAYOUT_DIR)/final.def
+	mkdir -p $(MACRO_PATH_DIR)
+	for mode in $(MACRO_PATH_MODES); do \
+	    DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/eco_rcx_slow.spef MODE=$$mode REPORT=$(MACRO_PATH_DIR)/$$mode.rpt \
+	        $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/macro_paths.tcl > $(MACRO_PATH_DIR)/$$mode.log 2>&1 \
+	        || { tail -n 5 $(MACRO_PATH_DIR)/$$mode.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL)' $(MACRO_PATH_DIR)/$$mode.rpt; \
+	done
+
+macro-paths-faults: scripts/macro_paths.tcl $(LAYOUT_DIR)/final.def
+	mkdir -p $(MACRO_PATH_DIR)/faults
+	! DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/eco_rcx_slow.spef MODE=func DOUT_REACH=1 \
+	    REPORT=$(MACRO_PATH_DIR)/faults/reach.rpt \
+	    $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/macro_paths.tcl > $(MACRO_PATH_DIR)/faults/reach.log 2>&1
+	grep -m 3 'FAIL macro paths func: .* over 1.0' $(MACRO_PATH_DIR)/faults/reach.rpt
+
+# ==================================================================
 # Current density of the supply grid
 # ==================================================================
 # The currents of the IR check's grid solutions at 1.25 times each

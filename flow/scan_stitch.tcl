@@ -872,11 +872,15 @@ proc split_group {ids} {
 }
 
 set parts {}
+set core_parts {}
 foreach group $groups {
   if {![info exists members($group)]} {
     continue
   }
   foreach part [split_group $members($group)] {
+    if {[string match ${core_port}_* $group]} {
+      lappend core_parts [llength $parts]
+    }
     lappend parts $part
   }
 }
@@ -949,14 +953,17 @@ for {set i 0} {$i < $part_count} {incr i} {
   }
 }
 
-# Any part may start the path, since every chain takes its direction
-# from its own ports. Starting at the part nearest the ports cost one
-# branch crossing of over 200 um across the sums macro. Beyond eight
-# parts the order is built nearest first from that part.
+# Any part of the core clock may start the path, since every chain
+# takes its direction from its own ports. Starting at the part nearest
+# the ports cost one branch crossing of over 200 um across the sums
+# macro. Beyond eight parts the order is built nearest first from that
+# part. A path that began on the TAP's flops put scan_in[0] on the
+# crossing bound from clk to tck, one clk period after its 3.75 ns
+# budget, which the speed grade missed by 0.05 ns.
 set best_cost -1
 set best_sequence {}
 if {$part_count <= 8} {
-  for {set i 0} {$i < $part_count} {incr i} {
+  foreach i $core_parts {
     set others {}
     for {set j 0} {$j < $part_count} {incr j} {
       if {$j != $i} {
@@ -968,9 +975,9 @@ if {$part_count <= 8} {
 } else {
   set x(origin) $middle_x
   set y(origin) [$core yMin]
-  set first_part 0
+  set first_part [lindex $core_parts 0]
   set first_distance -1
-  for {set i 0} {$i < $part_count} {incr i} {
+  foreach i $core_parts {
     lassign [closest_pair origin $sampled($i)] d
     if {$first_distance < 0 || $d < $first_distance} {
       set first_part $i
@@ -995,6 +1002,19 @@ if {$part_count <= 8} {
     lappend best_sequence $next
     set others [lsearch -all -inline -not -exact $others $next]
   }
+}
+
+# Nor may a part of another clock end it, for the same reason at the
+# scan output: such parts at the end move in front of the last part of
+# the core clock.
+while {[lsearch -exact $core_parts [lindex $best_sequence end]] < 0} {
+  set tail [lindex $best_sequence end]
+  set rest [lrange $best_sequence 0 end-1]
+  set at [llength $rest]
+  while {$at > 0 && [lsearch -exact $core_parts [lindex $rest [expr {$at - 1}]]] < 0} {
+    incr at -1
+  }
+  set best_sequence [linsert $rest [expr {$at - 1}] $tail]
 }
 
 # The first walk starts at the flop of its part furthest from where it

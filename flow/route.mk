@@ -75,7 +75,7 @@ $(LAYOUT_DIR)/eco_rcx.spef: flow/rcx.tcl flow/extraction.tcl flow/settings.tcl $
 
 # The flow's own timing of the result, every mode at both corners, in a
 # session of its own
-$(LAYOUT_DIR)/final_timing.rpt: flow/final_timing.tcl flow/settings.tcl $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco_rcx.spef
+$(LAYOUT_DIR)/final_timing.rpt: flow/final_timing.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco_rcx.spef
 	$(LAYOUT_ENV) $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) flow/final_timing.tcl \
 	    > $(LAYOUT_DIR)/final_timing.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/final_timing.log; rm -f $@; exit 1; }
 

@@ -674,8 +674,17 @@ foreach inst [array names macro_pins] {
       incr raised
     }
 
+    # An early macro's buffers are chosen by their step, since one buf_4
+    # in front took a label macro from 0.29 to 0.13 ns early, out of its
+    # window.
     set added 0
-    while {$added < 4 && $register_mean - [mean_arrival $iterms] - $wanted >= $macro_window} {
+    set early [expr {$register_mean - [mean_arrival $iterms]}]
+    if {$wanted > 0.0 && $early > $wanted + $balance_tolerance} {
+      lassign [delay_chain $iterms [expr {$early - $wanted}] \
+        [expr {$early - [lindex $macro_early_window 0] - $balance_tolerance}] clock_macro] delay links
+      set added [llength $links]
+    }
+    while {$wanted == 0.0 && $added < 4 && $register_mean - [mean_arrival $iterms] >= $macro_window} {
       insert_buffer -buffer_cell $balance_cell -load_pins $pins -location $spot \
         -buffer_name clock_balance_buffer -net_name clock_balance
       estimate_parasitics -placement

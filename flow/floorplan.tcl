@@ -308,15 +308,16 @@ for {set pair 0} {$pair < $lanes / 2} {incr pair} {
 # ==================================================================
 # Halos and rows
 # ==================================================================
-# Rows stop macro_pin_halo short of a macro's pin edge; its other edges
-# keep macro_halo by the blockage. A narrower halo on every edge let the
-# placer fill the 24 um between two banks' backs, which overflowed by
-# 198 tracks at global route.
+# Rows stop macro_pin_halo short of an early macro's pin edge, where its
+# read flops stand; every other edge keeps macro_halo by the blockage. A
+# narrower halo on every edge let the placer fill the 24 um between two
+# banks' backs, which overflowed by 198 tracks at global route.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_pin_halo
 foreach {inst x y orient} $places {
   set box [$inst getBBox]
-  set south_halo [expr {$orient eq "R0" ? $macro_pin_halo : $macro_halo}]
-  set north_halo [expr {$orient eq "R0" ? $macro_halo : $macro_pin_halo}]
+  set pin_halo [expr {[lsearch -exact $early_macros [[$inst getMaster] getName]] >= 0 ? $macro_pin_halo : $macro_halo}]
+  set south_halo [expr {$orient eq "R0" ? $pin_halo : $macro_halo}]
+  set north_halo [expr {$orient eq "R0" ? $macro_halo : $pin_halo}]
   create_blockage -inst [$inst getName] -region [list \
     [expr {max([ord::dbu_to_microns [$box xMin]] - $macro_halo, $core_left)}] \
     [expr {max([ord::dbu_to_microns [$box yMin]] - $south_halo, $core_bottom)}] \

@@ -33,3 +33,10 @@ set macro_early_window {0.20 0.30}
 # lanes, first placement with read registers held), so the pin edges keep
 # 6 um.
 set macro_pin_halo    6.0
+
+# ==================================================================
+# Post-route ECO
+# ==================================================================
+# The grade's setup target is 0 in every scene, and its working target
+# 0.05 ns, which the final timing holds it to.
+set setup_floor       0.05

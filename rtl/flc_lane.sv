@@ -110,7 +110,6 @@ module flc_lane
   logic [11:0] word_row;
   logic [11:0] word_column;
   logic [15:0] age;
-  logic [15:0] since;
   logic        in_time;
   logic        in_row;
   logic        in_column;
@@ -124,25 +123,45 @@ module flc_lane
   assign word_row    = read_word[23:12];
   assign word_column = read_word[11:0];
 
-  // The scan's frame is registered in the lane for the tests. The
-  // broadcast from the matcher reached the far lanes too late at 135
-  // MHz, and the compare stage first uses it two cycles after it loads.
+  // The scan's frame and the time bounds of its tests are registered in
+  // the lane. The broadcast from the matcher reached the far lanes too
+  // late at 135 MHz, and the compare stage first uses them two cycles
+  // after the frame loads; the configuration changes only between scans.
+  // A test of the form frame - word <= limit, modulo 2^16, is the word
+  // lying in the interval from frame - limit up to frame, which may wrap
+  // through 0: two comparisons side by side in place of a subtraction
+  // and a comparison in series.
   logic [15:0] lane_frame;
+  logic [15:0] time_low;
+  logic [15:0] timeout_low;
+  logic [15:0] duration_low;
+  logic        time_wraps;
+  logic        timeout_wraps;
+  logic        duration_wraps;
+  logic        duration_zero;
 
   always_ff @(posedge clk) begin
-    lane_frame <= scan_frame;
+    lane_frame                     <= scan_frame;
+    {time_wraps, time_low}         <= {1'b0, scan_frame} - {9'd0, time_window};
+    {timeout_wraps, timeout_low}   <= {1'b0, scan_frame} - {9'd0, timeout};
+    {duration_wraps, duration_low} <= {1'b0, scan_frame} - {1'b0, max_duration - 16'd1};
+    duration_zero                  <= max_duration == 16'd0;
   end
 
-  assign age   = lane_frame - word_first;
-  assign since = lane_frame - word_last;
+  function automatic logic in_window(input logic [15:0] word, input logic [15:0] low, input logic wraps,
+                                     input logic [15:0] high);
+    return wraps ? (word >= low) | (word <= high) : (word >= low) & (word <= high);
+  endfunction
 
-  assign in_time   = since <= {8'd0, time_window};
+  assign age   = lane_frame - word_first;
+
+  assign in_time   = in_window(word_last, time_low, time_wraps, lane_frame);
   assign in_row    = ($signed({2'b00, word_row}) >= $signed(row_low)) &
                      ($signed({2'b00, word_row}) <= $signed(row_high));
   assign in_column = ($signed({2'b00, word_column}) >= $signed(column_low)) &
                      ($signed({2'b00, word_column}) <= $signed(column_high));
-  assign timed_out = since > {8'd0, timeout};
-  assign too_long  = age >= max_duration;
+  assign timed_out = ~in_window(word_last, timeout_low, timeout_wraps, lane_frame);
+  assign too_long  = duration_zero | ~in_window(word_first, duration_low, duration_wraps, lane_frame);
 
   assign expired   = valid_d & (scan_close_all | (scan_sweep & (timed_out | too_long)));
   assign candidate = valid_d & scan_group & ~expired & in_time & in_row & in_column;

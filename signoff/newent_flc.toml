@@ -130,6 +130,19 @@ from_ns  = "bist_start_ns"
 to_ns    = "bist_end_ns"
 
 # ------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------
+# The testbench's powerup test plays the case named powerup from the
+# folder that +case_dir names; this one holds flashes across the wrap of
+# the frame count, which no locked case reaches, written by
+# verif/gen_frame_wrap.py from the reference model.
+[[extra_bench]]
+top       = "newent_flc_tb"
+files     = ["tb/newent_flc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=powerup +case_dir=tests/cases/frame_wrap"]
+
+# ------------------------------------------------------------------
 # Faults planted for the project's own checks
 # ------------------------------------------------------------------
 [[fault]]

@@ -621,6 +621,37 @@ while {$again} {
 puts "Clock tree: $emptied buffers left without a load taken out"
 estimate_parasitics -placement
 
+# The tree net of the macro's quadrant whose driver, with the wire to
+# the pins, brings them nearest an arrival; it has room for them, lies
+# within balance_reach and needs no way round a macro.
+proc macro_net {iterms arrival} {
+  set load     [lindex $iterms 0]
+  set quadrant [quadrant_of [$load getInst]]
+  if {[lsearch -exact $::balanced $quadrant] < 0} {
+    return {}
+  }
+  set best {}
+  foreach net [tree_walk $::quadrant_root($quadrant)] {
+    if {$net ne [$load getNet] && [llength [input_pins $net]] + [llength $iterms] > $::clock_fanout} {
+      continue
+    }
+    set source [driver_of $net]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set reach [distance [pin_point $source] [pin_point $load]]
+    if {$reach > $::balance_reach || [detour [pin_point $source] [pin_point $load]] > 0} {
+      continue
+    }
+    set miss [expr {abs([pin_arrival $source] + $::balance_wire_delay * $reach - $arrival)}]
+    if {$best eq {} || $miss < $best_miss} {
+      set best      $net
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
 set balance_cell [lindex $tree_cells 1]
 foreach inst [array names macro_pins] {
   array unset group
@@ -636,42 +667,24 @@ foreach inst [array names macro_pins] {
     set spot [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side * 2 * $macro_halo / 3.0}]]
     set wanted [expr {[lsearch -exact $early_macros [[$inst getMaster] getName]] >= 0 ? $macro_early : 0.0}]
 
-    # An early macro that the tree left too late moves up its tree, one
-    # level at a time, to the net that feeds its buffer.
+    # An early macro moves to the tree net of its quadrant that brings
+    # its pins nearest the aim, where that is not its own. A move a level
+    # up overshot: label macros left the tree at 0.31 ns early, where
+    # the window ends at 0.30.
     set raised 0
-    while {$raised < $gate_lift_max && $wanted > 0.0
-           && $register_mean - [mean_arrival $iterms] < [lindex $macro_early_window 0]} {
-      set driver [driver_of [[lindex $iterms 0] getNet]]
-      if {$driver eq "NULL" || [lsearch -exact [concat $tree_cells $plain_buffers] \
-            [[[$driver getInst] getMaster] getName]] < 0} {
-        break
-      }
-      set parent [[[$driver getInst] findITerm A] getNet]
-      set below  [[lindex $iterms 0] getNet]
-      set loads 0
-      foreach pin [$parent getITerms] {
-        incr loads [$pin isInputSignal]
-      }
-      set others 0
-      foreach pin [$below getITerms] {
-        if {[$pin isInputSignal] && [lsearch -exact $iterms $pin] < 0} {
-          incr others
+    set early [expr {$register_mean - [mean_arrival $iterms]}]
+    if {$wanted > 0.0 && abs($early - $wanted) > $balance_tolerance} {
+      set below [[lindex $iterms 0] getNet]
+      set net   [macro_net $iterms [expr {$register_mean - $wanted}]]
+      if {$net ne {} && $net ne $below} {
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
         }
+        take_out_idle $below
+        estimate_parasitics -placement
+        set raised 1
       }
-      set freed [expr {$others == 0 && [llength [$below getBTerms]] == 0}]
-      if {$loads - $freed + [llength $iterms] > $clock_fanout} {
-        break
-      }
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $parent
-      }
-      if {$freed} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $below
-      }
-      estimate_parasitics -placement
-      incr raised
     }
 
     # An early macro's buffers are chosen by their step, since one buf_4
@@ -690,7 +703,7 @@ foreach inst [array names macro_pins] {
       estimate_parasitics -placement
       incr added
     }
-    puts [format "Clock macro: %s %s, up %d levels, %d buffers, %.3f ns early" [$inst getName] \
+    puts [format "Clock macro: %s %s, moved %d, %d buffers, %.3f ns early" [$inst getName] \
       [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] $raised $added \
       [expr {$register_mean - [mean_arrival $iterms]}]]
   }

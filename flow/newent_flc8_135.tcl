@@ -15,14 +15,16 @@ unset core_rows
 # Clock to DOUT of the 512-word macros takes nearly the whole 7.407 ns
 # cycle, so the seven of them are clocked 0.20 to 0.30 ns before the
 # register mean; their inputs leave registers with little logic and can
-# give that up. The tree aims at 0.22 ns, since a buffer in front moves
-# a pin by up to 0.08 ns and routing moved them by a few hundredths.
+# give that up. The tree aims 0.07 ns short of the window's middle, since
+# routing brought the macros 0.01 to 0.13 ns earlier against the
+# registers (0.07 on average, trial K), and the ECO stage then steers
+# each by its driver's size.
 set early_macros {
   RM_IHPSG13_1P_512x16_c2_bm_bist
   RM_IHPSG13_2P_512x16_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
 }
-set macro_early        0.22
+set macro_early        0.18
 set macro_early_window {0.20 0.30}
 
 # ==================================================================

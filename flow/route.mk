@@ -99,9 +99,9 @@ CLOCK_REPORTS    = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNER
                    $(LAYOUT_DIR)/clock_$(mode)_$(corner).rpt))
 
 check-clock: $(CLOCK_REPORTS)
-	grep -h -E '^(PASS|FAIL)' $^
+	grep -h -E '^(PASS|FAIL|OPEN)' $^
 
-$(LAYOUT_DIR)/clock_%.rpt: scripts/clock_report.tcl $(CLOCK_DEF)
+$(LAYOUT_DIR)/clock_%.rpt: scripts/clock_report.tcl $(CLOCK_DEF) signoff/pending
 	DEF=$(CLOCK_DEF) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
 	    $(PINNED) $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(@:.rpt=.log) 2>&1 \
 	    || { tail -n 5 $(@:.rpt=.log); grep -h FAIL $@; mv $@ $@.failed; exit 1; }

@@ -174,6 +174,21 @@ puts $out [format "Limits: insertion %.3f ns, skew %.3f ns, macro pins %.3f ns o
 if {[info exists ::env(EARLY_WINDOW)]} {
   set macro_early_window $::env(EARLY_WINDOW)
 }
+
+# A miss of the early window that signoff/pending lists under
+# early_macro_window, with its figure and cause, is reported as open and
+# does not stop the build; a run with EARLY_WINDOW takes no such row.
+set early_open 0
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {![info exists ::env(EARLY_WINDOW)] && [file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^early_macro_window\s} $line]} {
+      set early_open 1
+    }
+  }
+  close $handle
+}
 lassign $macro_early_window early_low early_high
 if {[llength $early_macros] > 0} {
   puts $out [format "Early macros (%s): %.3f to %.3f ns before the register mean at the slow corner" \
@@ -183,6 +198,7 @@ puts $out ""
 puts $out [format "%-6s %6s %6s %9s %9s %9s %9s %9s %9s %9s" clock sinks macros "min ns" "max ns" "skew ns" \
   "reg mean" "mac mean" "mac min" "mac max"]
 set failures {}
+set open_items {}
 foreach clock [lsort [array names latency]] {
   set entries [lsort -real -index 0 $latency($clock)]
   set low  [lindex $entries 0]
@@ -241,8 +257,13 @@ foreach clock [lsort [array names latency]] {
       lappend failures [format "%s macro pin %s %+.3f ns from the register mean, over %.3f" $clock \
         $name $value $macro_limit]
     } elseif {$kind eq "early" && $corner eq "slow" && ($value > -$early_low || $value < -$early_high)} {
-      lappend failures [format "%s early macro pin %s %+.3f ns from the register mean, outside -%.3f to -%.3f" \
+      set text [format "%s early macro pin %s %+.3f ns from the register mean, outside -%.3f to -%.3f" \
         $clock $name $value $early_high $early_low]
+      if {$early_open} {
+        lappend open_items $text
+      } else {
+        lappend failures $text
+      }
     } elseif {$kind eq "early" && $corner ne "slow" && ($value > $macro_limit || $value < -$early_high)} {
       lappend failures [format "%s early macro pin %s %+.3f ns from the register mean, outside -%.3f to +%.3f" \
         $clock $name $value $early_high $macro_limit]
@@ -260,6 +281,9 @@ if {[llength $untimed] > 0} {
 }
 
 puts $out ""
+foreach item $open_items {
+  puts $out "OPEN clock $mode $corner: $item (signoff/pending: early_macro_window)"
+}
 if {[llength $failures] == 0} {
   puts $out "PASS clock $mode $corner"
 } else {

@@ -74,7 +74,8 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 # ==================================================================
 .PHONY: ci
 
-# The three levels run side by side, each on a third of the cores. The
+# The three levels run side by side, each on a third of the cores and
+# each in order within itself. The
 # six-lane block and the speed grade are placed; the eight-lane block at
 # 120 MHz has the speed grade's RTL and is judged early on its netlist.
 # The speed grade's mutants and coverage are those of the same RTL as
@@ -87,13 +88,13 @@ ci:
 	$(MAKE) -j3 --output-sync=recurse ci-newent_flc ci-newent_flc8 ci-newent_flc8_135
 
 ci-newent_flc:
-	$(MAKE) ci-placed BLOCK=newent_flc LEVEL=newent_flc TOOL_CPUS=$(word 1,$(CI_CPUS)) POWER_CPUS=$(word 1,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
+	$(MAKE) -j1 ci-placed BLOCK=newent_flc LEVEL=newent_flc TOOL_CPUS=$(word 1,$(CI_CPUS)) POWER_CPUS=$(word 1,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
 
 ci-newent_flc8:
-	$(MAKE) ci-netlist BLOCK=newent_flc8 LEVEL=newent_flc8 TOOL_CPUS=$(word 2,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
+	$(MAKE) -j1 ci-netlist BLOCK=newent_flc8 LEVEL=newent_flc8 TOOL_CPUS=$(word 2,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
 
 ci-newent_flc8_135:
-	$(MAKE) ci-grade LEVEL=newent_flc8_135 TOOL_CPUS=$(word 3,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES) \
+	$(MAKE) -j1 ci-grade LEVEL=newent_flc8_135 TOOL_CPUS=$(word 3,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES) \
 	    BENCH_CHECKS=lock,design,bench
 
 .PHONY: ci-newent_flc ci-newent_flc8 ci-newent_flc8_135 ci-placed ci-netlist ci-grade

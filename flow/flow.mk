@@ -52,6 +52,10 @@ $(LAYOUT_DIR)/detail_place.odb: flow/place.tcl flow/read_registers.tcl flow/scan
 	$(call layout_stage,flow/place.tcl,detail_place)
 	grep -E '^(Scan:|Read registers:|worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
 
+# The stage writes its DEF beside the database
+$(LAYOUT_DIR)/detail_place.def: $(LAYOUT_DIR)/detail_place.odb
+	test -f $@
+
 # ==================================================================
 # Checks and picture
 # ==================================================================

@@ -126,7 +126,7 @@ model = ["tb/sram_models.sv"]
 # (runs 15 and 17). The grade takes it from the main bench at its own
 # clock, since the BIST power bench runs at 120 MHz.
 [power]
-workload = "test=bist +period_ns=7.407"
+workload = "test=bist,period_ns=7.407"
 from_ns  = "bist_start_ns"
 to_ns    = "bist_end_ns"
 

@@ -221,3 +221,32 @@ F6   The mask can use up the loop's setup margin               Moderate Release 
                                                                         first (1.69 ns at least); the mask is an AND term on their    and sign-off slack of both ECO configurations (run
                                                                         early side; no cell of the start is resized or moved          16)
 ==== ========================================================= ======== ============================================================= =====================================================
+
+The plan of the speed grade newent_flc8_135, the eight-lane block at
+135 MHz, was reviewed before its RTL and layout changes, and found S1
+to S6. Each case is covered by run 18.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+S1   The DOUT budget leaves out the read register's setup and  Serious  The read enable gates the read register's clock, so A_DOUT    The clock check's early window in every mode and
+     the read-enable mux: a 512x64 DOUT ends near -0.13 ns              drives D directly; each read flop is placed in front of its   corner, the read-path check (each DOUT to one flop
+     with the macro at the register mean                                pin; the seven 512-word macros are clocked 0.20 to 0.30 ns    within 20 um) and the DOUT table of every 512-word
+                                                                        before the register mean, and their read registers' gates     macro with its slack (run 18); sign-off slack
+                                                                        are delayed to the mean
+S2   The example bank arrangement is run 15's trial T1, which  Serious  The example is dropped; pair channels keep the heights that   Global-route trial table and each lane's distance
+     overflowed                                                         routed (315 to 417 um), and a global-route trial keeps the    to the select with its slack (run 18)
+                                                                        fourth pair apart 260 um west of the column
+S3   Shared RTL changes can overfill the held 120 MHz          Serious  The read-enable muxes go, and each lane registers only its    Synthesis area against run 17 and the floorplan check
+     outlines                                                           frame and three interval bounds (68 flops); cells rise by     of both 120 MHz blocks in make signoff (run 18)
+                                                                        10,300 and 12,600 um2 at six and eight lanes, and the blocks
+                                                                        start at 52.13% and 52.38%
+S4   The BIST power window runs at 8.333 ns                    Moderate The grade's BIST window comes from the main bench's idle      The grade's IR and current-density checks, with the
+                                                                        BIST run at +period_ns=7.407, and its workload and group      clock period of each window in the IR report (run 18)
+                                                                        windows run at the same clock
+S5   The early-macro tolerance can break the skew target       Minor    A one-sided window, 0.20 to 0.30 ns before the mean, judged   The clock check, skew over every sink with the macros
+                                                                        by the clock check at the slow corner                         in, every mode and corner (run 18)
+S6   The list of long paths is incomplete                      Minor    The trial placement at 7.407 ns lists every endpoint within   Path-family tables of the trial before and after the
+                                                                        0.5 ns by family; each family that failed, at placement or    RTL changes (run 18)
+                                                                        after routing, is fixed at its cause
+==== ========================================================= ======== ============================================================= =====================================================

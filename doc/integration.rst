@@ -369,6 +369,11 @@ open or limit their use, each with its reason.
 * The SPEFs of the kit's three corner files carry about 2.5 times the
   capacitance that the block was closed and signed off with; the block
   was not closed against them.
+* In the speed grade (section 13), two of the seven 512-word macros
+  stand just outside their clock window of 0.20 to 0.30 ns before the
+  register mean (the parent table 0.318 ns, the low sums 0.190 ns);
+  their paths keep positive slack in sign-off, and the window stays
+  open (README, section 4).
 
 10 Eight-lane block newent_flc8
 ===============================
@@ -634,3 +639,90 @@ TopMetal1 VSS   15 mA/um     12.31% groups (1887, 1479)         14.81% groups (2
 ========= ===== ============ ================================== ==================================
 
 The outcome of the check in run 17 is a pass on both blocks, with every layer within 72% of its limit; the nearest is the eight-lane Metal5 VSS strap at (2002, 1559) um, 71.1% in the group window, and the SRAMs' Metal4 pins reach 45%.
+
+13 Release 1.5: speed grade newent_flc8_135
+============================================
+
+``newent_flc8_135`` is a second implementation of the cell
+``newent_flc8``, built for ``clk`` at 135 MHz (7.407 ns) in the
+functional and BIST modes. Its top module and cell name are
+``newent_flc8``, and its function, ports, pin edges and order, modes,
+resets, TAP, BIST sequence, scan interface, timing budgets and IDCODE
+(0x20F1C001) are those of the eight-lane block (section 10). The chip
+takes one implementation or the other, never both, since the two
+share the cell name. Scan shift and capture stay at 25 MHz and ``tck``
+at 20 MHz. Its hand-off views are written to
+``build/newent_flc8_135/views`` by ``make views LEVEL=newent_flc8_135``
+and carry the names of section 10.
+
+Release 1.5 also changes the RTL of all three implementations. The
+read register of every SRAM runs on a clock gate enabled by the read,
+and each lane registers the scan's frame and the bounds of its time
+tests. The function is unchanged, and both 120 MHz blocks are rebuilt
+and signed off with release 1.4's targets from the same commit. Their
+signal pins are held at release 1.4's abstracts, so each LEF is a
+drop-in for release 1.4's (``make lef-dropin`` passes on both).
+
+What differs for the chip between the two implementations of
+``newent_flc8`` is listed below.
+
+==================================== ======================= =======================
+Quantity                             newent_flc8             newent_flc8_135
+==================================== ======================= =======================
+clk period, func and bist            8.333 ns                7.407 ns
+Outline                              2387.04 x 1591.38 um    2404.32 x 1602.72 um
+clk pin, from the south-west corner  30.2 um                 30.2 um
+s_axis pins, along the west edge     as release 1.4          681.7 to 921.1 um
+m_axis pins, along the east edge     as release 1.4          466.6 to 522.1 um
+VDD taps, x on both edges            417.1, 1197.1, 1977.1   417.1, 1197.1, 1977.1
+VSS taps, x on both edges            387.1, 1167.1, 2007.1   387.1, 1227.1, 2007.1
+Flops                                10,471                  10,471
+==================================== ======================= =======================
+
+The pins of the grade stand on the same edges and in the same order as
+those of the eight-lane block, at the places that the pin placer gave
+them on the grade's outline, so the chip routes to them from the
+grade's LEF.
+
+The insertion delay of ``clk`` in the grade is listed below, from the
+project's clock check on its final layout of run 18 over all 10,434
+sinks (10,507 in shift and capture), macro clock pins included; the
+seven 512-word macros are clocked early on purpose (datasheet, section
+11.1), so the skew includes their offset.
+
+=========== ======== ============ ============ ============ ==========
+Mode        Corner   Earliest     Latest       Mean         Skew
+=========== ======== ============ ============ ============ ==========
+all four    slow     2.240 ns     2.823 ns     2.557 ns     0.584 ns
+all four    fast     0.919 ns     1.147 ns     1.056 ns     0.229 ns
+=========== ======== ============ ============ ============ ==========
+
+The grade draws more than the 120 MHz block, since its clock is 12.5%
+faster. The power below comes from the project's IR check on its final
+netlist of run 18 at the typical corner, each window run at 7.407 ns
+(BIST from the main testbench's idle BIST run), and each current is the
+power divided by 1.20 V.
+
+=============================== ========== ==========
+Activity                        Power      Current
+=============================== ========== ==========
+Workload, event window          80.50 mW   67.1 mA
+Workload, group window          92.60 mW   77.2 mA
+BIST (peak)                     97.48 mW   81.2 mA
+1.25 x the peak                 121.85 mW  101.5 mA
+=============================== ========== ==========
+
+The block's own drops, solved with each rail fed at its six taps, are
+listed below.
+
+=================================== =================== ===================
+Quantity                            VDD                 VSS
+=================================== =================== ===================
+Block drop at the peak              8.07 mV             7.65 mV
+Block drop at 1.25 x the peak       10.09 mV (0.841%)   9.56 mV (0.797%)
+Left to the chip at 1.25 x the peak 13.91 mV (1.159%)   14.44 mV (1.203%)
+=================================== =================== ===================
+
+The grid's current density at 1.25 times each window's draw reaches
+81.8% of the DC limit at most, on a Metal5 VDD strap by the north-east
+tap (1982, 1564 um) in the group window.

@@ -905,3 +905,168 @@ Corner      Insertion (ns)     Skew (ns)    Mean (ns)
 Slow        2.134 to 2.497     0.363        2.336
 Fast        0.881 to 1.066     0.184        0.986
 =========== ================== ============ ==========
+
+11 Speed grade newent_flc8_135
+==============================
+
+``newent_flc8_135`` is a second implementation of the cell
+``newent_flc8`` for imagers with a higher event rate. It runs ``clk`` at
+135 MHz (7.407 ns) in the functional and BIST modes, with the function,
+ports, pin edges and order, modes and IDCODE of the eight-lane block
+(section 10). Scan shift and capture stay at 25 MHz and ``tck`` at 20
+MHz. The rates in cycles do not change (at most 2 cycles per event and
+70 per group), so the grade carries 12.5% more events per second. The
+chip takes either implementation of the cell, not both.
+
+11.1 Clock and read budget
+--------------------------
+
+The constraints of every mode are those of section 8 with the period of
+``clk`` read from ``CLK_PERIOD_NS``, which the grade's make settings
+export as 7.407 ns; the crossing bounds between ``clk`` and ``tck``
+follow the same period. The uncertainty stays 0.25 ns for setup and
+0.05 ns for hold, with 5% derates on cells and nets.
+
+The read of a 512-word macro decides the grade's clock. Its clock to
+DOUT at the slow corner is 6.25 to 6.64 ns over the Liberty tables' slew
+and load, and 6.56 to 6.97 ns with the late derate. The read register is
+a scan flop with a setup of 0.22 to 0.34 ns. The budget of the worst
+table entry is derived below with the macro clocked at the register
+mean and with it clocked 0.20 ns early, the read register being at the
+mean in both.
+
+================================== =========== =============
+Term                               At the mean 0.20 ns early
+================================== =========== =============
+Period                             7.407 ns    7.407 ns
+Early offset of the macro clock    0           +0.200 ns
+Uncertainty                        -0.250 ns   -0.250 ns
+Read register setup, worst         -0.340 ns   -0.340 ns
+Derate on the unshared branches    -0.040 ns   -0.040 ns
+Clock to DOUT, derated, worst      -6.970 ns   -6.970 ns
+Slack                              -0.193 ns   +0.007 ns
+================================== =========== =============
+
+Two changes close it. The read enable no longer loads the register
+through a multiplexer: it gates the register's clock (an
+``sg13g2_slgcp_1`` with ``scan_en`` as test enable), so ``A_DOUT``
+drives ``D`` directly and the 0.19 ns of the multiplexer is gone. The
+seven 512-word macros (four label buffers, the parent table and the two
+sums) are clocked 0.20 to 0.30 ns before the register mean at the slow
+corner in every mode, and their read registers' gates are delayed to
+the mean. The late end of the window follows from skew: at a latest
+register about 0.21 ns after the mean, a macro 0.30 ns early gives about
+0.51 ns over all sinks, within the 0.60 ns aimed at. The macros' own
+inputs (MEN and WEN need up to 0.85 ns of setup) lose the offset, which
+their paths afford, since they leave registers with little logic. Each
+DOUT bit of these macros drives one flop, placed in the first rows in
+front of its pin behind a halo of 6 um on the pin edge, within 20 um of
+the pin. The 64x64 banks (clock to DOUT 5.15 to 5.40 ns) keep their
+clock pins within 0.15 ns of the register mean, and their read flops
+stay where the placer puts them.
+
+11.2 The loop from a lane's last read to the write
+--------------------------------------------------
+
+The loop keeps its six stages, and the two changes move logic within
+them, as listed below. A scan starts in the cycle of the previous
+write, so 64 reads and the six stages give the 70 cycles per group.
+
+===== ===================== =========================================== ===========================================
+Stage Register              At 120 MHz (release 1.4)                    At 135 MHz (this grade, shared by all)
+===== ===================== =========================================== ===========================================
+1     Read issue            ``read_en``, ``read_slot`` to the banks     Unchanged
+2     Read register         Bank DOUT loaded through the read enable    Bank DOUT straight into D; the read enable
+                            multiplexer                                 gates the register's clock
+3     Compare stage         Window tests against ``scan_frame`` from    Window tests against ``lane_frame``, a
+                            the matcher                                 copy of ``scan_frame`` in each lane, loaded
+                                                                        the cycle after it
+4     Lane reduction        ``match_*``, ``free_*``                     Unchanged
+5     Select                ``write_join``, ``write_open``              Unchanged
+6     Write enable          Bank write of the chosen record             Unchanged
+===== ===================== =========================================== ===========================================
+
+The copy of the frame is in place before the first word of a scan
+reaches the compare stage, two cycles after the frame loads, and the
+record write still takes ``scan_frame``, which holds until the cycle
+after the write. Every change is made in the shared sources, so both
+120 MHz blocks carry them too.
+
+11.3 Floorplan
+--------------
+
+The grade's outline follows from its own netlist at 7.407 ns by the
+floorplan script of section 9.1, as derived below, and the die of
+3,853,452 um2 lies within the backstop of 4,200,000 um2 of its limits.
+
+================================== ===================
+Quantity                           Value
+================================== ===================
+Cells of the netlist               820,541 um2
+Cells with scan flops              972,781 um2
+Macros (15)                        973,837 um2
+Core at 52%                        3,743,496 um2
+Core, on the row and site grid     2384.16 x 1580.04 um
+Die                                2404.32 x 1602.72 um
+Starting utilization               51.67%
+================================== ===================
+
+The regions are those of section 10.2, and the table below gives the
+grade's macro places and channels. A global-route trial compared the
+pair of lanes 6 and 7 apart 260 um west of the column, as at 120 MHz,
+with the pair 80 um nearer the column and the select: the street of
+180 um then overflowed by 1,786 tracks, so the grade keeps 260 um
+(runs/18).
+
+=================== =============================== ===========================================
+Region              Macros (place, um)              Channel
+=================== =============================== ===========================================
+North-west          Labels a (R0, y 1400.0), b      211.2 um, labeller
+                    (MX, y 997.5); parent (R0, x
+                    513.7, y 1371.6)
+Centre-west         Sums low (MX, 460.3, 253.2) and 279.2 um, accumulator
+                    high (R0, 460.3, 723.7)
+North centre        Banks of lanes 6 (MX) and 7     207.2 um, lanes 6 and 7
+                    (R0) at x 560.3, y 930.0 and
+                    1201.6
+East                Banks of lanes 0 to 5 at x      326.4, 417.3 and 315.2 um, two lanes each
+                    1604.8 in three facing pairs
+=================== =============================== ===========================================
+
+Every lane's result registers (``match_*``, ``free_*``) lie within 220
+um of the select's registers (``write_join``, ``write_open``), centre to
+centre, and within 491 um at their farthest (scripts/lane_distance.py on
+the final layout).
+
+.. figure:: newent_flc8_135_placement.png
+   :width: 100%
+
+   Placement of the final layout of ``newent_flc8_135`` in run 18,
+   coloured as in section 9.2.
+
+11.4 Clock tree
+---------------
+
+The tree is built by the code of section 9.4, with the schedule of the
+early macros of section 11.1 on top. The tree moves each early macro to
+the tree net of its quadrant that brings it nearest 0.18 ns before the
+register mean, since routing moved the macros 0.01 to 0.15 ns earlier
+against the registers on the grade's trials, and delays the gates of
+their read registers to the mean. After routing, the ECO stage steers
+each early macro toward 0.25 ns by one step of its driver's size a
+round. The table below gives insertion delay and skew over every sink,
+macro clock pins included, on the final layout of run 18; the four
+modes give the same figures.
+
+=========== ================== ============ ==========
+Corner      Insertion (ns)     Skew (ns)    Mean (ns)
+=========== ================== ============ ==========
+Slow        2.240 to 2.823     0.584        2.557
+Fast        0.919 to 1.147     0.229        1.056
+=========== ================== ============ ==========
+
+Five of the seven early macros stand 0.270 to 0.295 ns before the
+register mean at the slow corner; the parent table stands 0.318 ns and
+the low sums 0.190 ns before it, outside the window by 0.018 and 0.010
+ns, which stays open (README). The banks stand 0.084 ns before to 0.016
+ns after the mean.

@@ -56,6 +56,16 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 17/8 5ef8bb0       global rt  +0.06      0           +0.12      10         n/r          n/r
 17/8 5ef8bb0       ECO        +0.289     0           +0.103     n/r        0            n/r
 17/8 5ef8bb0       sign-off   +0.290     0           +0.103     n/r        0            1,134,646
+18/G trial D       global rt  -0.98      -3.76       +0.12      24         n/r          n/r
+18/G trial D (B)   global rt  -1.42      -9.30       +0.12      1,786      n/r          n/r
+18/G trial I       ECO        -0.051     n/r         +0.100     n/r        0            n/r
+18/G trial L       ECO        +0.089     n/r         +0.097     n/r        0            n/r
+18   29bdf20       global rt  +0.26      0           +0.12      2          n/r          n/r
+18   29bdf20       sign-off   +0.364     0           +0.100     n/r        0            995,540
+18/8 29bdf20       global rt  +0.49      0           +0.12      6          n/r          n/r
+18/8 29bdf20       sign-off   +0.440     0           +0.084     n/r        0            1,141,905
+18/G 29bdf20       global rt  -0.18      n/r         +0.12      0          n/r          n/r
+18/G 29bdf20       sign-off   +0.089     0           +0.097     n/r        0            1,139,802
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -74,3 +84,10 @@ the ECO's layout, and its sign-off rows the clean runs of the ECO
 configurations. Run 17 is revision B, both blocks built again from the
 merged sources; its rows are the clean runs of release 1.4, and the
 trials that led to them are listed in runs/17.
+Rows marked 18/G are those of the speed grade newent_flc8_135: its
+two candidate floorplans at global route (the pair apart 260 um and
+180 um west of the column, trial D and its copy, both before the fixes
+of runs/18 section 5), the ECO stage of trials I and L, and its clean
+run. Trial rows name the trial of runs/18, which ran on the working
+tree of its day, not on a commit. Run 18's other rows are the clean
+runs of release 1.5.

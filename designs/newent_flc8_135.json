@@ -22,6 +22,7 @@
     "rtl/flc_matcher.sv",
     "rtl/flc_egress.sv",
     "rtl/flc_bist.sv",
+    "rtl/flc_revision.sv",
     "rtl/flc_tap.sv",
     "rtl/newent_flc.sv"
   ],

@@ -224,6 +224,13 @@ module flc_tap #(
   // ----------------------------------------------------------------
   // Data registers
   // ----------------------------------------------------------------
+  // The version field of IDCODE comes from the revision cells.
+  logic [3:0] version;
+
+  flc_revision u_revision (
+    .version (version)
+  );
+
   // One shift register serves every data register. Its length is set
   // by the instruction, and tdi enters at the top bit of that length.
   logic [DR_BITS-1:0]    dr_d;
@@ -234,7 +241,7 @@ module flc_tap #(
     capture = '0;
     dr_top  = '0;
     if (select_idcode) begin
-      capture = DR_BITS'(IDCODE_VALUE);
+      capture = DR_BITS'({version, IDCODE_VALUE[27:0]});
       dr_top  = INDEX_BITS'(31);
     end else if (select_control) begin
       capture = DR_BITS'(bist_request | start_q);

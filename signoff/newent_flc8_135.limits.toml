@@ -62,8 +62,8 @@ max = 2.0
 figure = "bench_cycles_per_group"
 max = 70.0
 
-# Backstop until the speed grade's outline is frozen: 52% starting
-# utilization at 1.5:1 from its own synthesis
+# Released outline: 52% starting utilization at 1.5:1, eight lanes at
+# 135 MHz
 [[goal]]
 figure = "die_area_um2"
-max = 4200000.0
+max = 3855000.0

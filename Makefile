@@ -66,7 +66,7 @@ SIGNOFF_ARGS   ?=
 
 signoff: synth finish check-timing check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
          ir-peak current-density current-density-faults bist-map lane-check cell-classes idle-cells \
-         $(if $(OLD_LEF),lef-dropin) $(LEVEL_CHECKS)
+         lef-dropin $(LEVEL_CHECKS)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================

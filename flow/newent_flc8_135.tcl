@@ -5,9 +5,9 @@
 # ==================================================================
 # Floorplan
 # ==================================================================
-# The outline follows the grade's own netlist at the starting
-# utilization and aspect ratio, not the 120 MHz block's rows.
-unset core_rows
+# Release 1.5's outline is held by its row count, and its pins by the
+# table of its abstract.
+set core_rows         418
 
 # ==================================================================
 # Clock

@@ -78,25 +78,68 @@ comma           := ,
 space           := $(subst ,, )
 EQUIV_LIBERTY    = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
 
-.PHONY: equiv
-
-equiv: $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+# Reference, netlist copy and job, given the netlist and the folder
+define equiv_inputs
+	rm -rf $(2)
+	mkdir -p $(2)/in
 	$(PINNED) gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D,$(RTL_DEFINES)) -G LANES=$(LANES) --later-errors \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
-	    -o $(EQUIV_DIR)/in/ref.v $(RTL_COPY) > $(EQUIV_DIR)/ref.log 2>&1 \
-	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net_ports.v \
+	    --remove-port scan_out --findings $(2)/in/ref.findings \
+	    -o $(2)/in/ref.v $(RTL_COPY) > $(2)/ref.log 2>&1 \
+	    || { tail -n 30 $(2)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_ports.py $(1) $(2)/net_ports.v \
 	    --top $(BLOCK) --port scan_out
-	python3 tools/eqcheck/merge_gate_copies.py $(EQUIV_DIR)/net_ports.v $(EQUIV_DIR)/in/net.v
-	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	python3 tools/eqcheck/merge_gate_copies.py $(2)/net_ports.v $(2)/in/net.v
+	cp -r $(EQUIV_HINTS) $(2)/in/hints
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/hints'|" \
 	    -e "s|@TOP@|$(BLOCK)|" -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
-	    tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/job.yaml
-	cd $$(readlink -f $(EQUIV_DIR)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
+	    tools/eqcheck/job.yaml.in > $(2)/job.yaml
+endef
+
+# Only exit 0 with every compare point proved passes.
+define equiv_proof
+	$(call equiv_inputs,$(1),$(2))
+	cd $$(readlink -f $(2)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -n 15 run.log; \
 	    if [ $$status -ne 0 ]; then echo "equiv: eqcheck exit $$status, not proved"; exit 1; fi
+	python3 tools/eqcheck/proof_summary.py $(2)/report.json
+endef
+
+.PHONY: equiv equiv-final equiv-final-faults
+
+equiv: $(EQUIV_NETLIST)
+	$(call equiv_proof,$(EQUIV_NETLIST),$(EQUIV_DIR))
+
+# The final netlist, with clock trees, hold and repair buffers, lockup
+# latches, rewired chains, tie and spare cells. Spare cells need no
+# handling, since their outputs are unloaded and change no compare point.
+LAYOUT_DIR            ?= $(BLOCK_DIR)/layout
+EQUIV_FINAL_NETLIST   ?= $(LAYOUT_DIR)/final.v
+EQUIV_FINAL_DIR        = $(SYNTH_DIR)/equiv_final
+
+equiv-final: $(EQUIV_FINAL_NETLIST)
+	$(call equiv_proof,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR))
+
+# One gate in the cone of an accumulator bit of each kind is given
+# another function in a copy of the final netlist, and each proof must
+# end in a difference. No answer or a refused input fails the rule.
+EQUIV_FAULT_REGISTERS ?= u_former.u_accum.p1_row_low_q[8] u_former.u_accum.p1_col_low_q[8]
+EQUIV_FAULT_DIR        = $(SYNTH_DIR)/equiv_final_faults
+fault_name             = $(subst [,_,$(subst ],,$(notdir $(subst .,/,$(1)))))
+
+# One planted fault, given the register and the folder
+define equiv_fault
+	python3 tools/eqcheck/plant_fault.py $(EQUIV_FINAL_NETLIST) $(2).v --register '$(1)'
+	$(call equiv_inputs,$(2).v,$(2))
+	cd $$(readlink -f $(2)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
+	    echo "equiv: eqcheck exit $$? on the planted fault"; tail -n 1 run.log
+	python3 tools/eqcheck/proof_summary.py --expect-difference $(2)/report.json
+
+endef
+
+equiv-final-faults: $(EQUIV_FINAL_NETLIST)
+	rm -rf $(EQUIV_FAULT_DIR)
+	mkdir -p $(EQUIV_FAULT_DIR)
+	$(foreach register,$(EQUIV_FAULT_REGISTERS),$(call equiv_fault,$(register),$(EQUIV_FAULT_DIR)/$(call fault_name,$(register))))
 
 # ==================================================================
 # Four-state reset check

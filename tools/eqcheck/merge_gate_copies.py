@@ -8,9 +8,10 @@ back into the gate it was copied from.
 The layout gives a clock gate one copy for each group of its flops, as
 NAME_copyN. eqcheck finds no partner for such copies, so before it runs
 each copy is checked to take its clock, enable and test enable from the
-same nets as its gate, through buffers alone, and its flops are then
-moved onto the gate's output. A copy whose inputs differ stops the
-script, so nothing is folded that is not the same gate.
+same nets as its gate, through buffers and inverters of the same
+parity, and its flops are then moved onto the gate's output. A copy
+whose inputs differ stops the script, so nothing is folded that is not
+the same gate.
 """
 
 import argparse
@@ -22,6 +23,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 COPY = re.compile(r"^(.*)_copy\d+$")
 GATE = re.compile(r"^sg13g2_s?lgcp")
 PASS = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERT = re.compile(r"^sg13g2_inv_")
 
 
 def main():
@@ -47,14 +49,26 @@ def main():
             if pin in pins:
                 drivers[pins[pin]] = name
 
-    # The net a buffered net comes from
+    # The net a buffered net comes from, and whether it is inverted. The
+    # repair splits loads with a pair of inverters on one net, so a copy
+    # and its gate can take their enable through different inverters.
     def source(net):
+        inverted = False
         for _ in range(1000):
             driver = drivers.get(net)
-            if driver is None or not PASS.match(cells[driver][0]):
-                return net
+            if driver is None:
+                return net, inverted
+            kind = cells[driver][0]
+            if INVERT.match(kind):
+                inverted = not inverted
+            elif not PASS.match(kind):
+                return net, inverted
             net = cells[driver][1]["A"]
         sys.exit(f"merge_gate_copies: buffers on {net} do not end")
+
+    def described(net):
+        root, inverted = source(net)
+        return f"not {root}" if inverted else root
 
     rename = {}
     removed = []
@@ -68,8 +82,8 @@ def main():
         gate_pins = cells[original][1]
         for pin in ("CLK", "GATE", "SCE"):
             if source(pins[pin]) != source(gate_pins[pin]):
-                sys.exit(f"merge_gate_copies: {name} takes {pin} from {source(pins[pin])}, "
-                         f"its gate {original} from {source(gate_pins[pin])}")
+                sys.exit(f"merge_gate_copies: {name} takes {pin} from {described(pins[pin])}, "
+                         f"its gate {original} from {described(gate_pins[pin])}")
         rename[pins["GCLK"]] = gate_pins["GCLK"]
         removed.append(name)
 

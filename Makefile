@@ -65,6 +65,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 SIGNOFF_ARGS   ?=
 
 signoff: synth finish check-timing check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
+         check-spares-placed check-spares check-spares-faults equiv-final equiv-final-faults \
          ir-peak current-density current-density-faults bist-map lane-check cell-classes idle-cells \
          lef-dropin $(LEVEL_CHECKS)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -81,6 +82,7 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 # The speed grade's mutants and coverage are those of the same RTL as
 # the eight-lane block's, and are left to the whole sign-off run.
 # Equivalence is proved on the placed netlist, scan flops and buffers in.
+# The spare check runs on both placed levels, with its planted faults.
 CI_CPUS        ?= 0-4 5-9 10-14
 CI_CORES       ?= 5
 
@@ -99,14 +101,14 @@ ci-newent_flc8_135:
 
 .PHONY: ci-newent_flc ci-newent_flc8 ci-newent_flc8_135 ci-placed ci-netlist ci-grade
 
-ci-placed: model-test cases bench reset-check place check-scan scan-shift early
+ci-placed: model-test cases bench reset-check place check-scan check-spares-placed check-spares-faults scan-shift early
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
 	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
 
 ci-netlist: bench synth
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$(BLOCK).v --out build/signoff/$(LEVEL)-early
 
-ci-grade: bench place check-scan early
+ci-grade: bench place check-scan check-spares-placed check-spares-faults early
 
 help:
 	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"

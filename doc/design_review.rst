@@ -250,3 +250,32 @@ S6   The list of long paths is incomplete                      Minor    The tria
                                                                         0.5 ns by family; each family that failed, at placement or    RTL changes (run 18)
                                                                         after routing, is fixed at its cause
 ==== ========================================================= ======== ============================================================= =====================================================
+
+The plan of revision C, spare cells and a metal-programmable version
+field on all three levels, was reviewed before its RTL and layout
+changes, and found V1 to V8. Each case is covered by run 19.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+V1   A spare flop with its clock pin on a tie cell breaks the  Serious  The clock and scan checks leave spares out by name and        The project's clock and scan checks on the placed and
+     clock check (no arrival), the scan check (a scan flop              report them as a class; sign-off's early run on the first     final layouts, sign-off's early run of the trial
+     off the chains) and may be an unclocked register                   trial placement decided whether tied clock pins pass; had     placement (constrained passed with 117 tied spare
+                                                                        they not, the spare flops would take a gated leaf net         flops), and sign-off's constrained and clocks on
+                                                                                                                                      every level (run 19)
+V2   Three tie cells cannot carry a cluster's 27 inputs at     Serious  Four tielo cells a cluster, at most 8 loads each, with        The spare check (every input on a tie, at most 8
+     the flow's limit of 8 loads                                        dont_touch tie nets so that repair never buffers them         loads) and the idle-cell report (run 19)
+V3   The version field needs the TAP to change                 Serious  The TAP instantiates flc_revision and captures {version,      Sign-off's bench and gate-level run reading IDCODE
+                                                                        IDCODE_VALUE[27:0]}                                           0x20F1C001, and the spare check finding the four
+                                                                                                                                      revision cells and their partners (run 19)
+V4   The unproved equivalence points are the accumulator's     Serious  Synthesis stays as it is; make signoff proves each level's    The equivalence checker on each final netlist in make
+     12 x 5 bit products, not its add, and a synthesis                  final netlist against the RTL in the project's equivalence    signoff, with a planted fault in each product's cone,
+     change would move every netlist                                    checker                                                       and sign-off's equiv and rtl (run 19)
+V5   Nothing holds the grade's outline and pins                Serious  The grade is held at 418 rows and its pins at a table         lef-dropin of all three levels in make signoff, and
+                                                                        written from release 1.5's abstract; release 1.5's three      the grade's die goal (run 19)
+                                                                        abstracts are fixtures
+V6   spare_COLUMN_ROW_KIND names collide within a cluster      Minor    spare_COLUMN_ROW_KIND_INDEX                                   The spare check's table of instances (run 19)
+V7   The cluster was counted as 13 spare cells                 Minor    12 spare cells and four ties, 16 cells                        The spare check's count by kind (run 19)
+V8   The rise in placed utilization was overstated (1.3        Minor    About 0.7 points                                              The cell-class report's spare area on each level
+     points)                                                                                                                          (run 19)
+==== ========================================================= ======== ============================================================= =====================================================

@@ -597,7 +597,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} {
+    if {[lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0 || [string match spare_* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm X] getNet]

@@ -370,6 +370,11 @@ if {$eco_recover_power} {
   set kept {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # Spares and revision cells carry dont_touch of their own, which
+    # the loop below would clear.
+    if {[string match spare_* [$inst getName]] || [string match *u_revision* [$inst getName]]} {
+      continue
+    }
     if {[regexp $eco_keep_masters $master] || [regexp $eco_keep_names [$inst getName]]} {
       lappend kept [$inst getName]
       continue

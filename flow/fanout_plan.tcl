@@ -110,7 +110,7 @@ proc new_cell {master name x y} {
 # Constant nets
 # ==================================================================
 # Every constant load outside the lockup latches, which keep their own
-# tie cells, is regrouped by place, at most tie_group_max a group, and
+# tie cells, the spares and the revision cells is regrouped by place, at most tie_group_max a group, and
 # each group gets a tie cell at its centre. Repair then finds no tie
 # net over the fanout limit to buffer. Macro pins get smaller groups:
 # eight along a bank's edge missed the SRAMs' slew limit at the fast
@@ -121,7 +121,8 @@ proc plan_ties {} {
   set level_points(1) {}
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni [list $::tie_high_cell $::tie_low_cell] || [string match scan_lockup_* [$inst getName]]} {
+    if {$master ni [list $::tie_high_cell $::tie_low_cell] || [string match scan_lockup_* [$inst getName]]
+        || [string match spare_* [$inst getName]] || [string match *u_revision* [$inst getName]]} {
       continue
     }
     lappend old $inst

@@ -47,10 +47,11 @@ $(LAYOUT_DIR)/scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/pdn.odb
 	$(call layout_stage,flow/scan_swap.tcl,scan)
 	grep '^Scan:' $(LAYOUT_DIR)/scan.log
 
-$(LAYOUT_DIR)/detail_place.odb: flow/place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/fanout_plan.tcl flow/gate_split.tcl \
+$(LAYOUT_DIR)/detail_place.odb: flow/place.tcl flow/read_registers.tcl flow/spares.tcl flow/spare_plan.py flow/scan_stitch.tcl \
+                                 flow/fanout_plan.tcl flow/gate_split.tcl \
                                  $(LAYOUT_DIR)/scan.odb
 	$(call layout_stage,flow/place.tcl,detail_place)
-	grep -E '^(Scan:|Read registers:|worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
+	grep -E '^(Scan:|Read registers:|Spare plan:|Spares:|worst slack|tns|Design area)' $(LAYOUT_DIR)/detail_place.log
 
 # The stage writes its DEF beside the database
 $(LAYOUT_DIR)/detail_place.def: $(LAYOUT_DIR)/detail_place.odb
@@ -83,4 +84,5 @@ $(PLACEMENT_IMAGE): $(LAYOUT_DIR)/final.def scripts/placement_picture.py
 
 include flow/scan.mk
 include flow/route.mk
+include flow/spares.mk
 include flow/views.mk

@@ -30,6 +30,12 @@ source [file join [file dirname [info script]] read_registers.tcl]
 place_read_registers
 
 # ==================================================================
+# Spare cells and revision cells
+# ==================================================================
+source [file join [file dirname [info script]] spares.tcl]
+place_spares
+
+# ==================================================================
 # Scan chains
 # ==================================================================
 source [file join [file dirname [info script]] scan_stitch.tcl]

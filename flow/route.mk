@@ -82,6 +82,10 @@ $(LAYOUT_DIR)/final_timing.rpt: flow/final_timing.tcl $(LAYOUT_COMMON) $(LAYOUT_
 $(LAYOUT_DIR)/final.def: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
 	$(call route_stage,flow/finish.tcl,finish)
 
+# The stage writes its netlist beside the DEF
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def
+	test -f $@
+
 $(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def
 	$(PINNED) $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(LAYOUT_DIR)/final.def -rd gds=$@ \
 	    > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/merge_gds.log; rm -f $@; exit 1; }
@@ -109,7 +113,11 @@ $(LAYOUT_DIR)/clock_%.rpt: scripts/clock_report.tcl $(CLOCK_DEF) signoff/pending
 check-hold: $(HOLD_DEF)
 	python3 scripts/hold_share.py $(HOLD_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
 
+# A spare cell of another master than its name gives must find no class.
 cell-classes: $(CLASSES_DEF)
+	! python3 scripts/cell_classes.py tests/cases/cell_classes_spare_bad.def $(foreach lef,$(KIT_LEFS),--lef '$(lef)') \
+	    > $(LAYOUT_DIR)/cell_classes_spare_bad.log
+	grep -q 'no class for spare_0_0_inv_1' $(LAYOUT_DIR)/cell_classes_spare_bad.log
 	python3 scripts/cell_classes.py $(CLASSES_DEF) $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
 
 # Clock gates that reach no register, repeaters on tie nets and

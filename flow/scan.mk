@@ -20,7 +20,11 @@ scan-chains: $(SCAN_CHAINS)
 $(SCAN_CHAINS): scripts/scan_chains.py $(LAYOUT_DIR)/detail_place.odb
 	python3 scripts/scan_chains.py $(SCAN_DEF) --lef $(SCAN_LEF) -o $@
 
+# A chain file with a spare flop in a chain and a scan flop left off
+# must fail first.
 check-scan: $(SCAN_CHAINS)
+	! python3 scripts/check_scan.py tests/cases/scan_chains_spares_bad.txt > $(SCAN_CHAINS).bad.log
+	grep -q 'holds spare flop' $(SCAN_CHAINS).bad.log
 	python3 scripts/check_scan.py $(SCAN_CHAINS)
 
 # The routed layout again, where each flop's branch is the one its clock

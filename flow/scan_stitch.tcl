@@ -727,7 +727,7 @@ foreach table {x y root roots clock_gate branch members members_of sync gate_of 
 }
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]

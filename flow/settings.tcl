@@ -173,6 +173,24 @@ set worst_paths       10
 set route_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+# Clusters stand on a grid of about spare_pitch um, whose outer lines
+# are spare_pull um nearer the core's edges than half a pitch. A grid
+# point without free rows within a third of spare_search um is dropped;
+# clusters are then added, each within spare_search um of the row point
+# farthest from a cell of some kind, until every row point lies within
+# spare_reach um of each kind. That is a few um short of the 150 um
+# target, since the plan samples the rows every 4.8 um. The bank
+# column's west edge, with its channel mouths and the banks' west ends,
+# stays clear for spare_mouth um on either side.
+set spare_pitch       140.0
+set spare_pull        15.0
+set spare_search      70.0
+set spare_reach       146.0
+set spare_mouth       40.0
+
+# ==================================================================
 # Clock tree and repair behind it
 # ==================================================================
 set port_buffer       sg13g2_buf_4

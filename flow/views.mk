@@ -14,6 +14,7 @@ MODEL_SDC         = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(VIEW_CONSTRAIN
 VIEW_LOGS         = $(VIEWS_DIR)/logs
 VIEW_LEF          = $(VIEWS_DIR)/$(BLOCK).lef
 VIEW_SCAN         = $(VIEWS_DIR)/$(BLOCK)_scan.stil $(VIEWS_DIR)/$(BLOCK)_scan.txt
+VIEW_SPARES       = $(VIEWS_DIR)/$(BLOCK)_spares.txt
 READBACK_DIR      = $(VIEWS_DIR)/readback
 VIEW_ENV          = RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)
 
@@ -29,7 +30,7 @@ corner_spef       = $(VIEWS_DIR)/$(BLOCK).spef
 VIEW_FILES        = $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_SPEFS) $(VIEWS_DIR)/$(BLOCK).v \
                     $(foreach view,$(MODEL_VIEWS),$(VIEWS_DIR)/$(BLOCK)_$(view).lib) \
                     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(BLOCK)_$(mode).sdc) \
-                    $(VIEW_SCAN)
+                    $(VIEW_SCAN) $(VIEW_SPARES)
 
 # One session of the router: script, log, and the last lines of the
 # log on failure
@@ -98,24 +99,43 @@ $(VIEW_SCAN) &: scripts/scan_views.py $(SCAN_CHAINS) $(LAYOUT_DIR)/final.def
 	    --stil $(VIEWS_DIR)/$(BLOCK)_scan.stil --table $(VIEWS_DIR)/$(BLOCK)_scan.txt \
 	    || { rm -f $(VIEW_SCAN); exit 1; }
 
+# The spare table is kept only where the spare check passes.
+$(VIEW_SPARES): scripts/check_spares.py $(LAYOUT_DIR)/final.def
+	mkdir -p $(VIEWS_DIR) $(VIEW_LOGS)
+	python3 scripts/check_spares.py $(LAYOUT_DIR)/final.def $(foreach lef,$(KIT_LEFS),--lef '$(lef)') $(SPARES_ARGS) \
+	    --table $@ > $(VIEW_LOGS)/spares.log 2>&1 || { grep -E '^FAIL' $(VIEW_LOGS)/spares.log; rm -f $@; exit 1; }
+	grep -E '^(PASS|FAIL)' $(VIEW_LOGS)/spares.log
+
 # ==================================================================
 # Read-back
 # ==================================================================
 # Every port is timed on the routed database and on the LEF and Liberty
 # in a wrapper, with the same constraints, at each model's corner. The
 # block reads the SPEF that its model was written from. The GDS
-# boundary, pin shapes and labels are compared with the LEF. Not part of
-# the continuous integration.
+# boundary, pin shapes and labels are compared with the LEF. The spare
+# table is read back against the routed DEF, after a copy with the first
+# row moved by 1 um and the second row left out has been seen to fail.
+# Not part of the continuous integration.
 READBACK_FILES    = $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_$(view).tsv $(READBACK_DIR)/model_$(view).tsv)
+SPARES_READBACK   = python3 scripts/views_readback.py --def $(LAYOUT_DIR)/final.def \
+                    $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
+SPARES_FAULTS     = $(READBACK_DIR)/spares_faults
 
-views-readback: $(READBACK_FILES) $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) scripts/compare_gds_lef.py \
-                scripts/views_readback.py
+views-readback: $(READBACK_FILES) $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_SPARES) $(LAYOUT_DIR)/final.def \
+                scripts/compare_gds_lef.py scripts/views_readback.py
 	python3 scripts/views_readback.py --self-test
+	mkdir -p $(SPARES_FAULTS)
+	awk '/^#/ || NF == 0 { print; next } { row++ } row == 1 { $$3 = sprintf("%.3f", $$3 + 1.0) } row != 2 { print }' \
+	    $(VIEW_SPARES) > $(SPARES_FAULTS)/table.txt
+	! $(SPARES_READBACK) --spares $(SPARES_FAULTS)/table.txt > $(SPARES_FAULTS)/readback.txt
+	grep -m 1 'FLAG spare .* in the table, .* in the DEF' $(SPARES_FAULTS)/readback.txt
+	grep -m 1 'FLAG spare .* missing from the table' $(SPARES_FAULTS)/readback.txt
 	status=0; \
 	$(PINNED) $(KLAYOUT) -zz -r scripts/compare_gds_lef.py -rd gds=$(VIEWS_DIR)/$(BLOCK).gds -rd lef=$(VIEW_LEF) \
 	    | tee $(READBACK_DIR)/gds_lef.txt || status=1; \
 	python3 scripts/views_readback.py $(READBACK_DIR) $(MODEL_VIEWS) --table $(READBACK_DIR)/port_slacks.txt \
 	    | tee $(READBACK_DIR)/summary.txt || status=1; \
+	$(SPARES_READBACK) --spares $(VIEW_SPARES) | tee $(READBACK_DIR)/spares.txt || status=1; \
 	exit $$status
 
 $(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
@@ -136,8 +156,8 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DI
 # Drop-in against an earlier release
 # ==================================================================
 # OLD_LEF names the abstract of the release to replace, by default the
-# level's abstract of release 1.4 among the fixtures, where it has one.
-OLD_LEF           ?= $(wildcard tests/fixtures/release-1.4/$(LEVEL).lef)
+# level's abstract of release 1.5 among the fixtures.
+OLD_LEF           ?= tests/fixtures/release-1.5/$(LEVEL).lef
 
 .PHONY: lef-dropin
 

@@ -5,8 +5,11 @@
 # Fill is every master of LEF class CORE SPACER (sg13g2_fill_1, _2, _4,
 # _8 and the decaps) and any CORE WELLTAP, and is left out of the cell
 # area. Macros (class BLOCK) are listed below the table.
-# A failing case, a cell that no rule places:
+# A spare is placed by its name only where the kind in the name is that
+# of its master, so a spare swapped for another cell finds no class.
+# Failing cases, a cell that no rule places and a spare of the wrong kind:
 #   python3 scripts/cell_classes.py tests/cases/cell_classes_bad.def --lef ...
+#   python3 scripts/cell_classes.py tests/cases/cell_classes_spare_bad.def --lef ...
 
 import argparse
 import glob
@@ -31,6 +34,13 @@ DIODES       = re.compile(r"^sg13g2_antennanp$")
 # that it rebuilds remapNNN.
 SYNTHESIS    = re.compile(r"^_\d+_$|\.|^remap\d+$")
 
+# Spare clusters are named spare_COLUMN_ROW_KIND_INDEX, KIND being the
+# master without sg13g2_ and its drive. The revision ties keep their RTL
+# names, and each has a partner of the other value, spare_revision_BIT.
+SPARES       = re.compile(r"^spare_\d+_\d+_([a-z0-9]+)_\d+$")
+PARTNERS     = re.compile(r"^spare_revision_\d+$")
+REVISION     = re.compile(r"(^|\.)u_revision\.")
+
 # Class, instance name, masters allowed. Flow names are tried before the
 # masters alone, and a name that matches with a master outside its list
 # is not placed by that rule. The resizer's repair names are its own:
@@ -45,6 +55,8 @@ RULES = (
     ("hold cells",          re.compile(r"^hold\d+$"),                             (BUFFERS, DELAYS)),
     ("repair buffers",      re.compile(r"^(%s)\d+$" % "|".join(REPAIR_ORIGINS)),  (BUFFERS, INVERTERS, DELAYS)),
     ("antenna diodes",      re.compile(r"^ANTENNA(_\w+)?$"),                      (DIODES,)),
+    ("spare cells",         PARTNERS,                                             (TIES,)),
+    ("revision cells",      REVISION,                                             (TIES,)),
     ("tie cells",           None,                                                 (TIES,)),
     ("clock gates",         None,                                                 (CLOCK_GATES,)),
     ("flops",               SYNTHESIS,                                            (FLOPS,)),
@@ -52,7 +64,8 @@ RULES = (
     ("logic",               SYNTHESIS,                                            None),
 )
 CLASSES = ("logic", "ECO logic", "flops", "lockup latches", "clock gates", "clock-tree buffers", "port buffers",
-           "scan enable buffers", "hold cells", "repair buffers", "tie cells", "antenna diodes")
+           "scan enable buffers", "hold cells", "repair buffers", "tie cells", "antenna diodes", "spare cells",
+           "revision cells")
 NOT_LOGIC    = (FLOPS, LATCHES, CLOCK_GATES, TIES, DIODES)
 
 
@@ -117,7 +130,14 @@ def read_components(path):
 # ==================================================================
 # Classes
 # ==================================================================
+def spare_kind(master):
+    return re.sub(r"_\d+$", "", master[len("sg13g2_"):]) if master.startswith("sg13g2_") else None
+
+
 def classify(name, master):
+    spare = SPARES.match(name)
+    if spare and spare.group(1) == spare_kind(master):
+        return "spare cells"
     for title, names, masters in RULES:
         if names is not None and not names.search(name):
             continue
@@ -162,6 +182,7 @@ def main():
         origins = {}
         kinds_of = {}
         tree_cells = {}
+        clusters = {}
         for name, master in components:
             if master not in sizes:
                 raise ParseError("master %s of %s is in no LEF given" % (master, name))
@@ -189,6 +210,9 @@ def main():
             if title == "clock-tree buffers":
                 count, total = tree_cells.get(master, (0, 0.0))
                 tree_cells[master] = (count + 1, total + area)
+            if title == "spare cells" and SPARES.match(name):
+                cluster = "_".join(name.split("_")[:3])
+                clusters[cluster] = clusters.get(cluster, 0) + 1
     except (OSError, ParseError, ValueError) as error:
         print("FAIL cell_classes: %s" % error)
         return 1
@@ -236,6 +260,10 @@ def main():
             if (origin, kind) in origins:
                 count, total = origins[(origin, kind)]
                 print("%-20s %10d %14.1f" % ("%s %s" % (origin, kind), count, total))
+    print("")
+    in_clusters = sum(clusters.values())
+    print("%d spare cells in %d clusters, %d revision partners, %d revision cells"
+          % (in_clusters, len(clusters), counts["spare cells"] - in_clusters, counts["revision cells"]))
     print("")
     print("PASS cell_classes: %d cells in %d classes, %d macros, %d fill cells left out"
           % (cells, len(CLASSES), sum(count for count, total in macros.values()),

@@ -5,14 +5,21 @@
 """Run as python3 scripts/check_scan.py CHAINS [--chains 16] [--hop 150].
 
 CHAINS is the description written by scan_chains.py. The exit code is
-non-zero on any failed rule and on any line that cannot be read.
+non-zero on any failed rule and on any line that cannot be read. Every
+scan flop that the description counts in the layout must be on a chain.
+Spare flops are counted apart, must be named spare_... and must be on
+no chain. tests/cases/scan_chains_spares_bad.txt fails on both.
 """
 
 import argparse
 import re
 import sys
 
-SYNC = re.compile(r"(^|\.)u_[^.]*sync[^.]*\.")
+SYNC         = re.compile(r"(^|\.)u_[^.]*sync[^.]*\.")
+SPARES       = re.compile(r"^spare_")
+LAYOUT_FLOPS = re.compile(r"^#\s*scan flops (\d+) in the layout\s*$")
+SPARE_COUNT  = re.compile(r"^#\s*spare flops (\d+), not stitched\s*$")
+SPARE_FLOP   = re.compile(r"^#\s*spare (\S+) \S+ -?[\d.]+ -?[\d.]+\s*$")
 
 
 class Failure(Exception):
@@ -26,10 +33,20 @@ def read(path):
     declared = None
     chains = []
     current = None
+    layout = {"flops": None, "spares": None, "spare_cells": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
-            if not words or words[0].startswith("#"):
+            if words and words[0].startswith("#"):
+                for key, pattern in (("flops", LAYOUT_FLOPS), ("spares", SPARE_COUNT)):
+                    match = pattern.match(line)
+                    if match:
+                        layout[key] = int(match.group(1))
+                match = SPARE_FLOP.match(line)
+                if match:
+                    layout["spare_cells"].append(match.group(1))
+                continue
+            if not words:
                 continue
             if words[0] == "chains" and len(words) == 2:
                 declared = int(words[1])
@@ -48,7 +65,7 @@ def read(path):
                 raise Failure("%s:%d: unparsed line: %s" % (path, number, line.strip()))
     if declared is None:
         raise Failure("%s has no chains line" % path)
-    return declared, chains
+    return declared, chains, layout
 
 
 # ==================================================================
@@ -99,6 +116,26 @@ def check(declared, chains, expected, hop_limit):
     return errors, lengths, longest
 
 
+# Flops off the chains and spare flops, from the layout's counts
+def check_layout(chains, layout):
+    errors = []
+    stitched = sum(1 for chain in chains for cell in chain["cells"] if cell["kind"] == "flop")
+    if layout["flops"] is None or layout["spares"] is None:
+        errors.append("no count of the layout's scan flops or spare flops, so flops off the chains are not checked")
+    elif stitched != layout["flops"]:
+        errors.append("%d of the layout's %d scan flops are on a chain" % (stitched, layout["flops"]))
+    if layout["spares"] is not None and layout["spares"] != len(layout["spare_cells"]):
+        errors.append("%d spare flops counted and %d listed" % (layout["spares"], len(layout["spare_cells"])))
+    for name in layout["spare_cells"]:
+        if not SPARES.match(name):
+            errors.append("spare flop %s is not named spare_" % name)
+    for chain in chains:
+        for cell in chain["cells"]:
+            if SPARES.match(cell["cell"]):
+                errors.append("chain %d holds spare flop %s" % (chain["index"], cell["cell"]))
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("chains_file")
@@ -106,15 +143,18 @@ def main():
     parser.add_argument("--hop", type=float, default=150.0)
     args = parser.parse_args()
     try:
-        declared, chains = read(args.chains_file)
+        declared, chains, layout = read(args.chains_file)
     except (Failure, OSError, ValueError) as error:
         print("check_scan: FAIL: %s" % error)
         return 1
     errors, lengths, longest = check(declared, chains, args.chains, args.hop)
+    errors += check_layout(chains, layout)
     latches = sum(chain["latches"] for chain in chains)
     if lengths:
         print("check_scan: %d chains, %d to %d flops, %d lockup latches, longest hop %.1f um (%s)"
               % (len(chains), min(lengths), max(lengths), latches, longest[0], longest[1]))
+    if layout["spares"] is not None:
+        print("check_scan: spare flops: %d, not stitched" % layout["spares"])
     for error in errors:
         print("check_scan: FAIL: %s" % error)
     if errors:

@@ -2,8 +2,9 @@
 # clock_report.tcl    Insertion delay and skew of every clock sink
 # ------------------------------------------------------------------
 # Environment: DEF, MODE, CORNER, REPORT; LATENCY_LIMIT, SKEW_LIMIT,
-# MACRO_LIMIT and EARLY_WINDOW in ns. The latency of a sink is the middle of its early and late
-# arrival of the rising edge, as the port budgets take it.
+# MACRO_LIMIT and EARLY_WINDOW in ns; SPARE_SINKS. The latency of a sink
+# is the middle of its early and late arrival of the rising edge, as the
+# port budgets take it.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow extraction.tcl]
@@ -98,9 +99,25 @@ proc passes_clock {instance} {
   return 0
 }
 
+# Spare flops (spare_...) have their clock pin on a tie net and are left
+# out by name. SPARE_SINKS=1 counts those whose clock pin is on a clock
+# net, for a layout that hangs them on leaf nets of the tree.
+set spare_sinks [expr {[info exists ::env(SPARE_SINKS)] && $::env(SPARE_SINKS) eq "1"}]
+set spares_in  0
+set spares_out 0
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  if {![passes_clock [get_cells -of_objects $pin]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match spare_* [get_full_name $cell]]} {
+    if {$spare_sinks && [llength [get_property $pin clocks]] > 0} {
+      lappend sinks $pin
+      incr spares_in
+    } else {
+      incr spares_out
+    }
+    continue
+  }
+  if {![passes_clock $cell]} {
     lappend sinks $pin
   }
 }
@@ -170,6 +187,11 @@ set out [open $report_file w]
 puts $out "Clock sinks of $def_file, mode $mode, corner $corner"
 puts $out [format "Limits: insertion %.3f ns, skew %.3f ns, macro pins %.3f ns of the register mean" \
   $latency_limit $skew_limit $macro_limit]
+if {$spare_sinks} {
+  puts $out "Spare flops: $spares_in on a clock net counted as sinks (SPARE_SINKS=1), $spares_out left out"
+} else {
+  puts $out "Spare flops: $spares_out left out of the sinks by name"
+}
 # EARLY_WINDOW moves the window, for a run that must fail
 if {[info exists ::env(EARLY_WINDOW)]} {
   set macro_early_window $::env(EARLY_WINDOW)

@@ -4,8 +4,11 @@
 # ------------------------------------------------------------------
 # Fails on a clock gate whose output reaches no register, a buffer or
 # inverter on a net that a tie cell drives, and a buffer or inverter
-# whose output has no load (a port counts as one). --self-test runs the check on a small
-# layout with one of each and fails unless all three are found.
+# whose output has no load (a port counts as one). Spare repeaters and
+# ties sit idle on purpose and are left out by their name alone
+# (spare_...). --self-test runs the check on a small layout with one
+# fault of each kind and a buffer on a spare tie net that is not named
+# as a spare, and fails unless all four are found.
 
 import argparse
 import re
@@ -16,6 +19,7 @@ REPEATERS  = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_\d+)$")
 TIES       = re.compile(r"^sg13g2_tie(hi|lo)$")
 REGISTERS  = re.compile(r"^sg13g2_(s?dfr?b?bp(q)?_\d+|dl[hl]r?q?_\d+)$")
 OUTPUTS    = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+SPARES     = re.compile(r"^spare_")
 
 
 class ParseError(Exception):
@@ -86,37 +90,47 @@ def idle_cells(masters, nets):
         return False
 
     findings = []
+    spares = 0
     for inst, master in sorted(masters.items()):
+        if SPARES.match(inst) and (TIES.match(master) or REPEATERS.match(master)):
+            spares += 1
         if GATES.match(master):
             if not any(reaches_register(net, set()) for net in outputs.get(inst, [])):
-                findings.append("clock gate %s reaches no register" % inst)
+                findings.append((inst, "clock gate %s reaches no register" % inst))
         elif TIES.match(master):
             for net in outputs.get(inst, []):
                 for load in loads.get(net, []):
-                    if load is not None and REPEATERS.match(masters[load]):
-                        findings.append("%s (%s) repeats the constant of %s" % (load, masters[load], inst))
-        elif REPEATERS.match(master):
+                    if load is not None and REPEATERS.match(masters[load]) and not SPARES.match(load):
+                        findings.append((load, "%s (%s) repeats the constant of %s" % (load, masters[load], inst)))
+        elif REPEATERS.match(master) and not SPARES.match(inst):
             if not any(loads.get(net) for net in outputs.get(inst, [])):
-                findings.append("%s (%s) drives no load" % (inst, master))
-    return findings
+                findings.append((inst, "%s (%s) drives no load" % (inst, master)))
+    return findings, spares
 
 
 SELF_TEST = """
-COMPONENTS 6 ;
+COMPONENTS 10 ;
 - gate_ok sg13g2_slgcp_1 ;
 - gate_idle sg13g2_slgcp_1 ;
 - flop sg13g2_sdfrbpq_1 ;
 - tie sg13g2_tiehi ;
 - tie_buffer sg13g2_buf_2 ;
 - spare sg13g2_buf_4 ;
+- spare_0_0_tielo_0 sg13g2_tielo ;
+- spare_0_0_buf_0 sg13g2_buf_4 ;
+- spare_0_0_inv_0 sg13g2_inv_2 ;
+- u_fix.spare_1_0_buf_0 sg13g2_buf_4 ;
 END COMPONENTS
-NETS 4 ;
+NETS 5 ;
 - gclk ( gate_ok GCLK ) ( flop CLK ) ;
 - idle ( gate_idle GCLK ) ;
 - one ( tie L_HI ) ( tie_buffer A ) ;
 - one_buffered ( tie_buffer X ) ( flop RESET_B ) ;
+- spare_0_0_tie_0 ( spare_0_0_tielo_0 L_LO ) ( spare_0_0_buf_0 A ) ( spare_0_0_inv_0 A ) ( u_fix.spare_1_0_buf_0 A ) ;
 END NETS
 """
+SELF_TEST_FOUND  = ["gate_idle", "spare", "tie_buffer", "u_fix.spare_1_0_buf_0", "u_fix.spare_1_0_buf_0"]
+SELF_TEST_SPARES = 3
 
 
 def main():
@@ -127,25 +141,26 @@ def main():
 
     try:
         if args.self_test:
-            findings = idle_cells(*read_layout(SELF_TEST))
-            wanted = ("gate_idle", "tie_buffer", "spare")
-            missed = [name for name in wanted if not any(name in line for line in findings)]
-            if missed or len(findings) != len(wanted):
-                print("FAIL idle_cells self-test: found %s" % findings)
+            findings, spares = idle_cells(*read_layout(SELF_TEST))
+            found = sorted(inst for inst, _ in findings)
+            if found != SELF_TEST_FOUND or spares != SELF_TEST_SPARES:
+                print("FAIL idle_cells self-test: found %s, %d spares left out" % (found, spares))
                 return 1
-            print("PASS idle_cells self-test: %d planted faults found" % len(findings))
+            print("PASS idle_cells self-test: %d planted faults found, u_fix.spare_1_0_buf_0 on a spare tie net "
+                  "among them, %d spares left out by name" % (len(set(found)), spares))
             return 0
         if not args.def_file:
             raise ParseError("no DEF given")
         with open(args.def_file) as handle:
             masters, nets = read_layout(handle.read())
-        findings = idle_cells(masters, nets)
+        findings, spares = idle_cells(masters, nets)
     except (OSError, ParseError) as error:
         print("FAIL idle_cells: %s" % error)
         return 1
 
-    for line in findings:
+    for _, line in findings:
         print(line)
+    print("spares: %d cells left out by name" % spares)
     gates = sum(1 for master in masters.values() if GATES.match(master))
     if findings:
         print("FAIL idle_cells: %d cells serve no function" % len(findings))

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# placement_picture.py    Units, macros and clock trunk of a DEF
+# placement_picture.py    Units, macros, spares and clock trunk of a DEF
 # ------------------------------------------------------------------
 
 import argparse
@@ -14,6 +14,7 @@ TEXT_SCALE    = 2
 TRUNK_WIDTH   = 3
 BUFFER_SIZE   = 7
 MARK_SIZE     = 5
+SPARE_SIZE    = 6
 
 WHITE         = (255, 255, 255)
 OUTLINE       = (90, 90, 90)
@@ -22,6 +23,8 @@ MACRO_EDGE    = (40, 40, 40)
 TRUNK         = (0, 0, 0)
 TEXT          = (0, 0, 0)
 OTHER         = (205, 205, 205)
+SPARE         = (255, 0, 0)
+SPARE_EDGE    = (0, 0, 0)
 
 # Units by instance name, first match wins
 UNITS = [
@@ -42,6 +45,7 @@ UNITS = [(label, colour, re.compile(pattern)) for label, colour, pattern in UNIT
 
 # Trunk and branch buffers as the clock step names them
 TRUNK_BUFFER     = re.compile(r"^clock_(trunk|sw|se|nw|ne)_")
+SPARES           = re.compile(r"^spare_")
 
 LEFT_OUT         = ("SPACER", "WELLTAP", "ANTENNACELL")
 NEIGHBOUR_FANOUT = 16
@@ -341,6 +345,7 @@ def legend_entries():
     entries.append(("other logic", "square", OTHER))
     entries.append(("macro", "macro", MACRO_FILL))
     entries.append(("clock trunk", "trunk", TRUNK))
+    entries.append(("spare cells", "spare", SPARE))
     return entries
 
 
@@ -369,11 +374,23 @@ def draw_legend(picture, top):
             half = BUFFER_SIZE // 2
             picture.fill(x + swatch // 2 - half, y + swatch // 2 - half,
                          x + swatch // 2 - half + BUFFER_SIZE, y + swatch // 2 - half + BUFFER_SIZE, colour)
+        elif kind == "spare":
+            draw_spares(picture, [(x + swatch // 2, y + swatch // 2)])
         else:
             picture.fill(x, y, x + swatch, y + swatch, colour)
             if kind == "macro":
                 picture.frame(x, y, x + swatch, y + swatch, MACRO_EDGE)
         picture.text(x + swatch + 6, y, label, TEXT, TEXT_SCALE)
+
+
+# Edges first and fills after, so that a cluster shows as one outlined
+# patch rather than a heap of framed squares
+def draw_spares(picture, points):
+    half = SPARE_SIZE // 2
+    for x, y in points:
+        picture.fill(x - half, y - half, x - half + SPARE_SIZE, y - half + SPARE_SIZE, SPARE_EDGE)
+    for x, y in points:
+        picture.fill(x - half + 1, y - half + 1, x - half + SPARE_SIZE - 1, y - half + SPARE_SIZE - 1, SPARE)
 
 
 # ==================================================================
@@ -400,6 +417,7 @@ def draw(design, sizes, classes, width, with_trunk, infer, marked=()):
     # Cells by unit, unassigned logic first so that units stay on top
     cells = {}
     macros = []
+    spares = []
     unplaced = 0
     for name, (master, _) in design["components"].items():
         box = box_of(name, design, sizes)
@@ -411,6 +429,8 @@ def draw(design, sizes, classes, width, with_trunk, infer, marked=()):
             continue
         if kind.startswith("BLOCK"):
             macros.append(box)
+        elif SPARES.match(name):
+            spares.append(box)
         else:
             cells[name] = box
     named = {name: unit_of(name) for name in cells}
@@ -442,6 +462,11 @@ def draw(design, sizes, classes, width, with_trunk, infer, marked=()):
             half = BUFFER_SIZE // 2
             picture.fill(to_x(x) - half, to_y(y) - half, to_x(x) - half + BUFFER_SIZE,
                          to_y(y) - half + BUFFER_SIZE, TRUNK)
+
+    # Spare cells over the units and the trunk, each square larger than
+    # its cell so that a cluster shows at the usual width
+    draw_spares(picture, [(to_x((box[0] + box[2]) / 2), to_y((box[1] + box[3]) / 2)) for box in spares])
+    counts.append(("spare cells", len(spares), len(spares)))
 
     # Cells to mark, such as an ECO's, as black squares over the rest
     for name in marked:

@@ -7,6 +7,8 @@
 Each chain is followed from its scan_in port through buffers to the
 scan input of the next flop or lockup latch, and on from that cell's
 output, until it reaches the gate that drives its scan_out port.
+Spare flops (named spare_...) are left out by name and listed in
+comment lines, and a chain that reaches one fails.
 """
 
 import argparse
@@ -16,6 +18,7 @@ from collections import Counter, defaultdict
 
 CHAIN_PORT = re.compile(r"^scan_in\[(\d+)\]$")
 BRANCH_NET = re.compile(r"clock_(sw|se|nw|ne)_")
+SPARES     = re.compile(r"^spare_")
 
 
 class Failure(Exception):
@@ -228,7 +231,9 @@ class Design:
 # Chains
 # ==================================================================
 def trace(design):
-    flops = [c for c in design.components if design.has_pin(c, "SCD") and design.has_pin(c, "SCE")]
+    scan_cells = [c for c in design.components if design.has_pin(c, "SCD") and design.has_pin(c, "SCE")]
+    spares = [c for c in scan_cells if SPARES.match(plain(c))]
+    flops = [c for c in scan_cells if not SPARES.match(plain(c))]
     latches = [c for c in design.components if design.has_pin(c, "GATE_N")]
     root = {}
     gate = {}
@@ -286,6 +291,8 @@ def trace(design):
             if len(loads) != 1:
                 raise Failure("chain %d: net %s has %d scan loads %s" % (index, net, len(loads), loads[:4]))
             owner, pin = loads[0]
+            if SPARES.match(plain(owner)):
+                raise Failure("chain %d reaches spare flop %s" % (index, plain(owner)))
             if owner in gate_of:
                 end = (owner, pin, gate_of[owner])
                 for other in design.inputs(owner):
@@ -315,20 +322,31 @@ def trace(design):
             raise Failure("chain %d from %s ends on %s" % (index, port, end[2]))
         chains.append({"index": index, "scan_in": port, "scan_out": end[2], "gate": end[0],
                        "gate_pin": end[1], "cells": cells})
-    stitched = sum(1 for chain in chains for cell in chain["cells"] if cell["kind"] == "flop")
-    if stitched != len(flops):
-        raise Failure("%d of %d scan flops are on a chain" % (stitched, len(flops)))
-    return chains
+    stitched = set(cell["cell"] for chain in chains for cell in chain["cells"] if cell["kind"] == "flop")
+    if len(stitched) != len(flops):
+        missing = sorted(plain(cell) for cell in flops if cell not in stitched)
+        raise Failure("%d of %d scan flops are on a chain, off the chains %s"
+                      % (len(stitched), len(flops), " ".join(missing[:4])))
+    spare_cells = []
+    for cell in sorted(spares, key=plain):
+        x, y = design.centre(cell)
+        spare_cells.append((plain(cell), design.components[cell]["master"], x / design.units, y / design.units))
+    return chains, len(flops), spare_cells
 
 
-def write(chains, source, path):
+# Counts and spares go in comment lines, which every reader of the
+# description skips.
+def write(chains, flops, spare_cells, source, path):
     lines = [
         "# Scan chains of %s" % source,
         "# chain INDEX SCAN_IN SCAN_OUT FLOPS LATCHES",
         "# POSITION KIND CELL MASTER INPUT OUTPUT DOMAIN X Y (um, cell centre)",
         "# end GATE PIN SCAN_OUT",
-        "chains %d" % len(chains),
+        "# scan flops %d in the layout" % flops,
+        "# spare flops %d, not stitched" % len(spare_cells),
     ]
+    lines += ["# spare %s %s %.2f %.2f" % cell for cell in spare_cells]
+    lines.append("chains %d" % len(chains))
     for chain in chains:
         flops = sum(1 for cell in chain["cells"] if cell["kind"] == "flop")
         latches = len(chain["cells"]) - flops
@@ -350,15 +368,16 @@ def main():
     args = parser.parse_args()
     try:
         design = Design(args.def_file, args.lef)
-        chains = trace(design)
+        chains, flops, spare_cells = trace(design)
     except (Failure, OSError, KeyError, AttributeError, ValueError) as error:
         print("scan_chains: %s" % error, file=sys.stderr)
         return 1
-    write(chains, args.def_file, args.output)
+    write(chains, flops, spare_cells, args.def_file, args.output)
     for chain in chains:
         flops = sum(1 for cell in chain["cells"] if cell["kind"] == "flop")
         print("chain %2d %s -> %s: %d flops, %d latches" % (
             chain["index"], chain["scan_in"], chain["scan_out"], flops, len(chain["cells"]) - flops))
+    print("spare flops: %d, not stitched" % len(spare_cells))
     return 0
 
 

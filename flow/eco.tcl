@@ -246,6 +246,31 @@ foreach round {1 2 3} {
 puts "ECO clock: $trimmed buffers behind gates resized toward the register mean"
 incr changes $trimmed
 
+# A register more than clock_sink_early before the register mean gets
+# a buffer of its own in front of its clock pin, up to three; macros
+# are steered below. The tree
+# builder hung single registers on inner nets of the tree beside a tree
+# buffer (the grade's lane_frame[7], 0.42 ns early), and three rounds of
+# the trims above left four registers behind one small gate buffer 0.28
+# ns early (six lanes); each was the earliest sink and alone broke the
+# 0.6 ns skew target (first layouts of revision C).
+set sink_buffers 0
+foreach round {1 2 3} {
+  set register_mean [mean_late $registers]
+  foreach pin $registers {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin arrival_max_rise] - $register_mean >= -$clock_sink_early} {
+      continue
+    }
+    set spot [lmap value [lrange [$inst getLocation] 0 1] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    insert_buffer -buffer_cell [lindex $tree_cells 0] -load_pins $pin -location $spot \
+      -buffer_name clock_sink_buffer -net_name clock_sink_net
+    incr sink_buffers
+  }
+}
+puts "ECO clock: $sink_buffers buffers in front of early registers"
+incr changes $sink_buffers
+
 # Macro clock pins that come more than clock_trim before the register
 # mean on the extracted wires get a buffer in front, up to three. On a
 # second eight-lane layout (runs 15 and 17) the branches that the tree

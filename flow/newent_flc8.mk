@@ -9,7 +9,8 @@ RTL_DEFINES     := NEWENT_FLC8
 LAYOUT_IMAGE    := doc/newent_flc8_layout.png
 PLACEMENT_IMAGE := doc/newent_flc8_placement.png
 
-# Global route of the eight-lane placement leaves about 17 single tracks
-# over capacity along the label rows' pin edge and the banks' west ends,
-# which detailed routing is left to clear (runs/15).
-ROUTE_OVERFLOW_LIMIT := 24
+# Global route of revision C's eight-lane placement leaves 216 tracks
+# over capacity in the passage between the apart pair and the back-to-
+# back banks of lanes 3 and 4, which detailed routing cleared with no
+# violation (runs/19); release 1.5's left 6 in all.
+ROUTE_OVERFLOW_LIMIT := 240

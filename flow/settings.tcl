@@ -257,6 +257,9 @@ set gate_pin_cap      0.003
 set clock_leaf_slew   0.2
 # Offset from the register mean, in ns, that resizes such a buffer
 set clock_trim        0.1
+# A register this far before the register mean, in ns, gets a buffer of
+# its own after routing
+set clock_sink_early  0.25
 # Gated flops later than the register mean by this, in ns, move their
 # gate up the tree
 set gate_late         0.1

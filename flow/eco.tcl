@@ -389,7 +389,11 @@ incr changes $macro_resized
 # keep their sizes, so that skew and hold stay as they were timed, and
 # so do drivers of more than eco_power_load_max. After the repairs, the
 # recovery made a new inv_4 on 0.39 pF, which had no extracted wire yet,
-# an inv_1, over its 0.3 pF limit.
+# an inv_1, over its 0.3 pF limit. The buffers that the recovery puts in
+# are taken out again: it split a 0.43 pF net of the eight-lane block
+# with a new buf_1 (revision C), which the repair below read without wire
+# and the final extraction put 0.13 pF over its limit. Neither
+# -skip_buffering nor dont_touch on such nets kept it from buffering.
 if {$eco_recover_power} {
   set step_cells [cell_states]
   set kept {}
@@ -414,6 +418,15 @@ if {$eco_recover_power} {
   }
   set_dont_touch [get_cells $kept]
   repair_timing -recover_power 100 -setup_margin $eco_power_margin -skip_cell_moves -skip_pin_swap
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $step_cells [$inst getName]] && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  if {[llength $added] > 0} {
+    remove_buffers {*}$added
+  }
   unset_dont_touch [get_cells $kept]
   incr changes [report_changes power $step_cells]
 }

@@ -271,6 +271,58 @@ foreach round {1 2 3} {
 puts "ECO clock: $sink_buffers buffers in front of early registers"
 incr changes $sink_buffers
 
+# A register whose clock pin is beyond clock_leaf_slew at the slow
+# corner gets a buffer where its wire turns round a macro that stands
+# between it and its driver, or half way there. On newent_flc a gate's
+# buffer south of a bank drove one flop north of it through a 1.3 mm
+# detour round the bank's west end, 270 ps at the typical corner against
+# sign-off's 150 (revision C).
+set macro_boxes {}
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set slew_buffers 0
+foreach round {1 2} {
+  foreach pin $registers {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $clock_leaf_slew} {
+      continue
+    }
+    set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    foreach box $macro_boxes {
+      lassign $box left bottom right top
+      if {min($y0, $y1) < $bottom && max($y0, $y1) > $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+        set x $left
+        set y [expr {($bottom + $top) / 2}]
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [lindex $tree_cells end] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_slew_buffer -net_name clock_slew_net
+    incr slew_buffers
+  }
+}
+puts "ECO clock: $slew_buffers buffers in front of registers beyond the clock slew"
+incr changes $slew_buffers
+
 # Macro clock pins that come more than clock_trim before the register
 # mean on the extracted wires get a buffer in front, up to three. On a
 # second eight-lane layout (runs 15 and 17) the branches that the tree

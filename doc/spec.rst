@@ -440,7 +440,9 @@ Shift-DR. Outside these states ``tdo`` is 0.
 Bits 31:28 of the IDCODE are its version field (1 up to release 1.2, 2
 from release 1.3 on), by which test and software tell a block with the
 minimum group size from an earlier one. Release 1.4 keeps version 2,
-since its function is that of release 1.3.
+since its function is that of release 1.3. From release 1.6 on, the
+field is taken from four revision cells that a metal-only revision can
+change (section 12.2).
 
 The BIST_STATUS register is laid out as below.
 
@@ -1070,3 +1072,101 @@ register mean at the slow corner; the parent table stands 0.318 ns and
 the low sums 0.190 ns before it, outside the window by 0.018 and 0.010
 ns, which stays open (README). The banks stand 0.084 ns before to 0.016
 ns after the mean.
+
+12 Spare cells and revision cells
+=================================
+
+Revision C (release 1.6) adds what a metal-only ECO needs to all three
+implementations: clusters of spare cells over the whole standard-cell
+area, and an IDCODE version field that a change of metal alone can set.
+The function, ports, pins and outlines are those of release 1.5.
+
+12.1 Spare clusters
+-------------------
+
+A cluster holds the twelve spare cells and four tie cells listed below.
+Every input of a spare cell is tied low through one of the cluster's own
+``sg13g2_tielo`` cells, with at most 8 loads a tie, and every output is
+left open. The flop's ``CLK``, ``D``, ``SCE``, ``SCD`` and ``RESET_B``
+are tied low, so it holds Q at 0 and never toggles.
+
+================== ===== ====== =========== ==============
+Cell               Count Inputs Tie cell    Width (um)
+================== ===== ====== =========== ==============
+sg13g2_nand2_1     2     2      0           1.92
+sg13g2_nor2_1      2     2      0           1.92
+sg13g2_inv_2       2     1      1           1.92
+sg13g2_a21oi_1     1     3      1           2.40
+sg13g2_o21ai_1     1     3      1           2.40
+sg13g2_mux2_1      1     3      2           4.80
+sg13g2_xor2_1      1     2      2           3.84
+sg13g2_buf_4       1     1      2           3.84
+sg13g2_sdfrbpq_1   1     5      3           16.80
+sg13g2_tielo       4     0      (own net)   1.92
+================== ===== ====== =========== ==============
+
+The cluster stands on two adjacent rows, 26.9 um and 26.4 um long, and
+takes 201 um2. Each cell is named ``spare_COLUMN_ROW_KIND_INDEX``
+(``spare_7_4_nand2_1``, say), where COLUMN and ROW name the cluster and
+KIND is the cell's function without its drive. The tie nets are
+``spare_COLUMN_ROW_tie_INDEX``.
+
+The clusters are placed after global placement, before the clock tree
+and every repair. They stand on a diagonal grid, every other point of
+a square grid of 140 um, so that no point of the rows is more than one
+pitch from a cluster. A grid point on a macro, a halo, the west edge of
+the bank column (its channel mouths and the banks' west ends) or the
+grade's read-flop rows is dropped, and clusters are then added near
+each row point that lies farther than 146 um from a cell of some kind,
+until none does. Every spare cell and tie is fixed and kept from
+resizing and buffering; the spare flops are kept out of scan stitching,
+the clock tree and the clock-gate copies by name. The layout's spare
+table (``NAME_spares.txt`` among the hand-off views) lists every spare
+cell with its master, centre and cluster.
+
+The figures of the three implementations are listed below. The reach
+is the largest Manhattan distance from a point of the standard-cell
+rows to the nearest cell of each kind; the area is that of the clusters
+against all standard cells but fill.
+
+================== ========== ====== ============== ============ =========
+Implementation     Clusters   Cells  Area (um2)     Cell area    Reach
+================== ========== ====== ============== ============ =========
+newent_flc         116        1,856  23,362         2.31%        146.4 um
+newent_flc8        132        2,112  26,585         2.25%        146.3 um
+newent_flc8_135    132        2,112  26,585         2.25%        145.9 um
+================== ========== ====== ============== ============ =========
+
+A spare gate is brought into use by moving the tie connection of each
+input that it needs onto a net of the design and connecting its output;
+the inputs left tied keep their constant. A spare flop needs its
+``CLK`` moved from the tie net to the nearest leaf net of the clock
+tree, and its ``RESET_B`` to the reset of the registers beside it. All
+of this is wiring on the metal layers, with no change to the base
+layers.
+
+12.2 Revision cells
+-------------------
+
+The version field of IDCODE (bits 31:28) comes from four kit tie cells
+in ``flc_revision``, one a bit, which the TAP's capture takes as they
+stand. Revision C reads version 2, so IDCODE stays 0x20F1C001. The
+layout places the four in one row beside the capture flops of those
+bits, each with a tie cell of the other value next to it
+(``spare_revision_BIT``), all fixed. A metal-only revision changes a
+bit by moving its net's connection from the revision cell to the
+partner, one Metal1 or Metal2 connection 1.92 um away, and so tells
+test and software which metal revision a die carries.
+
+The four pairs of ``newent_flc`` are listed below, with cell centres;
+the pairs of the eight-lane implementations stand in the same order
+beside their own capture flops (run 19).
+
+==== ===== ============================================ ================== ==================
+Bit  Value Revision cell                                Centre (um)        Partner centre
+==== ===== ============================================ ================== ==================
+0    0     ``u_tap.u_revision.g_bit[0].g_low.u_tie``    1219.68, 43.47     1221.60, 43.47
+1    1     ``u_tap.u_revision.g_bit[1].g_high.u_tie``   1223.52, 43.47     1225.44, 43.47
+2    0     ``u_tap.u_revision.g_bit[2].g_low.u_tie``    1227.36, 43.47     1229.28, 43.47
+3    0     ``u_tap.u_revision.g_bit[3].g_low.u_tie``    1231.20, 43.47     1233.12, 43.47
+==== ===== ============================================ ================== ==================

@@ -726,3 +726,43 @@ Left to the chip at 1.25 x the peak 13.91 mV (1.159%)   14.44 mV (1.203%)
 The grid's current density at 1.25 times each window's draw reaches
 81.8% of the DC limit at most, on a Metal5 VDD strap by the north-east
 tap (1982, 1564 um) in the group window.
+
+14 Release 1.6: revision C
+==========================
+
+Release 1.6, called revision C, builds all three implementations again
+from the sources of release 1.5 with spare cells and revision cells
+added (datasheet, section 12). The function, ports, clocks, modes,
+constraints, timing budgets and scan interface are those of release
+1.5, and the outlines, the supply taps and every signal pin, its shape,
+layer and order, are held at release 1.5's, so each LEF is a drop-in for
+release 1.5's (``make lef-dropin`` passes on all three against the
+abstracts kept among the test fixtures).
+
+The chip sees nothing of the spares at the ports: they are fixed cells
+inside the block with their inputs tied low and their outputs open, and
+they draw only their leakage. IDCODE stays 0x20F1C001. Its version
+field (bits 31:28, value 2) now comes from four revision cells, so a
+later metal-only revision of the block can change it without new base
+layers; test and software should read the field to tell such revisions
+apart. Each implementation's hand-off views gain its spare table
+(``NAME_spares.txt``: instance, master, centre and cluster of every
+spare cell), which a metal-only ECO of the block uses to find the
+nearest spare of a kind.
+
+Because every cell was placed and routed again, the scan chains, the
+arrivals of the clock tree and the power differ from release 1.5's; the
+chains keep their flop counts, since the spare flops are not stitched.
+
+The figures that the chip's budgets take from each implementation are
+listed below from run 19: the clock's insertion delay over every sink
+at the slow corner and the power at BIST, the peak, at the typical
+corner.
+
+================= =================== ============ ==============
+Implementation    Insertion (ns)      Skew (ns)    Power at BIST
+================= =================== ============ ==============
+newent_flc        2.261 to 2.741      0.481        76.76 mW
+newent_flc8       2.243 to 2.669      0.426        86.92 mW
+newent_flc8_135   2.295 to 2.852      0.558        98.15 mW
+================= =================== ============ ==============

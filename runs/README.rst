@@ -66,6 +66,16 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 18/8 29bdf20       sign-off   +0.440     0           +0.084     n/r        0            1,141,905
 18/G 29bdf20       global rt  -0.18      n/r         +0.12      0          n/r          n/r
 18/G 29bdf20       sign-off   +0.089     0           +0.097     n/r        0            1,139,802
+19   trial D       placement  +0.31      0           n/r        n/r        n/r          n/r
+19/8 trial C       global rt  n/r        n/r         n/r        245        n/r          n/r
+19/8 trial D       placement  +0.46      0           n/r        n/r        n/r          n/r
+19/G trial D       placement  +0.07      0           n/r        n/r        n/r          n/r
+19   a2c2fc6       global rt  +0.79      0           +0.12      4          n/r          n/r
+19   a2c2fc6       sign-off   +0.450     0           +0.099     n/r        0            1,013,301
+19/8 a2c2fc6       global rt  +0.22      0           +0.12      216        n/r          n/r
+19/8 a2c2fc6       sign-off   +0.399     0           +0.101     n/r        0            1,180,167
+19/G a2c2fc6       global rt  -0.15      n/r         +0.12      3          n/r          n/r
+19/G a2c2fc6       sign-off   +0.109     0           +0.099     n/r        0            1,180,498
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -90,4 +100,7 @@ two candidate floorplans at global route (the pair apart 260 um and
 of runs/18 section 5), the ECO stage of trials I and L, and its clean
 run. Trial rows name the trial of runs/18, which ran on the working
 tree of its day, not on a commit. Run 18's other rows are the clean
-runs of release 1.5.
+runs of release 1.5. Run 19 is release 1.6 (revision C): its trial
+rows name the spare-plan trials of runs/19, section 2, run on the
+working tree of their day, and its other rows are the clean runs of
+a2c2fc6.

@@ -30,7 +30,9 @@ Output stability             Once ``m_axis_tvalid`` is high, ``m_axis_tdata`` an
                              ``m_axis_tlast`` hold until the beat moves.
 Output records               The beats of a two-beat record leave in consecutive moves;
                              no other record enters between them.
-Port registers               Both data paths start and end in flip-flops at the ports.
+Port registers               ``s_axis_tdata`` and ``s_axis_tvalid`` go straight into
+                             flip-flops, and ``s_axis_tready`` and every ``m_axis``
+                             output come straight from them.
 ============================ ============================================================
 
 2.2 Rates
@@ -87,9 +89,11 @@ BIST and traffic                    BIST waits for the open frame's end, then st
                                     every flash with reason 3 and runs. The stream resumes after one
                                     restart record. Records already in the egress leave in order.
 BIST and a stalled output           BIST does not wait for the egress to drain. A run that ends while the
-                                    previous restart record is still pending merges with it.
-TAP access during rst_n             The TAP works. BIST_STATUS shows core in reset. A start written then
-                                    is held and served once the reset ends.
+                                    previous restart record is still pending merges with it. A run that
+                                    ends once the previous record is offered gets a record of its own.
+TAP access during rst_n             The TAP works. BIST_STATUS shows core in reset, and waiting once a
+                                    start is written. A start written then is held and served once the
+                                    reset ends.
 rst_n during a BIST run             The run stops. It starts again from the beginning once the reset
                                     ends, since the request is still held, and done follows once.
 trst_n during a BIST run            The run completes and the stream resumes. BIST_STATUS shows it

@@ -152,7 +152,7 @@ follows:
   end of the same time, the held beat is accepted and the next beat is
   taken in turn. Otherwise the held beat is dropped with error 3, and the
   next beat is taken as if the held one had never come.
-* otherwise (``t`` equal to or behind ``C``): dropped with error 2.
+* otherwise (``t`` from ``C + 2^15 + 1`` to ``C``): dropped with error 2.
 
 Inside frame ``F``, beats are handled as follows:
 
@@ -268,8 +268,8 @@ The error codes are listed below.
 Code Name       Cause
 ==== ========== ===========================================================
 1    Order      Event not after the previous one in raster order
-2    Late       Time equal to or behind the last closed frame, or behind
-                the open frame
+2    Late       Time from ``C + 2^15 + 1`` to ``C`` between frames, or
+                behind the open frame
 3    Jump       Held beat not confirmed by the next beat
 4    Config     Configuration beat inside a frame
 5    Kind       Beat of kind 11
@@ -302,11 +302,12 @@ finalizer walks labels downward.
 
 For each group the block sums the event count ``N``, the intensity
 ``I``, and the products ``I * row`` and ``I * column``. Each sum is 32
-bits and saturates at 2\ :sup:`32` - 1, which sets flag S. The centroid
-is ``floor(16 * sum(I * row) / sum(I))`` and likewise for the column.
-It is an intensity-weighted mean of rows or columns, which end at 1,023,
-so it lies between 0 and 16,368, saturated sums included. When
-``sum(I)`` is 0 both centroid fields are 0 and flag Z is set.
+bits and saturates at 2\ :sup:`32` - 1. Flag S is set when a sum reads
+2\ :sup:`32` - 1. The centroid is ``floor(16 * sum(I * row) / sum(I))``
+and likewise for the column. It is an intensity-weighted mean of rows
+or columns, which end at 1,023, so it lies between 0 and 16,368,
+saturated sums included. When ``sum(I)`` is 0 both centroid fields are 0
+and flag Z is set.
 
 5.2 Flash table
 ---------------
@@ -329,9 +330,10 @@ modulo 2\ :sup:`16`. Its slot is free for the groups of ``f``.
 5.4 Matching
 ------------
 
-Each group of frame ``f`` is matched in turn, and sees every change made
-by the groups before it. Let ``g`` be its centroid truncated to 10.2
-fixed point. An open flash is a candidate when
+Each group of frame ``f`` is matched in turn, in the order of their
+group records (section 4.4), and sees every change made by the groups
+before it. Let ``g`` be its centroid truncated to 10.2 fixed point. An
+open flash is a candidate when
 
 * ``f - last <= time window``, and
 * ``|g.row - flash.row| <= 4 * space window`` and
@@ -384,8 +386,9 @@ Reset    Minimum length        Effect
 ======== ===================== =================================================
 rst_n    4 periods of clk      Clears the core: stream state, frame times,
                                labels, flash table, configuration (to its reset
-                               values), BIST sequencer and the egress. The TAP
-                               and a pending BIST request are kept.
+                               values), BIST sequencer, the egress and a
+                               pending restart record. The TAP and a pending
+                               BIST request are kept.
 trst_n   2 periods of tck      Takes the TAP to Test-Logic-Reset with IDCODE
                                selected, clears the BIST request and the
                                results held in the TAP. The core is kept, and
@@ -479,7 +482,7 @@ After the request, the core reports waiting until
 * no frame is open and no beat is held by the ingress,
 * every earlier frame has been matched, and
 * every open flash has been closed and sent to the egress as a flash
-  record with reason 3.
+  record with reason 3, in increasing flash identifier.
 
 ``s_axis_tready`` stays low from then until the run ends. BIST does not
 wait for the egress to be drained, since the egress uses no macro, but
@@ -501,7 +504,8 @@ held as a pending flag until it leaves, so it needs no room in the
 egress, and no later record enters the egress while it is pending. A run
 that ends while the previous run's record is still pending merges with
 it, and the record carries the OR of the fail bits of the merged runs. A
-record already offered on the output is never withdrawn.
+record already offered on the output is never withdrawn. A run that
+ends once the previous record is offered gets a record of its own.
 
 7.3 Macro order
 ---------------

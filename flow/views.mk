@@ -21,11 +21,14 @@ VIEW_ENV          = RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR)
 view_mode         = $(word 1,$(subst _, ,$(1)))
 view_corner       = $(word 2,$(subst _, ,$(1)))
 
-# The SPEF of the pattern rules, which every timing corner reads as
-# sign-off does, and those of the kit's three corner files
+# The SPEF of the pattern rules and those of the kit's three corner
+# files. Sign-off times the slow and fast corners from the first with
+# its capacitance scaled (rc_scale), so their models read such copies.
 RC_CORNERS       := min nom max
 VIEW_SPEFS        = $(VIEWS_DIR)/$(BLOCK).spef $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(rc).spef)
-corner_spef       = $(VIEWS_DIR)/$(BLOCK).spef
+MODEL_SPEF_DIR    = $(VIEWS_DIR)/model_spef
+MODEL_SPEFS       = $(MODEL_SPEF_DIR)/$(BLOCK)_slow.spef $(MODEL_SPEF_DIR)/$(BLOCK)_fast.spef
+corner_spef       = $(if $(filter typ,$(1)),$(VIEWS_DIR)/$(BLOCK).spef,$(MODEL_SPEF_DIR)/$(BLOCK)_$(1).spef)
 
 VIEW_FILES        = $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_SPEFS) $(VIEWS_DIR)/$(BLOCK).v \
                     $(foreach view,$(MODEL_VIEWS),$(VIEWS_DIR)/$(BLOCK)_$(view).lib) \
@@ -60,6 +63,13 @@ $(VIEW_SPEFS) $(VIEW_LEF) &: flow/abstract.tcl flow/corners.tcl $(LAYOUT_DIR)/fi
 	python3 scripts/check_abstract.py $(VIEW_LEF) $(LAYOUT_DIR)/final.def --macro $(BLOCK) \
 	    || { mv $(VIEW_LEF) $(VIEW_LEF).failed; exit 1; }
 
+# Scaled as the final timing's corners are scaled (flow/extraction.tcl)
+$(MODEL_SPEF_DIR)/$(BLOCK)_%.spef: $(VIEWS_DIR)/$(BLOCK).spef flow/settings.tcl flow/extraction.tcl \
+                                   $(wildcard flow/$(BLOCK).tcl flow/$(LEVEL).tcl)
+	mkdir -p $(@D)
+	echo 'source flow/settings.tcl; source flow/extraction.tcl; scale_spef $< $@.part $*' | tclsh
+	mv $@.part $@
+
 # The model as written counts the capture clock's latency into every
 # input check, also where set_max_delay -ignore_clock_latency leaves it
 # out of the block's own. Those checks are raised to the block's, as
@@ -69,7 +79,7 @@ MODEL_RAW_DIR     = $(VIEWS_DIR)/model_raw
 LATENCY_MARGIN   := 0.010
 
 $(VIEWS_DIR)/$(BLOCK)_%.lib: flow/views.tcl flow/corners.tcl scripts/lib_latency.py $(LAYOUT_DIR)/final.def \
-                             $(VIEW_SPEFS) $(MODEL_SDC)
+                             $(VIEW_SPEFS) $(MODEL_SPEFS) $(MODEL_SDC)
 	mkdir -p $(MODEL_RAW_DIR)
 	$(call view_session,$(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	    VIEW_SPEF=$(call corner_spef,$(call view_corner,$*)) VIEW_SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc \
@@ -81,7 +91,7 @@ $(VIEWS_DIR)/$(BLOCK)_%.lib: flow/views.tcl flow/corners.tcl scripts/lib_latency
 # Each mode's constraints as the block was closed to them, driving cell
 # included
 $(VIEWS_DIR)/$(BLOCK)_%.sdc: flow/mode_sdc.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) \
-                               $(VIEW_CONSTRAINTS)
+                               $(MODEL_SPEFS) $(VIEW_CONSTRAINTS)
 	$(call view_session,$(VIEW_ENV) VIEW_MODE=$* VIEW_SPEF=$(call corner_spef,slow) VIEW_SDC_OUT=$@, \
 	    flow/mode_sdc.tcl,sdc_$*,$@)
 
@@ -111,7 +121,10 @@ $(VIEW_SPARES): scripts/check_spares.py $(LAYOUT_DIR)/final.def
 # ==================================================================
 # Every port is timed on the routed database and on the LEF and Liberty
 # in a wrapper, with the same constraints, at each model's corner. The
-# block reads the SPEF that its model was written from. The GDS
+# block side scales the nominal SPEF for its corner itself, apart from
+# the copy that the model was written from, so that a model written
+# from other parasitics shows. The func model of the slow corner must
+# first be seen to fail against the block on the unscaled SPEF. The GDS
 # boundary, pin shapes and labels are compared with the LEF. The spare
 # table is read back against the routed DEF, after a copy with the first
 # row moved by 1 um and the second row left out has been seen to fail.
@@ -120,10 +133,20 @@ READBACK_FILES    = $(foreach view,$(MODEL_VIEWS),$(READBACK_DIR)/block_$(view).
 SPARES_READBACK   = python3 scripts/views_readback.py --def $(LAYOUT_DIR)/final.def \
                     $(foreach lef,$(KIT_LEFS),--lef '$(lef)')
 SPARES_FAULTS     = $(READBACK_DIR)/spares_faults
+SPEF_FAULTS       = $(READBACK_DIR)/spef_faults
 
 views-readback: $(READBACK_FILES) $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_SPARES) $(LAYOUT_DIR)/final.def \
                 scripts/compare_gds_lef.py scripts/views_readback.py
 	python3 scripts/views_readback.py --self-test
+	rm -rf $(SPEF_FAULTS)
+	mkdir -p $(SPEF_FAULTS)
+	cp $(READBACK_DIR)/model_func_slow.tsv $(SPEF_FAULTS)/
+	$(call view_session,SIDE=block MODE=func CORNER=slow RC_CORNER=typ SDC=$(MODEL_SDC_DIR)/func.sdc \
+	    RESULTS=$(LAYOUT_DIR) SPEF=$(VIEWS_DIR)/$(BLOCK).spef OUT=$(SPEF_FAULTS)/block_func_slow.tsv, \
+	    scripts/port_slacks.tcl,readback_fault_func_slow,$(SPEF_FAULTS)/block_func_slow.tsv)
+	! python3 scripts/views_readback.py $(SPEF_FAULTS) func_slow > $(SPEF_FAULTS)/summary.txt
+	grep -m 1 'FLAG func *slow .* output' $(SPEF_FAULTS)/summary.txt
+	grep -E '^views_readback: .* [1-9][0-9]* flagged' $(SPEF_FAULTS)/summary.txt
 	mkdir -p $(SPARES_FAULTS)
 	awk '/^#/ || NF == 0 { print; next } { row++ } row == 1 { $$3 = sprintf("%.3f", $$3 + 1.0) } row != 2 { print }' \
 	    $(VIEW_SPARES) > $(SPARES_FAULTS)/table.txt
@@ -138,11 +161,12 @@ views-readback: $(READBACK_FILES) $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_S
 	$(SPARES_READBACK) --spares $(VIEW_SPARES) | tee $(READBACK_DIR)/spares.txt || status=1; \
 	exit $$status
 
-$(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
+$(READBACK_DIR)/block_%.tsv: scripts/port_slacks.tcl flow/corners.tcl flow/settings.tcl flow/extraction.tcl \
+                             $(LAYOUT_DIR)/final.def $(VIEW_SPEFS) $(MODEL_SDC)
 	mkdir -p $(@D)
 	$(call view_session,SIDE=block MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	    SDC=$(MODEL_SDC_DIR)/$(call view_mode,$*).sdc RESULTS=$(LAYOUT_DIR) \
-	    SPEF=$(call corner_spef,$(call view_corner,$*)) OUT=$@, \
+	    SPEF=$(VIEWS_DIR)/$(BLOCK).spef OUT=$@, \
 	    scripts/port_slacks.tcl,readback_block_$*,$@)
 
 $(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DIR)/$(BLOCK)_%.lib $(VIEW_LEF) \

@@ -23,7 +23,9 @@ read_db $results/final.odb
 # Constraints and parasitics
 # ==================================================================
 # The model's constraints leave out the board's driving cell, which the
-# timing model would otherwise count into every arc.
+# timing model would otherwise count into every arc. The SPEF of the
+# slow and fast corners has its capacitance scaled as sign-off times
+# them (rc_scale).
 set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -707,7 +707,7 @@ def self_test(tech_lef):
                     with open(os.path.join(ir_dir, sub, "%s.em.csv" % rail), "w") as handle:
                         handle.write("\n".join(rows) + "\n" + em_extra)
             with open(os.path.join(ir_dir, "report.txt"), "w") as handle:
-                handle.write("Peak         BIST, 10.00 mW (typical corner), solved with its own activity\n")
+                handle.write("Peak         BIST, 10.00 mW (slow corner), solved with its own activity\n")
             with open(os.path.join(case, "tiny.def"), "w") as handle:
                 handle.write(SELF_DEF.replace("STRAP_WIDTH", str(strap_nm)))
             lef = tech_lef

@@ -7,6 +7,8 @@
 # from its own SAIF, and the largest power is the peak. The
 # drop of a resistive grid is linear in its load current, so the drop
 # at 1.25 times the peak is 1.25 times the peak run's own drop.
+# Every solve is at the slow corner of the targets, with the slow
+# libraries' power at 1.08 V and 125 C.
 # A failing case, the grid fed from one tap a rail:
 #   make ir-peak IR_PEAK_TAPS=1
 
@@ -17,7 +19,9 @@ import subprocess
 import sys
 import time
 
-SUPPLY_V        = 1.20
+CORNER          = "slow"
+CORNER_TITLE    = "slow corner, 1.08 V, 125 C"
+SUPPLY_V        = 1.08
 LIMIT_PCT       = 2.0
 PEAK_FACTOR     = 1.25
 MIN_ANNOTATED   = 0.99
@@ -133,7 +137,8 @@ def start_openroad(args, run, folder, sdc, spef, threads):
     environment = dict(os.environ,
                        IR_DEF=args.def_file, IR_SDC=sdc, IR_SPEF=spef,
                        IR_ACTIVITY=os.path.join(folder, "activity.saif"), IR_SCOPE=run.scope, IR_OUT=folder,
-                       IR_TAPS=str(args.taps), IR_SUPPLY="%.3f" % SUPPLY_V, IR_THREADS=str(threads))
+                       IR_TAPS=str(args.taps), IR_CORNER=CORNER, IR_SUPPLY="%.3f" % SUPPLY_V,
+                       IR_THREADS=str(threads))
     command = [args.openroad, "-exit", "-threads", str(threads), TCL_SCRIPT]
     with open(log_path, "w") as log:
         try:
@@ -263,6 +268,7 @@ def main():
         "Static IR drop at %.2f times peak draw" % PEAK_FACTOR,
         "",
         "Layout       %s" % args.def_file,
+        "Corner       %s" % CORNER_TITLE,
         "Parasitics   %s" % (spef or "none (%s not found), pin loads only" % (args.spef or "no SPEF given")),
         "Sources      %s" % ", ".join("%s %d tap%s" % (rail, taps[rail], "" if taps[rail] == 1 else "s")
                                       for rail in RAILS),
@@ -278,8 +284,8 @@ def main():
                         result["power_mw"], result["drop_mv"]["VDD"], result["drop_mv"]["VSS"]))
     lines += [
         "",
-        "Peak         %s, %.2f mW (typical corner), solved with its own activity"
-        % (peak_run.name, peak["power_mw"]),
+        "Peak         %s, %.2f mW (%s corner), solved with its own activity"
+        % (peak_run.name, peak["power_mw"], CORNER),
         "",
         "Rail   peak mV   %.2fx mV   %.2fx %%   Result" % (PEAK_FACTOR, PEAK_FACTOR),
     ]

@@ -6,8 +6,9 @@
 #   make ir-peak IR_PEAK_TAPS=1
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
 
-foreach name {IR_DEF IR_SDC IR_SPEF IR_ACTIVITY IR_SCOPE IR_OUT IR_TAPS IR_SUPPLY IR_THREADS} {
+foreach name {IR_DEF IR_SDC IR_SPEF IR_ACTIVITY IR_SCOPE IR_OUT IR_TAPS IR_CORNER IR_SUPPLY IR_THREADS} {
   if {![info exists ::env($name)]} {
     error "ir_peak: $name is not set"
   }
@@ -15,17 +16,10 @@ foreach name {IR_DEF IR_SDC IR_SPEF IR_ACTIVITY IR_SCOPE IR_OUT IR_TAPS IR_SUPPL
 set_thread_count $::env(IR_THREADS)
 
 # ==================================================================
-# Libraries at the typical corner
+# Libraries of the corner
 # ==================================================================
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
-}
-read_liberty $typ_cell_lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
+read_block_lef
+read_corner_liberty $::env(IR_CORNER)
 
 # ==================================================================
 # Layout

@@ -2,12 +2,14 @@
 # port_slacks.tcl    Setup and hold slack at every port, one view
 # ------------------------------------------------------------------
 # Environment: SIDE (block or model), MODE, CORNER, SDC, OUT; for the
-# block SPEF, for the model LEF, LIBERTY and NETLIST. The block side
+# block the nominal SPEF, and RC_CORNER to scale it for another corner
+# than CORNER; for the model LEF, LIBERTY and NETLIST. The block side
 # times the routed database, the model side a wrapper that passes every
 # port of the block's netlist straight to one instance of the model.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. flow extraction.tcl]
 
 foreach name {SIDE MODE CORNER SDC OUT} {
   if {![info exists ::env($name)]} {
@@ -72,9 +74,15 @@ switch -- $side {
 set clock_tree_built 0
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# The block's SPEF is scaled for the corner here, as sign-off scales it,
+# and not taken from the copy that the model was written from.
 if {$side eq "block"} {
+  set rc_corner [expr {[info exists ::env(RC_CORNER)] ? $::env(RC_CORNER) : $::env(CORNER)}]
   source $platform/setRC.tcl
-  read_spef $::env(SPEF)
+  set corner_spef [file rootname $out].spef
+  scale_spef $::env(SPEF) $corner_spef $rc_corner
+  read_spef $corner_spef
+  file delete $corner_spef
 }
 
 # ==================================================================
@@ -107,4 +115,5 @@ foreach name [lsort [dict keys $by_name]] {
   incr count
 }
 close $handle
-puts "port_slacks: $side $::env(MODE) $::env(CORNER), $count ports written to $out"
+set parasitics [expr {$side eq "block" ? ", capacitance of $rc_corner" : ""}]
+puts "port_slacks: $side $::env(MODE) $::env(CORNER)$parasitics, $count ports written to $out"

@@ -9,7 +9,8 @@ LAYOUT_DIR           ?= $(BLOCK_DIR)/layout
 IR_PEAK_DIR          ?= $(LAYOUT_DIR)/ir_peak
 IR_PEAK_DEF          ?= $(LAYOUT_DIR)/final.def
 IR_PEAK_NETLIST      ?= $(LAYOUT_DIR)/final.v
-IR_PEAK_SPEF         ?= $(LAYOUT_DIR)/eco.spef
+# The slow corner's parasitics, as the IR check solves at that corner
+IR_PEAK_SPEF         ?= $(LAYOUT_DIR)/eco_slow.spef
 IR_PEAK_SDC          ?= constraints/bist.sdc
 IR_PEAK_WORKLOAD_SDC ?= constraints/func.sdc
 IR_PEAK_TAPS         ?= all

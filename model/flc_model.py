@@ -132,13 +132,18 @@ class FlashTable:
         flash = self.flashes.pop(flash_id)
         return flash_record(reason, flash.count, flash.first, flash.last, flash_id, flash.row, flash.col)
 
-    def sweep(self, frame, config):
+    # A flash that has lasted 2^16 frames or more shows an age below the
+    # advance since the previous frame end, as every flash is swept at
+    # every frame end and frames advance by less than 2^15.
+    def sweep(self, frame, previous, config):
         records = []
+        advance = 0 if previous is None else (frame - previous) & MASK16
         for flash_id in sorted(self.flashes):
             flash = self.flashes[flash_id]
+            age = (frame - flash.first) & MASK16
             if ((frame - flash.last) & MASK16) > config.timeout:
                 records += self.close(flash_id, REASON_TIMEOUT)
-            elif ((frame - flash.first) & MASK16) >= config.duration:
+            elif age >= config.duration or age < advance:
                 records += self.close(flash_id, REASON_DURATION)
         return records
 
@@ -324,10 +329,11 @@ class Model:
     def close_frame(self):
         frame = self.frame
         time = frame.time
+        previous = self.closed
         self.frame = None
         self.closed = time
 
-        self.output += self.table.sweep(time, self.config)
+        self.output += self.table.sweep(time, previous, self.config)
 
         for count, intensity, weighted_row, weighted_col in frame.groups():
             saturated = int(max(count, intensity, weighted_row, weighted_col) > SUM_MAX)

@@ -233,6 +233,46 @@ class Flashes(unittest.TestCase):
         expected += flash(2, 3, 10, 12, 0, 4, 8) + single(13, 1, 2, 0, 13, o=1)
         self.assertEqual(run(beats), expected)
 
+    def test_duration_past_frame_count(self):
+        # One group every 254 frames joins flash 0 until it has lasted
+        # 259 * 254 = 65,786 frames, which reads as 250 modulo 2^16
+        start = 40000
+        times = [(start + 1 + 254 * k) & 0xFFFF for k in range(263)]
+        beats = [cfg(space=4, window=255, timeout=255, duration=65535), end(start)]
+        for time in times:
+            beats += [ev(time, 700, 700, 9), ev(time, 701, 700, 9), end(time)]
+        expected = answer(space=4, window=255, timeout=255, duration=65535)
+        for k, time in enumerate(times):
+            if k == 259:
+                expected += flash(2, 255, times[0], times[258], 0, 2802, 2800)
+            first = times[0] if k < 259 else times[259]
+            expected += group(time, 2, 0, first, 11208, 11200, o=int(k in (0, 259)))
+        self.assertEqual(run(beats), expected)
+
+    def test_duration_of_exactly_frame_count(self):
+        # Steps of 255, then 254 and 2: lasted 2^16 frames, age 0
+        times = [5 + 255 * k for k in range(257)] + [5 + 65534 - 65536, 5, 6]
+        beats = [cfg(window=255, timeout=255, duration=65535)]
+        for time in times:
+            beats += [ev(time, 1, 2), end(time)]
+        expected = answer(window=255, timeout=255, duration=65535)
+        for time in times[:258]:
+            expected += single(time, 1, 2, 0, 5, o=int(time == 5))
+        expected += flash(2, 255, 5, times[257], 0, 4, 8) + single(5, 1, 2, 0, 5, o=1) + single(6, 1, 2, 0, 5)
+        self.assertEqual(run(beats), expected)
+
+    def test_duration_largest_below_frame_count(self):
+        # 257 steps of 255 frames: lasted 65,535, the largest duration
+        times = [(5 + 255 * k) & 0xFFFF for k in range(258)]
+        beats = [cfg(window=255, timeout=255, duration=65535)]
+        for time in times:
+            beats += [ev(time, 1, 2), end(time)]
+        expected = answer(window=255, timeout=255, duration=65535)
+        for time in times[:257]:
+            expected += single(time, 1, 2, 0, 5, o=int(time == 5))
+        expected += flash(2, 255, 5, times[256], 0, 4, 8) + single(times[257], 1, 2, 0, times[257], o=1)
+        self.assertEqual(run(beats), expected)
+
     def test_oldest_candidate(self):
         # Flash 1 opens at frame 10, flash 0 reopens at frame 14, the group of frame 15 sits between
         beats = [cfg(space=10), ev(10, 100, 100), ev(10, 300, 300), end(10)]

@@ -24,11 +24,14 @@ module flc_lane
   input  logic        scan_close_all,
   input  logic        scan_epoch,
   input  logic [15:0] scan_frame,
+  input  logic [15:0] scan_previous,
   input  logic [11:0] scan_row,
   input  logic [11:0] scan_column,
   input  logic [7:0]  time_window,
   input  logic [7:0]  timeout,
   input  logic [15:0] max_duration,
+  input  logic        duration_spent,
+  input  logic        duration_wraps,
   input  logic [13:0] row_low,
   input  logic [13:0] row_high,
   input  logic [13:0] column_low,
@@ -55,6 +58,9 @@ module flc_lane
   input  logic        pick,
   input  logic [65:0] close_chain_in,
   output logic [65:0] close_chain_out,
+
+  // groups of eight slots holding an open flash
+  output logic [7:0]  occupied,
 
   input  bist_bus_t   bist,
   output logic        bist_fail
@@ -130,22 +136,21 @@ module flc_lane
   // A test of the form frame - word <= limit, modulo 2^16, is the word
   // lying in the interval from frame - limit up to frame, which may wrap
   // through 0: two comparisons side by side in place of a subtraction
-  // and a comparison in series.
+  // and a comparison in series. The duration range ends at the previous
+  // frame end, which comes from the matcher's registers with the range's
+  // empty and wrap flags, as the row and column bounds do.
   logic [15:0] lane_frame;
   logic [15:0] time_low;
   logic [15:0] timeout_low;
   logic [15:0] duration_low;
   logic        time_wraps;
   logic        timeout_wraps;
-  logic        duration_wraps;
-  logic        duration_zero;
 
   always_ff @(posedge clk) begin
     lane_frame                     <= scan_frame;
     {time_wraps, time_low}         <= {1'b0, scan_frame} - {9'd0, time_window};
     {timeout_wraps, timeout_low}   <= {1'b0, scan_frame} - {9'd0, timeout};
-    {duration_wraps, duration_low} <= {1'b0, scan_frame} - {1'b0, max_duration - 16'd1};
-    duration_zero                  <= max_duration == 16'd0;
+    duration_low                   <= scan_frame - (max_duration - 16'd1);
   end
 
   function automatic logic in_window(input logic [15:0] word, input logic [15:0] low, input logic wraps,
@@ -161,7 +166,7 @@ module flc_lane
   assign in_column = ($signed({2'b00, word_column}) >= $signed(column_low)) &
                      ($signed({2'b00, word_column}) <= $signed(column_high));
   assign timed_out = ~in_window(word_last, timeout_low, timeout_wraps, lane_frame);
-  assign too_long  = duration_zero | ~in_window(word_first, duration_low, duration_wraps, lane_frame);
+  assign too_long  = duration_spent | ~in_window(word_first, duration_low, duration_wraps, scan_previous);
 
   assign expired   = valid_d & (scan_close_all | (scan_sweep & (timed_out | too_long)));
   assign candidate = valid_d & scan_group & ~expired & in_time & in_row & in_column;
@@ -318,6 +323,11 @@ module flc_lane
         valid[free_slot] <= 1'b1;
       end
     end
+  end
+
+  // Slot groups in use
+  for (genvar g = 0; g < 8; g++) begin : g_occupied
+    assign occupied[g] = |valid[8 * g +: 8];
   end
 
   // ----------------------------------------------------------------

@@ -74,6 +74,7 @@ module flc_matcher
   logic        scan_epoch;
   logic        next_epoch;
   logic [15:0] scan_frame;
+  logic [15:0] scan_previous;
   logic [31:0] scan_count;
   logic [13:0] scan_row;
   logic [13:0] scan_column;
@@ -85,6 +86,10 @@ module flc_matcher
   logic [13:0] column_low;
   logic [13:0] column_high;
   logic [13:0] reach;
+  logic [17:0] lasting;
+  logic        counter_wrapped;
+  logic        duration_spent;
+  logic        duration_wraps;
 
   assign reach = {2'd0, config_q.space_window, 2'd0};
 
@@ -132,7 +137,10 @@ module flc_matcher
     .gated_clk   (parameter_clk)
   );
 
+  // At the first scan of a frame the frame before is the previous frame
+  // end's time, since every frame end starts a scan.
   always_ff @(posedge parameter_clk) begin
+    scan_previous  <= scan_frame;
     scan_frame     <= group_item.frame;
     scan_count     <= group_item.count;
     scan_row       <= group_item.row;
@@ -154,6 +162,61 @@ module flc_matcher
     column_high <= {2'd0, scan_column[13:2]} + reach;
   end
 
+  // Maximum duration range
+  // The sweep of frame f keeps a flash whose first frame lies from
+  // f - duration + 1 up to the previous frame end, not up to f. A flash
+  // that has lasted 2^16 frames or more reads as first seen after the
+  // previous frame end, since frames advance by less than 2^15 between
+  // frame ends, and is closed. The empty and wrap flags of the range are
+  // formed by comparisons side by side.
+  assign lasting         = {2'd0, scan_frame} - {2'd0, scan_previous} - {2'd0, config_q.max_duration};
+  assign counter_wrapped = scan_previous > scan_frame;
+
+  always_ff @(posedge clk) begin
+    duration_spent <= counter_wrapped ? (lasting[17:16] != 2'b10) : ~lasting[17];
+    duration_wraps <= ~counter_wrapped & (({1'b0, scan_frame} + 17'd1) < {1'b0, config_q.max_duration});
+  end
+
+  // ----------------------------------------------------------------
+  // Occupied slot groups
+  // ----------------------------------------------------------------
+  // A scan reads all of a group of eight slots only when some lane holds
+  // an open flash there, and otherwise its first slot, which every lane
+  // then takes as free. The flags are a cycle late and miss the flash
+  // that the scan before has just opened, but that flash lies in the
+  // first slot of its group or just above an open flash of its lane.
+  logic [LANES-1:0][7:0] lane_occupied;
+  logic [7:0]            any_occupied;
+  logic [7:0]            occupied;
+  logic [7:0]            scan_occupied;
+
+  always_comb begin
+    any_occupied = '0;
+    for (int l = 0; l < LANES; l++) begin
+      any_occupied = any_occupied | lane_occupied[l];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied      <= '0;
+      scan_occupied <= '0;
+    end else begin
+      occupied <= any_occupied;
+      if (start_scan || start_close_all) begin
+        scan_occupied <= occupied;
+      end
+    end
+  end
+
+  function automatic logic [5:0] next_slot(input logic [5:0] slot, input logic [7:0] groups);
+    return (slot[2:0] != 3'd7 && groups[slot[5:3]]) ? slot + 6'd1 : {slot[5:3] + 3'd1, 3'd0};
+  endfunction
+
+  function automatic logic final_slot(input logic [5:0] slot, input logic [7:0] groups);
+    return (slot[5:3] == 3'd7) & ((slot[2:0] == 3'd7) | ~groups[7]);
+  endfunction
+
   // ----------------------------------------------------------------
   // Read issue
   // ----------------------------------------------------------------
@@ -173,17 +236,17 @@ module flc_matcher
       read_slot  <= '0;
     end else if (start_scan || start_close_all) begin
       issue_on   <= 1'b1;
-      issue_slot <= 6'd1;
+      issue_slot <= occupied[0] ? 6'd1 : 6'd8;
       read_en    <= 1'b1;
       read_slot  <= 6'd0;
     end else if (hold) begin
-      issue_on   <= c_slot != 6'd63;
-      issue_slot <= c_slot + 6'd1;
+      issue_on   <= ~final_slot(c_slot, scan_occupied);
+      issue_slot <= next_slot(c_slot, scan_occupied);
       read_en    <= 1'b1;
       read_slot  <= c_slot;
     end else if (issue_on) begin
-      issue_on   <= issue_slot != 6'd63;
-      issue_slot <= issue_slot + 6'd1;
+      issue_on   <= ~final_slot(issue_slot, scan_occupied);
+      issue_slot <= next_slot(issue_slot, scan_occupied);
       read_en    <= 1'b1;
       read_slot  <= issue_slot;
     end else begin
@@ -212,7 +275,7 @@ module flc_matcher
       a_valid <= read_en & ~hold;
       d_valid <= a_valid & ~hold;
       c_valid <= d_valid & ~hold;
-      s_valid <= consume & (c_slot == 6'd63);
+      s_valid <= consume & final_slot(c_slot, scan_occupied);
       f_valid <= s_valid;
       w_valid <= f_valid;
       if (start_scan || start_close_all) begin
@@ -268,11 +331,14 @@ module flc_matcher
       .scan_close_all  (scan_close_all),
       .scan_epoch      (scan_epoch),
       .scan_frame      (scan_frame),
+      .scan_previous   (scan_previous),
       .scan_row        (scan_row[13:2]),
       .scan_column     (scan_column[13:2]),
       .time_window     (config_q.time_window),
       .timeout         (config_q.timeout),
       .max_duration    (config_q.max_duration),
+      .duration_spent  (duration_spent),
+      .duration_wraps  (duration_wraps),
       .row_low         (row_low),
       .row_high        (row_high),
       .column_low      (column_low),
@@ -293,6 +359,7 @@ module flc_matcher
       .pick            (pick[l]),
       .close_chain_in  (close_chain[l]),
       .close_chain_out (close_chain[l+1]),
+      .occupied        (lane_occupied[l]),
       .bist            (bist),
       .bist_fail       (bist_fail[l])
     );

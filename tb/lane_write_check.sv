@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// lane_write_check.sv    Lane bank writes against the decision
+// lane_write_check.sv    Lane bank reads and writes against the scan
 // ------------------------------------------------------------------
 
 module lane_write_check (
@@ -42,6 +42,63 @@ module lane_write_check (
                 write_slot, write_first, write_count);
 
 endmodule
+
+// Slots a scan passes over hold no open flash
+module lane_read_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        read_en,
+  input logic [5:0]  read_slot,
+  input logic [63:0] valid
+);
+
+  logic       reading;
+  logic [5:0] last_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= read_en;
+      if (read_en) begin
+        last_slot <= read_slot;
+      end
+    end
+  end
+
+  function automatic logic [63:0] between(input logic [5:0] low, input logic [6:0] high);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++) begin
+      mask[i] = (i > low) && (i < high);
+    end
+    return mask;
+  endfunction
+
+  property skipped_slots_free;
+    @(posedge clk) disable iff (!rst_n)
+      reading && read_en && read_slot > last_slot |-> (valid & between(last_slot, 7'(read_slot))) == '0;
+  endproperty
+
+  property slots_after_scan_free;
+    @(posedge clk) disable iff (!rst_n)
+      reading && !read_en |-> (valid & between(last_slot, 7'd64)) == '0;
+  endproperty
+
+  skipped_slots_free_check: assert property (skipped_slots_free)
+    else $error("%m: read of slot %0d after slot %0d passes over an open flash", read_slot, last_slot);
+
+  slots_after_scan_free_check: assert property (slots_after_scan_free)
+    else $error("%m: scan ends at slot %0d below an open flash", last_slot);
+
+endmodule
+
+bind flc_lane lane_read_check u_lane_read_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .read_en   (read_en),
+  .read_slot (read_slot),
+  .valid     (valid)
+);
 
 bind flc_lane lane_write_check u_lane_write_check (
   .clk         (clk),

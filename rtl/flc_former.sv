@@ -116,7 +116,7 @@ module flc_former (
 
   flc_former_fifo #(
     .WIDTH (20),
-    .DEPTH (8)
+    .DEPTH (6)
   ) u_op_fifo (
     .clk       (clk),
     .rst_n     (rst_n),

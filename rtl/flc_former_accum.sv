@@ -102,6 +102,7 @@ module flc_former_accum #(
   // Cache
   // ----------------------------------------------------------------
   logic [SLOTS-1:0]        slot_valid_q;
+  logic [SLOTS-1:0]        slot_pending_q;
   logic [SLOTS-1:0][8:0]   slot_label_q;
   logic [SLOTS-1:0][SW-1:0] slot_rank_q;
   logic [SLOTS-1:0][127:0] slot_sums_q;
@@ -116,6 +117,7 @@ module flc_former_accum #(
   logic [SW-1:0] oldest_slot;
   logic [SW-1:0] victim;
   logic        any_valid;
+  logic        any_flush;
   logic [SW-1:0] flush_slot;
 
   assign p1_label     = p1_payload_q[8:0];
@@ -128,6 +130,7 @@ module flc_former_accum #(
     free_slot   = '0;
     oldest_slot = '0;
     any_valid   = 1'b0;
+    any_flush   = 1'b0;
     flush_slot  = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       hit_vector[s] = slot_valid_q[s] & (slot_label_q[s] == p1_label);
@@ -138,7 +141,10 @@ module flc_former_accum #(
         any_free  = 1'b1;
         free_slot = SW'(s);
       end else begin
-        any_valid  = 1'b1;
+        any_valid = 1'b1;
+      end
+      if (slot_valid_q[s] && !slot_pending_q[s]) begin
+        any_flush  = 1'b1;
         flush_slot = SW'(s);
       end
       if (slot_rank_q[s] == SW'(SLOTS - 1)) begin
@@ -154,26 +160,32 @@ module flc_former_accum #(
   // Write-back register and fetch, sharing the macros with the finalizer
   // ----------------------------------------------------------------
   logic          wb_valid_q;
+  logic          wb_keep_q;
   logic [8:0]    wb_label_q;
   logic [127:0]  wb_sums_q;
   logic          fetch_valid_q;
   logic [8:0]    fetch_label_q;
   logic [SW-1:0] fetch_slot_q;
   logic [1:0]    fetch_flight_q;
+  logic [SW-1:0] flight_slot_q;
   logic          fetch_busy;
   logic [1:0]    denied_q;
   logic          own_access;
   logic          fetch_go;
   logic          wb_go;
   logic          wb_free;
+  logic          fetch_free;
 
   // The finalizer is refused for at most two cycles in a row: after two
-  // refusals it takes the macros and the former's access waits.
+  // refusals it takes the macros and the former's access waits. The
+  // write-back goes ahead of the fetch, so a miss every two cycles
+  // finds the register free.
   assign own_access = fetch_valid_q | wb_valid_q;
   assign fin_gnt    = fin_req & (~own_access | (denied_q == 2'd2));
-  assign fetch_go   = fetch_valid_q & ~fin_gnt;
-  assign wb_go      = wb_valid_q & ~fetch_valid_q & ~fin_gnt;
+  assign wb_go      = wb_valid_q & ~fin_gnt;
+  assign fetch_go   = fetch_valid_q & ~wb_valid_q & ~fin_gnt;
   assign wb_free    = ~wb_valid_q | wb_go;
+  assign fetch_free = ~fetch_valid_q | fetch_go;
   assign fetch_busy = fetch_valid_q | (fetch_flight_q != 2'd0);
 
   always_comb begin
@@ -184,8 +196,8 @@ module flc_former_accum #(
       sums_din  = fin_wdata;
     end else begin
       sums_men  = own_access;
-      sums_wen  = ~fetch_valid_q;
-      sums_addr = fetch_valid_q ? fetch_label_q : wb_label_q;
+      sums_wen  = wb_valid_q;
+      sums_addr = wb_valid_q ? wb_label_q : fetch_label_q;
       sums_din  = wb_sums_q;
     end
   end
@@ -193,12 +205,23 @@ module flc_former_accum #(
   // ----------------------------------------------------------------
   // Lookup stage
   // ----------------------------------------------------------------
+  // A miss never waits for the macros. The slot starts from zero, and
+  // when the label has sums in the macros they are fetched and added in
+  // later, since saturating sums of non-negative fields may be added in
+  // any order. The write-back register keeps its word after the write,
+  // and a label still held there is swapped back into the slot instead,
+  // so a fetch never finds its label waiting for a write.
   logic          out_free;
   logic          is_event;
   logic          is_end;
+  logic          merge_next;
+  logic          in_wb;
+  logic          miss;
   logic          take_hit;
   logic          take_new;
-  logic          start_fetch;
+  logic          take_old;
+  logic          take_swap;
+  logic          allocate;
   logic          evict;
   logic          flush_one;
   logic          emit_end;
@@ -213,19 +236,27 @@ module flc_former_accum #(
   logic [21:0]   p2_row_q;
   logic [21:0]   p2_col_q;
 
+  // The add stage is kept free for a fetched word the cycle it returns.
+  // The frame end may leave in the cycle of the last write, since the
+  // finalizer reads no sums of a frame before it has taken its end.
+  assign merge_next  = fetch_flight_q[0];
   assign out_free    = ~frame_valid | frame_ready;
   assign is_event    = p1_valid_q & (p1_kind_q == TOKEN_EVENT);
   assign is_end      = p1_valid_q & (p1_kind_q == TOKEN_END);
-  assign take_hit    = is_event & hit;
-  assign take_new    = is_event & ~hit & p1_new_q & (~slot_valid_q[victim] | wb_free);
-  assign start_fetch = is_event & ~hit & ~p1_new_q & ~fetch_busy & wb_free;
-  assign evict       = (take_new | start_fetch) & slot_valid_q[victim];
-  assign flush_one   = is_end & ~p2_valid_q & any_valid & wb_free;
-  assign emit_end    = is_end & ~p2_valid_q & ~any_valid & ~wb_valid_q & ~fetch_busy &
+  assign in_wb       = wb_keep_q & (wb_label_q == p1_label);
+  assign miss        = is_event & ~hit & ~merge_next & ~slot_pending_q[victim];
+  assign take_hit    = is_event & hit & ~merge_next;
+  assign take_swap   = miss & in_wb;
+  assign take_new    = miss & ~in_wb & p1_new_q & (~slot_valid_q[victim] | wb_free);
+  assign take_old    = miss & ~in_wb & ~p1_new_q & (~slot_valid_q[victim] | wb_free) & fetch_free;
+  assign allocate    = take_new | take_old | take_swap;
+  assign evict       = allocate & slot_valid_q[victim];
+  assign flush_one   = is_end & ~p2_valid_q & any_flush & wb_free;
+  assign emit_end    = is_end & ~p2_valid_q & ~any_valid & wb_free & ~fetch_busy &
                        (ends_q != 4'd0) & out_free;
   assign emit_record = p1_valid_q & ~is_event & ~is_end & out_free;
-  assign p1_advance  = take_hit | take_new | emit_end | emit_record;
-  assign touch       = take_hit | take_new;
+  assign p1_advance  = take_hit | allocate | emit_end | emit_record;
+  assign touch       = take_hit | allocate;
   assign touch_slot  = take_hit ? hit_slot : victim;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,10 +269,16 @@ module flc_former_accum #(
     end
   end
 
+  // A fetched word takes the add stage like an event, with its slot
+  // loaded a cycle ahead.
   always_ff @(posedge clk) begin
+    if (merge_next) begin
+      p2_slot_q <= flight_slot_q;
+      p2_init_q <= 1'b0;
+    end
     if (touch) begin
       p2_slot_q      <= touch_slot;
-      p2_init_q      <= take_new;
+      p2_init_q      <= take_new | take_old;
       p2_intensity_q <= p1_intensity;
       p2_row_q       <= {5'd0, p1_row_low_q} + {p1_row_high_q, 5'd0};
       p2_col_q       <= {5'd0, p1_col_low_q} + {p1_col_high_q, 5'd0};
@@ -258,19 +295,22 @@ module flc_former_accum #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid_q     <= 1'b0;
+      wb_keep_q      <= 1'b0;
       fetch_valid_q  <= 1'b0;
       fetch_flight_q <= '0;
       denied_q       <= '0;
       ends_q         <= '0;
     end else if (restart) begin
       wb_valid_q     <= 1'b0;
+      wb_keep_q      <= 1'b0;
       fetch_valid_q  <= 1'b0;
       fetch_flight_q <= '0;
       denied_q       <= '0;
       ends_q         <= '0;
     end else begin
-      wb_valid_q     <= evict | flush_one | (wb_valid_q & ~wb_go);
-      fetch_valid_q  <= start_fetch | (fetch_valid_q & ~fetch_go);
+      wb_valid_q     <= evict | flush_one | (wb_valid_q & ~wb_go & ~take_swap);
+      wb_keep_q      <= evict | flush_one | (wb_keep_q & ~take_swap & ~emit_end);
+      fetch_valid_q  <= take_old | (fetch_valid_q & ~fetch_go);
       fetch_flight_q <= {fetch_flight_q[0], fetch_go};
       denied_q       <= (fin_req & ~fin_gnt) ? denied_q + 2'd1 : 2'd0;
       ends_q         <= ends_q + {3'd0, end_seen} - {3'd0, emit_end};
@@ -282,41 +322,48 @@ module flc_former_accum #(
       wb_label_q <= slot_label_q[out_slot];
       wb_sums_q  <= slot_sums_q[out_slot];
     end
-    if (start_fetch) begin
+    if (take_old) begin
       fetch_label_q <= p1_label;
       fetch_slot_q  <= victim;
     end
+    flight_slot_q <= fetch_slot_q;
   end
 
   // ----------------------------------------------------------------
-  // Slot valid bits and ranks
+  // Slot valid bits, pending fetches and ranks
   // ----------------------------------------------------------------
-  // A new label starts from zero and never reads the macros. The slot
-  // in the add stage is always the most recent one, so it is never the
+  // The slot in the add stage is always the most recent one, and a slot
+  // waiting for its fetched word is never chosen, so neither is the
   // victim of the lookup stage.
+  logic merge;
+
+  assign merge = fetch_flight_q[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid_q <= '0;
+      slot_valid_q   <= '0;
+      slot_pending_q <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_rank_q[s] <= SW'(s);
       end
     end else if (restart) begin
-      slot_valid_q <= '0;
+      slot_valid_q   <= '0;
+      slot_pending_q <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_rank_q[s] <= SW'(s);
       end
     end else begin
-      if (evict) begin
-        slot_valid_q[victim] <= 1'b0;
-      end
       if (flush_one) begin
         slot_valid_q[flush_slot] <= 1'b0;
       end
-      if (take_new) begin
+      if (allocate) begin
         slot_valid_q[victim] <= 1'b1;
       end
-      if (fetch_flight_q[1]) begin
-        slot_valid_q[fetch_slot_q] <= 1'b1;
+      if (merge) begin
+        slot_pending_q[p2_slot_q] <= 1'b0;
+      end
+      if (take_old) begin
+        slot_pending_q[victim] <= 1'b1;
       end
       if (touch) begin
         for (int s = 0; s < SLOTS; s++) begin
@@ -333,23 +380,24 @@ module flc_former_accum #(
   // Add stage
   // ----------------------------------------------------------------
   // One 32-bit saturating add per field, so back-to-back events of one
-  // label accumulate every cycle.
+  // label accumulate every cycle. A fetched word is added from the read
+  // register of the macros.
   logic [127:0] add_base;
+  logic [127:0] add_term;
   logic [127:0] add_result;
 
   assign add_base   = p2_init_q ? 128'd0 : slot_sums_q[p2_slot_q];
-  assign add_result = {sat_add(add_base[127:96], {10'd0, p2_col_q}),
-                       sat_add(add_base[95:64],  {10'd0, p2_row_q}),
-                       sat_add(add_base[63:32],  {20'd0, p2_intensity_q}),
-                       sat_add(add_base[31:0],   32'd1)};
+  assign add_term   = merge ? sums_dout : {10'd0, p2_col_q, 10'd0, p2_row_q, 20'd0, p2_intensity_q, 32'd1};
+  assign add_result = {sat_add(add_base[127:96], add_term[127:96]),
+                       sat_add(add_base[95:64],  add_term[95:64]),
+                       sat_add(add_base[63:32],  add_term[63:32]),
+                       sat_add(add_base[31:0],   add_term[31:0])};
 
   // ----------------------------------------------------------------
   // Slot labels and sums
   // ----------------------------------------------------------------
-  // A fetched word arriving for a slot wins over a label or sum written
-  // to it in the same cycle.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic         fill;
+    logic         swap_in;
     logic         label_enable;
     logic         sums_enable;
     logic         label_clk;
@@ -357,9 +405,9 @@ module flc_former_accum #(
     logic [8:0]   label;
     logic [127:0] sums;
 
-    assign fill         = fetch_flight_q[1] & (fetch_slot_q == SW'(s));
-    assign label_enable = (take_new & (victim == SW'(s))) | fill;
-    assign sums_enable  = (p2_valid_q & (p2_slot_q == SW'(s))) | fill;
+    assign swap_in      = take_swap & (victim == SW'(s));
+    assign label_enable = allocate & (victim == SW'(s));
+    assign sums_enable  = ((p2_valid_q | merge) & (p2_slot_q == SW'(s))) | swap_in;
 
     flc_clock_gate u_label_clock_gate (
       .clk         (clk),
@@ -376,11 +424,11 @@ module flc_former_accum #(
     );
 
     always_ff @(posedge label_clk) begin
-      label <= fill ? fetch_label_q : p1_label;
+      label <= p1_label;
     end
 
     always_ff @(posedge sums_clk) begin
-      sums <= fill ? sums_dout : add_result;
+      sums <= swap_in ? wb_sums_q : add_result;
     end
 
     assign slot_label_q[s] = label;

@@ -87,6 +87,9 @@ module flc_former_label (
   logic              last_valid_q,    last_valid_n;
   logic [10:0]       last_next_q,     last_next_n;
   logic [8:0]        last_label_q,    last_label_n;
+  logic              alias_valid_q,   alias_valid_n;
+  logic [8:0]        alias_from_q,    alias_from_n;
+  logic [8:0]        alias_to_q,      alias_to_n;
 
   logic              prev_active_q,   prev_active_n;
   logic              prev_buf_q,      prev_buf_n;
@@ -198,9 +201,9 @@ module flc_former_label (
   logic   up_left_valid;
   logic   up_valid;
   logic   up_right_valid;
-  logic [8:0] up_left_label;
-  logic [8:0] up_label;
-  logic [8:0] up_right_label;
+  logic [8:0] up_left_read;
+  logic [8:0] up_read;
+  logic [8:0] up_right_read;
 
   assign low_valid  = win0_valid & at_low0;
   assign high_valid = (win0_valid & at_high0) | (win1_valid & at_high1);
@@ -213,20 +216,38 @@ module flc_former_label (
   always_comb begin
     if (odd) begin
       up_left_valid  = low_valid & win0.even_valid;
-      up_left_label  = win0.even_label;
+      up_left_read   = win0.even_label;
       up_valid       = low_valid & win0.odd_valid;
-      up_label       = win0.odd_label;
+      up_read        = win0.odd_label;
       up_right_valid = high_valid & high_even_valid;
-      up_right_label = high_even_label;
+      up_right_read  = high_even_label;
     end else begin
       up_left_valid  = low_valid & win0.odd_valid;
-      up_left_label  = win0.odd_label;
+      up_left_read   = win0.odd_label;
       up_valid       = high_valid & high_even_valid;
-      up_label       = high_even_label;
+      up_read        = high_even_label;
       up_right_valid = high_valid & high_odd_valid;
-      up_right_label = high_odd_label;
+      up_right_read  = high_odd_label;
     end
   end
+
+  // The labels of the last union are one set, so the larger one is read
+  // as the smaller. Rows after a merge then carry one label and ask for
+  // no further unions between the two.
+  logic [8:0] left_label;
+  logic [8:0] up_left_label;
+  logic [8:0] up_label;
+  logic [8:0] up_right_label;
+
+  function automatic logic [8:0] known_label(input logic valid, input logic [8:0] from,
+                                             input logic [8:0] to, input logic [8:0] label);
+    return (valid && label == from) ? to : label;
+  endfunction
+
+  assign left_label     = known_label(alias_valid_q, alias_from_q, alias_to_q, last_label_q);
+  assign up_left_label  = known_label(alias_valid_q, alias_from_q, alias_to_q, up_left_read);
+  assign up_label       = known_label(alias_valid_q, alias_from_q, alias_to_q, up_read);
+  assign up_right_label = known_label(alias_valid_q, alias_from_q, alias_to_q, up_right_read);
 
   // ----------------------------------------------------------------
   // Label decision
@@ -236,6 +257,8 @@ module flc_former_label (
   // join two sets.
   logic [8:0] chosen_label;
   logic [8:0] join_label;
+  logic [8:0] low_label;
+  logic [8:0] high_label;
   logic       need_new;
   logic       need_union;
   logic       labels_full;
@@ -245,7 +268,7 @@ module flc_former_label (
 
   always_comb begin
     if (left_valid) begin
-      chosen_label = last_label_q;
+      chosen_label = left_label;
     end else if (up_valid) begin
       chosen_label = up_label;
     end else if (up_left_valid) begin
@@ -255,13 +278,16 @@ module flc_former_label (
     end
   end
 
-  assign join_label  = left_valid ? last_label_q : up_left_label;
+  assign join_label  = left_valid ? left_label : up_left_label;
+  assign low_label   = (join_label < up_right_label) ? join_label : up_right_label;
+  assign high_label  = (join_label < up_right_label) ? up_right_label : join_label;
   assign need_union  = ~up_valid & up_right_valid & (left_valid | up_left_valid) &
                        (join_label != up_right_label);
   assign need_new    = ~left_valid & ~up_valid & ~up_left_valid & ~up_right_valid;
   assign labels_full = label_count_q[8];
   assign drop_event  = need_new & labels_full;
-  assign event_label = need_new ? {parity_q, label_count_q[7:0]} : chosen_label;
+  assign event_label = need_new   ? {parity_q, label_count_q[7:0]} :
+                       need_union ? low_label : chosen_label;
   assign need_op     = (need_new & ~labels_full) | need_union;
 
   // A wrong hint is caught when a later event needs a pair left of the
@@ -471,6 +497,9 @@ module flc_former_label (
     last_valid_n   = last_valid_q;
     last_next_n    = last_next_q;
     last_label_n   = last_label_q;
+    alias_valid_n  = alias_valid_q;
+    alias_from_n   = alias_from_q;
+    alias_to_n     = alias_to_q;
     write_valid_n  = 1'b0;
     write_buf_n    = target;
     write_addr_n   = target_count[8:0] - 9'd1;
@@ -498,6 +527,11 @@ module flc_former_label (
       last_label_n = event_label;
       if (need_new && !labels_full) begin
         label_count_n = label_count_q + 9'd1;
+      end
+      if (need_union) begin
+        alias_valid_n = 1'b1;
+        alias_from_n  = high_label;
+        alias_to_n    = low_label;
       end
     end
 
@@ -527,6 +561,7 @@ module flc_former_label (
       label_count_n = 9'd0;
       tag_valid_n  = 2'b00;
       last_valid_n = 1'b0;
+      alias_valid_n = 1'b0;
       if (label_count_q != 9'd0) begin
         half_pending_n[parity_q] = 1'b1;
       end
@@ -552,6 +587,9 @@ module flc_former_label (
       last_valid_q   <= 1'b0;
       last_next_q    <= '0;
       last_label_q   <= '0;
+      alias_valid_q  <= 1'b0;
+      alias_from_q   <= '0;
+      alias_to_q     <= '0;
       prev_active_q  <= 1'b0;
       prev_buf_q     <= 1'b0;
       prev_count_q   <= '0;
@@ -579,6 +617,9 @@ module flc_former_label (
       last_valid_q   <= 1'b0;
       last_next_q    <= '0;
       last_label_q   <= '0;
+      alias_valid_q  <= 1'b0;
+      alias_from_q   <= '0;
+      alias_to_q     <= '0;
       prev_active_q  <= 1'b0;
       prev_buf_q     <= 1'b0;
       prev_count_q   <= '0;
@@ -606,6 +647,9 @@ module flc_former_label (
       last_valid_q   <= last_valid_n;
       last_next_q    <= last_next_n;
       last_label_q   <= last_label_n;
+      alias_valid_q  <= alias_valid_n;
+      alias_from_q   <= alias_from_n;
+      alias_to_q     <= alias_to_n;
       prev_active_q  <= prev_active_n;
       prev_buf_q     <= prev_buf_n;
       prev_count_q   <= prev_count_n;

@@ -28,9 +28,11 @@ module flc_former_union (
   // ----------------------------------------------------------------
   // State
   // ----------------------------------------------------------------
-  // The engine runs one operation at a time. A parent write in cycle t
-  // is seen by a read in t+1, so every find reads current parents and
-  // needs no forwarding.
+  // The engine runs one union at a time and drives the port straight
+  // from its state and the queue head, so a parent write in cycle t is
+  // seen by the next union's first read in t+1 and needs no forwarding.
+  // Replies come two cycles after each read. The root of the last link
+  // is kept, since the next union very often starts from it.
   logic       finding_q,   finding_n;
   logic [8:0] node_a_q,    node_a_n;
   logic [8:0] node_b_q,    node_b_n;
@@ -38,110 +40,130 @@ module flc_former_union (
   logic       done_b_q,    done_b_n;
   logic       pend_a_q,    pend_a_n;
   logic       pend_b_q,    pend_b_n;
-  logic       men_q,       men_n;
-  logic       wen_q,       wen_n;
-  logic [8:0] addr_q,      addr_n;
-  logic [8:0] din_q,       din_n;
-  logic       read_b_q,    read_b_n;
+  logic       root_valid_q, root_valid_n;
+  logic [8:0] root_q,      root_n;
   logic [1:0] flight_q;
   logic [1:0] flight_b_q;
   logic       end_seen_q,  end_seen_n;
+  logic       read;
+  logic       read_b;
 
   logic [1:0] op_kind;
   logic [8:0] op_a;
   logic [8:0] op_b;
   logic [8:0] reply;
+  logic       known_a;
+  logic       known_b;
 
-  assign op_kind  = op_data[19:18];
-  assign op_a     = op_data[17:9];
-  assign op_b     = op_data[8:0];
-  assign reply    = parent_dout[8:0];
-  assign op_ready = ~finding_q;
+  assign op_kind = op_data[19:18];
+  assign op_a    = op_data[17:9];
+  assign op_b    = op_data[8:0];
+  assign reply   = parent_dout[8:0];
+  assign known_a = root_valid_q & (op_a == root_q);
+  assign known_b = root_valid_q & (op_b == root_q);
 
   // ----------------------------------------------------------------
-  // Next state
+  // Replies
   // ----------------------------------------------------------------
+  logic       reply_a;
+  logic       reply_b;
+  logic       at_a;
+  logic       at_b;
+  logic [8:0] now_a;
+  logic [8:0] now_b;
+  logic       want_a;
+  logic       want_b;
+
+  assign reply_a = flight_q[1] & ~flight_b_q[1];
+  assign reply_b = flight_q[1] & flight_b_q[1];
+  assign at_a    = done_a_q | (reply_a & (reply == node_a_q));
+  assign at_b    = done_b_q | (reply_b & (reply == node_b_q));
+  assign now_a   = reply_a ? reply : node_a_q;
+  assign now_b   = reply_b ? reply : node_b_q;
+  assign want_a  = pend_a_q | (reply_a & ~at_a);
+  assign want_b  = pend_b_q | (reply_b & ~at_b);
+
+  // ----------------------------------------------------------------
+  // Next state and port
+  // ----------------------------------------------------------------
+  // While a union waits for a reply, an initialization at the queue
+  // head takes the idle port cycle. Its label is newer than both of the
+  // union's, so no find of the union can reach it.
   always_comb begin
-    finding_n  = finding_q;
-    node_a_n   = node_a_q;
-    node_b_n   = node_b_q;
-    done_a_n   = done_a_q;
-    done_b_n   = done_b_q;
-    pend_a_n   = pend_a_q;
-    pend_b_n   = pend_b_q;
-    men_n      = 1'b0;
-    wen_n      = 1'b0;
-    addr_n     = addr_q;
-    din_n      = din_q;
-    read_b_n   = 1'b0;
-    end_seen_n = 1'b0;
+    finding_n    = finding_q;
+    node_a_n     = now_a;
+    node_b_n     = now_b;
+    done_a_n     = at_a;
+    done_b_n     = at_b;
+    pend_a_n     = want_a;
+    pend_b_n     = want_b;
+    root_valid_n = root_valid_q;
+    root_n       = root_q;
+    end_seen_n   = 1'b0;
+    op_ready     = 1'b0;
+    read         = 1'b0;
+    read_b       = 1'b0;
+    parent_men   = 1'b0;
+    parent_wen   = 1'b0;
+    parent_addr  = op_a;
+    parent_din   = {7'd0, op_a};
 
     if (!finding_q) begin
+      op_ready = 1'b1;
       if (op_valid) begin
         case (op_kind)
           OP_INIT: begin
-            men_n  = 1'b1;
-            wen_n  = 1'b1;
-            addr_n = op_a;
-            din_n  = op_a;
+            parent_men = 1'b1;
+            parent_wen = 1'b1;
           end
           OP_UNION: begin
-            finding_n = 1'b1;
-            node_a_n  = op_a;
-            node_b_n  = op_b;
-            done_a_n  = 1'b0;
-            done_b_n  = 1'b0;
-            pend_a_n  = 1'b0;
-            pend_b_n  = 1'b1;
-            men_n     = 1'b1;
-            addr_n    = op_a;
+            finding_n  = 1'b1;
+            node_a_n   = op_a;
+            node_b_n   = op_b;
+            done_a_n   = known_a;
+            done_b_n   = known_b;
+            pend_a_n   = 1'b0;
+            pend_b_n   = ~known_a & ~known_b;
+            parent_men = 1'b1;
+            read       = 1'b1;
+            if (known_a) begin
+              parent_addr = op_b;
+              read_b      = 1'b1;
+            end
           end
           OP_END: begin
-            end_seen_n = 1'b1;
+            end_seen_n   = 1'b1;
+            root_valid_n = 1'b0;
           end
           default: begin
           end
         endcase
       end
-    end else begin
-      // Replies, two cycles after each read
-      if (flight_q[1]) begin
-        if (flight_b_q[1]) begin
-          if (reply == node_b_q) begin
-            done_b_n = 1'b1;
-          end else begin
-            node_b_n = reply;
-            pend_b_n = 1'b1;
-          end
-        end else begin
-          if (reply == node_a_q) begin
-            done_a_n = 1'b1;
-          end else begin
-            node_a_n = reply;
-            pend_a_n = 1'b1;
-          end
-        end
+    end else if (at_a && at_b) begin
+      finding_n    = 1'b0;
+      root_valid_n = 1'b1;
+      root_n       = (now_a > now_b) ? now_b : now_a;
+      if (now_a != now_b) begin
+        parent_men  = 1'b1;
+        parent_wen  = 1'b1;
+        parent_addr = (now_a > now_b) ? now_a : now_b;
+        parent_din  = {7'd0, root_n};
       end
-
-      // Next read, or the link once both roots are known
-      if (pend_a_q) begin
-        pend_a_n = 1'b0;
-        men_n    = 1'b1;
-        addr_n   = node_a_q;
-      end else if (pend_b_q) begin
-        pend_b_n = 1'b0;
-        men_n    = 1'b1;
-        addr_n   = node_b_q;
-        read_b_n = 1'b1;
-      end else if (done_a_q && done_b_q) begin
-        finding_n = 1'b0;
-        if (node_a_q != node_b_q) begin
-          men_n  = 1'b1;
-          wen_n  = 1'b1;
-          addr_n = (node_a_q > node_b_q) ? node_a_q : node_b_q;
-          din_n  = (node_a_q > node_b_q) ? node_b_q : node_a_q;
-        end
-      end
+    end else if (want_a) begin
+      pend_a_n    = 1'b0;
+      parent_men  = 1'b1;
+      parent_addr = now_a;
+      read        = 1'b1;
+    end else if (want_b) begin
+      pend_b_n    = 1'b0;
+      parent_men  = 1'b1;
+      parent_addr = now_b;
+      read        = 1'b1;
+      read_b      = 1'b1;
+    end else if (op_valid && op_kind == OP_INIT) begin
+      op_ready   = 1'b1;
+      parent_men = 1'b1;
+      parent_wen = 1'b1;
     end
   end
 
@@ -150,56 +172,45 @@ module flc_former_union (
   // ----------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finding_q  <= 1'b0;
-      done_a_q   <= 1'b0;
-      done_b_q   <= 1'b0;
-      pend_a_q   <= 1'b0;
-      pend_b_q   <= 1'b0;
-      men_q      <= 1'b0;
-      wen_q      <= 1'b0;
-      read_b_q   <= 1'b0;
-      flight_q   <= '0;
-      flight_b_q <= '0;
-      end_seen_q <= 1'b0;
+      finding_q    <= 1'b0;
+      done_a_q     <= 1'b0;
+      done_b_q     <= 1'b0;
+      pend_a_q     <= 1'b0;
+      pend_b_q     <= 1'b0;
+      root_valid_q <= 1'b0;
+      flight_q     <= '0;
+      flight_b_q   <= '0;
+      end_seen_q   <= 1'b0;
     end else if (restart) begin
-      finding_q  <= 1'b0;
-      done_a_q   <= 1'b0;
-      done_b_q   <= 1'b0;
-      pend_a_q   <= 1'b0;
-      pend_b_q   <= 1'b0;
-      men_q      <= 1'b0;
-      wen_q      <= 1'b0;
-      read_b_q   <= 1'b0;
-      flight_q   <= '0;
-      flight_b_q <= '0;
-      end_seen_q <= 1'b0;
+      finding_q    <= 1'b0;
+      done_a_q     <= 1'b0;
+      done_b_q     <= 1'b0;
+      pend_a_q     <= 1'b0;
+      pend_b_q     <= 1'b0;
+      root_valid_q <= 1'b0;
+      flight_q     <= '0;
+      flight_b_q   <= '0;
+      end_seen_q   <= 1'b0;
     end else begin
-      finding_q  <= finding_n;
-      done_a_q   <= done_a_n;
-      done_b_q   <= done_b_n;
-      pend_a_q   <= pend_a_n;
-      pend_b_q   <= pend_b_n;
-      men_q      <= men_n;
-      wen_q      <= wen_n;
-      read_b_q   <= read_b_n;
-      flight_q   <= {flight_q[0], men_q & ~wen_q};
-      flight_b_q <= {flight_b_q[0], read_b_q};
-      end_seen_q <= end_seen_n;
+      finding_q    <= finding_n;
+      done_a_q     <= done_a_n;
+      done_b_q     <= done_b_n;
+      pend_a_q     <= pend_a_n;
+      pend_b_q     <= pend_b_n;
+      root_valid_q <= root_valid_n;
+      flight_q     <= {flight_q[0], read};
+      flight_b_q   <= {flight_b_q[0], read_b};
+      end_seen_q   <= end_seen_n;
     end
   end
 
   always_ff @(posedge clk) begin
     node_a_q <= node_a_n;
     node_b_q <= node_b_n;
-    addr_q   <= addr_n;
-    din_q    <= din_n;
+    root_q   <= root_n;
   end
 
-  assign parent_men  = men_q;
-  assign parent_wen  = wen_q;
-  assign parent_addr = addr_q;
-  assign parent_din  = {7'd0, din_q};
-  assign end_seen    = end_seen_q;
-  assign idle        = ~finding_q & ~men_q;
+  assign end_seen = end_seen_q;
+  assign idle     = ~finding_q;
 
 endmodule

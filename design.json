@@ -45,14 +45,14 @@
       "+test=random +seed=1",
       "+test=errors",
       "+test=powerup",
-      "+test=stress",
-      "+test=storm",
+      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix",
+      "+test=storm,sweep_close,duration_jumps",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
-      "+test=tap",
+      "+test=tap,bist_status",
       "+test=bist",
       "+test=bist_sweep +bist_sweep=u_label_a_even,u_label_a_odd,u_label_b_even,u_label_b_odd,u_parent,u_sums_low,u_sums_high,g_lane[0],g_lane[1],g_lane[2],g_lane[3],g_lane[4],g_lane[5]",
-      "+test=bist_fault +bist_corrupt=u_macro"
+      "+test=bist_fault,bist_trst +bist_corrupt=u_macro"
     ]
   },
   "spec": "doc/spec.rst",

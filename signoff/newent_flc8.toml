@@ -156,6 +156,7 @@ says    = "RESET CHECK FAIL"
 # Goals of the project
 # ------------------------------------------------------------------
 # The sustained group rate also holds while sweeps close many flashes
+# a lane (bench test sweep_close)
 [[goal]]
-figure = "bench_storm_cycles_per_group"
+figure = "bench_sweep_cycles_per_group"
 max    = 70.0

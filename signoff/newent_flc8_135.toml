@@ -164,6 +164,7 @@ figure = "die_area_um2"
 max    = 3853452.0
 
 # The sustained group rate also holds while sweeps close many flashes
+# a lane (bench test sweep_close)
 [[goal]]
-figure = "bench_storm_cycles_per_group"
+figure = "bench_sweep_cycles_per_group"
 max    = 70.0

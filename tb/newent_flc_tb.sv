@@ -43,10 +43,18 @@ module newent_flc_tb;
   localparam int          TAIL_CYCLES    = 200;
   localparam int          BIST_CYCLES    = 10300;
   localparam int          DONE_POLLS     = 400;
+  localparam int          STATUS_LEAD    = 400;
+  localparam int          TRST_LATE_AT   = 10315;
+  localparam int          TRST_HELD_AT   = 9000;
+  localparam int          TRST_HELD_NS   = 20000;
   localparam real         EVENT_LIMIT    = 2.0;
   localparam real         GROUP_LIMIT    = 70.0;
   localparam int          PLAN_MAX       = 256;
   localparam logic [64:0] RESTART_GOOD   = {1'b1, 64'h5000_0000_0000_0000};
+  localparam int          SLOTS          = 64 * LANES;
+  localparam int          LABELS         = 256;
+  localparam int          NO_FLASH       = 1023;
+  localparam longint      SUM_MAX        = 64'h0000_0000_FFFF_FFFF;
 
   // One event at row 10, column 20 of frame 256, and its group record
   // on an empty flash table
@@ -158,6 +166,9 @@ module newent_flc_tb;
   bit          failed              = 1'b0;
   int unsigned random_state        = 1;
   longint      time_limit_us       = 100000;
+  real         tck_half_ns         = TCK_HALF_NS;
+  real         tck_shift_ns        = 0.0;
+  string       test_names [$];
 
   // Vectors
   logic [63:0] in_beats  [MAX_BEATS];
@@ -213,6 +224,8 @@ module newent_flc_tb;
   longint      unmatched_count     = 0;
   longint      flash_count         = 0;
   bit          dropped_second      = 1'b0;
+  bit          capture_on          = 1'b0;
+  logic [64:0] captured_beats [$];
 
   // Resets
   bit          bist_may_run        = 1'b0;
@@ -260,9 +273,15 @@ module newent_flc_tb;
     forever #(clk_half_ns) clk = ~clk;
   end
 
+  // A run may change the TCK period, and may stretch one half period
+  // once to move the phase against clk.
   initial begin
     #(TCK_PHASE_NS);
-    forever #(TCK_HALF_NS) tck = ~tck;
+    forever begin
+      #(tck_half_ns + tck_shift_ns);
+      tck_shift_ns = 0.0;
+      tck = ~tck;
+    end
   end
 
   always @(posedge clk)
@@ -549,6 +568,8 @@ module newent_flc_tb;
       group_last_ns    = $realtime;
       group_count++;
     end
+    if (capture_on)
+      captured_beats.push_back(got);
     if (!out_compare)
       return;
     if (first && got[63:60] == 4'd5 && out_next == 1 && restart_taken < restart_allow) begin
@@ -842,7 +863,7 @@ module newent_flc_tb;
 
   task automatic pulse_trst_n(input int low_periods);
     trst_n = 1'b0;
-    #(2.0 * TCK_HALF_NS * real'(low_periods));
+    #(2.0 * tck_half_ns * real'(low_periods));
     trst_n = 1'b1;
   endtask
 
@@ -1186,6 +1207,311 @@ module newent_flc_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Generated cases
+  // ----------------------------------------------------------------
+
+  // A generated input is played like a case, with its records formed
+  // here by the rules of the datasheet. Each flash counts the frames it
+  // has lasted, so that a duration of 2^16 frames or more is still seen
+  // although frame times wrap.
+  int unsigned build_space    = 16;
+  int unsigned build_window   = 2;
+  int unsigned build_timeout  = 3;
+  int unsigned build_duration = 1000;
+  int unsigned build_minimum  = 0;
+  bit          build_known    = 1'b0;
+  int unsigned build_closed   = 0;
+  longint      build_events   = 0;
+  longint      build_groups   = 0;
+  longint      build_closes   = 0;
+  int unsigned pixels [int];
+  int          event_row [];
+  int          event_col [];
+  int          event_intensity [];
+  int          event_parent [];
+  longint      sum_count [];
+  longint      sum_intensity [];
+  longint      sum_row [];
+  longint      sum_col [];
+  bit          table_open   [SLOTS];
+  int unsigned table_first  [SLOTS];
+  int unsigned table_last   [SLOTS];
+  int unsigned table_row    [SLOTS];
+  int unsigned table_col    [SLOTS];
+  int unsigned table_groups [SLOTS];
+  longint      table_age    [SLOTS];
+
+  function automatic void build_begin(input string name);
+    case_name      = name;
+    in_count       = 0;
+    out_count      = 0;
+    build_space    = 16;
+    build_window   = 2;
+    build_timeout  = 3;
+    build_duration = 1000;
+    build_minimum  = 0;
+    build_known    = 1'b0;
+    build_closed   = 0;
+    build_events   = 0;
+    build_groups   = 0;
+    build_closes   = 0;
+    pixels.delete();
+    for (int id = 0; id < SLOTS; id++)
+      table_open[id] = 1'b0;
+  endfunction
+
+  function automatic void build_input(input logic [63:0] beat);
+    if (in_count + 1 >= MAX_BEATS)
+      fail($sformatf("%s: more than %0d input beats", case_name, MAX_BEATS - 1));
+    in_count++;
+    in_beats[in_count] = beat;
+  endfunction
+
+  function automatic void build_output(input logic [64:0] beat);
+    if (out_count + 1 >= MAX_BEATS)
+      fail($sformatf("%s: more than %0d output beats", case_name, MAX_BEATS - 1));
+    out_count++;
+    out_beats[out_count] = beat;
+  endfunction
+
+  function automatic void build_config(input int space, input int window, input int timeout,
+                                       input int duration, input int minimum);
+    logic [47:0] fields;
+
+    fields = {16'(duration), 8'(timeout), 8'(window), 6'(minimum), 10'(space)};
+    build_input({2'b10, 14'd0, fields});
+    build_output({1'b1, 4'h3, 12'd0, fields});
+    build_space    = space;
+    build_window   = window;
+    build_timeout  = timeout;
+    build_duration = duration;
+    build_minimum  = minimum;
+  endfunction
+
+  function automatic void add_pixel(input int row, input int col, input int intensity);
+    if (row < 0 || row > 1023 || col < 0 || col > 1023)
+      fail($sformatf("%s: pixel (%0d, %0d) outside the imager", case_name, row, col));
+    pixels[row * 1024 + col] = intensity;
+  endfunction
+
+  function automatic int root_of(input int index);
+    while (event_parent[index] != index)
+      index = event_parent[index];
+    return index;
+  endfunction
+
+  function automatic void close_flash(input int id, input int reason);
+    build_output({1'b0, 4'h2, 2'(reason), 2'b00, 8'(table_groups[id]), 16'(table_first[id]),
+                  16'(table_last[id]), 6'd0, 10'(id)});
+    build_output({1'b1, 40'd0, 12'(table_row[id]), 12'(table_col[id])});
+    table_open[id] = 1'b0;
+    build_closes++;
+  endfunction
+
+  // The oldest candidate, else the free slot with the lowest identifier
+  function automatic void match_group(input int unsigned frame, input int row, input int col,
+                                      output int id, output int unsigned first,
+                                      output bit opened, output bit full);
+    int     reach;
+    int     best;
+    longint best_age;
+
+    reach    = 4 * int'(build_space);
+    best     = -1;
+    best_age = -1;
+    opened   = 1'b0;
+    full     = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!table_open[slot])
+        continue;
+      if (((frame - table_last[slot]) & 32'hFFFF) > build_window)
+        continue;
+      if (row - int'(table_row[slot]) > reach || int'(table_row[slot]) - row > reach ||
+          col - int'(table_col[slot]) > reach || int'(table_col[slot]) - col > reach)
+        continue;
+      if (table_age[slot] > best_age) begin
+        best     = slot;
+        best_age = table_age[slot];
+      end
+    end
+    if (best >= 0) begin
+      table_last[best]   = frame;
+      table_row[best]    = row;
+      table_col[best]    = col;
+      table_groups[best] = table_groups[best] < 255 ? table_groups[best] + 1 : 255;
+      id    = best;
+      first = table_first[best];
+      return;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!table_open[slot]) begin
+        table_open[slot]   = 1'b1;
+        table_first[slot]  = frame;
+        table_last[slot]   = frame;
+        table_row[slot]    = row;
+        table_col[slot]    = col;
+        table_groups[slot] = 1;
+        table_age[slot]    = 0;
+        id     = slot;
+        first  = frame;
+        opened = 1'b1;
+        return;
+      end
+    end
+    id    = NO_FLASH;
+    first = 0;
+    full  = 1'b1;
+  endfunction
+
+  // The pixels added so far as one frame in raster order, then its end
+  function automatic void build_frame(input int unsigned time_value);
+    int unsigned frame;
+    int          total;
+    int          index;
+    int          labels;
+    int          position [int];
+    int          root;
+    int          other;
+    int          row;
+    int          col;
+    longint      advance;
+    bit          saturated;
+    bit          zero;
+    bit          opened;
+    bit          full;
+    bit          filtered;
+    longint      centre_row;
+    longint      centre_col;
+    int          id;
+    int unsigned first;
+
+    frame           = time_value & 32'hFFFF;
+    total           = pixels.size();
+    event_row       = new[total];
+    event_col       = new[total];
+    event_intensity = new[total];
+    event_parent    = new[total];
+    sum_count       = new[total];
+    sum_intensity   = new[total];
+    sum_row         = new[total];
+    sum_col         = new[total];
+
+    // Events
+    index = 0;
+    foreach (pixels[key]) begin
+      event_row[index]       = key / 1024;
+      event_col[index]       = key % 1024;
+      event_intensity[index] = int'(pixels[key]);
+      build_input({2'b00, 14'd0, 16'(frame), 10'(event_row[index]), 10'(event_col[index]),
+                   12'(event_intensity[index])});
+      index++;
+    end
+    build_input({2'b01, 14'd0, 16'(frame), 32'd0});
+
+    // Labels, each event joining the roots of its earlier neighbours
+    labels = 0;
+    for (int i = 0; i < total; i++) begin
+      root = -1;
+      for (int side = 0; side < 4; side++) begin
+        row = side < 3 ? event_row[i] - 1 : event_row[i];
+        col = side < 3 ? event_col[i] + side - 1 : event_col[i] - 1;
+        if (row < 0 || col < 0 || col > 1023 || !position.exists(row * 1024 + col))
+          continue;
+        other = root_of(position[row * 1024 + col]);
+        if (root < 0) begin
+          root = other;
+        end else if (other < root) begin
+          event_parent[root] = other;
+          root = other;
+        end else if (other > root) begin
+          event_parent[other] = root;
+        end
+      end
+      if (root < 0) begin
+        labels++;
+        if (labels > LABELS)
+          fail($sformatf("%s: frame %0d needs more than %0d labels", case_name, frame, LABELS));
+        root = i;
+      end
+      event_parent[i] = root;
+      position[event_row[i] * 1024 + event_col[i]] = i;
+    end
+
+    // Sums of each group, held at its root
+    for (int i = 0; i < total; i++) begin
+      sum_count[i]     = 0;
+      sum_intensity[i] = 0;
+      sum_row[i]       = 0;
+      sum_col[i]       = 0;
+    end
+    for (int i = 0; i < total; i++) begin
+      root = root_of(i);
+      sum_count[root]     += 1;
+      sum_intensity[root] += longint'(event_intensity[i]);
+      sum_row[root]       += longint'(event_intensity[i]) * longint'(event_row[i]);
+      sum_col[root]       += longint'(event_intensity[i]) * longint'(event_col[i]);
+    end
+
+    // Sweep
+    advance = build_known ? longint'((frame - build_closed) & 32'hFFFF) : 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!table_open[slot])
+        continue;
+      table_age[slot] += advance;
+      if (((frame - table_last[slot]) & 32'hFFFF) > build_timeout)
+        close_flash(slot, 1);
+      else if (table_age[slot] >= longint'(build_duration))
+        close_flash(slot, 2);
+    end
+
+    // Groups in decreasing raster order of their first events
+    for (int i = total - 1; i >= 0; i--) begin
+      if (event_parent[i] != i)
+        continue;
+      saturated = sum_count[i] > SUM_MAX || sum_intensity[i] > SUM_MAX ||
+                  sum_row[i] > SUM_MAX || sum_col[i] > SUM_MAX;
+      if (sum_intensity[i] > SUM_MAX)
+        sum_intensity[i] = SUM_MAX;
+      if (sum_row[i] > SUM_MAX)
+        sum_row[i] = SUM_MAX;
+      if (sum_col[i] > SUM_MAX)
+        sum_col[i] = SUM_MAX;
+      zero       = sum_intensity[i] == 0;
+      centre_row = zero ? 0 : 16 * sum_row[i] / sum_intensity[i];
+      centre_col = zero ? 0 : 16 * sum_col[i] / sum_intensity[i];
+      filtered   = sum_count[i] < longint'(build_minimum);
+      if (filtered) begin
+        id     = NO_FLASH;
+        first  = 0;
+        opened = 1'b0;
+        full   = 1'b0;
+      end else begin
+        match_group(frame, int'(centre_row >> 2), int'(centre_col >> 2), id, first, opened, full);
+      end
+      build_output({1'b0, 4'h1, saturated, zero, opened, full, filtered, 7'd0, 16'(frame),
+                    32'(sum_count[i])});
+      build_output({1'b1, 6'd0, 10'(id), 16'(first), 4'd0, 14'(centre_row), 14'(centre_col)});
+      build_groups++;
+    end
+
+    build_known   = 1'b1;
+    build_closed  = frame;
+    build_events += total;
+    pixels.delete();
+  endfunction
+
+  task automatic play_built();
+    in_beats[0]  = 64'(in_count);
+    out_beats[0] = 65'(out_count);
+    note($sformatf("case %s: %0d input entries, %0d output beats, built in the testbench",
+                   case_name, in_count, out_count));
+    restart_need  = 0;
+    restart_allow = 0;
+    start_case(0, 1'b0);
+    group_measure = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------
   // Stream runs
   // ----------------------------------------------------------------
 
@@ -1311,6 +1637,289 @@ module newent_flc_tb;
     ready_long_low      = 1'b0;
     ready_run_left      = 300;
     play_case("full", 0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Rates on generated shapes
+  // ----------------------------------------------------------------
+
+  function automatic int shade(input int row, input int col, input int frame);
+    return 1 + (row * 37 + col * 11 + frame * 7) % 250;
+  endfunction
+
+  // Teeth first, then the bar that merges them
+  function automatic void add_comb(input int row, input int col, input int teeth, input int height,
+                                   input int frame);
+    for (int tooth = 0; tooth < teeth; tooth++)
+      for (int step = 0; step < height; step++)
+        add_pixel(row + step, col + 2 * tooth, shade(row + step, col + 2 * tooth, frame));
+    for (int x = col; x <= col + 2 * (teeth - 1); x++)
+      add_pixel(row + height, x, shade(row + height, x, frame));
+  endfunction
+
+  // Each step starts left of the one above, so it takes a label and then
+  // merges with the group
+  function automatic void add_staircase(input int row, input int col, input int steps, input int frame);
+    for (int step = 0; step < steps; step++)
+      for (int x = col - 3 * step; x < col - 3 * step + 5; x++)
+        add_pixel(row + step, x, shade(row + step, x, frame));
+  endfunction
+
+  // Square spiral out from its centre, with a blank pixel between turns
+  function automatic void add_spiral(input int row, input int col, input int arms, input int frame);
+    int y;
+    int x;
+
+    y = row;
+    x = col;
+    add_pixel(y, x, shade(y, x, frame));
+    for (int arm = 0; arm < arms; arm++) begin
+      for (int step = 0; step < 2 * (arm / 2 + 1); step++) begin
+        case (arm % 4)
+          0:       x++;
+          1:       y++;
+          2:       x--;
+          default: y--;
+        endcase
+        add_pixel(y, x, shade(y, x, frame));
+      end
+    end
+  endfunction
+
+  function automatic void add_checkerboard(input int row, input int col, input int rows, input int cols,
+                                           input int frame);
+    for (int y = row; y < row + rows; y++)
+      for (int x = col; x < col + cols; x++)
+        if ((y + x) % 2 == 0)
+          add_pixel(y, x, shade(y, x, frame));
+  endfunction
+
+  function automatic void add_window(input int row, input int col, input int rows, input int cols,
+                                     input int frame);
+    for (int y = row; y < row + rows; y++)
+      for (int x = col; x < col + cols; x++)
+        add_pixel(y, x, shade(y, x, frame));
+  endfunction
+
+  // With the total, the run from the first event to the last group
+  // record is also held to two cycles an event and 70 a group
+  task automatic play_for_event_rate(input bit with_total);
+    real    per_event;
+    longint spent;
+    longint allowed;
+
+    play_built();
+    finish_case(1'b1);
+    per_event = cycles_per_event();
+    spent     = group_last_cycle - event_first_cycle;
+    allowed   = longint'(EVENT_LIMIT) * build_events + longint'(GROUP_LIMIT) * build_groups;
+    if (!failed) begin
+      $display("FIGURE %s_cycles_per_event %0.3f", case_name, per_event);
+      if (with_total) begin
+        $display("FIGURE %s_cycles %0d", case_name, spent);
+        $display("FIGURE %s_cycles_allowed %0d", case_name, allowed);
+      end
+    end
+    check(event_count == build_events && group_count == build_groups,
+          $sformatf("%s: %0d of %0d events accepted, %0d of %0d group records",
+                    case_name, event_count, build_events, group_count, build_groups));
+    check(per_event <= EVENT_LIMIT,
+          $sformatf("%s: %0.3f cycles per event over %0d events, limit %0.1f",
+                    case_name, per_event, event_count, EVENT_LIMIT));
+    if (with_total)
+      check(spent <= allowed,
+            $sformatf("%s: %0d cycles from the first event to the last group record, %0d allowed for %0d events and %0d groups",
+                      case_name, spent, allowed, build_events, build_groups));
+  endtask
+
+  // Five vertical lines three columns apart, so the label changes at
+  // every event
+  task automatic test_rate_lines();
+    build_begin("rate_lines");
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int row = 0; row < 200; row++)
+        for (int line = 0; line < 5; line++)
+          add_pixel(row, 100 + 3 * line, shade(row, 100 + 3 * line, frame));
+      build_frame(100 + frame);
+    end
+    play_for_event_rate(1'b0);
+  endtask
+
+  // Every event after the first row joins two labels
+  task automatic test_rate_checkerboard();
+    build_begin("rate_checkerboard");
+    for (int frame = 0; frame < 4; frame++) begin
+      add_checkerboard(0, 0, 10, 200, frame);
+      build_frame(100 + frame);
+    end
+    play_for_event_rate(1'b0);
+  endtask
+
+  // Two events two columns apart, merged by the one between them below
+  task automatic test_rate_vees();
+    build_begin("rate_vees");
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int vee = 0; vee < 100; vee++) begin
+        add_pixel(100, 50 + 4 * vee, shade(100, 50 + 4 * vee, frame));
+        add_pixel(100, 52 + 4 * vee, shade(100, 52 + 4 * vee, frame));
+        add_pixel(101, 51 + 4 * vee, shade(101, 51 + 4 * vee, frame));
+      end
+      build_frame(100 + frame);
+    end
+    play_for_event_rate(1'b0);
+  endtask
+
+  // Ten shapes side by side in every frame, their sizes drawn anew. The
+  // bands keep them apart and each frame within the 256 labels.
+  task automatic test_rate_mix();
+    int unsigned saved_state;
+    int          row;
+    int          size;
+    int          span;
+
+    saved_state  = random_state;
+    random_state = 32'h6A09_E667;
+    build_begin("rate_mix");
+    for (int frame = 0; frame < 8; frame++) begin
+      for (int band = 0; band < 2; band++) begin
+        row  = int'(random_below(40));
+        size = 10 + int'(random_below(15));
+        span = 20 + int'(random_below(20));
+        add_comb(row, 390 * band, size, span, frame);
+        row  = int'(random_below(40));
+        size = 16 + int'(random_below(20));
+        add_staircase(row, 390 * band + 60 + 3 * (size - 1), size, frame);
+        row  = 16 + int'(random_below(40));
+        size = 16 + int'(random_below(12));
+        add_spiral(row, 390 * band + 215, size, frame);
+        row  = int'(random_below(40));
+        size = 8 + int'(random_below(8));
+        span = 30 + int'(random_below(40));
+        add_checkerboard(row, 390 * band + 240, size, span, frame);
+        row  = int'(random_below(40));
+        size = 10 + int'(random_below(20));
+        span = 20 + int'(random_below(30));
+        add_window(row, 390 * band + 330, size, span, frame);
+      end
+      build_frame(100 + frame);
+    end
+    random_state = saved_state;
+    play_for_event_rate(1'b1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Flashes closed by the sweep
+  // ----------------------------------------------------------------
+
+  // Every event is a group of one that opens a flash, and the next
+  // frame's sweep closes them all by timeout
+  task automatic test_sweep_close();
+    int  counts [12] = '{180, 256, 200, 240, 190, 256, 220, 230, 186, 250, 192, 212};
+    int  row;
+    real per_group;
+
+    build_begin("sweep_close");
+    build_config(0, 0, 0, 65535, 0);
+    foreach (counts[frame]) begin
+      for (int index = 0; index < counts[frame]; index++) begin
+        row = 500 * (frame % 2) + 2 * (index / 200);
+        add_pixel(row, 2 * (index % 200), shade(row, 2 * (index % 200), frame));
+      end
+      build_frame(100 + frame);
+    end
+    play_built();
+    finish_case(1'b1);
+    per_group = cycles_per_group();
+    if (!failed)
+      $display("FIGURE sweep_cycles_per_group %0.3f", per_group);
+    check(group_count == build_groups && flash_count == build_closes,
+          $sformatf("sweep_close: %0d group records and %0d flash records", group_count, flash_count));
+    check(per_group <= GROUP_LIMIT,
+          $sformatf("sweep_close: %0.3f cycles per group while sweeps close up to %0d flashes, limit %0.1f",
+                    per_group, counts[1], GROUP_LIMIT));
+  endtask
+
+  // One group of two events every 254 frames joins flash 0 until it has
+  // lasted more than 2^16 - 1 frames, past the wrap of the frame count.
+  // The first event of each frame is held as a jump and confirmed by the
+  // second.
+  task automatic test_duration_jumps();
+    int unsigned start;
+    int unsigned closing;
+    int unsigned kept;
+    logic [64:0] closed [2];
+    int          flash_at;
+    int          group_at;
+    bit          first_beat;
+    int          waited;
+
+    start   = 1000;
+    closing = (start + 1 + 254 * 259) & 32'hFFFF;
+    kept    = (start + 1 + 254 * 258) & 32'hFFFF;
+    closed  = '{{1'b0, 4'h2, 2'd2, 2'd0, 8'd255, 16'(start + 1), 16'(kept), 16'd0},
+                {1'b1, 40'd0, 12'd2802, 12'd2800}};
+
+    build_begin("duration_jumps");
+    build_config(4, 255, 255, 65535, 0);
+    build_frame(start);
+    for (int jump = 0; jump <= 262; jump++) begin
+      add_pixel(700, 700, 9);
+      add_pixel(701, 700, 9);
+      build_frame(start + 1 + 254 * jump);
+    end
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    out_compare = 1'b0;
+    while (!in_finished())
+      @(posedge clk);
+    waited = 0;
+    while (captured_beats.size() < out_count && waited < DRAIN_QUIET) begin
+      @(posedge clk);
+      waited = m_axis_tvalid ? 0 : waited + 1;
+    end
+    repeat (TAIL_CYCLES) @(posedge clk);
+    watch_progress = 1'b0;
+    in_enable      = 1'b0;
+    capture_on     = 1'b0;
+
+    // The first flash record and the group record of the closing frame
+    flash_at   = -1;
+    group_at   = -1;
+    first_beat = 1'b1;
+    foreach (captured_beats[i]) begin
+      if (first_beat && captured_beats[i][63:60] == 4'd2 && flash_at < 0)
+        flash_at = i;
+      if (first_beat && captured_beats[i][63:60] == 4'd1 && captured_beats[i][47:32] == 16'(closing) &&
+          group_at < 0)
+        group_at = i;
+      first_beat = captured_beats[i][64];
+    end
+    check(group_at >= 2, $sformatf("duration_jumps: group record of frame %0d at output beat %0d",
+                                   closing, group_at + 1));
+    if (flash_at < 0)
+      fail($sformatf("duration_jumps: no flash record up to the group of frame %0d, by whose sweep flash 0 has lasted %0d frames",
+                     closing, 254 * 259));
+    check(flash_at == group_at - 2,
+          $sformatf("duration_jumps: first flash record at output beat %0d, just before the group of frame %0d at beat %0d",
+                    flash_at + 1, closing, group_at + 1));
+    if (failed)
+      return;
+    check(captured_beats[flash_at] === closed[0] && captured_beats[flash_at + 1] === closed[1],
+          $sformatf("duration_jumps: flash 0 closed with reason 2, first frame %0d, last frame %0d (%017h %017h)",
+                    start + 1, kept, captured_beats[flash_at], captured_beats[flash_at + 1]));
+    check(captured_beats[group_at][57] === 1'b1 && captured_beats[group_at + 1][57:32] === {10'd0, 16'(closing)},
+          $sformatf("duration_jumps: the group of frame %0d opens flash 0 (%017h %017h)",
+                    closing, captured_beats[group_at], captured_beats[group_at + 1]));
+
+    // Every other record as formed in the testbench
+    check(captured_beats.size() == out_count,
+          $sformatf("duration_jumps: %0d output beats, %0d expected", captured_beats.size(), out_count));
+    for (int i = 0; i < out_count; i++)
+      if (captured_beats[i] !== out_beats[i + 1])
+        fail($sformatf("duration_jumps: output beat %0d expected %017h got %017h",
+                       i + 1, out_beats[i + 1], captured_beats[i]));
+    check(1'b1, $sformatf("duration_jumps: all %0d output beats matched", out_count));
   endtask
 
   // ----------------------------------------------------------------
@@ -1782,6 +2391,155 @@ module newent_flc_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // BIST_STATUS order and the restart record under trst_n
+  // ----------------------------------------------------------------
+
+  // A BIST request, and the cycle in which s_axis_tready falls for its run
+  task automatic request_and_time(output longint start);
+    int waited;
+
+    fork
+      request_bist();
+      begin
+        waited = 0;
+        while (s_axis_tready !== 1'b0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 4 * BIST_CYCLES)
+            fail("s_axis_tready never fell after a BIST request");
+        end
+        start = cycle;
+      end
+    join
+  endtask
+
+  // The state bits alone, from Select-DR-Scan back to it in six cycles
+  task automatic read_state_quick(output int state);
+    int          first;
+    logic [63:0] bits;
+
+    plan_begin();
+    plan_moves("00");
+    first = plan_shift(2, 64'd0);
+    plan_moves("11");
+    tap_run();
+    bits  = run_bits(first, 2);
+    state = int'(bits[1:0]);
+  endtask
+
+  // Reads every six TCK cycles over the end of each run. The six runs of
+  // each TCK period offset their reads by 0 to 5 cycles, so that some
+  // read captures in whichever TCK cycle the end of the run reaches the
+  // TAP, and each run starts at another phase against clk. No read may
+  // show an earlier state than one before it for the same request.
+  task automatic test_bist_status();
+    real    periods [2] = '{50.0, 57.4};
+    longint start;
+    int     offset;
+    int     state;
+    int     highest;
+    int     done_reads;
+    string  history;
+
+    bist_may_run = 1'b1;
+    for (int run = 0; run < 6 * $size(periods); run++) begin
+      offset       = run % 6;
+      tck_half_ns  = periods[run / 6] / 2.0;
+      tck_shift_ns = 1.3 * real'(run);
+      expect_beats('{RESTART_GOOD}, $sformatf("bist_status run %0d", run));
+      restart_count = 0;
+      request_and_time(start);
+      tap_select(IR_BIST_STATUS);
+      while (cycle < start + BIST_CYCLES - STATUS_LEAD)
+        @(posedge clk);
+      for (int idle = 0; idle < offset; idle++)
+        tap_moves("0");
+      tap_moves("1");
+
+      highest    = STATE_WAITING;
+      done_reads = 0;
+      history    = "";
+      for (int poll = 0; poll < 100 && done_reads < 3; poll++) begin
+        read_state_quick(state);
+        history = {history, $sformatf(" %0d", state)};
+        if (state < highest)
+          fail($sformatf("bist_status run %0d (tck %0.1f ns, reads offset by %0d cycles): state %0d read after %0d, reads%s",
+                         run, 2.0 * tck_half_ns, offset, state, highest, history));
+        if (state > highest)
+          highest = state;
+        if (state == STATE_DONE)
+          done_reads++;
+        if (poll == 0 && state != STATE_RUNNING)
+          fail($sformatf("bist_status run %0d: first read %0d, not running, so the reads miss the end of the run",
+                         run, state));
+      end
+      tap_moves("0110");
+      if (done_reads < 3)
+        fail($sformatf("bist_status run %0d: done not reached, reads%s", run, history));
+      wait_output_done(1000);
+      note($sformatf("bist_status run %0d: tck %0.1f ns, reads%s", run, 2.0 * tck_half_ns, history));
+    end
+    tck_half_ns = TCK_HALF_NS;
+    check(1'b1, $sformatf("bist_status: %0d runs, BIST_STATUS never stepped back, one restart record each",
+                          6 * $size(periods)));
+  endtask
+
+  // trst_n around the end of a run with a macro failing. The run
+  // completes and its restart record keeps the fail bits.
+  task automatic test_bist_trst();
+    logic [STATUS_BITS-1:0] status;
+    string                  target;
+    string                  where;
+    logic [14:0]            fails;
+    longint                 start;
+
+    if (!$value$plusargs("bist_corrupt=%s", target))
+      fail("bist_trst needs +bist_corrupt=NAME");
+    fails         = corrupt_fails(target);
+    restart_value = restart_beat(fails);
+    bist_may_run  = 1'b1;
+    for (int pass = 0; pass < 3; pass++) begin
+      case (pass)
+        0:       where = "without trst_n";
+        1:       where = $sformatf("with trst_n low for %0d TCK periods from %0d cycles into the run",
+                                   TRST_PERIODS, TRST_LATE_AT);
+        default: where = $sformatf("with trst_n low for %0d us from %0d cycles into the run",
+                                   TRST_HELD_NS / 1000, TRST_HELD_AT);
+      endcase
+      expect_beats('{restart_value}, {"bist_trst ", where});
+      restart_count = 0;
+      request_and_time(start);
+      if (pass == 1) begin
+        while (cycle < start + TRST_LATE_AT)
+          @(posedge clk);
+        #(clk_half_ns * 0.5);
+        pulse_trst_n(TRST_PERIODS);
+      end else if (pass == 2) begin
+        while (cycle < start + TRST_HELD_AT)
+          @(posedge clk);
+        #(clk_half_ns * 0.5);
+        trst_n = 1'b0;
+        #(real'(TRST_HELD_NS));
+        trst_n = 1'b1;
+      end
+      if (pass > 0) begin
+        tap_state     = TLR;
+        tap_ir_loaded = IR_IDCODE;
+      end
+      wait_output_done(4 * BIST_CYCLES);
+      wait_ready("after the run");
+      check(restart_count == 1,
+            $sformatf("bist_trst: restart record %016h %s", restart_value[63:0], where));
+      read_status(status);
+      if (pass == 0)
+        check_status_done(status, fails, where);
+      else
+        check(status[1:0] == 2'(STATE_IDLE),
+              $sformatf("bist_trst: BIST_STATUS %05h idle after the run %s", status, where));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // Reset run
   // ----------------------------------------------------------------
 
@@ -2021,7 +2779,47 @@ module newent_flc_tb;
   // Sequence
   // ----------------------------------------------------------------
 
+  task automatic run_test(input string name);
+    note($sformatf("test %s", name));
+    case (name)
+      "workload":          test_workload();
+      "powerup":           test_powerup();
+      "random":            test_random();
+      "errors":            test_errors();
+      "stress":            test_stress();
+      "storm":             test_storm();
+      "backpressure":      test_backpressure();
+      "resets":            test_resets();
+      "tap":               test_tap();
+      "bist":              test_bist();
+      "bist_fault":        test_bist_fault();
+      "bist_sweep":        test_bist_sweep();
+      "min_size":          test_min_size();
+      "rate_lines":        test_rate_lines();
+      "rate_checkerboard": test_rate_checkerboard();
+      "rate_vees":         test_rate_vees();
+      "rate_mix":          test_rate_mix();
+      "sweep_close":       test_sweep_close();
+      "duration_jumps":    test_duration_jumps();
+      "bist_status":       test_bist_status();
+      "bist_trst":         test_bist_trst();
+      default:             fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
+  // Between the tests of one run
+  task automatic next_test();
+    ready_mode    = READY_ALWAYS;
+    out_compare   = 1'b0;
+    capture_on    = 1'b0;
+    restart_value = RESTART_GOOD;
+    tck_half_ns   = TCK_HALF_NS;
+    core_reset();
+  endtask
+
   initial begin
+    int first;
+
     #0;
     #0;
     if (LANES < 1 || MACROS > 15)
@@ -2029,22 +2827,20 @@ module newent_flc_tb;
     power_up();
     note($sformatf("test %s, seed %0d, clk period %0.3f ns, %0d lanes, cases in %s",
                    test_name, seed, period_ns, LANES, case_dir));
-    case (test_name)
-      "workload":     test_workload();
-      "powerup":      test_powerup();
-      "random":       test_random();
-      "errors":       test_errors();
-      "stress":       test_stress();
-      "storm":        test_storm();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "tap":          test_tap();
-      "bist":         test_bist();
-      "bist_fault":   test_bist_fault();
-      "bist_sweep":   test_bist_sweep();
-      "min_size":     test_min_size();
-      default:        fail($sformatf("unknown test '%s'", test_name));
-    endcase
+
+    // +test may name several tests, run in turn with a core reset between
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (test_names[i]) begin
+      if (i > 0)
+        next_test();
+      run_test(test_names[i]);
+    end
     note($sformatf("%0d checks passed", checks_passed));
     if (!failed)
       $display("BENCH PASS");

@@ -59,9 +59,11 @@ set_output_delay {*}$core_clock -min 0.0  $scan_out
 # period keeps the crossing short against the synchronizer's cycle.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 
-# Done, waiting, running and the core reset enter two-flop synchronizers
-# in the TAP, and the fail bits are sampled only once the synchronized
-# done is high. One clk period bounds the skew between these bits.
+# The BIST state, as a two-bit Gray code, and the core reset enter
+# two-flop synchronizers in the TAP, and the fail bits are sampled only
+# once the synchronized code reads done. The code steps at most once a
+# clk cycle, so one clk period keeps its steps in order at the TAP and
+# bounds the skew of the fail bits.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 
 # The clocks are unrelated, so a hold check across them means nothing.

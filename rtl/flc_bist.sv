@@ -12,9 +12,7 @@ module flc_bist #(
   input  logic               scan_en,
 
   input  logic               request,
-  output logic               done,
-  output logic               waiting,
-  output logic               running,
+  output logic [1:0]         status_code,
   output logic [MACROS-1:0]  fails,
 
   output logic               bist_hold,
@@ -36,9 +34,10 @@ module flc_bist #(
   // ----------------------------------------------------------------
   // Handshake reset
   // ----------------------------------------------------------------
-  // The request synchronizer, done and the fail bits belong to the
-  // handshake with the TAP, so they follow the TAP reset and are kept
-  // over rst_n. A run that has finished is then not repeated after it.
+  // The request synchronizer, done, the status code and the TAP's copy
+  // of the fail bits belong to the handshake with the TAP, so they
+  // follow the TAP reset and are kept over rst_n. A run that has
+  // finished is then not repeated after it.
   logic handshake_rst_n;
 
   flc_reset_sync u_handshake_reset_sync (
@@ -76,8 +75,14 @@ module flc_bist #(
   state_t state_q;
   state_t state_d;
   logic   pending_q;
+  logic   pending_start;
+  logic   pending_hold;
+  logic   finished_q;
   logic   orphan_q;
   logic   hold_q;
+  logic   waiting;
+  logic   running;
+  logic   done;
   logic   done_d;
   logic   sequence_end;
   logic   quiet;
@@ -88,7 +93,7 @@ module flc_bist #(
     state_d = state_q;
     unique case (state_q)
       STATE_IDLE: begin
-        if (pending_q) begin
+        if (pending_start && !finished_q) begin
           state_d = STATE_WAIT;
         end
       end
@@ -113,6 +118,43 @@ module flc_bist #(
     endcase
   end
 
+  // ----------------------------------------------------------------
+  // Pending flag from the handshake domain
+  // ----------------------------------------------------------------
+  // trst_n clears the pending flag at any time, so this domain reads it
+  // only through synchronizers. The one for the input hold reads 1
+  // during rst_n, so a run due after it still comes before the first
+  // beat.
+  flc_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_start_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pending_q),
+    .q     (pending_start)
+  );
+
+  flc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_pending_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pending_q),
+    .q     (pending_hold)
+  );
+
+  // The synchronized flag falls two cycles after done is set, so a
+  // finished run blocks another start until it has fallen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished_q <= 1'b0;
+    end else if (state_q == STATE_FINISH && !orphan_q) begin
+      finished_q <= 1'b1;
+    end else if (!pending_start) begin
+      finished_q <= 1'b0;
+    end
+  end
+
   // A request that falls during a run was cleared by trst_n. The run
   // completes without raising done, so a request written during it
   // gets a run of its own.
@@ -121,7 +163,7 @@ module flc_bist #(
       orphan_q <= 1'b0;
     end else if (state_q == STATE_IDLE) begin
       orphan_q <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!pending_start) begin
       orphan_q <= 1'b1;
     end
   end
@@ -146,16 +188,13 @@ module flc_bist #(
     end
   end
 
-  // A pending request stops the input at once, so a run due after
-  // rst_n comes before the first beat.
-  assign bist_hold = hold_q | pending_q;
+  assign bist_hold = hold_q | pending_hold;
 
   // ----------------------------------------------------------------
   // Done and results
   // ----------------------------------------------------------------
-  // The controller reads this domain only through pending_q, a single
-  // flop, because trst_n clears the domain asynchronously. pending_q
-  // falls in the cycle done is set, so a finished run is not repeated.
+  // pending_q falls in the cycle done is set, so a finished run is not
+  // repeated.
   assign done_d = ((state_q == STATE_FINISH) & ~orphan_q) | (done & request_sync);
 
   always_ff @(posedge clk or negedge handshake_rst_n) begin
@@ -168,12 +207,68 @@ module flc_bist #(
     end
   end
 
-  // The wrappers' compare pipeline has settled when the sequence ends
+  // The wrappers' compare pipeline has settled when the sequence ends.
+  // This copy is for the TAP alone. The restart record takes the
+  // wrappers' fail flags, which trst_n does not clear.
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       fails <= '0;
     end else if (state_q == STATE_RUN && sequence_end) begin
       fails <= macro_fail;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Status code for the TAP
+  // ----------------------------------------------------------------
+  // The TAP reads the state through one synchronizer, as a Gray code
+  // that changes one bit per cycle: idle 00, waiting 01, running 11,
+  // done 10. Any sample is then a state that the core has held. The
+  // controller's levels are copied into this domain first, so that
+  // rst_n cannot move the code's input at a clock edge.
+  localparam logic [1:0] CODE_IDLE    = 2'b00;
+  localparam logic [1:0] CODE_WAITING = 2'b01;
+  localparam logic [1:0] CODE_RUNNING = 2'b11;
+  localparam logic [1:0] CODE_DONE    = 2'b10;
+
+  logic       waiting_copy_q;
+  logic       running_copy_q;
+  logic [1:0] code_target;
+  logic [1:0] code_d;
+
+  always_comb begin
+    if (done) begin
+      code_target = CODE_DONE;
+    end else if (running_copy_q) begin
+      code_target = CODE_RUNNING;
+    end else if (waiting_copy_q || pending_q) begin
+      code_target = CODE_WAITING;
+    end else begin
+      code_target = CODE_IDLE;
+    end
+  end
+
+  // A target two bits away is reached through the state between, and
+  // running falls back through waiting.
+  always_comb begin
+    if ((status_code ^ code_target) != 2'b11) begin
+      code_d = code_target;
+    end else if (status_code == CODE_IDLE) begin
+      code_d = CODE_WAITING;
+    end else begin
+      code_d = {~status_code[1], status_code[0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      waiting_copy_q <= 1'b0;
+      running_copy_q <= 1'b0;
+      status_code    <= CODE_IDLE;
+    end else begin
+      waiting_copy_q <= waiting;
+      running_copy_q <= running;
+      status_code    <= code_d;
     end
   end
 

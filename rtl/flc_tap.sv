@@ -13,9 +13,7 @@ module flc_tap #(
   output logic              tdo_en,
 
   output logic              bist_request,
-  input  logic              bist_done,
-  input  logic              bist_waiting,
-  input  logic              bist_running,
+  input  logic [1:0]        bist_code,
   input  logic              core_in_reset,
   input  logic [MACROS-1:0] bist_fails
 );
@@ -92,31 +90,22 @@ module flc_tap #(
   // ----------------------------------------------------------------
   // Core levels
   // ----------------------------------------------------------------
-  logic done_sync;
-  logic waiting_sync;
-  logic running_sync;
-  logic reset_sync;
+  // The BIST state comes as a Gray code, one bit changing at a time,
+  // so the two bits can resolve on different edges.
+  localparam logic [1:0] CODE_RUNNING = 2'b11;
+  localparam logic [1:0] CODE_DONE    = 2'b10;
 
-  flc_sync #(.RESET_VALUE(1'b0)) u_done_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (bist_done),
-    .q     (done_sync)
-  );
+  logic [1:0] code_sync;
+  logic       reset_sync;
 
-  flc_sync #(.RESET_VALUE(1'b0)) u_waiting_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (bist_waiting),
-    .q     (waiting_sync)
-  );
-
-  flc_sync #(.RESET_VALUE(1'b0)) u_running_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (bist_running),
-    .q     (running_sync)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_code_sync
+    flc_sync #(.RESET_VALUE(1'b0)) u_sync (
+      .clk   (tck),
+      .rst_n (trst_n),
+      .d     (bist_code[i]),
+      .q     (code_sync[i])
+    );
+  end
 
   flc_sync #(.RESET_VALUE(1'b1)) u_reset_sync (
     .clk   (tck),
@@ -169,12 +158,15 @@ module flc_tap #(
   // written while the last run's done is still seen waits in start_q
   // until done falls, so the old done cannot end the new run. The
   // fails are stable while the core holds done, so they are sampled
-  // directly once the synchronized done is high.
+  // directly once the synchronized code reads done.
   logic              start_q;
   logic              results_q;
+  logic              running_seen_q;
   logic [MACROS-1:0] fails_q;
   logic              start_write;
+  logic              code_done;
 
+  assign code_done   = code_sync == CODE_DONE;
   assign start_write = (state_q == UPDATE_DR) & select_control & dr_q[0]
                      & ~bist_request & ~start_q;
 
@@ -186,14 +178,14 @@ module flc_tap #(
       fails_q      <= '0;
     end else begin
       if (start_write) begin
-        start_q      <= done_sync;
-        bist_request <= ~done_sync;
+        start_q      <= code_done;
+        bist_request <= ~code_done;
         results_q    <= 1'b0;
         fails_q      <= '0;
-      end else if (start_q && !done_sync) begin
+      end else if (start_q && !code_done) begin
         start_q      <= 1'b0;
         bist_request <= 1'b1;
-      end else if (bist_request && done_sync) begin
+      end else if (bist_request && code_done) begin
         bist_request <= 1'b0;
         results_q    <= 1'b1;
         fails_q      <= bist_fails;
@@ -201,19 +193,34 @@ module flc_tap #(
     end
   end
 
+  // Once running is seen for a request, the state does not fall back
+  // to waiting, even when rst_n cuts the run and it starts again.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      running_seen_q <= 1'b0;
+    end else if (start_write) begin
+      running_seen_q <= 1'b0;
+    end else if (code_sync == CODE_RUNNING) begin
+      running_seen_q <= 1'b1;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Status
   // ----------------------------------------------------------------
+  // Done is shown from the edge that takes the fails. A run that trst_n
+  // has cut off from its request shows its own state until it ends,
+  // since bit 0 of the code is high while the core waits or runs.
   logic [1:0]             status_state;
   logic [STATUS_BITS-1:0] status;
 
   always_comb begin
-    if (running_sync) begin
-      status_state = 2'd2;
-    end else if (waiting_sync || bist_request || start_q) begin
-      status_state = 2'd1;
-    end else if (results_q) begin
+    if (results_q) begin
       status_state = 2'd3;
+    end else if (start_q) begin
+      status_state = 2'd1;
+    end else if (bist_request || code_sync[0]) begin
+      status_state = (code_sync[1] || running_seen_q) ? 2'd2 : 2'd1;
     end else begin
       status_state = 2'd0;
     end

@@ -123,9 +123,7 @@ module newent_flc #(
   logic                        close_all_done;
 
   logic                        bist_request;
-  logic                        bist_done;
-  logic                        bist_waiting;
-  logic                        bist_running;
+  logic [1:0]                  bist_code;
 
   // ----------------------------------------------------------------
   // Stream path
@@ -222,7 +220,8 @@ module newent_flc #(
     .bist_fail      (matcher_fail)
   );
 
-  // The egress empty flag has no user at the top
+  // The egress empty flag has no user at the top. The restart record
+  // takes the comparators' fail flags, which trst_n does not clear.
   /* verilator lint_off PINCONNECTEMPTY */
   flc_egress u_egress (
     .clk            (clk),
@@ -233,7 +232,7 @@ module newent_flc #(
     .beat_data      (beat_data),
     .beat_last      (beat_last),
     .restart_record (restart_record),
-    .restart_fails  (15'(bist_fails)),
+    .restart_fails  (15'(macro_fail)),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tlast   (m_axis_tlast),
@@ -256,9 +255,7 @@ module newent_flc #(
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .request        (bist_request),
-    .done           (bist_done),
-    .waiting        (bist_waiting),
-    .running        (bist_running),
+    .status_code    (bist_code),
     .fails          (bist_fails),
     .bist_hold      (bist_hold),
     .parked         (parked),
@@ -285,9 +282,7 @@ module newent_flc #(
     .tdo           (tdo),
     .tdo_en        (tdo_en),
     .bist_request  (bist_request),
-    .bist_done     (bist_done),
-    .bist_waiting  (bist_waiting),
-    .bist_running  (bist_running),
+    .bist_code     (bist_code),
     .core_in_reset (~core_rst_n),
     .bist_fails    (15'(bist_fails))
   );

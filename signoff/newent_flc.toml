@@ -62,8 +62,8 @@ reason = "in the test modes both resets come from rst_n directly, past the synch
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bist.done", "u_bist.running", "u_bist.waiting", "u_tap.bist_request"]
-reason = "BIST request and status levels, each held until the other side has seen it"
+from   = ["u_bist.status_code", "u_tap.bist_request"]
+reason = "BIST state as a two-bit Gray code that changes one bit per clk cycle, and the BIST request, held until that state reads done"
 
 [[crossing]]
 scheme = "reset"
@@ -81,12 +81,20 @@ reason = "the synchronized core reset"
 scheme = "qualified"
 from   = ["u_bist.fails"]
 to     = ["u_tap.fails_q"]
-reason = "the fail bits are steady while done is high, and the TAP loads them only once the synchronized done is seen"
+reason = "the fail bits are steady while the core holds done, and the TAP loads them only once the synchronized state reads done"
 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "TAP reset, asynchronous in assertion and release as IEEE 1149.1 allows; TMS is held high at release, so the controller stays in Test-Logic-Reset, and its reset synchronizer into clk releases the BIST done"
+to     = ["u_tap.*"]
+reason = "TAP reset of the TAP's own flops, asynchronous in assertion and release as IEEE 1149.1 allows. TMS is held high at release, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["trst_n"]
+to     = ["u_bist.u_handshake_reset_sync.meta_q", "u_bist.u_handshake_reset_sync.release_q"]
+reason = "TAP reset into the clk domain, asserted at once and released through the synchronizer of the BIST handshake. The flops it clears reach the rest of the core only through the synchronizers u_bist.u_start_sync and u_bist.u_pending_sync, and the restart record takes none of them"
 
 # ------------------------------------------------------------------
 # Structure

@@ -96,8 +96,9 @@ peak is 1.25 times that at the peak.
 ``clk`` runs at 120 MHz (8.333 ns) in functional and BIST operation and
 at 25 MHz (40 ns) in scan shift and capture. ``tck`` runs at up to
 20 MHz and is asynchronous to ``clk``. Control signals cross between the
-two through two-flop synchronizers inside the block, and the fail bits
-are sampled only after the synchronized done. In the test modes the
+two through two-flop synchronizers inside the block. The BIST state
+crosses as a two-bit Gray code, and the fail bits are sampled only once
+it reads done. In the test modes the
 TAP is clocked from ``clk`` through an internal multiplexer, and
 ``tck`` has no sinks.
 
@@ -328,7 +329,8 @@ The TAP works while ``rst_n`` is low. BIST_STATUS then shows the core in
 reset, and waiting once a start is written, which is served once the
 reset ends. A run cut short by ``rst_n`` starts again from the beginning
 once the reset ends. ``trst_n`` during a run lets it complete, and
-BIST_STATUS reads idle afterwards because its results are lost.
+BIST_STATUS reads idle afterwards because its results are lost. The
+restart record still carries the run's fail bits.
 
 9 Known limits and open items
 =============================

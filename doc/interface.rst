@@ -96,8 +96,10 @@ TAP access during rst_n             The TAP works. BIST_STATUS shows core in res
                                     reset ends.
 rst_n during a BIST run             The run stops. It starts again from the beginning once the reset
                                     ends, since the request is still held, and done follows once.
+                                    BIST_STATUS reads running from the cut until done.
 trst_n during a BIST run            The run completes and the stream resumes. BIST_STATUS shows it
                                     running until it ends, then idle, since its results are lost.
+                                    The restart record carries the run's fail bits.
 =================================== ====================================================================
 
 The example below changes the minimum size from 0 to 3 between frames 9

@@ -322,10 +322,14 @@ count that saturates at 255.
 ---------
 
 At each frame end of frame ``f`` the table is swept before any group of
-``f`` is matched. A flash is closed by the sweep when
-``f - last > timeout`` (reason 1) or else when
-``f - first >= maximum duration`` (reason 2), with differences taken
-modulo 2\ :sup:`16`. Its slot is free for the groups of ``f``.
+``f`` is matched. Let ``C`` be the time of the previous frame end. A
+flash is closed by the sweep when ``f - last > timeout`` (reason 1), or
+else when ``f - first >= maximum duration`` or ``f - first < f - C``
+(reason 2), with differences taken modulo 2\ :sup:`16`. The last
+condition holds exactly when the flash has lasted 2\ :sup:`16` frames or
+more, since every open flash is swept at every frame end and ``f - C``
+is below 2\ :sup:`15`. After reset, and until the first frame end, no
+flash is open. Its slot is free for the groups of ``f``.
 
 5.4 Matching
 ------------
@@ -463,19 +467,32 @@ Bits   Field
 
 A write of 1 to BIST_CTRL raises a request in the TCK domain on the
 rising edge of ``tck`` that leaves Update-DR. The request is held until
-the core's done returns through a synchronizer. The core answers only
+the core reports done. The core's state returns to the TCK domain as a
+two-bit Gray code through one synchronizer, so every read of
+BIST_STATUS shows a state that the core has held. The core answers only
 while it is out of reset, and holds done until the request falls. Done
-and the fail bits are cleared by ``trst_n`` and not by ``rst_n``, so a
-request is neither lost nor repeated by ``rst_n`` alone. A run cut short
-by ``rst_n`` is started again once the reset ends, before
-``s_axis_tready`` rises.
+and the fail bits that BIST_STATUS shows are cleared by ``trst_n`` and
+not by ``rst_n``, so a request is neither lost nor repeated by ``rst_n``
+alone. The restart record takes its fail bits from the macro
+comparators, which are cleared only by ``rst_n`` and at the start of the
+next run, so it carries the fail bits of its run whatever ``trst_n``
+does. A run cut short by ``rst_n`` is started again once the reset ends,
+before ``s_axis_tready`` rises.
+
+For each request the state never steps back. It reads waiting until the
+run starts, running until the TAP has taken the fail bits, and done
+after. A run that ``rst_n`` cuts short and starts again reads running
+until it is done.
 
 ``trst_n`` clears the request. When it comes before the fourth rising
 edge of ``clk`` after the request rose, no run takes place; after the
 fifth, the run takes place exactly once. Between the two edges either
-outcome may occur, since the request passes a synchronizer. A run in progress completes, and
-BIST_STATUS shows it as waiting or running until it ends and as idle
-after, since its results are not kept.
+outcome may occur, since the request passes a synchronizer. A run in
+progress completes, and BIST_STATUS shows it as waiting or running until
+it ends and as idle after, since its results are not kept. Its restart
+record still carries its fail bits. A start written while such a run is
+in progress gets a run of its own, and reads running from the time the
+earlier run is seen running until its own run is done.
 
 After the request, the core reports waiting until
 

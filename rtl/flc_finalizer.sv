@@ -158,6 +158,11 @@ module flc_finalizer
   // ----------------------------------------------------------------
   // Sums access issue
   // ----------------------------------------------------------------
+  // The child register sums the labels passed so far whose parent is
+  // child_parent. A label that is child_parent, or whose parent it is,
+  // costs one read, after which child_parent is the label's parent.
+  // A label with another parent first folds the register into the
+  // macros with a read and a write of child_parent.
   // At most one fold may wait for its write, and that write goes ahead
   // of any read. A read issued before the write of its address is then
   // corrected from the fold register when its data returns.
@@ -165,33 +170,46 @@ module flc_finalizer
   logic [7:0]   head_label;
   logic [7:0]   head_parent;
   logic         head_root;
-  logic         parent_phase;
+  logic         head_joins;
+  logic         head_closes;
+  logic         child_valid;
+  logic [7:0]   child_parent;
+  logic [127:0] child_sums;
   logic         fold_busy;
   logic         write_pending;
   logic         fold_valid;
   logic         fold_hit;
   logic [8:0]   fold_addr;
   logic [127:0] fold_data;
-  logic [127:0] child_data;
   logic [1:0]   tag_1;
   logic [1:0]   tag_2;
+  logic         add_1;
+  logic         add_2;
+  logic         root_3;
   logic [8:0]   tag_addr_1;
   logic [8:0]   tag_addr_2;
   logic [1:0]   issue_tag;
+  logic         issue_add;
   logic [1:0]   queue_count;
   logic [2:0]   roots_in_flight;
   logic         root_room;
+  logic         root_gap;
+  logic         root_late;
   logic         read_granted;
   logic [127:0] read_data;
+  logic [127:0] read_sum;
   logic         queue_push_root;
 
   assign head_valid  = parent_count != 3'd0;
   assign head_label  = parent_fifo_label[parent_read];
   assign head_parent = parent_fifo_parent[parent_read];
   assign head_root   = parent_fifo_root[parent_read];
+  assign head_joins  = ~child_valid | (child_parent == head_label) | (child_parent == head_parent);
+  assign head_closes = child_valid & (child_parent == head_label);
 
-  assign roots_in_flight = {2'd0, tag_1 == TAG_ROOT} + {2'd0, tag_2 == TAG_ROOT};
+  assign roots_in_flight = {2'd0, tag_1 == TAG_ROOT} + {2'd0, tag_2 == TAG_ROOT} + {2'd0, root_3};
   assign root_room       = ({1'b0, queue_count} + roots_in_flight) < 3'(QUEUE_DEPTH);
+  assign root_gap        = (tag_1 == TAG_ROOT) & add_1;
 
   always_comb begin
     sums_req   = 1'b0;
@@ -199,57 +217,63 @@ module flc_finalizer
     sums_addr  = fold_addr;
     sums_wdata = fold_data;
     issue_tag  = TAG_NONE;
+    issue_add  = child_valid;
     if (write_pending) begin
       sums_req = 1'b1;
       sums_wen = 1'b1;
-    end else if (head_valid && !parent_phase) begin
+    end else if (head_valid && head_root) begin
       sums_addr = {walk_half, head_label};
-      if (!head_root) begin
-        sums_req  = 1'b1;
-        issue_tag = TAG_CHILD;
-      end else if (root_room) begin
+      issue_add = head_closes;
+      if (root_room && !root_gap) begin
         sums_req  = 1'b1;
         issue_tag = TAG_ROOT;
       end
+    end else if (head_valid && head_joins) begin
+      sums_addr = {walk_half, head_label};
+      sums_req  = 1'b1;
+      issue_tag = TAG_CHILD;
     end else if (head_valid && !fold_busy) begin
-      sums_addr = {walk_half, head_parent};
+      sums_addr = {walk_half, child_parent};
       sums_req  = 1'b1;
       issue_tag = TAG_PARENT;
     end
   end
 
   assign read_granted = sums_gnt & sums_req & ~sums_wen;
-  assign parent_pop   = read_granted & (issue_tag != TAG_CHILD);
+  assign parent_pop   = read_granted & (issue_tag != TAG_PARENT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parent_phase  <= 1'b0;
+      child_valid   <= 1'b0;
       fold_busy     <= 1'b0;
       write_pending <= 1'b0;
       fold_valid    <= 1'b0;
       fold_hit      <= 1'b0;
       tag_1         <= TAG_NONE;
       tag_2         <= TAG_NONE;
+      root_3        <= 1'b0;
     end else if (restart || accept) begin
-      parent_phase  <= 1'b0;
+      child_valid   <= 1'b0;
       fold_busy     <= 1'b0;
       write_pending <= 1'b0;
       fold_valid    <= 1'b0;
       fold_hit      <= 1'b0;
       tag_1         <= TAG_NONE;
       tag_2         <= TAG_NONE;
+      root_3        <= 1'b0;
     end else begin
-      tag_1 <= read_granted ? issue_tag : TAG_NONE;
-      tag_2 <= tag_1;
+      tag_1  <= read_granted ? issue_tag : TAG_NONE;
+      tag_2  <= tag_1;
+      root_3 <= root_late;
       if (tag_2 == TAG_PARENT) begin
         fold_hit <= tag_addr_2 == tag_addr_1;
       end else begin
         fold_hit <= fold_valid & (fold_addr == tag_addr_1);
       end
       if (read_granted && issue_tag == TAG_CHILD) begin
-        parent_phase <= 1'b1;
-      end else if (read_granted && issue_tag == TAG_PARENT) begin
-        parent_phase <= 1'b0;
+        child_valid <= 1'b1;
+      end else if (read_granted && issue_add) begin
+        child_valid <= 1'b0;
       end
       if (read_granted && issue_tag == TAG_PARENT) begin
         fold_busy <= 1'b1;
@@ -265,23 +289,39 @@ module flc_finalizer
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_granted && issue_tag == TAG_CHILD) begin
+      child_parent <= head_parent;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Returned data
   // ----------------------------------------------------------------
   // The address match with the fold register is formed a cycle ahead,
   // against the fold address as it will be when the data returns.
+  // A root that closes the child register is summed into it and queued
+  // a cycle later, so that no adder stands between the read data and
+  // the queue. The root read after it waits a cycle to keep the order.
+  logic [127:0] child_term;
+
   assign read_data       = fold_hit ? fold_data : sums_rdata;
-  assign queue_push_root = tag_2 == TAG_ROOT;
+  assign child_term      = child_sums & {128{add_2}};
+  assign read_sum        = fold(child_term, read_data);
+  assign root_late       = (tag_2 == TAG_ROOT) & add_2;
+  assign queue_push_root = ((tag_2 == TAG_ROOT) & ~add_2) | root_3;
 
   logic child_enable;
   logic fold_enable;
   logic child_clk;
   logic fold_clk;
 
-  assign child_enable = tag_2 == TAG_CHILD;
+  assign child_enable = (tag_2 == TAG_CHILD) | root_late;
   assign fold_enable  = tag_2 == TAG_PARENT;
 
   always_ff @(posedge clk) begin
+    add_1      <= issue_add;
+    add_2      <= add_1;
     tag_addr_1 <= sums_addr;
     tag_addr_2 <= tag_addr_1;
   end
@@ -301,19 +341,19 @@ module flc_finalizer
   );
 
   always_ff @(posedge child_clk) begin
-    child_data <= read_data;
+    child_sums <= read_sum;
   end
 
   always_ff @(posedge fold_clk) begin
     fold_addr <= tag_addr_2;
-    fold_data <= fold(child_data, read_data);
+    fold_data <= read_sum;
   end
 
   // ----------------------------------------------------------------
   // Frame intake
   // ----------------------------------------------------------------
   assign walk_done   = walk_active & ~prefetch_more & ~parent_1 & ~parent_2 & ~head_valid &
-                       ~fold_busy & ~write_pending & (tag_1 == TAG_NONE) & (tag_2 == TAG_NONE);
+                       ~fold_busy & ~write_pending & (tag_1 == TAG_NONE) & (tag_2 == TAG_NONE) & ~root_3;
   assign frame_ready = ~walk_active & queue_space;
   assign accept      = frame_valid & frame_ready & ~frame_item.is_record & (frame_item.labels != 9'd0);
 
@@ -390,7 +430,7 @@ module flc_finalizer
 
   always_comb begin
     queue_kind_in  = GROUP_ITEM;
-    queue_data_in  = read_data;
+    queue_data_in  = root_3 ? child_sums : read_data;
     queue_sweep_in = walk_sweep;
     queue_frame_in = walk_frame;
     if (!queue_push_root) begin

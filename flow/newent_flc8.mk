@@ -9,8 +9,9 @@ RTL_DEFINES     := NEWENT_FLC8
 LAYOUT_IMAGE    := doc/newent_flc8_layout.png
 PLACEMENT_IMAGE := doc/newent_flc8_placement.png
 
-# Global route of revision C's eight-lane placement leaves 216 tracks
-# over capacity in the passage between the apart pair and the back-to-
-# back banks of lanes 3 and 4, which detailed routing cleared with no
-# violation (runs/19); release 1.5's left 6 in all.
-ROUTE_OVERFLOW_LIMIT := 240
+# Global route of the eight-lane placement leaves tracks over capacity in
+# the passage between the apart pair and the back-to-back banks of lanes
+# 3 and 4: 216 in revision C (runs/19), and from 33 to 904 on trials of
+# revision D as the netlist changed, each cleared by detailed routing
+# with no violation (runs/20).
+ROUTE_OVERFLOW_LIMIT := 1000

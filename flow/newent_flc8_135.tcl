@@ -42,3 +42,10 @@ set macro_pin_halo    6.0
 # The grade's setup target is 0 in every scene, and its working target
 # 0.05 ns, which the final timing holds it to.
 set setup_floor       0.05
+
+# On a trial of revision D the final extraction read 25 ps less hold
+# than the ECO stage on a bank input (0.0756 ns against the floor of
+# 0.08), so the grade's ECO repairs hold to 0.125 ns.
+if {![info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin 0.125
+}

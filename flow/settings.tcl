@@ -299,10 +299,14 @@ set eco_hold_margin   [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_H
 # The routed wires are final, so only a net beyond its limit is repaired
 set eco_slew_margin   0
 # Power recovery after the repairs, down to its own setup margin, and
-# what it leaves alone
+# what it leaves alone. It is off unless ECO_RECOVER_POWER is 1: on a
+# six-lane trial of revision D it resized 1,294 cells, so 3,188 nets were
+# routed again around the congestion, and one broadcast net came back
+# at 0.39 pF in place of 0.15 on a buf_1 (setup -0.669 ns, four limits
+# missed); without it 341 nets were routed again and setup read +0.326.
 set eco_power_margin  0.35
 set eco_power_load_max 0.08
-set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 1}]
+set eco_recover_power [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 0}]
 set eco_keep_masters  {^sg13g2_(slgcp|dlygate|tie|dllrq|antenna)}
 set eco_keep_names    {^(clkbuf_|clock_|scan_enable_|port_buffer|input|output|hold)}
 set eco_cap_margin    0

@@ -44,12 +44,29 @@ With the output always ready, the rates below hold.
 Quantity                 Rate
 ======================== ==========================================================
 Events                   One per cycle within a run of one label; at most two
-                         cycles per event sustained on the workload
+                         cycles per event sustained, whatever the shape and order
+                         of the groups, but for the first case below
 Groups                   One per 70 cycles sustained, whatever the number of lanes
+                         and however many flashes the sweeps close, but for the
+                         second case below
 Output                   One beat per cycle
 ======================== ==========================================================
 
-The testbench's workload run measures both sustained figures.
+Two cases miss these rates. A frame of six or more interleaved one-pixel
+lines costs a read and a write of the single-port sums macros for each
+event, which is two cycles, and where it follows a frame with many
+labels the finalizer's reads of that frame come on top (up to 2.43
+cycles per event within the frame). Sweeps that close many flashes while
+an open flash stands in every group of eight slots cost 71.5 cycles per
+group, because each sweep's flash records must leave before the frame's
+group records and every scan then reads all 64 slots. A scan reads only
+the groups of eight slots that hold an open flash, so with fewer open
+flashes a group takes less than 70 cycles.
+
+The testbench's workload run measures both sustained figures, its rate
+runs the events of lines, checkerboards, V shapes and mixed shapes, and
+its sweep run the groups of frames whose sweeps close every flash of the
+frame before.
 
 3 Requests that meet
 ====================

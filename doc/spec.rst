@@ -328,7 +328,7 @@ else when ``f - first >= maximum duration`` or ``f - first < f - C``
 (reason 2), with differences taken modulo 2\ :sup:`16`. The last
 condition holds exactly when the flash has lasted 2\ :sup:`16` frames or
 more, since every open flash is swept at every frame end and ``f - C``
-is below 2\ :sup:`15`. After reset, and until the first frame end, no
+is at most 2\ :sup:`15`. After reset, and until the first frame end, no
 flash is open. Its slot is free for the groups of ``f``.
 
 5.4 Matching
@@ -759,8 +759,8 @@ folded back before the equivalence check.
 Gate                                                    Enable                                                        Flops
 ======================================================= ============================================================= =====
 u_ingress.g_entry[i].u_clock_gate                       Input beat written to queue entry i                           64
-u_former.u_accum.g_slot[i].u_label_clock_gate           New label taken into cache slot i, or a fetch filling it      9
-u_former.u_accum.g_slot[i].u_sums_clock_gate            Add stage writing cache slot i, or a fetch filling it         128
+u_former.u_accum.g_slot[i].u_label_clock_gate           A label taken into cache slot i on a miss                     9
+u_former.u_accum.g_slot[i].u_sums_clock_gate            Add stage writing cache slot i, or a word swapped back        128
 u_finalizer.g_parent[i].u_clock_gate                    Parent word pushed into prefetch entry i                      17
 u_finalizer.u_child_clock_gate                          Child sums returned from the macros                           128
 u_finalizer.u_fold_clock_gate                           Parent sums returned, fold formed                             137
@@ -993,7 +993,13 @@ stay where the placer puts them.
 
 The loop keeps its six stages, and the two changes move logic within
 them, as listed below. A scan starts in the cycle of the previous
-write, so 64 reads and the six stages give the 70 cycles per group.
+write. It reads all eight slots of each group of eight in which some
+lane holds an open flash, and only the first slot of every other group,
+which each lane tests like any other, so a scan takes 14 cycles with
+the table empty and at most 70 with an open flash in every group. The
+flash that the scan before has just opened lies in the first slot of
+its group or just above an open flash of its lane, so its group is
+read although the group flags are a cycle late.
 
 ===== ===================== =========================================== ===========================================
 Stage Register              At 120 MHz (release 1.4)                    At 135 MHz (this grade, shared by all)

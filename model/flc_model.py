@@ -134,7 +134,7 @@ class FlashTable:
 
     # A flash that has lasted 2^16 frames or more shows an age below the
     # advance since the previous frame end, as every flash is swept at
-    # every frame end and frames advance by less than 2^15.
+    # every frame end and frames advance by at most 2^15.
     def sweep(self, frame, previous, config):
         records = []
         advance = 0 if previous is None else (frame - previous) & MASK16

@@ -166,7 +166,7 @@ module flc_matcher
   // The sweep of frame f keeps a flash whose first frame lies from
   // f - duration + 1 up to the previous frame end, not up to f. A flash
   // that has lasted 2^16 frames or more reads as first seen after the
-  // previous frame end, since frames advance by less than 2^15 between
+  // previous frame end, since frames advance by at most 2^15 between
   // frame ends, and is closed. The empty and wrap flags of the range are
   // formed by comparisons side by side.
   assign lasting         = {2'd0, scan_frame} - {2'd0, scan_previous} - {2'd0, config_q.max_duration};
@@ -181,8 +181,8 @@ module flc_matcher
   // Occupied slot groups
   // ----------------------------------------------------------------
   // A scan reads all of a group of eight slots only when some lane holds
-  // an open flash there, and otherwise its first slot, which every lane
-  // then takes as free. The flags are a cycle late and miss the flash
+  // an open flash there, and otherwise its first slot, which each lane
+  // tests like any other. The flags are a cycle late and miss the flash
   // that the scan before has just opened, but that flash lies in the
   // first slot of its group or just above an open flash of its lane.
   logic [LANES-1:0][7:0] lane_occupied;

@@ -68,7 +68,7 @@
       "+test=errors",
       "+test=powerup",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix",
-      "+test=storm,sweep_close,duration_jumps",
+      "+test=storm,sweep_close,duration_jumps,fold_order",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=tap,bist_status",

@@ -1769,6 +1769,24 @@ module newent_flc_tb;
     play_for_event_rate(1'b0);
   endtask
 
+  // Two small groups whose merged labels interleave, so that the
+  // finalizer's walk meets the second group's merged label between the
+  // first group's merged label and that label's parent
+  task automatic test_fold_order();
+    build_begin("fold_order");
+    for (int group = 0; group < 2; group++) begin
+      add_pixel(0, 10 * group, shade(0, 10 * group, 0));
+      add_pixel(1, 10 * group + 1, shade(1, 10 * group + 1, 0));
+      add_pixel(1, 10 * group + 3, shade(1, 10 * group + 3, 0));
+      add_pixel(2, 10 * group + 2, shade(2, 10 * group + 2, 0));
+    end
+    build_frame(100);
+    play_built();
+    finish_case(1'b1);
+    check(group_count == build_groups,
+          $sformatf("fold_order: %0d of %0d group records", group_count, build_groups));
+  endtask
+
   // Ten shapes side by side in every frame, their sizes drawn anew. The
   // bands keep them apart and each frame within the 256 labels.
   task automatic test_rate_mix();
@@ -2799,6 +2817,7 @@ module newent_flc_tb;
       "rate_checkerboard": test_rate_checkerboard();
       "rate_vees":         test_rate_vees();
       "rate_mix":          test_rate_mix();
+      "fold_order":        test_fold_order();
       "sweep_close":       test_sweep_close();
       "duration_jumps":    test_duration_jumps();
       "bist_status":       test_bist_status();

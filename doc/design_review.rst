@@ -14,7 +14,9 @@ changes made after trial synthesis added C1 to C5, a review of the
 clock gating added after the first full pass added G1 to G5, a
 review of the layout plan of release 1.1 added P1 to P13, the
 reviews of the eight-lane derivative newent_flc8 added D1 to D5 and E1
-to E5, and the review of ECO 1 on both blocks added F1 to F6.
+to E5, the review of ECO 1 on both blocks added F1 to F6, the review
+of revision C added V1 to V8, and the review of revision D added W1 to
+W13.
 
 2 Findings
 ==========
@@ -278,4 +280,62 @@ V6   spare_COLUMN_ROW_KIND names collide within a cluster      Minor    spare_CO
 V7   The cluster was counted as 13 spare cells                 Minor    12 spare cells and four ties, 16 cells                        The spare check's count by kind (run 19)
 V8   The rise in placed utilization was overstated (1.3        Minor    About 0.7 points                                              The cell-class report's spare area on each level
      points)                                                                                                                          (run 19)
+==== ========================================================= ======== ============================================================= =====================================================
+
+Revision D mends five faults seen at the ports of release 1.6: the
+former's cache no longer stops on a miss and its union engine skips
+redundant finds, the finalizer folds the children of one parent in a
+register, a scan reads only the groups of eight slots that hold a flash,
+the sweep closes flashes past 2\ :sup:`16` frames, the BIST state
+crosses as one Gray code, and the restart record takes its fail bits
+from the comparators. This review was made after the RTL of these
+changes was written, from the requirements, the plan and a description
+of the changes, and found W1 to W13. Each was then checked against the
+RTL, by a simulation outside the repository where the table says so and
+otherwise by reading it.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+W1   Events at one read and one write of the single-port sums  Moderate The finalizer folds the children of one parent in a register, Bench runs rate_lines, rate_checkerboard, rate_vees
+     macros each: six interleaved one-pixel lines need exactly          one access a merged label; the rate stays open for a frame of and rate_mix at 2.0 cycles an event; the open case
+     two cycles an event, and a comb of lines on a bar or a             six or more interleaved lines that follows a frame with many  stands in signoff/pending (run 20)
+     frame after one with many labels adds the finalizer's              labels (port document, section 2.2)
+     accesses on top
+W2   An eviction while the write-back register still holds an  Moderate None needed: an eviction waits until the register is free or  Reading of the RTL; the bench's rate runs compare
+     unwritten word, or with every slot waiting for its fetch           written in that cycle, and a slot waiting for its word is     every output beat. Not settled by a simulation of its
+                                                                        never a victim; these stalls are counted in the measured      own
+                                                                        rates
+W3   The frame end passes with a dirty word left in the write- Moderate None needed: the frame end waits until the register is clean  Reading of the RTL; bench runs rate_lines and
+     back register, so the finalizer reads stale sums                   or leaves with its last write                                 rate_mix compare every group record. Not settled by a
+                                                                                                                                      simulation of its own
+W4   The frame end reaches the finalizer before the last       Serious  None needed: the frame's end operation stands in the union    Reading of the RTL; bench runs rate_checkerboard and
+     union's parent write, so a merged label reads as a root            queue behind every union of the frame, and the frame end      rate_mix end frames on unions. Not settled by a
+                                                                        leaves at least four cycles after the last link               simulation of its own
+W5   The labeller's alias of its last union survives into a    Serious  None needed: the alias is cleared at every frame end, by      Reading of the RTL; the bench's cases and rate runs.
+     later frame and joins unrelated groups                             rst_n and on restart, and labels carry the half               Not settled by a simulation of its own
+W6   A scan misses the flash opened by the scan before, whose  Moderate None needed: the first slot of every unflagged group is read  A simulation outside the repository of the matcher in
+     group is not yet flagged, and a new group overwrites it            and tested like any other, and the new flash lies there or    each case (a new group opens flash 1, joins flash 0,
+                                                                        just above an open flash of its lane                          BIST closes it with reason 3); the lane check's scan
+                                                                                                                                      assertion
+W7   The restart record reads the comparators' flags live, so  Serious  None needed: the egress copies the fail bits into its own     A simulation outside the repository with the output
+     a second run changes an offered record                             register on the restart pulse and ORs later runs in while it  held, three runs failing on other macros, and a
+                                                                        is pending                                                    planted fault that it caught; bench run bist_trst
+W8   trst_n during a run clears the input hold's copy of the   Serious  None needed: the hold also comes from the controller's state, A simulation outside the repository of trst_n across
+     pending flag and raises s_axis_tready mid-run                      which stays busy until the run ends                           a run and 2 to 7 cycles after the request, and a
+                                                                                                                                      planted fault that it caught; bench runs resets and
+                                                                                                                                      bist_trst
+W9   A start written while the TAP still reads the last run's  Moderate None needed: a start written then is held until the code has  A simulation outside the repository of writes 1 to 8
+     done is taken as done at once                                      left done                                                     tck after the drop, each giving a run of its own;
+                                                                                                                                      bench run bist_status
+W10  rst_n during a run takes the Gray code from running       Moderate None needed: rst_n leaves the request pending, so the code    A simulation outside the repository of rst_n at four
+     through done                                                       steps from running to waiting, and done comes only from a     phases of a run; bench runs resets and bist_status
+                                                                        finished run
+W11  trst_n during a run lets done show for one tck            Minor    None needed: a run whose request trst_n has cleared raises no A simulation outside the repository of trst_n at each
+                                                                        done                                                          of the last 12 cycles of a run
+W12  A clean word of an earlier frame in the write-back        Minor    None needed: the register's word is dropped at every frame    Reading of the RTL; the bench's cases. Not settled by
+     register matches a reused label                                    end                                                           a simulation of its own
+W13  Frame times can advance by exactly 2^15, where the        Minor    The datasheet and the comments say at most 2^15; the rule     A simulation outside the repository of a jump of
+     duration rule's premise said less                                  holds for any advance below 2^16                              2^15; the model's unit tests and bench run
+                                                                                                                                      duration_jumps
 ==== ========================================================= ======== ============================================================= =====================================================

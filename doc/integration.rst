@@ -79,11 +79,12 @@ straps that join the Metal1 rails. A Metal5 grid of 2.0 um at a pitch of
 20 um crosses the SRAMs' supply pins (datasheet, section 9.3).
 
 BIST tests all macros at once and is the peak draw. Section 11.3 gives
-the power of each implementation at the typical corner (1.20 V, 25 C),
-and a rail's current is the power divided by 1.20 V.
+the power of each implementation at the slow corner (1.08 V, 125 C),
+and a rail's current is the power divided by 1.08 V.
 
-The static IR drop limit of the specification is 2% of the supply
-(24 mV) per rail at 1.25 times the peak draw. The drops of chip and
+The static IR drop limit of the specification is 2% of the supply at
+the slow corner (21.6 mV of 1.08 V) per rail at 1.25 times the peak
+draw. The drops of chip and
 block add, so the chip's rings and taps have 2% minus the block's
 share. The project's IR check solves the block's drops with each rail
 fed at its own six taps, and section 11.4 gives them with the share
@@ -155,7 +156,11 @@ after ``rst_n`` rises, or after the BIST run when a request is pending.
 The hand-off views are written from the routed block. Each Liberty model
 is written in a session of its own with one corner loaded, from the
 mode's constraints without ``set_driving_cell``, to keep the board's
-driver out of the model's arcs. The SDC files hold each mode's
+driver out of the model's arcs. The models of the slow and fast corners
+read the block's SPEF with its capacitance scaled by 1.12 and 0.88, as
+sign-off times those corners, and the typical models read it as
+extracted. A chip that times the block from ``newent_flc.spef`` must
+scale it in the same way. The SDC files hold each mode's
 constraints as the block was closed to them, driving cell included. The
 chip's timing and scan patterns must be built from the views of the
 release that it takes. The files and what each one models are listed
@@ -177,8 +182,9 @@ newent_flc_func.sdc             func, clk 8.333 ns and tck 50 ns
 newent_flc_bist.sdc             bist, the same constraints as func
 newent_flc_shift.sdc            shift, clk 40 ns
 newent_flc_capture.sdc          capture, clk 40 ns
-newent_flc.spef                 Parasitics from the kit's pattern rules, read by
-                                every model and by sign-off
+newent_flc.spef                 Parasitics from the kit's pattern rules at
+                                nominal capacitance, scaled by 1.12 at the slow
+                                corner and 0.88 at the fast corner
 newent_flc_min.spef,            Parasitics from the kit's min, nom and max
 newent_flc_nom.spef,            corner files, with about 2.5 times the
 newent_flc_max.spef             capacitance. The block was not closed against
@@ -349,11 +355,16 @@ its reason.
   block was not closed against them.
 * In the speed grade (section 13), three of the seven 512-word macros
   stand outside their clock window of 0.20 to 0.30 ns before the
-  register mean at the slow corner: the low sums 0.363 ns, the parent
-  table 0.321 ns and the label buffer of row B, odd columns, 0.199 ns
-  before it. The other four stand 0.211 to 0.257 ns before it. Their
-  paths keep positive setup slack in sign-off, and the window stays
-  open (README, section 4).
+  register mean at the slow corner: the parent table 0.404 ns, the high
+  sums 0.317 ns and the BIST clock of the label buffer of row B, odd
+  columns, 0.318 ns before it. The grade's clock skew over every sink
+  is 0.833 ns against the specification's 0.70 ns, and its insertion
+  delay 3.002 ns against 3.00 ns, between that parent table and the
+  flops of one close entry of lane 1. Their paths keep positive setup
+  and hold slack in sign-off, and both stay open (README, section 4).
+* The event rate of at most two cycles per event and the group rate of
+  one per 70 cycles miss in two cases given in section 2.2 of the port
+  document.
 * The abstracts of ``newent_flc`` and ``newent_flc8`` are not drop-ins
   for those of release 1.3, whose signal pins stood at other places
   within their edges (README, section 4).
@@ -381,7 +392,7 @@ BLOCK=newent_flc8``.
 
 The figures of the final layouts that the chip's budgets and test take
 are given in this section for the three implementations, from the
-sign-off runs of the release (run 19). The other sections refer to
+sign-off runs of the release (run 20). The other sections refer to
 them.
 
 11.1 Scan chains
@@ -393,9 +404,9 @@ final netlist. The spare flops are not stitched (section 14).
 ================= ====== ================ ================ ==============
 Implementation    Chains Flops in chains  Flops a chain    Lockup latches
 ================= ====== ================ ================ ==============
-newent_flc        16     9,165            572 to 573       4
-newent_flc8       16     10,471           654 to 655       4
-newent_flc8_135   16     10,471           654 to 655       6
+newent_flc        16     9,181            573 to 574       4
+newent_flc8       16     10,483           655 to 656       4
+newent_flc8_135   16     10,483           655 to 656       5
 ================= ====== ================ ================ ==============
 
 11.2 Clock insertion delay
@@ -410,25 +421,25 @@ its early macros (section 13).
 ================= =================== ============
 Implementation    Insertion (ns)      Skew (ns)
 ================= =================== ============
-newent_flc        2.261 to 2.741      0.481
-newent_flc8       2.243 to 2.669      0.426
-newent_flc8_135   2.295 to 2.852      0.558
+newent_flc        2.445 to 2.802      0.356
+newent_flc8       2.252 to 2.733      0.481
+newent_flc8_135   2.169 to 3.002      0.833
 ================= =================== ============
 
 11.3 Power
 ----------
 
-The power at the typical corner is listed below. The workload's event
-and group windows come from the project's IR check on the final
-netlist, each run at the implementation's own clock, and BIST, the
-peak, from sign-off's power check.
+The power at the slow corner (1.08 V, 125 C) is listed below, from the
+project's IR check on the final netlist, with the workload's event and
+group windows and BIST, the peak, each run at the implementation's own
+clock.
 
 ================= ================= ================= ============
 Implementation    Workload, events  Workload, groups  BIST (peak)
 ================= ================= ================= ============
-newent_flc        60.41 mW          66.57 mW          76.76 mW
-newent_flc8       71.90 mW          82.81 mW          86.92 mW
-newent_flc8_135   81.34 mW          93.39 mW          98.15 mW
+newent_flc        39.78 mW          54.31 mW          66.47 mW
+newent_flc8       45.51 mW          65.67 mW          75.94 mW
+newent_flc8_135   51.56 mW          73.67 mW          84.70 mW
 ================= ================= ================= ============
 
 11.4 IR drop and current density
@@ -436,16 +447,17 @@ newent_flc8_135   81.34 mW          93.39 mW          98.15 mW
 
 The block's static IR drop at 1.25 times the peak draw, from the
 project's IR check with each rail fed at its own six taps, is listed
-below as a share of the supply, with the share of the 2% limit left to
+below as a share of the supply at the slow corner (1.08 V), with the
+share of the 2% limit left to
 the chip (section 3) and the highest current density of the grid
 against its DC limit (section 12).
 
 ================= ========== ========== ============ ============ ==================
 Implementation    Drop, VDD  Drop, VSS  Chip, VDD    Chip, VSS    Current density
 ================= ========== ========== ============ ============ ==================
-newent_flc        0.789%     0.754%     1.211%       1.246%       58.9%, Metal5 VDD
-newent_flc8       0.767%     0.711%     1.233%       1.289%       73.8%, Metal5 VSS
-newent_flc8_135   0.853%     0.800%     1.147%       1.200%       82.7%, Metal5 VDD
+newent_flc        0.836%     0.736%     1.164%       1.264%       51.0%, Metal5 VDD
+newent_flc8       0.778%     0.734%     1.222%       1.266%       61.7%, Metal5 VSS
+newent_flc8_135   0.843%     0.810%     1.157%       1.190%       71.1%, Metal5 VDD
 ================= ========== ========== ============ ============ ==================
 
 12 Current density of the supply grid

@@ -76,6 +76,22 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 19/8 a2c2fc6       sign-off   +0.399     0           +0.101     n/r        0            1,180,167
 19/G a2c2fc6       global rt  -0.15      n/r         +0.12      3          n/r          n/r
 19/G a2c2fc6       sign-off   +0.109     0           +0.099     n/r        0            1,180,498
+20/G d2aabf9       routed     +0.111     0           +0.095     n/r        0            n/r
+20/8 269aea0       global rt  n/r        n/r         n/r        904        n/r          n/r
+20/8 269aea0       routed     +0.352     0           -0.649     n/r        0            n/r
+20   49bb722       global rt  n/r        n/r         n/r        4          n/r          n/r
+20   49bb722       routed     -0.669     n/r         +0.099     n/r        0            n/r
+20   49bb722       ECO again  +0.326     0           +0.104     n/r        0            n/r
+20/8 5a8de72       global rt  n/r        n/r         n/r        33         n/r          n/r
+20/8 5a8de72       routed     +0.217     0           +0.098     n/r        0            n/r
+20/G 5a8de72       global rt  n/r        n/r         n/r        263        n/r          n/r
+20/G 5a8de72       routed     +0.078     0           +0.076     n/r        0            n/r
+20   6aa8cf7       global rt  n/r        n/r         n/r        0          n/r          n/r
+20/8 6aa8cf7       global rt  n/r        n/r         n/r        33         n/r          n/r
+20/G 6aa8cf7       global rt  n/r        n/r         n/r        263        n/r          n/r
+20   6aa8cf7       sign-off   +0.482     0           +0.119     n/r        0            1,042,739
+20/8 6aa8cf7       sign-off   +0.291     0           +0.098     n/r        0            1,213,852
+20/G 6aa8cf7       sign-off   +0.078     0           +0.122     n/r        0            1,225,253
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -104,3 +120,8 @@ runs of release 1.5. Run 19 is release 1.6 (revision C): its trial
 rows name the spare-plan trials of runs/19, section 2, run on the
 working tree of their day, and its other rows are the clean runs of
 a2c2fc6.
+Run 20 is release 1.7 (revision D): its rows of d2aabf9 to 5a8de72 are
+the layout trials of runs/20, section 5, on the commits named, where
+routed gives the final timing of the trial's ECO stage and ECO again
+the same layout's ECO without the power recovery; its other rows are
+the clean runs of 6aa8cf7.

@@ -1511,6 +1511,56 @@ module newent_flc_tb;
     group_measure = 1'b1;
   endtask
 
+  // Records of the captured output, each by its first and last beat
+  logic [64:0] record_first [$];
+  logic [64:0] record_last  [$];
+
+  function automatic void split_records();
+    bit open;
+
+    record_first.delete();
+    record_last.delete();
+    open = 1'b0;
+    foreach (captured_beats[i]) begin
+      if (!open)
+        record_first.push_back(captured_beats[i]);
+      open = !captured_beats[i][64];
+      if (captured_beats[i][64])
+        record_last.push_back(captured_beats[i]);
+    end
+  endfunction
+
+  // The built case with its output captured, to be judged afterwards
+  task automatic play_captured();
+    int waited;
+
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    out_compare = 1'b0;
+    while (!in_finished())
+      @(posedge clk);
+    waited = 0;
+    while (captured_beats.size() < out_count && waited < DRAIN_QUIET) begin
+      @(posedge clk);
+      waited = m_axis_tvalid ? 0 : waited + 1;
+    end
+    repeat (TAIL_CYCLES) @(posedge clk);
+    watch_progress = 1'b0;
+    in_enable      = 1'b0;
+    capture_on     = 1'b0;
+  endtask
+
+  function automatic void compare_captured();
+    check(captured_beats.size() == out_count,
+          $sformatf("%s: %0d output beats, %0d expected", case_name, captured_beats.size(), out_count));
+    for (int i = 0; i < out_count; i++)
+      if (captured_beats[i] !== out_beats[i + 1])
+        fail($sformatf("%s: output beat %0d expected %017h got %017h",
+                       case_name, i + 1, out_beats[i + 1], captured_beats[i]));
+    check(1'b1, $sformatf("%s: all %0d output beats matched", case_name, out_count));
+  endfunction
+
   // ----------------------------------------------------------------
   // Stream runs
   // ----------------------------------------------------------------
@@ -1703,13 +1753,11 @@ module newent_flc_tb;
 
   // With the total, the run from the first event to the last group
   // record is also held to two cycles an event and 70 a group
-  task automatic play_for_event_rate(input bit with_total);
+  function automatic void check_event_rate(input bit with_total);
     real    per_event;
     longint spent;
     longint allowed;
 
-    play_built();
-    finish_case(1'b1);
     per_event = cycles_per_event();
     spent     = group_last_cycle - event_first_cycle;
     allowed   = longint'(EVENT_LIMIT) * build_events + longint'(GROUP_LIMIT) * build_groups;
@@ -1730,6 +1778,12 @@ module newent_flc_tb;
       check(spent <= allowed,
             $sformatf("%s: %0d cycles from the first event to the last group record, %0d allowed for %0d events and %0d groups",
                       case_name, spent, allowed, build_events, build_groups));
+  endfunction
+
+  task automatic play_for_event_rate(input bit with_total);
+    play_built();
+    finish_case(1'b1);
+    check_event_rate(with_total);
   endtask
 
   // Five vertical lines three columns apart, so the label changes at
@@ -1825,6 +1879,84 @@ module newent_flc_tb;
     play_for_event_rate(1'b1);
   endtask
 
+  // One row of 176 events two columns apart and, below it, 175 events
+  // between them, each merging the two labels above it
+  function automatic void add_merged_rows(input int row, input int col, input int frame);
+    for (int index = 0; index < 176; index++)
+      add_pixel(row, col + 2 * index, shade(row, col + 2 * index, frame));
+    for (int index = 0; index < 175; index++)
+      add_pixel(row + 1, col + 1 + 2 * index, shade(row + 1, col + 1 + 2 * index, frame));
+  endfunction
+
+  // Group records of each frame and their event counts, the two lists
+  // taken in turn over the frames
+  function automatic void check_frame_groups(input int unsigned first_frame, input int frames,
+                                             input int groups [], input longint events []);
+    string problem;
+    int    total;
+    int    matching;
+    int    index;
+
+    problem = "";
+    split_records();
+    for (int frame = 0; frame < frames && problem == ""; frame++) begin
+      index    = frame % groups.size();
+      total    = 0;
+      matching = 0;
+      foreach (record_first[i]) begin
+        if (record_first[i][63:60] != 4'd1 || record_first[i][47:32] != 16'(first_frame + frame))
+          continue;
+        total++;
+        if (record_first[i][31:0] == 32'(events[index]))
+          matching++;
+      end
+      if (total != groups[index] || matching != groups[index])
+        problem = $sformatf(", but frame %0d has %0d group records, %0d of them with %0d events",
+                            first_frame + frame, total, matching, events[index]);
+    end
+    check(problem == "", $sformatf("%s: group records and their event counts in all %0d frames%s",
+                                   case_name, frames, problem));
+  endfunction
+
+  // Eight frames of the merged rows back to back, from the reset
+  // configuration
+  task automatic test_rate_merged();
+    build_begin("rate_merged");
+    for (int frame = 0; frame < 8; frame++) begin
+      add_merged_rows(300, 200, frame);
+      build_frame(100 + frame);
+    end
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    check_frame_groups(100, 8, '{1}, '{351});
+    check_event_rate(1'b0);
+  endtask
+
+  // The merged rows, then six one-pixel lines two columns apart, four
+  // times over. The sums port is busy on every event of a lines frame
+  // while the finalizer still reads the merged frame before it.
+  task automatic test_rate_lines_after();
+    build_begin("rate_lines_after");
+    for (int frame = 0; frame < 8; frame += 2) begin
+      add_merged_rows(300, 200, frame);
+      build_frame(100 + frame);
+      for (int row = 400; row < 550; row++)
+        for (int line = 0; line < 6; line++)
+          add_pixel(row, 100 + 2 * line, shade(row, 100 + 2 * line, frame + 1));
+      build_frame(101 + frame);
+    end
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    check_frame_groups(100, 8, '{1, 6}, '{351, 150});
+    check_event_rate(1'b0);
+  endtask
+
   // ----------------------------------------------------------------
   // Flashes closed by the sweep
   // ----------------------------------------------------------------
@@ -1855,6 +1987,153 @@ module newent_flc_tb;
     check(per_group <= GROUP_LIMIT,
           $sformatf("sweep_close: %0.3f cycles per group while sweeps close up to %0d flashes, limit %0.1f",
                     per_group, counts[1], GROUP_LIMIT));
+  endtask
+
+  // Eight flashes stay open in the first slots of the groups of eight of
+  // lane 0, so that every scan reads all 64 slots, while each sweep
+  // closes the flashes opened two frames before. The rate is measured
+  // over the last twelve frames.
+  task automatic test_sweep_every_group();
+    int          counts [14] = '{163, 150, 177, 158, 180, 152, 171, 166, 155, 179, 160, 174, 151, 168};
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          openers;
+    int          rejoined;
+    int unsigned start;
+    int          row;
+    longint      measured;
+    real         per_group;
+    string       problem;
+    int          last_seen [int];
+    int          expected [$];
+    int          index;
+    int          closed;
+    int          want;
+    int          kept;
+    int          seen;
+    int          id;
+    int          kept_at;
+    logic [64:0] head;
+    logic [64:0] tail;
+
+    // Kept events in the order of their group records, and the new
+    // events of the second frame
+    if (LANES == 8) begin
+      kept_row = '{20, 20, 20, 20, 2, 0, 0, 0};
+      kept_col = '{392, 264, 136, 8, 98, 370, 242, 114};
+      openers  = 203;
+      rejoined = 4;
+    end else begin
+      kept_row = '{20, 20, 2, 2, 0, 0, 0, 0};
+      kept_col = '{104, 8, 98, 2, 306, 210, 114, 18};
+      openers  = 91;
+      rejoined = 6;
+    end
+    for (int i = 0; i < 8; i++)
+      kept_id[i] = 8 * LANES * ((i + rejoined) % 8);
+    start = 200;
+
+    build_begin("sweep_every_group");
+    build_config(0, 1, 1, 65535, 0);
+    for (int i = 0; i < 250; i++)
+      add_pixel(2 * (i / 200), 2 * (i % 200), shade(2 * (i / 200), 2 * (i % 200), 0));
+    build_frame(start);
+    for (int i = 0; i < openers; i++)
+      add_pixel(20 + 2 * (i / 200), 2 * (i % 200), shade(20 + 2 * (i / 200), 2 * (i % 200), 1));
+    for (int i = 8 - rejoined; i < 8; i++)
+      add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 1));
+    build_frame(start + 1);
+    measured = 0;
+    for (int frame = 2; frame < 16; frame++) begin
+      if (frame == 4)
+        build_input(DIRECTIVE_MARK);
+      row = frame % 2 == 0 ? 300 : 600;
+      for (int i = 0; i < counts[frame - 2]; i++)
+        add_pixel(row, 2 * i, shade(row, 2 * i, frame));
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], frame));
+      build_frame(start + frame);
+      if (frame >= 4)
+        measured += counts[frame - 2] + 8;
+    end
+
+    // Groups are counted from the mark on
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    group_measure = 1'b0;
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    per_group  = cycles_per_group();
+    if (!failed)
+      $display("FIGURE sweep_every_group_cycles_per_group %0.3f", per_group);
+    check(mark_passed && group_count == measured && flash_count == build_closes,
+          $sformatf("sweep_every_group: %0d of %0d group records measured, %0d flash records",
+                    group_count, measured, flash_count));
+
+    // Records frame by frame, with the flashes' last frames kept here
+    split_records();
+    problem = "";
+    if (record_first.size() == 0 || record_first[0][63:60] != 4'd3)
+      problem = "no answer record first";
+    index = 1;
+    for (int frame = 0; frame < 16 && problem == ""; frame++) begin
+      expected.delete();
+      foreach (last_seen[flash])
+        if (last_seen[flash] <= frame - 2)
+          expected.push_back(flash);
+      closed = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd2) begin
+        head = record_first[index];
+        if (problem == "" && (closed >= expected.size() || int'(head[9:0]) != expected[closed] ||
+                              head[59:58] != 2'd1 || head[47:32] != 16'(start + frame - 2) ||
+                              head[31:16] != 16'(start + frame - 2)))
+          problem = $sformatf("frame %0d: flash record %0d of its sweep %017h, expected %0d records of reason 1 in increasing identifier, each opened in frame %0d",
+                              start + frame, closed + 1, head, expected.size(), start + frame - 2);
+        closed++;
+        index++;
+      end
+      if (problem == "" && closed != expected.size())
+        problem = $sformatf("frame %0d: %0d flash records, %0d expected", start + frame, closed, expected.size());
+      foreach (expected[i])
+        last_seen.delete(expected[i]);
+
+      want = frame == 0 ? 250 : frame == 1 ? openers + rejoined : counts[frame - 2] + 8;
+      kept = frame == 0 ? 0 : frame == 1 ? rejoined : 8;
+      seen = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd1 &&
+             record_first[index][47:32] == 16'(start + frame)) begin
+        head    = record_first[index];
+        tail    = record_last[index];
+        id      = int'(tail[57:48]);
+        kept_at = seen - (want - kept) + 8 - kept;
+        if (problem == "" && seen >= want)
+          problem = $sformatf("frame %0d: more than %0d group records", start + frame, want);
+        if (problem == "" && seen >= want - kept &&
+            (head[57:55] != 3'b000 || id != kept_id[kept_at] || !last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group at (%0d, %0d) %017h %017h, expected to join flash %0d",
+                              start + frame, kept_row[kept_at], kept_col[kept_at], head, tail, kept_id[kept_at]);
+        if (problem == "" && seen < want - kept && (head[57:55] != 3'b100 || last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group record %0d %017h %017h, expected to open a flash",
+                              start + frame, seen + 1, head, tail);
+        last_seen[id] = frame;
+        seen++;
+        index++;
+      end
+      if (problem == "" && seen != want)
+        problem = $sformatf("frame %0d: %0d group records, %0d expected", start + frame, seen, want);
+    end
+    if (problem == "" && index != record_first.size())
+      problem = $sformatf("%0d records after the last frame", record_first.size() - index);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_every_group: sweeps close with reason 1, in increasing identifier, the flashes opened two frames before, ahead of the group records; flashes 0, %0d, ..., %0d joined in every frame%s",
+                    8 * LANES, 56 * LANES, problem));
+    check(per_group <= GROUP_LIMIT,
+          $sformatf("sweep_every_group: %0.3f cycles per group over %0d groups of the last twelve frames, with a flash in every group of eight slots, limit %0.1f",
+                    per_group, group_count, GROUP_LIMIT));
   endtask
 
   // One group of two events every 254 frames joins flash 0 until it has
@@ -1938,6 +2217,66 @@ module newent_flc_tb;
         fail($sformatf("duration_jumps: output beat %0d expected %017h got %017h",
                        i + 1, out_beats[i + 1], captured_beats[i]));
     check(1'b1, $sformatf("duration_jumps: all %0d output beats matched", out_count));
+  endtask
+
+  // ----------------------------------------------------------------
+  // A flash alone in its group of eight slots
+  // ----------------------------------------------------------------
+
+  // Flashes 0 to 42 * LANES + LANES - 1 open in increasing identifier,
+  // the last in slot 42 of the last lane. Every other flash then times
+  // out, so the scans of the last frame find that flash only if they
+  // read the whole group of eight around it. The test groups come a
+  // frame after the sweep that closes the others, since flashes that a
+  // sweep closes can still count as held until their records leave.
+  task automatic test_occupancy_lone();
+    int unsigned start;
+    int          lone;
+    int          last;
+    logic [64:0] head;
+    logic [64:0] tail;
+
+    start = 300;
+    lone  = 42 * LANES + LANES - 1;
+    build_begin("occupancy_lone");
+    build_config(1, 1, 1, 65535, 0);
+    for (int i = 0; i < 200; i++)
+      add_pixel(0, 2 * i, shade(0, 2 * i, 0));
+    build_frame(start);
+
+    // First in raster order, so its group is matched last
+    add_pixel(500, 500, shade(500, 500, 1));
+    for (int i = 0; i < lone - 200; i++)
+      add_pixel(502, 2 * i, shade(502, 2 * i, 1));
+    build_frame(start + 1);
+    for (int frame = 2; frame < 4; frame++) begin
+      add_pixel(500, 500, shade(500, 500, frame));
+      build_frame(start + frame);
+    end
+
+    // One pixel right of the flash, inside the space window of one
+    // pixel, then two rows above it, outside
+    add_pixel(498, 500, shade(498, 500, 4));
+    add_pixel(500, 501, shade(500, 501, 4));
+    build_frame(start + 4);
+    play_captured();
+
+    split_records();
+    last = record_first.size() - 1;
+    if (last < 1)
+      fail($sformatf("occupancy_lone: %0d records", last + 1));
+    head = record_first[last - 1];
+    tail = record_last[last - 1];
+    check(head[63:60] == 4'd1 && head[57:55] == 3'b000 && head[47:32] == 16'(start + 4) &&
+          tail[57:48] == 10'(lone) && tail[47:32] == 16'(start + 1),
+          $sformatf("occupancy_lone: the group at (500, 501) of frame %0d joins flash %0d, alone in slot 42 of lane %0d (%017h %017h)",
+                    start + 4, lone, LANES - 1, head, tail));
+    head = record_first[last];
+    tail = record_last[last];
+    check(head[63:60] == 4'd1 && head[57:55] == 3'b100 && head[47:32] == 16'(start + 4) &&
+          tail[57:48] == 10'd0 && tail[47:32] == 16'(start + 4),
+          $sformatf("occupancy_lone: the group at (498, 500) opens flash 0 (%017h %017h)", head, tail));
+    compare_captured();
   endtask
 
   // ----------------------------------------------------------------
@@ -2817,8 +3156,12 @@ module newent_flc_tb;
       "rate_checkerboard": test_rate_checkerboard();
       "rate_vees":         test_rate_vees();
       "rate_mix":          test_rate_mix();
+      "rate_merged":       test_rate_merged();
+      "rate_lines_after":  test_rate_lines_after();
       "fold_order":        test_fold_order();
       "sweep_close":       test_sweep_close();
+      "sweep_every_group": test_sweep_every_group();
+      "occupancy_lone":    test_occupancy_lone();
       "duration_jumps":    test_duration_jumps();
       "bist_status":       test_bist_status();
       "bist_trst":         test_bist_trst();

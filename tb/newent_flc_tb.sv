@@ -3136,37 +3136,69 @@ module newent_flc_tb;
   // Sequence
   // ----------------------------------------------------------------
 
+  // Each test runs in a process of its own, so that the simulator builds
+  // it as a function of its own; one process for all took far longer.
+  int active_test = 0;
+
+  initial forever begin wait (active_test ==  1); test_workload();          active_test = 0; end
+  initial forever begin wait (active_test ==  2); test_powerup();           active_test = 0; end
+  initial forever begin wait (active_test ==  3); test_random();            active_test = 0; end
+  initial forever begin wait (active_test ==  4); test_errors();            active_test = 0; end
+  initial forever begin wait (active_test ==  5); test_stress();            active_test = 0; end
+  initial forever begin wait (active_test ==  6); test_storm();             active_test = 0; end
+  initial forever begin wait (active_test ==  7); test_backpressure();      active_test = 0; end
+  initial forever begin wait (active_test ==  8); test_resets();            active_test = 0; end
+  initial forever begin wait (active_test ==  9); test_tap();               active_test = 0; end
+  initial forever begin wait (active_test == 10); test_bist();              active_test = 0; end
+  initial forever begin wait (active_test == 11); test_bist_fault();        active_test = 0; end
+  initial forever begin wait (active_test == 12); test_bist_sweep();        active_test = 0; end
+  initial forever begin wait (active_test == 13); test_min_size();          active_test = 0; end
+  initial forever begin wait (active_test == 14); test_rate_lines();        active_test = 0; end
+  initial forever begin wait (active_test == 15); test_rate_checkerboard(); active_test = 0; end
+  initial forever begin wait (active_test == 16); test_rate_vees();         active_test = 0; end
+  initial forever begin wait (active_test == 17); test_rate_mix();          active_test = 0; end
+  initial forever begin wait (active_test == 18); test_rate_merged();       active_test = 0; end
+  initial forever begin wait (active_test == 19); test_rate_lines_after();  active_test = 0; end
+  initial forever begin wait (active_test == 20); test_fold_order();        active_test = 0; end
+  initial forever begin wait (active_test == 21); test_sweep_close();       active_test = 0; end
+  initial forever begin wait (active_test == 22); test_sweep_every_group(); active_test = 0; end
+  initial forever begin wait (active_test == 23); test_occupancy_lone();    active_test = 0; end
+  initial forever begin wait (active_test == 24); test_duration_jumps();    active_test = 0; end
+  initial forever begin wait (active_test == 25); test_bist_status();       active_test = 0; end
+  initial forever begin wait (active_test == 26); test_bist_trst();         active_test = 0; end
+
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
     case (name)
-      "workload":          test_workload();
-      "powerup":           test_powerup();
-      "random":            test_random();
-      "errors":            test_errors();
-      "stress":            test_stress();
-      "storm":             test_storm();
-      "backpressure":      test_backpressure();
-      "resets":            test_resets();
-      "tap":               test_tap();
-      "bist":              test_bist();
-      "bist_fault":        test_bist_fault();
-      "bist_sweep":        test_bist_sweep();
-      "min_size":          test_min_size();
-      "rate_lines":        test_rate_lines();
-      "rate_checkerboard": test_rate_checkerboard();
-      "rate_vees":         test_rate_vees();
-      "rate_mix":          test_rate_mix();
-      "rate_merged":       test_rate_merged();
-      "rate_lines_after":  test_rate_lines_after();
-      "fold_order":        test_fold_order();
-      "sweep_close":       test_sweep_close();
-      "sweep_every_group": test_sweep_every_group();
-      "occupancy_lone":    test_occupancy_lone();
-      "duration_jumps":    test_duration_jumps();
-      "bist_status":       test_bist_status();
-      "bist_trst":         test_bist_trst();
+      "workload":          active_test = 1;
+      "powerup":           active_test = 2;
+      "random":            active_test = 3;
+      "errors":            active_test = 4;
+      "stress":            active_test = 5;
+      "storm":             active_test = 6;
+      "backpressure":      active_test = 7;
+      "resets":            active_test = 8;
+      "tap":               active_test = 9;
+      "bist":              active_test = 10;
+      "bist_fault":        active_test = 11;
+      "bist_sweep":        active_test = 12;
+      "min_size":          active_test = 13;
+      "rate_lines":        active_test = 14;
+      "rate_checkerboard": active_test = 15;
+      "rate_vees":         active_test = 16;
+      "rate_mix":          active_test = 17;
+      "rate_merged":       active_test = 18;
+      "rate_lines_after":  active_test = 19;
+      "fold_order":        active_test = 20;
+      "sweep_close":       active_test = 21;
+      "sweep_every_group": active_test = 22;
+      "occupancy_lone":    active_test = 23;
+      "duration_jumps":    active_test = 24;
+      "bist_status":       active_test = 25;
+      "bist_trst":         active_test = 26;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
+    wait (active_test == 0);
   endtask
 
   // Between the tests of one run

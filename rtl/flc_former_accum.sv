@@ -3,8 +3,10 @@
 // ------------------------------------------------------------------
 
 module flc_former_accum #(
-  parameter int  SLOTS = 4,
-  localparam int SW    = $clog2(SLOTS)
+  parameter int  SLOTS        = 4,
+  parameter int  FORCE_AFTER  = 8,
+  localparam int SW           = $clog2(SLOTS),
+  localparam int DW           = $clog2(FORCE_AFTER)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -169,19 +171,22 @@ module flc_former_accum #(
   logic [1:0]    fetch_flight_q;
   logic [SW-1:0] flight_slot_q;
   logic          fetch_busy;
-  logic [1:0]    denied_q;
+  logic [DW-1:0] denied_q;
+  logic          force_q;
   logic          own_access;
   logic          fetch_go;
   logic          wb_go;
   logic          wb_free;
   logic          fetch_free;
 
-  // The finalizer is refused for at most two cycles in a row: after two
-  // refusals it takes the macros and the former's access waits. The
-  // write-back goes ahead of the fetch, so a miss every two cycles
-  // finds the register free.
+  // The finalizer takes every cycle that the former leaves free, and
+  // after FORCE_AFTER refusals in a row it takes one more, so that its
+  // walk and group output keep moving through a frame of misses. The
+  // forced grant comes from a flop to keep the count off the macro
+  // address path. The write-back goes ahead of the fetch, so a miss
+  // every two cycles finds the register free.
   assign own_access = fetch_valid_q | wb_valid_q;
-  assign fin_gnt    = fin_req & (~own_access | (denied_q == 2'd2));
+  assign fin_gnt    = fin_req & (~own_access | force_q);
   assign wb_go      = wb_valid_q & ~fin_gnt;
   assign fetch_go   = fetch_valid_q & ~wb_valid_q & ~fin_gnt;
   assign wb_free    = ~wb_valid_q | wb_go;
@@ -299,6 +304,7 @@ module flc_former_accum #(
       fetch_valid_q  <= 1'b0;
       fetch_flight_q <= '0;
       denied_q       <= '0;
+      force_q        <= 1'b0;
       ends_q         <= '0;
     end else if (restart) begin
       wb_valid_q     <= 1'b0;
@@ -306,13 +312,15 @@ module flc_former_accum #(
       fetch_valid_q  <= 1'b0;
       fetch_flight_q <= '0;
       denied_q       <= '0;
+      force_q        <= 1'b0;
       ends_q         <= '0;
     end else begin
       wb_valid_q     <= evict | flush_one | (wb_valid_q & ~wb_go & ~take_swap);
       wb_keep_q      <= evict | flush_one | (wb_keep_q & ~take_swap & ~emit_end);
       fetch_valid_q  <= take_old | (fetch_valid_q & ~fetch_go);
       fetch_flight_q <= {fetch_flight_q[0], fetch_go};
-      denied_q       <= (fin_req & ~fin_gnt) ? denied_q + 2'd1 : 2'd0;
+      denied_q       <= (fin_req & ~fin_gnt) ? denied_q + 1'b1 : '0;
+      force_q        <= fin_req & ~fin_gnt & (denied_q == DW'(FORCE_AFTER - 1));
       ends_q         <= ends_q + {3'd0, end_seen} - {3'd0, emit_end};
     end
   end

@@ -45,7 +45,7 @@ module flc_former_label (
   //   event  : label[8:0], row[18:9], column[28:19], intensity[40:29]
   //   end    : frame[15:0], half[16], labels[25:17]
   //   record : the 64-bit record
-  // Parent operation: {kind[1:0], a[8:0], b[8:0]}
+  // Parent operation: {kind[1:0], a[8:0], b[8:0]}, with a < b in a union
   localparam logic [1:0] TOKEN_EVENT  = 2'd0;
   localparam logic [1:0] TOKEN_END    = 2'd1;
   localparam logic [1:0] TOKEN_RECORD = 2'd2;
@@ -356,7 +356,7 @@ module flc_former_label (
     end else if (need_new) begin
       op_data = {OP_INIT, event_label, event_label};
     end else begin
-      op_data = {OP_UNION, join_label, up_right_label};
+      op_data = {OP_UNION, low_label, high_label};
     end
   end
 

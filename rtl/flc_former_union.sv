@@ -33,6 +33,13 @@ module flc_former_union (
   // seen by the next union's first read in t+1 and needs no forwarding.
   // Replies come two cycles after each read. The root of the last link
   // is kept, since the next union very often starts from it.
+  //
+  // A union comes with its smaller label in a. A root is only ever
+  // linked below a smaller label, so a union links no label above its b.
+  // A label above every b taken in the frame (linked_max_q, on the low
+  // eight bits, since a frame's labels share their half) is then still
+  // its own root, and a union of two known roots is written in the cycle
+  // it is taken, with no find.
   logic       finding_q,   finding_n;
   logic [8:0] node_a_q,    node_a_n;
   logic [8:0] node_b_q,    node_b_n;
@@ -40,8 +47,9 @@ module flc_former_union (
   logic       done_b_q,    done_b_n;
   logic       pend_a_q,    pend_a_n;
   logic       pend_b_q,    pend_b_n;
-  logic       root_valid_q, root_valid_n;
-  logic [8:0] root_q,      root_n;
+  logic       root_valid_q,   root_valid_n;
+  logic [8:0] root_q,         root_n;
+  logic [7:0] linked_max_q,   linked_max_n;
   logic [1:0] flight_q;
   logic [1:0] flight_b_q;
   logic       end_seen_q,  end_seen_n;
@@ -54,6 +62,10 @@ module flc_former_union (
   logic [8:0] reply;
   logic       known_a;
   logic       known_b;
+  logic       above_a;
+  logic       above_b;
+  logic       root_a;
+  logic       root_b;
 
   assign op_kind = op_data[19:18];
   assign op_a    = op_data[17:9];
@@ -61,6 +73,10 @@ module flc_former_union (
   assign reply   = parent_dout[8:0];
   assign known_a = root_valid_q & (op_a == root_q);
   assign known_b = root_valid_q & (op_b == root_q);
+  assign above_a = op_a[7:0] > linked_max_q;
+  assign above_b = op_b[7:0] > linked_max_q;
+  assign root_a  = known_a | above_a;
+  assign root_b  = known_b | above_b;
 
   // ----------------------------------------------------------------
   // Replies
@@ -90,23 +106,24 @@ module flc_former_union (
   // head takes the idle port cycle. Its label is newer than both of the
   // union's, so no find of the union can reach it.
   always_comb begin
-    finding_n    = finding_q;
-    node_a_n     = now_a;
-    node_b_n     = now_b;
-    done_a_n     = at_a;
-    done_b_n     = at_b;
-    pend_a_n     = want_a;
-    pend_b_n     = want_b;
-    root_valid_n = root_valid_q;
-    root_n       = root_q;
-    end_seen_n   = 1'b0;
-    op_ready     = 1'b0;
-    read         = 1'b0;
-    read_b       = 1'b0;
-    parent_men   = 1'b0;
-    parent_wen   = 1'b0;
-    parent_addr  = op_a;
-    parent_din   = {7'd0, op_a};
+    finding_n      = finding_q;
+    node_a_n       = now_a;
+    node_b_n       = now_b;
+    done_a_n       = at_a;
+    done_b_n       = at_b;
+    pend_a_n       = want_a;
+    pend_b_n       = want_b;
+    root_valid_n   = root_valid_q;
+    root_n         = root_q;
+    linked_max_n   = linked_max_q;
+    end_seen_n     = 1'b0;
+    op_ready       = 1'b0;
+    read           = 1'b0;
+    read_b         = 1'b0;
+    parent_men     = 1'b0;
+    parent_wen     = 1'b0;
+    parent_addr    = op_a;
+    parent_din     = {7'd0, op_a};
 
     if (!finding_q) begin
       op_ready = 1'b1;
@@ -117,23 +134,35 @@ module flc_former_union (
             parent_wen = 1'b1;
           end
           OP_UNION: begin
-            finding_n  = 1'b1;
-            node_a_n   = op_a;
-            node_b_n   = op_b;
-            done_a_n   = known_a;
-            done_b_n   = known_b;
-            pend_a_n   = 1'b0;
-            pend_b_n   = ~known_a & ~known_b;
-            parent_men = 1'b1;
-            read       = 1'b1;
-            if (known_a) begin
-              parent_addr = op_b;
-              read_b      = 1'b1;
+            if (above_b) begin
+              linked_max_n = op_b[7:0];
+            end
+            if (root_a && root_b) begin
+              root_valid_n = 1'b1;
+              root_n       = op_a;
+              parent_men   = 1'b1;
+              parent_wen   = 1'b1;
+              parent_addr  = op_b;
+            end else begin
+              finding_n  = 1'b1;
+              node_a_n   = op_a;
+              node_b_n   = op_b;
+              done_a_n   = root_a;
+              done_b_n   = root_b;
+              pend_a_n   = 1'b0;
+              pend_b_n   = ~root_a & ~root_b;
+              parent_men = 1'b1;
+              read       = 1'b1;
+              if (root_a) begin
+                parent_addr = op_b;
+                read_b      = 1'b1;
+              end
             end
           end
           OP_END: begin
-            end_seen_n   = 1'b1;
-            root_valid_n = 1'b0;
+            end_seen_n     = 1'b1;
+            root_valid_n   = 1'b0;
+            linked_max_n   = '0;
           end
           default: begin
           end
@@ -172,35 +201,38 @@ module flc_former_union (
   // ----------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finding_q    <= 1'b0;
-      done_a_q     <= 1'b0;
-      done_b_q     <= 1'b0;
-      pend_a_q     <= 1'b0;
-      pend_b_q     <= 1'b0;
-      root_valid_q <= 1'b0;
-      flight_q     <= '0;
-      flight_b_q   <= '0;
-      end_seen_q   <= 1'b0;
+      finding_q      <= 1'b0;
+      done_a_q       <= 1'b0;
+      done_b_q       <= 1'b0;
+      pend_a_q       <= 1'b0;
+      pend_b_q       <= 1'b0;
+      root_valid_q   <= 1'b0;
+      linked_max_q   <= '0;
+      flight_q       <= '0;
+      flight_b_q     <= '0;
+      end_seen_q     <= 1'b0;
     end else if (restart) begin
-      finding_q    <= 1'b0;
-      done_a_q     <= 1'b0;
-      done_b_q     <= 1'b0;
-      pend_a_q     <= 1'b0;
-      pend_b_q     <= 1'b0;
-      root_valid_q <= 1'b0;
-      flight_q     <= '0;
-      flight_b_q   <= '0;
-      end_seen_q   <= 1'b0;
+      finding_q      <= 1'b0;
+      done_a_q       <= 1'b0;
+      done_b_q       <= 1'b0;
+      pend_a_q       <= 1'b0;
+      pend_b_q       <= 1'b0;
+      root_valid_q   <= 1'b0;
+      linked_max_q   <= '0;
+      flight_q       <= '0;
+      flight_b_q     <= '0;
+      end_seen_q     <= 1'b0;
     end else begin
-      finding_q    <= finding_n;
-      done_a_q     <= done_a_n;
-      done_b_q     <= done_b_n;
-      pend_a_q     <= pend_a_n;
-      pend_b_q     <= pend_b_n;
-      root_valid_q <= root_valid_n;
-      flight_q     <= {flight_q[0], read};
-      flight_b_q   <= {flight_b_q[0], read_b};
-      end_seen_q   <= end_seen_n;
+      finding_q      <= finding_n;
+      done_a_q       <= done_a_n;
+      done_b_q       <= done_b_n;
+      pend_a_q       <= pend_a_n;
+      pend_b_q       <= pend_b_n;
+      root_valid_q   <= root_valid_n;
+      linked_max_q   <= linked_max_n;
+      flight_q       <= {flight_q[0], read};
+      flight_b_q     <= {flight_b_q[0], read_b};
+      end_seen_q     <= end_seen_n;
     end
   end
 

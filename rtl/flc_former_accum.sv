@@ -5,6 +5,7 @@
 module flc_former_accum #(
   parameter int  SLOTS        = 4,
   parameter int  FORCE_AFTER  = 8,
+  parameter int  INSERT_RANK  = SLOTS - 2,
   localparam int SW           = $clog2(SLOTS),
   localparam int DW           = $clog2(FORCE_AFTER)
 ) (
@@ -183,12 +184,13 @@ module flc_former_accum #(
   // after FORCE_AFTER refusals in a row it takes one more, so that its
   // walk and group output keep moving through a frame of misses. The
   // forced grant comes from a flop to keep the count off the macro
-  // address path. The write-back goes ahead of the fetch, so a miss
-  // every two cycles finds the register free.
+  // address path. The fetch goes ahead of the write-back, so a slot
+  // waits three cycles for its fetched word and two slots can take
+  // turns at a miss every two cycles.
   assign own_access = fetch_valid_q | wb_valid_q;
   assign fin_gnt    = fin_req & (~own_access | force_q);
-  assign wb_go      = wb_valid_q & ~fin_gnt;
-  assign fetch_go   = fetch_valid_q & ~wb_valid_q & ~fin_gnt;
+  assign fetch_go   = fetch_valid_q & ~fin_gnt;
+  assign wb_go      = wb_valid_q & ~fetch_valid_q & ~fin_gnt;
   assign wb_free    = ~wb_valid_q | wb_go;
   assign fetch_free = ~fetch_valid_q | fetch_go;
   assign fetch_busy = fetch_valid_q | (fetch_flight_q != 2'd0);
@@ -201,8 +203,8 @@ module flc_former_accum #(
       sums_din  = fin_wdata;
     end else begin
       sums_men  = own_access;
-      sums_wen  = wb_valid_q;
-      sums_addr = wb_valid_q ? wb_label_q : fetch_label_q;
+      sums_wen  = ~fetch_valid_q;
+      sums_addr = fetch_valid_q ? fetch_label_q : wb_label_q;
       sums_din  = wb_sums_q;
     end
   end
@@ -210,12 +212,13 @@ module flc_former_accum #(
   // ----------------------------------------------------------------
   // Lookup stage
   // ----------------------------------------------------------------
-  // A miss never waits for the macros. The slot starts from zero, and
-  // when the label has sums in the macros they are fetched and added in
-  // later, since saturating sums of non-negative fields may be added in
-  // any order. The write-back register keeps its word after the write,
-  // and a label still held there is swapped back into the slot instead,
-  // so a fetch never finds its label waiting for a write.
+  // A miss never waits for the macros. The slot is loaded with the
+  // event alone, and when the label has sums in the macros they are
+  // fetched and added in later, since saturating sums of non-negative
+  // fields may be added in any order. The write-back register keeps its
+  // word after the write, and a label still held there is swapped back
+  // into the slot instead, so a fetch never finds its label waiting for
+  // a write.
   logic          out_free;
   logic          is_event;
   logic          is_end;
@@ -236,28 +239,32 @@ module flc_former_accum #(
   logic [SW-1:0] touch_slot;
   logic          p2_valid_q;
   logic [SW-1:0] p2_slot_q;
-  logic          p2_init_q;
+  logic          init_valid_q;
+  logic [SW-1:0] init_slot_q;
   logic [11:0]   p2_intensity_q;
   logic [21:0]   p2_row_q;
   logic [21:0]   p2_col_q;
 
-  // The add stage is kept free for a fetched word the cycle it returns.
-  // The frame end may leave in the cycle of the last write, since the
+  // The add stage is kept free for a fetched word the cycle it returns,
+  // so neither a hit nor a swap is taken the cycle before. A new slot is
+  // loaded past the adder, through the swap path a cycle after its miss,
+  // so a miss may be taken then and a swap waits for that cycle. The
+  // frame end may leave in the cycle of the last write, since the
   // finalizer reads no sums of a frame before it has taken its end.
   assign merge_next  = fetch_flight_q[0];
   assign out_free    = ~frame_valid | frame_ready;
   assign is_event    = p1_valid_q & (p1_kind_q == TOKEN_EVENT);
   assign is_end      = p1_valid_q & (p1_kind_q == TOKEN_END);
   assign in_wb       = wb_keep_q & (wb_label_q == p1_label);
-  assign miss        = is_event & ~hit & ~merge_next & ~slot_pending_q[victim];
+  assign miss        = is_event & ~hit & ~slot_pending_q[victim];
   assign take_hit    = is_event & hit & ~merge_next;
-  assign take_swap   = miss & in_wb;
+  assign take_swap   = miss & in_wb & ~merge_next & ~init_valid_q;
   assign take_new    = miss & ~in_wb & p1_new_q & (~slot_valid_q[victim] | wb_free);
   assign take_old    = miss & ~in_wb & ~p1_new_q & (~slot_valid_q[victim] | wb_free) & fetch_free;
   assign allocate    = take_new | take_old | take_swap;
   assign evict       = allocate & slot_valid_q[victim];
-  assign flush_one   = is_end & ~p2_valid_q & any_flush & wb_free;
-  assign emit_end    = is_end & ~p2_valid_q & ~any_valid & wb_free & ~fetch_busy &
+  assign flush_one   = is_end & ~p2_valid_q & ~init_valid_q & any_flush & wb_free;
+  assign emit_end    = is_end & ~p2_valid_q & ~init_valid_q & ~any_valid & wb_free & ~fetch_busy &
                        (ends_q != 4'd0) & out_free;
   assign emit_record = p1_valid_q & ~is_event & ~is_end & out_free;
   assign p1_advance  = take_hit | allocate | emit_end | emit_record;
@@ -266,11 +273,14 @@ module flc_former_accum #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p2_valid_q <= 1'b0;
+      p2_valid_q   <= 1'b0;
+      init_valid_q <= 1'b0;
     end else if (restart) begin
-      p2_valid_q <= 1'b0;
+      p2_valid_q   <= 1'b0;
+      init_valid_q <= 1'b0;
     end else begin
-      p2_valid_q <= touch;
+      p2_valid_q   <= take_hit | take_swap;
+      init_valid_q <= take_new | take_old;
     end
   end
 
@@ -279,11 +289,14 @@ module flc_former_accum #(
   always_ff @(posedge clk) begin
     if (merge_next) begin
       p2_slot_q <= flight_slot_q;
-      p2_init_q <= 1'b0;
+    end
+    if (take_hit || take_swap) begin
+      p2_slot_q <= touch_slot;
+    end
+    if (take_new || take_old) begin
+      init_slot_q <= victim;
     end
     if (touch) begin
-      p2_slot_q      <= touch_slot;
-      p2_init_q      <= take_new | take_old;
       p2_intensity_q <= p1_intensity;
       p2_row_q       <= {5'd0, p1_row_low_q} + {p1_row_high_q, 5'd0};
       p2_col_q       <= {5'd0, p1_col_low_q} + {p1_col_high_q, 5'd0};
@@ -340,12 +353,17 @@ module flc_former_accum #(
   // ----------------------------------------------------------------
   // Slot valid bits, pending fetches and ranks
   // ----------------------------------------------------------------
-  // The slot in the add stage is always the most recent one, and a slot
-  // waiting for its fetched word is never chosen, so neither is the
-  // victim of the lookup stage.
+  // A slot in the add stage or being loaded is never the oldest, and a
+  // slot waiting for its fetched word is never chosen, so neither is the
+  // victim of the lookup stage. A miss on an old label is ranked at
+  // INSERT_RANK instead of first, so when more labels take turns than
+  // there are slots the ones above it keep hitting. INSERT_RANK must be
+  // below SLOTS - 1.
   logic merge;
+  logic insert_low;
 
-  assign merge = fetch_flight_q[1];
+  assign merge      = fetch_flight_q[1];
+  assign insert_low = take_old & (slot_rank_q[victim] >= SW'(INSERT_RANK));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,11 +393,12 @@ module flc_former_accum #(
       end
       if (touch) begin
         for (int s = 0; s < SLOTS; s++) begin
-          if (slot_rank_q[s] < slot_rank_q[touch_slot]) begin
+          if (slot_rank_q[s] < slot_rank_q[touch_slot] &&
+              (!insert_low || slot_rank_q[s] >= SW'(INSERT_RANK))) begin
             slot_rank_q[s] <= slot_rank_q[s] + 1'b1;
           end
         end
-        slot_rank_q[touch_slot] <= '0;
+        slot_rank_q[touch_slot] <= insert_low ? SW'(INSERT_RANK) : '0;
       end
     end
   end
@@ -393,9 +412,13 @@ module flc_former_accum #(
   logic [127:0] add_base;
   logic [127:0] add_term;
   logic [127:0] add_result;
+  logic [127:0] event_term;
+  logic [127:0] load_word;
 
-  assign add_base   = p2_init_q ? 128'd0 : slot_sums_q[p2_slot_q];
-  assign add_term   = merge ? sums_dout : {10'd0, p2_col_q, 10'd0, p2_row_q, 20'd0, p2_intensity_q, 32'd1};
+  assign event_term = {10'd0, p2_col_q, 10'd0, p2_row_q, 20'd0, p2_intensity_q, 32'd1};
+  assign load_word  = init_valid_q ? event_term : wb_sums_q;
+  assign add_base   = slot_sums_q[p2_slot_q];
+  assign add_term   = merge ? sums_dout : event_term;
   assign add_result = {sat_add(add_base[127:96], add_term[127:96]),
                        sat_add(add_base[95:64],  add_term[95:64]),
                        sat_add(add_base[63:32],  add_term[63:32]),
@@ -406,6 +429,7 @@ module flc_former_accum #(
   // ----------------------------------------------------------------
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic         swap_in;
+    logic         load_in;
     logic         label_enable;
     logic         sums_enable;
     logic         label_clk;
@@ -414,8 +438,9 @@ module flc_former_accum #(
     logic [127:0] sums;
 
     assign swap_in      = take_swap & (victim == SW'(s));
+    assign load_in      = swap_in | (init_valid_q & (init_slot_q == SW'(s)));
     assign label_enable = allocate & (victim == SW'(s));
-    assign sums_enable  = ((p2_valid_q | merge) & (p2_slot_q == SW'(s))) | swap_in;
+    assign sums_enable  = ((p2_valid_q | merge) & (p2_slot_q == SW'(s))) | load_in;
 
     flc_clock_gate u_label_clock_gate (
       .clk         (clk),
@@ -436,7 +461,7 @@ module flc_former_accum #(
     end
 
     always_ff @(posedge sums_clk) begin
-      sums <= swap_in ? wb_sums_q : add_result;
+      sums <= load_in ? load_word : add_result;
     end
 
     assign slot_label_q[s] = label;
@@ -474,6 +499,7 @@ module flc_former_accum #(
   assign release_valid = frame_valid & frame_ready & ~frame_item.is_record &
                          (frame_item.labels != 9'd0);
   assign release_half  = frame_item.half;
-  assign idle          = ~p1_valid_q & ~p2_valid_q & ~wb_valid_q & ~fetch_busy & ~frame_valid;
+  assign idle          = ~p1_valid_q & ~p2_valid_q & ~init_valid_q & ~wb_valid_q & ~fetch_busy &
+                         ~frame_valid;
 
 endmodule

@@ -5,16 +5,17 @@
 module flc_closer
   import flc_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int ENDS  = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   restart,
   input  logic                   scan_en,
 
-  // lane queue heads
+  // lane heads
   input  logic [LANES-1:0]       head_valid,
-  input  logic [LANES-1:0]       head_epoch,
+  input  logic [LANES-1:0]       head_ready,
   input  logic [LANES-1:0][5:0]  head_slot,
   output logic [LANES-1:0]       pick,
   input  logic [65:0]            close_chain,
@@ -22,8 +23,14 @@ module flc_closer
   // item ends, in item order
   input  logic                   end_valid,
   input  logic [1:0]             end_beats,
-  input  logic [127:0]           end_data,
+  input  logic [79:0]            end_data,
+  input  logic [15:0]            end_frame,
+  input  logic [15:0]            older_frame,
+  input  logic                   sweep_start,
   output logic                   end_room,
+  output logic                   end_last,
+  output logic                   drained,
+  output logic                   sweep_room,
 
   output logic                   beat_valid,
   input  logic                   beat_ready,
@@ -35,92 +42,95 @@ module flc_closer
   // ----------------------------------------------------------------
   // Item ends
   // ----------------------------------------------------------------
-  // Each item (scan, close-all or forwarded record) leaves one entry.
-  // An item may start only while one entry at most is held, so the
-  // lane entries never carry more than two epochs.
-  logic [1:0]   end_count;
-  logic [1:0]   end_push_index;
-  logic         end_take;
+  // Each item (scan, close-all or forwarded record) leaves one entry,
+  // and a group entry keeps what the group record needs but its frame.
+  // The entries held are of one frame, that of the scan in progress,
+  // since a sweep starts only once they are drained, or while one end
+  // of the frame before is held, whose frame the matcher keeps.
+  localparam int POINTER = $clog2(ENDS);
 
-  assign end_room       = end_count <= 2'd1;
-  assign end_push_index = end_count - {1'b0, end_take};
+  logic [POINTER:0]   end_count;
+  logic [POINTER-1:0] end_write;
+  logic [POINTER-1:0] end_read;
+  logic               end_take;
+  logic [1:0]         end_beats_held [ENDS];
+  logic [79:0]        end_data_held  [ENDS];
+  logic [1:0]         front_beats;
+  logic [79:0]        front_data;
+  logic               older;
+  logic               quiet;
+
+  assign end_room    = end_count < (POINTER + 1)'(ENDS);
+  assign end_last    = end_count == (POINTER + 1)'(ENDS - 1);
+  assign drained     = end_count == '0;
+  assign front_beats = end_beats_held[end_read];
+  assign front_data  = end_data_held[end_read];
+
+  function automatic logic [POINTER-1:0] step(input logic [POINTER-1:0] pointer);
+    return (pointer == POINTER'(ENDS - 1)) ? '0 : pointer + POINTER'(1);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_count <= '0;
+      end_write <= '0;
+      end_read  <= '0;
     end else if (restart) begin
       end_count <= '0;
+      end_write <= '0;
+      end_read  <= '0;
     end else begin
-      end_count <= end_count + {1'b0, end_valid} - {1'b0, end_take};
+      end_count <= end_count + (POINTER + 1)'(end_valid) - (POINTER + 1)'(end_take);
+      if (end_valid) begin
+        end_write <= step(end_write);
+      end
+      if (end_take) begin
+        end_read <= step(end_read);
+      end
     end
   end
 
-  // The front entry loads a new end or takes the back one
-  logic         front_push;
-  logic         back_push;
-  logic         front_enable;
-  logic         front_clk;
-  logic         back_clk;
-  logic [1:0]   front_beats;
-  logic [127:0] front_data;
-  logic [1:0]   back_beats;
-  logic [127:0] back_data;
+  for (genvar i = 0; i < ENDS; i++) begin : g_end
+    logic        end_enable;
+    logic        end_clk;
+    logic [1:0]  beats;
+    logic [79:0] data;
 
-  assign front_push   = end_valid & (end_push_index == 2'd0);
-  assign back_push    = end_valid & (end_push_index == 2'd1);
-  assign front_enable = front_push | end_take;
+    assign end_enable = end_valid & (end_write == POINTER'(i));
 
-  flc_clock_gate u_front_clock_gate (
-    .clk         (clk),
-    .enable      (front_enable),
-    .test_enable (scan_en),
-    .gated_clk   (front_clk)
-  );
+    flc_clock_gate u_end_clock_gate (
+      .clk         (clk),
+      .enable      (end_enable),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
 
-  flc_clock_gate u_back_clock_gate (
-    .clk         (clk),
-    .enable      (back_push),
-    .test_enable (scan_en),
-    .gated_clk   (back_clk)
-  );
-
-  always_ff @(posedge front_clk) begin
-    if (front_push) begin
-      front_beats <= end_beats;
-      front_data  <= end_data;
-    end else begin
-      front_beats <= back_beats;
-      front_data  <= back_data;
+    always_ff @(posedge end_clk) begin
+      beats <= end_beats;
+      data  <= end_data;
     end
-  end
 
-  always_ff @(posedge back_clk) begin
-    back_beats <= end_beats;
-    back_data  <= end_data;
+    assign end_beats_held[i] = beats;
+    assign end_data_held[i]  = data;
   end
 
   // ----------------------------------------------------------------
-  // Lowest identifier among the heads of the output epoch
+  // Lowest identifier among the lane heads
   // ----------------------------------------------------------------
-  logic             out_epoch;
-  logic [LANES-1:0] eligible;
+  // A lane whose lowest flash still waits in its bank shows that slot
+  // as a head that is not ready, and the closer waits for it.
   logic [LANES-1:0] wins;
   logic [5:0]       win_slot;
+  logic             win_ready;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      eligible[l] = head_valid[l] & (head_epoch[l] == out_epoch);
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      wins[l] = eligible[l];
+      wins[l] = head_valid[l];
       for (int k = 0; k < LANES; k++) begin
-        if (k < l && eligible[k] && head_slot[k] <= head_slot[l]) begin
+        if (k < l && head_valid[k] && head_slot[k] <= head_slot[l]) begin
           wins[l] = 1'b0;
         end
-        if (k > l && eligible[k] && head_slot[k] < head_slot[l]) begin
+        if (k > l && head_valid[k] && head_slot[k] < head_slot[l]) begin
           wins[l] = 1'b0;
         end
       end
@@ -135,6 +145,8 @@ module flc_closer
       end
     end
   end
+
+  assign win_ready = |(wins & head_ready);
 
   // ----------------------------------------------------------------
   // Pick, chain word, record register
@@ -157,9 +169,9 @@ module flc_closer
 
   assign record_free   = (beats_left == 2'd0) | ((beats_left == 2'd1) & beat_ready);
   assign word_move     = word_valid & record_free;
-  assign pick_enable   = ~picked & (~word_valid | word_move);
-  assign flash_pending = (|eligible) | picked | word_valid;
-  assign end_take      = (end_count != 2'd0) & ~flash_pending &
+  assign pick_enable   = ~picked & (~word_valid | word_move) & ~older;
+  assign flash_pending = (|head_valid) | picked | word_valid;
+  assign end_take      = (end_count != '0) & (older | ~flash_pending) &
                          ((front_beats == 2'd0) | record_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,24 +179,19 @@ module flc_closer
       pick       <= '0;
       picked     <= 1'b0;
       word_valid <= 1'b0;
-      out_epoch  <= 1'b0;
       beats_left <= '0;
     end else if (restart) begin
       pick       <= '0;
       picked     <= 1'b0;
       word_valid <= 1'b0;
-      out_epoch  <= 1'b0;
       beats_left <= '0;
     end else begin
-      pick   <= pick_enable ? wins : '0;
-      picked <= pick_enable & (|eligible);
+      pick   <= (pick_enable & win_ready) ? wins : '0;
+      picked <= pick_enable & win_ready;
       if (picked) begin
         word_valid <= 1'b1;
       end else if (word_move) begin
         word_valid <= 1'b0;
-      end
-      if (end_take) begin
-        out_epoch <= ~out_epoch;
       end
       if (word_move) begin
         beats_left <= 2'd2;
@@ -192,6 +199,30 @@ module flc_closer
         beats_left <= front_beats;
       end else if (beat_valid && beat_ready) begin
         beats_left <= beats_left - 2'd1;
+      end
+    end
+  end
+
+  // A sweep may start while one end is held, if no flash record is due
+  // before it. That end is older than the sweep's flash records, so it
+  // leaves first, and no pick is made until it has left. The flag of
+  // flash records due is registered to keep the lanes' compare out of
+  // the intake.
+  assign sweep_room = drained | ((end_count == (POINTER + 1)'(1)) & quiet & ~older);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older <= 1'b0;
+      quiet <= 1'b0;
+    end else if (restart) begin
+      older <= 1'b0;
+      quiet <= 1'b0;
+    end else begin
+      quiet <= ~flash_pending;
+      if (sweep_start) begin
+        older <= ~drained & ~end_take;
+      end else if (end_take) begin
+        older <= 1'b0;
       end
     end
   end
@@ -239,9 +270,13 @@ module flc_closer
       first_beat <= {REC_FLASH, word[65:64], 2'd0, word[31:24], word[63:48], word[47:32],
                      6'd0, word_identifier};
       last_beat  <= {40'd0, word[23:0]};
-    end else begin
+    end else if (front_beats == 2'd1) begin
       first_beat <= front_data[63:0];
-      last_beat  <= (front_beats == 2'd1) ? front_data[63:0] : front_data[127:64];
+      last_beat  <= front_data[63:0];
+    end else begin
+      first_beat <= {REC_GROUP, front_data[79:75], 7'd0, older ? older_frame : end_frame,
+                     11'd0, front_data[20:0]};
+      last_beat  <= {6'd0, front_data[74:49], 4'd0, front_data[48:21]};
     end
   end
 
@@ -249,6 +284,6 @@ module flc_closer
   assign beat_last  = beats_left == 2'd1;
   assign beat_data  = (beats_left == 2'd2) ? first_beat : last_beat;
 
-  assign idle = (end_count == 2'd0) & ~(|head_valid) & ~picked & ~word_valid & (beats_left == 2'd0);
+  assign idle = drained & ~(|head_valid) & ~picked & ~word_valid & (beats_left == 2'd0);
 
 endmodule

@@ -17,12 +17,14 @@ module flc_lane
   input  logic        consume,
   input  logic        consume_first,
   input  logic [5:0]  consume_slot,
+  input  logic        scan_done,
+  input  logic        tail_read,
+  input  logic [1:0]  tail_index,
 
   // scan parameters, broadcast
   input  logic        scan_group,
-  input  logic        scan_sweep,
   input  logic        scan_close_all,
-  input  logic        scan_epoch,
+  input  logic        scan_holds,
   input  logic [15:0] scan_frame,
   input  logic [15:0] scan_previous,
   input  logic [11:0] scan_row,
@@ -43,6 +45,7 @@ module flc_lane
   output logic [5:0]  match_slot,
   output logic        free_valid,
   output logic [5:0]  free_slot,
+  output logic        free_waiting,
 
   // select decision, one cycle before the write
   input  logic        write_join,
@@ -50,10 +53,11 @@ module flc_lane
   input  logic [15:0] first_chain_in,
   output logic [15:0] first_chain_out,
 
-  // close entries
+  // close entries and flashes waiting in the bank
   output logic        close_blocked,
+  output logic        waiting,
   output logic        head_valid,
-  output logic        head_epoch,
+  output logic        head_ready,
   output logic [5:0]  head_slot,
   input  logic        pick,
   input  logic [65:0] close_chain_in,
@@ -74,6 +78,8 @@ module flc_lane
   logic [15:0] write_first;
   logic [7:0]  write_count;
   logic [63:0] read_word;
+  logic        tail_go;
+  logic [5:0]  bank_slot;
 
   flc_sram_1p #(
     .WORDS (64),
@@ -82,9 +88,9 @@ module flc_lane
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .men       (read_en | write_en),
+    .men       (read_en | tail_go | write_en),
     .wen       (write_en),
-    .addr      (write_en ? write_slot : read_slot),
+    .addr      (write_en ? write_slot : bank_slot),
     .din       ({write_first, scan_frame, write_count, scan_row, scan_column}),
     .dout      (read_word),
     .bist      (bist),
@@ -103,7 +109,7 @@ module flc_lane
       valid_a <= 1'b0;
       valid_d <= 1'b0;
     end else begin
-      valid_a <= valid[read_slot];
+      valid_a <= valid[bank_slot];
       valid_d <= valid_a;
     end
   end
@@ -121,6 +127,7 @@ module flc_lane
   logic        in_column;
   logic        timed_out;
   logic        too_long;
+  logic        stale;
   logic        expired;
   logic        candidate;
 
@@ -168,7 +175,12 @@ module flc_lane
   assign timed_out = ~in_window(word_last, timeout_low, timeout_wraps, lane_frame);
   assign too_long  = duration_spent | ~in_window(word_first, duration_low, duration_wraps, scan_previous);
 
-  assign expired   = valid_d & (scan_close_all | (scan_sweep & (timed_out | too_long)));
+  // A flash that the sweep closed but left in the bank is found again by
+  // every later scan of the frame, since the frame, the previous frame
+  // end and the configuration are the same. A flash opened or joined in
+  // the frame has its last frame equal to it and is kept.
+  assign stale     = word_last != lane_frame;
+  assign expired   = valid_d & (scan_close_all | (stale & (timed_out | too_long)));
   assign candidate = valid_d & scan_group & ~expired & in_time & in_row & in_column;
 
   // ----------------------------------------------------------------
@@ -182,6 +194,8 @@ module flc_lane
   logic [15:0] stage_first;
   logic [7:0]  stage_count;
   logic        stage_captured;
+  logic        push;
+  logic        defer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,8 +224,6 @@ module flc_lane
       stage_count <= read_word[31:24];
     end
   end
-
-  assign close_blocked = stage_close & ~stage_captured;
 
   // ----------------------------------------------------------------
   // Lane reduction: oldest match, first free slot
@@ -260,7 +272,8 @@ module flc_lane
 
   always_ff @(posedge clk) begin
     if (consume && take_free) begin
-      free_slot <= consume_slot;
+      free_slot    <= consume_slot;
+      free_waiting <= defer;
     end
   end
 
@@ -316,8 +329,8 @@ module flc_lane
     end else if (restart) begin
       valid <= '0;
     end else begin
-      if (consume && stage_close) begin
-        valid[consume_slot] <= 1'b0;
+      if (push) begin
+        valid[take_slot] <= 1'b0;
       end
       if (write_open) begin
         valid[free_slot] <= 1'b1;
@@ -335,30 +348,42 @@ module flc_lane
   // ----------------------------------------------------------------
   // The bank output is replaced by the next read one cycle after the
   // compare, so every word read is loaded into the entry that the next
-  // close will fill, if that entry is free by the end of the cycle. A
-  // flash due to close whose word was not loaded holds the scan, which
-  // reads that slot again. Four entries take the four closes that a
-  // storm sweep gives each lane while the closer drains the lanes at
-  // one record per two cycles.
-  localparam int DEPTH = 4;
+  // close will fill, if that entry is free by the end of the cycle.
+  // A flash due to close whose word was not loaded stays open in the
+  // bank, and the reads after the scan or a later scan of the frame
+  // take it. Entries are filled in slot order, so after the first such
+  // flash of a scan the lane takes no more until those reads. Close all
+  // for test, and a scan that runs only to take the flashes left in the
+  // banks, hold the scan instead.
+  localparam int DEPTH = 2;
+  localparam int INDEX = $clog2(DEPTH);
 
-  logic        push;
-  logic        capture;
-  logic [2:0]  entry_count;
-  logic [2:0]  count_next;
-  logic [63:0] entry_word   [DEPTH];
-  logic [1:0]  entry_reason [DEPTH];
-  logic [5:0]  entry_slot   [DEPTH];
-  logic        entry_epoch  [DEPTH];
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [1:0]  load;
+  logic             early_miss;
+  logic             missed;
+  logic             capture;
+  logic [5:0]       marker;
+  logic [INDEX:0]   entry_count;
+  logic [INDEX:0]   count_next;
+  logic [63:0]      entry_word   [DEPTH];
+  logic [1:0]       entry_reason [DEPTH];
+  logic [5:0]       entry_slot   [DEPTH];
+  logic [INDEX-1:0] head;
+  logic [INDEX-1:0] tail;
+  logic [INDEX-1:0] load;
+  logic             take;
+  logic             take_first;
+  logic [5:0]       take_slot;
 
-  assign push       = consume & stage_close;
-  assign tail       = head + entry_count[1:0];
-  assign load       = tail + {1'b0, push};
-  assign count_next = entry_count + {2'd0, push} - {2'd0, pick};
-  assign capture    = ~hold & (count_next < 3'(DEPTH));
+  assign early_miss = missed & ~take_first;
+  assign push       = take & stage_close & stage_captured & ~early_miss;
+  assign defer      = take & stage_close & ~push;
+
+  assign close_blocked = scan_holds & stage_close & ~stage_captured;
+
+  assign tail       = head + entry_count[INDEX-1:0];
+  assign load       = tail + INDEX'(push);
+  assign count_next = entry_count + (INDEX + 1)'(push) - (INDEX + 1)'(pick);
+  assign capture    = ~hold & (count_next < (INDEX + 1)'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,10 +398,94 @@ module flc_lane
       entry_count    <= count_next;
       stage_captured <= capture;
       if (pick) begin
-        head <= head + 2'd1;
+        head <= head + INDEX'(1);
       end
     end
   end
+
+  // Flashes waiting in the bank
+  // The marker is the slot of the first flash a scan left in the bank,
+  // or the slot after the last one passed, so no waiting flash of the
+  // lane lies below it. A scan that leaves none clears the flag at its
+  // end. A held scan needs the marker to follow it, so that the closer
+  // can send the entries below.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missed  <= 1'b0;
+      waiting <= 1'b0;
+      marker  <= '0;
+    end else if (restart) begin
+      missed  <= 1'b0;
+      waiting <= 1'b0;
+      marker  <= '0;
+    end else begin
+      if (take) begin
+        missed <= defer | early_miss;
+      end
+      if (defer) begin
+        waiting <= 1'b1;
+      end else if (scan_done) begin
+        waiting <= missed;
+      end
+      if (defer && !early_miss) begin
+        marker <= take_slot;
+      end else if (take && !early_miss && take_slot >= marker && take_slot != 6'd63) begin
+        marker <= take_slot + 6'd1;
+      end
+    end
+  end
+
+  // Reads after the scan
+  // The bank is idle from the scan's last read to its write. A lane
+  // that left a flash in the bank reads the four slots from its marker
+  // in that time and takes them as the scan would, since its entries
+  // have mostly drained by then. The marker holds while these reads
+  // issue, because the lane takes nothing more in a scan after its first
+  // miss, and the last of them is compared before the next scan's
+  // parameters load.
+  logic       tail_lane;
+  logic [5:0] tail_base;
+  logic [6:0] tail_next;
+  logic       tail_a;
+  logic       tail_d;
+  logic       tail_c;
+  logic [1:0] tail_a_index;
+  logic [1:0] tail_d_index;
+  logic [1:0] tail_c_index;
+
+  assign tail_next = {1'b0, marker} + 7'(tail_index);
+  assign tail_go   = tail_read & ((tail_index == 2'd0) ? missed : tail_lane) & ~tail_next[6];
+  assign bank_slot = tail_go ? tail_next[5:0] : read_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_a <= 1'b0;
+      tail_d <= 1'b0;
+      tail_c <= 1'b0;
+    end else if (restart) begin
+      tail_a <= 1'b0;
+      tail_d <= 1'b0;
+      tail_c <= 1'b0;
+    end else begin
+      tail_a <= tail_go;
+      tail_d <= tail_a;
+      tail_c <= tail_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_a_index <= tail_index;
+    tail_d_index <= tail_a_index;
+    tail_c_index <= tail_d_index;
+    if (tail_read && tail_index == 2'd0) begin
+      tail_lane <= missed;
+      tail_base <= marker;
+    end
+  end
+
+  assign take       = consume | tail_c;
+  assign take_first = consume ? consume_first : (tail_c_index == 2'd0);
+  assign take_slot  = consume ? consume_slot : tail_base + 6'(tail_c_index);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        word_enable;
@@ -386,10 +495,9 @@ module flc_lane
     logic [63:0] word;
     logic [1:0]  reason;
     logic [5:0]  slot;
-    logic        epoch;
 
-    assign word_enable = capture & (load == 2'(i));
-    assign tag_enable  = push & (tail == 2'(i));
+    assign word_enable = capture & (load == INDEX'(i));
+    assign tag_enable  = push & (tail == INDEX'(i));
 
     flc_clock_gate u_word_clock_gate (
       .clk         (clk),
@@ -411,21 +519,22 @@ module flc_lane
 
     always_ff @(posedge tag_clk) begin
       reason <= stage_reason;
-      slot   <= consume_slot;
-      epoch  <= scan_epoch;
+      slot   <= take_slot;
     end
 
     assign entry_word[i]   = word;
     assign entry_reason[i] = reason;
     assign entry_slot[i]   = slot;
-    assign entry_epoch[i]  = epoch;
   end
 
-  // A close is shown to the closer in the cycle it is pushed, so an
-  // entry can be picked and free again by the next word of this lane.
-  assign head_valid = (entry_count != 3'd0) | push;
-  assign head_epoch = (entry_count != 3'd0) ? entry_epoch[head] : scan_epoch;
-  assign head_slot  = (entry_count != 3'd0) ? entry_slot[head] : consume_slot;
+  // Head toward the closer
+  // The head is taken from registers alone, so the closer sees every
+  // lane as of the same cycle. A lane with flashes waiting in the bank
+  // and no entry shows the marker, which the closer may not pass but
+  // cannot pick.
+  assign head_ready = entry_count != '0;
+  assign head_valid = head_ready | waiting;
+  assign head_slot  = head_ready ? entry_slot[head] : marker;
 
   // Picked head onto the chain toward the closer
   assign close_chain_out = close_chain_in | (pick ? {entry_reason[head], entry_word[head]} : 66'd0);

@@ -53,12 +53,22 @@ module flc_matcher
   logic       w_valid;
   logic       hold;
   logic       consume;
+  logic       scan_free;
   logic       start_point;
   logic       start_scan;
   logic       start_close_all;
+  logic       start_capture;
+  logic       start_again;
+  logic       start_any;
+  logic       retry;
+  logic       retry_write;
   logic       take_item;
   logic       take_record;
-  logic       take_any;
+
+  logic       end_room;
+  logic       end_last;
+  logic       drained;
+  logic       sweep_room;
 
   logic [LANES-1:0] close_blocked;
 
@@ -69,10 +79,10 @@ module flc_matcher
   // Scan parameters
   // ----------------------------------------------------------------
   logic        scan_group;
-  logic        scan_sweep;
   logic        scan_close_all;
-  logic        scan_epoch;
-  logic        next_epoch;
+  logic        scan_quiet;
+  logic        scan_holds;
+  logic        item_sweep;
   logic [15:0] scan_frame;
   logic [15:0] scan_previous;
   logic [31:0] scan_count;
@@ -93,38 +103,38 @@ module flc_matcher
 
   assign reach = {2'd0, config_q.space_window, 2'd0};
 
+  assign item_sweep = group_item.sweep | (group_item.kind == SWEEP_ITEM);
+
+  // A scan that only takes flashes waiting in the banks leaves no end,
+  // and it holds on a full close entry like close all for test. So does
+  // a scan that takes the last free end, since no scan can follow it
+  // until the flashes have left.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_group     <= 1'b0;
-      scan_sweep     <= 1'b0;
       scan_close_all <= 1'b0;
+      scan_quiet     <= 1'b0;
+      scan_holds     <= 1'b0;
     end else if (restart) begin
       scan_group     <= 1'b0;
-      scan_sweep     <= 1'b0;
       scan_close_all <= 1'b0;
+      scan_quiet     <= 1'b0;
+      scan_holds     <= 1'b0;
     end else if (start_scan) begin
       scan_group     <= group_item.kind == GROUP_ITEM;
-      scan_sweep     <= group_item.sweep | (group_item.kind == SWEEP_ITEM);
       scan_close_all <= 1'b0;
+      scan_quiet     <= 1'b0;
+      scan_holds     <= end_last;
     end else if (start_close_all) begin
       scan_group     <= 1'b0;
-      scan_sweep     <= 1'b0;
       scan_close_all <= 1'b1;
-    end
-  end
-
-  // Every item taken gets the next epoch, and the closer steps its own
-  // epoch once per item end, so the two count alike.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_epoch <= 1'b0;
-      next_epoch <= 1'b0;
-    end else if (restart) begin
-      scan_epoch <= 1'b0;
-      next_epoch <= 1'b0;
-    end else if (take_any) begin
-      scan_epoch <= next_epoch;
-      next_epoch <= ~next_epoch;
+      scan_quiet     <= 1'b0;
+      scan_holds     <= 1'b1;
+    end else if (start_capture) begin
+      scan_group     <= 1'b0;
+      scan_close_all <= 1'b0;
+      scan_quiet     <= 1'b1;
+      scan_holds     <= 1'b1;
     end
   end
 
@@ -137,10 +147,13 @@ module flc_matcher
     .gated_clk   (parameter_clk)
   );
 
-  // At the first scan of a frame the frame before is the previous frame
-  // end's time, since every frame end starts a scan.
+  // At the sweep the frame before is the previous frame end's time,
+  // since every frame end starts a scan. It is kept for the later scans
+  // of the frame, which find the flashes the sweep left in the banks.
   always_ff @(posedge parameter_clk) begin
-    scan_previous  <= scan_frame;
+    if (item_sweep) begin
+      scan_previous <= scan_frame;
+    end
     scan_frame     <= group_item.frame;
     scan_count     <= group_item.count;
     scan_row       <= group_item.row;
@@ -203,7 +216,7 @@ module flc_matcher
       scan_occupied <= '0;
     end else begin
       occupied <= any_occupied;
-      if (start_scan || start_close_all) begin
+      if (start_any) begin
         scan_occupied <= occupied;
       end
     end
@@ -220,9 +233,10 @@ module flc_matcher
   // ----------------------------------------------------------------
   // Read issue
   // ----------------------------------------------------------------
-  // A flash to close whose word found no free close entry in its lane
-  // holds the scan. The compare stage and the reads behind it are
-  // dropped, and the reads start again at that slot.
+  // In close all for test, and in a scan that only takes the flashes
+  // left in the banks, a flash whose word found no free close entry in
+  // its lane holds the scan. The compare stage and the reads behind
+  // it are dropped, and the reads start again at that slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_on   <= 1'b0;
@@ -234,7 +248,7 @@ module flc_matcher
       issue_slot <= '0;
       read_en    <= 1'b0;
       read_slot  <= '0;
-    end else if (start_scan || start_close_all) begin
+    end else if (start_any) begin
       issue_on   <= 1'b1;
       issue_slot <= occupied[0] ? 6'd1 : 6'd8;
       read_en    <= 1'b1;
@@ -278,13 +292,33 @@ module flc_matcher
       s_valid <= consume & final_slot(c_slot, scan_occupied);
       f_valid <= s_valid;
       w_valid <= f_valid;
-      if (start_scan || start_close_all) begin
+      if (start_any) begin
         scan_busy <= 1'b1;
       end else if (w_valid) begin
         scan_busy <= 1'b0;
       end
     end
   end
+
+  // Reads after the scan
+  // Four cycles follow the last read of a scan that does not hold, in
+  // which the lanes read their waiting flashes.
+  logic [3:0] tail_step;
+  logic       tail_read;
+  logic [1:0] tail_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_step <= '0;
+    end else if (restart) begin
+      tail_step <= '0;
+    end else begin
+      tail_step <= {tail_step[2:0], read_en & ~issue_on & ~scan_holds};
+    end
+  end
+
+  assign tail_read  = |tail_step;
+  assign tail_index = {tail_step[2] | tail_step[3], tail_step[1] | tail_step[3]};
 
   always_ff @(posedge clk) begin
     a_slot <= read_slot;
@@ -304,8 +338,10 @@ module flc_matcher
   logic [LANES-1:0][5:0]    free_slot;
   logic [LANES-1:0]         write_join;
   logic [LANES-1:0]         write_open;
+  logic [LANES-1:0]         free_waiting;
+  logic [LANES-1:0]         waiting;
   logic [LANES-1:0]         head_valid;
-  logic [LANES-1:0]         head_epoch;
+  logic [LANES-1:0]         head_ready;
   logic [LANES-1:0][5:0]    head_slot;
   logic [LANES-1:0]         pick;
   logic [LANES:0][15:0]     first_chain;
@@ -326,10 +362,12 @@ module flc_matcher
       .consume         (consume),
       .consume_first   (c_slot == 6'd0),
       .consume_slot    (c_slot),
+      .scan_done       (s_valid),
+      .tail_read       (tail_read),
+      .tail_index      (tail_index),
       .scan_group      (scan_group),
-      .scan_sweep      (scan_sweep),
       .scan_close_all  (scan_close_all),
-      .scan_epoch      (scan_epoch),
+      .scan_holds      (scan_holds),
       .scan_frame      (scan_frame),
       .scan_previous   (scan_previous),
       .scan_row        (scan_row[13:2]),
@@ -348,13 +386,15 @@ module flc_matcher
       .match_slot      (match_slot[l]),
       .free_valid      (free_valid[l]),
       .free_slot       (free_slot[l]),
+      .free_waiting    (free_waiting[l]),
       .write_join      (write_join[l]),
       .write_open      (write_open[l]),
       .first_chain_in  (first_chain[l]),
       .first_chain_out (first_chain[l+1]),
       .close_blocked   (close_blocked[l]),
+      .waiting         (waiting[l]),
       .head_valid      (head_valid[l]),
-      .head_epoch      (head_epoch[l]),
+      .head_ready      (head_ready[l]),
       .head_slot       (head_slot[l]),
       .pick            (pick[l]),
       .close_chain_in  (close_chain[l]),
@@ -406,22 +446,32 @@ module flc_matcher
   assign any_match = |match_valid;
   assign any_free  = |free_valid;
 
+  // A group that would open a flash in a slot whose closed flash still
+  // waits in the bank writes nothing, and its scan runs again, which
+  // takes that flash into a close entry once one is free. The table is
+  // unchanged in between, so the group finds the same slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_join <= '0;
-      write_open <= '0;
-      joined     <= 1'b0;
-      opened     <= 1'b0;
+      write_join  <= '0;
+      write_open  <= '0;
+      joined      <= 1'b0;
+      opened      <= 1'b0;
+      retry       <= 1'b0;
+      retry_write <= 1'b0;
     end else if (restart) begin
-      write_join <= '0;
-      write_open <= '0;
-      joined     <= 1'b0;
-      opened     <= 1'b0;
+      write_join  <= '0;
+      write_open  <= '0;
+      joined      <= 1'b0;
+      opened      <= 1'b0;
+      retry       <= 1'b0;
+      retry_write <= 1'b0;
     end else begin
-      write_join <= (s_valid & scan_group & scan_eligible) ? match_wins : '0;
-      write_open <= (s_valid & scan_group & scan_eligible & ~any_match) ? free_wins : '0;
-      joined     <= any_match & scan_eligible;
-      opened     <= ~any_match & any_free & scan_eligible;
+      write_join  <= (s_valid & scan_group & scan_eligible) ? match_wins : '0;
+      write_open  <= (s_valid & scan_group & scan_eligible & ~any_match) ? (free_wins & ~free_waiting) : '0;
+      joined      <= any_match & scan_eligible;
+      opened      <= ~any_match & any_free & scan_eligible;
+      retry       <= s_valid & scan_group & scan_eligible & ~any_match & (|(free_wins & free_waiting));
+      retry_write <= retry;
     end
   end
 
@@ -435,7 +485,7 @@ module flc_matcher
   logic         no_flash;
   logic         unmatched;
   logic         filtered;
-  logic [127:0] group_record;
+  logic [79:0]  group_end;
 
   always_comb begin
     winner_slot = '0;
@@ -458,51 +508,64 @@ module flc_matcher
   assign identifier  = no_flash ? 10'd1023 : 10'(winner_slot) * 10'(LANES) + winner_lane;
   assign flash_first = joined ? first_chain[LANES] : (opened ? scan_frame : 16'd0);
 
-  assign group_record[63:0]   = {REC_GROUP, scan_saturated, scan_zero, opened, unmatched, filtered, 7'd0,
-                                 scan_frame, scan_count};
-  assign group_record[127:64] = {6'd0, identifier, flash_first, 4'd0, scan_row, scan_column};
+  // A frame holds at most 2^20 events, one a pixel in raster order, so
+  // the event count is kept in 21 bits until the record leaves.
+  assign group_end = {scan_saturated, scan_zero, opened, unmatched, filtered, identifier, flash_first,
+                      scan_row, scan_column, scan_count[20:0]};
 
   // ----------------------------------------------------------------
   // Closer
   // ----------------------------------------------------------------
-  // Every scan ends with an entry, empty unless it matched a group, so
-  // the closer knows when the flash records of the scan are all out.
+  // Every item scan ends with an entry, empty unless it matched a group,
+  // so the closer knows when the flash records of the sweep are all out.
+  // The entries let the scans of a frame run on while the sweep's flash
+  // records leave. A scan and the reads after it take about four waiting
+  // flashes a lane, so a sweep of about 240 flashes needs about 60 / LANES
+  // scans to leave.
+  localparam int ENDS = 2 + 60 / LANES;
+
   logic         end_valid;
   logic [1:0]   end_beats;
-  logic [127:0] end_data;
-  logic         end_room;
+  logic [79:0]  end_data;
   logic         closer_idle;
 
   always_comb begin
     end_valid = 1'b0;
     end_beats = 2'd0;
-    end_data  = group_record;
+    end_data  = group_end;
     if (f_valid) begin
-      end_valid = 1'b1;
+      end_valid = ~scan_quiet & ~retry;
       end_beats = scan_group ? 2'd2 : 2'd0;
     end else if (take_record) begin
       end_valid = 1'b1;
       end_beats = 2'd1;
-      end_data  = {64'd0, group_item.record};
+      end_data  = {16'd0, group_item.record};
     end
   end
 
   flc_closer #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .ENDS  (ENDS)
   ) u_closer (
     .clk         (clk),
     .rst_n       (rst_n),
     .restart     (restart),
     .scan_en     (scan_en),
     .head_valid  (head_valid),
-    .head_epoch  (head_epoch),
+    .head_ready  (head_ready),
     .head_slot   (head_slot),
     .pick        (pick),
     .close_chain (close_chain[LANES]),
     .end_valid   (end_valid),
     .end_beats   (end_beats),
     .end_data    (end_data),
+    .end_frame   (scan_frame),
+    .older_frame (scan_previous),
+    .sweep_start (start_scan & item_sweep),
     .end_room    (end_room),
+    .end_last    (end_last),
+    .drained     (drained),
+    .sweep_room  (sweep_room),
     .beat_valid  (beat_valid),
     .beat_ready  (beat_ready),
     .beat_data   (beat_data),
@@ -514,14 +577,23 @@ module flc_matcher
   // Item intake
   // ----------------------------------------------------------------
   // A scan starts in the cycle of the previous write. Records go to the
-  // closer at once and leave behind the scan before them.
-  assign start_point = (~scan_busy | w_valid) & end_room;
-  assign group_ready = start_point;
+  // closer at once and leave behind the scan before them. A sweep and an
+  // answer wait until every end before them has left, so no flash waits
+  // in a bank across a frame end or a change of the configuration. While
+  // flashes wait and no item can start, a scan runs to take them.
+  logic answer_item;
 
-  assign take_item   = group_valid & group_ready;
-  assign start_scan  = take_item & (group_item.kind != RECORD_ITEM);
-  assign take_record = take_item & (group_item.kind == RECORD_ITEM);
-  assign take_any    = take_item | start_close_all;
+  assign answer_item = (group_item.kind == RECORD_ITEM) & (group_item.record[63:60] == REC_ANSWER);
+  assign scan_free   = ~scan_busy | (w_valid & ~retry_write);
+  assign start_point = scan_free & end_room;
+  assign group_ready = start_point & (item_sweep ? sweep_room : (~answer_item | drained));
+
+  assign take_item     = group_valid & group_ready;
+  assign start_scan    = take_item & (group_item.kind != RECORD_ITEM);
+  assign take_record   = take_item & (group_item.kind == RECORD_ITEM);
+  assign start_again   = retry_write;
+  assign start_capture = scan_free & (|waiting) & ~take_item & ~start_close_all;
+  assign start_any     = start_scan | start_close_all | start_capture | start_again;
 
   // ----------------------------------------------------------------
   // Configuration register
@@ -566,7 +638,7 @@ module flc_matcher
 
   logic [1:0] close_all_state;
 
-  assign start_close_all = close_all_req & (close_all_state == CLOSE_ALL_IDLE) & start_point & ~group_valid;
+  assign start_close_all = close_all_req & (close_all_state == CLOSE_ALL_IDLE) & scan_free & drained & ~group_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

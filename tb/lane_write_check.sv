@@ -115,3 +115,27 @@ bind flc_lane lane_write_check u_lane_write_check (
   .free_slot   (free_slot),
   .scan_frame  (scan_frame)
 );
+
+// The reads after a scan never meet a scan read or a write on the bank
+module lane_tail_check (
+  input logic clk,
+  input logic rst_n,
+  input logic read_en,
+  input logic write_en,
+  input logic tail_go
+);
+  property tail_alone;
+    @(posedge clk) disable iff (!rst_n)
+      tail_go |-> !read_en && !write_en;
+  endproperty
+  tail_alone_check: assert property (tail_alone)
+    else $error("%m: read after the scan meets a %s on the bank", write_en ? "write" : "scan read");
+endmodule
+
+bind flc_lane lane_tail_check u_lane_tail_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .read_en  (read_en),
+  .write_en (write_en),
+  .tail_go  (tail_go)
+);

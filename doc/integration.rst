@@ -362,9 +362,10 @@ its reason.
   delay 3.002 ns against 3.00 ns, between that parent table and the
   flops of one close entry of lane 1. Their paths keep positive setup
   and hold slack in sign-off, and both stay open (README, section 4).
-* The event rate of at most two cycles per event and the group rate of
-  one per 70 cycles miss in two cases given in section 2.2 of the port
-  document.
+* The group rate of one per 70 cycles holds while each sweep closes up
+  to about 190 flashes at six lanes and 210 at eight. A larger sweep
+  costs about two cycles for each flash beyond, once (port document,
+  section 2.2).
 * The abstracts of ``newent_flc`` and ``newent_flc8`` are not drop-ins
   for those of release 1.3, whose signal pins stood at other places
   within their edges (README, section 4).

@@ -45,28 +45,34 @@ Quantity                 Rate
 ======================== ==========================================================
 Events                   One per cycle within a run of one label; at most two
                          cycles per event sustained, whatever the shape and order
-                         of the groups, but for the first case below
-Groups                   One per 70 cycles sustained, whatever the number of lanes
-                         and however many flashes the sweeps close, but for the
-                         second case below
+                         of the groups
+Groups                   One per 70 cycles sustained, whatever the number of lanes,
+                         while each sweep closes up to about 190 flashes at six
+                         lanes or 210 at eight
 Output                   One beat per cycle
 ======================== ==========================================================
 
-Two cases miss these rates. A frame of six or more interleaved one-pixel
-lines costs a read and a write of the single-port sums macros for each
-event, which is two cycles, and where it follows a frame with many
-labels the finalizer's reads of that frame come on top (up to 2.43
-cycles per event within the frame). Sweeps that close many flashes while
-an open flash stands in every group of eight slots cost 71.5 cycles per
-group, because each sweep's flash records must leave before the frame's
-group records and every scan then reads all 64 slots. A scan reads only
-the groups of eight slots that hold an open flash, so with fewer open
-flashes a group takes less than 70 cycles.
+A frame of many interleaved one-pixel lines that follows a frame with
+many labels can take up to 2.1 cycles per event within that frame,
+because the finalizer reads the earlier frame's sums while most events
+of the lines miss the accumulator's cache. The earlier frame left the
+sums port that time free, so the rate over the two frames stays within
+two cycles per event.
 
-The testbench's workload run measures both sustained figures, its rate
-runs the events of lines, checkerboards, V shapes and mixed shapes, and
-its sweep run the groups of frames whose sweeps close every flash of the
-frame before.
+The sweep sizes above are the largest measured with the group rate
+held. A larger sweep costs about two cycles for each flash beyond them,
+once, because its flash records leave at two beats each before the
+frame's group records, and the queue of group records that lets the
+scans run on meanwhile holds 12 records at six lanes and 9 at eight. A
+scan reads only the groups of eight slots that hold an open flash, so
+with fewer open flashes a group takes less than 70 cycles.
+
+The testbench's workload run measures both sustained figures. Its rate
+runs send lines, checkerboards, V shapes, mixed shapes, frames of merged
+rows back to back and lines after a merged frame. Its sweep runs send
+frames whose sweeps close every flash of the frame before, and frames
+whose sweeps close the flashes of two frames before while an open flash
+stands in every group of eight slots.
 
 3 Requests that meet
 ====================
@@ -81,12 +87,14 @@ A union and a finalizer read on the The former writes only the half of the label
 parent table                        labels, and the finalizer reads only the other half. The former
                                     waits at the start of a frame until the finalizer has released that
                                     half, so the two never meet on one word.
-The former and the finalizer on the The former has priority. The finalizer is granted a cycle within a
-sums macros                         bounded wait, so a frame is always finalized.
+The former and the finalizer on the The former has priority. The finalizer takes every cycle that the
+sums macros                         former leaves free and, after eight refusals in a row, the next one,
+                                    so a frame is always finalized.
 A close and a join on one flash     The sweep of frame f is part of its first scan, and a flash that
 slot                                expires in it is no candidate for any group of f. Its slot is free
                                     for the groups of f, and the flash record leaves before every group
-                                    record of f.
+                                    record of f. A group that would open a flash in a slot whose closed
+                                    flash has not yet left its bank reads the table again.
 Two groups of one frame on one      Groups are matched one after another. The second sees the first's
 flash or free slot                  change, so it may join the flash that the first opened.
 Two candidates of equal age         The lower flash identifier wins.

@@ -749,11 +749,12 @@ Fast        0.964 to 1.102     0.138        1.024
 
 Each register bank of at least eight flops that loads under one enable
 takes its clock through a latch-based clock gate of the kit, which opens
-on the bank's load condition or on ``scan_en``. The 96 gates of the RTL,
-which clock 4,821 of the 8,750 flops, are listed below with ``l`` the
-lane and ``i`` the entry or slot. Placement copies them into 896 gates
-beside their flops (section 9.4); the copies share the enable and are
-folded back before the equivalence check.
+on the bank's load condition or on ``scan_en``. The 96 gates of the RTL
+at six lanes, which clock 5,277 of the 9,173 flops, are listed below
+with ``l`` the lane and ``i`` the entry or slot. The end queue has 12
+entries at six lanes and 9 at eight, and every lane two close entries.
+Placement copies the gates beside their flops (section 9.4); the copies
+share the enable and are folded back before the equivalence check.
 
 ======================================================= ============================================================= =====
 Gate                                                    Enable                                                        Flops
@@ -775,11 +776,11 @@ u_matcher.g_lane[l].u_lane.u_match_clock_gate           Flash taken as the lane'
 u_matcher.g_lane[l].u_lane.u_write_clock_gate           Lane chosen to join or open a flash                           30
 u_matcher.g_lane[l].u_lane.g_entry[i].u_word_clock_gate Bank word captured into close entry i                         64
 u_matcher.g_lane[l].u_lane.g_entry[i].u_tag_clock_gate  Close pushed into entry i                                     9
-u_matcher.u_closer.u_front_clock_gate                   Item end written to the front entry, or the front entry taken 130
-u_matcher.u_closer.u_back_clock_gate                    Item end written to the back entry                            130
+u_matcher.u_closer.g_end[i].u_end_clock_gate            Item end written to end queue entry i                         82
 u_matcher.u_closer.u_word_clock_gate                    Close word picked from a lane                                 76
 u_matcher.u_closer.u_record_clock_gate                  Flash or end record loaded for output                         128
 u_egress.g_entry[i].u_clock_gate                        Beat written to queue entry i                                 65
+Each macro wrapper's DOUT gates                         Read issued to the macro in the cycle before                  16, 64
 u_bist.u_clock_gate                                     March sequence running, or core reset                         36
 ======================================================= ============================================================= =====
 
@@ -1000,6 +1001,14 @@ the table empty and at most 70 with an open flash in every group. The
 flash that the scan before has just opened lies in the first slot of
 its group or just above an open flash of its lane, so its group is
 read although the group flags are a cycle late.
+
+A flash that the sweep closes while both close entries of its lane are
+full stays in its bank word. It is no candidate and its slot counts as
+free, every later scan of the frame finds it again from the word, and
+in the five cycles between a scan's last read and its write the lane
+reads four slots from the lowest such flash, so that the closer gets it
+in order of identifier. The closer queues up to 12 group records at six
+lanes and 9 at eight while the sweep's flash records leave.
 
 ===== ===================== =========================================== ===========================================
 Stage Register              At 120 MHz (release 1.4)                    At 135 MHz (this grade, shared by all)

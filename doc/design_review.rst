@@ -15,8 +15,8 @@ clock gating added after the first full pass added G1 to G5, a
 review of the layout plan of release 1.1 added P1 to P13, the
 reviews of the eight-lane derivative newent_flc8 added D1 to D5 and E1
 to E5, the review of ECO 1 on both blocks added F1 to F6, the review
-of revision C added V1 to V8, and the review of revision D added W1 to
-W13.
+of revision C added V1 to V8, the review of revision D added W1 to
+W13, and the review of revision E added X1 to X9.
 
 2 Findings
 ==========
@@ -338,4 +338,45 @@ W12  A clean word of an earlier frame in the write-back        Minor    None nee
 W13  Frame times can advance by exactly 2^15, where the        Minor    The datasheet and the comments say at most 2^15; the rule     A simulation outside the repository of a jump of
      duration rule's premise said less                                  holds for any advance below 2^16                              2^15; the model's unit tests and bench run
                                                                                                                                       duration_jumps
+==== ========================================================= ======== ============================================================= =====================================================
+
+Revision E mends two rates and one untested mutant of release 1.7:
+unions of two known roots are written without a find, the finalizer is
+forced onto the sums port after eight refusals, the accumulator fetches
+ahead of its write-back and keeps its two newest slots on a miss of an
+old label, a flash that the sweep cannot put into a close entry waits
+in its bank, and the closer queues group records while the sweep's
+flash records leave. This review was made after the RTL of these
+changes was written, from the requirements, the plan and the changes,
+and found X1 to X9. Each was then checked against the RTL, by reading
+it and by the tests or simulations that the table names.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+X1   A union is taken without a find for a label that an       Serious  None needed: every label of a frame is written as its own     Reading of the RTL; the bench's cases and rate runs
+     earlier frame of the same half had linked                          parent when the frame first uses it, and the bound on linked  compare every group record, and a measurement outside
+                                                                        labels is cleared at every frame end, by rst_n and on restart the repository compared 31 shapes and 30 noise runs
+                                                                                                                                      with release 1.7
+X2   The finalizer waits on the sums port without bound while  Moderate It takes every cycle that the former leaves free and, after   Bench runs rate_merged and rate_lines_after; reading
+     every event of the former misses                                   eight refusals in a row, the next one from a flop (port       of the RTL
+                                                                        document, section 3)
+X3   A second event of a label that missed arrives while its   Serious  None needed: the new slot's sums are loaded in the cycle      Reading of the RTL; bench runs workload, stress and
+     new slot is loaded past the adder, so one event is lost            after the miss, and an event that hits the slot in that cycle rate_lines at their release 1.7 rates with every
+     or counted twice                                                   reaches the add stage a cycle later, with the loaded sums as  record compared
+                                                                        its base
+X4   The replacement rank of an old label's miss is set above  Minor    None: the rank must stay at or below SLOTS - 2, which a       Open; SLOTS and the rank are fixed in the RTL
+     the slots that can take it                                         comment states and nothing checks
+X5   A flash that the sweep left in its bank is judged again   Serious  None needed: the configuration changes only between frames,   Reading of the RTL; bench runs sweep_every_group,
+     after the configuration or the previous frame end has              the previous frame end is loaded only at the sweep, and a     sweep_close and storm
+     changed                                                            sweep starts only once the queue of group records has drained
+X6   A flash opened or joined in the frame is taken for one    Serious  None needed: such a flash has its last frame equal to the     Bench run sweep_every_group walks each frame's
+     that the sweep closed                                              frame, and one due to close never has                         records; reading of the RTL
+X7   BIST closes for test a flash that its sweep had closed    Moderate None needed: the matcher is idle only when no lane has a      Reading of the RTL; bench runs bist and resets
+     but left in the bank, with reason 3                                flash waiting in its bank, and BIST waits for it
+X8   The reads after a scan meet a scan read or a write on the Serious  None needed: they fall in the idle cycles between a scan's    The lane check asserts it and was seen to fail on a
+     single-port bank                                                   last read and its write                                       copy that reads at any time
+X9   A group waits without end to open a flash in a slot whose Moderate None needed: each scan again takes waiting flashes as entries A measurement outside the repository of a stalled
+     closed flash never leaves                                          free, so the slot is freed in a bounded number of scans       output that forced 85 to 90 rescans; reading of the
+                                                                                                                                      RTL
 ==== ========================================================= ======== ============================================================= =====================================================

@@ -663,6 +663,168 @@ proc lift_early_branches {} {
 }
 
 # ==================================================================
+# Late branches
+# ==================================================================
+# The tree builder clocks a gate's own pin with the registers, so the
+# gate and the buffer behind it come on top of the tree. On the grade's
+# release 1.7 tree eight word gates of lanes 0 and 1 hung on one leaf
+# seven levels below the quadrant root, whose flops came out of routing
+# 0.39 to 0.43 ns after the register mean, and every net above that
+# leaf was full, so none could move up. Branches whose latest register
+# comes more than balance_late_cap after the register mean are taken
+# off their net together onto a buffer of their own, the largest tree
+# cell, beside the driver of the nearest net above with room that
+# brings them to half the cap. Hung on such nets themselves, as on a
+# first trial, their wires slowed the nets' other sinks, and the tree's
+# spread grew from 0.77 to 1.14 ns. A buffer that leaves them no earlier
+# is taken out again.
+proc branch_registers {pin} {
+  set outputs [clock_outputs [$pin getInst]]
+  if {[llength $outputs] == 0} {
+    return [list $pin]
+  }
+  set registers {}
+  foreach output $outputs {
+    foreach sink [sinks_below [$output getNet]] {
+      if {![[[$sink getInst] getMaster] isBlock]} {
+        lappend registers $sink
+      }
+    }
+  }
+  return $registers
+}
+
+proc latest_arrival {registers} {
+  return [tcl::mathfunc::max {*}[lmap register $registers {pin_arrival $register}]]
+}
+
+proc cap_late_branches {} {
+  time_sinks
+  set total 0.0
+  set count 0
+  foreach quadrant $::balanced {
+    foreach iterm [sinks_below $::quadrant_root($quadrant)] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set total [expr {$total + $::sink_arrival($iterm)}]
+        incr count
+      }
+    }
+  }
+  set mean  [expr {$total / $count}]
+  set cap   [expr {$mean + $::balance_late_cap}]
+  set aim   [expr {$mean + $::balance_late_cap / 2.0}]
+  set floor [expr {$mean - $::balance_late_cap}]
+
+  # Late branches by the net that they hang on
+  array unset late_loads
+  foreach quadrant $::balanced {
+    foreach net [tree_walk $::quadrant_root($quadrant)] {
+      foreach load [input_pins $net] {
+        set inst [$load getInst]
+        if {[is_buffer $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set arrivals {}
+        foreach register [branch_registers $load] {
+          if {[info exists ::sink_arrival($register)]} {
+            lappend arrivals $::sink_arrival($register)
+          }
+        }
+        if {[llength $arrivals] > 0 && [tcl::mathfunc::max {*}$arrivals] > $cap} {
+          lappend late_loads([$net getName]) [list $load [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals]]
+        }
+      }
+    }
+  }
+
+  set tapped 0
+  set kept   0
+  foreach name [lsort [array names late_loads]] {
+    set net     [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set entries $late_loads($name)
+    set loads   [lmap entry $entries {lindex $entry 0}]
+    set early   [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    set late    [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
+    set registers [concat {*}[lmap load $loads {branch_registers $load}]]
+    set source  [driver_of $net]
+    set centre  [list [expr {int([::tcl::mathop::+ {*}[lmap load $loads {lindex [pin_point $load] 0}]] / [llength $loads])}] \
+      [expr {int([::tcl::mathop::+ {*}[lmap load $loads {lindex [pin_point $load] 1}]] / [llength $loads])}]]
+
+    # The stage that the new buffer adds is taken as that of the net's
+    # own driver.
+    set stage  [expr {[pin_arrival $source] - [pin_arrival [[$source getInst] findITerm A]]}]
+    set choice {}
+    set up     $net
+    while {1} {
+      set driver [driver_of $up]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      set up    [[[$driver getInst] findITerm A] getNet]
+      set above [driver_of $up]
+      if {$above eq "NULL" || [llength [input_pins $up]] >= $::clock_fanout} {
+        continue
+      }
+      if {[distance [pin_point $above] $centre] > $::balance_reach || [detour [pin_point $above] $centre] > 0} {
+        continue
+      }
+      set shift [expr {[pin_arrival $above] + $stage - [pin_arrival $source]}]
+      if {$early + $shift < $floor} {
+        break
+      }
+      set choice [list $up $above $shift]
+      if {$late + $shift <= $aim} {
+        break
+      }
+    }
+    if {$choice eq {} || [lindex $choice 2] > -$::balance_tolerance} {
+      puts [format "Clock late: %d branches stay on %s, latest register %+.3f ns from the mean" [llength $loads] \
+        $name [expr {$late - $mean}]]
+      incr kept [llength $loads]
+      continue
+    }
+    lassign $choice up above shift
+    set before [latest_arrival $registers]
+    set pins   [lmap load $loads {get_pins [pin_name $load]}]
+    lassign [pin_point $above] x y
+    insert_buffer -buffer_cell [lindex $::tree_cells end] -load_pins $pins \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clock_late_buffer -net_name clock_late_net
+    set output [[lindex $loads 0] getNet]
+    set tap    [[driver_of $output] getInst]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $up
+    estimate_parasitics -placement
+    set after [latest_arrival $registers]
+    if {$after > $before - $::balance_tolerance} {
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      puts [format "Clock late: %d branches stay on %s, %+.3f ns on a buffer from %s" [llength $loads] $name \
+        [expr {$after - $before}] [$up getName]]
+      incr kept [llength $loads]
+      continue
+    }
+    if {[llength [input_pins $net]] == 0} {
+      take_out_idle $net
+    }
+    puts [format "Clock late: %d branches of %s on %s from %s, latest register %+.3f ns from the mean, %+.3f ns" \
+      [llength $loads] $name [$tap getName] [$up getName] [expr {$late - $mean}] [expr {$after - $before}]]
+    incr tapped [llength $loads]
+  }
+  estimate_parasitics -placement
+  puts [format "Clock late: %d branches after %.3f ns on buffers of their own, %d kept" $tapped $cap $kept]
+}
+
+# ==================================================================
 # Report
 # ==================================================================
 # The whole clock by quadrant, macro pins included, with its extremes,
@@ -684,6 +846,15 @@ proc report_clock_balance {} {
   foreach entry [concat [lrange $every 0 2] [lrange $every end-2 end]] {
     puts [format "Clock balance: %.3f ns at %s" [lindex $entry 0] [pin_name [lindex $entry 1]]]
   }
-  puts [format "Clock balance: %d sinks, %.3f to %.3f ns, %.3f ns apart" [llength $every] [lindex $every 0 0] \
-    [lindex $every end 0] [expr {[lindex $every end 0] - [lindex $every 0 0]}]]
+  set total 0.0
+  set count 0
+  foreach entry $every {
+    if {![[[[lindex $entry 1] getInst] getMaster] isBlock]} {
+      set total [expr {$total + [lindex $entry 0]}]
+      incr count
+    }
+  }
+  puts [format "Clock balance: %d sinks, %.3f to %.3f ns, %.3f ns apart, register mean %.3f ns" [llength $every] \
+    [lindex $every 0 0] [lindex $every end 0] [expr {[lindex $every end 0] - [lindex $every 0 0]}] \
+    [expr {$total / $count}]]
 }

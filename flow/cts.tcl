@@ -757,6 +757,83 @@ foreach gate $read_gates {
 }
 
 lift_early_branches
+cap_late_branches
+
+# ==================================================================
+# Early macro drivers
+# ==================================================================
+# The delay lifted into early branches and the moves of late ones come
+# after the macros were set, and bring the register mean later: release
+# 1.7's parent table left the macro step 0.185 ns early and came out of
+# routing 0.404 ns early, on a buf_2 shared with another load, which
+# the ECO stage could not resize for it. An early macro's clock pins on
+# one net get a driver of their own, a sibling of the net's driver
+# where the net above has room, so that they keep their level in the
+# tree. It alone feeds the wire to the macro and is sized here against
+# the register mean as it now stands, within the tree cells, so that
+# the ECO stage keeps a size on either side to steer it on the
+# extracted wires without moving any other load.
+proc macro_driver {iterms wanted} {
+  set net    [[lindex $iterms 0] getNet]
+  set driver [driver_of $net]
+  if {[llength [input_pins $net]] > [llength $iterms] || ![is_buffer [$driver getInst]]} {
+    set pins [lmap iterm $iterms {get_pins [pin_name $iterm]}]
+    lassign [pin_point $driver] x y
+    insert_buffer -buffer_cell [lindex $::tree_cells 1] -load_pins $pins \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clock_macro_driver -net_name clock_macro_net
+    set added [[driver_of [[lindex $iterms 0] getNet]] getInst]
+    if {[is_buffer [$driver getInst]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {[llength [input_pins $parent]] < $::clock_fanout} {
+        [$added findITerm A] disconnect
+        [$added findITerm A] connect $parent
+      }
+    }
+    set driver [$added findITerm X]
+  }
+  set inst [$driver getInst]
+  set best {}
+  foreach cell $::tree_cells {
+    $inst swapMaster [$::db findMaster $cell]
+    estimate_parasitics -placement
+    set early [expr {$::register_mean - [mean_arrival $iterms]}]
+    set miss  [expr {abs($early - $wanted)}]
+    if {$best eq {} || $miss < $best_miss} {
+      set best      $cell
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster [$::db findMaster $best]
+  estimate_parasitics -placement
+
+  # Sizes alone left the macros 0.21 to 0.32 ns early on this estimate,
+  # and five of seven 0.30 to 0.34 ns early after routing, so the rest
+  # of the delay wanted comes from a chain in front of the pins.
+  set early [expr {$::register_mean - [mean_arrival $iterms]}]
+  if {$early > $wanted + $::balance_tolerance} {
+    delay_chain $iterms [expr {$early - $wanted}] [expr {$early - $wanted + $::balance_tolerance}] clock_macro
+  }
+  return [list $inst [expr {$::register_mean - [mean_arrival $iterms]}]]
+}
+
+set register_mean [mean_arrival [concat {*}[lmap quadrant $quadrants {set registers($quadrant)}]]]
+foreach inst [array names macro_pins] {
+  if {[lsearch -exact $early_macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  array unset group
+  foreach iterm $macro_pins($inst) {
+    lappend group([[$iterm getNet] getName]) $iterm
+  }
+  foreach name [array names group] {
+    lassign [macro_driver $group($name) $macro_early] driver early
+    puts [format "Clock macro driver: %s %s on %s (%s), %.3f ns early" [$inst getName] \
+      [join [lmap iterm $group($name) {[$iterm getMTerm] getName}] ,] [$driver getName] \
+      [[$driver getMaster] getName] $early]
+  }
+}
+
 report_clock_balance
 unset_case_analysis [get_ports scan_mode]
 detailed_placement

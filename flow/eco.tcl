@@ -379,31 +379,96 @@ foreach round {1 2 3} {
           [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] $early]
       }
       # A step of the driver's size moves the macro by a few hundredths;
-      # the driver's other loads move with it.
+      # the driver's other loads move with it. The buffers that drive
+      # the macro's pins alone, up to two in a chain (the tree stage
+      # gives each early macro a driver of its own and may put a link in
+      # front of the pins), are tried at every pair of sizes and keep the
+      # pair nearest the window's middle, so a macro too late is steered
+      # as well as one too early. Release 1.7's parent table and high
+      # sums stayed 0.33 to 0.43 ns early, their drivers shared or at the
+      # smallest size after one step, and on the first layout with drivers
+      # of their own a lightly loaded driver moved its macro by 0.003 to
+      # 0.017 ns over every size.
       set centre [expr {($window_low + $window_high) / 2.0}]
       if {$early_master && abs($early - $centre) > ($window_high - $window_low) / 2.0 - $macro_margin} {
         set driver NULL
+        set loads 0
         foreach pin [[[lindex $iterms 0] getNet] getITerms] {
           if {[$pin isOutputSignal]} {
             set driver $pin
+          } elseif {[$pin isInputSignal]} {
+            incr loads
           }
         }
         if {$driver ne "NULL"} {
           set driver_inst [$driver getInst]
-          set size [lsearch -exact $plain_buffers [[$driver_inst getMaster] getName]]
-          set step [expr {$early > $centre ? -1 : 1}]
-          set next [expr {$size + $step}]
-          if {$size >= 0 && $next >= 0 && $next < [llength $plain_buffers]} {
-            set master [[$driver_inst getMaster] getName]
-            $driver_inst swapMaster [$db findMaster [lindex $plain_buffers $next]]
-            set moved [expr {$core_mean - [mean_late $pins]}]
-            set kept [expr {abs($moved - $centre) < abs($early - $centre)}]
-            if {!$kept || [get_property [get_pins [$driver_inst getName]/X] slew_max] > $clock_leaf_slew} {
-              $driver_inst swapMaster [$db findMaster $master]
-            } else {
-              puts [format "ECO macro: %s driver %s made %s, %.3f ns early" [$inst getName] \
-                [$driver_inst getName] [lindex $plain_buffers $next] $moved]
+          set master [[$driver_inst getMaster] getName]
+          set size [lsearch -exact $plain_buffers $master]
+          if {$size >= 0 && $loads == [llength $iterms]} {
+            set chain [list $driver_inst]
+            set input [[$driver_inst findITerm A] getNet]
+            set fed 0
+            set upper NULL
+            foreach pin [$input getITerms] {
+              if {[$pin isOutputSignal]} {
+                set upper [$pin getInst]
+              } elseif {[$pin isInputSignal]} {
+                incr fed
+              }
+            }
+            if {$upper ne "NULL" && $fed == 1 && [lsearch -exact $plain_buffers [[$upper getMaster] getName]] >= 0} {
+              lappend chain $upper
+            }
+            set sizes [lmap cell $chain {[$cell getMaster] getName}]
+            set best $sizes
+            set best_miss [expr {abs($early - $centre)}]
+            set trials [lmap cell $plain_buffers {list $cell}]
+            if {[llength $chain] == 2} {
+              set trials {}
+              foreach lower $plain_buffers {
+                foreach higher $plain_buffers {
+                  lappend trials [list $lower $higher]
+                }
+              }
+            }
+            foreach trial $trials {
+              set slew_ok 1
+              foreach cell $chain master_name $trial {
+                $cell swapMaster [$db findMaster $master_name]
+              }
+              foreach cell $chain {
+                if {[get_property [get_pins [$cell getName]/X] slew_max] > $clock_leaf_slew} {
+                  set slew_ok 0
+                }
+              }
+              set moved [expr {$core_mean - [mean_late $pins]}]
+              if {$slew_ok && abs($moved - $centre) < $best_miss} {
+                set best $trial
+                set best_miss [expr {abs($moved - $centre)}]
+              }
+            }
+            foreach cell $chain master_name $best {
+              $cell swapMaster [$db findMaster $master_name]
+            }
+            if {$best ne $sizes} {
+              puts [format "ECO macro: %s drivers %s made %s, %.3f ns early" [$inst getName] \
+                [join [lmap cell $chain {$cell getName}] ,] [join $best ,] [expr {$core_mean - [mean_late $pins]}]]
               incr macro_resized
+            }
+          } else {
+            set step [expr {$early > $centre ? -1 : 1}]
+            set next [expr {$size + $step}]
+            if {$size >= 0 && $next >= 0 && $next < [llength $plain_buffers]} {
+              $driver_inst swapMaster [$db findMaster [lindex $plain_buffers $next]]
+              set moved [expr {$core_mean - [mean_late $pins]}]
+              set kept [expr {abs($moved - $centre) < abs($early - $centre)}]
+              if {!$kept || [get_property [get_pins [$driver_inst getName]/X] slew_max] > $clock_leaf_slew} {
+                $driver_inst swapMaster [$db findMaster $master]
+              } else {
+                puts [format "ECO macro: %s driver %s made %s, %.3f ns early" [$inst getName] \
+                  [$driver_inst getName] [lindex $plain_buffers $next] $moved]
+                incr macro_resized
+              }
             }
           }
         }

@@ -45,7 +45,9 @@ set setup_floor       0.05
 
 # On a trial of revision D the final extraction read 25 ps less hold
 # than the ECO stage on a bank input (0.0756 ns against the floor of
-# 0.08), so the grade's ECO repairs hold to 0.125 ns.
+# 0.08). On the first layout with late branches capped it read 0.065
+# ns at the fast corner (scan_row[5] to lane 1's A_DIN[15]) after an
+# ECO that repaired to 0.125, so the grade's ECO repairs hold to 0.15.
 if {![info exists ::env(ECO_HOLD_MARGIN)]} {
-  set eco_hold_margin 0.125
+  set eco_hold_margin 0.15
 }

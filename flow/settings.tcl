@@ -235,6 +235,9 @@ set balance_route_weight 0.5
 # Latest that a macro clock pin is delayed to, in ns after the register
 # mean
 set balance_macro_above 0.03
+# Latest register of a branch, in ns after the register mean, past which
+# the branch gets a buffer of its own from an earlier tree net
+set balance_late_cap  0.25
 # A load moved off a net across a macro: farthest new driver in um, and
 # wire delay in ns/um counted against it
 set balance_reach     300.0

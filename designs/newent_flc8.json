@@ -68,7 +68,7 @@
       "+test=errors",
       "+test=powerup",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after",
-      "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone",
+      "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=tap,bist_status",

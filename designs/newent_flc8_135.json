@@ -68,7 +68,7 @@
       "+test=errors +period_ns=7.407",
       "+test=powerup +period_ns=7.407",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after +period_ns=7.407",
-      "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone +period_ns=7.407",
+      "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot +period_ns=7.407",
       "+test=backpressure +seed=2 +period_ns=7.407",
       "+test=resets +seed=3 +period_ns=7.407",
       "+test=tap,bist_status +period_ns=7.407",

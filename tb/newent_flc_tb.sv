@@ -1841,6 +1841,46 @@ module newent_flc_tb;
           $sformatf("fold_order: %0d of %0d group records", group_count, build_groups));
   endtask
 
+  // ----------------------------------------------------------------
+  // A union through a label that is no longer a root
+  // ----------------------------------------------------------------
+  // Four components start in raster order P, Q, X and Y. Y joins P at
+  // the end of row 19 and X joins Q in row 20, then a union of two other
+  // labels comes between, and the last event of row 20 touches X's right
+  // leg and Y, both as row 19 stored them. That union's smaller label X
+  // is not a root, and the root of Y lies below it, so the union must
+  // link Q's set to P's, not move X.
+  task automatic test_union_nonroot();
+    int base_row;
+    int base_col;
+
+    base_row = 200;
+    base_col = 300;
+    build_begin("union_nonroot");
+    for (int row = 0; row < 20; row++)
+      add_pixel(base_row + row, base_col + 60, shade(row, 60, 0));
+    for (int row = 1; row < 20; row++) begin
+      add_pixel(base_row + row, base_col + 10, shade(row, 10, 0));
+      add_pixel(base_row + row, base_col + 40, shade(row, 40, 0));
+      add_pixel(base_row + row, base_col + 20 + (row - 1), shade(row, 20 + row - 1, 0));
+      add_pixel(base_row + row, base_col + ((row < 10) ? 20 - (row - 1) : 12), shade(row, 12, 0));
+    end
+    for (int col = 41; col < 60; col++)
+      add_pixel(base_row + 19, base_col + col, shade(19, col, 0));
+    for (int row = 14; row < 20; row++) begin
+      add_pixel(base_row + row, base_col + 25, shade(row, 25, 0));
+      add_pixel(base_row + row, base_col + 27, shade(row, 27, 0));
+    end
+    add_pixel(base_row + 20, base_col + 11, shade(20, 11, 0));
+    add_pixel(base_row + 20, base_col + 26, shade(20, 26, 0));
+    add_pixel(base_row + 20, base_col + 39, shade(20, 39, 0));
+    build_frame(100);
+    play_built();
+    finish_case(1'b1);
+    check(build_groups == 2 && group_count == build_groups,
+          $sformatf("union_nonroot: %0d of %0d group records, 2 expected", group_count, build_groups));
+  endtask
+
   // Ten shapes side by side in every frame, their sizes drawn anew. The
   // bands keep them apart and each frame within the 256 labels.
   task automatic test_rate_mix();
@@ -3166,6 +3206,7 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 24); test_duration_jumps();    active_test = 0; end
   initial forever begin wait (active_test == 25); test_bist_status();       active_test = 0; end
   initial forever begin wait (active_test == 26); test_bist_trst();         active_test = 0; end
+  initial forever begin wait (active_test == 27); test_union_nonroot();     active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -3196,6 +3237,7 @@ module newent_flc_tb;
       "duration_jumps":    active_test = 24;
       "bist_status":       active_test = 25;
       "bist_trst":         active_test = 26;
+      "union_nonroot":     active_test = 27;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

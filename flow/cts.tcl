@@ -652,6 +652,16 @@ proc macro_net {iterms arrival} {
   return $best
 }
 
+# Early macros whose read path binds are aimed later in their window
+proc early_shift {master} {
+  foreach {name shift} $::macro_early_shift {
+    if {$name eq $master} {
+      return $shift
+    }
+  }
+  return 0.0
+}
+
 set balance_cell [lindex $tree_cells 1]
 foreach inst [array names macro_pins] {
   array unset group
@@ -665,7 +675,8 @@ foreach inst [array names macro_pins] {
     lassign [pin_point [lindex $iterms 0]] x y
     set side [expr {$y - [$box yMin] < [$box yMax] - $y ? -1 : 1}]
     set spot [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side * 2 * $macro_halo / 3.0}]]
-    set wanted [expr {[lsearch -exact $early_macros [[$inst getMaster] getName]] >= 0 ? $macro_early : 0.0}]
+    set wanted [expr {[lsearch -exact $early_macros [[$inst getMaster] getName]] >= 0 ? \
+      $macro_early + [early_shift [[$inst getMaster] getName]] : 0.0}]
 
     # An early macro moves to the tree net of its quadrant that brings
     # its pins nearest the aim, where that is not its own. A move a level
@@ -827,7 +838,8 @@ foreach inst [array names macro_pins] {
     lappend group([[$iterm getNet] getName]) $iterm
   }
   foreach name [array names group] {
-    lassign [macro_driver $group($name) $macro_early] driver early
+    lassign [macro_driver $group($name) [expr {$macro_early + [early_shift [[$inst getMaster] getName]]}]] \
+      driver early
     puts [format "Clock macro driver: %s %s on %s (%s), %.3f ns early" [$inst getName] \
       [join [lmap iterm $group($name) {[$iterm getMTerm] getName}] ,] [$driver getName] \
       [[$driver getMaster] getName] $early]

@@ -390,6 +390,11 @@ foreach round {1 2 3} {
       # of their own a lightly loaded driver moved its macro by 0.003 to
       # 0.017 ns over every size.
       set centre [expr {($window_low + $window_high) / 2.0}]
+      foreach {shift_master shift} $macro_early_shift {
+        if {$shift_master eq [[$inst getMaster] getName]} {
+          set centre [expr {$centre + $shift}]
+        }
+      }
       if {$early_master && abs($early - $centre) > ($window_high - $window_low) / 2.0 - $macro_margin} {
         set driver NULL
         set loads 0

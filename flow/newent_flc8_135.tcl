@@ -26,6 +26,11 @@ set early_macros {
 }
 set macro_early        0.18
 set macro_early_window {0.20 0.30}
+# The sums' read path was the grade's worst on the first layout of
+# revision E (-0.005 ns, DOUT of the high sums straight into its read
+# register, the macro 0.20 to 0.22 ns early against an aim of 0.25), so
+# the sums are aimed 0.03 ns later in the window.
+set macro_early_shift {RM_IHPSG13_1P_512x64_c2_bm_bist 0.03}
 
 # ==================================================================
 # Read registers

@@ -218,6 +218,9 @@ set macro_window      0.06
 set early_macros      {}
 set macro_early       0.0
 set macro_early_window {0.0 0.0}
+# Shift in ns of that aim, and of the ECO's aim in the window, for a
+# master whose read path binds, as a list of master and shift
+set macro_early_shift {}
 # Quadrant levelling: share of sinks at each end of a quadrant left out
 # of its window, cells of a delay chain, the delay in ns that a link
 # may pass the wanted one by, and links a chain at most

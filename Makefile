@@ -79,8 +79,9 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 # each in order within itself. The
 # six-lane block and the speed grade are placed; the eight-lane block at
 # 120 MHz has the speed grade's RTL and is judged early on its netlist.
-# The speed grade's mutants and coverage are those of the same RTL as
-# the eight-lane block's, and are left to the whole sign-off run.
+# Mutants and coverage run on the eight-lane block, the one level that is
+# not placed here; those of the other two levels are left to the whole
+# sign-off run.
 # Equivalence is proved on the placed netlist, scan flops and buffers in.
 # The spare check runs on both placed levels, with its planted faults.
 CI_CPUS        ?= 0-4 5-9 10-14
@@ -90,7 +91,8 @@ ci:
 	$(MAKE) -j3 --output-sync=recurse ci-newent_flc ci-newent_flc8 ci-newent_flc8_135
 
 ci-newent_flc:
-	$(MAKE) -j1 ci-placed BLOCK=newent_flc LEVEL=newent_flc TOOL_CPUS=$(word 1,$(CI_CPUS)) POWER_CPUS=$(word 1,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
+	$(MAKE) -j1 ci-placed BLOCK=newent_flc LEVEL=newent_flc TOOL_CPUS=$(word 1,$(CI_CPUS)) POWER_CPUS=$(word 1,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES) \
+	    BENCH_CHECKS=lock,design,bench
 
 ci-newent_flc8:
 	$(MAKE) -j1 ci-netlist BLOCK=newent_flc8 LEVEL=newent_flc8 TOOL_CPUS=$(word 2,$(CI_CPUS)) SIGNOFF_CORES=$(CI_CORES)
@@ -111,7 +113,7 @@ ci-netlist: bench synth
 ci-grade: bench place check-scan check-spares-placed check-spares-faults early
 
 help:
-	@echo "make ci          model tests, cases, bench and mutants, flow through placement,"
+	@echo "make ci          model tests, cases, bench, mutants and coverage, flow through placement,"
 	@echo "                 equivalence, early sign-off and the floorplan check, three levels at once"
 	@echo "LEVEL=newent_flc8_135  any target for the 135 MHz speed grade of newent_flc8"
 	@echo "make synth       synthesis (LANES=N for another lane count)"

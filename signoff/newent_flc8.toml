@@ -168,3 +168,16 @@ says    = "RESET CHECK FAIL"
 [[goal]]
 figure = "bench_sweep_cycles_per_group"
 max    = 70.0
+
+# The sustained group rate with an open flash in every group of eight
+# slots while each sweep closes the flashes of two frames before (bench
+# test sweep_every_group)
+[[goal]]
+figure = "bench_sweep_every_group_cycles_per_group"
+max    = 70.0
+
+# The sustained event rate on frames of merged rows back to back (bench
+# test rate_merged)
+[[goal]]
+figure = "bench_rate_merged_cycles_per_event"
+max    = 2.0

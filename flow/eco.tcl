@@ -505,6 +505,50 @@ puts "ECO clock: $macro_resized drivers of early macro clock pins resized"
 incr changes $macro_resized
 
 
+# A data net whose driver shows more than long_net_slew of slew at the
+# slow corner on the extracted wires gets a buffer beside its driver.
+# Repair sizes a net from its own wire estimate, so a net that routing
+# took round congestion kept a weak driver on the first layouts of
+# revision E: a buf_1 on 0.52 pF (3.25 ns of slew, newent_flc) and an
+# a21oi_2 on 0.23 pF in a lane's compare stage (1.12 ns, the grade).
+# Macro outputs, clock nets and nets that must not be touched are left.
+# About 300 nets a level read 0.8 to 1.4 ns, and are left to repair.
+set long_net_slew   1.4
+set long_net_buffer sg13g2_buf_8
+set long_buffers    0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0 || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {[get_property $driver_pin is_clock] || [get_property $driver_pin slew_max] <= $long_net_slew} {
+    continue
+  }
+  set load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  lassign [[$driver getInst] getLocation] x y
+  puts [format "ECO long net: %s, %.2f ns of slew at %s" [$net getName] \
+    [get_property $driver_pin slew_max] [get_full_name $driver_pin]]
+  insert_buffer -buffer_cell $long_net_buffer -load_pins $load_pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_long_buffer -net_name eco_long_net
+  incr long_buffers
+}
+puts "ECO long nets: $long_buffers buffers beside weak drivers"
+incr changes $long_buffers
+
 # Cells on paths with slack to spare are made smaller first, while
 # every net has extracted wires, down to eco_power_margin. The clock
 # network, delay cells, ties, lockup latches and the scan enable tree

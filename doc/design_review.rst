@@ -298,9 +298,9 @@ otherwise by reading it.
 Id   Failing case                                              Severity Fix or reason for none                                        Covered by
 ==== ========================================================= ======== ============================================================= =====================================================
 W1   Events at one read and one write of the single-port sums  Moderate The finalizer folds the children of one parent in a register, Bench runs rate_lines, rate_checkerboard, rate_vees
-     macros each: six interleaved one-pixel lines need exactly          one access a merged label; the rate stays open for a frame of and rate_mix at 2.0 cycles an event; the open case
-     two cycles an event, and a comb of lines on a bar or a             six or more interleaved lines that follows a frame with many  stands in signoff/pending (run 20)
-     frame after one with many labels adds the finalizer's              labels (port document, section 2.2)
+     macros each: six interleaved one-pixel lines need exactly          one access a merged label; the case of interleaved lines      and rate_mix at 2.0 cycles an event, and
+     two cycles an event, and a comb of lines on a bar or a             after a frame with many labels was mended in revision E (X1   rate_lines_after from revision E
+     frame after one with many labels adds the finalizer's              to X4)
      accesses on top
 W2   An eviction while the write-back register still holds an  Moderate None needed: an eviction waits until the register is free or  Reading of the RTL; the bench's rate runs compare
      unwritten word, or with every slot waiting for its fetch           written in that cycle, and a slot waiting for its word is     every output beat. Not settled by a simulation of its

@@ -36,6 +36,42 @@ source [file join [file dirname [info script]] spares.tcl]
 place_spares
 
 # ==================================================================
+# Synchronizer stages side by side
+# ==================================================================
+# Each stage of a synchronizer is moved beside the stage that it
+# drives, twice over for three stages, so that the stages stand together
+# in a chain and a first stage never ends a run before a lockup latch.
+# On the first six-lane layout of revision E the core reset pulled the
+# TAP's first reset stage 360 um from its second, and no tck flop stood
+# within a hop of it.
+set block        [ord::get_db_block]
+set sync_pattern {(^|\.)u_[^.]*sync[^.]*\.}
+set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
+set sync_moves   {}
+foreach sync_inst [$block getInsts] {
+  set sync_output [$sync_inst findITerm Q]
+  if {![regexp $sync_pattern [$sync_inst getName]] || $sync_output eq "NULL" || [$sync_output getNet] eq "NULL"} {
+    continue
+  }
+  set sync_parent [string range [$sync_inst getName] 0 [string last . [$sync_inst getName]]]
+  foreach sync_load [[$sync_output getNet] getITerms] {
+    set sync_next [$sync_load getInst]
+    if {$sync_next ne $sync_inst && [[$sync_load getMTerm] getName] eq "D" &&
+        [string first $sync_parent [$sync_next getName]] == 0} {
+      lappend sync_moves [list $sync_inst $sync_next]
+    }
+  }
+}
+foreach sync_pass {1 2} {
+  foreach sync_move $sync_moves {
+    lassign $sync_move sync_inst sync_next
+    lassign [$sync_next getLocation] sync_x sync_y
+    $sync_inst setLocation [expr {$sync_x + 2 * $site_width}] $sync_y
+  }
+}
+puts "Synchronizers: [llength $sync_moves] stages moved beside the stage they drive"
+
+# ==================================================================
 # Scan chains
 # ==================================================================
 source [file join [file dirname [info script]] scan_stitch.tcl]

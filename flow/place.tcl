@@ -38,12 +38,14 @@ place_spares
 # ==================================================================
 # Synchronizer stages side by side
 # ==================================================================
-# Each stage of a synchronizer is moved beside the stage that it
-# drives, twice over for three stages, so that the stages stand together
-# in a chain and a first stage never ends a run before a lockup latch.
-# On the first six-lane layout of revision E the core reset pulled the
-# TAP's first reset stage 360 um from its second, and no tck flop stood
-# within a hop of it.
+# A synchronizer stage that stands more than a scan hop from the stage
+# it drives is moved beside it, twice over for three stages, so that a
+# flop of its domain can stand behind it in a chain and a first stage
+# never ends a run before a lockup latch. On the first six-lane layout
+# of revision E the core reset pulled the TAP's first reset stage 360 um
+# from its second, and no tck flop stood within a hop of it. A layout
+# that moved every stage, near or far, came out with one quadrant of
+# its tree 0.75 ns later, so stages within a hop stay where they are.
 set block        [ord::get_db_block]
 set sync_pattern {(^|\.)u_[^.]*sync[^.]*\.}
 set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -58,7 +60,11 @@ foreach sync_inst [$block getInsts] {
     set sync_next [$sync_load getInst]
     if {$sync_next ne $sync_inst && [[$sync_load getMTerm] getName] eq "D" &&
         [string first $sync_parent [$sync_next getName]] == 0} {
-      lappend sync_moves [list $sync_inst $sync_next]
+      lassign [$sync_inst getLocation] sync_x sync_y
+      lassign [$sync_next getLocation] next_x next_y
+      if {abs($sync_x - $next_x) + abs($sync_y - $next_y) > 150.0 * [$block getDbUnitsPerMicron]} {
+        lappend sync_moves [list $sync_inst $sync_next]
+      }
     }
   }
 }
@@ -69,7 +75,7 @@ foreach sync_pass {1 2} {
     $sync_inst setLocation [expr {$sync_x + 2 * $site_width}] $sync_y
   }
 }
-puts "Synchronizers: [llength $sync_moves] stages moved beside the stage they drive"
+puts "Synchronizers: [llength $sync_moves] stages more than a hop away moved beside the stage they drive"
 
 # ==================================================================
 # Scan chains

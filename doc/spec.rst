@@ -725,7 +725,9 @@ below the ceiling gets a chain of its own, at the highest point where
 its latest sink stays under the ceiling. A copy whose flops still come
 more than 0.1 ns after the register mean moves up its quadrant tree
 while they stay within 0.08 ns before it, and each macro clock pin is
-held within 0.15 ns of the register mean. After routing, the buffers
+held within 0.15 ns of the register mean. A branch whose latest
+register still stands more than 0.25 ns after the mean moves onto a
+buffer of its own beside the nearest net above it that has room. After routing, the buffers
 behind copies are resized toward the register mean on the extracted
 wires, each judged by the registers below it. A flop behind a gate
 belongs to the gate's branch. Scan chains keep within a branch and pass
@@ -988,6 +990,13 @@ front of its pin behind a halo of 6 um on the pin edge, within 20 um of
 the pin. The 64x64 banks (clock to DOUT 5.15 to 5.40 ns) keep their
 clock pins within 0.15 ns of the register mean, and their read flops
 stay where the placer puts them.
+
+Each early macro's clock pins have a driver of their own, sized against
+the register mean once the tree is levelled, with a delay chain in
+front where the macro is still too early, and after routing the one or
+two buffers that feed only its pins are sized as a pair toward the
+middle of the window. The two sums macros aim 0.03 ns further before
+the mean than the others, since their read path is the grade's worst.
 
 11.2 The loop from a lane's last read to the write
 --------------------------------------------------

@@ -45,8 +45,9 @@ REVISION     = re.compile(r"(^|\.)u_revision\.")
 # masters alone, and a name that matches with a master outside its list
 # is not placed by that rule. The resizer's repair names are its own:
 # rebuffer and split (setup repair), wire, load_slew, max_cap, fanout
-# and max_length (design repair).
-REPAIR_ORIGINS = ("rebuffer", "split", "wire", "load_slew", "max_cap", "fanout", "max_length")
+# and max_length (design repair); eco_long_buffer is the ECO stage's
+# buffer beside a weak driver of a long net.
+REPAIR_ORIGINS = ("rebuffer", "split", "wire", "load_slew", "max_cap", "fanout", "max_length", "eco_long_buffer")
 RULES = (
     ("lockup latches",      re.compile(r"^scan_lockup_\d+_\d+$"),                 (LATCHES,)),
     ("clock-tree buffers",  re.compile(r"^clkbuf_\w+$|^clock_\w*buffer\d*$"),     (BUFFERS, INVERTERS)),

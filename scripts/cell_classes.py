@@ -50,7 +50,7 @@ REVISION     = re.compile(r"(^|\.)u_revision\.")
 REPAIR_ORIGINS = ("rebuffer", "split", "wire", "load_slew", "max_cap", "fanout", "max_length", "eco_long_buffer")
 RULES = (
     ("lockup latches",      re.compile(r"^scan_lockup_\d+_\d+$"),                 (LATCHES,)),
-    ("clock-tree buffers",  re.compile(r"^clkbuf_\w+$|^clock_\w*buffer\d*$"),     (BUFFERS, INVERTERS)),
+    ("clock-tree buffers",  re.compile(r"^clkbuf_\w+$|^clock_\w*(buffer|driver)\d*$"), (BUFFERS, INVERTERS)),
     ("port buffers",        re.compile(r"^port_buffer\d*$|^input\d+$|^output\d+$"), (BUFFERS, DELAYS)),
     ("scan enable buffers", re.compile(r"^scan_enable_\d+_\d+_buffer$"),          (BUFFERS,)),
     ("hold cells",          re.compile(r"^hold\d+$"),                             (BUFFERS, DELAYS)),

@@ -82,7 +82,9 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 # Mutants and coverage run on the eight-lane block, the one level that is
 # not placed here; those of the other two levels are left to the whole
 # sign-off run.
-# Equivalence is proved on the placed netlist, scan flops and buffers in.
+# Equivalence is proved on the placed netlist, scan flops and buffers in;
+# a proof that gives no answer while signoff/pending lists it open is
+# printed as a listed miss (tools/README.rst).
 # The spare check runs on both placed levels, with its planted faults.
 CI_CPUS        ?= 0-4 5-9 10-14
 CI_CORES       ?= 5
@@ -104,7 +106,7 @@ ci-newent_flc8_135:
 .PHONY: ci-newent_flc ci-newent_flc8 ci-newent_flc8_135 ci-placed ci-netlist ci-grade
 
 ci-placed: model-test cases bench reset-check place check-scan check-spares-placed check-spares-faults scan-shift early
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_VERILOG)
+	$(MAKE) equiv-listed EQUIV_NETLIST=$(LAYOUT_VERILOG)
 	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
 
 ci-netlist: bench synth

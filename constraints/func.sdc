@@ -79,6 +79,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # chain of the 120 MHz blocks starts there, where the bound would match
 # no path.
 if {[info exists ::env(CLK_PERIOD_NS)]} {
+  # Scan inputs into TAP flops held off by scan_en, bounded by tck
   set_max_delay 50.0 -ignore_clock_latency -from $scan_in -to [get_clocks tck]
 }
 

@@ -348,20 +348,18 @@ its reason.
   implementation alone, fed at its own taps (sections 3 and 12). The
   current density of signal and clock nets is not judged, because the
   kit's LEF gives no AC limits for them.
-* Four mutants of the RTL survive the testbench, and each is equivalent
-  under the inputs that the datasheet allows (README, section 4).
+* Three mutants of the RTL's sample survive the testbench on
+  ``newent_flc`` and four on the eight-lane levels, and each is argued
+  equivalent under the inputs that the datasheet allows (README,
+  section 4).
 * The SPEFs of the kit's three corner files carry about 2.5 times the
   capacitance that the block was closed and signed off with, and the
   block was not closed against them.
-* In the speed grade (section 13), three of the seven 512-word macros
-  stand outside their clock window of 0.20 to 0.30 ns before the
-  register mean at the slow corner: the parent table 0.404 ns, the high
-  sums 0.317 ns and the BIST clock of the label buffer of row B, odd
-  columns, 0.318 ns before it. The grade's clock skew over every sink
-  is 0.833 ns against the specification's 0.70 ns, and its insertion
-  delay 3.002 ns against 3.00 ns, between that parent table and the
-  flops of one close entry of lane 1. Their paths keep positive setup
-  and hold slack in sign-off, and both stay open (README, section 4).
+* In the speed grade (section 13), one of the seven 512-word macros,
+  label row B even, stands 0.348 ns before the register mean at the
+  slow corner, outside its window of 0.20 to 0.30 ns; the other six
+  stand 0.245 to 0.290 ns before it. Its paths keep positive setup and
+  hold slack in sign-off (README, section 4).
 * The group rate of one per 70 cycles holds while each sweep closes up
   to about 190 flashes at six lanes and 210 at eight. A larger sweep
   costs about two cycles for each flash beyond, once (port document,
@@ -393,7 +391,7 @@ BLOCK=newent_flc8``.
 
 The figures of the final layouts that the chip's budgets and test take
 are given in this section for the three implementations, from the
-sign-off runs of the release (run 20). The other sections refer to
+sign-off runs of the release (run 21). The other sections refer to
 them.
 
 11.1 Scan chains
@@ -405,9 +403,9 @@ final netlist. The spare flops are not stitched (section 14).
 ================= ====== ================ ================ ==============
 Implementation    Chains Flops in chains  Flops a chain    Lockup latches
 ================= ====== ================ ================ ==============
-newent_flc        16     9,181            573 to 574       4
-newent_flc8       16     10,483           655 to 656       4
-newent_flc8_135   16     10,483           655 to 656       5
+newent_flc        16     9,173            573 to 574       5
+newent_flc8       16     9,979            623 to 624       4
+newent_flc8_135   16     9,979            623 to 624       4
 ================= ====== ================ ================ ==============
 
 11.2 Clock insertion delay
@@ -422,9 +420,9 @@ its early macros (section 13).
 ================= =================== ============
 Implementation    Insertion (ns)      Skew (ns)
 ================= =================== ============
-newent_flc        2.445 to 2.802      0.356
-newent_flc8       2.252 to 2.733      0.481
-newent_flc8_135   2.169 to 3.002      0.833
+newent_flc        2.208 to 2.644      0.436
+newent_flc8       2.488 to 2.807      0.319
+newent_flc8_135   2.386 to 2.904      0.518
 ================= =================== ============
 
 11.3 Power
@@ -438,9 +436,9 @@ clock.
 ================= ================= ================= ============
 Implementation    Workload, events  Workload, groups  BIST (peak)
 ================= ================= ================= ============
-newent_flc        39.78 mW          54.31 mW          66.47 mW
-newent_flc8       45.51 mW          65.67 mW          75.94 mW
-newent_flc8_135   51.56 mW          73.67 mW          84.70 mW
+newent_flc        40.92 mW          55.68 mW          67.67 mW
+newent_flc8       45.72 mW          65.39 mW          75.54 mW
+newent_flc8_135   52.16 mW          74.42 mW          85.62 mW
 ================= ================= ================= ============
 
 11.4 IR drop and current density
@@ -456,9 +454,9 @@ against its DC limit (section 12).
 ================= ========== ========== ============ ============ ==================
 Implementation    Drop, VDD  Drop, VSS  Chip, VDD    Chip, VSS    Current density
 ================= ========== ========== ============ ============ ==================
-newent_flc        0.836%     0.736%     1.164%       1.264%       51.0%, Metal5 VDD
-newent_flc8       0.778%     0.734%     1.222%       1.266%       61.7%, Metal5 VSS
-newent_flc8_135   0.843%     0.810%     1.157%       1.190%       71.1%, Metal5 VDD
+newent_flc        0.822%     0.735%     1.178%       1.265%       52.8%, Metal5 VDD
+newent_flc8       0.801%     0.740%     1.199%       1.260%       61.9%, Metal5 VSS
+newent_flc8_135   0.859%     0.811%     1.141%       1.189%       71.2%, Metal5 VDD
 ================= ========== ========== ============ ============ ==================
 
 12 Current density of the supply grid

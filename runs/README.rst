@@ -92,6 +92,21 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 20   6aa8cf7       sign-off   +0.482     0           +0.119     n/r        0            1,042,739
 20/8 6aa8cf7       sign-off   +0.291     0           +0.098     n/r        0            1,213,852
 20/G 6aa8cf7       sign-off   +0.078     0           +0.122     n/r        0            1,225,253
+21/G trial A       routed     +0.076     0           +0.137     199        0            n/r
+21/G trial B       routed     -0.005     n/r         +0.144     n/r        0            n/r
+21/G trial C       routed     -0.013     n/r         +0.134     n/r        0            n/r
+21/G trial D       routed     +0.012     0           +0.134     n/r        0            n/r
+21/G trial E       routed     +0.046     0           +0.142     n/r        0            n/r
+21   trial D       routed     +0.301     0           +0.091     n/r        0            n/r
+21   f096ff5       global rt  n/r        n/r         n/r        2          n/r          n/r
+21/8 f096ff5       global rt  n/r        n/r         n/r        25         n/r          n/r
+21/G f096ff5       global rt  n/r        n/r         n/r        47         n/r          n/r
+21   f096ff5       routed     +0.319     0           +0.103     n/r        0            1,046,132
+21/8 f096ff5       routed     +0.362     0           +0.094     n/r        0            1,155,366
+21/G f096ff5       routed     +0.057     0           +0.140     n/r        0            1,173,436
+21   f096ff5       sign-off   +0.320     0           +0.103     n/r        0            1,046,132
+21/8 f096ff5       sign-off   +0.368     0           +0.094     n/r        0            1,155,366
+21/G f096ff5       sign-off   +0.057     0           +0.141     n/r        0            1,173,436
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -125,3 +140,7 @@ the layout trials of runs/20, section 5, on the commits named, where
 routed gives the final timing of the trial's ECO stage and ECO again
 the same layout's ECO without the power recovery; its other rows are
 the clean runs of 6aa8cf7.
+Run 21 is release 1.8 (revision E): its trial rows name the layout
+trials of runs/21, section 4, run on the working tree of their day,
+where routed gives the final timing of the trial's ECO stage; its other
+rows are the clean runs of f096ff5.

@@ -276,7 +276,23 @@ Cycles per group, every slot group  71.332    69.732    71.280    69.766    71.2
 7 Times and CI
 ==============
 
-@TIMES@
+Wall-clock times are listed below, three levels side by side on five
+cores each.
+
+=================================== ============ ============ ===============
+Step                                newent_flc   newent_flc8  newent_flc8_135
+=================================== ============ ============ ===============
+make -k signoff, to its end         16 min 25 s  18 min 30 s  19 min 14 s
+signoff run, the passing run        39 min       46 min       47 min
+=================================== ============ ============ ===============
+
+CI (``.ci/run``) passed on a clean clone of be5f452 with an empty HOME
+in 9 min 2 s, with nothing else running. Its longest chain is the
+eight-lane block's testbench with mutants and coverage (472 s), now that
+each test runs in a process of its own and the bench builds in about a
+minute; release 1.7's CI took 40 min 13 s at its landing. A first
+attempt that also emptied the environment stopped at once for want of
+the kit's path, and is not counted.
 
 8 Not checked
 =============

@@ -63,11 +63,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,sweep_every_group",
+      "+test=workload,sweep_every_group,sweep_two_frames",
       "+test=random +seed=1",
       "+test=errors",
       "+test=powerup",
-      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after",
+      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",

@@ -1919,12 +1919,12 @@ module newent_flc_tb;
     play_for_event_rate(1'b1);
   endtask
 
-  // One row of 176 events two columns apart and, below it, 175 events
+  // One row of events two columns apart and, below it, one event less
   // between them, each merging the two labels above it
-  function automatic void add_merged_rows(input int row, input int col, input int frame);
-    for (int index = 0; index < 176; index++)
+  function automatic void add_merged_rows(input int row, input int col, input int count, input int frame);
+    for (int index = 0; index < count; index++)
       add_pixel(row, col + 2 * index, shade(row, col + 2 * index, frame));
-    for (int index = 0; index < 175; index++)
+    for (int index = 0; index < count - 1; index++)
       add_pixel(row + 1, col + 1 + 2 * index, shade(row + 1, col + 1 + 2 * index, frame));
   endfunction
 
@@ -1963,7 +1963,7 @@ module newent_flc_tb;
   task automatic test_rate_merged();
     build_begin("rate_merged");
     for (int frame = 0; frame < 8; frame++) begin
-      add_merged_rows(300, 200, frame);
+      add_merged_rows(300, 200, 176, frame);
       build_frame(100 + frame);
     end
     captured_beats.delete();
@@ -1981,7 +1981,7 @@ module newent_flc_tb;
   task automatic test_rate_lines_after();
     build_begin("rate_lines_after");
     for (int frame = 0; frame < 8; frame += 2) begin
-      add_merged_rows(300, 200, frame);
+      add_merged_rows(300, 200, 176, frame);
       build_frame(100 + frame);
       for (int row = 400; row < 550; row++)
         for (int line = 0; line < 6; line++)
@@ -1994,6 +1994,63 @@ module newent_flc_tb;
     finish_case(1'b1);
     capture_on = 1'b0;
     check_frame_groups(100, 8, '{1, 6}, '{351, 150});
+    check_event_rate(1'b0);
+  endtask
+
+  // U shapes side by side, each two one-pixel columns two apart joined
+  // by one event below them, so each takes two labels
+  function automatic void add_u_shapes(input int row, input int col, input int shapes, input int height,
+                                       input int frame);
+    int left;
+
+    for (int y = row; y < row + height; y++)
+      for (int shape = 0; shape < shapes; shape++)
+        for (int side = 0; side < 2; side++) begin
+          left = col + 4 * shape + 2 * side;
+          add_pixel(y, left, shade(y, left, frame));
+        end
+    for (int shape = 0; shape < shapes; shape++)
+      add_pixel(row + height, col + 4 * shape + 1, shade(row + height, col + 4 * shape + 1, frame));
+  endfunction
+
+  // U shapes, merged rows and a comb, three times over from the reset
+  // configuration. Each comb labels in the half of the label space that
+  // the U shapes took two frames before, so it waits at its start until
+  // the finalizer has released that half.
+  task automatic test_rate_after_groups();
+    int     shapes  [3] = '{128, 120, 103};
+    int     heights [3] = '{32, 31, 54};
+    int     merged  [3] = '{204, 213, 235};
+    int     teeth   [3] = '{172, 160, 243};
+    int     lengths [3] = '{33, 38, 20};
+    int     groups  [] = new[9];
+    longint events  [] = new[9];
+    int     frame;
+
+    build_begin("rate_after_groups");
+    for (int round = 0; round < 3; round++) begin
+      frame = 3 * round;
+      add_u_shapes(100, 100, shapes[round], heights[round], frame);
+      build_frame(100 + frame);
+      groups[frame] = shapes[round];
+      events[frame] = 2 * heights[round] + 1;
+
+      add_merged_rows(100, 100, merged[round], frame + 1);
+      build_frame(101 + frame);
+      groups[frame + 1] = 1;
+      events[frame + 1] = 2 * merged[round] - 1;
+
+      add_comb(100, 100, teeth[round], lengths[round], frame + 2);
+      build_frame(102 + frame);
+      groups[frame + 2] = 1;
+      events[frame + 2] = teeth[round] * lengths[round] + 2 * teeth[round] - 1;
+    end
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    check_frame_groups(100, 9, groups, events);
     check_event_rate(1'b0);
   endtask
 
@@ -2029,10 +2086,42 @@ module newent_flc_tb;
                     per_group, counts[1], GROUP_LIMIT));
   endtask
 
-  // Eight flashes stay open in the first slots of the groups of eight of
-  // lane 0, so that every scan reads all 64 slots, while each sweep
-  // closes the flashes opened two frames before. The rate is measured
-  // over the last twelve frames.
+  // The first two frames, from a configuration of space window 0, time
+  // window 1 and timeout 1, open the keepers. These are eight flashes in
+  // the first slots of the groups of eight of lane 0, which later frames
+  // join so that every scan reads all 64 slots. Kept events are given in
+  // the order of their group records, and openers are the new events of
+  // the second frame.
+  function automatic void build_keepers(input int unsigned start, output int kept_row [8],
+                                        output int kept_col [8], output int kept_id [8],
+                                        output int openers, output int rejoined);
+    if (LANES == 8) begin
+      kept_row = '{20, 20, 20, 20, 2, 0, 0, 0};
+      kept_col = '{392, 264, 136, 8, 98, 370, 242, 114};
+      openers  = 203;
+      rejoined = 4;
+    end else begin
+      kept_row = '{20, 20, 2, 2, 0, 0, 0, 0};
+      kept_col = '{104, 8, 98, 2, 306, 210, 114, 18};
+      openers  = 91;
+      rejoined = 6;
+    end
+    for (int i = 0; i < 8; i++)
+      kept_id[i] = 8 * LANES * ((i + rejoined) % 8);
+
+    build_config(0, 1, 1, 65535, 0);
+    for (int i = 0; i < 250; i++)
+      add_pixel(2 * (i / 200), 2 * (i % 200), shade(2 * (i / 200), 2 * (i % 200), 0));
+    build_frame(start);
+    for (int i = 0; i < openers; i++)
+      add_pixel(20 + 2 * (i / 200), 2 * (i % 200), shade(20 + 2 * (i / 200), 2 * (i % 200), 1));
+    for (int i = 8 - rejoined; i < 8; i++)
+      add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 1));
+    build_frame(start + 1);
+  endfunction
+
+  // The keepers stay open while each sweep closes the flashes opened two
+  // frames before. The rate is measured over the last twelve frames.
   task automatic test_sweep_every_group();
     int          counts [14] = '{163, 150, 177, 158, 180, 152, 171, 166, 155, 179, 160, 174, 151, 168};
     int          kept_row [8];
@@ -2057,33 +2146,9 @@ module newent_flc_tb;
     logic [64:0] head;
     logic [64:0] tail;
 
-    // Kept events in the order of their group records, and the new
-    // events of the second frame
-    if (LANES == 8) begin
-      kept_row = '{20, 20, 20, 20, 2, 0, 0, 0};
-      kept_col = '{392, 264, 136, 8, 98, 370, 242, 114};
-      openers  = 203;
-      rejoined = 4;
-    end else begin
-      kept_row = '{20, 20, 2, 2, 0, 0, 0, 0};
-      kept_col = '{104, 8, 98, 2, 306, 210, 114, 18};
-      openers  = 91;
-      rejoined = 6;
-    end
-    for (int i = 0; i < 8; i++)
-      kept_id[i] = 8 * LANES * ((i + rejoined) % 8);
     start = 200;
-
     build_begin("sweep_every_group");
-    build_config(0, 1, 1, 65535, 0);
-    for (int i = 0; i < 250; i++)
-      add_pixel(2 * (i / 200), 2 * (i % 200), shade(2 * (i / 200), 2 * (i % 200), 0));
-    build_frame(start);
-    for (int i = 0; i < openers; i++)
-      add_pixel(20 + 2 * (i / 200), 2 * (i % 200), shade(20 + 2 * (i / 200), 2 * (i % 200), 1));
-    for (int i = 8 - rejoined; i < 8; i++)
-      add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 1));
-    build_frame(start + 1);
+    build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
     measured = 0;
     for (int frame = 2; frame < 16; frame++) begin
       if (frame == 4)
@@ -2174,6 +2239,169 @@ module newent_flc_tb;
     check(per_group <= GROUP_LIMIT,
           $sformatf("sweep_every_group: %0.3f cycles per group over %0d groups of the last twelve frames, with a flash in every group of eight slots, limit %0.1f",
                     per_group, group_count, GROUP_LIMIT));
+  endtask
+
+  // With timeout 2 after the keepers, frames A and B open a flash for
+  // every group but the keepers', a frame K holds only the keepers, and
+  // one frame time is skipped after it. From the second A on, each A
+  // frame's sweep closes the flashes of the A and B frames before it.
+  // The rate is measured from the second A frame on.
+  task automatic test_sweep_two_frames();
+    int          counts_8 [8] = '{248, 235, 232, 208, 214, 248, 226, 219};
+    int          counts_6 [8] = '{180, 172, 166, 184, 174, 168, 170, 176};
+    int          frame_time [16];
+    int          frame_extra [16];
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          openers;
+    int          rejoined;
+    int unsigned start;
+    int          row;
+    int          pass;
+    int          kind;
+    longint      measured;
+    real         per_group;
+    string       problem;
+    int          last_seen [int];
+    int          first_seen [int];
+    int          expected [$];
+    int          index;
+    int          closed;
+    int          largest;
+    int          timeout;
+    int          want;
+    int          kept;
+    int          seen;
+    int          id;
+    int          kept_at;
+    logic [64:0] head;
+    logic [64:0] tail;
+
+    start = 400;
+    build_begin("sweep_two_frames");
+    build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
+    frame_time[0]  = start;
+    frame_extra[0] = 250;
+    frame_time[1]  = start + 1;
+    frame_extra[1] = openers;
+    build_config(0, 2, 2, 65535, 0);
+
+    // Two frames K, then A, B and K four times with a time skipped after each K
+    measured = 0;
+    for (int frame = 2; frame < 16; frame++) begin
+      frame_time[frame]  = start + frame;
+      frame_extra[frame] = 0;
+      row                = 300;
+      if (frame >= 4) begin
+        pass              = (frame - 4) / 3;
+        kind              = (frame - 4) % 3;
+        frame_time[frame] = start + 4 + 4 * pass + kind;
+        row               = kind == 0 ? 300 : 600;
+        if (kind < 2)
+          frame_extra[frame] = LANES == 8 ? counts_8[2 * pass + kind] : counts_6[2 * pass + kind];
+      end
+      if (frame == 7)
+        build_input(DIRECTIVE_MARK);
+      for (int i = 0; i < frame_extra[frame]; i++)
+        add_pixel(row + 2 * (i / 200), 2 * (i % 200), shade(row + 2 * (i / 200), 2 * (i % 200), frame));
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], frame));
+      build_frame(frame_time[frame]);
+      if (frame >= 7)
+        measured += frame_extra[frame] + 8;
+    end
+
+    // Groups are counted from the mark on
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    group_measure = 1'b0;
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    per_group  = cycles_per_group();
+    if (!failed)
+      $display("FIGURE sweep_two_frames_cycles_per_group %0.3f", per_group);
+    check(mark_passed && group_count == measured && flash_count == build_closes &&
+          dropped_count == 0 && unmatched_count == 0,
+          $sformatf("sweep_two_frames: %0d of %0d group records measured, %0d flash records, %0d groups with F set and %0d with U set",
+                    group_count, measured, flash_count, dropped_count, unmatched_count));
+
+    // Records frame by frame, with the flashes' first and last frames
+    // kept here
+    split_records();
+    problem = "";
+    index   = 0;
+    largest = 0;
+    for (int frame = 0; frame < 16 && problem == ""; frame++) begin
+      if (frame == 0 || frame == 2) begin
+        if (index >= record_first.size() || record_first[index][63:60] != 4'd3)
+          problem = $sformatf("frame %0d: no answer record ahead of it", frame_time[frame]);
+        index++;
+      end
+
+      timeout = frame < 2 ? 1 : 2;
+      expected.delete();
+      foreach (last_seen[flash])
+        if (frame_time[frame] - last_seen[flash] > timeout)
+          expected.push_back(flash);
+      closed = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd2) begin
+        head = record_first[index];
+        if (problem == "" &&
+            (closed >= expected.size() || int'(head[9:0]) != expected[closed] || head[59:58] != 2'd1 ||
+             head[47:32] != 16'(first_seen[expected[closed]]) || head[31:16] != 16'(last_seen[expected[closed]])))
+          problem = $sformatf("frame %0d: flash record %0d of its sweep %017h, expected %0d records of reason 1 in increasing identifier",
+                              frame_time[frame], closed + 1, head, expected.size());
+        closed++;
+        index++;
+      end
+      if (problem == "" && closed != expected.size())
+        problem = $sformatf("frame %0d: %0d flash records, %0d expected", frame_time[frame], closed, expected.size());
+      foreach (expected[i]) begin
+        last_seen.delete(expected[i]);
+        first_seen.delete(expected[i]);
+      end
+      if (closed > largest)
+        largest = closed;
+
+      kept = frame == 0 ? 0 : frame == 1 ? rejoined : 8;
+      want = frame_extra[frame] + kept;
+      seen = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd1 &&
+             record_first[index][47:32] == 16'(frame_time[frame])) begin
+        head    = record_first[index];
+        tail    = record_last[index];
+        id      = int'(tail[57:48]);
+        kept_at = seen - (want - kept) + 8 - kept;
+        if (problem == "" && seen >= want)
+          problem = $sformatf("frame %0d: more than %0d group records", frame_time[frame], want);
+        if (problem == "" && seen >= want - kept &&
+            (head[57:55] != 3'b000 || id != kept_id[kept_at] || !last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group at (%0d, %0d) %017h %017h, expected to join flash %0d",
+                              frame_time[frame], kept_row[kept_at], kept_col[kept_at], head, tail, kept_id[kept_at]);
+        if (problem == "" && seen < want - kept && (head[57:55] != 3'b100 || last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group record %0d %017h %017h, expected to open a flash",
+                              frame_time[frame], seen + 1, head, tail);
+        if (!last_seen.exists(id))
+          first_seen[id] = frame_time[frame];
+        last_seen[id] = frame_time[frame];
+        seen++;
+        index++;
+      end
+      if (problem == "" && seen != want)
+        problem = $sformatf("frame %0d: %0d group records, %0d expected", frame_time[frame], seen, want);
+    end
+    if (problem == "" && index != record_first.size())
+      problem = $sformatf("%0d records after the last frame", record_first.size() - index);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_two_frames: sweeps close with reason 1, in increasing identifier, ahead of the group records, up to %0d flashes; flashes 0, %0d, ..., %0d joined in every frame from %0d on%s",
+                    largest, 8 * LANES, 56 * LANES, start + 2, problem));
+    check(per_group <= GROUP_LIMIT,
+          $sformatf("sweep_two_frames: %0.3f cycles per group over %0d groups from the second A frame on, with sweeps of up to %0d flashes, limit %0.1f",
+                    per_group, group_count, largest, GROUP_LIMIT));
   endtask
 
   // One group of two events every 254 frames joins flash 0 until it has
@@ -3207,6 +3435,8 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 25); test_bist_status();       active_test = 0; end
   initial forever begin wait (active_test == 26); test_bist_trst();         active_test = 0; end
   initial forever begin wait (active_test == 27); test_union_nonroot();     active_test = 0; end
+  initial forever begin wait (active_test == 28); test_rate_after_groups(); active_test = 0; end
+  initial forever begin wait (active_test == 29); test_sweep_two_frames();  active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -3238,6 +3468,8 @@ module newent_flc_tb;
       "bist_status":       active_test = 25;
       "bist_trst":         active_test = 26;
       "union_nonroot":     active_test = 27;
+      "rate_after_groups": active_test = 28;
+      "sweep_two_frames":  active_test = 29;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

@@ -19,6 +19,9 @@ module flc_finalizer
   output group_item_t   group_item,
 
   output logic [1:0]    half_busy,
+  output logic [1:0]    half_full,
+  output logic [1:0]    half_matched,
+  output logic [1:0][8:0] walk_free,
 
   output logic          sums_req,
   output logic          sums_wen,
@@ -70,6 +73,24 @@ module flc_finalizer
   logic [15:0] walk_frame;
   logic        walk_sweep;
   logic        walk_done;
+  logic        walk_flip;
+  logic [1:0]  flip_q;
+  logic        held_valid;
+  logic        held_older;
+  logic        held_half;
+  logic        held_flip;
+  logic        held_sweep;
+  logic [7:0]  held_label;
+  logic [15:0] held_frame;
+  logic        hold_roots;
+  logic        parking;
+  logic        park_start;
+  logic        park_done;
+  logic        park_only;
+  logic        swap;
+  logic        resume;
+  logic        load;
+  logic        frame_walk;
   logic        prefetch_more;
   logic [7:0]  prefetch_label;
   logic        accept;
@@ -93,8 +114,9 @@ module flc_finalizer
   logic [2:0] parent_credit;
 
   assign parent_credit = parent_count + {2'd0, parent_1} + {2'd0, parent_2};
-  assign parent_men    = walk_active & prefetch_more & (parent_credit < 3'(PARENT_DEPTH));
-  assign parent_addr   = {walk_half, prefetch_label};
+  assign parent_men    = walk_active & prefetch_more & (parent_credit < 3'(PARENT_DEPTH)) &
+                         ~parking & ~park_start;
+  assign parent_addr   = {walk_half, prefetch_label ^ {8{walk_flip}}};
   assign parent_push   = parent_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,7 +126,7 @@ module flc_finalizer
       parent_count <= '0;
       parent_read  <= '0;
       parent_write <= '0;
-    end else if (restart) begin
+    end else if (restart || park_done) begin
       parent_1     <= 1'b0;
       parent_2     <= 1'b0;
       parent_count <= '0;
@@ -199,6 +221,9 @@ module flc_finalizer
   logic [127:0] read_data;
   logic [127:0] read_sum;
   logic         queue_push_root;
+  logic [8:0]   label_addr;
+
+  assign sums_addr = {label_addr[8], label_addr[7:0] ^ {8{walk_flip}}};
 
   assign head_valid  = parent_count != 3'd0;
   assign head_label  = parent_fifo_label[parent_read];
@@ -214,26 +239,32 @@ module flc_finalizer
   always_comb begin
     sums_req   = 1'b0;
     sums_wen   = 1'b0;
-    sums_addr  = fold_addr;
+    label_addr = fold_addr;
     sums_wdata = fold_data;
     issue_tag  = TAG_NONE;
     issue_add  = child_valid;
     if (write_pending) begin
       sums_req = 1'b1;
       sums_wen = 1'b1;
+    end else if (parking) begin
+      label_addr = {walk_half, child_parent};
+      if (child_valid && !fold_busy) begin
+        sums_req  = 1'b1;
+        issue_tag = TAG_PARENT;
+      end
     end else if (head_valid && head_root) begin
-      sums_addr = {walk_half, head_label};
-      issue_add = head_closes;
-      if (root_room && !root_gap) begin
+      label_addr = {walk_half, head_label};
+      issue_add  = head_closes;
+      if (root_room && !root_gap && !hold_roots) begin
         sums_req  = 1'b1;
         issue_tag = TAG_ROOT;
       end
     end else if (head_valid && head_joins) begin
-      sums_addr = {walk_half, head_label};
-      sums_req  = 1'b1;
+      label_addr = {walk_half, head_label};
+      sums_req   = 1'b1;
       issue_tag = TAG_CHILD;
     end else if (head_valid && !fold_busy) begin
-      sums_addr = {walk_half, child_parent};
+      label_addr = {walk_half, child_parent};
       sums_req  = 1'b1;
       issue_tag = TAG_PARENT;
     end
@@ -252,7 +283,7 @@ module flc_finalizer
       tag_1         <= TAG_NONE;
       tag_2         <= TAG_NONE;
       root_3        <= 1'b0;
-    end else if (restart || accept) begin
+    end else if (restart || load) begin
       child_valid   <= 1'b0;
       fold_busy     <= 1'b0;
       write_pending <= 1'b0;
@@ -322,7 +353,7 @@ module flc_finalizer
   always_ff @(posedge clk) begin
     add_1      <= issue_add;
     add_2      <= add_1;
-    tag_addr_1 <= sums_addr;
+    tag_addr_1 <= label_addr;
     tag_addr_2 <= tag_addr_1;
   end
 
@@ -352,10 +383,28 @@ module flc_finalizer
   // ----------------------------------------------------------------
   // Frame intake
   // ----------------------------------------------------------------
+  // A walk that waits at a root for room in the queue is parked when the
+  // next frame's end is waiting, and that frame is walked up to its first
+  // root, so that its half is free but for its roots while the matcher
+  // still takes the older groups. Parking folds the child register into
+  // its parent's word and keeps only the root's label. The younger walk
+  // is parked in turn at its first root, and goes on once the older one
+  // is done, so roots still leave in frame order.
   assign walk_done   = walk_active & ~prefetch_more & ~parent_1 & ~parent_2 & ~head_valid &
                        ~fold_busy & ~write_pending & (tag_1 == TAG_NONE) & (tag_2 == TAG_NONE) & ~root_3;
-  assign frame_ready = ~walk_active & queue_space;
-  assign accept      = frame_valid & frame_ready & ~frame_item.is_record & (frame_item.labels != 9'd0);
+  assign frame_walk  = frame_valid & ~frame_item.is_record & (frame_item.labels != 9'd0);
+  assign frame_ready = ~walk_active & queue_space & (~held_valid | (held_older & frame_walk));
+  assign accept      = frame_walk & frame_ready;
+  assign hold_roots  = held_valid & held_older;
+
+  assign park_start = walk_active & ~parking & head_valid & head_root &
+                      ((~held_valid & ~root_room & frame_walk) | hold_roots);
+  assign park_done  = parking & ~child_valid & ~fold_busy & ~write_pending & ~parent_1 & ~parent_2 &
+                      (tag_1 == TAG_NONE) & (tag_2 == TAG_NONE) & ~root_3;
+  assign park_only  = park_done & ~held_valid;
+  assign swap       = park_done & held_valid;
+  assign resume     = walk_done & held_valid & ~held_older;
+  assign load       = accept | swap | resume;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,26 +413,31 @@ module flc_finalizer
       walk_sweep     <= 1'b0;
       prefetch_more  <= 1'b0;
       prefetch_label <= '0;
-      half_busy      <= '0;
+      walk_flip      <= 1'b0;
+      flip_q         <= '0;
+      parking        <= 1'b0;
+      held_valid     <= 1'b0;
+      held_older     <= 1'b0;
+      held_half      <= 1'b0;
+      held_flip      <= 1'b0;
+      held_sweep     <= 1'b0;
+      held_label     <= '0;
     end else if (restart) begin
       walk_active    <= 1'b0;
       walk_half      <= 1'b0;
       walk_sweep     <= 1'b0;
       prefetch_more  <= 1'b0;
       prefetch_label <= '0;
-      half_busy      <= '0;
+      walk_flip      <= 1'b0;
+      flip_q         <= '0;
+      parking        <= 1'b0;
+      held_valid     <= 1'b0;
+      held_older     <= 1'b0;
+      held_half      <= 1'b0;
+      held_flip      <= 1'b0;
+      held_sweep     <= 1'b0;
+      held_label     <= '0;
     end else begin
-      if (accept) begin
-        walk_active    <= 1'b1;
-        walk_half      <= frame_item.half;
-        walk_sweep     <= 1'b1;
-        prefetch_more  <= 1'b1;
-        prefetch_label <= 8'(frame_item.labels - 9'd1);
-        half_busy      <= frame_item.half ? 2'b10 : 2'b01;
-      end else if (walk_done) begin
-        walk_active <= 1'b0;
-        half_busy   <= '0;
-      end
       if (parent_men) begin
         prefetch_more  <= prefetch_label != 8'd0;
         prefetch_label <= prefetch_label - 8'd1;
@@ -391,20 +445,97 @@ module flc_finalizer
       if (queue_push_root) begin
         walk_sweep <= 1'b0;
       end
+      if (park_start) begin
+        parking <= 1'b1;
+      end
+      if (park_done) begin
+        parking    <= 1'b0;
+        held_valid <= 1'b1;
+        held_older <= ~held_valid;
+        held_half  <= walk_half;
+        held_flip  <= walk_flip;
+        held_sweep <= walk_sweep;
+        held_label <= head_label;
+      end
+      if (park_only) begin
+        walk_active <= 1'b0;
+      end
+      if (resume) begin
+        held_valid <= 1'b0;
+      end
+      if (accept) begin
+        walk_flip               <= flip_q[frame_item.half];
+        flip_q[frame_item.half] <= ~flip_q[frame_item.half];
+        walk_active             <= 1'b1;
+        walk_half               <= frame_item.half;
+        walk_sweep              <= 1'b1;
+        prefetch_more           <= 1'b1;
+        prefetch_label          <= 8'(frame_item.labels - 9'd1);
+      end else if (swap || resume) begin
+        walk_active    <= 1'b1;
+        walk_half      <= held_half;
+        walk_flip      <= held_flip;
+        walk_sweep     <= held_sweep;
+        prefetch_more  <= 1'b1;
+        prefetch_label <= held_label;
+      end else if (walk_done) begin
+        walk_active <= 1'b0;
+      end
     end
   end
 
+  // Words of each half that its walk has passed
+  // The next frame in a half maps its label n onto the word of this
+  // frame's label 255 - n. Every label above the highest one still in
+  // the prefetch, or not yet fetched, is done with, since folds only go
+  // downward, and a parked walk has done every label above its root.
+  logic [8:0] walk_next;
+  logic [8:0] walk_top;
+  logic [1:0] active_in;
+  logic [1:0] held_in;
+
+  assign walk_next = prefetch_more ? {1'b0, prefetch_label} : 9'h1FF;
+  assign walk_top  = walk_next + {6'd0, parent_credit};
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      active_in[h] = walk_active & (walk_half == 1'(h));
+      held_in[h]   = held_valid & (held_half == 1'(h));
+      if (active_in[h]) begin
+        walk_free[h] = 9'd255 - walk_top;
+      end else if (held_in[h]) begin
+        walk_free[h] = 9'd255 - {1'b0, held_label};
+      end else begin
+        walk_free[h] = 9'd256;
+      end
+    end
+  end
+
+  assign half_busy    = active_in | held_in;
+  assign half_matched = hold_roots ? held_in : active_in;
+  assign half_full    = active_in & held_in;
+
   logic frame_clk;
+  logic frame_enable;
+
+  assign frame_enable = accept | swap | resume | park_done;
 
   flc_clock_gate u_frame_clock_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (frame_enable),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );
 
   always_ff @(posedge frame_clk) begin
-    walk_frame <= frame_item.frame;
+    if (accept) begin
+      walk_frame <= frame_item.frame;
+    end else if (swap || resume) begin
+      walk_frame <= held_frame;
+    end
+    if (park_done) begin
+      held_frame <= walk_frame;
+    end
   end
 
   // ----------------------------------------------------------------
@@ -645,6 +776,6 @@ module flc_finalizer
     assign out_payload[i] = payload;
   end
 
-  assign idle = ~walk_active & (queue_count == 2'd0) & ~divide_active & (out_count == 2'd0);
+  assign idle = ~walk_active & ~held_valid & (queue_count == 2'd0) & ~divide_active & (out_count == 2'd0);
 
 endmodule

@@ -187,6 +187,16 @@ module flc_former_accum #(
   // address path. The fetch goes ahead of the write-back, so a slot
   // waits three cycles for its fetched word and two slots can take
   // turns at a miss every two cycles.
+  //
+  // A label's word in its half runs backwards in every other frame that
+  // labels the half, as in the union engine.
+  logic [1:0] flip_q;
+  logic [8:0] fetch_word;
+  logic [8:0] wb_word;
+
+  assign fetch_word = {fetch_label_q[8], fetch_label_q[7:0] ^ {8{flip_q[fetch_label_q[8]]}}};
+  assign wb_word    = {wb_label_q[8], wb_label_q[7:0] ^ {8{flip_q[wb_label_q[8]]}}};
+
   assign own_access = fetch_valid_q | wb_valid_q;
   assign fin_gnt    = fin_req & (~own_access | force_q);
   assign fetch_go   = fetch_valid_q & ~fin_gnt;
@@ -204,7 +214,7 @@ module flc_former_accum #(
     end else begin
       sums_men  = own_access;
       sums_wen  = ~fetch_valid_q;
-      sums_addr = fetch_valid_q ? fetch_label_q : wb_label_q;
+      sums_addr = fetch_valid_q ? fetch_word : wb_word;
       sums_din  = wb_sums_q;
     end
   end
@@ -319,6 +329,7 @@ module flc_former_accum #(
       denied_q       <= '0;
       force_q        <= 1'b0;
       ends_q         <= '0;
+      flip_q         <= '0;
     end else if (restart) begin
       wb_valid_q     <= 1'b0;
       wb_keep_q      <= 1'b0;
@@ -327,7 +338,11 @@ module flc_former_accum #(
       denied_q       <= '0;
       force_q        <= 1'b0;
       ends_q         <= '0;
+      flip_q         <= '0;
     end else begin
+      if (emit_end && p1_payload_q[25:17] != 9'd0) begin
+        flip_q[p1_payload_q[16]] <= ~flip_q[p1_payload_q[16]];
+      end
       wb_valid_q     <= evict | flush_one | (wb_valid_q & ~wb_go & ~take_swap);
       wb_keep_q      <= evict | flush_one | (wb_keep_q & ~take_swap & ~emit_end);
       fetch_valid_q  <= take_old | (fetch_valid_q & ~fetch_go);

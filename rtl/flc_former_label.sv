@@ -15,6 +15,9 @@ module flc_former_label (
   input  logic [9:0]          ahead_col,
 
   input  logic [1:0]          half_busy,
+  input  logic [1:0]          half_full,
+  input  logic [1:0]          half_matched,
+  input  logic [1:0][8:0]     walk_free,
   input  logic                release_valid,
   input  logic                release_half,
 
@@ -71,7 +74,14 @@ module flc_former_label (
   // ----------------------------------------------------------------
   logic              parity_q,        parity_n;
   logic [8:0]        label_count_q,   label_count_n;
-  logic [1:0]        half_pending_q,  half_pending_n;
+  logic              half_q,          half_n;
+  logic              half_set_q,      half_set_n;
+  logic              last_half_q,     last_half_n;
+  logic [1:0][1:0]   ended_q,         ended_n;
+  logic [1:0][8:0]   labels_old_q,    labels_old_n;
+  logic [1:0]        half_ok_q;
+  logic              better_q;
+  logic              half_sel;
   logic              release_hold_q;
   logic              release_half_q;
 
@@ -286,7 +296,8 @@ module flc_former_label (
   assign need_new    = ~left_valid & ~up_valid & ~up_left_valid & ~up_right_valid;
   assign labels_full = label_count_q[8];
   assign drop_event  = need_new & labels_full;
-  assign event_label = need_new   ? {parity_q, label_count_q[7:0]} :
+  assign half_sel    = half_set_q ? half_q : better_q;
+  assign event_label = need_new   ? {half_sel, label_count_q[7:0]} :
                        need_union ? low_label : chosen_label;
   assign need_op     = (need_new & ~labels_full) | need_union;
 
@@ -320,7 +331,7 @@ module flc_former_label (
   logic take_end;
   logic take_record;
 
-  assign gate_ok     = ~half_busy[parity_q] & ~half_pending_q[parity_q];
+  assign gate_ok     = ~need_new | labels_full | half_ok_q[half_sel];
   assign take_event  = is_event & ~rewind & window_ready & gate_ok & token_ready & (~need_op | op_ready);
   assign take_end    = is_end & token_ready & op_ready;
   assign take_record = is_record & token_ready;
@@ -343,7 +354,7 @@ module flc_former_label (
         token_data = {TOKEN_EVENT, need_new, 23'd0, intensity, col, row, event_label};
       end
     end else if (is_end) begin
-      token_data = {TOKEN_END, 1'b0, 38'd0, label_count_q, parity_q, item.data[47:32]};
+      token_data = {TOKEN_END, 1'b0, 38'd0, label_count_q, half_q, item.data[47:32]};
     end else begin
       token_data = {TOKEN_RECORD, 1'b0, item.data};
     end
@@ -352,7 +363,7 @@ module flc_former_label (
   always_comb begin
     op_valid = (take_event & need_op) | take_end;
     if (is_end) begin
-      op_data = {OP_END, 18'd0};
+      op_data = {OP_END, 16'd0, label_count_q != 9'd0, half_q};
     end else if (need_new) begin
       op_data = {OP_INIT, event_label, event_label};
     end else begin
@@ -485,7 +496,11 @@ module flc_former_label (
   always_comb begin
     parity_n       = parity_q;
     label_count_n  = label_count_q;
-    half_pending_n = half_pending_q;
+    half_n         = half_q;
+    half_set_n     = half_set_q;
+    last_half_n    = last_half_q;
+    ended_n        = ended_q;
+    labels_old_n   = labels_old_q;
     cur_buf_n      = cur_buf_q;
     tag_valid_n    = tag_valid_q;
     tag_parity_n   = tag_parity_q;
@@ -506,7 +521,7 @@ module flc_former_label (
     write_entry_n  = tail_q[target];
 
     if (release_hold_q) begin
-      half_pending_n[release_half_q] = 1'b0;
+      ended_n[release_half_q] = ended_q[release_half_q] - 2'd1;
     end
 
     // Open the row
@@ -527,6 +542,8 @@ module flc_former_label (
       last_label_n = event_label;
       if (need_new && !labels_full) begin
         label_count_n = label_count_q + 9'd1;
+        half_n        = half_sel;
+        half_set_n    = 1'b1;
       end
       if (need_union) begin
         alias_valid_n = 1'b1;
@@ -562,8 +579,65 @@ module flc_former_label (
       tag_valid_n  = 2'b00;
       last_valid_n = 1'b0;
       alias_valid_n = 1'b0;
+      half_set_n = 1'b0;
       if (label_count_q != 9'd0) begin
-        half_pending_n[parity_q] = 1'b1;
+        ended_n[half_q]      = ended_n[half_q] + 2'd1;
+        labels_old_n[half_q] = label_count_q;
+        last_half_n          = half_q;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Labels free in each half
+  // ----------------------------------------------------------------
+  // A frame maps its labels onto its half in the order opposite to the
+  // frame before it there, so its label n takes the word of that frame's
+  // label 255 - n. Those words are free once the finalizer's walk, which
+  // runs downward, has passed them, and walk_free counts them. A frame
+  // that ended but is not yet walked leaves the words above its labels
+  // free, and a half that still holds two older frames has none free.
+  // A frame takes the half other than the last one unless the last
+  // frame's half offers more labels when its first label is given.
+  logic [1:0][8:0] label_limit;
+  logic [1:0][2:0] older;
+  logic            preferred;
+  logic            allocate;
+  logic [8:0]      count_next;
+  logic [1:0]      half_ok_n;
+  logic            take_other;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      older[h] = {1'b0, ended_q[h]} + {2'd0, half_busy[h]} + {2'd0, half_full[h]};
+      if (older[h] > 3'd1) begin
+        label_limit[h] = 9'd0;
+      end else if (ended_q[h] != 2'd0) begin
+        label_limit[h] = 9'd256 - labels_old_q[h];
+      end else if (half_busy[h]) begin
+        label_limit[h] = walk_free[h];
+      end else begin
+        label_limit[h] = 9'd256;
+      end
+    end
+    preferred  = ~last_half_q;
+    take_other = (label_limit[~preferred] > label_limit[preferred]) |
+                 (half_matched[preferred] & ~half_matched[~preferred] & (label_limit[~preferred] != 9'd0));
+  end
+
+  // The limits come from the registered state, so a frame end blocks the
+  // next label for a cycle until they count the frame just ended.
+  assign allocate   = take_event & need_new & ~labels_full;
+  assign count_next = label_count_q + 9'd1;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (take_end) begin
+        half_ok_n[h] = 1'b0;
+      end else if (allocate) begin
+        half_ok_n[h] = count_next < label_limit[h];
+      end else begin
+        half_ok_n[h] = label_count_q < label_limit[h];
       end
     end
   end
@@ -575,7 +649,13 @@ module flc_former_label (
     if (!rst_n) begin
       parity_q       <= 1'b0;
       label_count_q  <= '0;
-      half_pending_q <= '0;
+      half_q         <= 1'b0;
+      half_set_q     <= 1'b0;
+      last_half_q    <= 1'b1;
+      ended_q        <= '0;
+      labels_old_q   <= '0;
+      half_ok_q      <= 2'b11;
+      better_q       <= 1'b0;
       release_hold_q <= 1'b0;
       release_half_q <= 1'b0;
       cur_buf_q      <= 1'b0;
@@ -605,7 +685,13 @@ module flc_former_label (
     end else if (restart) begin
       parity_q       <= 1'b0;
       label_count_q  <= '0;
-      half_pending_q <= '0;
+      half_q         <= 1'b0;
+      half_set_q     <= 1'b0;
+      last_half_q    <= 1'b1;
+      ended_q        <= '0;
+      labels_old_q   <= '0;
+      half_ok_q      <= 2'b11;
+      better_q       <= 1'b0;
       release_hold_q <= 1'b0;
       release_half_q <= 1'b0;
       cur_buf_q      <= 1'b0;
@@ -635,7 +721,13 @@ module flc_former_label (
     end else begin
       parity_q       <= parity_n;
       label_count_q  <= label_count_n;
-      half_pending_q <= half_pending_n;
+      half_q         <= half_n;
+      half_set_q     <= half_set_n;
+      last_half_q    <= last_half_n;
+      ended_q        <= ended_n;
+      labels_old_q   <= labels_old_n;
+      half_ok_q      <= half_ok_n;
+      better_q       <= take_other ? ~preferred : preferred;
       release_hold_q <= release_valid;
       release_half_q <= release_half;
       cur_buf_q      <= cur_buf_n;

@@ -55,6 +55,8 @@ module flc_former_union (
   logic       end_seen_q,  end_seen_n;
   logic       read;
   logic       read_b;
+  logic [8:0] label_addr;
+  logic [1:0] flip_q;
 
   logic [1:0] op_kind;
   logic [8:0] op_a;
@@ -122,7 +124,7 @@ module flc_former_union (
     read_b         = 1'b0;
     parent_men     = 1'b0;
     parent_wen     = 1'b0;
-    parent_addr    = op_a;
+    label_addr     = op_a;
     parent_din     = {7'd0, op_a};
 
     if (!finding_q) begin
@@ -142,7 +144,7 @@ module flc_former_union (
               root_n       = op_a;
               parent_men   = 1'b1;
               parent_wen   = 1'b1;
-              parent_addr  = op_b;
+              label_addr   = op_b;
             end else begin
               finding_n  = 1'b1;
               node_a_n   = op_a;
@@ -154,7 +156,7 @@ module flc_former_union (
               parent_men = 1'b1;
               read       = 1'b1;
               if (root_a) begin
-                parent_addr = op_b;
+                label_addr  = op_b;
                 read_b      = 1'b1;
               end
             end
@@ -175,18 +177,18 @@ module flc_former_union (
       if (now_a != now_b) begin
         parent_men  = 1'b1;
         parent_wen  = 1'b1;
-        parent_addr = (now_a > now_b) ? now_a : now_b;
+        label_addr  = (now_a > now_b) ? now_a : now_b;
         parent_din  = {7'd0, root_n};
       end
     end else if (want_a) begin
       pend_a_n    = 1'b0;
       parent_men  = 1'b1;
-      parent_addr = now_a;
+      label_addr  = now_a;
       read        = 1'b1;
     end else if (want_b) begin
       pend_b_n    = 1'b0;
       parent_men  = 1'b1;
-      parent_addr = now_b;
+      label_addr  = now_b;
       read        = 1'b1;
       read_b      = 1'b1;
     end else if (op_valid && op_kind == OP_INIT) begin
@@ -240,6 +242,25 @@ module flc_former_union (
     node_a_q <= node_a_n;
     node_b_q <= node_b_n;
     root_q   <= root_n;
+  end
+
+  // ----------------------------------------------------------------
+  // Word order in each half
+  // ----------------------------------------------------------------
+  // Each frame that labels a half maps its labels onto the words in the
+  // order opposite to the frame before it there, so that the next frame
+  // can take the words that the finalizer's walk has passed. The order
+  // flips at the end of every frame with labels.
+  assign parent_addr = {label_addr[8], label_addr[7:0] ^ {8{flip_q[label_addr[8]]}}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flip_q <= '0;
+    end else if (restart) begin
+      flip_q <= '0;
+    end else if (op_ready && op_valid && op_kind == OP_END && op_data[1]) begin
+      flip_q[op_data[0]] <= ~flip_q[op_data[0]];
+    end
   end
 
   assign end_seen = end_seen_q;

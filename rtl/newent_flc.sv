@@ -96,6 +96,9 @@ module newent_flc #(
   logic                        frame_ready;
   flc_pkg::frame_item_t        frame_item;
   logic [1:0]                  half_busy;
+  logic [1:0]                  half_full;
+  logic [1:0]                  half_matched;
+  logic [1:0][8:0]             walk_free;
 
   logic                        sums_req;
   logic                        sums_wen;
@@ -161,6 +164,9 @@ module newent_flc #(
     .frame_ready  (frame_ready),
     .frame_item   (frame_item),
     .half_busy    (half_busy),
+    .half_full    (half_full),
+    .half_matched (half_matched),
+    .walk_free    (walk_free),
     .sums_req     (sums_req),
     .sums_wen     (sums_wen),
     .sums_addr    (sums_addr),
@@ -187,6 +193,9 @@ module newent_flc #(
     .group_ready  (group_ready),
     .group_item   (group_item),
     .half_busy    (half_busy),
+    .half_full    (half_full),
+    .half_matched (half_matched),
+    .walk_free    (walk_free),
     .sums_req     (sums_req),
     .sums_wen     (sums_wen),
     .sums_addr    (sums_addr),

@@ -95,13 +95,18 @@ define equiv_inputs
 	    tools/eqcheck/job.yaml.in > $(2)/job.yaml
 endef
 
-# Only exit 0 with every compare point proved passes.
-define equiv_proof
-	$(call equiv_inputs,$(1),$(2))
-	cd $$(readlink -f $(2)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
+# Only exit 0 with every compare point proved passes. The folder and
+# what the reference was written from are given.
+define equiv_run
+	cd $$(readlink -f $(1)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -n 15 run.log; \
 	    if [ $$status -ne 0 ]; then echo "equiv: eqcheck exit $$status, not proved"; exit 1; fi
-	python3 tools/eqcheck/proof_summary.py $(2)/report.json
+	python3 tools/eqcheck/proof_summary.py --golden '$(2)' $(1)/report.json
+endef
+
+define equiv_proof
+	$(call equiv_inputs,$(1),$(2))
+	$(call equiv_run,$(2),RTL)
 endef
 
 .PHONY: equiv equiv-final equiv-final-faults equiv-listed
@@ -122,34 +127,69 @@ equiv-listed: $(EQUIV_NETLIST)
 	    fi; \
 	    echo "equiv: FAIL"; exit 1
 
+# ==================================================================
+# Equivalence of the final netlist
+# ==================================================================
 # The final netlist, with clock trees, hold and repair buffers, lockup
-# latches, rewired chains, tie and spare cells. Spare cells need no
-# handling, since their outputs are unloaded and change no compare point.
+# latches, rewired chains, tie, spare and antenna cells, is proved in
+# two steps: the synthesized netlist against the RTL, with the job of
+# make equiv, and the final netlist against the synthesized netlist.
+# Both must pass. The final netlist against the RTL directly gives no
+# answer, since no relation between their registers is found. Only
+# scan_out is taken off the final netlist, and the clock gate copies
+# stay, because the registers are free in the second step.
 LAYOUT_DIR            ?= $(BLOCK_DIR)/layout
 EQUIV_FINAL_NETLIST   ?= $(LAYOUT_DIR)/final.v
 EQUIV_FINAL_DIR        = $(SYNTH_DIR)/equiv_final
+EQUIV_FINAL_WALL_S    ?= 900
+SYNTH_NETLIST          = $(SYNTH_DIR)/$(BLOCK).v
 
-equiv-final: $(EQUIV_FINAL_NETLIST)
-	$(call equiv_proof,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR))
+# Synthesized netlist, layout netlist copy and job, given the layout
+# netlist and the folder
+define equiv_netlist_inputs
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	python3 tools/eqcheck/drop_ports.py $(SYNTH_NETLIST) $(2)/in/synth.v --top $(BLOCK) --port scan_out
+	python3 tools/eqcheck/drop_ports.py $(1) $(2)/in/net.v --top $(BLOCK) --port scan_out
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@TOP@|$(BLOCK)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    -e "s|@WALL@|$(EQUIV_FINAL_WALL_S)|" tools/eqcheck/netlist_job.yaml.in > $(2)/job.yaml
+endef
+
+equiv-final: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR)
+	$(call equiv_proof,$(SYNTH_NETLIST),$(EQUIV_FINAL_DIR)/rtl)
+	$(call equiv_netlist_inputs,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR)/synth)
+	$(call equiv_run,$(EQUIV_FINAL_DIR)/synth,synthesized netlist)
+	@echo "equiv: PASS, $(SYNTH_NETLIST) proved against the RTL and $(EQUIV_FINAL_NETLIST) against $(SYNTH_NETLIST)"
 
 # One gate in the cone of an accumulator bit of each kind is given
-# another function in a copy of the final netlist, and each proof must
-# end in a difference. No answer or a refused input fails the rule.
+# another function, in a copy of the synthesized netlist checked against
+# the RTL and in a copy of the final netlist checked against the
+# synthesized netlist, and each proof must end in a difference. No
+# answer or a refused input fails the rule.
 EQUIV_FAULT_REGISTERS ?= u_former.u_accum.p1_row_low_q[8] u_former.u_accum.p1_col_low_q[8]
 EQUIV_FAULT_DIR        = $(SYNTH_DIR)/equiv_final_faults
 fault_name             = $(subst [,_,$(subst ],,$(notdir $(subst .,/,$(1)))))
 
-# One planted fault, given the register and the folder
-define equiv_fault
-	python3 tools/eqcheck/plant_fault.py $(EQUIV_FINAL_NETLIST) $(2).v --register '$(1)'
-	$(call equiv_inputs,$(2).v,$(2))
-	cd $$(readlink -f $(2)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
+# Planted fault judged, given the folder
+define equiv_fault_run
+	cd $$(readlink -f $(1)) && $(PINNED) eqcheck --config job.yaml > run.log 2>&1; \
 	    echo "equiv: eqcheck exit $$? on the planted fault"; tail -n 1 run.log
-	python3 tools/eqcheck/proof_summary.py --expect-difference $(2)/report.json
+	python3 tools/eqcheck/proof_summary.py --expect-difference $(1)/report.json
+endef
+
+# Both planted faults of one register, given the register and the folder
+define equiv_fault
+	python3 tools/eqcheck/plant_fault.py $(SYNTH_NETLIST) $(2)_synth.v --register '$(1)'
+	$(call equiv_inputs,$(2)_synth.v,$(2)_synth)
+	$(call equiv_fault_run,$(2)_synth)
+	python3 tools/eqcheck/plant_fault.py $(EQUIV_FINAL_NETLIST) $(2)_final.v --register '$(1)'
+	$(call equiv_netlist_inputs,$(2)_final.v,$(2)_final)
+	$(call equiv_fault_run,$(2)_final)
 
 endef
 
-equiv-final-faults: $(EQUIV_FINAL_NETLIST)
+equiv-final-faults: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_FAULT_DIR)
 	mkdir -p $(EQUIV_FAULT_DIR)
 	$(foreach register,$(EQUIV_FAULT_REGISTERS),$(call equiv_fault,$(register),$(EQUIV_FAULT_DIR)/$(call fault_name,$(register))))

@@ -10,7 +10,7 @@ checker replayed, every comparable point compared, and no point open,
 broken, skipped or found on one side only. With --expect-difference the
 report must instead show a difference that was found and refuted, as a
 planted fault must, and any other end (no answer, refused input, crash)
-fails.
+fails. --golden names the reference in the counts, the RTL by default.
 """
 
 import argparse
@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--expect-difference", action="store_true")
+    parser.add_argument("--golden", default="RTL", help="what the reference was written from")
     args = parser.parse_args()
 
     try:
@@ -54,7 +55,7 @@ def main():
     comparable = comparison["compare_points_comparable"]
     print(f"proof: {compared} of {comparable} compare points compared "
           f"({golden['top_outputs']} outputs, {golden['other']} macro pins, "
-          f"{golden['sequential_inputs']} register inputs of the RTL), "
+          f"{golden['sequential_inputs']} register inputs of the {args.golden}), "
           f"{candidate['collected']} points collected in the netlist")
     print(f"proof: claim: {report.get('claim', '')}")
 
@@ -67,7 +68,7 @@ def main():
         problems.append(f"{compared} of {comparable} points compared")
     if comparison.get("differences_found", 0):
         problems.append(f"{comparison['differences_found']} differences")
-    for role, points in (("RTL", golden), ("netlist", candidate)):
+    for role, points in ((args.golden, golden), ("netlist", candidate)):
         for key in ("open", "agreed_open", "broken", "one_sided"):
             if points[key]:
                 problems.append(f"{points[key]} points {key} in the {role}")

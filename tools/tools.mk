@@ -109,23 +109,10 @@ define equiv_proof
 	$(call equiv_run,$(2),RTL)
 endef
 
-.PHONY: equiv equiv-final equiv-final-faults equiv-listed
+.PHONY: equiv equiv-final equiv-final-faults
 
 equiv: $(EQUIV_NETLIST)
 	$(call equiv_proof,$(EQUIV_NETLIST),$(EQUIV_DIR))
-
-# CI's proof of the placed netlist. A proof fails CI, but for eqcheck's
-# no answer (exit 2) while signoff/pending lists it as open:equiv_final:
-# that is printed as a listed miss and CI goes on. A difference (exit 1),
-# a refused input or a missing row fails.
-equiv-listed: $(EQUIV_NETLIST)
-	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_NETLIST) > $(SYNTH_DIR)/equiv_listed.log 2>&1; status=$$?; \
-	    cat $(SYNTH_DIR)/equiv_listed.log; \
-	    if [ $$status -eq 0 ]; then exit 0; fi; \
-	    if grep -q '^equiv: eqcheck exit 2, not proved' $(SYNTH_DIR)/equiv_listed.log && grep -q '^open:equiv_final ' signoff/pending; then \
-	        echo "equiv: NOT PROVED (eqcheck gave no answer), a listed miss: open:equiv_final in signoff/pending"; exit 0; \
-	    fi; \
-	    echo "equiv: FAIL"; exit 1
 
 # ==================================================================
 # Equivalence of the final netlist

@@ -106,7 +106,7 @@ ci-newent_flc8_135:
 .PHONY: ci-newent_flc ci-newent_flc8 ci-newent_flc8_135 ci-placed ci-netlist ci-grade
 
 ci-placed: model-test cases bench reset-check place check-scan check-spares-placed check-spares-faults scan-shift early
-	$(MAKE) equiv-listed EQUIV_NETLIST=$(LAYOUT_VERILOG)
+	$(MAKE) equiv-final EQUIV_FINAL_NETLIST=$(LAYOUT_VERILOG)
 	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
 
 ci-netlist: bench synth
@@ -120,7 +120,8 @@ help:
 	@echo "LEVEL=newent_flc8_135  any target for the 135 MHz speed grade of newent_flc8"
 	@echo "make synth       synthesis (LANES=N for another lane count)"
 	@echo "make place       floorplan, grid, scan flops and placement"
-	@echo "make equiv       placed netlist against the RTL"
+	@echo "make equiv       synthesized netlist against the RTL"
+	@echo "make equiv-final final netlist through the synthesized one (EQUIV_FINAL_NETLIST for another)"
 	@echo "make finish      clock tree, routing and GDS in $(LAYOUT_DIR)/"
 	@echo "make signoff     layout to GDS, own checks and the whole sign-off run"
 	@echo "make ir-peak     IR drop at 1.25 times peak draw, from BIST and workload runs of the final netlist"

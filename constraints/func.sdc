@@ -72,17 +72,6 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # The clocks are unrelated, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# The grade's chain 4 starts on a TAP flop, whose scan input then
-# crosses from a port timed on clk. scan_en holds that input off in this
-# mode, so the crossing is bounded by the tck period in place of the clk
-# period that the BIST state needs (it read +0.013 ns against that). No
-# chain of the 120 MHz blocks starts there, where the bound would match
-# no path.
-if {[info exists ::env(CLK_PERIOD_NS)]} {
-  # Scan inputs into TAP flops held off by scan_en, bounded by tck
-  set_max_delay 50.0 -ignore_clock_latency -from $scan_in -to [get_clocks tck]
-}
-
 # ==================================================================
 # Asynchronous resets
 # ==================================================================

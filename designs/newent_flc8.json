@@ -67,7 +67,7 @@
       "+test=random +seed=1",
       "+test=errors",
       "+test=powerup",
-      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups",
+      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",

@@ -67,7 +67,7 @@
       "+test=random +seed=1 +period_ns=7.407",
       "+test=errors +period_ns=7.407",
       "+test=powerup +period_ns=7.407",
-      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups +period_ns=7.407",
+      "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice +period_ns=7.407",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot +period_ns=7.407",
       "+test=backpressure +seed=2 +period_ns=7.407",
       "+test=resets +seed=3 +period_ns=7.407",

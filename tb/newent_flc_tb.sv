@@ -2014,9 +2014,8 @@ module newent_flc_tb;
   endfunction
 
   // U shapes, merged rows and a comb, three times over from the reset
-  // configuration. Each comb labels in the half of the label space that
-  // the U shapes took two frames before, so it waits at its start until
-  // the finalizer has released that half.
+  // configuration. The comb comes while the matcher still takes the U
+  // shapes' groups, and needs most of a half's labels at once.
   task automatic test_rate_after_groups();
     int     shapes  [3] = '{128, 120, 103};
     int     heights [3] = '{32, 31, 54};
@@ -2052,6 +2051,31 @@ module newent_flc_tb;
     capture_on = 1'b0;
     check_frame_groups(100, 9, groups, events);
     check_event_rate(1'b0);
+  endtask
+
+  // One-pixel groups along a row
+  function automatic void add_lone_row(input int row, input int col, input int count, input int frame);
+    for (int index = 0; index < count; index++)
+      add_pixel(row, col + 2 * index, shade(row, col + 2 * index, frame));
+  endfunction
+
+  // A frame of lone groups above merged rows, one of merged rows above
+  // lone groups, and a comb, three times over. The comb comes while the
+  // first frame's groups are still matched, and the frame before it has
+  // its roots at the top of its labels, so its half frees nothing early.
+  task automatic test_rate_half_choice();
+    build_begin("rate_half_choice");
+    for (int round = 0; round < 3; round++) begin
+      add_lone_row(0, 100, 60, 3 * round);
+      add_merged_rows(100, 100, 196, 3 * round);
+      build_frame(100 + 3 * round);
+      add_merged_rows(0, 100, 200, 3 * round + 1);
+      add_lone_row(100, 100, 50, 3 * round + 1);
+      build_frame(101 + 3 * round);
+      add_comb(100, 100, 150, 40, 3 * round + 2);
+      build_frame(102 + 3 * round);
+    end
+    play_for_event_rate(1'b0);
   endtask
 
   // ----------------------------------------------------------------
@@ -3437,6 +3461,7 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 27); test_union_nonroot();     active_test = 0; end
   initial forever begin wait (active_test == 28); test_rate_after_groups(); active_test = 0; end
   initial forever begin wait (active_test == 29); test_sweep_two_frames();  active_test = 0; end
+  initial forever begin wait (active_test == 30); test_rate_half_choice();  active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -3470,6 +3495,7 @@ module newent_flc_tb;
       "union_nonroot":     active_test = 27;
       "rate_after_groups": active_test = 28;
       "sweep_two_frames":  active_test = 29;
+      "rate_half_choice":  active_test = 30;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

@@ -487,15 +487,18 @@ module flc_finalizer
   // Words of each half that its walk has passed
   // The next frame in a half maps its label n onto the word of this
   // frame's label 255 - n. Every label above the highest one still in
-  // the prefetch, or not yet fetched, is done with, since folds only go
-  // downward, and a parked walk has done every label above its root.
+  // the prefetch, or not yet fetched, is done with, and a parked walk
+  // has done every label above its root. A fold's write may still be
+  // due to a label that the walk has just passed: at most two labels
+  // leave the prefetch between the fold's read and its write, so one
+  // more label is held while the fold is busy.
   logic [8:0] walk_next;
   logic [8:0] walk_top;
   logic [1:0] active_in;
   logic [1:0] held_in;
 
   assign walk_next = prefetch_more ? {1'b0, prefetch_label} : 9'h1FF;
-  assign walk_top  = walk_next + {6'd0, parent_credit};
+  assign walk_top  = walk_next + {6'd0, parent_credit} + {8'd0, fold_busy};
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin

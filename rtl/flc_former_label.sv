@@ -597,8 +597,10 @@ module flc_former_label (
   // runs downward, has passed them, and walk_free counts them. A frame
   // that ended but is not yet walked leaves the words above its labels
   // free, and a half that still holds two older frames has none free.
-  // A frame takes the half other than the last one unless the last
-  // frame's half offers more labels when its first label is given.
+  // A frame takes the half other than the last one unless, when its
+  // first label is given, the last frame's half offers more labels, or
+  // the other half holds the walk that the matcher paces and the last
+  // frame's half offers at least an eighth of its labels.
   logic [1:0][8:0] label_limit;
   logic [1:0][2:0] older;
   logic            preferred;
@@ -622,7 +624,8 @@ module flc_former_label (
     end
     preferred  = ~last_half_q;
     take_other = (label_limit[~preferred] > label_limit[preferred]) |
-                 (half_matched[preferred] & ~half_matched[~preferred] & (label_limit[~preferred] != 9'd0));
+                 (half_matched[preferred] & ~half_matched[~preferred] & (label_limit[~preferred] != 9'd0) &
+                  (label_limit[~preferred] >= {3'd0, label_limit[preferred][8:3]}));
   end
 
   // The limits come from the registered state, so a frame end blocks the

@@ -200,11 +200,12 @@ reset-check:
 	    grep -q '^RESET CHECK PASS' $(SIM_DIR)/reset_check.log && [ $$status -eq 0 ]
 
 # ==================================================================
-# Lane bank writes against the decision
+# Lane bank writes and finalizer writes, checked inside the design
 # ==================================================================
-# Every bench run on the RTL, four-state, with a checker bound into
-# each lane, at the level's clock (its runs carry +period_ns). The sign-off bench may not reach inside the design, so
-# the checker stays out of it and runs here.
+# Every bench run on the RTL, four-state, with checkers bound into each
+# lane and into the finalizer, at the level's clock (its runs carry
+# +period_ns). The sign-off bench may not reach inside the design, so
+# the checkers stay out of it and run here.
 LANE_CHECK_DIR  ?= $(SIM_DIR)/lane_check
 
 .PHONY: lane-check
@@ -217,7 +218,7 @@ lane-check:
 	failed=0; run=0; \
 	while read -r plusargs; do \
 	    run=$$((run + 1)); \
-	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/lane_write_check.sv \
+	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/newent_flc_tb.sv $(TB_DIR)/lane_write_check.sv $(TB_DIR)/walk_write_check.sv \
 	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs $(if $(CLK_PERIOD_NS),,+period_ns=8.333) \
 	        > $(LANE_CHECK_DIR)/run$$run.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LANE_CHECK_DIR)/run$$run.log)" = "BENCH PASS" ]; then \

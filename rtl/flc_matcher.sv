@@ -520,12 +520,12 @@ module flc_matcher
   // so the closer knows when the flash records of the sweep are all out.
   // The entries let the scans of a frame run on while the sweep's flash
   // records leave, two beats each, as every lane reads about four waiting
-  // flashes after each scan. Twelve entries at six lanes and thirteen at
-  // eight keep the scans running through a sweep of about 240 and 350
+  // flashes after each scan. Eleven entries at six lanes and thirteen at
+  // eight keep the scans running through a sweep of about 210 and 350
   // flashes, and a larger sweep holds them about two cycles a flash
   // beyond that, once. More entries would take the starting utilization
   // of the 120 MHz outlines past 53%.
-  localparam int ENDS = 12 + (LANES - 6) / 2;
+  localparam int ENDS = 11 + (LANES - 6);
 
   logic         end_valid;
   logic [1:0]   end_beats;

@@ -16,7 +16,8 @@ review of the layout plan of release 1.1 added P1 to P13, the
 reviews of the eight-lane derivative newent_flc8 added D1 to D5 and E1
 to E5, the review of ECO 1 on both blocks added F1 to F6, the review
 of revision C added V1 to V8, the review of revision D added W1 to
-W13, and the review of revision E added X1 to X9.
+W13, the review of revision E added X1 to X9, and the review of
+revision F added Y1 to Y6.
 
 2 Findings
 ==========
@@ -379,4 +380,41 @@ X8   The reads after a scan meet a scan read or a write on the Serious  None nee
 X9   A group waits without end to open a flash in a slot whose Moderate None needed: each scan again takes waiting flashes as entries A measurement outside the repository of a stalled
      closed flash never leaves                                          free, so the slot is freed in a bounded number of scans       output that forced 85 to 90 rescans; reading of the
                                                                                                                                       RTL
+==== ========================================================= ======== ============================================================= =====================================================
+
+Revision F lets a frame take labels in a half while the finalizer
+still walks the frame before it there, with the words of each half in
+the opposite order in every other frame, parks a walk that waits for
+the matcher so that the next frame can be folded, and keeps 13 group
+ends at eight lanes. This review was made after the RTL of these
+changes was written, from the requirements, the plan and the changes,
+and found Y1 to Y6. A simulation outside the repository that tracked
+the owner of every word of the parent table and the sums over about 260
+runs saw no word used by two frames but the late write of Y2. Each
+finding was then checked against the RTL, by reading it and by the tests
+that the table names.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+Y1   A frame after a frame whose roots lie at the top of its   Moderate The last frame's half is taken for that reason only when it   Bench run rate_half_choice: 2.133 before the fix,
+     labels chooses that frame's half because the other half            offers at least an eighth of the labels that the other half   1.851 after (release 1.8: 2.001)
+     holds the walk that the matcher paces, and waits there             offers
+     for both walks (lone groups above merged rows, merged
+     rows above lone groups, a comb: 2.133 cycles per event)
+Y2   A fold's write to a label lands after walk_free has       Moderate walk_free holds one more label while a fold is busy, since at The finalizer write checker of make lane-check, seen
+     counted that label as passed, so the next frame in the             most two labels leave the prefetch between a fold's read and  to fail before the fix on bench runs random, rate_mix
+     half could have written the word                                   its write                                                     and fold_order
+Y3   The port document still says that the former and the      Minor    Section 3 states the word order and the wait at a new label   Reading of the port document
+     finalizer work on different halves and that the former
+     waits for the half's release
+Y4   The port document, the datasheet and the matcher's        Minor    11 entries at six lanes and 13 at eight, and the measured     Bench runs sweep_two_frames (69.792 and 69.728 cycles
+     comment give different sizes of the group-end queue and            sweep sizes, stated once in each. The six-lane queue went     per group) and sweep_every_group
+     of the sweeps that hold the group rate                             from 12 to 11 after the fix of Y2, which took the six-lane
+                                                                        starting utilization to 53.01%
+Y5   The datasheet's clock gate table gives the frame gate's   Minor    The row gives the parked and resumed walks and 32 flops, and  Synthesis of revision F
+     old enable and 16 flops                                            the totals are counted again from synthesis
+Y6   The labeller's comment on the choice of half and the      Minor    Both comments restated                                        Reading of the RTL and of the testbench
+     comment of bench run rate_after_groups describe behaviour
+     that the RTL no longer has
 ==== ========================================================= ======== ============================================================= =====================================================

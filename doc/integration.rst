@@ -244,9 +244,11 @@ checks bound the pins.
 
 The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]`` and shifts on the rising edge of ``clk``, and every
-chain starts and ends on a flop of ``clk``. A chain passes a lockup
-latch where it leaves a clock branch, and a lockup latch adds no shift
-cycle. Section 11.1 gives the flops of each chain and the lockup
+chain starts and ends on a flop of ``clk``. No chain starts on a flop of
+the TAP, which ``tck`` clocks outside the test modes. The TAP's flops lie
+inside chain 11 of ``newent_flc`` and ``newent_flc8`` and chain 9 of
+``newent_flc8_135``. A chain passes a lockup latch where it leaves a
+clock branch, and a lockup latch adds no shift cycle. Section 11.1 gives the flops of each chain and the lockup
 latches. Every ``scan_out`` is the AND of its chain's last flop and
 ``scan_mode`` and reads 0 outside the test modes.
 
@@ -360,10 +362,12 @@ its reason.
   slow corner, outside its window of 0.20 to 0.30 ns; the other six
   stand 0.245 to 0.290 ns before it. Its paths keep positive setup and
   hold slack in sign-off (README, section 4).
-* The group rate of one per 70 cycles holds while each sweep closes up
-  to about 190 flashes at six lanes and 210 at eight. A larger sweep
-  costs about two cycles for each flash beyond, once (port document,
-  section 2.2).
+* The group rate of one per 70 cycles is measured with sweeps of up to
+  352 flashes at six lanes and 483 at eight, every group of eight slots
+  holding a flash. Beyond about 210 flashes at six lanes and 350 at
+  eight, each flash of a sweep holds the scans about two cycles, once.
+  A sweep can close the whole table (384 or 512 flashes), and such a
+  sweep was not measured (port document, section 2.2).
 * The abstracts of ``newent_flc`` and ``newent_flc8`` are not drop-ins
   for those of release 1.3, whose signal pins stood at other places
   within their edges (README, section 4).
@@ -493,6 +497,9 @@ implementation or the other, never both, since the two share the cell
 name. Scan shift and capture stay at 25 MHz and ``tck`` at 20 MHz. The
 port budgets of section 6 keep their values in ns, and the bounds of
 ``rst_n``, ``trst_n`` and the crossings follow the period of ``clk``.
+Since no chain starts on a TAP flop (section 7), a scan input meets no
+``tck`` endpoint in the functional mode, and no bound other than its
+budget of section 6 applies to it.
 Its hand-off views are written to ``build/newent_flc8_135/views`` by
 ``make views LEVEL=newent_flc8_135`` and carry the names of section 10.
 

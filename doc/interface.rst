@@ -47,32 +47,32 @@ Events                   One per cycle within a run of one label; at most two
                          cycles per event sustained, whatever the shape and order
                          of the groups
 Groups                   One per 70 cycles sustained, whatever the number of lanes,
-                         while each sweep closes up to about 190 flashes at six
-                         lanes or 210 at eight
+                         while each sweep closes up to about 350 flashes at six
+                         lanes or 480 at eight
 Output                   One beat per cycle
 ======================== ==========================================================
 
-A frame of many interleaved one-pixel lines that follows a frame with
-many labels can take up to 2.1 cycles per event within that frame,
-because the finalizer reads the earlier frame's sums while most events
-of the lines miss the accumulator's cache. The earlier frame left the
-sums port that time free, so the rate over the two frames stays within
-two cycles per event.
+A frame can take its labels while the finalizer still walks the frame
+before it in the same half (section 3), so a short frame between a
+frame of many groups and a long frame costs the long frame no wait for
+the matcher.
 
 The sweep sizes above are the largest measured with the group rate
-held. A larger sweep costs about two cycles for each flash beyond them,
-once, because its flash records leave at two beats each before the
-frame's group records, and the queue of group records that lets the
-scans run on meanwhile holds 12 records at six lanes and 9 at eight. A
-scan reads only the groups of eight slots that hold an open flash, so
-with fewer open flashes a group takes less than 70 cycles.
+held. A larger sweep costs about two cycles for each flash beyond about
+210 flashes at six lanes or 350 at eight, once, because its flash
+records leave at two beats each before the frame's group records, and
+the queue of group records that lets the scans run on meanwhile holds
+11 records at six lanes and 13 at eight. A scan reads only the groups of
+eight slots that hold an open flash, so with fewer open flashes a group
+takes less than 70 cycles.
 
 The testbench's workload run measures both sustained figures. Its rate
 runs send lines, checkerboards, V shapes, mixed shapes, frames of merged
-rows back to back and lines after a merged frame. Its sweep runs send
+rows back to back, lines after a merged frame, and frames of many
+groups, each followed by a short frame and a comb. Its sweep runs send
 frames whose sweeps close every flash of the frame before, and frames
-whose sweeps close the flashes of two frames before while an open flash
-stands in every group of eight slots.
+whose sweeps close the flashes of one or two frames before while an
+open flash stands in every group of eight slots.
 
 3 Requests that meet
 ====================
@@ -83,10 +83,15 @@ resource is given below.
 =================================== ====================================================================
 Requests                            Outcome
 =================================== ====================================================================
-A union and a finalizer read on the The former writes only the half of the label space of the frame it
-parent table                        labels, and the finalizer reads only the other half. The former
-                                    waits at the start of a frame until the finalizer has released that
-                                    half, so the two never meet on one word.
+The former and the finalizer on one A frame labels one half, and a half holds at most two frames. The
+half of the label space             newer one maps its label n onto the word of the older one's label
+                                    255 - n, and takes a new label only once the finalizer's downward
+                                    walk of the older frame has passed that label, so the two never meet
+                                    on one word of the parent table or the sums. The former waits at a
+                                    new label until then.
+Walks of two frames in the          While the matcher takes the groups of one frame, the finalizer may
+finalizer                           fold the next frame up to its first root. Groups still leave in
+                                    frame order.
 The former and the finalizer on the The former has priority. The finalizer takes every cycle that the
 sums macros                         former leaves free and, after eight refusals in a row, the next one,
                                     so a frame is always finalized.

@@ -751,10 +751,10 @@ Fast        0.964 to 1.102     0.138        1.024
 
 Each register bank of at least eight flops that loads under one enable
 takes its clock through a latch-based clock gate of the kit, which opens
-on the bank's load condition or on ``scan_en``. The 96 gates of the RTL
-at six lanes, which clock 5,277 of the 9,173 flops, are listed below
-with ``l`` the lane and ``i`` the entry or slot. The end queue has 12
-entries at six lanes and 9 at eight, and every lane two close entries.
+on the bank's load condition or on ``scan_en``. The 95 gates of the RTL
+at six lanes, which clock 5,211 of the 9,152 flops, are listed below
+with ``l`` the lane and ``i`` the entry or slot. The end queue has 11
+entries at six lanes and 13 at eight, and every lane two close entries.
 Placement copies the gates beside their flops (section 9.4); the copies
 share the enable and are folded back before the equivalence check.
 
@@ -767,7 +767,7 @@ u_former.u_accum.g_slot[i].u_sums_clock_gate            Add stage writing cache 
 u_finalizer.g_parent[i].u_clock_gate                    Parent word pushed into prefetch entry i                      17
 u_finalizer.u_child_clock_gate                          Child sums returned from the macros                           128
 u_finalizer.u_fold_clock_gate                           Parent sums returned, fold formed                             137
-u_finalizer.u_frame_clock_gate                          Frame walk accepted                                           16
+u_finalizer.u_frame_clock_gate                          Frame walk accepted, parked or resumed                        32
 u_finalizer.g_queue[i].u_clock_gate                     Item pushed into result queue entry i                         147
 u_finalizer.u_row_divider.u_clock_gate                  Division started or in progress                               60
 u_finalizer.u_column_divider.u_clock_gate               Division started or in progress                               60
@@ -1016,8 +1016,8 @@ full stays in its bank word. It is no candidate and its slot counts as
 free, every later scan of the frame finds it again from the word, and
 in the five cycles between a scan's last read and its write the lane
 reads four slots from the lowest such flash, so that the closer gets it
-in order of identifier. The closer queues up to 12 group records at six
-lanes and 9 at eight while the sweep's flash records leave.
+in order of identifier. The closer queues up to 11 group records at six
+lanes and 13 at eight while the sweep's flash records leave.
 
 ===== ===================== =========================================== ===========================================
 Stage Register              At 120 MHz (release 1.4)                    At 135 MHz (this grade, shared by all)

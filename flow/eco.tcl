@@ -511,8 +511,11 @@ incr changes $macro_resized
 # took round congestion kept a weak driver on the first layouts of
 # revision E: a buf_1 on 0.52 pF (3.25 ns of slew, newent_flc) and an
 # a21oi_2 on 0.23 pF in a lane's compare stage (1.12 ns, the grade).
-# Macro outputs, clock nets and nets that must not be touched are left.
-# About 300 nets a level read 0.8 to 1.4 ns, and are left to repair.
+# Macro outputs, clock nets and nets that must not be touched are left,
+# and so are loads that must not be touched, which the buffer cannot
+# take: on revision F a hold buffer drove a buffer of the scan enable
+# tree over 1.57 ns of slew. About 300 nets a level read 0.8 to 1.4 ns,
+# and are left to repair.
 set long_net_slew   1.4
 set long_net_buffer sg13g2_buf_8
 set long_buffers    0
@@ -526,7 +529,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
       lappend loads $iterm
     }
   }

@@ -358,9 +358,9 @@ its reason.
   capacitance that the block was closed and signed off with, and the
   block was not closed against them.
 * In the speed grade (section 13), one of the seven 512-word macros,
-  label row B even, stands 0.348 ns before the register mean at the
+  label row B even, stands 0.335 ns before the register mean at the
   slow corner, outside its window of 0.20 to 0.30 ns; the other six
-  stand 0.245 to 0.290 ns before it. Its paths keep positive setup and
+  stand 0.235 to 0.299 ns before it. Its paths keep positive setup and
   hold slack in sign-off (README, section 4).
 * The group rate of one per 70 cycles is measured with sweeps of up to
   352 flashes at six lanes and 483 at eight, every group of eight slots
@@ -395,7 +395,7 @@ BLOCK=newent_flc8``.
 
 The figures of the final layouts that the chip's budgets and test take
 are given in this section for the three implementations, from the
-sign-off runs of the release (run 21). The other sections refer to
+sign-off runs of the release (run 22). The other sections refer to
 them.
 
 11.1 Scan chains
@@ -407,9 +407,9 @@ final netlist. The spare flops are not stitched (section 14).
 ================= ====== ================ ================ ==============
 Implementation    Chains Flops in chains  Flops a chain    Lockup latches
 ================= ====== ================ ================ ==============
-newent_flc        16     9,173            573 to 574       5
-newent_flc8       16     9,979            623 to 624       4
-newent_flc8_135   16     9,979            623 to 624       4
+newent_flc        16     9,152            572              6
+newent_flc8       16     10,368           648              5
+newent_flc8_135   16     10,368           648              5
 ================= ====== ================ ================ ==============
 
 11.2 Clock insertion delay
@@ -424,9 +424,9 @@ its early macros (section 13).
 ================= =================== ============
 Implementation    Insertion (ns)      Skew (ns)
 ================= =================== ============
-newent_flc        2.208 to 2.644      0.436
-newent_flc8       2.488 to 2.807      0.319
-newent_flc8_135   2.386 to 2.904      0.518
+newent_flc        2.293 to 2.789      0.495
+newent_flc8       2.377 to 2.681      0.305
+newent_flc8_135   2.180 to 2.730      0.550
 ================= =================== ============
 
 11.3 Power
@@ -440,9 +440,9 @@ clock.
 ================= ================= ================= ============
 Implementation    Workload, events  Workload, groups  BIST (peak)
 ================= ================= ================= ============
-newent_flc        40.92 mW          55.68 mW          67.67 mW
-newent_flc8       45.72 mW          65.39 mW          75.54 mW
-newent_flc8_135   52.16 mW          74.42 mW          85.62 mW
+newent_flc        41.27 mW          56.01 mW          67.73 mW
+newent_flc8       45.88 mW          65.93 mW          75.79 mW
+newent_flc8_135   53.53 mW          76.19 mW          87.05 mW
 ================= ================= ================= ============
 
 11.4 IR drop and current density
@@ -458,9 +458,9 @@ against its DC limit (section 12).
 ================= ========== ========== ============ ============ ==================
 Implementation    Drop, VDD  Drop, VSS  Chip, VDD    Chip, VSS    Current density
 ================= ========== ========== ============ ============ ==================
-newent_flc        0.822%     0.735%     1.178%       1.265%       52.8%, Metal5 VDD
-newent_flc8       0.801%     0.740%     1.199%       1.260%       61.9%, Metal5 VSS
-newent_flc8_135   0.859%     0.811%     1.141%       1.189%       71.2%, Metal5 VDD
+newent_flc        0.850%     0.742%     1.150%       1.258%       52.9%, Metal5 VDD
+newent_flc8       0.789%     0.730%     1.211%       1.270%       62.3%, Metal5 VSS
+newent_flc8_135   0.870%     0.833%     1.130%       1.167%       71.7%, Metal5 VDD
 ================= ========== ========== ============ ============ ==================
 
 12 Current density of the supply grid

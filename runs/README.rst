@@ -107,6 +107,15 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 21   f096ff5       sign-off   +0.320     0           +0.103     n/r        0            1,046,132
 21/8 f096ff5       sign-off   +0.368     0           +0.094     n/r        0            1,155,366
 21/G f096ff5       sign-off   +0.057     0           +0.141     n/r        0            1,173,436
+22   c3b0b85       global rt  n/r        n/r         n/r        2          n/r          n/r
+22/8 c3b0b85       global rt  n/r        n/r         n/r        11         n/r          n/r
+22/G c3b0b85       global rt  n/r        n/r         n/r        6          n/r          n/r
+22   c3b0b85       routed     +0.379     0           +0.100     n/r        0            1,041,927
+22/8 c3b0b85       routed     +0.358     0           +0.102     n/r        0            1,197,715
+22/G c3b0b85       routed     +0.123     0           +0.143     n/r        0            1,224,114
+22   c3b0b85       sign-off   +0.380     0           +0.100     n/r        0            1,041,927
+22/8 c3b0b85       sign-off   +0.359     0           +0.102     n/r        0            1,197,715
+22/G c3b0b85       sign-off   +0.124     0           +0.143     n/r        0            1,224,114
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -144,3 +153,6 @@ Run 21 is release 1.8 (revision E): its trial rows name the layout
 trials of runs/21, section 4, run on the working tree of their day,
 where routed gives the final timing of the trial's ECO stage; its other
 rows are the clean runs of f096ff5.
+
+Run 22 is release 1.9 (revision F): its rows are the clean runs of
+c3b0b85, where routed gives the flow's final timing after the ECO stage.

@@ -37,7 +37,7 @@ Item  Fault                                Mend                                 
 ===== ==================================== ========================================= ======================= =====================
 
 rate_after_groups sends U shapes, merged rows and a comb, three times
-over (46,171 events, 357 groups), the issue's input. rate_half_choice
+over (46,171 events, 357 groups), the input that showed the fault. rate_half_choice
 sends lone groups above merged rows, merged rows above lone groups and
 a comb, three times over, the case of review finding Y1 (section 3).
 sweep_two_frames keeps a flash in every group of eight slots while each
@@ -105,7 +105,7 @@ in make lane-check, which fails on the earlier RTL in bench runs random,
 rate_mix and fold_order, passes on every run.
 
 The closer's queue of group ends took the size that the outlines allow.
-With 17 entries at eight lanes, as the issue's trial, sweep_two_frames
+With 17 entries at eight lanes (2 + 120 / LANES), sweep_two_frames
 reads 69.277, but the starting utilization reached 53.49% at
 floorplan. 12, 13, 14 and 15 entries read 69.853, 69.728, 69.609 and
 69.496, and 14 reached 53.00%. The fold hold of Y2 took the six-lane

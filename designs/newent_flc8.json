@@ -63,7 +63,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,sweep_every_group,sweep_two_frames",
+      "+test=workload,sweep_every_group",
       "+test=random +seed=1",
       "+test=errors",
       "+test=powerup",

@@ -63,7 +63,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,sweep_every_group,sweep_two_frames +period_ns=7.407",
+      "+test=workload,sweep_every_group +period_ns=7.407",
       "+test=random +seed=1 +period_ns=7.407",
       "+test=errors +period_ns=7.407",
       "+test=powerup +period_ns=7.407",

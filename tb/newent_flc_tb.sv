@@ -226,6 +226,8 @@ module newent_flc_tb;
   bit          dropped_second      = 1'b0;
   bit          capture_on          = 1'b0;
   logic [64:0] captured_beats [$];
+  longint      captured_group_cycle [$];
+  int          captured_group_frame [$];
 
   // Resets
   bit          bist_may_run        = 1'b0;
@@ -570,6 +572,10 @@ module newent_flc_tb;
     end
     if (capture_on)
       captured_beats.push_back(got);
+    if (capture_on && first && got[63:60] == 4'd1) begin
+      captured_group_cycle.push_back(cycle);
+      captured_group_frame.push_back(int'(got[47:32]));
+    end
     if (!out_compare)
       return;
     if (first && got[63:60] == 4'd5 && out_next == 1 && restart_taken < restart_allow) begin
@@ -757,6 +763,8 @@ module newent_flc_tb;
     dropped_count     = 0;
     unmatched_count   = 0;
     flash_count       = 0;
+    captured_group_cycle.delete();
+    captured_group_frame.delete();
   endfunction
 
   // Play the loaded case from its first entry. With offer_now the first
@@ -836,6 +844,31 @@ module newent_flc_tb;
     if (group_count < 2)
       return -1.0;
     return real'(group_last_cycle - group_first_cycle) / real'(group_count - 1);
+  endfunction
+
+  // Cycles per group over whole passes of a periodic input, from the
+  // first captured group record of frame time from_frame to the first of
+  // frame time to_frame. The window of cycles_per_group starts after one
+  // drain of sweep records and ends before the next, which leaves one
+  // drain out.
+  function automatic real cycles_per_group_whole(input int from_frame, input int to_frame,
+                                                 output longint count);
+    int from_index;
+    int to_index;
+
+    from_index = -1;
+    to_index   = -1;
+    foreach (captured_group_frame[i]) begin
+      if (from_index < 0 && captured_group_frame[i] == (from_frame & 32'hFFFF))
+        from_index = i;
+      if (to_index < 0 && captured_group_frame[i] == (to_frame & 32'hFFFF))
+        to_index = i;
+    end
+    count = 0;
+    if (from_index < 0 || to_index <= from_index)
+      return -1.0;
+    count = to_index - from_index;
+    return real'(captured_group_cycle[to_index] - captured_group_cycle[from_index]) / real'(count);
   endfunction
 
   // ----------------------------------------------------------------
@@ -1241,6 +1274,19 @@ module newent_flc_tb;
   int unsigned table_groups [SLOTS];
   longint      table_age    [SLOTS];
 
+  // Frames as the record checks of the later sweep tests expect them:
+  // the frame time, whether a configuration is answered ahead of it, the
+  // timeout of its sweep, the column of its lone group on row 960 (-1
+  // for none), the groups that open a flash and the keepers that rejoin.
+  // The flashes each sweep closed are filled in by check_plan.
+  int          plan_time    [$];
+  bit          plan_answer  [$];
+  int          plan_timeout [$];
+  int          plan_lone    [$];
+  int          plan_opens   [$];
+  int          plan_kept    [$];
+  int          plan_closed  [$];
+
   function automatic void build_begin(input string name);
     case_name      = name;
     in_count       = 0;
@@ -1258,6 +1304,13 @@ module newent_flc_tb;
     pixels.delete();
     for (int id = 0; id < SLOTS; id++)
       table_open[id] = 1'b0;
+    plan_time.delete();
+    plan_answer.delete();
+    plan_timeout.delete();
+    plan_lone.delete();
+    plan_opens.delete();
+    plan_kept.delete();
+    plan_closed.delete();
   endfunction
 
   function automatic void build_input(input logic [63:0] beat);
@@ -2145,7 +2198,8 @@ module newent_flc_tb;
   endfunction
 
   // The keepers stay open while each sweep closes the flashes opened two
-  // frames before. The rate is measured over the last twelve frames.
+  // frames before. The rate is measured over the five whole periods of two
+  // frames from frame 4 on, each with the sweep that closes its flashes.
   task automatic test_sweep_every_group();
     int          counts [14] = '{163, 150, 177, 158, 180, 152, 171, 166, 155, 179, 160, 174, 151, 168};
     int          kept_row [8];
@@ -2156,7 +2210,10 @@ module newent_flc_tb;
     int unsigned start;
     int          row;
     longint      measured;
+    longint      periodic;
+    longint      whole_count;
     real         per_group;
+    real         window;
     string       problem;
     int          last_seen [int];
     int          expected [$];
@@ -2174,6 +2231,7 @@ module newent_flc_tb;
     build_begin("sweep_every_group");
     build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
     measured = 0;
+    periodic = 0;
     for (int frame = 2; frame < 16; frame++) begin
       if (frame == 4)
         build_input(DIRECTIVE_MARK);
@@ -2185,6 +2243,8 @@ module newent_flc_tb;
       build_frame(start + frame);
       if (frame >= 4)
         measured += counts[frame - 2] + 8;
+      if (frame >= 4 && frame < 14)
+        periodic += counts[frame - 2] + 8;
     end
 
     // Groups are counted from the mark on
@@ -2194,9 +2254,12 @@ module newent_flc_tb;
     group_measure = 1'b0;
     finish_case(1'b1);
     capture_on = 1'b0;
-    per_group  = cycles_per_group();
-    if (!failed)
+    window     = cycles_per_group();
+    per_group  = cycles_per_group_whole(start + 4, start + 14, whole_count);
+    if (!failed) begin
       $display("FIGURE sweep_every_group_cycles_per_group %0.3f", per_group);
+      $display("FIGURE sweep_every_group_cycles_per_group_window %0.3f", window);
+    end
     check(mark_passed && group_count == measured && flash_count == build_closes,
           $sformatf("sweep_every_group: %0d of %0d group records measured, %0d flash records",
                     group_count, measured, flash_count));
@@ -2260,21 +2323,23 @@ module newent_flc_tb;
     check(problem == "",
           $sformatf("sweep_every_group: sweeps close with reason 1, in increasing identifier, the flashes opened two frames before, ahead of the group records; flashes 0, %0d, ..., %0d joined in every frame%s",
                     8 * LANES, 56 * LANES, problem));
-    check(per_group <= GROUP_LIMIT,
-          $sformatf("sweep_every_group: %0.3f cycles per group over %0d groups of the last twelve frames, with a flash in every group of eight slots, limit %0.1f",
-                    per_group, group_count, GROUP_LIMIT));
+    check(whole_count == periodic && per_group <= GROUP_LIMIT,
+          $sformatf("sweep_every_group: %0.3f cycles per group over %0d of %0d groups from frame %0d to frame %0d, with a flash in every group of eight slots, limit %0.1f (%0.3f from the mark to the last group record)",
+                    per_group, whole_count, periodic, start + 4, start + 14, GROUP_LIMIT, window));
   endtask
 
   // With timeout 2 after the keepers, frames A and B open a flash for
   // every group but the keepers', a frame K holds only the keepers, and
   // one frame time is skipped after it. From the second A on, each A
   // frame's sweep closes the flashes of the A and B frames before it.
-  // The rate is measured from the second A frame on.
+  // The rate is measured over whole passes, from the first group record
+  // of the second A frame to that of the fifth, so that the three passes
+  // measured each hold the sweep that closes their flashes.
   task automatic test_sweep_two_frames();
-    int          counts_8 [8] = '{248, 235, 232, 208, 214, 248, 226, 219};
-    int          counts_6 [8] = '{180, 172, 166, 184, 174, 168, 170, 176};
-    int          frame_time [16];
-    int          frame_extra [16];
+    int          counts_8 [10] = '{248, 235, 232, 208, 214, 248, 226, 219, 240, 229};
+    int          counts_6 [10] = '{180, 172, 166, 184, 174, 168, 170, 176, 178, 171};
+    int          frame_time [19];
+    int          frame_extra [19];
     int          kept_row [8];
     int          kept_col [8];
     int          kept_id [8];
@@ -2285,7 +2350,10 @@ module newent_flc_tb;
     int          pass;
     int          kind;
     longint      measured;
+    longint      periodic;
+    longint      whole_count;
     real         per_group;
+    real         window;
     string       problem;
     int          last_seen [int];
     int          first_seen [int];
@@ -2293,6 +2361,7 @@ module newent_flc_tb;
     int          index;
     int          closed;
     int          largest;
+    int          largest_measured;
     int          timeout;
     int          want;
     int          kept;
@@ -2311,9 +2380,10 @@ module newent_flc_tb;
     frame_extra[1] = openers;
     build_config(0, 2, 2, 65535, 0);
 
-    // Two frames K, then A, B and K four times with a time skipped after each K
+    // Two frames K, then A, B and K five times with a time skipped after each K
     measured = 0;
-    for (int frame = 2; frame < 16; frame++) begin
+    periodic = 0;
+    for (int frame = 2; frame < 19; frame++) begin
       frame_time[frame]  = start + frame;
       frame_extra[frame] = 0;
       row                = 300;
@@ -2334,6 +2404,8 @@ module newent_flc_tb;
       build_frame(frame_time[frame]);
       if (frame >= 7)
         measured += frame_extra[frame] + 8;
+      if (frame >= 7 && frame < 16)
+        periodic += frame_extra[frame] + 8;
     end
 
     // Groups are counted from the mark on
@@ -2343,9 +2415,12 @@ module newent_flc_tb;
     group_measure = 1'b0;
     finish_case(1'b1);
     capture_on = 1'b0;
-    per_group  = cycles_per_group();
-    if (!failed)
+    window     = cycles_per_group();
+    per_group  = cycles_per_group_whole(frame_time[7], frame_time[16], whole_count);
+    if (!failed) begin
       $display("FIGURE sweep_two_frames_cycles_per_group %0.3f", per_group);
+      $display("FIGURE sweep_two_frames_cycles_per_group_window %0.3f", window);
+    end
     check(mark_passed && group_count == measured && flash_count == build_closes &&
           dropped_count == 0 && unmatched_count == 0,
           $sformatf("sweep_two_frames: %0d of %0d group records measured, %0d flash records, %0d groups with F set and %0d with U set",
@@ -2354,10 +2429,11 @@ module newent_flc_tb;
     // Records frame by frame, with the flashes' first and last frames
     // kept here
     split_records();
-    problem = "";
-    index   = 0;
-    largest = 0;
-    for (int frame = 0; frame < 16 && problem == ""; frame++) begin
+    problem          = "";
+    index            = 0;
+    largest          = 0;
+    largest_measured = 0;
+    for (int frame = 0; frame < 19 && problem == ""; frame++) begin
       if (frame == 0 || frame == 2) begin
         if (index >= record_first.size() || record_first[index][63:60] != 4'd3)
           problem = $sformatf("frame %0d: no answer record ahead of it", frame_time[frame]);
@@ -2388,6 +2464,8 @@ module newent_flc_tb;
       end
       if (closed > largest)
         largest = closed;
+      if (frame > 7 && frame <= 16 && closed > largest_measured)
+        largest_measured = closed;
 
       kept = frame == 0 ? 0 : frame == 1 ? rejoined : 8;
       want = frame_extra[frame] + kept;
@@ -2423,9 +2501,541 @@ module newent_flc_tb;
     check(problem == "",
           $sformatf("sweep_two_frames: sweeps close with reason 1, in increasing identifier, ahead of the group records, up to %0d flashes; flashes 0, %0d, ..., %0d joined in every frame from %0d on%s",
                     largest, 8 * LANES, 56 * LANES, start + 2, problem));
-    check(per_group <= GROUP_LIMIT,
-          $sformatf("sweep_two_frames: %0.3f cycles per group over %0d groups from the second A frame on, with sweeps of up to %0d flashes, limit %0.1f",
-                    per_group, group_count, largest, GROUP_LIMIT));
+    check(whole_count == periodic && per_group <= GROUP_LIMIT,
+          $sformatf("sweep_two_frames: %0.3f cycles per group over %0d of %0d groups from the second A frame to the fifth, with sweeps of up to %0d flashes, limit %0.1f (%0.3f from the mark to the last group record)",
+                    per_group, whole_count, periodic, largest_measured, GROUP_LIMIT, window));
+  endtask
+
+  // With timeout 3 after the keepers, frames A, B and C open a flash for
+  // every group but the keepers', a frame K holds only the keepers, and
+  // two frame times are skipped after it. The keepers are then three
+  // frames old at the next A and stay open, while the flashes of C are
+  // four frames old. Each pass fills the table, so from the second A on
+  // each A frame's sweep closes all of it but the keepers. The rate is
+  // measured over whole passes, from the first group record of the
+  // second A frame to that of the fifth.
+  task automatic test_sweep_whole_table();
+    int          counts_8 [15] = '{168, 168, 168, 200, 200, 104, 248, 248, 8, 170, 166, 168, 184, 160, 160};
+    int          counts_6 [15] = '{150, 150, 76, 126, 125, 125, 188, 180, 8, 120, 130, 126, 140, 118, 118};
+    int          frame_time [24];
+    int          frame_extra [24];
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          openers;
+    int          rejoined;
+    int unsigned start;
+    int          row;
+    int          pass;
+    int          kind;
+    longint      measured;
+    longint      periodic;
+    longint      whole_count;
+    real         per_group;
+    real         window;
+    string       problem;
+    int          last_seen [int];
+    int          first_seen [int];
+    int          expected [$];
+    int          index;
+    int          closed;
+    int          largest;
+    int          whole;
+    int          timeout;
+    int          want;
+    int          kept;
+    int          seen;
+    int          id;
+    int          kept_at;
+    logic [64:0] head;
+    logic [64:0] tail;
+
+    start = 400;
+    build_begin("sweep_whole_table");
+    build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
+    frame_time[0]  = start;
+    frame_extra[0] = 250;
+    frame_time[1]  = start + 1;
+    frame_extra[1] = openers;
+    build_config(0, 3, 3, 65535, 0);
+
+    // Two frames K, then A, B, C and K five times
+    measured = 0;
+    periodic = 0;
+    for (int frame = 2; frame < 24; frame++) begin
+      frame_time[frame]  = start + frame;
+      frame_extra[frame] = 0;
+      row                = 0;
+      if (frame >= 4) begin
+        pass              = (frame - 4) / 4;
+        kind              = (frame - 4) % 4;
+        frame_time[frame] = start + 4 + 6 * pass + kind;
+        if (kind < 3) begin
+          row                = 300 * (kind + 1);
+          frame_extra[frame] = LANES == 8 ? counts_8[3 * pass + kind] : counts_6[3 * pass + kind];
+        end
+      end
+      if (frame == 8)
+        build_input(DIRECTIVE_MARK);
+      for (int i = 0; i < frame_extra[frame]; i++)
+        add_pixel(row + 2 * (i / 200), 2 * (i % 200), shade(row + 2 * (i / 200), 2 * (i % 200), frame));
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], frame));
+      build_frame(frame_time[frame]);
+      if (frame >= 8)
+        measured += frame_extra[frame] + 8;
+      if (frame >= 8 && frame < 20)
+        periodic += frame_extra[frame] + 8;
+    end
+
+    // Groups are counted from the mark on
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    group_measure = 1'b0;
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    window     = cycles_per_group();
+    per_group  = cycles_per_group_whole(frame_time[8], frame_time[20], whole_count);
+    if (!failed) begin
+      $display("FIGURE sweep_whole_table_cycles_per_group %0.3f", per_group);
+      $display("FIGURE sweep_whole_table_cycles_per_group_window %0.3f", window);
+    end
+    check(mark_passed && group_count == measured && flash_count == build_closes &&
+          dropped_count == 0 && unmatched_count == 0,
+          $sformatf("sweep_whole_table: %0d of %0d group records measured, %0d flash records, %0d groups with F set and %0d with U set",
+                    group_count, measured, flash_count, dropped_count, unmatched_count));
+
+    // Records frame by frame, with the flashes' first and last frames
+    // kept here
+    split_records();
+    problem = "";
+    index   = 0;
+    largest = 0;
+    whole   = 0;
+    for (int frame = 0; frame < 24 && problem == ""; frame++) begin
+      if (frame == 0 || frame == 2) begin
+        if (index >= record_first.size() || record_first[index][63:60] != 4'd3)
+          problem = $sformatf("frame %0d: no answer record ahead of it", frame_time[frame]);
+        index++;
+      end
+
+      timeout = frame < 2 ? 1 : 3;
+      expected.delete();
+      foreach (last_seen[flash])
+        if (frame_time[frame] - last_seen[flash] > timeout)
+          expected.push_back(flash);
+      closed = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd2) begin
+        head = record_first[index];
+        if (problem == "" &&
+            (closed >= expected.size() || int'(head[9:0]) != expected[closed] || head[59:58] != 2'd1 ||
+             head[47:32] != 16'(first_seen[expected[closed]]) || head[31:16] != 16'(last_seen[expected[closed]])))
+          problem = $sformatf("frame %0d: flash record %0d of its sweep %017h, expected %0d records of reason 1 in increasing identifier",
+                              frame_time[frame], closed + 1, head, expected.size());
+        closed++;
+        index++;
+      end
+      if (problem == "" && closed != expected.size())
+        problem = $sformatf("frame %0d: %0d flash records, %0d expected", frame_time[frame], closed, expected.size());
+      foreach (expected[i]) begin
+        last_seen.delete(expected[i]);
+        first_seen.delete(expected[i]);
+      end
+      if (closed > largest)
+        largest = closed;
+      if (frame > 8 && frame <= 20 && closed == SLOTS - 8)
+        whole++;
+
+      kept = frame == 0 ? 0 : frame == 1 ? rejoined : 8;
+      want = frame_extra[frame] + kept;
+      seen = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd1 &&
+             record_first[index][47:32] == 16'(frame_time[frame])) begin
+        head    = record_first[index];
+        tail    = record_last[index];
+        id      = int'(tail[57:48]);
+        kept_at = seen - (want - kept) + 8 - kept;
+        if (problem == "" && seen >= want)
+          problem = $sformatf("frame %0d: more than %0d group records", frame_time[frame], want);
+        if (problem == "" && seen >= want - kept &&
+            (head[57:55] != 3'b000 || id != kept_id[kept_at] || !last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group at (%0d, %0d) %017h %017h, expected to join flash %0d",
+                              frame_time[frame], kept_row[kept_at], kept_col[kept_at], head, tail, kept_id[kept_at]);
+        if (problem == "" && seen < want - kept && (head[57:55] != 3'b100 || last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group record %0d %017h %017h, expected to open a flash",
+                              frame_time[frame], seen + 1, head, tail);
+        if (!last_seen.exists(id))
+          first_seen[id] = frame_time[frame];
+        last_seen[id] = frame_time[frame];
+        seen++;
+        index++;
+      end
+      if (problem == "" && seen != want)
+        problem = $sformatf("frame %0d: %0d group records, %0d expected", frame_time[frame], seen, want);
+    end
+    if (problem == "" && index != record_first.size())
+      problem = $sformatf("%0d records after the last frame", record_first.size() - index);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_whole_table: sweeps close with reason 1, in increasing identifier, ahead of the group records, up to %0d flashes; flashes 0, %0d, ..., %0d joined in every frame from %0d on%s",
+                    largest, 8 * LANES, 56 * LANES, start + 2, problem));
+
+    // The A frames of the third to fifth passes each sweep the whole table
+    check(largest == SLOTS - 8 && whole == 3,
+          $sformatf("sweep_whole_table: %0d of the 3 measured sweeps close %0d flashes, the whole table but the keepers, and the largest closes %0d",
+                    whole, SLOTS - 8, largest));
+    check(whole_count == periodic && per_group <= GROUP_LIMIT,
+          $sformatf("sweep_whole_table: %0.3f cycles per group over %0d of %0d groups from the second A frame to the fifth, with sweeps of up to %0d flashes, limit %0.1f (%0.3f from the mark to the last group record)",
+                    per_group, whole_count, periodic, largest, GROUP_LIMIT, window));
+  endtask
+
+  // After build_frame, with the timeout it swept by
+  function automatic void plan_frame(input int unsigned time_value, input bit answer, input int lone,
+                                     input int opens, input int kept);
+    plan_time.push_back(int'(time_value & 32'hFFFF));
+    plan_answer.push_back(answer);
+    plan_timeout.push_back(int'(build_timeout));
+    plan_lone.push_back(lone);
+    plan_opens.push_back(opens);
+    plan_kept.push_back(kept);
+  endfunction
+
+  // Records frame by frame against the plan. Group records come in
+  // decreasing raster order, so a frame's lone group leads and its
+  // keepers come last. A lone group joins the flash it opened before
+  // while that flash is still open, and opens a new one otherwise.
+  function automatic string check_plan(input int kept_id [8]);
+    string       problem;
+    int          last_seen [int];
+    int          first_seen [int];
+    int          lone_flash [int];
+    int          expected [$];
+    int          index;
+    int          closed;
+    int          lone;
+    int          want;
+    int          kept;
+    int          seen;
+    int          id;
+    int          kept_at;
+    logic [64:0] head;
+    logic [64:0] tail;
+
+    split_records();
+    plan_closed.delete();
+    problem = "";
+    index   = 0;
+    foreach (plan_time[frame]) begin
+      if (problem != "")
+        break;
+      if (plan_answer[frame]) begin
+        if (index >= record_first.size() || record_first[index][63:60] != 4'd3)
+          problem = $sformatf("frame %0d: no answer record ahead of it", plan_time[frame]);
+        index++;
+      end
+
+      // Sweep
+      expected.delete();
+      foreach (last_seen[flash])
+        if (((plan_time[frame] - last_seen[flash]) & 32'hFFFF) > plan_timeout[frame])
+          expected.push_back(flash);
+      closed = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd2) begin
+        head = record_first[index];
+        if (problem == "" &&
+            (closed >= expected.size() || int'(head[9:0]) != expected[closed] || head[59:58] != 2'd1 ||
+             head[47:32] != 16'(first_seen[expected[closed]]) || head[31:16] != 16'(last_seen[expected[closed]])))
+          problem = $sformatf("frame %0d: flash record %0d of its sweep %017h, expected %0d records of reason 1 in increasing identifier",
+                              plan_time[frame], closed + 1, head, expected.size());
+        closed++;
+        index++;
+      end
+      if (problem == "" && closed != expected.size())
+        problem = $sformatf("frame %0d: %0d flash records, %0d expected", plan_time[frame], closed, expected.size());
+      foreach (expected[i]) begin
+        last_seen.delete(expected[i]);
+        first_seen.delete(expected[i]);
+      end
+      plan_closed.push_back(closed);
+
+      // Groups
+      lone = plan_lone[frame] >= 0 ? 1 : 0;
+      kept = plan_kept[frame];
+      want = lone + plan_opens[frame] + kept;
+      seen = 0;
+      while (index < record_first.size() && record_first[index][63:60] == 4'd1 &&
+             record_first[index][47:32] == 16'(plan_time[frame])) begin
+        head    = record_first[index];
+        tail    = record_last[index];
+        id      = int'(tail[57:48]);
+        kept_at = seen - (want - kept) + 8 - kept;
+        if (problem == "" && seen >= want)
+          problem = $sformatf("frame %0d: more than %0d group records", plan_time[frame], want);
+        if (problem == "" && seen < lone && lone_flash.exists(plan_lone[frame]) &&
+            last_seen.exists(lone_flash[plan_lone[frame]]) &&
+            (head[57:55] != 3'b000 || id != lone_flash[plan_lone[frame]]))
+          problem = $sformatf("frame %0d: lone group at (960, %0d) %017h %017h, expected to join flash %0d",
+                              plan_time[frame], plan_lone[frame], head, tail, lone_flash[plan_lone[frame]]);
+        if (problem == "" && seen < lone &&
+            !(lone_flash.exists(plan_lone[frame]) && last_seen.exists(lone_flash[plan_lone[frame]]))) begin
+          if (head[57:55] != 3'b100 || last_seen.exists(id))
+            problem = $sformatf("frame %0d: lone group at (960, %0d) %017h %017h, expected to open a flash",
+                                plan_time[frame], plan_lone[frame], head, tail);
+          lone_flash[plan_lone[frame]] = id;
+        end
+        if (problem == "" && seen >= lone && seen < want - kept && (head[57:55] != 3'b100 || last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group record %0d %017h %017h, expected to open a flash",
+                              plan_time[frame], seen + 1, head, tail);
+        if (problem == "" && seen >= want - kept && seen < want &&
+            (head[57:55] != 3'b000 || id != kept_id[kept_at] || !last_seen.exists(id)))
+          problem = $sformatf("frame %0d: keeper record %0d %017h %017h, expected to join flash %0d",
+                              plan_time[frame], kept_at + 1, head, tail, kept_id[kept_at]);
+        if (!last_seen.exists(id))
+          first_seen[id] = plan_time[frame];
+        last_seen[id] = plan_time[frame];
+        seen++;
+        index++;
+      end
+      if (problem == "" && seen != want)
+        problem = $sformatf("frame %0d: %0d group records, %0d expected", plan_time[frame], seen, want);
+    end
+    if (problem == "" && index != record_first.size())
+      problem = $sformatf("%0d records after the last frame", record_first.size() - index);
+    return problem;
+  endfunction
+
+  // With timeout and time window 10 after the keepers, frames come at
+  // consecutive times in passes of ten. Each even frame opens
+  // 2 * LANES + 1 flashes and each odd frame holds one lone group, whose
+  // sweep closes the flashes opened 11 frames before. The keepers rejoin
+  // in the first frame of every pass and each lone group rejoins its own
+  // flash a pass later, so only the openers close. Rows of openers move
+  // by 100 from pass to pass to avoid joining those of the pass before.
+  // The rate is measured from the first group record of the second pass
+  // to that of the fifth.
+  task automatic test_sweep_one_group();
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          openers;
+    int          rejoined;
+    int unsigned start;
+    int unsigned base;
+    int          opens;
+    int          lone;
+    int          kept;
+    int          row;
+    int          groups;
+    int          regular;
+    int          frame;
+    longint      measured;
+    longint      periodic;
+    longint      whole_count;
+    real         per_group;
+    real         window;
+    string       problem;
+
+    start = 400;
+    build_begin("sweep_one_group");
+    build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
+    plan_frame(start, 1'b1, -1, 250, 0);
+    plan_frame(start + 1, 1'b0, -1, openers, rejoined);
+
+    // Two frames K at timeout 1, after which only the keepers are open
+    for (int step = 2; step < 4; step++) begin
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], step));
+      build_frame(start + step);
+      plan_frame(start + step, 1'b0, -1, 0, 8);
+    end
+    build_config(0, 10, 10, 65535, 0);
+
+    // Five passes of ten frames
+    base     = start + 4;
+    measured = 0;
+    periodic = 0;
+    for (int pass = 0; pass < 5; pass++) begin
+      for (int step = 0; step < 10; step++) begin
+        if (pass == 1 && step == 0)
+          build_input(DIRECTIVE_MARK);
+        opens = step % 2 == 0 ? 2 * LANES + 1 : 0;
+        lone  = step % 2 == 1 ? 20 * step : -1;
+        kept  = step == 0 ? 8 : 0;
+        row   = 300 + 10 * step + 100 * (pass % 2);
+        for (int i = 0; i < opens; i++)
+          add_pixel(row, 2 * i, shade(row, 2 * i, 10 * pass + step));
+        if (lone >= 0)
+          add_pixel(960, lone, shade(960, lone, 10 * pass + step));
+        if (kept > 0)
+          for (int i = 0; i < 8; i++)
+            add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 10 * pass + step));
+        build_frame(base + 10 * pass + step);
+        plan_frame(base + 10 * pass + step, pass == 0 && step == 0, lone, opens, kept);
+        groups = opens + (lone >= 0 ? 1 : 0) + kept;
+        if (pass >= 1)
+          measured += groups;
+        if (pass >= 1 && pass < 4)
+          periodic += groups;
+      end
+    end
+
+    // Groups are counted from the mark on
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    group_measure = 1'b0;
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    window     = cycles_per_group();
+    per_group  = cycles_per_group_whole(base + 10, base + 40, whole_count);
+    if (!failed) begin
+      $display("FIGURE sweep_one_group_cycles_per_group %0.3f", per_group);
+      $display("FIGURE sweep_one_group_cycles_per_group_window %0.3f", window);
+    end
+    check(mark_passed && group_count == measured && flash_count == build_closes &&
+          dropped_count == 0 && unmatched_count == 0,
+          $sformatf("sweep_one_group: %0d of %0d group records measured, %0d flash records, %0d groups with F set and %0d with U set",
+                    group_count, measured, flash_count, dropped_count, unmatched_count));
+
+    problem = check_plan(kept_id);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_one_group: sweeps close with reason 1, in increasing identifier, ahead of the group records; lone groups rejoin their flashes a pass later, and flashes 0, %0d, ..., %0d are joined in the first frame of every pass%s",
+                    8 * LANES, 56 * LANES, problem));
+
+    // Passes two to five, odd frames closing 2 * LANES + 1 flashes each
+    regular = 0;
+    for (int step = 0; step < 40; step++) begin
+      frame = 14 + step;
+      if (plan_closed[frame] == (step % 2 == 1 ? 2 * LANES + 1 : 0))
+        regular++;
+    end
+    check(regular == 40,
+          $sformatf("sweep_one_group: %0d of the 40 sweeps from the second pass on close %0d flashes in odd frames and none in even ones",
+                    regular, 2 * LANES + 1));
+    check(whole_count == periodic && per_group <= GROUP_LIMIT,
+          $sformatf("sweep_one_group: %0.3f cycles per group over %0d of %0d groups from the second pass to the fifth, with sweeps of %0d flashes ahead of lone groups, limit %0.1f (%0.3f from the mark to the last group record)",
+                    per_group, whole_count, periodic, 2 * LANES + 1, GROUP_LIMIT, window));
+  endtask
+
+  // With timeout and time window 3 after the keepers, each pass of six
+  // frame times holds frames A and B at its first two, which open a
+  // flash for every group but the keepers', a frame K of the keepers at
+  // its fourth and a frame Z at its sixth. Z holds one lone group and no
+  // keepers, and its sweep closes the flashes of A and B. The lone
+  // group's flash is closed by the next K. The rate is measured from the
+  // first group record of the second A frame to that of the fifth.
+  task automatic test_sweep_into_lone();
+    int          offset [4] = '{0, 1, 3, 5};
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          openers;
+    int          rejoined;
+    int unsigned start;
+    int unsigned base;
+    int          opens [4];
+    int          row [4];
+    int          lone;
+    int          kept;
+    int          groups;
+    int          regular;
+    int          want;
+    int          frame;
+    longint      measured;
+    longint      periodic;
+    longint      whole_count;
+    real         per_group;
+    real         window;
+    string       problem;
+
+    opens = '{248, LANES == 8 ? 232 : 102, 0, 0};
+    row   = '{300, 600, 0, 0};
+    start = 400;
+    build_begin("sweep_into_lone");
+    build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
+    plan_frame(start, 1'b1, -1, 250, 0);
+    plan_frame(start + 1, 1'b0, -1, openers, rejoined);
+
+    // Two frames K at timeout 1, after which only the keepers are open
+    for (int step = 2; step < 4; step++) begin
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], step));
+      build_frame(start + step);
+      plan_frame(start + step, 1'b0, -1, 0, 8);
+    end
+    build_config(0, 3, 3, 65535, 0);
+
+    // A, B, K and Z five times
+    base     = start + 4;
+    measured = 0;
+    periodic = 0;
+    for (int pass = 0; pass < 5; pass++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        if (pass == 1 && kind == 0)
+          build_input(DIRECTIVE_MARK);
+        lone = kind == 3 ? 60 : -1;
+        kept = kind < 3 ? 8 : 0;
+        for (int i = 0; i < opens[kind]; i++)
+          add_pixel(row[kind] + 2 * (i / 200), 2 * (i % 200),
+                    shade(row[kind] + 2 * (i / 200), 2 * (i % 200), 4 * pass + kind));
+        if (lone >= 0)
+          add_pixel(960, lone, shade(960, lone, 4 * pass + kind));
+        if (kept > 0)
+          for (int i = 0; i < 8; i++)
+            add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 4 * pass + kind));
+        build_frame(base + 6 * pass + offset[kind]);
+        plan_frame(base + 6 * pass + offset[kind], pass == 0 && kind == 0, lone, opens[kind], kept);
+        groups = opens[kind] + (lone >= 0 ? 1 : 0) + kept;
+        if (pass >= 1)
+          measured += groups;
+        if (pass >= 1 && pass < 4)
+          periodic += groups;
+      end
+    end
+
+    // Groups are counted from the mark on
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    group_measure = 1'b0;
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    window     = cycles_per_group();
+    per_group  = cycles_per_group_whole(base + 6, base + 24, whole_count);
+    if (!failed) begin
+      $display("FIGURE sweep_into_lone_cycles_per_group %0.3f", per_group);
+      $display("FIGURE sweep_into_lone_cycles_per_group_window %0.3f", window);
+    end
+    check(mark_passed && group_count == measured && flash_count == build_closes &&
+          dropped_count == 0 && unmatched_count == 0,
+          $sformatf("sweep_into_lone: %0d of %0d group records measured, %0d flash records, %0d groups with F set and %0d with U set",
+                    group_count, measured, flash_count, dropped_count, unmatched_count));
+
+    problem = check_plan(kept_id);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_into_lone: sweeps close with reason 1, in increasing identifier, ahead of the group records; flashes 0, %0d, ..., %0d joined in every frame but Z%s",
+                    8 * LANES, 56 * LANES, problem));
+
+    // Passes two to five, each Z closing the flashes of its A and B
+    regular = 0;
+    for (int step = 0; step < 16; step++) begin
+      frame = 8 + step;
+      want  = step % 4 == 3 ? opens[0] + opens[1] : step % 4 == 2 ? 1 : 0;
+      if (plan_closed[frame] == want)
+        regular++;
+    end
+    check(regular == 16,
+          $sformatf("sweep_into_lone: %0d of the 16 sweeps from the second pass on close %0d flashes in Z, the lone group's in K and none in A and B",
+                    regular, opens[0] + opens[1]));
+    check(whole_count == periodic && per_group <= GROUP_LIMIT,
+          $sformatf("sweep_into_lone: %0.3f cycles per group over %0d of %0d groups from the second A frame to the fifth, with sweeps of %0d flashes ahead of a lone group, limit %0.1f (%0.3f from the mark to the last group record)",
+                    per_group, whole_count, periodic, opens[0] + opens[1], GROUP_LIMIT, window));
   endtask
 
   // One group of two events every 254 frames joins flash 0 until it has
@@ -3462,6 +4072,9 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 28); test_rate_after_groups(); active_test = 0; end
   initial forever begin wait (active_test == 29); test_sweep_two_frames();  active_test = 0; end
   initial forever begin wait (active_test == 30); test_rate_half_choice();  active_test = 0; end
+  initial forever begin wait (active_test == 31); test_sweep_whole_table(); active_test = 0; end
+  initial forever begin wait (active_test == 32); test_sweep_one_group();   active_test = 0; end
+  initial forever begin wait (active_test == 33); test_sweep_into_lone();   active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -3496,6 +4109,9 @@ module newent_flc_tb;
       "rate_after_groups": active_test = 28;
       "sweep_two_frames":  active_test = 29;
       "rate_half_choice":  active_test = 30;
+      "sweep_whole_table": active_test = 31;
+      "sweep_one_group":   active_test = 32;
+      "sweep_into_lone":   active_test = 33;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

@@ -24,7 +24,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LANE_COUNTS = ("six", "eight")
-RATE_CHECK = re.compile(r"CHECK FAILED: (\w+): [0-9.]+ cycles per (group|event) .* limit [0-9.]+$")
+RATE_CHECK = re.compile(r"CHECK FAILED: (\w+): [0-9.]+ cycles per (group|event) .*, limit [0-9.]+( \(.*\))?$")
+COUNTED    = re.compile(r" over (\d+) of (\d+) groups ")
 FAILED = re.compile(r"CHECK FAILED: (.*)$")
 
 
@@ -91,6 +92,9 @@ def judge_run(plusargs, item, log_path, items):
             continue
         if not RATE_CHECK.search(line):
             return False, "failed a check that is not a rate check: %s" % match.group(1)[:160]
+        counted = COUNTED.search(line)
+        if counted and counted.group(1) != counted.group(2):
+            return False, "measured %s of %s groups: %s" % (counted.group(1), counted.group(2), match.group(1)[:160])
         rate.append(match.group(1))
     if not rate:
         return False, "ended BENCH FAIL with no failed check"

@@ -230,5 +230,34 @@ lane-check:
 	if [ $$failed -ne 0 ] || [ $$run -eq 0 ]; then echo "LANE CHECK FAIL: $$failed of $$run runs"; exit 1; fi; \
 	echo "LANE CHECK PASS: $$run runs"
 
+# ==================================================================
+# Listed misses of the bench
+# ==================================================================
+# Runs of the bench that fail a rate check while signoff/pending holds
+# the target open, listed in verif/bench_misses.txt and kept out of the
+# sign-off bench. Each must still fail on its rate checks alone, with
+# every output beat matched, at the level's lane count and clock.
+BENCH_MISSES    ?= verif/bench_misses.txt
+MISS_DIR        ?= $(SIM_DIR)/misses
+MISS_LANES       = $(if $(filter NEWENT_FLC8,$(RTL_DEFINES)),eight,six)
+MISS_PERIOD      = +period_ns=$(if $(CLK_PERIOD_NS),$(CLK_PERIOD_NS),8.333)
+
+.PHONY: bench-misses
+
+bench-misses:
+	rm -rf $(MISS_DIR)
+	mkdir -p $(MISS_DIR)
+	python3 scripts/bench_misses.py --self-test > $(MISS_DIR)/self_test.log; status=$$?; tail -n 1 $(MISS_DIR)/self_test.log; \
+	    [ $$status -eq 0 ]
+	python3 scripts/bench_misses.py runs $(BENCH_MISSES) --lanes $(MISS_LANES) > $(MISS_DIR)/runs.txt
+	run=0; \
+	while read -r plusargs; do \
+	    run=$$((run + 1)); \
+	    $(PINNED) poppy sim $(SIM_DEFINES) $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/newent_flc_tb.sv \
+	        --top newent_flc_tb -nospecify --seed 1 --threads $(TOOL_THREADS) $$plusargs $(MISS_PERIOD) \
+	        > $(MISS_DIR)/run$$run.log 2>&1; \
+	done < $(MISS_DIR)/runs.txt
+	python3 scripts/bench_misses.py judge $(BENCH_MISSES) --lanes $(MISS_LANES) --logs $(MISS_DIR)
+
 include tools/power.mk
 include tools/bist.mk

@@ -66,7 +66,7 @@ SIGNOFF_ARGS   ?=
 
 signoff: synth finish check-timing check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
          check-spares-placed check-spares check-spares-faults equiv-final equiv-final-faults \
-         ir-peak current-density current-density-faults bist-map lane-check cell-classes idle-cells \
+         ir-peak current-density current-density-faults bist-map lane-check bench-misses cell-classes idle-cells \
          lef-dropin $(LEVEL_CHECKS)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
@@ -85,6 +85,8 @@ signoff: synth finish check-timing check-floorplan check-clock check-hold check-
 # Equivalence is proved on the placed netlist, scan flops and buffers in;
 # a proof that gives no answer while signoff/pending lists it open is
 # printed as a listed miss (tools/README.rst).
+# The listed misses of the bench run on every level, each judged a rate
+# miss under its pending item.
 # The spare check runs on both placed levels, with its planted faults.
 CI_CPUS        ?= 0-4 5-9 10-14
 CI_CORES       ?= 5
@@ -105,14 +107,14 @@ ci-newent_flc8_135:
 
 .PHONY: ci-newent_flc ci-newent_flc8 ci-newent_flc8_135 ci-placed ci-netlist ci-grade
 
-ci-placed: model-test cases bench reset-check place check-scan check-spares-placed check-spares-faults scan-shift early
+ci-placed: model-test cases bench bench-misses reset-check place check-scan check-spares-placed check-spares-faults scan-shift early
 	$(MAKE) equiv-final EQUIV_FINAL_NETLIST=$(LAYOUT_VERILOG)
 	python3 scripts/current_density.py --self-test --tech-lef $(KIT_TECH_LEF)
 
-ci-netlist: bench synth
+ci-netlist: bench bench-misses synth
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$(BLOCK).v --out build/signoff/$(LEVEL)-early
 
-ci-grade: bench place check-scan check-spares-placed check-spares-faults early
+ci-grade: bench bench-misses place check-scan check-spares-placed check-spares-faults early
 
 help:
 	@echo "make ci          model tests, cases, bench, mutants and coverage, flow through placement,"
@@ -128,3 +130,4 @@ help:
 	@echo "make current-density  grid current density from the IR solutions, against the LEF's DC limits"
 	@echo "make bist-map    BIST fail bit of each macro, corrupted alone, on the final netlist"
 	@echo "make lane-check  every bench run on the RTL with each lane's bank writes checked"
+	@echo "make bench-misses  the listed misses of the bench, each judged a rate miss still pending"

@@ -1016,11 +1016,7 @@ full stays in its bank word. It is no candidate and its slot counts as
 free, every later scan of the frame finds it again from the word, and
 in the five cycles between a scan's last read and its write the lane
 reads four slots from the lowest such flash, so that the closer gets it
-in order of identifier. The lane judges its waiting flag again when the
-last of these reads is taken, three cycles after the scan's end, and no
-scan starts only to take waiting flashes before then. The flag clears
-when the reads took every flash left and none lay four or more slots
-above the lowest. The closer queues up to 11 group records at six
+in order of identifier. The closer queues up to 11 group records at six
 lanes and 13 at eight while the sweep's flash records leave.
 
 ===== ===================== =========================================== ===========================================

@@ -362,12 +362,15 @@ its reason.
   slow corner, outside its window of 0.20 to 0.30 ns; the other six
   stand 0.235 to 0.299 ns before it. Its paths keep positive setup and
   hold slack in sign-off (README, section 4).
-* The group rate of one per 70 cycles is measured with sweeps of up to
-  352 flashes at six lanes and 483 at eight, every group of eight slots
-  holding a flash. Beyond about 210 flashes at six lanes and 350 at
-  eight, each flash of a sweep holds the scans about two cycles, once.
-  A sweep can close the whole table (384 or 512 flashes), and such a
-  sweep was not measured (port document, section 2.2).
+* The group rate of one per 70 cycles is not held while a sweep's flash
+  records take longer than the scans of its frame: a sweep of more than
+  about 200 flashes at six lanes or 300 at eight in a frame of many
+  groups, a sweep in a frame of few groups that leaves flashes waiting
+  in the banks, and a frame with no group, which takes a scan for its
+  sweep (port document, section 2.2).
+  With an open flash in every group of eight slots, the testbench
+  measures up to 74.5 cycles per group on such inputs over whole
+  periods (README, section 4).
 * The abstracts of ``newent_flc`` and ``newent_flc8`` are not drop-ins
   for those of release 1.3, whose signal pins stood at other places
   within their edges (README, section 4).

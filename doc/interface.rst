@@ -47,8 +47,8 @@ Events                   One per cycle within a run of one label; at most two
                          cycles per event sustained, whatever the shape and order
                          of the groups
 Groups                   One per 70 cycles sustained, whatever the number of lanes,
-                         while each sweep closes up to about 350 flashes at six
-                         lanes or 480 at eight
+                         while the flash records of each sweep leave within the
+                         scans of its frame (below)
 Output                   One beat per cycle
 ======================== ==========================================================
 
@@ -57,22 +57,34 @@ before it in the same half (section 3), so a short frame between a
 frame of many groups and a long frame costs the long frame no wait for
 the matcher.
 
-The sweep sizes above are the largest measured with the group rate
-held. A larger sweep costs about two cycles for each flash beyond about
-210 flashes at six lanes or 350 at eight, once, because its flash
-records leave at two beats each before the frame's group records, and
-the queue of group records that lets the scans run on meanwhile holds
-11 records at six lanes and 13 at eight. A scan reads only the groups of
-eight slots that hold an open flash, so with fewer open flashes a group
-takes less than 70 cycles.
+A scan takes 70 cycles when every group of eight slots holds an open
+flash, so the group rate then has no margin. A frame's sweep is part of
+its first scan, and the flash records that it closes leave before the
+frame's group records, two beats each. The closer queues up to 11 group
+records at six lanes and 13 at eight meanwhile, so the frame's scans run
+on. Cycles are lost when the records take longer than those scans, and
+the rate is then not held. This is the case for a sweep of more than
+about 200 flashes at six lanes or 300 at eight in a frame of many
+groups, and for a large sweep in a frame of few groups, since the next
+frame's sweep starts only once the frame's records have left. A frame
+whose sweep is its last scan and left flashes waiting in the banks
+costs a second scan, since a lane keeps its flag of waiting flashes
+until a further scan has read its bank. A frame with no group takes a scan
+of its own for its sweep. A scan reads only the groups of eight slots that
+hold an open flash, so with fewer open flashes a group takes less than
+70 cycles. The README lists the figures measured on these inputs among
+the open items (section 4).
 
 The testbench's workload run measures both sustained figures. Its rate
 runs send lines, checkerboards, V shapes, mixed shapes, frames of merged
 rows back to back, lines after a merged frame, and frames of many
 groups, each followed by a short frame and a comb. Its sweep runs send
 frames whose sweeps close every flash of the frame before, and frames
-whose sweeps close the flashes of one or two frames before while an
-open flash stands in every group of eight slots.
+whose sweeps close the flashes of one, two or three frames before, or
+flashes ahead of frames of one group, while an open flash stands in
+every group of eight slots. The sweep runs measure the rate over whole
+periods of their input, each period with the drain of its own sweep
+records.
 
 3 Requests that meet
 ====================

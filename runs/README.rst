@@ -116,6 +116,12 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 22   c3b0b85       sign-off   +0.380     0           +0.100     n/r        0            1,041,927
 22/8 c3b0b85       sign-off   +0.359     0           +0.102     n/r        0            1,197,715
 22/G c3b0b85       sign-off   +0.124     0           +0.143     n/r        0            1,224,114
+23   96743d2       routed     +0.492     0           +0.098     n/r        0            1,051,677
+23/8 96743d2       routed     +0.296     0           +0.101     n/r        0            1,203,482
+23/G 96743d2       routed     +0.052     0           +0.136     n/r        0            1,211,571
+23   0fb7f2b       sign-off   +0.380     0           +0.100     n/r        0            1,041,927
+23/8 0fb7f2b       sign-off   +0.359     0           +0.102     n/r        0            1,197,715
+23/G 0fb7f2b       sign-off   +0.124     0           +0.143     n/r        0            1,224,114
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -156,3 +162,9 @@ rows are the clean runs of f096ff5.
 
 Run 22 is release 1.9 (revision F): its rows are the clean runs of
 c3b0b85, where routed gives the flow's final timing after the ECO stage.
+
+Run 23 is release 1.9.1: its rows of 96743d2 are the last clean run of
+revision G, taken back (runs/23, section 3), where routed gives the
+flow's final timing after the ECO stage and the grade missed its limit
+on one net; its sign-off rows are the sign-off of 0fb7f2b on run 22's
+layouts.

@@ -18,8 +18,8 @@ newent_flc,bench_rate_vees_cycles_per_event,1.397
 newent_flc,bench_storm_cycles_per_group,27.944
 newent_flc,bench_stress_cycles_per_event,1.086
 newent_flc,bench_sweep_cycles_per_group,34.679
-newent_flc,bench_sweep_every_group_cycles_per_group,69.732
-newent_flc,bench_sweep_two_frames_cycles_per_group,69.792
+newent_flc,bench_sweep_every_group_cycles_per_group,69.963
+newent_flc,bench_sweep_every_group_cycles_per_group_window,69.732
 newent_flc,bench_workload_end_ns,22697.6
 newent_flc,bench_workload_start_ns,170.847
 newent_flc,cell_area_um2,1.04193e+06
@@ -54,8 +54,8 @@ newent_flc8,bench_rate_vees_cycles_per_event,1.397
 newent_flc8,bench_storm_cycles_per_group,27.944
 newent_flc8,bench_stress_cycles_per_event,1.086
 newent_flc8,bench_sweep_cycles_per_group,30.325
-newent_flc8,bench_sweep_every_group_cycles_per_group,69.766
-newent_flc8,bench_sweep_two_frames_cycles_per_group,69.728
+newent_flc8,bench_sweep_every_group_cycles_per_group,69.96
+newent_flc8,bench_sweep_every_group_cycles_per_group_window,69.766
 newent_flc8,bench_workload_end_ns,22697.6
 newent_flc8,bench_workload_start_ns,170.847
 newent_flc8,cell_area_um2,1.19771e+06
@@ -90,8 +90,8 @@ newent_flc8_135,bench_rate_vees_cycles_per_event,1.397
 newent_flc8_135,bench_storm_cycles_per_group,27.944
 newent_flc8_135,bench_stress_cycles_per_event,1.086
 newent_flc8_135,bench_sweep_cycles_per_group,30.325
-newent_flc8_135,bench_sweep_every_group_cycles_per_group,69.766
-newent_flc8_135,bench_sweep_two_frames_cycles_per_group,69.728
+newent_flc8_135,bench_sweep_every_group_cycles_per_group,69.96
+newent_flc8_135,bench_sweep_every_group_cycles_per_group_window,69.766
 newent_flc8_135,bench_workload_end_ns,20183.1
 newent_flc8_135,bench_workload_start_ns,159.272
 newent_flc8_135,cell_area_um2,1.22411e+06

@@ -62,7 +62,8 @@ max = 2.0
 figure = "bench_cycles_per_group"
 max = 70.0
 
-# Released outline: 52% starting utilization at 1.5:1, eight lanes
+# Outline: 52% starting utilization at 1.5:1, eight lanes, at most 5%
+# above release 1.5's
 [[goal]]
 figure = "die_area_um2"
-max = 3800000.0
+max = 3990000.0

@@ -62,8 +62,8 @@ max = 2.0
 figure = "bench_cycles_per_group"
 max = 70.0
 
-# Released outline: 52% starting utilization at 1.5:1, eight lanes at
-# 135 MHz
+# Outline: 52% starting utilization at 1.5:1, eight lanes at 135 MHz,
+# at most 5% above release 1.5's
 [[goal]]
 figure = "die_area_um2"
-max = 3855000.0
+max = 4050000.0

@@ -520,12 +520,11 @@ module flc_matcher
   // so the closer knows when the flash records of the sweep are all out.
   // The entries let the scans of a frame run on while the sweep's flash
   // records leave, two beats each, as every lane reads about four waiting
-  // flashes after each scan. Eleven entries at six lanes and thirteen at
-  // eight keep the scans running through a sweep of about 210 and 350
-  // flashes, and a larger sweep holds them about two cycles a flash
-  // beyond that, once. More entries would take the starting utilization
-  // of the 120 MHz outlines past 53%.
-  localparam int ENDS = 11 + (LANES - 6);
+  // flashes after each scan. A sweep of the whole table, every flash but
+  // one in each group of eight slots, leaves in about sixteen scans;
+  // 21 entries at six lanes and 23 at eight keep the scans running
+  // through it, one entry more than the least that does.
+  localparam int ENDS = 21 + (LANES - 6);
 
   logic         end_valid;
   logic [1:0]   end_beats;

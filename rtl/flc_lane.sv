@@ -20,6 +20,7 @@ module flc_lane
   input  logic        scan_done,
   input  logic        tail_read,
   input  logic [1:0]  tail_index,
+  input  logic        tail_end,
 
   // scan parameters, broadcast
   input  logic        scan_group,
@@ -408,24 +409,41 @@ module flc_lane
   // or the slot after the last one passed, so no waiting flash of the
   // lane lies below it. A scan that leaves none clears the flag at its
   // end. A held scan needs the marker to follow it, so that the closer
-  // can send the entries below.
+  // can send the entries below. The reads after a scan end three cycles
+  // after it, and the flag is judged again then: it clears when they
+  // took every flash left, none of which lay four or more slots above
+  // the marker, so no scan runs only to find the bank empty.
+  logic       beyond;
+  logic [6:0] beyond_slot;
+
+  assign beyond_slot = {1'b0, marker} + 7'd4;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       missed  <= 1'b0;
       waiting <= 1'b0;
       marker  <= '0;
+      beyond  <= 1'b0;
     end else if (restart) begin
       missed  <= 1'b0;
       waiting <= 1'b0;
       marker  <= '0;
+      beyond  <= 1'b0;
     end else begin
       if (take) begin
         missed <= defer | early_miss;
+      end
+      if (consume && consume_first) begin
+        beyond <= 1'b0;
+      end else if (defer && early_miss && {1'b0, take_slot} >= beyond_slot) begin
+        beyond <= 1'b1;
       end
       if (defer) begin
         waiting <= 1'b1;
       end else if (scan_done) begin
         waiting <= missed;
+      end else if (tail_end) begin
+        waiting <= missed | beyond;
       end
       if (defer && !early_miss) begin
         marker <= take_slot;

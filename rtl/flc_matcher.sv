@@ -320,6 +320,24 @@ module flc_matcher
   assign tail_read  = |tail_step;
   assign tail_index = {tail_step[2] | tail_step[3], tail_step[1] | tail_step[3]};
 
+  // The lanes take the last of these reads three cycles after they
+  // issue, and judge their waiting flags again then. No scan starts to
+  // take waiting flashes until that flag is known.
+  logic [2:0] tail_late;
+  logic       tail_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_late <= '0;
+    end else if (restart) begin
+      tail_late <= '0;
+    end else begin
+      tail_late <= {tail_late[1:0], tail_step[3]};
+    end
+  end
+
+  assign tail_end = tail_late[2];
+
   always_ff @(posedge clk) begin
     a_slot <= read_slot;
     d_slot <= a_slot;
@@ -365,6 +383,7 @@ module flc_matcher
       .scan_done       (s_valid),
       .tail_read       (tail_read),
       .tail_index      (tail_index),
+      .tail_end        (tail_end),
       .scan_group      (scan_group),
       .scan_close_all  (scan_close_all),
       .scan_holds      (scan_holds),
@@ -594,7 +613,7 @@ module flc_matcher
   assign start_scan    = take_item & (group_item.kind != RECORD_ITEM);
   assign take_record   = take_item & (group_item.kind == RECORD_ITEM);
   assign start_again   = retry_write;
-  assign start_capture = scan_free & (|waiting) & ~take_item & ~start_close_all;
+  assign start_capture = scan_free & (|waiting) & ~take_item & ~start_close_all & ~(tail_late[1] | tail_late[2]);
   assign start_any     = start_scan | start_close_all | start_capture | start_again;
 
   // ----------------------------------------------------------------

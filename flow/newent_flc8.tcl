@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 set lanes             8
-# 415 rows: the die of 2387.04 x 1591.38 um of release 1.2
-set core_rows         415
+# 425 rows: the die of 2443.68 x 1629.18 um, 52.1% at the start for
+# revision G's 23 group ends (release 1.5: 415 rows, 2387.04 x 1591.38)
+set core_rows         425
 
 
 # ==================================================================

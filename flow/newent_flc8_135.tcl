@@ -5,9 +5,11 @@
 # ==================================================================
 # Floorplan
 # ==================================================================
-# Release 1.5's outline is held by its row count, and its pins by the
-# table of its abstract.
-set core_rows         418
+# 427 rows: the die of 2455.20 x 1636.74 um, 51.9% at the start for
+# revision G's 23 group ends (release 1.5: 418 rows, 2404.32 x 1602.72).
+# The pins keep the table of release 1.5's abstract, the east ones moved
+# out to the wider die.
+set core_rows         427
 
 # ==================================================================
 # Clock

@@ -43,11 +43,11 @@ set dont_use {
 # ==================================================================
 set aspect            1.5
 set utilization       0.52
-# The outline is the chip's: 391 rows give the die of 2251.20 x
-# 1500.66 um handed over since run 12. Sized from the netlist
-# instead, revision B's eight-lane block took one row more than
-# release 1.2's (2392.80 x 1595.16 um, over the die ceiling).
-set core_rows         391
+# The outline is the chip's: 400 rows give the die of 2302.08 x
+# 1534.68 um, 52.3% at the start for revision G's 21 group ends. The
+# 391 rows of release 1.5 (2251.20 x 1500.66 um) were held until the
+# ends outgrew them.
+set core_rows         400
 set core_margin       10.0
 set site              CoreSite
 

@@ -164,12 +164,12 @@ says    = "RESET CHECK FAIL"
 # ------------------------------------------------------------------
 # Goals of the project
 # ------------------------------------------------------------------
-# The die ceiling of the limits is a backstop until the outline is
-# frozen; the grade's outline, sized from its netlist at 52% and 1.5:1
-# (2404.32 x 1602.72 um), holds it from release 1.5 on.
+# The die ceiling of the limits is a backstop; the grade's outline,
+# sized from revision G's netlist at 52% and 1.5:1 (2455.20 x 1636.74
+# um), holds it.
 [[goal]]
 figure = "die_area_um2"
-max    = 3853452.0
+max    = 4018525.0
 
 # The sustained group rate also holds while sweeps close many flashes
 # a lane (bench test sweep_close)

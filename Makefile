@@ -67,7 +67,7 @@ SIGNOFF_ARGS   ?=
 signoff: synth finish check-timing check-floorplan check-clock check-hold check-scan check-scan-routed scan-shift scan-shift-final reset-check \
          check-spares-placed check-spares check-spares-faults equiv-final equiv-final-faults \
          ir-peak current-density current-density-faults bist-map lane-check bench-misses cell-classes idle-cells \
-         lef-dropin $(LEVEL_CHECKS)
+         pin-edges $(LEVEL_CHECKS)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ==================================================================

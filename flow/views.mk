@@ -183,9 +183,17 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_slacks.tcl flow/corners.tcl $(VIEWS_DI
 # level's abstract of release 1.5 among the fixtures.
 OLD_LEF           ?= tests/fixtures/release-1.5/$(LEVEL).lef
 
-.PHONY: lef-dropin
+.PHONY: lef-dropin pin-edges
 
 lef-dropin: $(VIEW_LEF)
 	python3 scripts/lef_dropin.py --self-test
 	@test -n "$(OLD_LEF)" || { echo "lef-dropin: OLD_LEF is not set"; exit 1; }
 	python3 scripts/lef_dropin.py $(OLD_LEF) $(VIEW_LEF)
+
+# The outlines grew past release 1.5's with revision G, so its abstracts
+# are no drop-in. Their signal pins keep the edges and the places along
+# them of release 1.5's, which this compares.
+pin-edges: $(VIEW_LEF)
+	python3 scripts/lef_dropin.py --self-test
+	@test -n "$(OLD_LEF)" || { echo "pin-edges: OLD_LEF is not set"; exit 1; }
+	python3 scripts/lef_dropin.py --edges $(OLD_LEF) $(VIEW_LEF)

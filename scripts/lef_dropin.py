@@ -5,6 +5,9 @@
 # Compares the outline, class, foreign origin and every pin (direction,
 # use and port shapes, supply taps included) of two LEF abstracts.
 # Antenna figures and obstructions may differ and are counted only.
+# With --edges the new outline may be larger, and every signal pin must
+# keep its edge, layer, shape and distance from the south-west corner
+# along that edge; the supply taps are not compared. This is no drop-in.
 # A failing case: the same file with one pin moved, made by --self-test.
 
 import argparse
@@ -75,6 +78,61 @@ def compare(old, new):
     return findings
 
 
+# ==================================================================
+# Signal pins on a larger outline
+# ==================================================================
+def size_of(head):
+    words = head["SIZE"].replace("BY", " ").split()
+    return float(words[0]), float(words[1])
+
+
+def edge_of(rect, width, height):
+    x0, y0, x1, y1 = rect
+    if x0 == 0.0:
+        return "west", y0, y1 - y0, x1 - x0
+    if y0 == 0.0:
+        return "south", x0, x1 - x0, y1 - y0
+    if x1 == width:
+        return "east", y0, y1 - y0, x1 - x0
+    if y1 == height:
+        return "north", x0, x1 - x0, y1 - y0
+    return None
+
+
+def compare_edges(old, new):
+    findings = []
+    old_head, old_pins, _ = old
+    new_head, new_pins, _ = new
+    old_width, old_height = size_of(old_head)
+    new_width, new_height = size_of(new_head)
+    if new_width < old_width or new_height < old_height:
+        findings.append("outline %s smaller than %s" % (new_head["SIZE"], old_head["SIZE"]))
+    for key in ("CLASS", "FOREIGN", "SYMMETRY"):
+        if old_head.get(key) != new_head.get(key):
+            findings.append("%s %s against %s" % (key, new_head.get(key), old_head.get(key)))
+    signals = [name for name in old_pins if old_pins[name][0]["USE"] == "SIGNAL"]
+    for name in sorted(set(new_pins) ^ set(old_pins)):
+        if name in signals or (name in new_pins and new_pins[name][0]["USE"] == "SIGNAL"):
+            findings.append("pin %s %s" % (name, "missing" if name in old_pins else "added"))
+    for name in sorted(set(signals) & set(new_pins)):
+        if old_pins[name][0] != new_pins[name][0]:
+            findings.append("pin %s changed %s to %s" % (name, old_pins[name][0], new_pins[name][0]))
+            continue
+        old_shapes, new_shapes = old_pins[name][1], new_pins[name][1]
+        if len(old_shapes) != 1 or len(new_shapes) != 1:
+            findings.append("pin %s has %d and %d shapes, one each expected" % (name, len(old_shapes), len(new_shapes)))
+            continue
+        old_layer, old_rect = old_shapes[0]
+        new_layer, new_rect = new_shapes[0]
+        old_place = edge_of(old_rect, old_width, old_height)
+        new_place = edge_of(new_rect, new_width, new_height)
+        if old_place is None or new_place is None:
+            findings.append("pin %s is not on an edge" % name)
+        elif old_layer != new_layer or old_place != new_place:
+            findings.append("pin %s on %s %s against %s %s" % (name, new_layer, new_place, old_layer, old_place))
+    return findings, len(signals)
+
+
 SELF_TEST = """
 MACRO block
   CLASS BLOCK ;
@@ -95,16 +153,24 @@ def main():
     parser = argparse.ArgumentParser(description="One LEF abstract as a drop-in for another")
     parser.add_argument("old", nargs="?")
     parser.add_argument("new", nargs="?")
+    parser.add_argument("--edges", action="store_true",
+                        help="a larger outline, signal pins compared by edge and place along it")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
         if args.self_test:
             moved = SELF_TEST.replace("RECT 0 10 1 11", "RECT 0 20 1 21")
+            wider = SELF_TEST.replace("SIZE 100 BY 50", "SIZE 120 BY 50").replace("RECT 0 10 1 11", "RECT 119 10 120 11")
+            east = SELF_TEST.replace("RECT 0 10 1 11", "RECT 99 10 100 11")
+            east_moved = wider.replace("RECT 119 10 120 11", "RECT 119 12 120 13")
             if compare(read_abstract(SELF_TEST), read_abstract(SELF_TEST)) or \
-                    not compare(read_abstract(SELF_TEST), read_abstract(moved)):
+                    not compare(read_abstract(SELF_TEST), read_abstract(moved)) or \
+                    compare_edges(read_abstract(east), read_abstract(wider))[0] or \
+                    not compare_edges(read_abstract(east), read_abstract(east_moved))[0] or \
+                    not compare_edges(read_abstract(SELF_TEST), read_abstract(moved))[0]:
                 print("FAIL lef_dropin self-test")
                 return 1
-            print("PASS lef_dropin self-test: a moved pin is found")
+            print("PASS lef_dropin self-test: a moved pin is found, on the same and on a wider outline")
             return 0
         if not (args.old and args.new):
             raise ParseError("two LEF files are needed")
@@ -115,6 +181,16 @@ def main():
     except (OSError, ParseError, ValueError) as error:
         print("FAIL lef_dropin: %s" % error)
         return 1
+    if args.edges:
+        findings, signals = compare_edges(old, new)
+        for line in findings:
+            print(line)
+        if findings:
+            print("FAIL pin edges: %d differences" % len(findings))
+            return 1
+        print("PASS pin edges: outline %s against %s, %d signal pins on their edges at their places, not a drop-in"
+              % (new[0]["SIZE"], old[0]["SIZE"], signals))
+        return 0
     findings = compare(old, new)
     for line in findings:
         print(line)

@@ -63,12 +63,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,sweep_every_group",
+      "+test=workload,sweep_every_group,sweep_two_frames",
       "+test=random +seed=1",
       "+test=errors",
       "+test=powerup",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice",
-      "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot",
+      "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=tap,bist_status",

@@ -698,6 +698,25 @@ foreach inst [array names macro_pins] {
       }
     }
 
+    # A macro late on the tree moves to the tree net of its quadrant that
+    # brings its pins nearest the register mean. Behind a leaf buffer of
+    # its own, a lane bank stood 0.13 ns late here and 0.28 ns late on the
+    # extracted wires, past the clock check's 0.15.
+    set early [expr {$register_mean - [mean_arrival $iterms]}]
+    if {$wanted == 0.0 && $early <= -$macro_window} {
+      set below [[lindex $iterms 0] getNet]
+      set net   [macro_net $iterms $register_mean]
+      if {$net ne {} && $net ne $below} {
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        take_out_idle $below
+        estimate_parasitics -placement
+        set raised 1
+      }
+    }
+
     # An early macro's buffers are chosen by their step, since one buf_4
     # in front took a label macro from 0.29 to 0.13 ns early, out of its
     # window.

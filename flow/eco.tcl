@@ -285,7 +285,12 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# A clock gate that drives registers alone, one of them beyond the
+# slew, gets one buffer beside it for all its loads instead: on the
+# eight-lane block a gate copy drove three such buffers, whose inputs
+# took it 0.36 ns past its clock, and its registers to 3.00 ns.
 set slew_buffers 0
+set gate_buffers 0
 foreach round {1 2} {
   foreach pin $registers {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -301,6 +306,21 @@ foreach round {1 2} {
     }
     if {$driver eq {}} {
       continue
+    }
+    if {[string match $gate_pattern [[$driver getMaster] getName]]} {
+      set direct 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+          set direct 0
+        }
+      }
+      if {$direct} {
+        set spot [lmap value [lrange [$driver getLocation] 0 1] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+        insert_buffer -buffer_cell [lindex $tree_cells end] -net [$net getName] -location $spot \
+          -buffer_name clock_gate_buffer -net_name clock_gate_net
+        incr gate_buffers
+        continue
+      }
     }
     lassign [$driver getLocation] x0 y0
     lassign [$inst getLocation] x1 y1
@@ -320,8 +340,9 @@ foreach round {1 2} {
     incr slew_buffers
   }
 }
-puts "ECO clock: $slew_buffers buffers in front of registers beyond the clock slew"
+puts "ECO clock: $slew_buffers buffers in front of registers beyond the clock slew, $gate_buffers beside gates"
 incr changes $slew_buffers
+incr changes $gate_buffers
 
 # Macro clock pins that come more than clock_trim before the register
 # mean on the extracted wires get a buffer in front, up to three. On a

@@ -525,6 +525,69 @@ incr changes $macro_buffers
 puts "ECO clock: $macro_resized drivers of early macro clock pins resized"
 incr changes $macro_resized
 
+# The latest register's path up the tree is sped up one buffer at a
+# time, by one step of size where that brings the latest core register
+# earlier. On the eight-lane block the placement's estimate had put
+# buf_2 cells three and four levels below a quadrant root, one of them
+# 0.31 ns on its two loads, and the closer's end registers behind them
+# came to 2.93 ns of insertion against the release's 2.90.
+set late_sinks {}
+foreach pin $core_sinks {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend late_sinks $pin
+  }
+}
+proc latest_sink {pins} {
+  set latest {}
+  set arrival -1.0
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$value > $arrival} {
+      set arrival $value
+      set latest  $pin
+    }
+  }
+  return [list $latest $arrival]
+}
+set sped 0
+foreach step [lrepeat $late_steps 0] {
+  lassign [latest_sink $late_sinks] pin latest
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set net  [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+  set gained 0
+  while {$net ne "NULL" && !$gained} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set size   [lsearch -exact $plain_buffers $master]
+    if {$size >= 0 && $size < [llength $plain_buffers] - 1 && ![$driver isDoNotTouch]} {
+      $driver swapMaster [$db findMaster [lindex $plain_buffers [expr {$size + 1}]]]
+      set moved [lindex [latest_sink $late_sinks] 1]
+      if {$moved < $latest - 0.002} {
+        incr sped
+        set gained 1
+        continue
+      }
+      $driver swapMaster [$db findMaster $master]
+    }
+    set input [expr {$size >= 0 ? [$driver findITerm A] : [$driver findITerm CLK]}]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  if {!$gained} {
+    break
+  }
+}
+puts [format "ECO clock: %d tree buffers on the latest path made larger, latest core register %.3f ns" \
+  $sped [lindex [latest_sink $late_sinks] 1]]
+incr changes $sped
+
 
 # A data net whose driver shows more than long_net_slew of slew at the
 # slow corner on the extracted wires gets a buffer beside its driver.

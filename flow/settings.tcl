@@ -263,6 +263,8 @@ set gate_pin_cap      0.003
 set clock_leaf_slew   0.2
 # Offset from the register mean, in ns, that resizes such a buffer
 set clock_trim        0.1
+# Buffers on the latest register's clock path that the ECO may enlarge
+set late_steps        24
 # A register this far before the register mean, in ns, gets a buffer of
 # its own after routing
 set clock_sink_early  0.25

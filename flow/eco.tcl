@@ -344,18 +344,6 @@ puts "ECO clock: $slew_buffers buffers in front of registers beyond the clock sl
 incr changes $slew_buffers
 incr changes $gate_buffers
 
-# Macro clock pins that come more than clock_trim before the register
-# mean on the extracted wires get a buffer in front, up to three. On a
-# second eight-lane layout (runs 15 and 17) the branches that the tree
-# lifted after balancing the macros left them 0.15 to 0.19 ns early.
-# A macro clocked early on purpose is steered to the window's middle
-# where it comes within macro_margin of an end, since the final check
-# read the macros up to 0.04 ns either way from this stage (the grade's
-# routed trials), by one step of its driver's size a round, buf_1 to
-# buf_16. A step that leaves it further from the middle is undone.
-set macro_margin  0.03
-set macro_buffers 0
-set macro_resized 0
 # The early window is judged as the clock check judges it, against the
 # mean of the core clock's registers alone: with the clock gates' own
 # pins counted, the mean came about 0.15 ns early, and the macros read
@@ -372,6 +360,84 @@ foreach pin $registers {
     lappend core_sinks $pin
   }
 }
+
+# The latest register's path up the tree is sped up one buffer at a
+# time, by one step of size where that brings the latest core register
+# earlier. On the eight-lane block the placement's estimate had put
+# buf_2 cells three and four levels below a quadrant root, one of them
+# 0.31 ns on its two loads, and the closer's end registers behind them
+# came to 2.93 ns of insertion against the release's 2.90. The macros
+# are steered after this, since a bank that shared such a path came out
+# 0.24 ns early.
+set late_sinks {}
+foreach pin $core_sinks {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend late_sinks $pin
+  }
+}
+proc latest_sink {pins} {
+  set latest {}
+  set arrival -1.0
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$value > $arrival} {
+      set arrival $value
+      set latest  $pin
+    }
+  }
+  return [list $latest $arrival]
+}
+set sped 0
+foreach step [lrepeat $late_steps 0] {
+  lassign [latest_sink $late_sinks] pin latest
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set net  [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+  set gained 0
+  while {$net ne "NULL" && !$gained} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set size   [lsearch -exact $plain_buffers $master]
+    if {$size >= 0 && $size < [llength $plain_buffers] - 1 && ![$driver isDoNotTouch]} {
+      $driver swapMaster [$db findMaster [lindex $plain_buffers [expr {$size + 1}]]]
+      set moved [lindex [latest_sink $late_sinks] 1]
+      if {$moved < $latest - 0.002} {
+        incr sped
+        set gained 1
+        continue
+      }
+      $driver swapMaster [$db findMaster $master]
+    }
+    set input [expr {$size >= 0 ? [$driver findITerm A] : [$driver findITerm CLK]}]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  if {!$gained} {
+    break
+  }
+}
+puts [format "ECO clock: %d tree buffers on the latest path made larger, latest core register %.3f ns" \
+  $sped [lindex [latest_sink $late_sinks] 1]]
+incr changes $sped
+
+# Macro clock pins that come more than clock_trim before the register
+# mean on the extracted wires get a buffer in front, up to three. On a
+# second eight-lane layout (runs 15 and 17) the branches that the tree
+# lifted after balancing the macros left them 0.15 to 0.19 ns early.
+# A macro clocked early on purpose is steered to the window's middle
+# where it comes within macro_margin of an end, since the final check
+# read the macros up to 0.04 ns either way from this stage (the grade's
+# routed trials), by one step of its driver's size a round, buf_1 to
+# buf_16. A step that leaves it further from the middle is undone.
+set macro_margin  0.03
+set macro_buffers 0
+set macro_resized 0
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -525,68 +591,6 @@ incr changes $macro_buffers
 puts "ECO clock: $macro_resized drivers of early macro clock pins resized"
 incr changes $macro_resized
 
-# The latest register's path up the tree is sped up one buffer at a
-# time, by one step of size where that brings the latest core register
-# earlier. On the eight-lane block the placement's estimate had put
-# buf_2 cells three and four levels below a quadrant root, one of them
-# 0.31 ns on its two loads, and the closer's end registers behind them
-# came to 2.93 ns of insertion against the release's 2.90.
-set late_sinks {}
-foreach pin $core_sinks {
-  if {![string match spare_* [get_full_name $pin]]} {
-    lappend late_sinks $pin
-  }
-}
-proc latest_sink {pins} {
-  set latest {}
-  set arrival -1.0
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {$value > $arrival} {
-      set arrival $value
-      set latest  $pin
-    }
-  }
-  return [list $latest $arrival]
-}
-set sped 0
-foreach step [lrepeat $late_steps 0] {
-  lassign [latest_sink $late_sinks] pin latest
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  set net  [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
-  set gained 0
-  while {$net ne "NULL" && !$gained} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    set size   [lsearch -exact $plain_buffers $master]
-    if {$size >= 0 && $size < [llength $plain_buffers] - 1 && ![$driver isDoNotTouch]} {
-      $driver swapMaster [$db findMaster [lindex $plain_buffers [expr {$size + 1}]]]
-      set moved [lindex [latest_sink $late_sinks] 1]
-      if {$moved < $latest - 0.002} {
-        incr sped
-        set gained 1
-        continue
-      }
-      $driver swapMaster [$db findMaster $master]
-    }
-    set input [expr {$size >= 0 ? [$driver findITerm A] : [$driver findITerm CLK]}]
-    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-  }
-  if {!$gained} {
-    break
-  }
-}
-puts [format "ECO clock: %d tree buffers on the latest path made larger, latest core register %.3f ns" \
-  $sped [lindex [latest_sink $late_sinks] 1]]
-incr changes $sped
 
 
 # A data net whose driver shows more than long_net_slew of slew at the

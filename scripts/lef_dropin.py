@@ -89,14 +89,16 @@ def size_of(head):
 def edge_of(rect, width, height):
     x0, y0, x1, y1 = rect
     if x0 == 0.0:
-        return "west", y0, y1 - y0, x1 - x0
-    if y0 == 0.0:
-        return "south", x0, x1 - x0, y1 - y0
-    if x1 == width:
-        return "east", y0, y1 - y0, x1 - x0
-    if y1 == height:
-        return "north", x0, x1 - x0, y1 - y0
-    return None
+        place = ("west", y0, y1 - y0, x1 - x0)
+    elif y0 == 0.0:
+        place = ("south", x0, x1 - x0, y1 - y0)
+    elif x1 == width:
+        place = ("east", y0, y1 - y0, x1 - x0)
+    elif y1 == height:
+        place = ("north", x0, x1 - x0, y1 - y0)
+    else:
+        return None
+    return (place[0],) + tuple(round(value, 3) for value in place[1:])
 
 
 def compare_edges(old, new):

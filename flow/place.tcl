@@ -49,6 +49,60 @@ place_spares
 set block        [ord::get_db_block]
 set sync_pattern {(^|\.)u_[^.]*sync[^.]*\.}
 set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
+# A hop here is the stitch's, the scan limit less its margin for moves.
+set sync_hop     [expr {110.0 * [$block getDbUnitsPerMicron]}]
+
+# Last stages first: a last stage drives resets or logic, not a further
+# stage, and may stand with its first stage far from every other flop of
+# its unit. It is moved beside the nearest of them, and the stages before
+# it follow below. On revision G's six-lane layout the TAP's reset
+# stages stood together 318 um from the nearest tck flop.
+set sync_last 0
+foreach sync_inst [$block getInsts] {
+  set sync_name   [$sync_inst getName]
+  set sync_output [$sync_inst findITerm Q]
+  if {![regexp -indices $sync_pattern $sync_name sync_match] || $sync_output eq "NULL" || [$sync_output getNet] eq "NULL"} {
+    continue
+  }
+  set sync_parent [string range $sync_name 0 [string last . $sync_name]]
+  set sync_unit   [string range $sync_name 0 [lindex $sync_match 0]]
+  if {[lindex $sync_match 0] == 0} {
+    set sync_unit ""
+  }
+  set sync_is_last 1
+  foreach sync_load [[$sync_output getNet] getITerms] {
+    if {[$sync_load getInst] ne $sync_inst && [[$sync_load getMTerm] getName] eq "D" &&
+        [string first $sync_parent [[$sync_load getInst] getName]] == 0} {
+      set sync_is_last 0
+    }
+  }
+  if {!$sync_is_last} {
+    continue
+  }
+  lassign [$sync_inst getLocation] sync_x sync_y
+  set nearest      ""
+  set nearest_hop  0
+  foreach other [$block getInsts] {
+    set other_name [$other getName]
+    if {![regexp {^sg13g2_s?df} [[$other getMaster] getName]] || [regexp $sync_pattern $other_name] ||
+        [string first $sync_unit $other_name] != 0} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set hop [expr {abs($sync_x - $other_x) + abs($sync_y - $other_y)}]
+    if {$nearest eq "" || $hop < $nearest_hop} {
+      set nearest     $other
+      set nearest_hop $hop
+    }
+  }
+  if {$nearest ne "" && $nearest_hop > $sync_hop} {
+    lassign [$nearest getLocation] other_x other_y
+    $sync_inst setLocation [expr {$other_x + 2 * $site_width}] $other_y
+    incr sync_last
+  }
+}
+puts "Synchronizers: $sync_last last stages more than a hop from their unit's flops moved beside the nearest"
+
 set sync_moves   {}
 foreach sync_inst [$block getInsts] {
   set sync_output [$sync_inst findITerm Q]
@@ -62,7 +116,7 @@ foreach sync_inst [$block getInsts] {
         [string first $sync_parent [$sync_next getName]] == 0} {
       lassign [$sync_inst getLocation] sync_x sync_y
       lassign [$sync_next getLocation] next_x next_y
-      if {abs($sync_x - $next_x) + abs($sync_y - $next_y) > 150.0 * [$block getDbUnitsPerMicron]} {
+      if {abs($sync_x - $next_x) + abs($sync_y - $next_y) > $sync_hop} {
         lappend sync_moves [list $sync_inst $sync_next]
       }
     }

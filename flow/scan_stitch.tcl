@@ -10,6 +10,11 @@ set scan_chains       16
 set scan_in_port      scan_in
 set scan_out_gates    u_scan_gate.*
 set scan_hop_limit    150.0
+# Chains are stitched to hops this much shorter than the limit, since
+# the clock tree's and the router's repairs move flops after the stitch.
+# On revision G's grade two flops of a 140 um hop moved 31 and 37 um
+# apart, and the routed hop came to 174.7 um.
+set scan_move_margin  40.0
 set lockup_cell       sg13g2_dllrq_1
 set tie_high_cell     sg13g2_tiehi
 set tie_high_port     L_HI
@@ -17,7 +22,7 @@ set sync_pattern      {(^|\.)u_[^.]*sync[^.]*\.}
 set grid_step         20.0
 set neighbours        10
 set scan_hold_band    20.0
-set hop_limit         [expr {int($scan_hop_limit * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set hop_limit         [expr {int(($scan_hop_limit - $scan_move_margin) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -180,14 +180,16 @@ set route_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 # point without free rows within a third of spare_search um is dropped;
 # clusters are then added, each within spare_search um of the row point
 # farthest from a cell of some kind, until every row point lies within
-# spare_reach um of each kind. That is a few um short of the 150 um
-# target, since the plan samples the rows every 4.8 um. The bank
+# spare_reach um of each kind. That is 8 um short of the 150 um target,
+# since the plan samples the rows every 4.8 um and a cluster's cells
+# spread about its point; at 4 um short, revision G's grade read 150.6
+# um where the plan had bound 146.0. The bank
 # column's west edge, with its channel mouths and the banks' west ends,
 # stays clear for spare_mouth um on either side.
 set spare_pitch       140.0
 set spare_pull        15.0
 set spare_search      70.0
-set spare_reach       146.0
+set spare_reach       142.0
 set spare_mouth       40.0
 
 # ==================================================================

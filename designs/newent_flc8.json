@@ -69,6 +69,8 @@
       "+test=powerup",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table",
+      "+test=sweep_defer_end",
+      "+test=bist_after_defer",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=tap,bist_status",

@@ -69,6 +69,8 @@
       "+test=powerup +period_ns=7.407",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice +period_ns=7.407",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table +period_ns=7.407",
+      "+test=sweep_defer_end +period_ns=7.407",
+      "+test=bist_after_defer +period_ns=7.407",
       "+test=backpressure +seed=2 +period_ns=7.407",
       "+test=resets +seed=3 +period_ns=7.407",
       "+test=tap,bist_status +period_ns=7.407",

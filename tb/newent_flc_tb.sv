@@ -1278,13 +1278,17 @@ module newent_flc_tb;
   // the frame time, whether a configuration is answered ahead of it, the
   // timeout of its sweep, the column of its lone group on row 960 (-1
   // for none), the groups that open a flash and the keepers that rejoin.
-  // The flashes each sweep closed are filled in by check_plan.
+  // Joins, a BIST run and late beats ahead of the frame come from
+  // plan_more. The flashes each sweep closed are filled in by check_plan.
   int          plan_time    [$];
   bit          plan_answer  [$];
   int          plan_timeout [$];
   int          plan_lone    [$];
   int          plan_opens   [$];
   int          plan_kept    [$];
+  int          plan_joins   [$];
+  bit          plan_bist    [$];
+  int          plan_late    [$];
   int          plan_closed  [$];
 
   function automatic void build_begin(input string name);
@@ -1310,6 +1314,9 @@ module newent_flc_tb;
     plan_lone.delete();
     plan_opens.delete();
     plan_kept.delete();
+    plan_joins.delete();
+    plan_bist.delete();
+    plan_late.delete();
     plan_closed.delete();
   endfunction
 
@@ -2700,12 +2707,24 @@ module newent_flc_tb;
     plan_lone.push_back(lone);
     plan_opens.push_back(opens);
     plan_kept.push_back(kept);
+    plan_joins.push_back(0);
+    plan_bist.push_back(1'b0);
+    plan_late.push_back(0);
+  endfunction
+
+  // Extras of the frame planned last
+  function automatic void plan_more(input int joins, input bit bist, input int late);
+    plan_joins[plan_joins.size() - 1] = joins;
+    plan_bist[plan_bist.size() - 1]   = bist;
+    plan_late[plan_late.size() - 1]   = late;
   endfunction
 
   // Records frame by frame against the plan. Group records come in
-  // decreasing raster order, so a frame's lone group leads and its
-  // keepers come last. A lone group joins the flash it opened before
-  // while that flash is still open, and opens a new one otherwise.
+  // decreasing raster order, so a frame's lone group leads, the groups
+  // that join follow, then those that open, and its keepers come last.
+  // A lone group joins the flash it opened before while that flash is
+  // still open, and opens a new one otherwise. A BIST run, late beats and
+  // an answer ahead of a frame leave in that order.
   function automatic string check_plan(input int kept_id [8]);
     string       problem;
     int          last_seen [int];
@@ -2730,6 +2749,40 @@ module newent_flc_tb;
     foreach (plan_time[frame]) begin
       if (problem != "")
         break;
+
+      // Closed for test, then restart
+      if (plan_bist[frame]) begin
+        expected.delete();
+        foreach (last_seen[flash])
+          expected.push_back(flash);
+        closed = 0;
+        while (index < record_first.size() && record_first[index][63:60] == 4'd2) begin
+          head = record_first[index];
+          if (problem == "" &&
+              (closed >= expected.size() || int'(head[9:0]) != expected[closed] || head[59:58] != 2'd3 ||
+               head[47:32] != 16'(first_seen[expected[closed]]) || head[31:16] != 16'(last_seen[expected[closed]])))
+            problem = $sformatf("BIST ahead of frame %0d: flash record %0d %017h, expected %0d records of reason 3 in increasing identifier",
+                                plan_time[frame], closed + 1, head, expected.size());
+          closed++;
+          index++;
+        end
+        if (problem == "" && closed != expected.size())
+          problem = $sformatf("BIST ahead of frame %0d: %0d flash records, %0d expected", plan_time[frame], closed,
+                              expected.size());
+        if (problem == "" && (index >= record_first.size() || record_first[index] !== RESTART_GOOD))
+          problem = $sformatf("BIST ahead of frame %0d: no restart record %017h after its flash records",
+                              plan_time[frame], RESTART_GOOD);
+        index++;
+        last_seen.delete();
+        first_seen.delete();
+        lone_flash.delete();
+      end
+      for (int late = 0; late < plan_late[frame] && problem == ""; late++) begin
+        if (index >= record_first.size() || record_first[index][63:56] != 8'h42 || !record_first[index][64])
+          problem = $sformatf("frame %0d: no error 2 record for late beat %0d ahead of it", plan_time[frame], late + 1);
+        index++;
+      end
+
       if (plan_answer[frame]) begin
         if (index >= record_first.size() || record_first[index][63:60] != 4'd3)
           problem = $sformatf("frame %0d: no answer record ahead of it", plan_time[frame]);
@@ -2763,7 +2816,7 @@ module newent_flc_tb;
       // Groups
       lone = plan_lone[frame] >= 0 ? 1 : 0;
       kept = plan_kept[frame];
-      want = lone + plan_opens[frame] + kept;
+      want = lone + plan_joins[frame] + plan_opens[frame] + kept;
       seen = 0;
       while (index < record_first.size() && record_first[index][63:60] == 4'd1 &&
              record_first[index][47:32] == 16'(plan_time[frame])) begin
@@ -2785,7 +2838,12 @@ module newent_flc_tb;
                                 plan_time[frame], plan_lone[frame], head, tail);
           lone_flash[plan_lone[frame]] = id;
         end
-        if (problem == "" && seen >= lone && seen < want - kept && (head[57:55] != 3'b100 || last_seen.exists(id)))
+        if (problem == "" && seen >= lone && seen < lone + plan_joins[frame] &&
+            (head[57:55] != 3'b000 || !last_seen.exists(id)))
+          problem = $sformatf("frame %0d: group record %0d %017h %017h, expected to join an open flash",
+                              plan_time[frame], seen + 1, head, tail);
+        if (problem == "" && seen >= lone + plan_joins[frame] && seen < want - kept &&
+            (head[57:55] != 3'b100 || last_seen.exists(id)))
           problem = $sformatf("frame %0d: group record %0d %017h %017h, expected to open a flash",
                               plan_time[frame], seen + 1, head, tail);
         if (problem == "" && seen >= want - kept && seen < want &&
@@ -3036,6 +3094,291 @@ module newent_flc_tb;
     check(whole_count == periodic && per_group <= GROUP_LIMIT,
           $sformatf("sweep_into_lone: %0.3f cycles per group over %0d of %0d groups from the second A frame to the fifth, with sweeps of %0d flashes ahead of a lone group, limit %0.1f (%0.3f from the mark to the last group record)",
                     per_group, whole_count, periodic, opens[0] + opens[1], GROUP_LIMIT, window));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Flashes left in the banks at the end of a scan
+  // ----------------------------------------------------------------
+
+  // Timeout and time window
+  localparam int DEFER_TIMEOUT = 2;
+
+  // The table is filled, then nine flashes of lanes 1 to 3 are rejoined,
+  // three consecutive slots a lane ending at slots 61, 62 and 63. A lane
+  // has only two close entries, so the sweep that closes the nine leaves
+  // the third of each lane in its bank. The keepers make every scan read
+  // all 64 slots.
+  function automatic void build_defer_end(input int unsigned start, output int kept_row [8],
+                                          output int kept_col [8], output int kept_id [8],
+                                          output int target_id [9], output int unsigned sweep_time);
+    int          lane [9] = '{1, 1, 2, 1, 2, 3, 2, 3, 3};
+    int          slot [9] = '{59, 60, 60, 61, 61, 61, 62, 62, 63};
+    int          target_row [9];
+    int          target_col [9];
+    int          openers;
+    int          rejoined;
+    int          free_slots;
+    int          opens;
+    int          fill;
+    int          row;
+    int unsigned time_value;
+
+    for (int i = 0; i < 9; i++)
+      target_id[i] = slot[i] * LANES + lane[i];
+    build_keepers(start, kept_row, kept_col, kept_id, openers, rejoined);
+    plan_frame(start, 1'b1, -1, 250, 0);
+    plan_frame(start + 1, 1'b0, -1, openers, rejoined);
+
+    // Two frames K at timeout 1, after which only the keepers are open
+    for (int step = 2; step < 4; step++) begin
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], step));
+      build_frame(start + step);
+      plan_frame(start + step, 1'b0, -1, 0, 8);
+    end
+    build_config(0, DEFER_TIMEOUT, DEFER_TIMEOUT, 65535, 0);
+
+    // Fill the table
+    time_value = start + 4;
+    free_slots = SLOTS - 8;
+    fill       = 0;
+    while (free_slots > 0) begin
+      opens = free_slots < 240 ? free_slots : 240;
+      for (int i = 0; i < opens; i++) begin
+        row = 300 + 100 * fill + 2 * (i / 200);
+        add_pixel(row, 2 * (i % 200), shade(row, 2 * (i % 200), fill));
+      end
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], fill));
+      build_frame(time_value);
+      plan_frame(time_value, fill == 0, -1, opens, 8);
+      free_slots -= opens;
+      fill++;
+      time_value++;
+    end
+    for (int id = 0; id < SLOTS; id++)
+      if (!table_open[id])
+        fail($sformatf("%s: flash %0d not open after the frames that fill the table", case_name, id));
+
+    // Rejoin the nine
+    for (int i = 0; i < 9; i++) begin
+      target_row[i] = int'(table_row[target_id[i]]) / 4;
+      target_col[i] = int'(table_col[target_id[i]]) / 4;
+      add_pixel(target_row[i], target_col[i], shade(target_row[i], target_col[i], 9));
+    end
+    for (int i = 0; i < 8; i++)
+      add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 9));
+    build_frame(time_value);
+    plan_frame(time_value, 1'b0, -1, 0, 8);
+    plan_more(9, 1'b0, 0);
+
+    // Frames K up to their sweep
+    for (int step = 1; step <= DEFER_TIMEOUT + 1; step++) begin
+      for (int i = 0; i < 8; i++)
+        add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 9 + step));
+      build_frame(time_value + step);
+      plan_frame(time_value + step, 1'b0, -1, 0, 8);
+    end
+    sweep_time = time_value + DEFER_TIMEOUT + 1;
+  endfunction
+
+  // Each flash opened once and closed at most once, by the records alone
+  function automatic string check_ledger();
+    bit open [int];
+    int id;
+
+    split_records();
+    foreach (record_first[i]) begin
+      if (record_first[i][63:60] == 4'd1) begin
+        id = int'(record_last[i][57:48]);
+        if (record_first[i][57]) begin
+          if (open.exists(id))
+            return $sformatf("record %0d opens flash %0d, which is open", i + 1, id);
+          open[id] = 1'b1;
+        end else if (record_first[i][56:55] == 2'b00 && !open.exists(id)) begin
+          return $sformatf("record %0d joins flash %0d, which is not open", i + 1, id);
+        end
+      end else if (record_first[i][63:60] == 4'd2) begin
+        id = int'(record_first[i][9:0]);
+        if (!open.exists(id))
+          return $sformatf("record %0d closes flash %0d, which is not open", i + 1, id);
+        open.delete(id);
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (open.exists(slot) != table_open[slot])
+        return $sformatf("flash %0d is %s at the end, %s expected", slot, open.exists(slot) ? "open" : "closed",
+                         table_open[slot] ? "open" : "closed");
+    return "";
+  endfunction
+
+  // Flashes closed by a frame's sweep
+  function automatic void sweep_closes(input int unsigned time_value, output int ids [$]);
+    int first;
+
+    ids.delete();
+    first = -1;
+    foreach (record_first[i])
+      if (first < 0 && record_first[i][63:60] == 4'd1 && record_first[i][47:32] == 16'(time_value))
+        first = i;
+    for (int i = first - 1; i >= 0 && record_first[i][63:60] == 4'd2; i--)
+      ids.push_front(int'(record_first[i][9:0]));
+  endfunction
+
+  // Flashes left in the banks at slots 61 to 63
+  task automatic test_sweep_defer_end();
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          target_id [9];
+    int          closes [$];
+    int unsigned sweep_time;
+    string       problem;
+    string       listed;
+
+    build_begin("sweep_defer_end");
+    build_defer_end(500, kept_row, kept_col, kept_id, target_id, sweep_time);
+    for (int i = 0; i < 8; i++)
+      add_pixel(kept_row[i], kept_col[i], shade(kept_row[i], kept_col[i], 20));
+    build_frame(sweep_time + 1);
+    plan_frame(sweep_time + 1, 1'b0, -1, 0, 8);
+
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    check(flash_count == build_closes && dropped_count == 0 && unmatched_count == 0,
+          $sformatf("sweep_defer_end: %0d flash records of %0d, %0d groups with F set and %0d with U set",
+                    flash_count, build_closes, dropped_count, unmatched_count));
+
+    problem = check_plan(kept_id);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_defer_end: sweeps close with reason 1, in increasing identifier, ahead of the group records; the table fills, nine openers rejoin, and flashes 0, %0d, ..., %0d are joined in every frame%s",
+                    8 * LANES, 56 * LANES, problem));
+
+    problem = check_ledger();
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_defer_end: every flash opened once, closed at most once, and the keepers alone open at the end%s",
+                    problem));
+
+    sweep_closes(sweep_time, closes);
+    listed = "";
+    foreach (closes[i])
+      listed = {listed, i == 0 ? "" : " ", $sformatf("%0d", closes[i])};
+    problem = closes.size() == 9 ? "" : "size";
+    for (int i = 0; i < 9 && problem == ""; i++)
+      if (closes[i] != target_id[i])
+        problem = "identifier";
+    check(problem == "",
+          $sformatf("sweep_defer_end: the sweep of frame %0d closes flashes %s, expected the nine of lanes 1 to 3 in slots 59 to 63, %0d to %0d",
+                    sweep_time, listed, target_id[0], target_id[8]));
+  endtask
+
+  // A BIST request right after the frame end of that sweep, so the run
+  // waits while the flashes left in the banks are taken. After the run
+  // the table is empty and the configuration and frame times are kept
+  // (Newent-FLC lightning clusterer: datasheet, section 7.2).
+  task automatic test_bist_after_defer();
+    int          kept_row [8];
+    int          kept_col [8];
+    int          kept_id [8];
+    int          target_id [9];
+    int          after;
+    int unsigned sweep_time;
+    logic [63:0] late;
+    logic [64:0] want [8];
+    int          want_id [8];
+    string       problem;
+
+    build_begin("bist_after_defer");
+    build_defer_end(600, kept_row, kept_col, kept_id, target_id, sweep_time);
+
+    // BIST run
+    build_input(DIRECTIVE_BIST);
+    for (int id = 0; id < SLOTS; id++)
+      if (table_open[id])
+        close_flash(id, 3);
+    build_output(RESTART_GOOD);
+
+    // Late event
+    late = {2'b00, 14'd0, 16'(sweep_time), 10'd600, 10'd100, 12'd50};
+    build_input(late);
+    build_output({1'b1, 4'h4, 4'h2, 6'd0, 2'b00, late[47:0]});
+
+    // One group a frame after the run. The reset configuration would
+    // join the first two and keep them open. An empty frame is avoided
+    // because check_plan would give the next sweep's records to it.
+    add_pixel(600, 100, 50);
+    build_frame(sweep_time + 1);
+    plan_frame(sweep_time + 1, 1'b0, -1, 1, 0);
+    plan_more(0, 1'b1, 1);
+    add_pixel(600, 101, 60);
+    build_frame(sweep_time + 2);
+    plan_frame(sweep_time + 2, 1'b0, -1, 1, 0);
+    add_pixel(800, 500, 70);
+    build_frame(sweep_time + 3);
+    plan_frame(sweep_time + 3, 1'b0, -1, 1, 0);
+    add_pixel(700, 300, 80);
+    build_frame(sweep_time + 4);
+    plan_frame(sweep_time + 4, 1'b0, -1, 1, 0);
+    add_pixel(800, 502, 90);
+    build_frame(sweep_time + 5);
+    plan_frame(sweep_time + 5, 1'b0, -1, 1, 0);
+
+    restart_count = 0;
+    captured_beats.delete();
+    capture_on = 1'b1;
+    play_built();
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    check(restart_count == 1 && flash_count == build_closes && dropped_count == 0 && unmatched_count == 0,
+          $sformatf("bist_after_defer: %0d restart records, %0d flash records of %0d, %0d groups with F set and %0d with U set",
+                    restart_count, flash_count, build_closes, dropped_count, unmatched_count));
+
+    problem = check_plan(kept_id);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("bist_after_defer: sweeps close with reason 1 and the run with reason 3, each in increasing identifier, the restart record after them%s",
+                    problem));
+
+    problem = check_ledger();
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("bist_after_defer: every flash opened once, closed at most once, and one flash open at the end%s",
+                    problem));
+
+    // Records after the restart
+    want[0] = {1'b1, 4'h4, 4'h2, 6'd0, 2'b00, late[47:0]};
+    want[1] = {1'b0, 4'h1, 3'b001, 9'd0, 16'(sweep_time + 1), 32'd1};
+    want[2] = {1'b0, 4'h1, 3'b001, 9'd0, 16'(sweep_time + 2), 32'd1};
+    want[3] = {1'b0, 4'h1, 3'b001, 9'd0, 16'(sweep_time + 3), 32'd1};
+    want[4] = {1'b0, 4'h2, 2'd1, 2'd0, 8'd1, 16'(sweep_time + 1), 16'(sweep_time + 1), 6'd0, 10'd0};
+    want[5] = {1'b0, 4'h1, 3'b001, 9'd0, 16'(sweep_time + 4), 32'd1};
+    want[6] = {1'b0, 4'h2, 2'd1, 2'd0, 8'd1, 16'(sweep_time + 2), 16'(sweep_time + 2), 6'd0, 10'd1};
+    want[7] = {1'b0, 4'h1, 3'b001, 9'd0, 16'(sweep_time + 5), 32'd1};
+    want_id = '{-1, 0, 1, 2, -1, 0, -1, 1};
+    after = -1;
+    foreach (record_first[i])
+      if (record_first[i] === RESTART_GOOD)
+        after = i + 1;
+    problem = after > 0 && record_first.size() == after + 8 ? "" : $sformatf("%0d records after the restart record",
+                                                                            record_first.size() - after);
+    for (int i = 0; i < 8 && problem == ""; i++)
+      if (record_first[after + i] !== want[i] ||
+          (want_id[i] >= 0 && record_last[after + i][57:48] != 10'(want_id[i])))
+        problem = $sformatf("record %0d after it %017h %017h", i + 1, record_first[after + i], record_last[after + i]);
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("bist_after_defer: after the restart record a late event gives error 2, the groups of frames %0d to %0d open flashes 0, 1 and 2, and timeout 2 closes flashes 0 and 1 ahead of the groups of frames %0d and %0d, which open them again%s",
+                    sweep_time + 1, sweep_time + 3, sweep_time + 4, sweep_time + 5, problem));
   endtask
 
   // One group of two events every 254 frames joins flash 0 until it has
@@ -4075,6 +4418,8 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 31); test_sweep_whole_table(); active_test = 0; end
   initial forever begin wait (active_test == 32); test_sweep_one_group();   active_test = 0; end
   initial forever begin wait (active_test == 33); test_sweep_into_lone();   active_test = 0; end
+  initial forever begin wait (active_test == 34); test_sweep_defer_end();   active_test = 0; end
+  initial forever begin wait (active_test == 35); test_bist_after_defer();  active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -4112,6 +4457,8 @@ module newent_flc_tb;
       "sweep_whole_table": active_test = 31;
       "sweep_one_group":   active_test = 32;
       "sweep_into_lone":   active_test = 33;
+      "sweep_defer_end":   active_test = 34;
+      "bist_after_defer":  active_test = 35;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

@@ -275,8 +275,8 @@ V4   The unproved equivalence points are the accumulator's     Serious  Synthesi
      12 x 5 bit products, not its add, and a synthesis                  final netlist against the RTL in the project's equivalence    signoff, with a planted fault in each product's cone,
      change would move every netlist                                    checker                                                       and sign-off's equiv and rtl (run 19)
 V5   Nothing holds the grade's outline and pins                Serious  The grade is held at 418 rows and its pins at a table         lef-dropin of all three levels in make signoff, and
-                                                                        written from release 1.5's abstract; release 1.5's three      the grade's die goal (run 19)
-                                                                        abstracts are fixtures
+                                                                        written from release 1.5's abstract; release 1.5's three      the grade's die goal (run 19); from revision G, with
+                                                                        abstracts are fixtures                                        427 rows, pin-edges in its place
 V6   spare_COLUMN_ROW_KIND names collide within a cluster      Minor    spare_COLUMN_ROW_KIND_INDEX                                   The spare check's table of instances (run 19)
 V7   The cluster was counted as 13 spare cells                 Minor    12 spare cells and four ties, 16 cells                        The spare check's count by kind (run 19)
 V8   The rise in placed utilization was overstated (1.3        Minor    About 0.7 points                                              The cell-class report's spare area on each level

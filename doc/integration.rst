@@ -362,14 +362,12 @@ its reason.
   slow corner, outside its window of 0.20 to 0.30 ns; the other six
   stand 0.235 to 0.299 ns before it. Its paths keep positive setup and
   hold slack in sign-off (README, section 4).
-* The group rate of one per 70 cycles is not held while a sweep's flash
-  records take longer than the scans of its frame: a sweep of more than
-  about 200 flashes at six lanes or 300 at eight in a frame of many
-  groups, a sweep in a frame of few groups that leaves flashes waiting
-  in the banks, and a frame with no group, which takes a scan for its
-  sweep (port document, section 2.2).
+* The group rate of one per 70 cycles is not held after a frame of few
+  groups whose sweep closes more flashes than leave within its scans,
+  since the next frame's sweep waits for them, nor for a frame with no
+  group, which takes a scan for its sweep (port document, section 2.2).
   With an open flash in every group of eight slots, the testbench
-  measures up to 74.5 cycles per group on such inputs over whole
+  measures up to 71.8 cycles per group on such inputs over whole
   periods (README, section 4).
 * The abstracts of ``newent_flc`` and ``newent_flc8`` are not drop-ins
   for those of release 1.3, whose signal pins stood at other places
@@ -531,7 +529,11 @@ apart. Each implementation's spare table (section 6) gives the
 instance, master, centre and cluster of every spare cell, which a
 metal-only ECO of the block uses to find the nearest spare of a kind.
 
-Each LEF is a drop-in for the abstract of release 1.5. The outline, the
-supply taps and every signal pin, its shape, layer and order, are
-equal, which ``make lef-dropin`` checks against the abstracts kept
+The LEFs of revision G are no drop-ins for those of release 1.5, whose
+outlines were too small for its queue of group records. Each outline is
+larger (section 2), and its supply taps stand at other places. Every
+signal pin keeps its edge, layer, shape and place along the edge from
+the south-west corner, so the west and south pins stand where they
+stood and the east pins at their heights on the new east edge, which
+``make pin-edges`` checks against the abstracts of release 1.5 kept
 among the test fixtures.

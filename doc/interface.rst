@@ -47,8 +47,8 @@ Events                   One per cycle within a run of one label; at most two
                          cycles per event sustained, whatever the shape and order
                          of the groups
 Groups                   One per 70 cycles sustained, whatever the number of lanes,
-                         while the flash records of each sweep leave within the
-                         scans of its frame (below)
+                         but after a frame of few groups whose sweep's flash
+                         records outlast its scans (below)
 Output                   One beat per cycle
 ======================== ==========================================================
 
@@ -60,17 +60,14 @@ the matcher.
 A scan takes 70 cycles when every group of eight slots holds an open
 flash, so the group rate then has no margin. A frame's sweep is part of
 its first scan, and the flash records that it closes leave before the
-frame's group records, two beats each. The closer queues up to 11 group
-records at six lanes and 13 at eight meanwhile, so the frame's scans run
-on. Cycles are lost when the records take longer than those scans, and
-the rate is then not held. This is the case for a sweep of more than
-about 200 flashes at six lanes or 300 at eight in a frame of many
-groups, and for a large sweep in a frame of few groups, since the next
-frame's sweep starts only once the frame's records have left. A frame
-whose sweep is its last scan and left flashes waiting in the banks
-costs a second scan, since a lane keeps its flag of waiting flashes
-until a further scan has read its bank. A frame with no group takes a scan
-of its own for its sweep. A scan reads only the groups of eight slots that
+frame's group records, two beats each. The closer queues up to 21 group
+records at six lanes and 23 at eight meanwhile, so the frame's scans run
+on through a sweep of the whole table. The next frame's sweep starts
+only once the frame's flash records have left, so cycles are lost when
+the sweep of a frame of few groups closes more flashes than leave
+within its scans, such as a frame of one group whose sweep closes more
+than about 2 x LANES flashes. A frame with no group takes a scan of its
+own for its sweep. A scan reads only the groups of eight slots that
 hold an open flash, so with fewer open flashes a group takes less than
 70 cycles. The README lists the figures measured on these inputs among
 the open items (section 4).

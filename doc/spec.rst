@@ -606,16 +606,18 @@ of 1.5:1, as derived below.
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells with scan flops              831,271 um2
+Cells with scan flops              931,798 um2
 Macros (13)                        872,858 um2
-Core at 52%                        3,277,171 um2
-Core, on the row and site grid     2231.04 x 1477.98 um
-Die                                2251.20 x 1500.66 um
-Starting utilization               51.68%
+Core at 52%                        3,470,492 um2
+Core, on the row and site grid     2281.92 x 1512.00 um
+Die                                2302.08 x 1534.68 um
+Starting utilization               52.30%
 ================================== ===================
 
-The die, 3,378,286 um2, lies within the ceiling of 3,533,000 um2 set by
-the outline frozen before the gating.
+The figures are those of revision G's netlist, whose 400 rows are held
+by the floorplan script. The die, 3,532,956 um2, lies within the ceiling
+of 3,550,000 um2 of the limits; release 1.5's die of 2251.20 x 1500.66
+um held revisions B to F.
 
 The final layout of run 15 holds the instances below by class (make
 cell-classes), fill cells and the 13 macros left out.
@@ -751,10 +753,10 @@ Fast        0.964 to 1.102     0.138        1.024
 
 Each register bank of at least eight flops that loads under one enable
 takes its clock through a latch-based clock gate of the kit, which opens
-on the bank's load condition or on ``scan_en``. The 95 gates of the RTL
-at six lanes, which clock 5,211 of the 9,152 flops, are listed below
-with ``l`` the lane and ``i`` the entry or slot. The end queue has 11
-entries at six lanes and 13 at eight, and every lane two close entries.
+on the bank's load condition or on ``scan_en``. The 105 gates of the RTL
+at six lanes, which clock 6,031 of the 9,984 flops, are listed below
+with ``l`` the lane and ``i`` the entry or slot. The end queue has 21
+entries at six lanes and 23 at eight, and every lane two close entries.
 Placement copies the gates beside their flops (section 9.4); the copies
 share the enable and are folded back before the equivalence check.
 
@@ -824,16 +826,17 @@ The outline follows from the eight-lane netlist exactly as in section
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells with scan flops              949,595 um2
+Cells with scan flops              1,055,545 um2
 Macros (15)                        973,837 um2
-Core at 52%                        3,698,908 um2
-Core, on the row and site grid     2366.88 x 1568.70 um
-Die                                2387.04 x 1591.38 um
-Starting utilization               51.80%
+Core at 52%                        3,902,658 um2
+Core, on the row and site grid     2423.52 x 1606.50 um
+Die                                2443.68 x 1629.18 um
+Starting utilization               52.12%
 ================================== ===================
 
-The die, 3,798,686 um2, lies within the ceiling of 4,000,000 um2 of the
-eight-lane limits.
+The die, 3,981,195 um2 at 425 rows, lies within the ceiling of
+3,990,000 um2 of the eight-lane limits; release 1.5's die of 2387.04 x
+1591.38 um held revisions B to F.
 
 The final layouts of run 15 hold the instances below by class (make
 cell-classes), fill cells and macros left out, the six-lane block's
@@ -1016,8 +1019,9 @@ full stays in its bank word. It is no candidate and its slot counts as
 free, every later scan of the frame finds it again from the word, and
 in the five cycles between a scan's last read and its write the lane
 reads four slots from the lowest such flash, so that the closer gets it
-in order of identifier. The closer queues up to 11 group records at six
-lanes and 13 at eight while the sweep's flash records leave.
+in order of identifier. The closer queues up to 21 group records at six
+lanes and 23 at eight while the sweep's flash records leave, enough for
+a sweep of the whole table.
 
 ===== ===================== =========================================== ===========================================
 Stage Register              At 120 MHz (release 1.4)                    At 135 MHz (this grade, shared by all)
@@ -1044,18 +1048,20 @@ after the write. Every change is made in the shared sources, so both
 
 The grade's outline follows from its own netlist at 7.407 ns by the
 floorplan script of section 9.1, as derived below, and the die of
-3,853,452 um2 lies within the backstop of 4,200,000 um2 of its limits.
+4,018,524 um2 at 427 rows lies within the ceiling of 4,050,000 um2 of
+its limits; release 1.5's die of 2404.32 x 1602.72 um held revisions B
+to F.
 
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells of the netlist               820,541 um2
-Cells with scan flops              972,781 um2
+Cells of the netlist               904,935 um2
+Cells with scan flops              1,067,827 um2
 Macros (15)                        973,837 um2
-Core at 52%                        3,743,496 um2
-Core, on the row and site grid     2384.16 x 1580.04 um
-Die                                2404.32 x 1602.72 um
-Starting utilization               51.67%
+Core at 52%                        3,926,277 um2
+Core, on the row and site grid     2435.04 x 1614.06 um
+Die                                2455.20 x 1636.74 um
+Starting utilization               51.95%
 ================================== ===================
 
 The regions are those of section 10.2, and the table below gives the

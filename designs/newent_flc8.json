@@ -65,15 +65,13 @@
     "plusargs": [
       "+test=workload,sweep_every_group,sweep_two_frames",
       "+test=random +seed=1",
-      "+test=errors",
+      "+test=errors,sweep_defer_end",
       "+test=powerup",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table",
-      "+test=sweep_defer_end",
-      "+test=bist_after_defer",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
-      "+test=tap,bist_status",
+      "+test=tap,bist_status,bist_after_defer",
       "+test=bist",
       "+test=bist_sweep +bist_sweep=u_label_a_even,u_label_a_odd,u_label_b_even,u_label_b_odd,u_parent,u_sums_low,u_sums_high,g_lane[0],g_lane[1],g_lane[2],g_lane[3],g_lane[4],g_lane[5],g_lane[6],g_lane[7]",
       "+test=bist_fault,bist_trst +bist_corrupt=u_macro"

@@ -65,15 +65,13 @@
     "plusargs": [
       "+test=workload,sweep_every_group,sweep_two_frames +period_ns=7.407",
       "+test=random +seed=1 +period_ns=7.407",
-      "+test=errors +period_ns=7.407",
+      "+test=errors,sweep_defer_end +period_ns=7.407",
       "+test=powerup +period_ns=7.407",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice +period_ns=7.407",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table +period_ns=7.407",
-      "+test=sweep_defer_end +period_ns=7.407",
-      "+test=bist_after_defer +period_ns=7.407",
       "+test=backpressure +seed=2 +period_ns=7.407",
       "+test=resets +seed=3 +period_ns=7.407",
-      "+test=tap,bist_status +period_ns=7.407",
+      "+test=tap,bist_status,bist_after_defer +period_ns=7.407",
       "+test=bist +period_ns=7.407",
       "+test=bist_sweep +bist_sweep=u_label_a_even,u_label_a_odd,u_label_b_even,u_label_b_odd,u_parent,u_sums_low,u_sums_high,g_lane[0],g_lane[1],g_lane[2],g_lane[3],g_lane[4],g_lane[5],g_lane[6],g_lane[7] +period_ns=7.407",
       "+test=bist_fault,bist_trst +bist_corrupt=u_macro +period_ns=7.407"

@@ -19,6 +19,7 @@ module flc_closer
   input  logic [LANES-1:0][5:0]  head_slot,
   output logic [LANES-1:0]       pick,
   input  logic [65:0]            close_chain,
+  input  logic [LANES-1:0]       parked,
 
   // item ends, in item order
   input  logic                   end_valid,
@@ -31,6 +32,7 @@ module flc_closer
   output logic                   end_last,
   output logic                   drained,
   output logic                   sweep_room,
+  output logic                   older_sweep,
 
   output logic                   beat_valid,
   input  logic                   beat_ready,
@@ -44,9 +46,10 @@ module flc_closer
   // ----------------------------------------------------------------
   // Each item (scan, close-all or forwarded record) leaves one entry,
   // and a group entry keeps what the group record needs but its frame.
-  // The entries held are of one frame, that of the scan in progress,
-  // since a sweep starts only once they are drained, or while one end
-  // of the frame before is held, whose frame the matcher keeps.
+  // The entries held are of at most two frames: a sweep may start while
+  // the ends of the frame before are held and its flash records leave.
+  // Those older ends lie at the front, and their frame is the previous
+  // frame end that the matcher keeps.
   localparam int POINTER = $clog2(ENDS);
 
   logic [POINTER:0]   end_count;
@@ -57,8 +60,10 @@ module flc_closer
   logic [79:0]        end_data_held  [ENDS];
   logic [1:0]         front_beats;
   logic [79:0]        front_data;
+  logic [POINTER:0]   older_count;
   logic               older;
-  logic               quiet;
+  logic               older_late;
+  logic               parked_seen;
 
   assign end_room    = end_count < (POINTER + 1)'(ENDS);
   assign end_last    = end_count == (POINTER + 1)'(ENDS - 1);
@@ -169,9 +174,9 @@ module flc_closer
 
   assign record_free   = (beats_left == 2'd0) | ((beats_left == 2'd1) & beat_ready);
   assign word_move     = word_valid & record_free;
-  assign pick_enable   = ~picked & (~word_valid | word_move) & ~older;
+  assign pick_enable   = ~picked & (~word_valid | word_move);
   assign flash_pending = (|head_valid) | picked | word_valid;
-  assign end_take      = (end_count != '0) & (older | ~flash_pending) &
+  assign end_take      = (end_count != '0) & ~flash_pending & (older | ~(|parked)) &
                          ((front_beats == 2'd0) | record_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,26 +208,36 @@ module flc_closer
     end
   end
 
-  // A sweep may start while one end is held, if no flash record is due
-  // before it. That end is older than the sweep's flash records, so it
-  // leaves first, and no pick is made until it has left. The flag of
-  // flash records due is registered to keep the lanes' compare out of
-  // the intake.
-  assign sweep_room = drained | ((end_count == (POINTER + 1)'(1)) & quiet & ~older);
+  // The older sweep
+  // A sweep may start while the ends of the frame before are held and
+  // their flash records leave. Those ends are counted; until they have
+  // left, the lanes take only the older sweep's flashes and park the new
+  // sweep's closes, so every flash record due is older than the ends,
+  // which leave once none is due. The new frame's ends then wait for
+  // the parked closes as well. One sweep at a time may be older: the
+  // next waits until the lanes have seen the older one leave and have
+  // turned their parked closes into flashes left in the bank. The
+  // parked flags are registered to keep the lanes out of the intake.
+  assign older       = older_count != '0;
+  assign older_sweep = older;
+  assign sweep_room  = ~older & ~older_late & ~parked_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= 1'b0;
-      quiet <= 1'b0;
+      older_count <= '0;
+      older_late  <= 1'b0;
+      parked_seen <= 1'b0;
     end else if (restart) begin
-      older <= 1'b0;
-      quiet <= 1'b0;
+      older_count <= '0;
+      older_late  <= 1'b0;
+      parked_seen <= 1'b0;
     end else begin
-      quiet <= ~flash_pending;
+      older_late  <= older;
+      parked_seen <= |parked;
       if (sweep_start) begin
-        older <= ~drained & ~end_take;
-      end else if (end_take) begin
-        older <= 1'b0;
+        older_count <= end_count + (POINTER + 1)'(end_valid) - (POINTER + 1)'(end_take);
+      end else if (end_take && older) begin
+        older_count <= older_count - (POINTER + 1)'(1);
       end
     end
   end
@@ -284,6 +299,6 @@ module flc_closer
   assign beat_last  = beats_left == 2'd1;
   assign beat_data  = (beats_left == 2'd2) ? first_beat : last_beat;
 
-  assign idle = drained & ~(|head_valid) & ~picked & ~word_valid & (beats_left == 2'd0);
+  assign idle = drained & ~(|head_valid) & ~(|parked) & ~picked & ~word_valid & (beats_left == 2'd0);
 
 endmodule

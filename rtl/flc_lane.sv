@@ -28,6 +28,10 @@ module flc_lane
   input  logic        scan_holds,
   input  logic [15:0] scan_frame,
   input  logic [15:0] scan_previous,
+  input  logic        older_sweep,
+  input  logic [15:0] older_previous,
+  input  logic        older_spent,
+  input  logic        older_wraps,
   input  logic [11:0] scan_row,
   input  logic [11:0] scan_column,
   input  logic [7:0]  time_window,
@@ -57,6 +61,7 @@ module flc_lane
   // close entries and flashes waiting in the bank
   output logic        close_blocked,
   output logic        waiting,
+  output logic        parked,
   output logic        head_valid,
   output logic        head_ready,
   output logic [5:0]  head_slot,
@@ -130,6 +135,9 @@ module flc_lane
   logic        too_long;
   logic        stale;
   logic        expired;
+  logic        old_timed_out;
+  logic        old_too_long;
+  logic        old_expired;
   logic        candidate;
 
   assign word_first  = read_word[63:48];
@@ -161,6 +169,40 @@ module flc_lane
     duration_low                   <= scan_frame - (max_duration - 16'd1);
   end
 
+  // The older sweep
+  // A sweep may start while the flash records of the sweep before it
+  // are still leaving (flc_closer). From then until that older sweep's
+  // records and its frame's ends have left, the lane finds the older
+  // sweep's flashes still in its bank by that sweep's own test: its
+  // frame is the previous frame end of the new sweep, and its previous
+  // frame end is kept by the matcher. Those flashes are taken as before.
+  // The new sweep's own closes are parked: they stay open in the bank,
+  // neither joined nor pushed, and once the older sweep is out they count
+  // as flashes left in the bank, which later scans of the frame find
+  // again. The flag loads with the frame, so a compare sees both change
+  // together.
+  logic [15:0] old_frame;
+  logic [15:0] old_timeout_low;
+  logic [15:0] old_duration_low;
+  logic        old_timeout_wraps;
+  logic        lane_older;
+
+  always_ff @(posedge clk) begin
+    old_frame                              <= scan_previous;
+    {old_timeout_wraps, old_timeout_low}   <= {1'b0, scan_previous} - {9'd0, timeout};
+    old_duration_low                       <= scan_previous - (max_duration - 16'd1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_older <= 1'b0;
+    end else if (restart) begin
+      lane_older <= 1'b0;
+    end else begin
+      lane_older <= older_sweep;
+    end
+  end
+
   function automatic logic in_window(input logic [15:0] word, input logic [15:0] low, input logic wraps,
                                      input logic [15:0] high);
     return wraps ? (word >= low) | (word <= high) : (word >= low) & (word <= high);
@@ -182,12 +224,20 @@ module flc_lane
   // the frame has its last frame equal to it and is kept.
   assign stale     = word_last != lane_frame;
   assign expired   = valid_d & (scan_close_all | (stale & (timed_out | too_long)));
-  assign candidate = valid_d & scan_group & ~expired & in_time & in_row & in_column;
+
+  // A flash of the older sweep was last seen before its frame and failed
+  // its test; one seen in the new frame is the new frame's.
+  assign old_timed_out = ~in_window(word_last, old_timeout_low, old_timeout_wraps, old_frame);
+  assign old_too_long  = older_spent | ~in_window(word_first, old_duration_low, older_wraps, older_previous);
+  assign old_expired   = valid_d & lane_older & stale & (word_last != old_frame) & (old_timed_out | old_too_long);
+
+  assign candidate = valid_d & scan_group & ~expired & ~old_expired & in_time & in_row & in_column;
 
   // ----------------------------------------------------------------
   // Compare stage
   // ----------------------------------------------------------------
   logic        stage_close;
+  logic        stage_parked;
   logic [1:0]  stage_reason;
   logic        stage_candidate;
   logic        stage_free;
@@ -201,16 +251,18 @@ module flc_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_close     <= 1'b0;
+      stage_parked    <= 1'b0;
       stage_reason    <= '0;
       stage_candidate <= 1'b0;
       stage_free      <= 1'b0;
     end else if (!hold) begin
-      stage_close     <= expired;
+      stage_close     <= lane_older ? old_expired : expired;
+      stage_parked    <= lane_older & expired & ~old_expired;
       stage_candidate <= candidate;
-      stage_free      <= ~valid_d | expired;
+      stage_free      <= ~valid_d | expired | old_expired;
       if (scan_close_all) begin
         stage_reason <= CLOSE_TEST;
-      end else if (timed_out) begin
+      end else if (old_expired ? old_timed_out : timed_out) begin
         stage_reason <= CLOSE_TIMEOUT;
       end else begin
         stage_reason <= CLOSE_DURATION;
@@ -274,7 +326,7 @@ module flc_lane
   always_ff @(posedge clk) begin
     if (consume && take_free) begin
       free_slot    <= consume_slot;
-      free_waiting <= defer;
+      free_waiting <= defer | park;
     end
   end
 
@@ -374,10 +426,12 @@ module flc_lane
   logic             take;
   logic             take_first;
   logic [5:0]       take_slot;
+  logic             park;
 
   assign early_miss = missed & ~take_first;
   assign push       = take & stage_close & stage_captured & ~early_miss;
   assign defer      = take & stage_close & ~push;
+  assign park       = take & stage_parked;
 
   assign close_blocked = scan_holds & stage_close & ~stage_captured;
 
@@ -413,10 +467,36 @@ module flc_lane
   // after it, and the flag is judged again then: it clears when they
   // took every flash left, none of which lay four or more slots above
   // the marker, so no scan runs only to find the bank empty.
+  // Closes of the new sweep parked while the older sweep leaves keep
+  // the lowest slot among them. Once the older sweep is out they join
+  // the flashes left in the bank: the flag is set, the marker goes to
+  // that slot, and the lane takes nothing more until a scan or the
+  // reads after it find them again from there.
   logic       beyond;
   logic [6:0] beyond_slot;
+  logic [5:0] parked_slot;
+  logic [5:0] park_low;
+  logic       unpark;
 
   assign beyond_slot = {1'b0, marker} + 7'd4;
+  assign park_low    = (parked && (!park || parked_slot < take_slot)) ? parked_slot : take_slot;
+  assign unpark      = ~lane_older & (parked | park);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked <= 1'b0;
+    end else if (restart) begin
+      parked <= 1'b0;
+    end else begin
+      parked <= lane_older & (parked | park);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      parked_slot <= park_low;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -449,6 +529,12 @@ module flc_lane
         marker <= take_slot;
       end else if (take && !early_miss && take_slot >= marker && take_slot != 6'd63) begin
         marker <= take_slot + 6'd1;
+      end
+      if (unpark) begin
+        missed  <= 1'b1;
+        waiting <= 1'b1;
+        beyond  <= 1'b1;
+        marker  <= park_low;
       end
     end
   end

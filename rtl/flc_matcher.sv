@@ -69,6 +69,7 @@ module flc_matcher
   logic       end_last;
   logic       drained;
   logic       sweep_room;
+  logic       older_sweep;
 
   logic [LANES-1:0] close_blocked;
 
@@ -85,6 +86,7 @@ module flc_matcher
   logic        item_sweep;
   logic [15:0] scan_frame;
   logic [15:0] scan_previous;
+  logic [15:0] older_previous;
   logic [31:0] scan_count;
   logic [13:0] scan_row;
   logic [13:0] scan_column;
@@ -150,9 +152,12 @@ module flc_matcher
   // At the sweep the frame before is the previous frame end's time,
   // since every frame end starts a scan. It is kept for the later scans
   // of the frame, which find the flashes the sweep left in the banks.
+  // The previous frame end of the sweep before is kept too, for the
+  // flashes of that sweep still in the banks (flc_lane, the older sweep).
   always_ff @(posedge parameter_clk) begin
     if (item_sweep) begin
-      scan_previous <= scan_frame;
+      scan_previous  <= scan_frame;
+      older_previous <= scan_previous;
     end
     scan_frame     <= group_item.frame;
     scan_count     <= group_item.count;
@@ -188,6 +193,21 @@ module flc_matcher
   always_ff @(posedge clk) begin
     duration_spent <= counter_wrapped ? (lasting[17:16] != 2'b10) : ~lasting[17];
     duration_wraps <= ~counter_wrapped & (({1'b0, scan_frame} + 17'd1) < {1'b0, config_q.max_duration});
+  end
+
+  // The same range for the older sweep, whose frame is the previous
+  // frame end of the sweep now.
+  logic [17:0] older_lasting;
+  logic        older_wrapped;
+  logic        older_spent;
+  logic        older_wraps;
+
+  assign older_lasting = {2'd0, scan_previous} - {2'd0, older_previous} - {2'd0, config_q.max_duration};
+  assign older_wrapped = older_previous > scan_previous;
+
+  always_ff @(posedge clk) begin
+    older_spent <= older_wrapped ? (older_lasting[17:16] != 2'b10) : ~older_lasting[17];
+    older_wraps <= ~older_wrapped & (({1'b0, scan_previous} + 17'd1) < {1'b0, config_q.max_duration});
   end
 
   // ----------------------------------------------------------------
@@ -358,6 +378,7 @@ module flc_matcher
   logic [LANES-1:0]         write_open;
   logic [LANES-1:0]         free_waiting;
   logic [LANES-1:0]         waiting;
+  logic [LANES-1:0]         parked;
   logic [LANES-1:0]         head_valid;
   logic [LANES-1:0]         head_ready;
   logic [LANES-1:0][5:0]    head_slot;
@@ -389,6 +410,10 @@ module flc_matcher
       .scan_holds      (scan_holds),
       .scan_frame      (scan_frame),
       .scan_previous   (scan_previous),
+      .older_sweep     (older_sweep),
+      .older_previous  (older_previous),
+      .older_spent     (older_spent),
+      .older_wraps     (older_wraps),
       .scan_row        (scan_row[13:2]),
       .scan_column     (scan_column[13:2]),
       .time_window     (config_q.time_window),
@@ -412,6 +437,7 @@ module flc_matcher
       .first_chain_out (first_chain[l+1]),
       .close_blocked   (close_blocked[l]),
       .waiting         (waiting[l]),
+      .parked          (parked[l]),
       .head_valid      (head_valid[l]),
       .head_ready      (head_ready[l]),
       .head_slot       (head_slot[l]),
@@ -537,9 +563,9 @@ module flc_matcher
   // ----------------------------------------------------------------
   // Every item scan ends with an entry, empty unless it matched a group,
   // so the closer knows when the flash records of the sweep are all out.
-  // The entries let the scans of a frame run on while the sweep's flash
-  // records leave, two beats each, as every lane reads about four waiting
-  // flashes after each scan. A sweep of the whole table, every flash but
+  // The entries let the scans of a frame, and of the frame after it,
+  // run on while the sweep's flash records leave, two beats each, as
+  // every lane reads about four waiting flashes after each scan. A sweep of the whole table, every flash but
   // one in each group of eight slots, leaves in about sixteen scans;
   // 21 entries at six lanes and 23 at eight keep the scans running
   // through it, one entry more than the least that does.
@@ -577,6 +603,7 @@ module flc_matcher
     .head_slot   (head_slot),
     .pick        (pick),
     .close_chain (close_chain[LANES]),
+    .parked      (parked),
     .end_valid   (end_valid),
     .end_beats   (end_beats),
     .end_data    (end_data),
@@ -587,6 +614,7 @@ module flc_matcher
     .end_last    (end_last),
     .drained     (drained),
     .sweep_room  (sweep_room),
+    .older_sweep (older_sweep),
     .beat_valid  (beat_valid),
     .beat_ready  (beat_ready),
     .beat_data   (beat_data),
@@ -598,10 +626,12 @@ module flc_matcher
   // Item intake
   // ----------------------------------------------------------------
   // A scan starts in the cycle of the previous write. Records go to the
-  // closer at once and leave behind the scan before them. A sweep and an
-  // answer wait until every end before them has left, so no flash waits
-  // in a bank across a frame end or a change of the configuration. While
-  // flashes wait and no item can start, a scan runs to take them.
+  // closer at once and leave behind the scan before them. An answer waits
+  // until every end before it has left, so no flash waits in a bank
+  // across a change of the configuration. A sweep waits only while the
+  // sweep before it is still the older one in the closer, so flashes of
+  // at most two sweeps wait in the banks at once. While flashes wait and
+  // no item can start, a scan runs to take them.
   logic answer_item;
 
   assign answer_item = (group_item.kind == RECORD_ITEM) & (group_item.record[63:60] == REC_ANSWER);

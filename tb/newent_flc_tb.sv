@@ -3465,6 +3465,395 @@ module newent_flc_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Sweeps that overlap the flash records of the sweep before
+  // ----------------------------------------------------------------
+
+  localparam int OVERLAP_BURSTS = 80;
+  localparam int OVERLAP_LARGE  = 20;
+  localparam int OVERLAP_SMALL  = 4;
+  localparam int OVERLAP_SPARE  = 16;
+
+  // Tallies of the built frames
+  bit overlap_closed_before [SLOTS];
+  bit overlap_taken [int];
+  int overlap_before_closes  = 0;
+  bit overlap_before_follows = 1'b0;
+  int overlap_frames         = 0;
+  int overlap_large          = 0;
+  int overlap_follows        = 0;
+  int overlap_follows_twice  = 0;
+  int overlap_reuse_same     = 0;
+  int overlap_reuse_before   = 0;
+  int overlap_joins_beside   = 0;
+  int overlap_timeouts       = 0;
+  int overlap_durations      = 0;
+  int overlap_mixed          = 0;
+  int overlap_largest        = 0;
+  int overlap_most_open      = 0;
+  int overlap_before_last    = 0;
+  int overlap_end_entry [$];
+  int overlap_end_waits [$];
+
+  function automatic void overlap_clear();
+    for (int slot = 0; slot < SLOTS; slot++)
+      overlap_closed_before[slot] = 1'b0;
+    overlap_taken.delete();
+    overlap_before_closes  = 0;
+    overlap_before_follows = 1'b0;
+    overlap_frames         = 0;
+    overlap_large          = 0;
+    overlap_follows        = 0;
+    overlap_follows_twice  = 0;
+    overlap_reuse_same     = 0;
+    overlap_reuse_before   = 0;
+    overlap_joins_beside   = 0;
+    overlap_timeouts       = 0;
+    overlap_durations      = 0;
+    overlap_mixed          = 0;
+    overlap_largest        = 0;
+    overlap_most_open      = 0;
+    overlap_before_last    = 0;
+    overlap_end_entry.delete();
+    overlap_end_waits.delete();
+  endfunction
+
+  function automatic int overlap_open_count();
+    int count;
+
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (table_open[slot])
+        count++;
+    return count;
+  endfunction
+
+  // Positions of the open flashes
+  function automatic void overlap_begin_frame();
+    overlap_taken.delete();
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (table_open[slot])
+        overlap_taken[int'(table_row[slot] >> 2) * 1024 + int'(table_col[slot] >> 2)] = 1'b1;
+  endfunction
+
+  // Every group is one pixel on an even row and column, so no two groups
+  // touch, and with a space window of at most one pixel a group is a
+  // candidate only for the flash at its own position.
+  function automatic void overlap_fresh(output int row, output int col);
+    row = 2 * int'(random_below(512));
+    col = 2 * int'(random_below(512));
+    while (overlap_taken.exists(row * 1024 + col) || pixels.exists(row * 1024 + col)) begin
+      row = 2 * int'(random_below(512));
+      col = 2 * int'(random_below(512));
+    end
+    add_pixel(row, col, shade(row, col, overlap_frames));
+  endfunction
+
+  // A group where an open flash lies, unless the frame has one there
+  function automatic void overlap_at_flash(input int slot);
+    int row;
+    int col;
+
+    row = int'(table_row[slot] >> 2);
+    col = int'(table_col[slot] >> 2);
+    if (!pixels.exists(row * 1024 + col))
+      add_pixel(row, col, shade(row, col, overlap_frames));
+  endfunction
+
+  // One frame built, then what its sweep and its groups did
+  function automatic void overlap_build(input int unsigned time_value);
+    bit          closed_now [SLOTS];
+    bit          follows;
+    int          out_at;
+    int          closes;
+    int          timeouts;
+    int          durations;
+    int          groups;
+    int          joins;
+    int          open_count;
+    int          flash_last;
+    int          id;
+    logic [64:0] head;
+
+    for (int slot = 0; slot < SLOTS; slot++)
+      closed_now[slot] = 1'b0;
+    out_at = out_count;
+    build_frame(time_value);
+    overlap_frames++;
+
+    // Flash records, then group records, two beats each
+    closes     = 0;
+    timeouts   = 0;
+    durations  = 0;
+    groups     = 0;
+    joins      = 0;
+    flash_last = 0;
+    for (int beat = out_at + 1; beat < out_count; beat += 2) begin
+      head = out_beats[beat];
+      id   = int'(out_beats[beat + 1][57:48]);
+      if (head[63:60] == 4'd2) begin
+        closed_now[int'(head[9:0])] = 1'b1;
+        closes++;
+        flash_last = beat + 1;
+        if (head[59:58] == 2'd1)
+          timeouts++;
+        else
+          durations++;
+      end else begin
+        groups++;
+        if (head[57] && closed_now[id])
+          overlap_reuse_same++;
+        else if (head[57] && overlap_closed_before[id])
+          overlap_reuse_before++;
+        else if (head[57:55] == 3'b000)
+          joins++;
+      end
+    end
+
+    // Sweeps after a large one
+    follows = groups >= 1 && groups <= OVERLAP_SMALL && closes > 0 && overlap_before_closes >= OVERLAP_LARGE;
+    if (closes >= OVERLAP_LARGE)
+      overlap_large++;
+    if (follows)
+      overlap_follows++;
+    if (groups >= 1 && groups <= OVERLAP_SMALL && closes > 0 && overlap_before_follows)
+      overlap_follows_twice++;
+    if (closes > 0)
+      overlap_joins_beside += joins;
+    if (timeouts > 0 && durations > 0)
+      overlap_mixed++;
+    overlap_timeouts  += timeouts;
+    overlap_durations += durations;
+    if (closes > overlap_largest)
+      overlap_largest = closes;
+    open_count = overlap_open_count();
+    if (open_count > overlap_most_open)
+      overlap_most_open = open_count;
+
+    // The frame end, and the last flash record of the sweep before it
+    if (closes > 0 && overlap_before_last > 0) begin
+      overlap_end_entry.push_back(in_count);
+      overlap_end_waits.push_back(overlap_before_last);
+    end
+
+    overlap_closed_before  = closed_now;
+    overlap_before_closes  = closes;
+    overlap_before_follows = follows;
+    overlap_before_last    = flash_last;
+  endfunction
+
+  // Bursts of frames, mostly at consecutive times. The frames A of a
+  // burst open flashes, the first of them many and a set of keepers,
+  // which the later frames A rejoin. Small frames of one to four groups
+  // follow, the first at once or a frame time or two later, so that
+  // their sweeps close the flashes of the frames A in turn, the first
+  // sweep a large one. There are at most timeout + 1 frames A, and
+  // unless the maximum duration is 1000 the keepers reach it by the
+  // sweep that would time them out, so sweeps of reason 2 come among
+  // those of reason 1. Each group of a small frame opens a flash at a
+  // free position, rejoins a flash that its sweep keeps, or lies on a
+  // flash that its sweep closes and so opens a flash in its stead. A
+  // configuration beat comes only after empty frames that time out every
+  // open flash. Each burst's records leave at full speed or with
+  // m_axis_tready low part of the time.
+  task automatic test_sweep_overlap();
+    int unsigned time_value;
+    int          timeout;
+    int          duration;
+    int          steps;
+    int          lowest;
+    int          highest;
+    int          keepers;
+    int          openers;
+    int          room;
+    int          smalls;
+    int          groups;
+    int          pick;
+    int          row;
+    int          col;
+    longint      advance;
+    int          keeper_row [$];
+    int          keeper_col [$];
+    int          survivors [$];
+    int          closing [$];
+    int          configs;
+    int          slow;
+    int          burst_out [$];
+    int          burst_ready [$];
+    int          burst_stall [$];
+    int          paced;
+    int          watched;
+    int          overlapped;
+    string       problem;
+
+    build_begin("sweep_overlap");
+    overlap_clear();
+    time_value = random_below(65536);
+    configs    = 0;
+    slow       = 0;
+    for (int burst = 0; burst < OVERLAP_BURSTS; burst++) begin
+
+      // Output pace
+      burst_out.push_back(out_count + 1);
+      if (random_below(100) < 45) begin
+        burst_ready.push_back(READY_ALWAYS);
+        burst_stall.push_back(0);
+      end else begin
+        burst_ready.push_back(READY_RANDOM);
+        burst_stall.push_back(30 + int'(random_below(56)));
+        slow++;
+      end
+
+      // Drain and configuration
+      if (burst == 0 || random_below(100) < 40) begin
+        if (burst > 0) begin
+          for (int frame = 0; frame <= int'(build_timeout); frame++) begin
+            overlap_build(time_value);
+            time_value++;
+          end
+          if (overlap_open_count() != 0)
+            fail($sformatf("sweep_overlap: %0d flashes open after %0d empty frames at timeout %0d",
+                           overlap_open_count(), build_timeout + 1, build_timeout));
+        end
+        pick     = int'(random_below(100));
+        timeout  = pick < 15 ? 0 : pick < 50 ? 1 : pick < 80 ? 2 : 3;
+        duration = random_below(100) < 20 ? 1000
+                                          : 1 + int'(random_below(timeout + 1)) + int'(random_below(timeout + 1));
+        build_config(int'(random_below(2)), timeout + int'(random_below(3)), timeout, duration, 0);
+        configs++;
+      end
+      timeout  = int'(build_timeout);
+      duration = int'(build_duration);
+      lowest   = duration >= 1000 || duration <= timeout ? 1 : duration - timeout;
+      highest  = duration >= 1000 || duration > timeout ? timeout + 1 : duration;
+      steps    = lowest + int'(random_below(highest - lowest + 1));
+
+      // Frames A
+      keeper_row.delete();
+      keeper_col.delete();
+      for (int step = 0; step < steps; step++) begin
+        overlap_begin_frame();
+        room = SLOTS - overlap_open_count() - OVERLAP_SPARE;
+        if (step == 0) begin
+          keepers = 4 + int'(random_below(37));
+          openers = 40 + int'(random_below(171));
+          if (keepers > room)
+            keepers = room;
+          for (int i = 0; i < keepers; i++) begin
+            overlap_fresh(row, col);
+            keeper_row.push_back(row);
+            keeper_col.push_back(col);
+          end
+          room -= keepers;
+        end else begin
+          openers = 2 + int'(random_below(99));
+          foreach (keeper_row[i])
+            add_pixel(keeper_row[i], keeper_col[i], shade(keeper_row[i], keeper_col[i], overlap_frames));
+        end
+        if (openers > room)
+          openers = room;
+        for (int i = 0; i < openers; i++)
+          overlap_fresh(row, col);
+        overlap_build(time_value);
+        time_value++;
+      end
+
+      // Small frames
+      if (random_below(100) >= 60)
+        time_value += 1 + random_below(2);
+      smalls = timeout + 2 + int'(random_below(5));
+      for (int step = 0; step < smalls; step++) begin
+        if (step > 0 && random_below(100) < 10)
+          time_value++;
+        overlap_begin_frame();
+
+        // Flashes that the frame's sweep keeps and closes
+        advance = longint'((time_value - build_closed) & 32'hFFFF);
+        survivors.delete();
+        closing.delete();
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (!table_open[slot])
+            continue;
+          if (((time_value - table_last[slot]) & 32'hFFFF) > build_timeout ||
+              table_age[slot] + advance >= longint'(build_duration))
+            closing.push_back(slot);
+          else
+            survivors.push_back(slot);
+        end
+
+        groups = 1 + int'(random_below(OVERLAP_SMALL));
+        while (pixels.size() < groups) begin
+          pick = int'(random_below(100));
+          if (pick < 40 && survivors.size() > 0)
+            overlap_at_flash(survivors[random_below(survivors.size())]);
+          else if (pick < 60 && closing.size() > 0)
+            overlap_at_flash(closing[random_below(closing.size())]);
+          else
+            overlap_fresh(row, col);
+        end
+        overlap_build(time_value);
+        time_value++;
+      end
+    end
+
+    // Playback, each burst's records at the pace drawn for it
+    captured_beats.delete();
+    capture_on          = 1'b1;
+    ready_mode          = burst_ready[0];
+    ready_stall_percent = burst_stall[0];
+    paced               = 1;
+    watched             = 0;
+    overlapped          = 0;
+    play_built();
+    while (!case_complete()) begin
+      @(posedge clk);
+      while (paced < burst_out.size() && out_next >= burst_out[paced]) begin
+        ready_mode          = burst_ready[paced];
+        ready_stall_percent = burst_stall[paced];
+        paced++;
+      end
+      while (watched < overlap_end_entry.size() && in_next > overlap_end_entry[watched]) begin
+        if (out_next <= overlap_end_waits[watched])
+          overlapped++;
+        watched++;
+      end
+    end
+    finish_case(1'b1);
+    capture_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+
+    check(flash_count == build_closes && group_count == build_groups && event_count == build_events &&
+          dropped_count == 0 && unmatched_count == 0,
+          $sformatf("sweep_overlap: %0d of %0d flash records, %0d of %0d group records, %0d of %0d events taken, %0d groups with F set and %0d with U set",
+                    flash_count, build_closes, group_count, build_groups, event_count, build_events,
+                    dropped_count, unmatched_count));
+    problem = check_ledger();
+    if (problem != "")
+      problem = {", but ", problem};
+    check(problem == "",
+          $sformatf("sweep_overlap: every flash opened once and closed at most once, and the open flashes at the end as built%s",
+                    problem));
+
+    // What the bursts drove
+    note($sformatf("sweep_overlap: %0d bursts, %0d with m_axis_tready low part of the time, %0d configurations",
+                   OVERLAP_BURSTS, slow, configs));
+    note($sformatf("sweep_overlap: %0d frames, %0d flash records (%0d of reason 1, %0d of reason 2), %0d group records",
+                   overlap_frames, build_closes, overlap_timeouts, overlap_durations, build_groups));
+    note($sformatf("sweep_overlap: %0d sweeps of %0d flashes or more, the largest %0d, at most %0d of %0d flashes open",
+                   overlap_large, OVERLAP_LARGE, overlap_largest, overlap_most_open, SLOTS));
+    note($sformatf("sweep_overlap: %0d of %0d frame ends whose sweeps close flashes taken while flash records of the sweep before were still to leave",
+                   overlapped, overlap_end_entry.size()));
+    check(overlap_follows >= OVERLAP_BURSTS / 2 && overlap_follows_twice >= OVERLAP_BURSTS / 4,
+          $sformatf("sweep_overlap: %0d frames of one to %0d groups close flashes right after a sweep of %0d or more, %0d more in the frame after",
+                    overlap_follows, OVERLAP_SMALL, OVERLAP_LARGE, overlap_follows_twice));
+    check(overlap_reuse_same > 0 && overlap_reuse_before > 0 && overlap_joins_beside > 0,
+          $sformatf("sweep_overlap: %0d flashes opened in a slot that their frame's sweep freed, %0d in one that the sweep before freed, %0d groups joined in frames whose sweeps closed flashes",
+                    overlap_reuse_same, overlap_reuse_before, overlap_joins_beside));
+    check(overlap_mixed > 0 && slow > 0 && slow < OVERLAP_BURSTS && configs > 1 && overlap_most_open < SLOTS,
+          $sformatf("sweep_overlap: %0d sweeps of both reasons, %0d of %0d bursts slowed, %0d configurations, at most %0d of %0d flashes open",
+                    overlap_mixed, slow, OVERLAP_BURSTS, configs, overlap_most_open, SLOTS));
+  endtask
+
+  // ----------------------------------------------------------------
   // A flash alone in its group of eight slots
   // ----------------------------------------------------------------
 
@@ -4420,6 +4809,7 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 33); test_sweep_into_lone();   active_test = 0; end
   initial forever begin wait (active_test == 34); test_sweep_defer_end();   active_test = 0; end
   initial forever begin wait (active_test == 35); test_bist_after_defer();  active_test = 0; end
+  initial forever begin wait (active_test == 36); test_sweep_overlap();     active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -4459,6 +4849,7 @@ module newent_flc_tb;
       "sweep_into_lone":   active_test = 33;
       "sweep_defer_end":   active_test = 34;
       "bist_after_defer":  active_test = 35;
+      "sweep_overlap":     active_test = 36;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

@@ -30,6 +30,9 @@ module flc_lane
   input  logic [15:0] scan_previous,
   input  logic        older_sweep,
   input  logic [15:0] older_previous,
+  input  logic [15:0] older_timeout_low,
+  input  logic        older_timeout_wraps,
+  input  logic [15:0] older_duration_low,
   input  logic        older_spent,
   input  logic        older_wraps,
   input  logic [11:0] scan_row,
@@ -174,24 +177,14 @@ module flc_lane
   // are still leaving (flc_closer). From then until that older sweep's
   // records and its frame's ends have left, the lane finds the older
   // sweep's flashes still in its bank by that sweep's own test: its
-  // frame is the previous frame end of the new sweep, and its previous
-  // frame end is kept by the matcher. Those flashes are taken as before.
-  // The new sweep's own closes are parked: they stay open in the bank,
-  // neither joined nor pushed, and once the older sweep is out they count
-  // as flashes left in the bank, which later scans of the frame find
-  // again. The flag loads with the frame, so a compare sees both change
-  // together.
-  logic [15:0] old_frame;
-  logic [15:0] old_timeout_low;
-  logic [15:0] old_duration_low;
-  logic        old_timeout_wraps;
-  logic        lane_older;
-
-  always_ff @(posedge clk) begin
-    old_frame                              <= scan_previous;
-    {old_timeout_wraps, old_timeout_low}   <= {1'b0, scan_previous} - {9'd0, timeout};
-    old_duration_low                       <= scan_previous - (max_duration - 16'd1);
-  end
+  // frame is the previous frame end of the new sweep, and its bounds
+  // come from the matcher, which holds them for the whole time. Those
+  // flashes are taken as before. The new sweep's own closes are parked:
+  // they stay open in the bank, neither joined nor pushed, and once the
+  // older sweep is out they count as flashes left in the bank, which
+  // later scans of the frame find again. The flag loads with the frame,
+  // so a compare sees both change together.
+  logic lane_older;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,9 +220,9 @@ module flc_lane
 
   // A flash of the older sweep was last seen before its frame and failed
   // its test; one seen in the new frame is the new frame's.
-  assign old_timed_out = ~in_window(word_last, old_timeout_low, old_timeout_wraps, old_frame);
-  assign old_too_long  = older_spent | ~in_window(word_first, old_duration_low, older_wraps, older_previous);
-  assign old_expired   = valid_d & lane_older & stale & (word_last != old_frame) & (old_timed_out | old_too_long);
+  assign old_timed_out = ~in_window(word_last, older_timeout_low, older_timeout_wraps, scan_previous);
+  assign old_too_long  = older_spent | ~in_window(word_first, older_duration_low, older_wraps, older_previous);
+  assign old_expired   = valid_d & lane_older & stale & (word_last != scan_previous) & (old_timed_out | old_too_long);
 
   assign candidate = valid_d & scan_group & ~expired & ~old_expired & in_time & in_row & in_column;
 
@@ -467,19 +460,16 @@ module flc_lane
   // after it, and the flag is judged again then: it clears when they
   // took every flash left, none of which lay four or more slots above
   // the marker, so no scan runs only to find the bank empty.
-  // Closes of the new sweep parked while the older sweep leaves keep
-  // the lowest slot among them. Once the older sweep is out they join
-  // the flashes left in the bank: the flag is set, the marker goes to
-  // that slot, and the lane takes nothing more until a scan or the
-  // reads after it find them again from there.
+  // Closes of the new sweep parked while the older sweep leaves join the
+  // flashes left in the bank once the older sweep is out. The lane then
+  // takes nothing more until a scan or the reads after it find them
+  // again, and the marker goes back to slot 0, since where they lie is
+  // not kept.
   logic       beyond;
   logic [6:0] beyond_slot;
-  logic [5:0] parked_slot;
-  logic [5:0] park_low;
   logic       unpark;
 
   assign beyond_slot = {1'b0, marker} + 7'd4;
-  assign park_low    = (parked && (!park || parked_slot < take_slot)) ? parked_slot : take_slot;
   assign unpark      = ~lane_older & (parked | park);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -489,12 +479,6 @@ module flc_lane
       parked <= 1'b0;
     end else begin
       parked <= lane_older & (parked | park);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (park) begin
-      parked_slot <= park_low;
     end
   end
 
@@ -534,7 +518,7 @@ module flc_lane
         missed  <= 1'b1;
         waiting <= 1'b1;
         beyond  <= 1'b1;
-        marker  <= park_low;
+        marker  <= '0;
       end
     end
   end

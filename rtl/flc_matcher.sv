@@ -195,19 +195,27 @@ module flc_matcher
     duration_wraps <= ~counter_wrapped & (({1'b0, scan_frame} + 17'd1) < {1'b0, config_q.max_duration});
   end
 
-  // The same range for the older sweep, whose frame is the previous
-  // frame end of the sweep now.
-  logic [17:0] older_lasting;
-  logic        older_wrapped;
+  // Bounds of the older sweep
+  // Its frame is the previous frame end of the sweep now, and the range
+  // flags are those of its own sweep, taken as the new sweep loads. They
+  // hold while it is older, since no sweep and no answer can start then,
+  // so the lanes take them as they are.
   logic        older_spent;
   logic        older_wraps;
+  logic [15:0] older_timeout_low;
+  logic        older_timeout_wraps;
+  logic [15:0] older_duration_low;
 
-  assign older_lasting = {2'd0, scan_previous} - {2'd0, older_previous} - {2'd0, config_q.max_duration};
-  assign older_wrapped = older_previous > scan_previous;
+  always_ff @(posedge parameter_clk) begin
+    if (item_sweep) begin
+      older_spent <= duration_spent;
+      older_wraps <= duration_wraps;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    older_spent <= older_wrapped ? (older_lasting[17:16] != 2'b10) : ~older_lasting[17];
-    older_wraps <= ~older_wrapped & (({1'b0, scan_previous} + 17'd1) < {1'b0, config_q.max_duration});
+    {older_timeout_wraps, older_timeout_low} <= {1'b0, scan_previous} - {9'd0, config_q.timeout};
+    older_duration_low                       <= scan_previous - (config_q.max_duration - 16'd1);
   end
 
   // ----------------------------------------------------------------
@@ -391,62 +399,65 @@ module flc_matcher
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     flc_lane u_lane (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .restart         (restart),
-      .scan_en         (scan_en),
-      .read_en         (read_en),
-      .read_slot       (read_slot),
-      .hold            (hold),
-      .consume         (consume),
-      .consume_first   (c_slot == 6'd0),
-      .consume_slot    (c_slot),
-      .scan_done       (s_valid),
-      .tail_read       (tail_read),
-      .tail_index      (tail_index),
-      .tail_end        (tail_end),
-      .scan_group      (scan_group),
-      .scan_close_all  (scan_close_all),
-      .scan_holds      (scan_holds),
-      .scan_frame      (scan_frame),
-      .scan_previous   (scan_previous),
-      .older_sweep     (older_sweep),
-      .older_previous  (older_previous),
-      .older_spent     (older_spent),
-      .older_wraps     (older_wraps),
-      .scan_row        (scan_row[13:2]),
-      .scan_column     (scan_column[13:2]),
-      .time_window     (config_q.time_window),
-      .timeout         (config_q.timeout),
-      .max_duration    (config_q.max_duration),
-      .duration_spent  (duration_spent),
-      .duration_wraps  (duration_wraps),
-      .row_low         (row_low),
-      .row_high        (row_high),
-      .column_low      (column_low),
-      .column_high     (column_high),
-      .match_valid     (match_valid[l]),
-      .match_age       (match_age[l]),
-      .match_slot      (match_slot[l]),
-      .free_valid      (free_valid[l]),
-      .free_slot       (free_slot[l]),
-      .free_waiting    (free_waiting[l]),
-      .write_join      (write_join[l]),
-      .write_open      (write_open[l]),
-      .first_chain_in  (first_chain[l]),
-      .first_chain_out (first_chain[l+1]),
-      .close_blocked   (close_blocked[l]),
-      .waiting         (waiting[l]),
-      .parked          (parked[l]),
-      .head_valid      (head_valid[l]),
-      .head_ready      (head_ready[l]),
-      .head_slot       (head_slot[l]),
-      .pick            (pick[l]),
-      .close_chain_in  (close_chain[l]),
-      .close_chain_out (close_chain[l+1]),
-      .occupied        (lane_occupied[l]),
-      .bist            (bist),
-      .bist_fail       (bist_fail[l])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .restart             (restart),
+      .scan_en             (scan_en),
+      .read_en             (read_en),
+      .read_slot           (read_slot),
+      .hold                (hold),
+      .consume             (consume),
+      .consume_first       (c_slot == 6'd0),
+      .consume_slot        (c_slot),
+      .scan_done           (s_valid),
+      .tail_read           (tail_read),
+      .tail_index          (tail_index),
+      .tail_end            (tail_end),
+      .scan_group          (scan_group),
+      .scan_close_all      (scan_close_all),
+      .scan_holds          (scan_holds),
+      .scan_frame          (scan_frame),
+      .scan_previous       (scan_previous),
+      .older_sweep         (older_sweep),
+      .older_previous      (older_previous),
+      .older_timeout_low   (older_timeout_low),
+      .older_timeout_wraps (older_timeout_wraps),
+      .older_duration_low  (older_duration_low),
+      .older_spent         (older_spent),
+      .older_wraps         (older_wraps),
+      .scan_row            (scan_row[13:2]),
+      .scan_column         (scan_column[13:2]),
+      .time_window         (config_q.time_window),
+      .timeout             (config_q.timeout),
+      .max_duration        (config_q.max_duration),
+      .duration_spent      (duration_spent),
+      .duration_wraps      (duration_wraps),
+      .row_low             (row_low),
+      .row_high            (row_high),
+      .column_low          (column_low),
+      .column_high         (column_high),
+      .match_valid         (match_valid[l]),
+      .match_age           (match_age[l]),
+      .match_slot          (match_slot[l]),
+      .free_valid          (free_valid[l]),
+      .free_slot           (free_slot[l]),
+      .free_waiting        (free_waiting[l]),
+      .write_join          (write_join[l]),
+      .write_open          (write_open[l]),
+      .first_chain_in      (first_chain[l]),
+      .first_chain_out     (first_chain[l+1]),
+      .close_blocked       (close_blocked[l]),
+      .waiting             (waiting[l]),
+      .parked              (parked[l]),
+      .head_valid          (head_valid[l]),
+      .head_ready          (head_ready[l]),
+      .head_slot           (head_slot[l]),
+      .pick                (pick[l]),
+      .close_chain_in      (close_chain[l]),
+      .close_chain_out     (close_chain[l+1]),
+      .occupied            (lane_occupied[l]),
+      .bist                (bist),
+      .bist_fail           (bist_fail[l])
     );
   end
 

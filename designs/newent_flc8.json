@@ -63,10 +63,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,sweep_every_group,sweep_two_frames",
+      "+test=workload,sweep_every_group,sweep_two_frames,sweep_one_group",
       "+test=random +seed=1",
       "+test=errors,sweep_defer_end",
-      "+test=powerup",
+      "+test=powerup,sweep_overlap",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table",
       "+test=backpressure +seed=2",

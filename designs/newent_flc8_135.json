@@ -63,10 +63,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,sweep_every_group,sweep_two_frames +period_ns=7.407",
+      "+test=workload,sweep_every_group,sweep_two_frames,sweep_one_group +period_ns=7.407",
       "+test=random +seed=1 +period_ns=7.407",
       "+test=errors,sweep_defer_end +period_ns=7.407",
-      "+test=powerup +period_ns=7.407",
+      "+test=powerup,sweep_overlap +period_ns=7.407",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice +period_ns=7.407",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table +period_ns=7.407",
       "+test=backpressure +seed=2 +period_ns=7.407",

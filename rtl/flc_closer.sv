@@ -218,9 +218,13 @@ module flc_closer
   // next waits until the lanes have seen the older one leave and have
   // turned their parked closes into flashes left in the bank. The
   // parked flags are registered to keep the lanes out of the intake.
+  // A sweep that would take the last free end holds its scan on a full
+  // close entry, and may not meet older ends: if they left during the
+  // scan, a lane whose closes were parked would stop the closer at slot
+  // 0 while another lane holds the scan, and neither would move.
   assign older       = older_count != '0;
   assign older_sweep = older;
-  assign sweep_room  = ~older & ~older_late & ~parked_seen;
+  assign sweep_room  = ~older & ~older_late & ~parked_seen & (drained | ~end_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

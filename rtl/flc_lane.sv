@@ -460,11 +460,14 @@ module flc_lane
   // after it, and the flag is judged again then: it clears when they
   // took every flash left, none of which lay four or more slots above
   // the marker, so no scan runs only to find the bank empty.
+  //
   // Closes of the new sweep parked while the older sweep leaves join the
   // flashes left in the bank once the older sweep is out. The lane then
   // takes nothing more until a scan or the reads after it find them
   // again, and the marker goes back to slot 0, since where they lie is
-  // not kept.
+  // not kept. Only a sweep's own scan finds closes that were never
+  // parked, and it does not hold while an older sweep leaves
+  // (flc_closer), so here the marker need not follow a held scan.
   logic       beyond;
   logic [6:0] beyond_slot;
   logic       unpark;

@@ -644,11 +644,26 @@ module flc_matcher
   // at most two sweeps wait in the banks at once. While flashes wait and
   // no item can start, a scan runs to take them.
   logic answer_item;
+  logic answered;
+
+  // The older sweep's bounds come from the configuration in force, so
+  // the first sweep after an answer waits until the answer has left.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered <= 1'b0;
+    end else if (restart) begin
+      answered <= 1'b0;
+    end else if (take_record && answer_item) begin
+      answered <= 1'b1;
+    end else if (start_scan && item_sweep) begin
+      answered <= 1'b0;
+    end
+  end
 
   assign answer_item = (group_item.kind == RECORD_ITEM) & (group_item.record[63:60] == REC_ANSWER);
   assign scan_free   = ~scan_busy | (w_valid & ~retry_write);
   assign start_point = scan_free & end_room;
-  assign group_ready = start_point & (item_sweep ? sweep_room : (~answer_item | drained));
+  assign group_ready = start_point & (item_sweep ? sweep_room & (~answered | drained) : (~answer_item | drained));
 
   assign take_item     = group_valid & group_ready;
   assign start_scan    = take_item & (group_item.kind != RECORD_ITEM);

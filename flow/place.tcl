@@ -54,9 +54,12 @@ set sync_hop     [expr {110.0 * [$block getDbUnitsPerMicron]}]
 
 # Last stages first: a last stage drives resets or logic, not a further
 # stage, and may stand with its first stage far from every other flop of
-# its unit. It is moved beside the nearest of them, and the stages before
-# it follow below. On revision G's six-lane layout the TAP's reset
-# stages stood together 318 um from the nearest tck flop.
+# its unit. It is moved beside the nearest of them on its own clock net,
+# and the stages before it follow below. On revision G's six-lane layout
+# the TAP's reset stages stood together 318 um from the nearest tck flop.
+# The core reset's stages belong to no unit: beside a spare flop or a
+# flop behind a clock gate of another quadrant, as on a later eight-lane
+# layout, they found no flop of their branch to stand behind in a chain.
 set sync_last 0
 foreach sync_inst [$block getInsts] {
   set sync_name   [$sync_inst getName]
@@ -80,12 +83,13 @@ foreach sync_inst [$block getInsts] {
     continue
   }
   lassign [$sync_inst getLocation] sync_x sync_y
+  set sync_clock   [[$sync_inst findITerm CLK] getNet]
   set nearest      ""
   set nearest_hop  0
   foreach other [$block getInsts] {
     set other_name [$other getName]
     if {![regexp {^sg13g2_s?df} [[$other getMaster] getName]] || [regexp $sync_pattern $other_name] ||
-        [string first $sync_unit $other_name] != 0} {
+        [string first $sync_unit $other_name] != 0 || [[$other findITerm CLK] getNet] ne $sync_clock} {
       continue
     }
     lassign [$other getLocation] other_x other_y

@@ -3854,6 +3854,175 @@ module newent_flc_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Sweeps that start while records wait on the output
+  // ----------------------------------------------------------------
+
+  // Once pause_after[i] output beats have left, m_axis_tready is low at
+  // the next pause_cycles[i] rising edges. Pauses that end with
+  // m_axis_tvalid high are counted.
+  int pause_after   [$];
+  int pause_cycles  [$];
+  int pause_waiting = 0;
+
+  task automatic play_paused();
+    pause_waiting = 0;
+    play_built();
+    foreach (pause_after[i]) begin
+      wait (out_next > pause_after[i]);
+      ready_mode = READY_NEVER;
+      repeat (pause_cycles[i]) @(posedge clk);
+      if (m_axis_tvalid)
+        pause_waiting++;
+      ready_mode = READY_ALWAYS;
+    end
+    finish_case(1'b1);
+  endtask
+
+  // Passes and pause of sweep_after_answer
+  localparam int ANSWER_PASSES = 2;
+  localparam int ANSWER_PAUSE  = 200;
+
+  // Frame start opens eight flashes and frame start + 1 thirty more at
+  // timeout 3. An answer then lowers the timeout to 0, or the timeout to
+  // 1 and the maximum duration to 1, so that the sweep of frame start + 2
+  // closes all 38, those of frame start + 1 with reason 2 in the second
+  // case. The output pauses with the last three group records of frame
+  // start + 1 still to leave, as many as the device holds past its end
+  // queue, so the answer waits in that queue when the sweep can start.
+  // Its record must still leave ahead of the sweep's. The second case
+  // runs from frame time 3000, above the earlier maximum duration of
+  // 1000: below it the duration bound of the sweep before wraps, and a
+  // sweep that passed the answer would still send nothing ahead of it.
+  function automatic void build_answer_pass(input int unsigned start, input int col,
+                                            input bit lower_duration);
+    // Flashes at timeout 3
+    build_config(0, 3, 3, 1000, 0);
+    for (int i = 0; i < 8; i++)
+      add_pixel(10 + 2 * i, col, 100);
+    build_frame(start);
+    for (int i = 0; i < 30; i++)
+      add_pixel(100 + 2 * i, col, 100);
+    build_frame(start + 1);
+    pause_after.push_back(out_count - 6);
+    pause_cycles.push_back(ANSWER_PAUSE);
+
+    // Answer, sweep and empty frame
+    if (lower_duration)
+      build_config(0, 3, 1, 1, 0);
+    else
+      build_config(0, 3, 0, 1000, 0);
+    add_pixel(300, col, 100);
+    build_frame(start + 2);
+    build_frame(start + 3);
+    if (overlap_open_count() != 0)
+      fail($sformatf("%s: %0d flashes open after frame %0d", case_name, overlap_open_count(), start + 3));
+  endfunction
+
+  // Each kind of answer its own case
+  task automatic test_sweep_after_answer();
+    string names [2] = '{"sweep_after_answer_timeout", "sweep_after_answer_duration"};
+    int    starts [2] = '{200, 3000};
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind > 0)
+        core_reset();
+      build_begin(names[kind]);
+      pause_after.delete();
+      pause_cycles.delete();
+      for (int pass = 0; pass < ANSWER_PASSES; pass++)
+        build_answer_pass(starts[kind] + 4 * pass, 10 + 4 * pass, kind == 1);
+      play_paused();
+      check(pause_waiting == ANSWER_PASSES && flash_count == build_closes,
+            $sformatf("%s: %0d of %0d answers held for %0d cycles behind group records, %0d of %0d flash records",
+                      case_name, pause_waiting, ANSWER_PASSES, ANSWER_PAUSE, flash_count, build_closes));
+    end
+  endtask
+
+  // Measured once on commit 7c08981, before a sweep that takes the last
+  // free end was kept from meeting an older sweep: the sweep of frame
+  // 112 started 1445 cycles (1571 at eight lanes) after the output beat
+  // that begins the pause, and the output stopped for pauses of 1443 to
+  // 1456 cycles (1569 to 1578 at eight lanes).
+  localparam int CROSSING_PAUSE = LANES == 8 ? 1573 : 1449;
+
+  // At timeout 10, frames 100 and 101 open flashes in slots 0 to 54 of
+  // every lane, and frames 108 and 109 rejoin all but five of them: slot
+  // 5 of lane 0 and slots 50 to 53 of lane 3, which the sweep of frame
+  // 112 closes. The output pauses after the last record of frame 109, so
+  // the group records of the LANES + 17 flashes that frame 110 rejoins
+  // wait, and the sweep of frame 112 can start on the last free end. The
+  // pause ends just as it can start, so that frame 110's records leave
+  // during its scan, which holds on the third close of lane 3.
+  task automatic test_sweep_hold_crossing();
+    bit    alone [SLOTS];
+    int    filled;
+    int    closes;
+    string listed;
+
+    build_begin("sweep_hold_crossing");
+    pause_after.delete();
+    pause_cycles.delete();
+    build_config(0, 12, 10, 1000, 0);
+    filled = 55 * LANES;
+
+    // Five flashes left alone
+    for (int id = 0; id < SLOTS; id++)
+      alone[id] = 1'b0;
+    alone[5 * LANES] = 1'b1;
+    for (int slot = 50; slot < 54; slot++)
+      alone[slot * LANES + 3] = 1'b1;
+    listed = "";
+    for (int id = 0; id < SLOTS; id++)
+      if (alone[id])
+        listed = {listed, listed == "" ? "" : " ", $sformatf("%0d", id)};
+
+    // Fill
+    for (int i = 0; i < 256; i++)
+      add_pixel(0, 2 * i, 100);
+    build_frame(100);
+    for (int i = 256; i < filled; i++)
+      add_pixel(600, 2 * (i - 256), 100);
+    build_frame(101);
+
+    // Rejoin all but five
+    for (int id = 0; id < 256; id++)
+      if (!alone[id])
+        add_pixel(int'(table_row[id] >> 2), int'(table_col[id] >> 2), 100);
+    build_frame(108);
+    for (int id = 256; id < filled; id++)
+      if (!alone[id])
+        add_pixel(int'(table_row[id] >> 2), int'(table_col[id] >> 2), 100);
+    build_frame(109);
+    pause_after.push_back(out_count);
+    pause_cycles.push_back(CROSSING_PAUSE);
+
+    // Held on the output
+    for (int id = 0; id < LANES + 17; id++)
+      add_pixel(int'(table_row[id] >> 2), int'(table_col[id] >> 2), 100);
+    build_frame(110);
+
+    // Sweep of frame 112
+    closes = build_closes;
+    add_pixel(int'(table_row[100] >> 2), int'(table_col[100] >> 2), 100);
+    build_frame(112);
+    closes = build_closes - closes;
+    for (int id = 0; id < SLOTS; id++)
+      if (alone[id] && table_open[id])
+        closes = -1;
+    if (closes != 5)
+      fail($sformatf("%s: the sweep of frame 112 does not close just flashes %s", case_name, listed));
+
+    // One more frame
+    add_pixel(int'(table_row[101] >> 2), int'(table_col[101] >> 2), 100);
+    build_frame(113);
+
+    play_paused();
+    check(pause_waiting == 1 && flash_count == build_closes,
+          $sformatf("sweep_hold_crossing: m_axis_tready low for %0d cycles after output beat %0d, %0d of 1 pauses ending with records waiting; %0d flash records, for flashes %s",
+                    CROSSING_PAUSE, pause_after[0], pause_waiting, flash_count, listed));
+  endtask
+
+  // ----------------------------------------------------------------
   // A flash alone in its group of eight slots
   // ----------------------------------------------------------------
 
@@ -4810,6 +4979,8 @@ module newent_flc_tb;
   initial forever begin wait (active_test == 34); test_sweep_defer_end();   active_test = 0; end
   initial forever begin wait (active_test == 35); test_bist_after_defer();  active_test = 0; end
   initial forever begin wait (active_test == 36); test_sweep_overlap();     active_test = 0; end
+  initial forever begin wait (active_test == 37); test_sweep_after_answer(); active_test = 0; end
+  initial forever begin wait (active_test == 38); test_sweep_hold_crossing(); active_test = 0; end
 
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
@@ -4850,6 +5021,8 @@ module newent_flc_tb;
       "sweep_defer_end":   active_test = 34;
       "bist_after_defer":  active_test = 35;
       "sweep_overlap":     active_test = 36;
+      "sweep_after_answer": active_test = 37;
+      "sweep_hold_crossing": active_test = 38;
       default:             fail($sformatf("unknown test '%s'", name));
     endcase
     wait (active_test == 0);

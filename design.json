@@ -43,7 +43,7 @@
     "plusargs": [
       "+test=workload,sweep_every_group,sweep_two_frames,sweep_one_group",
       "+test=random +seed=1",
-      "+test=errors,sweep_defer_end",
+      "+test=errors,sweep_defer_end,sweep_after_answer,sweep_hold_crossing",
       "+test=powerup,sweep_overlap",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table",

@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload,sweep_every_group,sweep_two_frames,sweep_one_group +period_ns=7.407",
       "+test=random +seed=1 +period_ns=7.407",
-      "+test=errors,sweep_defer_end +period_ns=7.407",
+      "+test=errors,sweep_defer_end,sweep_after_answer,sweep_hold_crossing +period_ns=7.407",
       "+test=powerup,sweep_overlap +period_ns=7.407",
       "+test=stress,rate_lines,rate_checkerboard,rate_vees,rate_mix,rate_merged,rate_lines_after,rate_after_groups,rate_half_choice +period_ns=7.407",
       "+test=storm,sweep_close,duration_jumps,fold_order,occupancy_lone,union_nonroot,sweep_whole_table +period_ns=7.407",

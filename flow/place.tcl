@@ -57,9 +57,11 @@ set sync_hop     [expr {110.0 * [$block getDbUnitsPerMicron]}]
 # its unit. It is moved beside the nearest of them on its own clock net,
 # and the stages before it follow below. On revision G's six-lane layout
 # the TAP's reset stages stood together 318 um from the nearest tck flop.
-# The core reset's stages belong to no unit: beside a spare flop or a
-# flop behind a clock gate of another quadrant, as on a later eight-lane
-# layout, they found no flop of their branch to stand behind in a chain.
+# The core reset's stages belong to no unit, so every flop on their
+# clock net is a candidate. Left where they stood on a later eight-lane
+# layout, 282 um from the nearest such flop among flops behind the
+# gates of another quadrant, they found no flop of their branch to stand
+# behind in a chain.
 set sync_last 0
 foreach sync_inst [$block getInsts] {
   set sync_name   [$sync_inst getName]
@@ -89,7 +91,7 @@ foreach sync_inst [$block getInsts] {
   foreach other [$block getInsts] {
     set other_name [$other getName]
     if {![regexp {^sg13g2_s?df} [[$other getMaster] getName]] || [regexp $sync_pattern $other_name] ||
-        [string first $sync_unit $other_name] != 0 || [[$other findITerm CLK] getNet] ne $sync_clock} {
+        ($sync_unit ne "" && [string first $sync_unit $other_name] != 0) || [[$other findITerm CLK] getNet] ne $sync_clock} {
       continue
     }
     lassign [$other getLocation] other_x other_y

@@ -690,10 +690,14 @@ if {$eco_recover_power} {
 
 # repair_design also buffers nets into resets and macros against
 # crosstalk, which no limit asks for, so it runs only when a pin is
-# beyond its slew, load or fanout limit.
+# beyond its slew, load or fanout limit. A load that it leaves at its
+# limit can come back from routing and extraction just beyond it, as a
+# buffer's 0.30 pF did on the eight-lane layout of run 25, so on that
+# level it keeps 5% of each load limit in hand.
 if {$limits > 0} {
   set step_cells [cell_states]
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set cap_margin [expr {$level eq "newent_flc8" ? 5 : $eco_cap_margin}]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
   incr changes [report_changes "design rules" $step_cells]
 }
 

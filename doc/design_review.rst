@@ -16,8 +16,9 @@ review of the layout plan of release 1.1 added P1 to P13, the
 reviews of the eight-lane derivative newent_flc8 added D1 to D5 and E1
 to E5, the review of ECO 1 on both blocks added F1 to F6, the review
 of revision C added V1 to V8, the review of revision D added W1 to
-W13, the review of revision E added X1 to X9, and the review of
-revision F added Y1 to Y6.
+W13, the review of revision E added X1 to X9, the review of
+revision F added Y1 to Y6, and the review of revision G's older sweep
+added Z1 to Z4.
 
 2 Findings
 ==========
@@ -368,9 +369,10 @@ X3   A second event of a label that missed arrives while its   Serious  None nee
                                                                         its base
 X4   The replacement rank of an old label's miss is set above  Minor    None: the rank must stay at or below SLOTS - 2, which a       Open; SLOTS and the rank are fixed in the RTL
      the slots that can take it                                         comment states and nothing checks
-X5   A flash that the sweep left in its bank is judged again   Serious  None needed: the configuration changes only between frames,   Reading of the RTL; bench runs sweep_every_group,
-     after the configuration or the previous frame end has              the previous frame end is loaded only at the sweep, and a     sweep_close and storm
-     changed                                                            sweep starts only once the queue of group records has drained
+X5   A flash that the sweep left in its bank is judged again   Serious  None needed: the configuration changes only with no end held, Reading of the RTL; bench runs sweep_every_group,
+     after the configuration or the previous frame end has              the previous frame end is loaded only at the sweep, and while sweep_close, storm and sweep_overlap
+     changed                                                            a later sweep runs, the older sweep's flashes are judged by
+                                                                        its own frame and bounds, which the matcher holds
 X6   A flash opened or joined in the frame is taken for one    Serious  None needed: such a flash has its last frame equal to the     Bench run sweep_every_group walks each frame's
      that the sweep closed                                              frame, and one due to close never has                         records; reading of the RTL
 X7   BIST closes for test a flash that its sweep had closed    Moderate None needed: the matcher is idle only when no lane has a      Reading of the RTL; bench runs bist and resets
@@ -418,3 +420,34 @@ Y6   The labeller's comment on the choice of half and the      Minor    Both com
      comment of bench run rate_after_groups describe behaviour
      that the RTL no longer has
 ==== ========================================================= ======== ============================================================= =====================================================
+
+Revision G lets a frame's sweep start while the flash records of the
+sweep before it still leave: the lanes find the older sweep's flashes
+by its own bounds and park the new sweep's closes until the older
+records and group records have left. This review was made after the
+RTL of the change was written, from that RTL and the datasheet, and
+found Z1 to Z4. Z1 and Z2 were shown on copies of the testbench before
+the fix, and each has a run of the bench now that fails on the RTL
+before it. The review also worked through the moment the older sweep
+leaves during a scan or the reads after it, a third sweep right after
+that, holding, capture and repeated scans, close all for test, BIST,
+restart, frame time wrap and the maximum-duration range, and found
+them safe.
+
+==== ========================================================= ======== ============================================================= =====================================================
+Id   Failing case                                              Severity Fix or reason for none                                        Covered by
+==== ========================================================= ======== ============================================================= =====================================================
+Z1   A sweep that takes the last free end holds its scan, the  Serious  A sweep starts with ends held only while it does not take the Bench run sweep_hold_crossing, which stops the output
+     older ends leave during it, a lane whose closes were               last free end, so a sweep scan never holds while an older     on 7c08981 at six and eight lanes
+     parked shows the closer slot 0, and another lane holds             sweep leaves
+     the scan on its third close: the output stops
+Z2   An answer is the older end; the next sweep judges the     Serious  The first sweep after an answer waits until the closer has    Bench run sweep_after_answer, which fails on 7c08981
+     older flashes by the new configuration, and their                  drained                                                       on an output beat at six and eight lanes
+     records leave ahead of the answer, some with the new
+     reason
+Z3   The lane's comment on the marker of a held scan does not  Minor    Comment restated                                              Reading of the RTL
+     hold once parked closes join the flashes left in a bank
+Z4   The datasheet says the older sweep is judged by its own   Minor    True with the fix of Z2                                       Reading of the datasheet
+     bounds, which an answer in between made untrue
+==== ========================================================= ======== ============================================================= =====================================================
+

@@ -47,7 +47,9 @@ The south pins are kept out of the first 40 um of the core, which is
 left to the clock.
 
 The outline and the places of the clock pin, the stream pins and the
-supply taps of each implementation are listed below, from its abstract.
+supply taps of each implementation are listed below, from its abstract:
+revision G's for ``newent_flc`` and ``newent_flc8`` (run 25), and the
+grade's released abstract of release 1.9 (run 22).
 A place is the centre of a pin shape, measured from the south-west
 corner of the outline along the edge (x on the south edge, y on the
 west and east edges).
@@ -55,12 +57,12 @@ west and east edges).
 ==================================== ======================= ======================= =======================
 Quantity                             newent_flc              newent_flc8             newent_flc8_135
 ==================================== ======================= ======================= =======================
-Outline                              2251.20 x 1500.66 um    2387.04 x 1591.38 um    2404.32 x 1602.72 um
+Outline                              2302.08 x 1534.68 um    2443.68 x 1629.18 um    2404.32 x 1602.72 um
 clk pin, along the south edge        30.2 um                 30.2 um                 30.2 um
 s_axis pins, along the west edge     630.4 to 853.9 um       675.8 to 915.2 um       681.7 to 921.1 um
 m_axis pins, along the east edge     436.4 to 534.7 um       459.9 to 516.2 um       466.6 to 522.1 um
-VDD taps, x on both edges            357.1, 1137.1, 1857.1   417.1, 1197.1, 1977.1   417.1, 1197.1, 1977.1
-VSS taps, x on both edges            387.1, 1107.1, 1887.1   387.1, 1167.1, 2007.1   387.1, 1227.1, 2007.1
+VDD taps, x on both edges            357.1, 1137.1, 1917.1   417.1, 1197.1, 2037.1   417.1, 1197.1, 1977.1
+VSS taps, x on both edges            387.1, 1167.1, 1947.1   387.1, 1227.1, 2007.1   387.1, 1227.1, 2007.1
 ==================================== ======================= ======================= =======================
 
 The taps stand at about a sixth, a half and five sixths of the width,
@@ -362,16 +364,18 @@ its reason.
   slow corner, outside its window of 0.20 to 0.30 ns; the other six
   stand 0.235 to 0.299 ns before it. Its paths keep positive setup and
   hold slack in sign-off (README, section 4).
-* The group rate of one per 70 cycles is not held after a frame of few
-  groups whose sweep closes more flashes than leave within its scans,
-  since the next frame's sweep waits for them, nor for a frame with no
-  group, which takes a scan for its sweep (port document, section 2.2).
-  With an open flash in every group of eight slots, the testbench
-  measures up to 71.8 cycles per group on such inputs over whole
-  periods (README, section 4).
-* The abstracts of ``newent_flc`` and ``newent_flc8`` are not drop-ins
-  for those of release 1.3, whose signal pins stood at other places
-  within their edges (README, section 4).
+* The group rate of one per 70 cycles is not held when a sweep's flash
+  records outlast the scans of its own frame and of the next, since a
+  third sweep waits for the older one, nor for a frame with no group,
+  which takes a scan for its sweep (port document, section 2.2). With
+  an open flash in every group of eight slots, a frame of one group
+  whose sweep closes 248 flashes followed by a frame of eight groups
+  loses about 154 cycles a period at six lanes and 73 at eight (README,
+  section 4).
+* The abstracts are not drop-ins for those of release 1.5, whose
+  outlines were smaller (section 14), nor for those of release 1.3,
+  whose signal pins stood at other places within their edges (README,
+  section 4).
 
 10 Eight-lane block newent_flc8
 ===============================
@@ -396,8 +400,9 @@ BLOCK=newent_flc8``.
 
 The figures of the final layouts that the chip's budgets and test take
 are given in this section for the three implementations, from the
-sign-off runs of the release (run 22). The other sections refer to
-them.
+sign-off runs of the release: run 25 for ``newent_flc`` and
+``newent_flc8`` (revision G), and run 22 for the grade's released
+layout (release 1.9, revision F). The other sections refer to them.
 
 11.1 Scan chains
 ----------------
@@ -408,8 +413,8 @@ final netlist. The spare flops are not stitched (section 14).
 ================= ====== ================ ================ ==============
 Implementation    Chains Flops in chains  Flops a chain    Lockup latches
 ================= ====== ================ ================ ==============
-newent_flc        16     9,152            572              6
-newent_flc8       16     10,368           648              5
+newent_flc        16     10,060           628 to 629       6
+newent_flc8       16     11,284           705 to 706       10
 newent_flc8_135   16     10,368           648              5
 ================= ====== ================ ================ ==============
 
@@ -425,8 +430,8 @@ its early macros (section 13).
 ================= =================== ============
 Implementation    Insertion (ns)      Skew (ns)
 ================= =================== ============
-newent_flc        2.293 to 2.789      0.495
-newent_flc8       2.377 to 2.681      0.305
+newent_flc        2.248 to 2.484      0.236
+newent_flc8       2.377 to 2.762      0.386
 newent_flc8_135   2.180 to 2.730      0.550
 ================= =================== ============
 
@@ -441,8 +446,8 @@ clock.
 ================= ================= ================= ============
 Implementation    Workload, events  Workload, groups  BIST (peak)
 ================= ================= ================= ============
-newent_flc        41.27 mW          56.01 mW          67.73 mW
-newent_flc8       45.88 mW          65.93 mW          75.79 mW
+newent_flc        41.74 mW          56.82 mW          68.72 mW
+newent_flc8       47.73 mW          68.41 mW          78.02 mW
 newent_flc8_135   53.53 mW          76.19 mW          87.05 mW
 ================= ================= ================= ============
 
@@ -459,8 +464,8 @@ against its DC limit (section 12).
 ================= ========== ========== ============ ============ ==================
 Implementation    Drop, VDD  Drop, VSS  Chip, VDD    Chip, VSS    Current density
 ================= ========== ========== ============ ============ ==================
-newent_flc        0.850%     0.742%     1.150%       1.258%       52.9%, Metal5 VDD
-newent_flc8       0.789%     0.730%     1.211%       1.270%       62.3%, Metal5 VSS
+newent_flc        0.762%     0.752%     1.238%       1.248%       60.4%, Metal5 VDD
+newent_flc8       0.791%     0.723%     1.209%       1.277%       51.6%, Metal5 VDD
 newent_flc8_135   0.870%     0.833%     1.130%       1.167%       71.7%, Metal5 VDD
 ================= ========== ========== ============ ============ ==================
 
@@ -503,6 +508,10 @@ Since no chain starts on a TAP flop (section 7), a scan input meets no
 budget of section 6 applies to it.
 Its hand-off views are written to ``build/newent_flc8_135/views`` by
 ``make views LEVEL=newent_flc8_135`` and carry the names of section 10.
+The grade's released views are those of release 1.9, with revision F's
+RTL, since revision G's grade has no finished layout (README, section
+4). Its function then differs from revision G's in the group rate
+alone, as release 1.9.1 lists it.
 
 The grade has an outline of its own. Its pins stand on the same edges
 and in the same order as those of the eight-lane block, at the places

@@ -47,8 +47,8 @@ Events                   One per cycle within a run of one label; at most two
                          cycles per event sustained, whatever the shape and order
                          of the groups
 Groups                   One per 70 cycles sustained, whatever the number of lanes,
-                         but after a frame of few groups whose sweep's flash
-                         records outlast its scans (below)
+                         but when a sweep's flash records outlast the scans of its
+                         own frame and of the next (below)
 Output                   One beat per cycle
 ======================== ==========================================================
 
@@ -62,15 +62,20 @@ flash, so the group rate then has no margin. A frame's sweep is part of
 its first scan, and the flash records that it closes leave before the
 frame's group records, two beats each. The closer queues up to 21 group
 records at six lanes and 23 at eight meanwhile, so the frame's scans run
-on through a sweep of the whole table. The next frame's sweep starts
-only once the frame's flash records have left, so cycles are lost when
-the sweep of a frame of few groups closes more flashes than leave
-within its scans, such as a frame of one group whose sweep closes more
-than about 2 x LANES flashes. A frame with no group takes a scan of its
-own for its sweep. A scan reads only the groups of eight slots that
-hold an open flash, so with fewer open flashes a group takes less than
-70 cycles. The README lists the figures measured on these inputs among
-the open items (section 4).
+on through a sweep of the whole table. The next frame's sweep and scans
+start while those records still leave, and the new sweep's closes wait
+in their banks until the older sweep's records and group records have
+left. The flashes of at most two sweeps wait at once, so a third sweep
+waits for the older one, and cycles are lost when a sweep's records
+outlast the scans of its own frame and of the next. An example is a
+frame of one group whose sweep closes about 250 flashes, followed by a
+frame of eight groups. A group record leaves behind every flash record
+before it, so behind a sweep of 350 flashes it can leave about 1,100
+cycles after its scan. A frame with no group takes a scan of its own
+for its sweep. A scan reads only the groups of eight slots that hold an
+open flash, so with fewer open flashes a group takes less than 70
+cycles. The README lists the figures measured on these inputs among the
+open items (section 4).
 
 The testbench's workload run measures both sustained figures. Its rate
 runs send lines, checkerboards, V shapes, mixed shapes, frames of merged
@@ -81,7 +86,10 @@ whose sweeps close the flashes of one, two or three frames before, or
 flashes ahead of frames of one group, while an open flash stands in
 every group of eight slots. The sweep runs measure the rate over whole
 periods of their input, each period with the drain of its own sweep
-records.
+records. A seeded stress run sends sweeps that meet the flash records
+of the sweep before, with new flashes in the slots just freed and the
+output held back at times, and checks the records and their order
+only.
 
 3 Requests that meet
 ====================

@@ -606,16 +606,16 @@ of 1.5:1, as derived below.
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells with scan flops              931,798 um2
+Cells with scan flops              950,417 um2
 Macros (13)                        872,858 um2
-Core at 52%                        3,470,492 um2
+Core at 52%                        3,506,298 um2
 Core, on the row and site grid     2281.92 x 1512.00 um
 Die                                2302.08 x 1534.68 um
-Starting utilization               52.30%
+Starting utilization               52.84%
 ================================== ===================
 
-The figures are those of revision G's netlist, whose 400 rows are held
-by the floorplan script. The die, 3,532,956 um2, lies within the ceiling
+The figures are those of revision G's netlist (run 25), whose 400 rows
+are held by the floorplan script. The die, 3,532,956 um2, lies within the ceiling
 of 3,550,000 um2 of the limits; release 1.5's die of 2251.20 x 1500.66
 um held revisions B to F.
 
@@ -673,7 +673,7 @@ column, north of the closer and egress, as the figure below shows.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of the final layout of run 15. Macros are grey with a dark outline.
+   Placement of the final layout of run 25. Macros are grey with a dark outline.
    The clock trunk runs in black from the clk pin near the south-west
    corner to the root, and on to the four quadrant branches, with a
    square at each buffer. Cells are coloured by unit: ingress blue,
@@ -754,7 +754,7 @@ Fast        0.964 to 1.102     0.138        1.024
 Each register bank of at least eight flops that loads under one enable
 takes its clock through a latch-based clock gate of the kit, which opens
 on the bank's load condition or on ``scan_en``. The 105 gates of the RTL
-at six lanes, which clock 6,031 of the 9,984 flops, are listed below
+at six lanes, which clock 6,049 of the 10,060 flops, are listed below
 with ``l`` the lane and ``i`` the entry or slot. The end queue has 21
 entries at six lanes and 23 at eight, and every lane two close entries.
 Placement copies the gates beside their flops (section 9.4); the copies
@@ -774,12 +774,12 @@ u_finalizer.g_queue[i].u_clock_gate                     Item pushed into result 
 u_finalizer.u_row_divider.u_clock_gate                  Division started or in progress                               60
 u_finalizer.u_column_divider.u_clock_gate               Division started or in progress                               60
 u_finalizer.g_out[i].u_clock_gate                       Item pushed into output queue entry i                         83
-u_matcher.u_config_clock_gate                           Answer record taken, or core reset                            42
-u_matcher.u_parameter_clock_gate                        Scan started for a group or a sweep                           78
+u_matcher.u_config_clock_gate                           Answer record taken, or core reset                            48
+u_matcher.u_parameter_clock_gate                        Scan started for a group or a sweep                           102
 u_matcher.g_lane[l].u_lane.u_match_clock_gate           Flash taken as the lane's oldest match so far                 46
 u_matcher.g_lane[l].u_lane.u_write_clock_gate           Lane chosen to join or open a flash                           30
 u_matcher.g_lane[l].u_lane.g_entry[i].u_word_clock_gate Bank word captured into close entry i                         64
-u_matcher.g_lane[l].u_lane.g_entry[i].u_tag_clock_gate  Close pushed into entry i                                     9
+u_matcher.g_lane[l].u_lane.g_entry[i].u_tag_clock_gate  Close pushed into entry i                                     8
 u_matcher.u_closer.g_end[i].u_end_clock_gate            Item end written to end queue entry i                         82
 u_matcher.u_closer.u_word_clock_gate                    Close word picked from a lane                                 76
 u_matcher.u_closer.u_record_clock_gate                  Flash or end record loaded for output                         128
@@ -804,18 +804,17 @@ stand in ``flow/newent_flc8.tcl`` and ``flow/newent_flc8.mk``.
 ---------
 
 The table below compares the synthesized netlists of the two blocks
-(make synth, make synth BLOCK=newent_flc8). Two lanes add 5,548 cells
-and 1,170 flops, close to the 2,250 cells and 581 flops of a lane in
-section 9.1, and the plan for eight lanes, corrected by the lane count,
-is about 44,000 cells.
+of revision G (make synth, make synth BLOCK=newent_flc8, run 25). Two
+lanes add 6,537 cells and 1,224 flops, and the plan for eight lanes,
+corrected by the lane count, is about 44,000 cells.
 
 ========================== ============ ============
 Quantity                   newent_flc   newent_flc8
 ========================== ============ ============
 Lanes                      6            8
-Cells                      38,579       44,127
-Flops                      8,750        9,920
-Cell area                  704,003 um2  805,331 um2
+Cells                      43,017       49,554
+Flops                      10,060       11,284
+Cell area                  804,139 um2  913,943 um2
 Macros                     13           15
 Macro area                 872,858 um2  973,837 um2
 ========================== ============ ============
@@ -826,12 +825,12 @@ The outline follows from the eight-lane netlist exactly as in section
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells with scan flops              1,055,545 um2
+Cells with scan flops              1,078,024 um2
 Macros (15)                        973,837 um2
-Core at 52%                        3,902,658 um2
+Core at 52%                        3,945,887 um2
 Core, on the row and site grid     2423.52 x 1606.50 um
 Die                                2443.68 x 1629.18 um
-Starting utilization               52.12%
+Starting utilization               52.70%
 ================================== ===================
 
 The die, 3,981,195 um2 at 425 rows, lies within the ceiling of
@@ -912,7 +911,7 @@ Lane  Orient   Place (um)      DOUT[0] (um)  DOUT[63] (um)
 .. figure:: newent_flc8_placement.png
    :width: 100%
 
-   Placement of the final layout of ``newent_flc8`` in run 15, coloured as
+   Placement of the final layout of ``newent_flc8`` in run 25, coloured as
    in section 9.2. The channel of the pair apart holds former FIFOs,
    finalizer and BIST cells beside part of lanes 6 and 7, whose cells
    spread, as the other lanes' do, over the north of the core west of
@@ -1023,6 +1022,17 @@ in order of identifier. The closer queues up to 21 group records at six
 lanes and 23 at eight while the sweep's flash records leave, enough for
 a sweep of the whole table.
 
+The next frame's sweep starts while those records still leave, and the
+closer counts the ends held at that moment as older. Until they have
+left, each lane finds the older sweep's flashes in its bank by that
+sweep's own frame and bounds, which the matcher holds, and takes them
+as before. The new sweep's closes are parked in their words, no
+candidates and their slots counted as free but not yet taken, and the
+new frame's ends wait behind them. Once the older ends have left, the
+parked closes count as flashes left in the bank from slot 0 on, and a
+later scan or the reads after one take them. A sweep waits only while
+another is older, so the flashes of at most two sweeps wait at once.
+
 ===== ===================== =========================================== ===========================================
 Stage Register              At 120 MHz (release 1.4)                    At 135 MHz (this grade, shared by all)
 ===== ===================== =========================================== ===========================================
@@ -1055,13 +1065,13 @@ to F.
 ================================== ===================
 Quantity                           Value
 ================================== ===================
-Cells of the netlist               904,935 um2
-Cells with scan flops              1,067,827 um2
+Cells of the netlist               926,870 um2
+Cells with scan flops              1,090,962 um2
 Macros (15)                        973,837 um2
-Core at 52%                        3,926,277 um2
+Core at 52%                        3,970,767 um2
 Core, on the row and site grid     2435.04 x 1614.06 um
 Die                                2455.20 x 1636.74 um
-Starting utilization               51.95%
+Starting utilization               52.54%
 ================================== ===================
 
 The regions are those of section 10.2, and the table below gives the
@@ -1094,7 +1104,7 @@ the final layout).
 .. figure:: newent_flc8_135_placement.png
    :width: 100%
 
-   Placement of the final layout of ``newent_flc8_135`` in run 18,
+   Placement of the final layout of ``newent_flc8_135`` in run 22,
    coloured as in section 9.2.
 
 11.4 Clock tree

@@ -122,6 +122,21 @@ Run  Commit        Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC m
 23   0fb7f2b       sign-off   +0.380     0           +0.100     n/r        0            1,041,927
 23/8 0fb7f2b       sign-off   +0.359     0           +0.102     n/r        0            1,197,715
 23/G 0fb7f2b       sign-off   +0.124     0           +0.143     n/r        0            1,224,114
+24   e9cb58c       global rt  n/r        n/r         n/r        2          n/r          n/r
+24/8 e9cb58c       global rt  n/r        n/r         n/r        16         n/r          n/r
+24/G e9cb58c       global rt  n/r        n/r         n/r        199        n/r          n/r
+24   e9cb58c       routed     +0.415     0           +0.100     n/r        n/r          n/r
+24/8 e9cb58c       routed     +0.346     0           +0.096     n/r        n/r          n/r
+24/G e9cb58c       routed     +0.145     0           +0.111     n/r        n/r          n/r
+25   831699b       placement  +0.36      0           n/r        n/r        n/r          n/r
+25/8 831699b       placement  +0.39      0           n/r        n/r        n/r          n/r
+25/G 831699b       placement  -3.10      -701.28     n/r        n/r        n/r          n/r
+25   831699b       global rt  -0.56      -2.61       +0.12      6          n/r          n/r
+25/8 831699b       global rt  -0.37      -3.46       +0.12      4          n/r          n/r
+25   831699b       routed     +0.345     0           +0.104     n/r        0            1,147,737
+25/8 23644d8       routed     +0.298     0           +0.103     n/r        0            1,316,719
+25   831699b       sign-off   +0.353     0           +0.103     n/r        0            1,147,737
+25/8 23644d8       sign-off   +0.299     0           +0.103     n/r        0            1,316,719
 ==== ============= ========== ========== =========== ========== ========== ============ ===================
 
 "n/r" marks a figure that the run did not report. Run 02's overflow is
@@ -168,3 +183,19 @@ revision G, taken back (runs/23, section 3), where routed gives the
 flow's final timing after the ECO stage and the grade missed its limit
 on one net; its sign-off rows are the sign-off of 0fb7f2b on run 22's
 layouts.
+
+Run 24 is revision G before the older sweep, at commits 3a3a0d0 to
+fb7a8ef. Its rows of e9cb58c are its clean layouts, where routed gives
+the flow's final timing after the ECO stage, as read from its reports
+when it ran. Its build folder was lost with the machine before any
+excerpt was committed, so no record of it stands in this folder: the
+sign-off command passed newent_flc at fb7a8ef, newent_flc8's run had
+not ended, and the grade missed the clock check's insertion limit
+(3.021 ns against 3.0). Run 25 laid the three levels out again.
+
+Run 25 is release 1.10 (revision G with the older sweep). Its rows are
+the clean runs of one clone of 831699b, where routed gives the flow's
+final timing after the ECO stage. The eight-lane ECO stage and what
+follows it were redone at 23644d8, which changes that stage alone
+(runs/25, section 3). The grade's row is its placement; its layout was
+stopped after the clock tree.

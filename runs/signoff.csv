@@ -17,24 +17,30 @@ newent_flc,bench_rate_mix_cycles_per_event,1.365
 newent_flc,bench_rate_vees_cycles_per_event,1.397
 newent_flc,bench_storm_cycles_per_group,27.944
 newent_flc,bench_stress_cycles_per_event,1.086
-newent_flc,bench_sweep_cycles_per_group,34.679
-newent_flc,bench_sweep_every_group_cycles_per_group,69.963
-newent_flc,bench_sweep_every_group_cycles_per_group_window,69.732
+newent_flc,bench_sweep_cycles_per_group,34.54
+newent_flc,bench_sweep_every_group_cycles_per_group,69.995
+newent_flc,bench_sweep_every_group_cycles_per_group_window,69.759
+newent_flc,bench_sweep_one_group_cycles_per_group,70
+newent_flc,bench_sweep_one_group_cycles_per_group_window,70.01
+newent_flc,bench_sweep_two_frames_cycles_per_group,69.989
+newent_flc,bench_sweep_two_frames_cycles_per_group_window,69.228
+newent_flc,bench_sweep_whole_table_cycles_per_group,70
+newent_flc,bench_sweep_whole_table_cycles_per_group_window,69.213
 newent_flc,bench_workload_end_ns,22697.6
 newent_flc,bench_workload_start_ns,170.847
-newent_flc,cell_area_um2,1.04193e+06
-newent_flc,core_area_um2,3.29743e+06
-newent_flc,die_area_um2,3.37829e+06
-newent_flc,excepted_endpoints,7080
+newent_flc,cell_area_um2,1.14774e+06
+newent_flc,core_area_um2,3.45026e+06
+newent_flc,die_area_um2,3.53296e+06
+newent_flc,excepted_endpoints,7224
 newent_flc,exceptions,13
-newent_flc,hold_slack_ns,0.100232
+newent_flc,hold_slack_ns,0.103346
 newent_flc,max_delays_ns,48.333
 newent_flc,period_ns,8.333
-newent_flc,power_mw,79.0974
-newent_flc,setup_slack_ns,0.379787
-newent_flc,synth_cells,40008
-newent_flc,timed_endpoints,99829
-newent_flc,wire_length_um,4.92528e+06
+newent_flc,power_mw,80.3211
+newent_flc,setup_slack_ns,0.352687
+newent_flc,synth_cells,43017
+newent_flc,timed_endpoints,109564
+newent_flc,wire_length_um,5.41107e+06
 newent_flc8,bench_bist_end_ns,86677.8
 newent_flc8,bench_bist_start_ns,1070.92
 newent_flc8,bench_cycles_per_event,1.015
@@ -53,24 +59,30 @@ newent_flc8,bench_rate_mix_cycles_per_event,1.365
 newent_flc8,bench_rate_vees_cycles_per_event,1.397
 newent_flc8,bench_storm_cycles_per_group,27.944
 newent_flc8,bench_stress_cycles_per_event,1.086
-newent_flc8,bench_sweep_cycles_per_group,30.325
-newent_flc8,bench_sweep_every_group_cycles_per_group,69.96
-newent_flc8,bench_sweep_every_group_cycles_per_group_window,69.766
+newent_flc8,bench_sweep_cycles_per_group,30.272
+newent_flc8,bench_sweep_every_group_cycles_per_group,69.994
+newent_flc8,bench_sweep_every_group_cycles_per_group_window,69.794
+newent_flc8,bench_sweep_one_group_cycles_per_group,70
+newent_flc8,bench_sweep_one_group_cycles_per_group_window,70.008
+newent_flc8,bench_sweep_two_frames_cycles_per_group,69.898
+newent_flc8,bench_sweep_two_frames_cycles_per_group_window,69.302
+newent_flc8,bench_sweep_whole_table_cycles_per_group,70
+newent_flc8,bench_sweep_whole_table_cycles_per_group_window,69.339
 newent_flc8,bench_workload_end_ns,22697.6
 newent_flc8,bench_workload_start_ns,170.847
-newent_flc8,cell_area_um2,1.19771e+06
-newent_flc8,core_area_um2,3.71292e+06
-newent_flc8,die_area_um2,3.79869e+06
-newent_flc8,excepted_endpoints,8024
+newent_flc8,cell_area_um2,1.31672e+06
+newent_flc8,core_area_um2,3.89338e+06
+newent_flc8,die_area_um2,3.98119e+06
+newent_flc8,excepted_endpoints,8196
 newent_flc8,exceptions,13
-newent_flc8,hold_slack_ns,0.101842
+newent_flc8,hold_slack_ns,0.102637
 newent_flc8,max_delays_ns,48.333
 newent_flc8,period_ns,8.333
-newent_flc8,power_mw,87.5169
-newent_flc8,setup_slack_ns,0.359364
-newent_flc8,synth_cells,46058
-newent_flc8,timed_endpoints,113642
-newent_flc8,wire_length_um,5.65301e+06
+newent_flc8,power_mw,90.2987
+newent_flc8,setup_slack_ns,0.298871
+newent_flc8,synth_cells,49554
+newent_flc8,timed_endpoints,123371
+newent_flc8,wire_length_um,6.22765e+06
 newent_flc8_135,bench_bist_end_ns,77113.6
 newent_flc8_135,bench_bist_start_ns,1018.6
 newent_flc8_135,bench_cycles_per_event,1.015
